@@ -62,6 +62,10 @@ again. Such late arrivals are dropped and counted in ``STALE_COUNT``. L2
 responses that arrive while the core reset is asserted are ignored and not
 counted.
 
+The matrix issue queue and the matrix unit must be reset with ``rst_n``,
+because a store row offered after a core reset would otherwise fill the slot of
+a store dispatched after the reset.
+
 A register reset alone returns every configuration register to its reset value
 and clears every counter, while the core goes on with its traffic. A register
 transaction that is open when ``axi_rst_n`` falls is lost, so the AXI master
@@ -340,8 +344,9 @@ A load or store is illegal when any of these holds:
   space).
 
 A fence is always legal, and only its ``dsp_op``, ``dsp_tag`` and
-``dsp_scope`` are read. An instruction with ``dsp_op`` of 3 is treated as a
-fence with an empty scope and is reported with ``dsp_done_error``.
+``dsp_scope`` are read. An instruction with ``dsp_op`` of 3 has no rows, orders
+nothing, is ordered after nothing, completes at once and is reported with
+``dsp_done_error``.
 
 An illegal load or store keeps the row streams in step and never reaches the
 L2 port. An illegal store still takes its rows from ``mx_st`` and discards them.
@@ -469,7 +474,8 @@ of one line. Each request carries a 10-bit tag:
    * - 9:5
      - slot
    * - 4
-     - generation, toggled at every allocation of the slot
+     - generation, 0 after a core reset and toggled at every allocation of
+       the slot
    * - 3:0
      - row
 
