@@ -539,47 +539,60 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
      - 5:0 live entries, 8 quiet window running, 9 core in reset
    * - 0x010
      - ``ILLEGAL_COUNT``
-     - RW0
+     - RW, clear
      - 0
      - illegal instructions released
    * - 0x014
      - ``STALE_COUNT``
-     - RW0
+     - RW, clear
      - 0
      - L2 responses and acknowledgments dropped
    * - 0x018
      - ``LOAD_COUNT``
-     - RW0
+     - RW, clear
      - 0
      - legal loads released
    * - 0x01C
      - ``STORE_COUNT``
-     - RW0
+     - RW, clear
      - 0
      - legal stores released
    * - 0x020
      - ``FENCE_COUNT``
-     - RW0
+     - RW, clear
      - 0
      - fences released
 
 ``QUIET`` must be at least the L2 port's longest response time, 1,000 cycles.
 It may be set to 0 only when no L2 request can be outstanding at a core reset.
-The ``STATUS`` bits and the counters follow the core, and a read returns
-their value at the ``axi_clk`` edge at which the read address is taken.
+Bits that no field names read as 0 and ignore writes. The whole 12-bit address
+is decoded, so 0x404 does not alias ``CTRL``.
 
-The counters (RW0) count up by one for each event and wrap at 2\ :sup:`32`. A
-write of any value to a counter, with any byte enabled, clears it. If an
-event falls in the ``axi_clk`` cycle of such a write, the write wins and the
-event is not counted.
-A write to ``CTRL.ACCEPT`` changes ``dsp_ready`` from the second ``clk`` cycle
-after the write's ``axi_clk`` edge on, and an instruction already accepted is
-never taken back.
+The counters count up by one for each event and wrap at 2\ :sup:`32`. No
+counter counts in a ``clk`` cycle in which the core reset is asserted. A write
+of any value with at least one byte enabled clears a counter at the write's
+``axi_clk`` edge, and the counter stays 0 through the following ``axi_clk``
+cycle. An event in the ``clk`` cycle that ends at that edge, or in either
+``clk`` cycle of the following ``axi_clk`` cycle, is not counted. A write with
+no byte enabled changes nothing. The events are counted in the cycle in which
+their release report is at ``dsp_done_valid``, and a dropped L2 answer in the
+cycle after it is at the pins.
 
-One read and one write can be open at once. The slave takes a write when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready`` and
-``s_axi_wready`` together for one cycle, and answers on the B channel one
-cycle later. It takes a read when ``s_axi_arvalid`` is high and no read
-response is waiting, and answers on the R channel one cycle later. When a read
-and a write of the same register are taken at the same ``axi_clk`` edge, the
-read returns the value from before the write.
+A read returns ``STATUS`` as it was in the ``clk`` cycle that ends at the
+read's transfer edge, and a counter as it was before that edge, so an event in
+that cycle shows only in a later read. A write to ``CTRL.ACCEPT`` is seen at
+``dsp_ready`` at most 4 ``clk`` cycles after the write's transfer edge, and an
+instruction already accepted is never taken back.
+
+One read and one write can be open at once. The slave sees a write when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high at an ``axi_clk`` edge and
+no write response is waiting (or the waiting one is taken at that edge). It
+then raises ``s_axi_awready`` and ``s_axi_wready`` together for the next
+cycle, so the transfer takes place at the following edge, the write takes
+effect at that edge, and ``s_axi_bvalid`` is high from it on. A read works the
+same way with ``s_axi_arvalid``, ``s_axi_arready`` and ``s_axi_rvalid``. At
+best, one read and one write complete every two ``axi_clk`` cycles. When a read
+and a write of the same register transfer at the same ``axi_clk`` edge, the
+read returns the value from before the write. ``s_axi_bresp`` and
+``s_axi_rresp`` are tied to 0, the only outputs of the block that no register
+drives.

@@ -1,0 +1,21 @@
+// Behavioural model of the fakeram7_64x256 macro, single port with no write mask
+module fakeram7_64x256 (
+   output reg [255:0] rd_out,
+   input [5:0] addr_in,
+   input we_in,
+   input [255:0] wd_in,
+   input clk,
+   input ce_in
+);
+
+  reg [255:0] memory [0:63];
+
+  // A write leaves rd_out holding the last read
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
