@@ -23,11 +23,34 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tou_tb",
-    "files": ["model/fakeram7_64x256.sv", "model/tou_reference.sv", "tb/tou_tb.sv"],
+    "files": [
+      "model/fakeram7_64x256.sv",
+      "model/tou_reference.sv",
+      "tb/tou_tb_pkg.sv",
+      "tb/tou_dispatcher.sv",
+      "tb/tou_mx_model.sv",
+      "tb/tou_l2_model.sv",
+      "tb/tou_axi_master.sv",
+      "tb/tou_scoreboard.sv",
+      "tb/tou_tests.sv",
+      "tb/tou_tb.sv"
+    ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=registers",
+      "+test=latency",
+      "+test=fences",
+      "+test=tiles",
+      "+test=illegal",
+      "+test=resets",
+      "+test=contract",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tou_reference.sv",

@@ -1,0 +1,559 @@
+// The line buffer holds the rows of every slot in four banks and owns the four
+// 512-bit bus registers. Each bank takes one access a cycle, in this order: L2
+// read response write, store drain read, store row write, re-reads, load delivery
+// read. Rows read for the L2 write channel and for the matrix unit are queued in
+// read order and wait in their bank's read register until the output register
+// takes them, and a row that a later read of the same bank overwrote is read again.
+module tou_line_buffer
+  import tou_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         core_reset,
+  input  logic                         scan_en,
+
+  input  logic                         mx_st_valid,
+  output logic                         mx_st_ready,
+  input  logic [ROW_DATA_BITS-1:0]     mx_st_data,
+
+  output logic                         mx_ld_valid,
+  input  logic                         mx_ld_ready,
+  output logic [ROW_DATA_BITS-1:0]     mx_ld_data,
+  output logic [TAG_BITS-1:0]          mx_ld_tag,
+  output logic [ROW_BITS-1:0]          mx_ld_row,
+  output logic                         mx_ld_last,
+
+  output logic                         l2_wr_req_valid,
+  input  logic                         l2_wr_req_ready,
+  output logic [LINE_BITS-1:0]         l2_wr_req_addr,
+  output logic [L2_TAG_BITS-1:0]       l2_wr_req_tag,
+  output logic [LANES-1:0]             l2_wr_req_be,
+  output logic [ROW_DATA_BITS-1:0]     l2_wr_req_data,
+
+  input  logic                         l2_rd_rsp_valid,
+  input  logic [BANK_BITS-1:0]         l2_rd_rsp_bank,
+  input  logic [ROW_DATA_BITS-1:0]     l2_rd_rsp_data,
+
+  input  logic                         response_valid,
+  input  logic                         response_apply,
+  input  logic [BANK_BITS-1:0]         response_bank,
+  input  logic [INDEX_BITS-1:0]        response_index,
+
+  input  logic                         drain_valid,
+  input  logic [BANK_BITS-1:0]         drain_bank,
+  input  logic [INDEX_BITS-1:0]        drain_index,
+  input  logic [LINE_BITS-1:0]         drain_addr,
+  input  logic [L2_TAG_BITS-1:0]       drain_tag,
+  input  logic [BYTE_BITS-1:0]         drain_byte_first,
+  input  logic [BYTE_BITS-1:0]         drain_byte_last,
+  output logic                         drain_grant,
+  input  logic                         drain_valid_next,
+  input  logic [BANK_BITS-1:0]         drain_bank_next,
+
+  input  logic [SLOT_BITS-1:0]         fill_slot,
+  input  logic [ROW_BITS-1:0]          fill_row,
+  input  logic                         fill_legal,
+  input  logic                         store_rows_wanted_next,
+  output logic                         store_row_accept,
+  output logic                         store_row_written,
+  output logic [SLOT_BITS-1:0]         store_row_slot,
+
+  input  logic                         deliver_valid,
+  input  logic                         deliver_zero,
+  input  logic [BANK_BITS-1:0]         deliver_bank,
+  input  logic [INDEX_BITS-1:0]        deliver_index,
+  input  logic [TAG_BITS-1:0]          deliver_tag,
+  input  logic [ROW_BITS-1:0]          deliver_row,
+  input  logic                         deliver_last,
+  input  logic [SLOT_BITS-1:0]         deliver_slot,
+  output logic                         deliver_grant,
+  output logic                         load_row_delivered,
+  output logic [SLOT_BITS-1:0]         load_row_slot
+);
+
+  localparam int QUEUE_BITS = 2;
+
+  // Bus input registers
+  logic [ROW_DATA_BITS-1:0]                     store_data;
+  logic [ROW_DATA_BITS-1:0]                     response_data;
+
+  // Store row register
+  logic                                         store_ready_q;
+  logic                                         store_held;
+  logic                                         store_legal;
+  logic [SLOT_BITS-1:0]                         store_slot;
+  logic [ROW_BITS-1:0]                          store_row;
+  logic [BANK_BITS-1:0]                         store_bank;
+  logic [INDEX_BITS-1:0]                        store_index;
+  logic                                         store_write_go;
+  logic                                         store_discard;
+  logic                                         store_held_next;
+  logic                                         store_legal_next;
+  logic [BANK_BITS-1:0]                         store_bank_next;
+  logic                                         response_conflict_next;
+  logic                                         drain_conflict_next;
+
+  // Bank arbitration
+  logic [BANKS-1:0]                             response_claim;
+  logic [BANKS-1:0]                             response_write;
+  logic [BANKS-1:0]                             drain_read;
+  logic [BANKS-1:0]                             store_write;
+  logic [BANKS-1:0]                             write_reread;
+  logic [BANKS-1:0]                             load_reread;
+  logic [BANKS-1:0]                             deliver_read;
+  logic [BANKS-1:0]                             bank_read;
+  logic [BANKS-1:0]                             bank_access;
+  logic [BANKS-1:0]                             bank_write;
+  logic [BANKS-1:0][INDEX_BITS-1:0]             bank_index;
+  logic [BANKS-1:0][ROW_DATA_BITS-1:0]          bank_write_data;
+  logic [BANKS-1:0][ROW_DATA_BITS-1:0]          bank_read_data;
+  logic                                         write_reread_go;
+  logic                                         load_reread_go;
+  logic                                         deliver_go;
+  logic                                         write_full;
+  logic                                         load_full;
+
+  // Read tracking: each read flips its bank's read parity, and the parity of
+  // the last read to land tells whose row is in the read register
+  logic [BANKS-1:0]                             read_parity;
+  logic [BANKS-1:0]                             read_pending;
+  logic [BANKS-1:0]                             landed_parity;
+
+  // Write request queue and register
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_valid;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_landed;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_lost;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_parity;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_gone;
+  logic [READ_QUEUE_DEPTH-1:0][BANK_BITS-1:0]   write_entry_bank;
+  logic [READ_QUEUE_DEPTH-1:0][INDEX_BITS-1:0]  write_entry_index;
+  logic [READ_QUEUE_DEPTH-1:0][LINE_BITS-1:0]   write_entry_addr;
+  logic [READ_QUEUE_DEPTH-1:0][L2_TAG_BITS-1:0] write_entry_tag;
+  logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_first;
+  logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
+  logic [QUEUE_BITS-1:0]                        write_head;
+  logic [QUEUE_BITS-1:0]                        write_tail;
+  logic [BANK_BITS-1:0]                         write_head_bank;
+  logic                                         write_head_ready;
+  logic                                         write_pop;
+  logic                                         write_out_valid;
+  logic [ROW_DATA_BITS-1:0]                     write_crossbar;
+  logic [LANES-1:0]                             write_byte_enable;
+  logic                                         write_meta_clk;
+
+  // Delivery queue and register
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_valid;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_landed;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_lost;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_parity;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_gone;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_zero;
+  logic [READ_QUEUE_DEPTH-1:0][BANK_BITS-1:0]   load_entry_bank;
+  logic [READ_QUEUE_DEPTH-1:0][INDEX_BITS-1:0]  load_entry_index;
+  logic [READ_QUEUE_DEPTH-1:0][TAG_BITS-1:0]    load_entry_tag;
+  logic [READ_QUEUE_DEPTH-1:0][ROW_BITS-1:0]    load_entry_row;
+  logic [READ_QUEUE_DEPTH-1:0]                  load_entry_last;
+  logic [READ_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]   load_entry_slot;
+  logic [QUEUE_BITS-1:0]                        load_head;
+  logic [QUEUE_BITS-1:0]                        load_tail;
+  logic [BANK_BITS-1:0]                         load_head_bank;
+  logic                                         load_head_zero;
+  logic                                         load_head_ready;
+  logic                                         load_pop;
+  logic                                         load_out_valid;
+  logic [SLOT_BITS-1:0]                         load_out_slot;
+  logic [ROW_DATA_BITS-1:0]                     load_crossbar;
+  logic                                         load_meta_clk;
+
+  function automatic logic [QUEUE_BITS-1:0] next_entry(input logic [QUEUE_BITS-1:0] entry);
+    return (entry == QUEUE_BITS'(READ_QUEUE_DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  // Bus data registers, one clock gate per group of lanes
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_lanes
+    localparam int LOW = group * GROUP_BITS;
+
+    logic                  store_clk;
+    logic                  response_clk;
+    logic                  write_clk;
+    logic                  load_clk;
+    logic [GROUP_BITS-1:0] store_part;
+    logic [GROUP_BITS-1:0] response_part;
+    logic [GROUP_BITS-1:0] write_part;
+    logic [GROUP_BITS-1:0] load_part;
+
+    tou_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_row_accept),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    tou_clock_gate u_response_gate (
+      .clk         (clk),
+      .enable      (l2_rd_rsp_valid),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    tou_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_pop),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    tou_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (load_pop),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge store_clk)
+      store_part <= mx_st_data[LOW +: GROUP_BITS];
+
+    always_ff @(posedge response_clk)
+      response_part <= l2_rd_rsp_data[LOW +: GROUP_BITS];
+
+    always_ff @(posedge write_clk)
+      write_part <= write_crossbar[LOW +: GROUP_BITS];
+
+    always_ff @(posedge load_clk)
+      load_part <= load_crossbar[LOW +: GROUP_BITS];
+
+    assign store_data[LOW +: GROUP_BITS] = store_part;
+    assign response_data[LOW +: GROUP_BITS] = response_part;
+    assign l2_wr_req_data[LOW +: GROUP_BITS] = write_part;
+    assign mx_ld_data[LOW +: GROUP_BITS] = load_part;
+  end
+
+  // Store row register
+  assign mx_st_ready = store_ready_q & ~core_reset;
+  assign store_row_accept = mx_st_valid & mx_st_ready;
+  assign store_bank = store_row[BANK_BITS-1:0];
+  assign store_index = {store_slot, store_row[ROW_BITS-1:BANK_BITS]};
+  assign store_discard = store_held & ~store_legal;
+  assign store_held_next = store_row_accept | (store_held & ~store_write_go & ~store_discard);
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      store_held <= 1'b0;
+    else
+      store_held <= store_held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_row_accept) begin
+      store_legal <= fill_legal;
+      store_slot <= fill_slot;
+      store_row <= fill_row;
+    end
+  end
+
+  assign store_row_written = store_write_go;
+  assign store_row_slot = store_slot;
+
+  // Store row ready for the next cycle. Only a response or a drain read on the
+  // same bank can hold back the store row write, and both are known a cycle
+  // ahead: the response from the pins, the drain read from the store pick.
+  assign store_legal_next = store_row_accept ? fill_legal : store_legal;
+  assign store_bank_next = store_row_accept ? fill_row[BANK_BITS-1:0] : store_bank;
+  assign response_conflict_next = l2_rd_rsp_valid & (l2_rd_rsp_bank == store_bank_next);
+  assign drain_conflict_next = drain_valid_next & (drain_bank_next == store_bank_next);
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      store_ready_q <= 1'b0;
+    else
+      store_ready_q <= store_rows_wanted_next
+                     & ~(store_held_next & store_legal_next & (response_conflict_next | drain_conflict_next));
+  end
+
+  // Bank arbitration, resolved per bank. Every request is known from flops
+  // except the checked response write, which enters last.
+  assign write_full = &write_entry_valid;
+  assign load_full = &load_entry_valid;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                  want_drain;
+    logic                  want_store;
+    logic                  want_write_reread;
+    logic                  want_load_reread;
+    logic                  want_deliver;
+    logic [INDEX_BITS-1:0] other_index;
+
+    assign want_drain = drain_valid & ~write_full & (drain_bank == BANK_BITS'(bank));
+    assign want_store = store_held & store_legal & (store_bank == BANK_BITS'(bank));
+    assign want_write_reread = write_entry_gone[write_head] & ~write_out_valid & (write_head_bank == BANK_BITS'(bank));
+    assign want_load_reread = load_entry_gone[load_head] & ~load_out_valid & (load_head_bank == BANK_BITS'(bank));
+    assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & (deliver_bank == BANK_BITS'(bank));
+
+    assign response_claim[bank] = response_valid & (response_bank == BANK_BITS'(bank));
+    assign response_write[bank] = response_apply & (response_bank == BANK_BITS'(bank));
+
+    // A stale response leaves its bank to the reads behind it, but the store
+    // row write still yields, because the write data select follows the claim
+    assign store_write[bank] = want_store & ~response_claim[bank] & ~want_drain;
+    assign drain_read[bank] = want_drain & ~response_write[bank];
+    assign write_reread[bank] = want_write_reread & ~want_drain & ~store_write[bank] & ~response_write[bank];
+    assign load_reread[bank] = want_load_reread & ~want_drain & ~store_write[bank] & ~want_write_reread
+                             & ~response_write[bank];
+    assign deliver_read[bank] = want_deliver & ~want_drain & ~store_write[bank] & ~want_write_reread
+                              & ~want_load_reread & ~response_write[bank];
+
+    assign bank_read[bank] = drain_read[bank] | write_reread[bank] | load_reread[bank] | deliver_read[bank];
+    assign bank_write[bank] = response_write[bank] | store_write[bank];
+    assign bank_access[bank] = bank_read[bank] | bank_write[bank];
+    assign bank_write_data[bank] = response_claim[bank] ? response_data : store_data;
+
+    assign other_index = want_drain ? drain_index
+                       : store_write[bank] ? store_index
+                       : want_write_reread ? write_entry_index[write_head]
+                       : want_load_reread ? load_entry_index[load_head]
+                       : deliver_index;
+    assign bank_index[bank] = response_write[bank] ? response_index : other_index;
+
+    tou_buffer_bank u_bank (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .access      (bank_access[bank]),
+      .write       (bank_write[bank]),
+      .index       (bank_index[bank]),
+      .write_data  (bank_write_data[bank]),
+      .read_data   (bank_read_data[bank])
+    );
+  end
+
+  assign drain_grant = |drain_read;
+  assign store_write_go = |store_write;
+  assign write_reread_go = |write_reread;
+  assign load_reread_go = |load_reread;
+  assign deliver_go = (|deliver_read) | (deliver_valid & deliver_zero & ~load_full);
+  assign deliver_grant = deliver_go;
+
+  // Read tracking
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_parity <= '0;
+      read_pending <= '0;
+      landed_parity <= '0;
+    end
+    else begin
+      read_parity <= read_parity ^ bank_read;
+      read_pending <= bank_read;
+      landed_parity <= (read_pending & read_parity) | (~read_pending & landed_parity);
+    end
+  end
+
+  // Write request queue. An entry's row is in its bank's read register from the
+  // second cycle after its read until another read of that bank lands.
+  for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_write_entry
+    assign write_entry_gone[entry] = write_entry_valid[entry] & write_entry_landed[entry]
+                                   & (write_entry_lost[entry]
+                                      | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
+  end
+
+  assign write_head_bank = write_entry_bank[write_head];
+  assign write_head_ready = write_entry_valid[write_head] & write_entry_landed[write_head] & ~write_entry_gone[write_head];
+  assign write_pop = write_head_ready & (~write_out_valid | l2_wr_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_entry_valid <= '0;
+      write_entry_landed <= '0;
+      write_entry_lost <= '0;
+      write_entry_parity <= '0;
+      write_head <= '0;
+      write_tail <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+        if (drain_grant && write_tail == QUEUE_BITS'(entry)) begin
+          write_entry_valid[entry] <= 1'b1;
+          write_entry_landed[entry] <= 1'b0;
+          write_entry_lost[entry] <= 1'b0;
+          write_entry_parity[entry] <= ~read_parity[drain_bank];
+        end
+        else if (write_reread_go && write_head == QUEUE_BITS'(entry)) begin
+          write_entry_landed[entry] <= 1'b0;
+          write_entry_lost[entry] <= 1'b0;
+          write_entry_parity[entry] <= ~read_parity[write_head_bank];
+        end
+        else if (write_pop && write_head == QUEUE_BITS'(entry)) begin
+          write_entry_valid[entry] <= 1'b0;
+          write_entry_landed[entry] <= 1'b0;
+        end
+        else begin
+          write_entry_landed[entry] <= write_entry_valid[entry];
+          write_entry_lost[entry] <= write_entry_gone[entry];
+        end
+      end
+      if (drain_grant)
+        write_tail <= next_entry(write_tail);
+      if (write_pop)
+        write_head <= next_entry(write_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+      if (drain_grant && write_tail == QUEUE_BITS'(entry)) begin
+        write_entry_bank[entry] <= drain_bank;
+        write_entry_index[entry] <= drain_index;
+        write_entry_addr[entry] <= drain_addr;
+        write_entry_tag[entry] <= drain_tag;
+        write_entry_byte_first[entry] <= drain_byte_first;
+        write_entry_byte_last[entry] <= drain_byte_last;
+      end
+    end
+  end
+
+  // Write request register
+  always_comb begin
+    write_crossbar = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (write_head_bank == BANK_BITS'(bank))
+        write_crossbar = bank_read_data[bank];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      write_byte_enable[lane] = (BYTE_BITS'(lane) >= write_entry_byte_first[write_head])
+                              & (BYTE_BITS'(lane) <= write_entry_byte_last[write_head]);
+  end
+
+  tou_clock_gate u_write_meta_gate (
+    .clk         (clk),
+    .enable      (write_pop),
+    .test_enable (scan_en),
+    .gated_clk   (write_meta_clk)
+  );
+
+  always_ff @(posedge write_meta_clk) begin
+    l2_wr_req_addr <= write_entry_addr[write_head];
+    l2_wr_req_tag <= write_entry_tag[write_head];
+    l2_wr_req_be <= write_byte_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      write_out_valid <= 1'b0;
+    else
+      write_out_valid <= write_pop | (write_out_valid & ~l2_wr_req_ready);
+  end
+
+  assign l2_wr_req_valid = write_out_valid & ~core_reset;
+
+  // Delivery queue. Rows of illegal loads read no bank and are never lost.
+  for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_load_entry
+    assign load_entry_gone[entry] = load_entry_valid[entry] & load_entry_landed[entry] & ~load_entry_zero[entry]
+                                  & (load_entry_lost[entry]
+                                     | (landed_parity[load_entry_bank[entry]] != load_entry_parity[entry]));
+  end
+
+  assign load_head_bank = load_entry_bank[load_head];
+  assign load_head_zero = load_entry_zero[load_head];
+  assign load_head_ready = load_entry_valid[load_head] & load_entry_landed[load_head] & ~load_entry_gone[load_head];
+  assign load_pop = load_head_ready & (~load_out_valid | mx_ld_ready);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_entry_valid <= '0;
+      load_entry_landed <= '0;
+      load_entry_lost <= '0;
+      load_entry_parity <= '0;
+      load_head <= '0;
+      load_tail <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+        if (deliver_go && load_tail == QUEUE_BITS'(entry)) begin
+          load_entry_valid[entry] <= 1'b1;
+          load_entry_landed[entry] <= 1'b0;
+          load_entry_lost[entry] <= 1'b0;
+          load_entry_parity[entry] <= ~read_parity[deliver_bank];
+        end
+        else if (load_reread_go && load_head == QUEUE_BITS'(entry)) begin
+          load_entry_landed[entry] <= 1'b0;
+          load_entry_lost[entry] <= 1'b0;
+          load_entry_parity[entry] <= ~read_parity[load_head_bank];
+        end
+        else if (load_pop && load_head == QUEUE_BITS'(entry)) begin
+          load_entry_valid[entry] <= 1'b0;
+          load_entry_landed[entry] <= 1'b0;
+        end
+        else begin
+          load_entry_landed[entry] <= load_entry_valid[entry];
+          load_entry_lost[entry] <= load_entry_gone[entry];
+        end
+      end
+      if (deliver_go)
+        load_tail <= next_entry(load_tail);
+      if (load_pop)
+        load_head <= next_entry(load_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+      if (deliver_go && load_tail == QUEUE_BITS'(entry)) begin
+        load_entry_zero[entry] <= deliver_zero;
+        load_entry_bank[entry] <= deliver_bank;
+        load_entry_index[entry] <= deliver_index;
+        load_entry_tag[entry] <= deliver_tag;
+        load_entry_row[entry] <= deliver_row;
+        load_entry_last[entry] <= deliver_last;
+        load_entry_slot[entry] <= deliver_slot;
+      end
+    end
+  end
+
+  // Load row register
+  always_comb begin
+    load_crossbar = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (!load_head_zero && load_head_bank == BANK_BITS'(bank))
+        load_crossbar = bank_read_data[bank];
+  end
+
+  tou_clock_gate u_load_meta_gate (
+    .clk         (clk),
+    .enable      (load_pop),
+    .test_enable (scan_en),
+    .gated_clk   (load_meta_clk)
+  );
+
+  always_ff @(posedge load_meta_clk) begin
+    mx_ld_tag <= load_entry_tag[load_head];
+    mx_ld_row <= load_entry_row[load_head];
+    load_out_slot <= load_entry_slot[load_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_out_valid <= 1'b0;
+      mx_ld_last <= 1'b0;
+    end
+    else begin
+      load_out_valid <= load_pop | (load_out_valid & ~mx_ld_ready);
+      if (load_pop)
+        mx_ld_last <= load_entry_last[load_head];
+    end
+  end
+
+  assign mx_ld_valid = load_out_valid & ~core_reset;
+  assign load_row_delivered = mx_ld_valid & mx_ld_ready;
+  assign load_row_slot = load_out_slot;
+
+  // Invariants
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!store_row_accept || !store_held || store_write_go || store_discard);
+      assert ((bank_read & bank_write) == '0);
+      assert ((drain_read & (write_reread | load_reread | deliver_read)) == '0);
+      assert ((write_reread & (load_reread | deliver_read)) == '0);
+      assert ((load_reread & deliver_read) == '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,85 @@
+// Matrix unit model
+`timescale 1ns/1ps
+
+module tou_mx_model
+  import tou_reference_pkg::*;
+  import tou_tb_pkg::*;
+(
+  input  logic         mx_st_ready,
+  output logic         mx_st_valid,
+  output logic [511:0] mx_st_data,
+  input  logic         mx_ld_valid,
+  output logic         mx_ld_ready
+);
+
+  tb_instruction offered;
+  int offered_row = 0;
+  bit taken = 1'b0;
+
+  initial begin
+    mx_st_valid = 1'b0;
+    mx_st_data = '0;
+    mx_ld_ready = 1'b0;
+    offered = null;
+  end
+
+  // Store rows wait for the loads they are computed from
+  function automatic bit inputs_delivered(tb_instruction store);
+    foreach (store.wait_for_delivery[index]) begin
+      tb_instruction load;
+      load = store.wait_for_delivery[index];
+      if (!load.killed && load.delivered < load.rows())
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic step();
+    tb_instruction head;
+    seen_store_owner = null;
+    seen_store_row = -1;
+
+    // store rows
+    if (taken) begin
+      mx_st_valid = 1'b0;
+      taken = 1'b0;
+      offered = null;
+    end
+    if (offered != null && offered.killed) begin
+      mx_st_valid = 1'b0;
+      offered = null;
+    end
+    if (offered == null && store_queue.size() > 0 && !st_valid_low) begin
+      head = store_queue[0];
+      if ((head.dispatched || early_store_rows) && inputs_delivered(head) && chance(st_valid_percent)) begin
+        offered = head;
+        offered_row = head.offered_rows;
+        mx_st_data = head.store_rows[offered_row];
+        mx_st_valid = 1'b1;
+      end
+    end
+    seen_st_valid = mx_st_valid;
+    if (mx_st_valid && mx_st_ready) begin
+      seen_store_owner = offered;
+      seen_store_row = offered_row;
+      offered.offered_rows++;
+      if (offered.offered_rows == offered.rows())
+        void'(store_queue.pop_front());
+      taken = 1'b1;
+    end
+
+    // load rows
+    mx_ld_ready = !ld_ready_low && chance(ld_ready_percent);
+    seen_ld_ready = mx_ld_ready;
+  endtask
+
+  // Reset with the core
+  task automatic core_reset();
+    tb_instruction kept[$];
+    foreach (store_queue[index])
+      if (!store_queue[index].dispatched)
+        kept.push_back(store_queue[index]);
+    store_queue = kept;
+  endtask
+
+endmodule

@@ -1,0 +1,1301 @@
+// Balmhorn-TOU testbench cases
+`timescale 1ns/1ps
+
+module tou_tests
+  import tou_reference_pkg::*;
+  import tou_tb_pkg::*;
+(
+  input logic clk
+);
+
+  localparam int LOAD = 0;
+  localparam int STORE = 1;
+
+  tb_instruction nothing[$];
+
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_idle();
+    return traffic_remaining == 0 && dispatch_queue.size() == 0 && store_queue.size() == 0 && tou_tb.u_board.idle() &&
+           tou_tb.u_l2.outstanding() == 0 && injected_reads.size() == 0 && injected_acks.size() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int start;
+    start = cycle;
+    while (!all_idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("unit not idle after %0d cycles: %0d live, %0d to dispatch, %0d L2 requests open",
+                       limit, live.size(), dispatch_queue.size(), tou_tb.u_l2.outstanding()));
+    end
+  endtask
+
+  task automatic wait_dispatched(tb_instruction instruction, int extra = 0);
+    while (!instruction.dispatched || cycle < instruction.dispatch_cycle + extra)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_requested(tb_instruction instruction);
+    while (instruction.requested < instruction.rows())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    while (core_in_reset || core_release_cycle < 0 || cycle <= core_release_cycle + quiet_window)
+      @(posedge clk);
+  endtask
+
+  // Register access
+
+  task automatic axi_wait(axi_transaction transaction);
+    int start;
+    start = cycle;
+    while (!transaction.done) begin
+      @(posedge clk);
+      if (cycle - start > 2000)
+        fail($sformatf("register access to %h never finished", transaction.address));
+    end
+  endtask
+
+  function automatic axi_transaction axi_write_start(logic [11:0] address, logic [31:0] data,
+                                                     logic [3:0] strobes = 4'hF);
+    axi_transaction transaction;
+    transaction = new;
+    transaction.is_write = 1'b1;
+    transaction.address = address;
+    transaction.data = data;
+    transaction.strobes = strobes;
+    axi_writes.push_back(transaction);
+    return transaction;
+  endfunction
+
+  function automatic axi_transaction axi_read_start(logic [11:0] address, bit check = 1'b1);
+    axi_transaction transaction;
+    transaction = new;
+    transaction.is_write = 1'b0;
+    transaction.address = address;
+    transaction.check_value = check;
+    axi_reads.push_back(transaction);
+    return transaction;
+  endfunction
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
+    axi_transaction transaction;
+    transaction = axi_write_start(address, data, strobes);
+    axi_wait(transaction);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, input bit check = 1'b1);
+    axi_transaction transaction;
+    transaction = axi_read_start(address, check);
+    axi_wait(transaction);
+    data = transaction.data;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (logic [11:0] address = REG_ILLEGAL_COUNT; address <= REG_FENCE_COUNT; address += 4)
+      axi_read(address, value);
+  endtask
+
+  task automatic check_status(logic [31:0] expected, logic [31:0] mask = 32'h0000_033F);
+    logic [31:0] value;
+    axi_read(REG_STATUS, value, 1'b0);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("STATUS reads %h, expected %h under mask %h", value, expected, mask));
+  endtask
+
+  // Traffic generator
+
+  task automatic start_traffic(int count, int region_lines, int depth = 6, int feed_percent = 20,
+                          bit accesses_only = 1'b0);
+    traffic_region_lines = region_lines;
+    traffic_depth = depth;
+    traffic_feed_percent = feed_percent;
+    traffic_accesses_only = accesses_only;
+    traffic_remaining = count;
+  endtask
+
+  task automatic wait_traffic();
+    while (traffic_remaining > 0)
+      @(posedge clk);
+  endtask
+
+  // Start and end of a run
+
+  task automatic start(bit keep_core_reset = 1'b0);
+    logic [31:0] id;
+    core_reset_request = 1'b1;
+    axi_reset_request = 1'b1;
+    wait_cycles(12);
+    axi_reset_request = 1'b0;
+    while (axi_in_reset)
+      @(posedge clk);
+    axi_read(REG_ID, id, 1'b0);
+    if (id[31:8] != 24'h544F_00 || id[7:0] < 16 || id[7:0] > 32)
+      fail($sformatf("ID reads %h", id));
+    reference_model.entries = id[7:0];
+    $display("ID %h: %0d entries", id, reference_model.entries);
+    if (!keep_core_reset) begin
+      core_reset_request = 1'b0;
+      while (core_in_reset)
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    wait_cycles(8);
+    check_counters();
+    check_status(32'h0);
+    $display("LATENCY loads checked %0d (skipped %0d) cycles %0d to %0d; stores checked %0d (skipped %0d) cycles %0d to %0d",
+             latency_checked[LOAD], latency_skipped[LOAD], latency_min[LOAD], latency_max[LOAD],
+             latency_checked[STORE], latency_skipped[STORE], latency_min[STORE], latency_max[STORE]);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void expect_latency(tb_instruction waiter, int cycles, string name);
+    if (waiter.latency != cycles)
+      fail($sformatf("%s: %s first request %0d cycles after its predecessor completed, expected %0d",
+                     name, waiter.describe(), waiter.latency, cycles));
+    $display("%s: %0d cycles", name, waiter.latency);
+  endfunction
+
+  function automatic void expect_order(tb_instruction waiter, tb_instruction predecessors[$], string name);
+    bit listed;
+    if (waiter.entry.ordered_after.size() != predecessors.size())
+      fail($sformatf("%s: reference_model orders %s after %0d instructions, expected %0d", name, waiter.describe(),
+                     waiter.entry.ordered_after.size(), predecessors.size()));
+    foreach (predecessors[index]) begin
+      listed = 1'b0;
+      foreach (waiter.entry.ordered_after[member])
+        if (waiter.entry.ordered_after[member] == predecessors[index].entry.serial)
+          listed = 1'b1;
+      if (!listed)
+        fail($sformatf("%s: reference_model does not order %s after %s", name, waiter.describe(),
+                       predecessors[index].describe()));
+    end
+  endfunction
+
+  function automatic void hold(line_address_t line, bit value);
+    l2_hold[line] = value;
+  endfunction
+
+  function automatic line_address_t line_of(logic [47:0] address);
+    return address[47:6];
+  endfunction
+
+  // Register port
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    axi_transaction write;
+    axi_transaction read;
+    tb_instruction fences[$];
+    int write_edge;
+    int lost;
+    int counted;
+
+    bready_percent = 50;
+    rready_percent = 50;
+    start();
+
+    // reset values
+    check_status(32'h0000_0100);
+    axi_read(REG_ID, value);
+    axi_read(REG_CTRL, value);
+    axi_read(REG_QUIET, value);
+    check_counters();
+    foreach (unmapped[index])
+      axi_read(unmapped[index], value);
+    wait_quiet();
+    check_status(32'h0);
+
+    // write strobes
+    axi_write(REG_QUIET, 32'hA5A5_1234, 4'b0001);
+    axi_read(REG_QUIET, value);
+    axi_write(REG_QUIET, 32'hA5A5_5678, 4'b0010);
+    axi_read(REG_QUIET, value);
+    axi_write(REG_QUIET, 32'hFFFF_FFFF, 4'b1100);
+    axi_read(REG_QUIET, value);
+    axi_write(REG_QUIET, 32'h0000_0000, 4'b0000);
+    axi_read(REG_QUIET, value);
+    axi_write(12'h00B, 32'h0000_0099, 4'b0001);
+    axi_read(12'h009, value);
+    axi_read(12'h00A, value);
+    axi_read(12'h00B, value);
+    axi_write(REG_QUIET, QUIET_RESET);
+    axi_write(REG_CTRL, 32'h0000_0000, 4'b0000);
+    axi_read(REG_CTRL, value);
+    axi_write(REG_CTRL, 32'h0000_0000, 4'b1110);
+    axi_read(REG_CTRL, value);
+    axi_write(REG_CTRL, 32'hFFFF_FFFE);
+    axi_read(REG_CTRL, value);
+    axi_write(REG_CTRL, 32'h0000_0003);
+    axi_read(REG_CTRL, value);
+
+    // read-only and unmapped addresses
+    axi_write(REG_ID, 32'h0);
+    axi_read(REG_ID, value);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_status(32'h0);
+    axi_write(12'h024, 32'hFFFF_FFFF);
+    axi_read(12'h024, value);
+    axi_write(12'h404, 32'h0);
+    axi_read(REG_CTRL, value);
+    axi_write(12'h808, 32'h0);
+    axi_read(REG_QUIET, value);
+
+    // counters
+    enqueue(load(48'h2_0000));
+    enqueue(load(48'h2_0040, 64, 4));
+    enqueue(store(48'h2_1000, 64, 2));
+    enqueue(fence(4'b1111));
+    enqueue(load(48'h2_1000, 64, 2));
+    enqueue(store(48'h2_1010, 0, 3, 8));
+    enqueue(fence(4'b0011));
+    enqueue(load(48'h2_1800, 1024, 16));
+    enqueue(store(48'h2_2000, 64, 16));
+    enqueue(load(48'h2_2020, 64, 1, 40));
+    enqueue(store(48'h2_2000, 96, 2));
+    enqueue(reserved(4'hF));
+    enqueue(store(48'h2_2000, 128, 4));
+    enqueue(fence(4'b1100));
+    enqueue(load(48'h2_2000, 64, 8));
+    wait_idle();
+    check_counters();
+
+    // dropped responses
+    for (int index = 0; index < 3; index++) begin
+      l2_transaction bogus;
+      bogus = new;
+      bogus.injected = 1'b1;
+      bogus.tag = 10'(random32());
+      bogus.data = random_line();
+      injected_reads.push_back(bogus);
+      if (index < 2) begin
+        bogus = new;
+        bogus.injected = 1'b1;
+        bogus.is_write = 1'b1;
+        bogus.tag = 10'(random32());
+        injected_acks.push_back(bogus);
+      end
+    end
+    wait_idle();
+    check_counters();
+
+    // counter clears
+    axi_write(REG_LOAD_COUNT, 32'hFFFF_FFFF, 4'b0000);
+    axi_write(12'h814, 32'h0);
+    check_counters();
+    axi_write(REG_ILLEGAL_COUNT, 32'h1, 4'b0001);
+    axi_write(REG_STALE_COUNT, 32'h0, 4'b0010);
+    axi_write(REG_LOAD_COUNT, 32'h0, 4'b0100);
+    axi_write(REG_STORE_COUNT, 32'hFFFF_FFFF, 4'b1000);
+    axi_write(REG_FENCE_COUNT, 32'h0);
+    check_counters();
+
+    // read and write at one edge
+    for (int offset = 0; offset < 3; offset++) begin
+      write = axi_write_start(REG_QUIET, 32'h0000_0123 + offset);
+      wait_cycles(2 * offset);
+      read = axi_read_start(REG_QUIET);
+      axi_wait(write);
+      axi_wait(read);
+      if (write.take_cycle == read.take_cycle)
+        break;
+      axi_write(REG_QUIET, QUIET_RESET);
+    end
+    if (write.take_cycle != read.take_cycle)
+      fail("the register port never took a read and a write at one edge");
+    $display("read and write of QUIET at one edge (cycle %0d): read %h", read.take_cycle, read.data);
+    axi_write(REG_QUIET, QUIET_RESET);
+    enqueue(load(48'h2_3000));
+    enqueue(load(48'h2_3040));
+    wait_idle();
+    for (int offset = 0; offset < 3; offset++) begin
+      write = axi_write_start(REG_LOAD_COUNT, 32'h0);
+      wait_cycles(2 * offset);
+      read = axi_read_start(REG_LOAD_COUNT);
+      axi_wait(write);
+      axi_wait(read);
+      if (write.take_cycle == read.take_cycle)
+        break;
+    end
+    if (write.take_cycle != read.take_cycle)
+      fail("the register port never took a read and a write of a counter at one edge");
+    check_counters();
+
+    // CTRL.ACCEPT timing
+    for (int index = 0; index < 120; index++) begin
+      fences.push_back(fence(4'(index)));
+      enqueue(fences[index]);
+    end
+    wait_cycles(20);
+    write = axi_write_start(REG_CTRL, 32'h0);
+    axi_wait(write);
+    write_edge = write.take_cycle;
+    if (history(dsp_ready_at, write_edge) && history(dsp_ready_at, write_edge - 1) &&
+        !history(dsp_ready_at, write_edge + 1))
+      fail("dsp_ready fell in the first clk cycle after the write that cleared ACCEPT");
+    if (history(dsp_ready_at, write_edge + 2))
+      fail("dsp_ready still high in the second clk cycle after the write that cleared ACCEPT");
+    wait_cycles(30);
+    write = axi_write_start(REG_CTRL, 32'h1);
+    axi_wait(write);
+    write_edge = write.take_cycle;
+    if (history(dsp_ready_at, write_edge + 1))
+      fail("dsp_ready rose in the first clk cycle after the write that set ACCEPT");
+    if (!history(dsp_ready_at, write_edge + 2))
+      fail("dsp_ready still low in the second clk cycle after the write that set ACCEPT");
+    wait_idle();
+
+    // STATUS
+    l2_hold_all = 1'b1;
+    for (int index = 0; index < 5; index++)
+      enqueue(load(48'h2_4000 + 48'(index * 64)));
+    while (tou_tb.u_l2.outstanding() < 5)
+      @(posedge clk);
+    wait_cycles(20);
+    check_status(32'd5);
+    for (int index = 0; index < 3; index++)
+      enqueue(fence(4'b0001));
+    wait_cycles(20);
+    check_status(32'd8);
+    l2_hold_all = 1'b0;
+    wait_idle();
+    axi_write(REG_QUIET, 32'd40);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    wait_cycles(4);
+    check_status(32'h0000_0200);
+    core_reset_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+    check_status(32'h0000_0100);
+    wait_quiet();
+    check_status(32'h0);
+    axi_write(REG_QUIET, QUIET_RESET);
+
+    // clear during a stream of releases
+    fences = {};
+    for (int index = 0; index < 80; index++) begin
+      fences.push_back(fence(4'(index)));
+      enqueue(fences[index]);
+    end
+    while (fences[30].release_cycle < 0)
+      @(posedge clk);
+    write = axi_write_start(REG_FENCE_COUNT, 32'h0);
+    axi_wait(write);
+    wait_idle();
+    read = axi_read_start(REG_FENCE_COUNT, 1'b0);
+    axi_wait(read);
+    write_edge = write.take_cycle;
+    // The clear wins over releases in the axi_clk cycle after its edge, clk cycles e + 1 and e + 2.
+    counted = 0;
+    lost = 0;
+    foreach (fences[index]) begin
+      if (fences[index].release_cycle > write_edge + 2)
+        counted++;
+      else if (fences[index].release_cycle > write_edge)
+        lost++;
+    end
+    $display("FENCE_COUNT cleared at the axi_clk edge ending cycle %0d: reads %0d, %0d releases counted after it, %0d lost in the next axi_clk cycle",
+             write_edge, read.data, counted, lost);
+    if (lost == 0)
+      fail("no fence was released in the axi_clk cycle after the counter was cleared");
+    if (read.data != counted)
+      fail($sformatf("FENCE_COUNT reads %0d after a clear at cycle %0d, expected %0d", read.data, write_edge, counted));
+    reference_model.released_fences = read.data;
+  endtask
+
+  // Latency
+
+  task automatic run_chain(tb_instruction chain[$], string name);
+    tb_instruction first;
+    first = chain[0];
+    for (int row = 0; row < first.rows(); row++)
+      hold(row_line(first.fields, row), 1'b1);
+    foreach (chain[index])
+      enqueue(chain[index]);
+    wait_requested(first);
+    wait_dispatched(chain[chain.size() - 1], 16);
+    for (int row = 0; row < first.rows(); row++)
+      hold(row_line(first.fields, row), 1'b0);
+    wait_idle();
+  endtask
+
+  task automatic test_latency();
+    tb_instruction chain[$];
+    logic [47:0] x;
+    logic [47:0] y;
+    int loads_before;
+    int stores_before;
+    start();
+    wait_quiet();
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    x = 48'h5_0000;
+    y = 48'h5_8000;
+
+    chain = {store(x), load(x)};
+    run_chain(chain, "store then load");
+    expect_latency(chain[1], 4, "store then load of its line");
+
+    chain = {load(x + 64), store(x + 64)};
+    run_chain(chain, "load then store");
+    expect_latency(chain[1], 6, "load then store to its line");
+
+    chain = {store(x + 128), store(x + 128)};
+    run_chain(chain, "store then store");
+    expect_latency(chain[1], 6, "store then store to its line");
+
+    // OP-1
+    chain = {store(x + 192), fence(4'b0110), load(y)};
+    run_chain(chain, "OP-1 load");
+    expect_latency(chain[2], 4, "OP-1 store, fence (older stores, younger loads), load");
+
+    chain = {store(x + 256), fence(4'b1010), store(y + 64)};
+    run_chain(chain, "OP-1 store");
+    expect_latency(chain[2], 6, "OP-1 store, fence (older stores, younger stores), store");
+
+    chain = {load(x + 320), fence(4'b1001), store(y + 128)};
+    run_chain(chain, "OP-1 load then store");
+    expect_latency(chain[2], 6, "OP-1 load, fence (older loads, younger stores), store");
+
+    chain = {store(x + 384), fence(4'b1110), fence(4'b0101), load(y + 192)};
+    run_chain(chain, "OP-1 two fences");
+    expect_latency(chain[3], 4, "OP-1 store, two fences, load");
+
+    chain = {store(x + 1024, 64, 16), load(x + 1024, 64, 16)};
+    run_chain(chain, "tiles");
+    expect_latency(chain[1], 4, "16-row store then 16-row load of the tile");
+
+    chain = {store(x + 4096, 64, 16), fence(4'b1110), store(y + 4096, 64, 16)};
+    run_chain(chain, "OP-1 tiles");
+    expect_latency(chain[2], 6, "OP-1 16-row store, fence, 16-row store");
+
+    // same-line chain
+    chain = {store(x + 8192), load(x + 8192), store(x + 8192), load(x + 8192), store(x + 8192)};
+    run_chain(chain, "chain");
+    for (int index = 1; index < chain.size(); index++)
+      expect_latency(chain[index], chain[index].is_store() ? 6 : 4, $sformatf("chain link %0d", index));
+
+    if (latency_checked[LOAD] < 6 || latency_checked[STORE] < 7)
+      fail($sformatf("only %0d load and %0d store latencies were checked", latency_checked[LOAD],
+                     latency_checked[STORE]));
+  endtask
+
+  // Fences
+
+  task automatic test_fences();
+    tb_instruction older_load;
+    tb_instruction older_store;
+    tb_instruction barrier;
+    tb_instruction younger_load;
+    tb_instruction younger_store;
+    tb_instruction expected_load[$];
+    tb_instruction expected_store[$];
+    tb_instruction expected_fence[$];
+    tb_instruction first;
+    tb_instruction second;
+    tb_instruction reserved_op;
+    tb_instruction other_fence;
+    logic [47:0] base;
+    start();
+    wait_quiet();
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+
+    for (int scope = 0; scope < 16; scope++)
+      for (int order = 0; order < 2; order++) begin
+        base = 48'h8_0000 + 48'((scope * 2 + order) * 4096);
+        older_load = load(base);
+        older_store = store(base + 64);
+        barrier = fence(4'(scope));
+        younger_load = load(base + 128);
+        younger_store = store(base + 192);
+        expected_fence = {};
+        if (scope[0])
+          expected_fence.push_back(older_load);
+        if (scope[1])
+          expected_fence.push_back(older_store);
+        expected_load = {};
+        expected_store = {};
+        if (scope[2])
+          expected_load = expected_fence;
+        if (scope[3])
+          expected_store = expected_fence;
+        first = order == 0 ? older_load : older_store;
+        second = order == 0 ? older_store : older_load;
+
+        hold(line_of(base), 1'b1);
+        hold(line_of(base + 64), 1'b1);
+        enqueue(older_load);
+        enqueue(older_store);
+        enqueue(barrier);
+        enqueue(younger_load);
+        enqueue(younger_store);
+        wait_requested(older_store);
+        wait_requested(older_load);
+        wait_dispatched(younger_store, 40);
+        expect_order(barrier, expected_fence, $sformatf("scope %b", 4'(scope)));
+        expect_order(younger_load, expected_load, $sformatf("scope %b", 4'(scope)));
+        expect_order(younger_store, expected_store, $sformatf("scope %b", 4'(scope)));
+        if (expected_load.size() == 0 && younger_load.row0_cycle < 0)
+          fail($sformatf("scope %b: a load the fence does not cover waits", 4'(scope)));
+        if (expected_store.size() == 0 && younger_store.row0_cycle < 0)
+          fail($sformatf("scope %b: a store the fence does not cover waits", 4'(scope)));
+
+        hold(line_of(first.fields.base), 1'b0);
+        wait_cycles(40);
+        hold(line_of(second.fields.base), 1'b0);
+        wait_idle();
+        if (expected_load.size() > 0)
+          expect_latency(younger_load, 4, $sformatf("scope %b, order %0d, younger load", 4'(scope), order));
+        if (expected_store.size() > 0)
+          expect_latency(younger_store, 6, $sformatf("scope %b, order %0d, younger store", 4'(scope), order));
+      end
+
+    // A fence with no younger bits still covers the next fence.
+    base = 48'h9_0000;
+    older_store = store(base);
+    barrier = fence(4'b0010);
+    other_fence = fence(4'b0100);
+    younger_load = load(base + 64);
+    younger_store = store(base + 128);
+    hold(line_of(base), 1'b1);
+    enqueue(older_store);
+    enqueue(barrier);
+    enqueue(other_fence);
+    enqueue(younger_load);
+    enqueue(younger_store);
+    wait_requested(older_store);
+    wait_dispatched(younger_store, 40);
+    expect_order(other_fence, {older_store}, "fence behind a fence");
+    expect_order(younger_load, {older_store}, "load behind two fences");
+    expect_order(younger_store, nothing, "store behind two fences");
+    if (younger_store.row0_cycle < 0)
+      fail("a store that neither fence covers waits");
+    hold(line_of(base), 1'b0);
+    wait_idle();
+    expect_latency(younger_load, 4, "load behind two fences");
+
+    // reserved op
+    base = 48'h9_1000;
+    older_store = store(base);
+    reserved_op = reserved(4'b1111);
+    younger_load = load(base + 64);
+    hold(line_of(base), 1'b1);
+    enqueue(older_store);
+    enqueue(reserved_op);
+    enqueue(younger_load);
+    wait_requested(older_store);
+    wait_dispatched(younger_load, 40);
+    if (younger_load.row0_cycle < 0)
+      fail("a load behind the reserved op waits for an older store");
+    hold(line_of(base), 1'b0);
+    wait_idle();
+
+    // back-to-back fences
+    for (int index = 0; index < 48; index++)
+      enqueue(fence(4'(index)));
+    wait_idle();
+  endtask
+
+  // Tiles
+
+  task automatic test_tiles();
+    tb_instruction tiles[$];
+    tb_instruction loads[$];
+    tb_instruction stores[$];
+    tb_instruction single;
+    tb_instruction rows_load;
+    logic [47:0] base;
+    int span;
+    int kept;
+    start();
+    wait_quiet();
+
+    // OP-2, side-by-side stores
+    l2_latency_min = 200;
+    l2_latency_max = 200;
+    base = 48'h10_0000;
+    for (int column = 0; column < 16; column++) begin
+      tiles.push_back(store(base + 48'(64 * column), 1024, 16));
+      enqueue(tiles[column]);
+    end
+    wait_idle();
+    for (int column = 1; column < 16; column++) begin
+      expect_order(tiles[column], nothing, "side-by-side store");
+      if (tiles[column].row0_cycle >= tiles[column - 1].complete_cycle)
+        fail($sformatf("side-by-side store %0d started only after store %0d completed", column, column - 1));
+    end
+    span = tiles[15].release_cycle - tiles[0].dispatch_cycle;
+    $display("OP-2: 16 side-by-side 16-row stores, 200-cycle round trip, %0d cycles from first dispatch to last release",
+             span);
+    if (span > 256 + 200 + 200)
+      fail($sformatf("side-by-side stores took %0d cycles", span));
+
+    // ordered example of the interface
+    single = store(48'h10_0000, 1024, 16);
+    rows_load = load(48'h10_0400, 1024, 16);
+    enqueue(single);
+    enqueue(rows_load);
+    wait_idle();
+    expect_order(rows_load, {single}, "store at 0x10_0000, load at 0x10_0400");
+
+    // OP-2, in-place updates
+    base = 48'h11_0000;
+    for (int column = 0; column < 4; column++) begin
+      loads.push_back(load(base + 48'(64 * column), 1024, 16));
+      stores.push_back(store(base + 48'(64 * column), 1024, 16));
+      stores[column].wait_for_delivery.push_back(loads[column]);
+      enqueue(loads[column]);
+      enqueue(stores[column]);
+    end
+    wait_idle();
+    for (int column = 0; column < 4; column++) begin
+      expect_order(stores[column], {loads[column]}, "in-place store");
+      expect_order(loads[column], nothing, "in-place load");
+    end
+    span = stores[3].release_cycle - loads[0].dispatch_cycle;
+    $display("OP-2: 4 in-place updates of side-by-side 16-row tiles, %0d cycles", span);
+    if (span > 2 * 200 + 128 + 250)
+      fail($sformatf("in-place updates of side-by-side tiles took %0d cycles", span));
+    for (int column = 0; column < 4; column++)
+      enqueue(load(base + 48'(64 * column), 1024, 16));
+    wait_idle();
+
+    // case 6
+    l2_latency_min = 10;
+    l2_latency_max = 80;
+    base = 48'h12_0000;
+    for (int round = 0; round < 4; round++) begin
+      single = store(base, 0, 16);
+      rows_load = load(base, 0, 16);
+      enqueue(single);
+      enqueue(rows_load);
+      wait_idle();
+      kept = -1;
+      for (int row = 0; row < 16; row++)
+        if (rows_load.answer_data[0] == single.store_rows[row])
+          kept = row;
+      $display("case 6: round %0d, the line holds row %0d of the stride-0 store", round, kept);
+      if (kept < 0)
+        fail("case 6: the line holds none of the stride-0 store's rows");
+    end
+    single = store(base + 64 + 8, 0, 16, 16);
+    enqueue(single);
+    enqueue(load(base + 64));
+    enqueue(load(base + 64 + 8, 0, 4, 16));
+    wait_idle();
+
+    // LE-5
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    enqueue(store(48'hFFFF_FFFF_FFC0, 64, 2));
+    enqueue(load(48'hFFFF_FFFF_FFC0, 64, 2));
+    enqueue(store(48'h0000_0000_0000));
+    enqueue(load(48'h0000_0000_0000, 64, 2));
+    enqueue(store(48'hFFFF_FFFF_FF80, 64, 2));
+    enqueue(load(48'hFFFF_FFFF_FF80, 64, 2));
+    enqueue(store(48'hFFFF_FFFF_FFC0));
+    enqueue(load(48'hFFFF_FFFF_FFC0, 0, 16));
+    enqueue(store(48'hFFFF_FFFF_FFC0, 0, 16));
+    enqueue(load(48'hFFFF_FFFF_FFC0));
+    enqueue(store({42'h3FF_FFFF_FFFF - 42'(15 << 20), 6'h00}, 32'h0400_0000, 16));
+    enqueue(store({42'h3FF_FFFF_FFFF - 42'(15 << 20) + 42'd1, 6'h00}, 32'h0400_0000, 16));
+    enqueue(load({42'h3FF_FFFF_FFFF - 42'(15 << 20), 6'h00}, 32'h0400_0000, 16));
+    enqueue(store(48'h13_0030, 64, 1, 16));
+    enqueue(store(48'h13_0070, 64, 1, 17));
+    enqueue(load(48'h13_0000, 64, 2));
+    wait_idle();
+  endtask
+
+  // Illegal instructions
+
+  task automatic test_illegal();
+    tb_instruction gate;
+    tb_instruction dropped;
+    tb_instruction barrier;
+    tb_instruction younger_load;
+    logic [47:0] base;
+    start();
+    wait_quiet();
+    l2_latency_min = 10;
+    l2_latency_max = 60;
+    early_store_rows = 1'b1;
+    ld_ready_percent = 70;
+
+    base = 48'h20_0000;
+    enqueue(store(base, 64, 4));
+    enqueue(store(base + 48'h1000, 32, 4));
+    enqueue(store(base + 48'h2000, 64, 4));
+    enqueue(load(base + 48'h2000, 64, 4));
+    enqueue(load(base + 48'h3030, 64, 4, 32));
+    enqueue(load(base, 64, 4));
+    enqueue(reserved(4'b1111));
+    enqueue(store(base + 48'h4000, 64, 2));
+    wait_idle();
+
+    // every illegal form
+    for (int round = 0; round < 2; round++) begin
+      base = 48'h21_0000 + 48'(round * 48'h1_0000);
+      enqueue(store(base, 64, 3));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, base + 48'h100, 65, 3, 64, 4'h0));
+      enqueue(load(base, 64, 3));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, base + 48'h200, 64 + 63, 2, 64, 4'h0));
+      enqueue(store(base + 48'h400, 128, 4));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, base + 48'h301, 64, 5, 64, 4'h0));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, base + 48'h33F, 64, 1, 2, 4'h0));
+      enqueue(load(base + 48'h400, 128, 4));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, 48'hFFFF_FFFF_F000, 64 * 64, 16, 64, 4'h0));
+      enqueue(reserved(4'(round)));
+      enqueue(store(base + 48'h800, 0, 16));
+      enqueue(make(round == 0 ? OP_STORE : OP_LOAD, base + 48'h810, 0, 16, 60, 4'h0));
+      enqueue(load(base + 48'h800, 0, 2));
+      enqueue(load(base, 64, 3));
+    end
+    wait_idle();
+
+    // fence past an illegal store
+    base = 48'h23_0000;
+    gate = load(base);
+    dropped = store(base + 48'h100, 16, 2);
+    dropped.wait_for_delivery.push_back(gate);
+    barrier = fence(4'b0110);
+    younger_load = load(base + 48'h200);
+    hold(line_of(base), 1'b1);
+    enqueue(gate);
+    enqueue(dropped);
+    enqueue(barrier);
+    enqueue(younger_load);
+    wait_dispatched(younger_load, 40);
+    if (younger_load.row0_cycle < 0)
+      fail("a load behind a fence waits for an older illegal store");
+    hold(line_of(base), 1'b0);
+    wait_idle();
+  endtask
+
+  // Resets
+
+  function automatic l2_transaction bogus(bit is_write, int key, int row);
+    l2_transaction response;
+    response = new;
+    response.injected = 1'b1;
+    response.is_write = is_write;
+    response.tag = {6'(key), 4'(row)};
+    response.data = random_line();
+    return response;
+  endfunction
+
+  task automatic test_resets();
+    tb_instruction probe;
+    tb_instruction victim;
+    tb_instruction fresh;
+    tb_instruction partial;
+    tb_instruction waiting_store;
+    tb_instruction anchor;
+    axi_transaction write;
+    axi_transaction read;
+    logic [31:0] value;
+    logic [47:0] base;
+    int taken_at;
+    int dropped_before;
+    int reset_start;
+    int reset_end;
+    int dispatched_during;
+    int attempts;
+    start();
+    wait_quiet();
+    early_store_rows = 1'b1;
+    st_valid_percent = 80;
+    ld_ready_percent = 80;
+    l2_latency_min = 100;
+    l2_latency_max = 400;
+
+    // LE-2, LE-3 and case 3, core reset
+    axi_background = 1'b1;
+    start_traffic(120, 4096);
+    wait_cycles(700);
+    rd_ready_low = 1'b1;
+    wr_ready_low = 1'b1;
+    ld_ready_low = 1'b1;
+    for (int wait_count = 0; wait_count < 400 && !(tou_tb.mx_ld_valid || tou_tb.l2_rd_req_valid || tou_tb.l2_wr_req_valid);
+         wait_count++)
+      @(posedge clk);
+    dropped_before = int'(reference_model.dropped);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    rd_ready_low = 1'b0;
+    wr_ready_low = 1'b0;
+    ld_ready_low = 1'b0;
+    check_status(32'h0000_0200, 32'h0000_0300);
+    core_reset_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+    check_status(32'h0000_0100, 32'h0000_0300);
+    if (core_valids_at_reset == 0)
+      fail("case 3: no valid output was held up when the core reset took hold");
+    wait_quiet();
+    wait_traffic();
+    wait_idle();
+    if (int'(reference_model.dropped) == dropped_before)
+      fail("LE-2: no L2 response arrived after the core reset, so none was dropped");
+    $display("LE-2: %0d late responses and acknowledgments dropped after the core reset",
+             int'(reference_model.dropped) - dropped_before);
+    check_counters();
+
+    // responses to rows not outstanding
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    base = 48'h30_0000;
+    partial = load(base, 64, 4);
+    waiting_store = store(base + 48'h1000, 64, 2);
+    hold(line_of(base + 128), 1'b1);
+    hold(line_of(base + 192), 1'b1);
+    hold(line_of(base + 48'h1000), 1'b1);
+    hold(line_of(base + 48'h1040), 1'b1);
+    enqueue(partial);
+    enqueue(waiting_store);
+    while (partial.answered < 2 || partial.requested < 4 || waiting_store.requested < 2)
+      @(posedge clk);
+    injected_reads.push_back(bogus(1'b0, partial.tag_high, 0));
+    injected_reads.push_back(bogus(1'b0, partial.tag_high ^ 1, 2));
+    injected_reads.push_back(bogus(1'b0, partial.tag_high, 7));
+    injected_reads.push_back(bogus(1'b0, waiting_store.tag_high, 0));
+    injected_acks.push_back(bogus(1'b1, partial.tag_high, 2));
+    injected_acks.push_back(bogus(1'b1, waiting_store.tag_high ^ 1, 1));
+    if (entries() < 32)
+      injected_acks.push_back(bogus(1'b1, 62, 0));
+    wait_cycles(20);
+    if (partial.complete_cycle >= 0 || waiting_store.complete_cycle >= 0)
+      fail("responses to rows that were not outstanding completed an access");
+    hold(line_of(base + 128), 1'b0);
+    hold(line_of(base + 192), 1'b0);
+    hold(line_of(base + 48'h1000), 1'b0);
+    hold(line_of(base + 48'h1040), 1'b0);
+    wait_idle();
+    check_counters();
+
+    // LE-2 with QUIET at 0
+    axi_write(REG_QUIET, 32'h0);
+    ld_ready_low = 1'b1;
+    st_valid_low = 1'b1;
+    enqueue(load(base + 48'h2000, 64, 3));
+    enqueue(store(base + 48'h3000, 64, 2));
+    enqueue(load(base + 48'h4000));
+    while (tou_tb.u_l2.outstanding() != 0 || live.size() < 3 || dispatch_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(30);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    probe = load(base + 48'h3000, 64, 2);
+    enqueue(probe);
+    enqueue(store(base + 48'h2000));
+    wait_cycles(3);
+    core_reset_request = 1'b0;
+    ld_ready_low = 1'b0;
+    st_valid_low = 1'b0;
+    wait_dispatched(probe);
+    if (probe.dispatch_cycle != core_release_cycle)
+      fail($sformatf("with QUIET at 0 a dispatch offered from the first cycle after the core reset (%0d) was taken in cycle %0d",
+                     core_release_cycle, probe.dispatch_cycle));
+    wait_idle();
+
+    // case 2
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    wait_cycles(3);
+    core_reset_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+    axi_write(REG_QUIET, QUIET_RESET);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    victim = load(base + 48'h5000);
+    hold(line_of(base + 48'h5000), 1'b1);
+    enqueue(victim);
+    wait_requested(victim);
+    taken_at = cycle;
+    wait_cycles(20);
+    dropped_before = int'(reference_model.dropped);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    wait_cycles(4);
+    core_reset_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+    for (int index = 0; index < entries(); index++)
+      enqueue(fence(4'b1111));
+    fresh = load(base + 48'h6000);
+    enqueue(fresh);
+    while (cycle < taken_at + 900)
+      @(posedge clk);
+    hold(line_of(base + 48'h5000), 1'b0);
+    wait_idle();
+    if (int'(reference_model.dropped) != dropped_before + 1)
+      fail("case 2: the late response was not the one response dropped");
+    if (fresh.dispatch_cycle < core_release_cycle + quiet_window)
+      fail("case 2: the new load was dispatched inside the quiet window");
+    attempts = 0;
+    for (int attempt = 0; attempt < 2 * entries() && fresh.tag_high != victim.tag_high; attempt++) begin
+      attempts++;
+      fresh = load(base + 48'h6000 + 48'(64 * (attempt + 1)));
+      enqueue(fresh);
+      wait_idle();
+    end
+    if (fresh.tag_high != victim.tag_high)
+      fail($sformatf("case 2: no new load took slot and generation %h of the load before the reset", victim.tag_high));
+    $display("case 2: the load before the reset and %s (%0d loads after the first) share L2 tag %h", fresh.describe(),
+             attempts, victim.tag_high << 4);
+    check_counters();
+
+    // LE-3 and case 3, register reset
+    axi_write(REG_QUIET, 32'h123);
+    l2_latency_min = 20;
+    l2_latency_max = 200;
+    start_traffic(150, 64, 6, 20, 1'b1);
+    wait_traffic();
+    wait_idle();
+
+    // The oldest access is held so that nothing is released near the reset edges, where the
+    // first counted event is not defined. The rest is dispatched and sent during the reset.
+    anchor = load(base + 48'h7000);
+    hold(line_of(base + 48'h7000), 1'b1);
+    enqueue(anchor);
+    wait_requested(anchor);
+    l2_hold_all = 1'b1;
+    dsp_valid_percent = 0;
+    for (int index = 0; index < 12; index++)
+      enqueue(index % 3 == 2 ? store(base + 48'h8000 + 48'(64 * index), 64, 2) : load(base + 48'h9000 + 48'(64 * index), 64, 2));
+    axi_background = 1'b0;
+    while (!tou_tb.u_axi.idle())
+      @(posedge clk);
+    bready_low = 1'b1;
+    rready_low = 1'b1;
+    write = axi_write_start(12'h030, 32'h5A5A_5A5A);
+    read = axi_read_start(REG_ID);
+    while (!(tou_tb.u_axi.write_addressed && tou_tb.u_axi.read_addressed))
+      @(posedge clk);
+    wait_cycles(8);
+    axi_reset_request = 1'b1;
+    while (!axi_in_reset)
+      @(posedge clk);
+    reset_start = cycle;
+    dsp_valid_percent = 100;
+    wait_cycles(12);
+    bready_low = 1'b0;
+    rready_low = 1'b0;
+    read = axi_read_start(REG_QUIET);
+    axi_reset_request = 1'b0;
+    while (axi_in_reset)
+      @(posedge clk);
+    reset_end = cycle;
+    if (axi_valids_at_reset == 0)
+      fail("case 3: neither s_axi_bvalid nor s_axi_rvalid was held up when the register reset took hold");
+    axi_wait(read);
+    axi_read(REG_CTRL, value);
+    check_counters();
+    dispatched_during = 0;
+    foreach (live[index])
+      if (live[index].dispatch_cycle >= reset_start && live[index].dispatch_cycle < reset_end)
+        dispatched_during++;
+    $display("case 3: %0d instructions dispatched while the register reset was asserted", dispatched_during);
+    if (dispatched_during == 0)
+      fail("case 3: the core took no instruction while the register reset was asserted");
+    l2_hold_all = 1'b0;
+    hold(line_of(base + 48'h7000), 1'b0);
+    wait_idle();
+  endtask
+
+  // Matrix unit contract
+
+  task automatic test_contract();
+    tb_instruction first_store;
+    tb_instruction dependent;
+    tb_instruction source;
+    tb_instruction tile_a;
+    tb_instruction tile_c;
+    tb_instruction other;
+    tb_instruction reload;
+    tb_instruction blocked;
+    tb_instruction free_load;
+    tb_instruction loads[$];
+    logic [47:0] base;
+    start();
+    wait_quiet();
+    l2_latency_min = 30;
+    l2_latency_max = 90;
+
+    // LE-4
+    for (int round = 0; round < 2; round++) begin
+      base = 48'h40_0000 + 48'(round * 48'h1_0000);
+      ld_ready_percent = round == 0 ? 100 : 50;
+      first_store = store(base, 64, round == 0 ? 4 : 16);
+      dependent = load(base, 64, round == 0 ? 4 : 16);
+      source = load(base + 48'h8000, 64, round == 0 ? 4 : 16);
+      first_store.wait_for_delivery.push_back(source);
+      enqueue(first_store);
+      enqueue(dependent);
+      enqueue(source);
+      wait_idle();
+      expect_order(dependent, {first_store}, "LE-4 load from B");
+      expect_order(source, nothing, "LE-4 load from A");
+    end
+
+    // case 4
+    for (int round = 0; round < 2; round++) begin
+      base = 48'h42_0000 + 48'(round * 48'h1_0000);
+      ld_ready_percent = round == 0 ? 100 : 60;
+      tile_a = load(base, 64, 16);
+      tile_c = store(base + 48'h4000, 64, 16);
+      tile_c.wait_for_delivery.push_back(tile_a);
+      other = load(base + 48'h8000, 64, 16);
+      reload = load(base + 48'h4000, 64, 16);
+      enqueue(tile_a);
+      enqueue(tile_c);
+      enqueue(other);
+      enqueue(reload);
+      wait_idle();
+      expect_order(other, nothing, "case 4 reload of C from another address");
+      expect_order(reload, {tile_c}, "case 4 load of the stored tile");
+    end
+
+    // per-load delivery
+    ld_ready_percent = 100;
+    base = 48'h44_0000;
+    first_store = store(base);
+    blocked = load(base, 64, 1);
+    free_load = load(base + 48'h1000, 64, 8);
+    hold(line_of(base), 1'b1);
+    enqueue(first_store);
+    enqueue(blocked);
+    enqueue(free_load);
+    while (free_load.delivered < 8) begin
+      @(posedge clk);
+      if (cycle > free_load.dispatch_cycle + 600 && free_load.dispatched)
+        fail("a load was held back behind an older load that waits");
+    end
+    if (blocked.delivered != 0)
+      fail("the blocked load delivered a row before its store completed");
+    hold(line_of(base), 1'b0);
+    wait_idle();
+
+    // stores fed by earlier loads
+    ld_ready_percent = 50;
+    st_valid_percent = 70;
+    early_store_rows = 1'b1;
+    start_traffic(240, 64, 6, 100);
+    wait_traffic();
+    wait_idle();
+  endtask
+
+  // Random traffic
+
+  task automatic test_random();
+    start();
+    wait_quiet();
+    early_store_rows = 1'b1;
+    dsp_valid_percent = 80;
+    st_valid_percent = 80;
+    ld_ready_percent = 70;
+    rd_ready_percent = 70;
+    wr_ready_percent = 70;
+    bready_percent = 60;
+    rready_percent = 60;
+    l2_latency_min = 2;
+    l2_latency_max = 150;
+    axi_background = 1'b1;
+    start_traffic(500, 48);
+    wait_traffic();
+    $display("random: back-pressure part dispatched by cycle %0d", cycle);
+
+    // full table
+    dsp_valid_percent = 100;
+    st_valid_percent = 100;
+    ld_ready_percent = 100;
+    rd_ready_percent = 100;
+    wr_ready_percent = 100;
+    l2_latency_min = 200;
+    l2_latency_max = 500;
+    start_traffic(100, 4096, 24);
+    wait_traffic();
+    wait_idle();
+    $display("random: long round trip part done by cycle %0d", cycle);
+
+    // stalls on every port
+    l2_latency_min = 2;
+    l2_latency_max = 60;
+    for (int round = 0; round < 12; round++) begin
+      rd_ready_low = chance(40);
+      wr_ready_low = chance(40);
+      ld_ready_low = chance(40);
+      st_valid_low = chance(40);
+      bready_low = chance(30);
+      rready_low = chance(30);
+      start_traffic(30, 48);
+      wait_cycles(random_range(20, 60));
+      rd_ready_low = 1'b0;
+      wr_ready_low = 1'b0;
+      ld_ready_low = 1'b0;
+      st_valid_low = 1'b0;
+      bready_low = 1'b0;
+      rready_low = 1'b0;
+      wait_traffic();
+      while (dispatch_queue.size() > 0)
+        @(posedge clk);
+    end
+    axi_background = 1'b0;
+    while (!tou_tb.u_axi.idle())
+      @(posedge clk);
+  endtask
+
+  // Workload
+
+  task automatic test_workload();
+    int round_trip;
+    int warm_up = 3000;
+    int window = 12000;
+    int rows_at_start = 0;
+    bit measuring = 1'b0;
+    int start_cycle;
+    int load_tiles = 0;
+    int store_tiles = 0;
+    realtime start_time;
+    tb_instruction instruction;
+    start();
+    wait_quiet();
+    round_trip = 350 * entries() / 24;
+    l2_latency_min = round_trip;
+    l2_latency_max = round_trip;
+    early_store_rows = 1'b1;
+
+    start_cycle = cycle;
+    while (cycle < start_cycle + warm_up + window) begin
+      while (dispatch_queue.size() >= 4)
+        @(posedge clk);
+      if (cycle >= start_cycle + warm_up && !measuring) begin
+        measuring = 1'b1;
+        rows_at_start = rows_moved;
+        start_time = $realtime;
+      end
+      // alternate tile loads and side-by-side tile stores
+      if ((load_tiles + store_tiles) % 2 == 0) begin
+        instruction = load(48'h100_0000 + 48'((load_tiles % 64) * 1024), 64, 16);
+        load_tiles++;
+      end else begin
+        instruction = store(48'h200_0000 + 48'(((store_tiles / 16) % 8) * 16384 + (store_tiles % 16) * 64), 1024, 16);
+        store_tiles++;
+      end
+      enqueue(instruction);
+    end
+    $display("FIGURE rows_per_kcycle %0d", (rows_moved - rows_at_start) * 1000 / (cycle - start_cycle - warm_up));
+    $display("FIGURE l2_latency_cycles %0d", round_trip);
+    $display("FIGURE entries %0d", entries());
+    $display("FIGURE window_start_ns %0d", int'(start_time));
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+  endtask
+
+  // Each case runs in its own process, which keeps each compiled process small.
+  initial begin
+    int unsigned value;
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    $display("test %s, seed %0d", test_name, seed);
+    if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "random",
+                            "workload"}))
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    #0;
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "fences") begin
+      test_fences();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "tiles") begin
+      test_tiles();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "illegal") begin
+      test_illegal();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "contract") begin
+      test_contract();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+endmodule
