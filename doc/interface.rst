@@ -374,7 +374,8 @@ a store at ``0x10000`` and a load at ``0x10400`` with the same stride are.
 and older stores (scope bit 1) that are still live when it is dispatched. A
 younger load (bit 2) or younger store (bit 3) is covered by *F*, and so is every
 younger fence. A covered instruction *B* is ordered after every instruction
-that *F* orders after itself. *F* itself adds no wait: it completes as soon as
+that *F* is ordered after, including those that *F* is ordered after through
+older fences. *F* itself adds no wait: it completes as soon as
 every instruction it waits for has completed.
 
 When *B* is ordered after *A*, no L2 request of *B* is presented before *A* has
@@ -398,11 +399,13 @@ cycle 4. For an ordered store *B*, ``l2_wr_req_valid`` carries its first row,
 with data, in cycle 6. The specification requires at most 5 and 7 cycles. The
 bounds are met when all of these hold:
 
-* the request channel's ready is high from cycle 3 on (load) or cycle 5 on
-  (store);
+* *B* was accepted on dispatch in cycle −3 or earlier;
+* the request channel's ready is high from cycle 0 on, so that no earlier
+  request of that channel is still waiting inside the unit;
 * *B* is the oldest entry of its kind that has rows left to request;
-* for a store, its row 0 is in the line buffer by cycle 2, and no read
-  response is written to bank 0 of the line buffer in cycle 3.
+* for a store, its row 0 was taken on ``mx_st`` in cycle −2 or earlier, and no
+  read response for a row whose number is a multiple of 4 is at the pins in
+  cycle 2 (it would take bank 0 in the cycle that *B*'s first read needs).
 
 The same bounds apply when *B* waits on *A* through a fence.
 
@@ -561,7 +564,7 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
      - ``FENCE_COUNT``
      - RW, clear
      - 0
-     - fences released
+     - fences (``dsp_op`` of 2) released
 
 ``QUIET`` must be at least the L2 port's longest response time, 1,000 cycles.
 It may be set to 0 only when no L2 request can be outstanding at a core reset.

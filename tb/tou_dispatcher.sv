@@ -65,7 +65,6 @@ module tou_dispatcher
         dsp_valid = 1'b1;
       end
     end
-    seen_dsp_valid = dsp_valid;
     if (dsp_valid && dsp_ready) begin
       seen_dispatch = dispatch_queue.pop_front();
       taken = 1'b1;

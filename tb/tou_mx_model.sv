@@ -8,7 +8,6 @@ module tou_mx_model
   input  logic         mx_st_ready,
   output logic         mx_st_valid,
   output logic [511:0] mx_st_data,
-  input  logic         mx_ld_valid,
   output logic         mx_ld_ready
 );
 
@@ -58,7 +57,6 @@ module tou_mx_model
         mx_st_valid = 1'b1;
       end
     end
-    seen_st_valid = mx_st_valid;
     if (mx_st_valid && mx_st_ready) begin
       seen_store_owner = offered;
       seen_store_row = offered_row;
@@ -71,15 +69,6 @@ module tou_mx_model
     // load rows
     mx_ld_ready = !ld_ready_low && chance(ld_ready_percent);
     seen_ld_ready = mx_ld_ready;
-  endtask
-
-  // Reset with the core
-  task automatic core_reset();
-    tb_instruction kept[$];
-    foreach (store_queue[index])
-      if (!store_queue[index].dispatched)
-        kept.push_back(store_queue[index]);
-    store_queue = kept;
   endtask
 
 endmodule

@@ -85,8 +85,8 @@ module tou_scoreboard
       if (victim.is_store() && !victim.illegal)
         for (int row = 0; row < victim.rows(); row++)
           dirty[row_line(victim.fields, row)] = 1'b1;
-      if (by_sequence.exists(victim.entry.serial))
-        by_sequence.delete(victim.entry.serial);
+      if (by_serial.exists(victim.entry.serial))
+        by_serial.delete(victim.entry.serial);
     end
     live = {};
     for (int key = 0; key < 64; key++)
@@ -102,7 +102,8 @@ module tou_scoreboard
     forget_outputs();
   endfunction
 
-  // Lines that dropped stores may have written are known again once the L2 has acknowledged every old write.
+  // Lines that dropped stores may have written are taken from the L2 once it has
+  // acknowledged every write from before the reset.
   function automatic void resync();
     line_address_t line;
     if (dirty.size() == 0 || tou_tb.u_l2.outstanding_before(core_epoch) != 0)
@@ -122,12 +123,12 @@ module tou_scoreboard
     note({"dispatch ", instruction.describe()});
     instruction.entry = reference_model.dispatch(instruction.fields, instruction.store_rows);
     if (reference_model.model_error != "")
-      fail({"reference_model model: ", reference_model.model_error});
+      fail({"reference model: ", reference_model.model_error});
     instruction.illegal = instruction.entry.illegal;
     foreach (live[index])
       if (live[index].fields.tag == instruction.fields.tag)
         fail($sformatf("bench reused tag %02h while it is live", instruction.fields.tag));
-    by_sequence[instruction.entry.serial] = instruction;
+    by_serial[instruction.entry.serial] = instruction;
     live.push_back(instruction);
     if (instruction.is_store())
       stores_owing.push_back(instruction);
@@ -445,7 +446,7 @@ module tou_scoreboard
         if (mx_ld_data != owner.answer_data[row])
           fail($sformatf("%s: row %0d data differs from the L2 response", owner.describe(), row));
         if (!reference_model.load_row_matches(owner.entry, row, mx_ld_data))
-          fail($sformatf("%s: row %0d data (line %h) differs from the reference_model memory", owner.describe(), row,
+          fail($sformatf("%s: row %0d data (line %h) differs from the reference memory", owner.describe(), row,
                          row_line(owner.fields, row)));
         for (int earlier = 0; earlier < row; earlier++)
           if (row_line(owner.fields, earlier) == row_line(owner.fields, row) &&
@@ -489,8 +490,8 @@ module tou_scoreboard
     oldest.release_cycle = cycle;
     if (oldest.tag_high >= 0 && tag_owner[oldest.tag_high] == oldest)
       tag_owner[oldest.tag_high] = null;
-    if (by_sequence.exists(oldest.entry.serial))
-      by_sequence.delete(oldest.entry.serial);
+    if (by_serial.exists(oldest.entry.serial))
+      by_serial.delete(oldest.entry.serial);
     last_progress = cycle;
   endfunction
 

@@ -151,7 +151,6 @@ module tou_tb;
     .mx_st_ready (mx_st_ready),
     .mx_st_valid (mx_st_valid),
     .mx_st_data  (mx_st_data),
-    .mx_ld_valid (mx_ld_valid),
     .mx_ld_ready (mx_ld_ready)
   );
 
@@ -244,8 +243,6 @@ module tou_tb;
     // core reset synchronizer
     core_pin_2 = core_pin_1;
     core_pin_1 = rst_n;
-    if (!core_in_reset && !core_pin_2)
-      core_reset_cycle = cycle;
     if (core_in_reset && core_pin_2) begin
       core_release_cycle = cycle;
       quiet_window = int'(reference_model.quiet[15:0]);
@@ -258,8 +255,6 @@ module tou_tb;
       axi_sync_2 = axi_sync_1;
       axi_sync_1 = axi_rst_n;
     end
-    if (axi_in_reset && axi_sync_2)
-      axi_release_cycle = cycle;
     axi_in_reset = !axi_sync_2;
     if (axi_in_reset) begin
       reference_model.register_reset();

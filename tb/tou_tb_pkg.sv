@@ -181,7 +181,7 @@ package tou_tb_pkg;
 
   // Live instructions, oldest first
   tb_instruction live[$];
-  tb_instruction by_sequence[int];
+  tb_instruction by_serial[int];
   tb_instruction tag_owner[64];
 
   // Stimulus settings
@@ -212,9 +212,7 @@ package tou_tb_pkg;
   bit core_in_reset = 1;
   bit axi_in_reset = 1;
   int core_epoch = 0;
-  int core_reset_cycle = -1;
   int core_release_cycle = -1;
-  int axi_release_cycle = -1;
   bit checking = 0;
   bit axi_background = 0;
   int quiet_window = 0;
@@ -232,10 +230,8 @@ package tou_tb_pkg;
 
   // Transfers of the current cycle
   tb_instruction seen_dispatch;
-  bit seen_dsp_valid;
   tb_instruction seen_store_owner;
   int seen_store_row;
-  bit seen_st_valid;
   bit seen_ld_ready;
   bit seen_rd_ready;
   bit seen_wr_ready;
@@ -418,8 +414,8 @@ package tou_tb_pkg;
   endfunction
 
   function automatic tb_instruction instruction_of(int serial);
-    if (by_sequence.exists(serial))
-      return by_sequence[serial];
+    if (by_serial.exists(serial))
+      return by_serial[serial];
     return null;
   endfunction
 

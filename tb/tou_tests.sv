@@ -148,14 +148,19 @@ module tou_tests
     end
   endtask
 
+  function automatic string latency_summary(int kind);
+    if (latency_checked[kind] == 0)
+      return $sformatf("none checked, %0d skipped", latency_skipped[kind]);
+    return $sformatf("%0d checked at %0d to %0d cycles, %0d skipped", latency_checked[kind], latency_min[kind],
+                     latency_max[kind], latency_skipped[kind]);
+  endfunction
+
   task automatic finish_run();
     wait_idle();
     wait_cycles(8);
     check_counters();
     check_status(32'h0);
-    $display("LATENCY loads checked %0d (skipped %0d) cycles %0d to %0d; stores checked %0d (skipped %0d) cycles %0d to %0d",
-             latency_checked[LOAD], latency_skipped[LOAD], latency_min[LOAD], latency_max[LOAD],
-             latency_checked[STORE], latency_skipped[STORE], latency_min[STORE], latency_max[STORE]);
+    $display("LATENCY loads: %s; stores: %s", latency_summary(LOAD), latency_summary(STORE));
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -171,7 +176,7 @@ module tou_tests
   function automatic void expect_order(tb_instruction waiter, tb_instruction predecessors[$], string name);
     bit listed;
     if (waiter.entry.ordered_after.size() != predecessors.size())
-      fail($sformatf("%s: reference_model orders %s after %0d instructions, expected %0d", name, waiter.describe(),
+      fail($sformatf("%s: the reference orders %s after %0d instructions, expected %0d", name, waiter.describe(),
                      waiter.entry.ordered_after.size(), predecessors.size()));
     foreach (predecessors[index]) begin
       listed = 1'b0;
@@ -179,7 +184,7 @@ module tou_tests
         if (waiter.entry.ordered_after[member] == predecessors[index].entry.serial)
           listed = 1'b1;
       if (!listed)
-        fail($sformatf("%s: reference_model does not order %s after %s", name, waiter.describe(),
+        fail($sformatf("%s: the reference does not order %s after %s", name, waiter.describe(),
                        predecessors[index].describe()));
     end
   endfunction
@@ -420,7 +425,7 @@ module tou_tests
 
   // Latency
 
-  task automatic run_chain(tb_instruction chain[$], string name);
+  task automatic run_chain(tb_instruction chain[$]);
     tb_instruction first;
     first = chain[0];
     for (int row = 0; row < first.rows(); row++)
@@ -438,8 +443,6 @@ module tou_tests
     tb_instruction chain[$];
     logic [47:0] x;
     logic [47:0] y;
-    int loads_before;
-    int stores_before;
     start();
     wait_quiet();
     l2_latency_min = 20;
@@ -448,45 +451,45 @@ module tou_tests
     y = 48'h5_8000;
 
     chain = {store(x), load(x)};
-    run_chain(chain, "store then load");
+    run_chain(chain);
     expect_latency(chain[1], 4, "store then load of its line");
 
     chain = {load(x + 64), store(x + 64)};
-    run_chain(chain, "load then store");
+    run_chain(chain);
     expect_latency(chain[1], 6, "load then store to its line");
 
     chain = {store(x + 128), store(x + 128)};
-    run_chain(chain, "store then store");
+    run_chain(chain);
     expect_latency(chain[1], 6, "store then store to its line");
 
     // OP-1
     chain = {store(x + 192), fence(4'b0110), load(y)};
-    run_chain(chain, "OP-1 load");
+    run_chain(chain);
     expect_latency(chain[2], 4, "OP-1 store, fence (older stores, younger loads), load");
 
     chain = {store(x + 256), fence(4'b1010), store(y + 64)};
-    run_chain(chain, "OP-1 store");
+    run_chain(chain);
     expect_latency(chain[2], 6, "OP-1 store, fence (older stores, younger stores), store");
 
     chain = {load(x + 320), fence(4'b1001), store(y + 128)};
-    run_chain(chain, "OP-1 load then store");
+    run_chain(chain);
     expect_latency(chain[2], 6, "OP-1 load, fence (older loads, younger stores), store");
 
     chain = {store(x + 384), fence(4'b1110), fence(4'b0101), load(y + 192)};
-    run_chain(chain, "OP-1 two fences");
+    run_chain(chain);
     expect_latency(chain[3], 4, "OP-1 store, two fences, load");
 
     chain = {store(x + 1024, 64, 16), load(x + 1024, 64, 16)};
-    run_chain(chain, "tiles");
+    run_chain(chain);
     expect_latency(chain[1], 4, "16-row store then 16-row load of the tile");
 
     chain = {store(x + 4096, 64, 16), fence(4'b1110), store(y + 4096, 64, 16)};
-    run_chain(chain, "OP-1 tiles");
+    run_chain(chain);
     expect_latency(chain[2], 6, "OP-1 16-row store, fence, 16-row store");
 
     // same-line chain
     chain = {store(x + 8192), load(x + 8192), store(x + 8192), load(x + 8192), store(x + 8192)};
-    run_chain(chain, "chain");
+    run_chain(chain);
     for (int index = 1; index < chain.size(); index++)
       expect_latency(chain[index], chain[index].is_store() ? 6 : 4, $sformatf("chain link %0d", index));
 
@@ -963,6 +966,33 @@ module tou_tests
       fail($sformatf("case 2: no new load took slot and generation %h of the load before the reset", victim.tag_high));
     $display("case 2: the load before the reset and %s (%0d loads after the first) share L2 tag %h", fresh.describe(),
              attempts, victim.tag_high << 4);
+    check_counters();
+
+    // case 2, two core resets within one round trip
+    victim = load(base + 48'h5400);
+    hold(line_of(base + 48'h5400), 1'b1);
+    enqueue(victim);
+    wait_requested(victim);
+    taken_at = cycle;
+    dropped_before = int'(reference_model.dropped);
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(round == 0 ? 20 : 200);
+      core_reset_request = 1'b1;
+      while (!core_in_reset)
+        @(posedge clk);
+      wait_cycles(4);
+      core_reset_request = 1'b0;
+      while (core_in_reset)
+        @(posedge clk);
+    end
+    fresh = load(base + 48'h5440);
+    enqueue(fresh);
+    while (cycle < taken_at + 950)
+      @(posedge clk);
+    hold(line_of(base + 48'h5400), 1'b0);
+    wait_idle();
+    if (int'(reference_model.dropped) != dropped_before + 1)
+      fail("case 2: the response from before two resets was not the one response dropped");
     check_counters();
 
     // LE-3 and case 3, register reset
