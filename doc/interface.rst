@@ -62,9 +62,10 @@ again. Such late arrivals are dropped and counted in ``STALE_COUNT``. L2
 responses that arrive while the core reset is asserted are ignored and not
 counted.
 
-The matrix issue queue and the matrix unit must be reset with ``rst_n``,
-because a store row offered after a core reset would otherwise fill the slot of
-a store dispatched after the reset.
+The matrix issue queue and the matrix unit must be reset with ``rst_n``. Rows
+of stores dispatched before the reset are not offered after it, because such a
+row would fill the slot of a store dispatched after the reset, and no rows are
+delivered for loads dispatched before it.
 
 A register reset alone returns every configuration register to its reset value
 and clears every counter, while the core goes on with its traffic. A register
@@ -500,7 +501,10 @@ the whole row as the matrix unit sent it.
 
 The unit never has a write and another request to the same line outstanding
 at once, except for the rows of one store. Loads to one line can be
-outstanding together.
+outstanding together. This holds across a core reset only while ``QUIET`` is at
+least the L2 port's longest response time. The generation bit does not make a
+shorter ``QUIET`` safe, because a slot that is allocated twice within the
+response time has its old generation again.
 
 
 Registers

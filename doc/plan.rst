@@ -186,6 +186,10 @@ The only stalls are the ready inputs of the two request channels,
 ``mx_st_ready``, ``mx_ld_ready``, a full table (``dsp_ready`` low) and the bank
 arbiter. The only bypass is the masking of columns whose completion is
 registered, which applies both to readiness and to the set rule at allocation.
+The set rule ignores such an entry in the fence rows that the new entry copies
+too, so a set and a clear of one matrix bit never fall in the same cycle. A
+drain or delivery read that loses its bank to a higher-priority requester holds
+its picker, and no younger entry is picked ahead of it.
 
 
 Ordering
