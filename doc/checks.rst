@@ -1,0 +1,301 @@
+Balmhorn-TOU project checks
+===========================
+
+The sign-off command does not simulate the scan chains, does not look for
+unknown values at the ports, and does not count threshold voltage flavours. We
+cover these with three short checks of our own, each driven from
+``tests/checks.mk``. Every check prints one result line, starting with
+``XPROP``, ``SCAN`` or ``VT`` followed by ``PASS`` or ``FAIL``, and its make
+target fails unless the ``PASS`` line is there. A missing netlist, database or
+chain description, a compile error, an unparsed line and a simulation that
+runs past five minutes all end in a failure.
+
+Simulations use Icarus Verilog (``iverilog -g2012``). Netlists use the kit's
+Verilog cell models from ``platforms/asap7/verilog/stdcell`` in the flow
+directory, which exist for the RVT cells only. The make rules therefore write
+three run-time copies into ``build/checks/cells``, one per flavour, renaming
+``_ASAP7_75t_R`` to ``_L`` or ``_SL``. The clock gate ``ICGx1_ASAP7_75t_L``
+that the RTL instantiates comes from the same copies. In all three copies the
+flop and latch outputs get a 10 ps delay. In a zero-delay run, a flop behind
+a clock gate or a clock buffer then samples the old value of a flop on the
+bare clock whatever order the simulator takes the events of one time step in.
+The placed netlist also passed the scan shift without the delay, but the
+routed one has a clock tree. The line buffer macros use the project's model
+``model/fakeram7_64x256.sv``.
+
+
+Four-state simulation
+---------------------
+
+The bench ``tests/xprop/tou_xprop_tb.sv`` drives every input of ``tou`` to a
+known value from time 0, including the scan inputs, which stay at 0.
+``axi_clk_phase`` toggles at every falling edge of ``clk``, so it is high in
+every other cycle from the start and through both resets. The sequence is:
+
+1. Both reset pins low for 8 cycles, then released together. Judging starts
+   with the release.
+2. An AXI write of 16 to ``QUIET`` and an AXI read of ``ID``.
+3. A core reset alone for 4 cycles, so that the quiet window is 16 cycles.
+4. A two-row load, a two-row store with its rows from the matrix unit side, a
+   fence of scope ``0xf`` and a one-row load of the stored line. The bench
+   answers every L2 read and write 8 cycles after it is taken and waits for
+   the four release reports.
+5. An AXI read of ``LOAD_COUNT``, a register reset alone for 6 cycles, and an
+   AXI read of ``ID`` straight after it.
+
+At every falling edge from the release of the resets on, the judged outputs
+must be 0 or 1. The run also fails if any of the expected transfers did not
+happen (4 dispatches, 2 store rows, 3 load rows, 3 L2 reads with responses,
+2 L2 writes with acknowledgments, 4 release reports, 1 AXI write and 3 AXI
+reads), or if an assertion in the RTL fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Judged
+     - Outputs
+   * - every cycle
+     - ``dsp_ready``, ``dsp_done_valid``, ``dsp_done_error``,
+       ``mx_st_ready``, ``mx_ld_valid``, ``mx_ld_last``,
+       ``l2_rd_req_valid``, ``l2_wr_req_valid``, ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
+       ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``
+   * - while ``dsp_done_valid`` is high
+     - ``dsp_done_tag``
+   * - while ``mx_ld_valid`` is high
+     - ``mx_ld_data``, ``mx_ld_tag``, ``mx_ld_row``
+   * - while ``l2_rd_req_valid`` is high
+     - ``l2_rd_req_addr``, ``l2_rd_req_tag``
+   * - while ``l2_wr_req_valid`` is high
+     - ``l2_wr_req_addr``, ``l2_wr_req_tag``, ``l2_wr_req_be``,
+       ``l2_wr_req_data``
+   * - while ``s_axi_rvalid`` is high
+     - ``s_axi_rdata``
+   * - never
+     - ``scan_out``, which has no function with ``scan_en`` low and in the
+       netlists comes from the last flop of a chain, which may have no reset
+
+``mx_ld_row`` travels with the data like the tag, and its register has no
+reset.
+``dsp_done_error`` and ``mx_ld_last`` are reset, so we judge them in every
+cycle.
+
+
+Scan shift simulation
+---------------------
+
+The flow stitches the scan flops into 16 chains after global placement and
+writes their order to ``scan_chains.txt`` beside its results. Placement leaves
+no Verilog netlist, so ``tests/scan/write_netlist.tcl`` writes one from
+``3_place.odb`` with ``write_verilog`` into ``build/checks/scan``. Before the
+simulation, ``tests/scan/scan_chains.py`` reads the chain description, checks
+that it lists every flop of the netlist exactly once, and passes the 16 chain
+lengths to the bench.
+
+The bench ``tests/scan/tou_scan_tb.sv`` holds ``scan_mode`` and ``scan_en``
+high and both reset pins inactive, and shifts at 100 MHz. All 16 chains shift
+together. Each ``scan_in`` bit gets the stream below, where *L* is the longest
+chain and the markers of chain *c* sit at offsets *c*, *c* + 9, *c* + 19,
+*c* + 30, *c* + 42 and *c* + 55 of each window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Part
+     - Shifts
+     - Content
+   * - fill
+     - *L* + 8
+     - zeros
+   * - walking ones
+     - 96
+     - ones at the markers, zeros elsewhere
+   * - fill
+     - *L* + 8
+     - ones
+   * - walking zeros
+     - 96
+     - zeros at the markers, ones elsewhere
+   * - flush
+     - *L* + 8
+     - ones
+
+Every ``SDFH`` stage inverts, so a chain of *N* flops must deliver each bit *N*
+shifts later, complemented when *N* is odd. The bench measures the distance
+from the first marker in to the first change at ``scan_out`` and reports it
+for each chain. A chain passes when that distance equals its described length
+and every bit from shift *N* to the end is known and as expected. Because each
+chain has its markers in its own place, two chains that are crossed over
+would fail too.
+
+
+Vt mix
+------
+
+``tests/vt_mix.tcl`` runs in ``openroad`` on a database and counts the
+standard cells by the flavour suffix of their master (``_SL``, ``_L``,
+``_R``). Macros (class ``BLOCK``), fill and decap cells (``CORE SPACER``) and
+tap cells (``CORE WELLTAP``) are left out. It reports the count and area share
+of each flavour and fails when SLVT cells are more than 35 % of the counted
+cells, which is the specification's limit. A cell of any other class, or one
+without a flavour suffix, also fails the check. The same script reads a DEF
+with the kit's LEFs, which is how the hand-written failing case is read.
+
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Runs
+   * - ``check-xprop``
+     - four-state simulation of the RTL in ``design.json``
+   * - ``check-xprop-synth``
+     - the same on ``1_2_yosys.v``
+   * - ``check-xprop-place``
+     - the same on the netlist written from ``3_place.odb``
+   * - ``check-xprop-final``
+     - the same on ``6_final.v``
+   * - ``check-scan``
+     - scan shift simulation of the netlist written from ``3_place.odb``
+   * - ``check-scan-final``
+     - the same on ``6_final.v``
+   * - ``check-vt``
+     - Vt mix of ``3_place.odb``
+   * - ``check-vt-final``
+     - Vt mix of ``6_final.odb``
+   * - ``checks``
+     - ``check-xprop``, ``check-xprop-synth``, ``check-xprop-place``,
+       ``check-scan`` and ``check-vt``
+   * - ``checks-fail``
+     - the three failing-input demonstrations below
+
+The flow results are read from ``build/flow/results/asap7/tou/base``
+(``TOU_RESULTS``). Simulations run on one thread and ``openroad`` on two.
+
+
+Failing inputs
+--------------
+
+Each check was seen to fail on a bad input, and the ``checks-fail`` target
+repeat this. Each of them passes only when its check fails for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``check-xprop-fails``
+     - the RTL with the reset of ``config_accept`` (``CTRL.ACCEPT``) deleted
+       from ``tou_axi_regs.sv`` by ``sed``, in ``build/checks/xprop/broken``
+     - ``dsp_ready`` unknown from cycle 43, when the quiet window ends, and
+       ``l2_rd_req_valid`` from cycle 48. No instruction is dispatched.
+   * - ``check-scan-fails``
+     - the placed netlist with the ``SI`` pin of flop 300 of chain 5 tied low
+       by ``tests/scan/cut_chain.py``
+     - chain 5 never shows a marker (``first marker out after -1 shifts``),
+       873 of 1,738 bits wrong. The other 15 chains pass.
+   * - ``check-vt-fails``
+     - ``tests/cases/vt_over_limit.def``, written by hand: 4 SLVT, 3 LVT and
+       2 RVT cells, a tap, a filler and a decap
+     - ``VT FAIL: SLVT on 4 of 9 cells (44.4 %)``, which also shows that the
+       tap, filler and decap were left out
+
+
+Results
+-------
+
+The checks ran on two runs of the flow, each from the RTL as it stood then. In the
+later run, B, the
+``1_2_yosys.v`` has 12,168 flops in 66,405 cells, and ``3_place.odb`` is
+the default input of the placed checks. The earlier run, A, has 12,049 flops
+in 65,208 cells. Its detailed placement was stopped, so its
+placed checks ran on ``3_4_place_resized.odb``, which is scan-stitched and
+resized and has the connections that ``3_place.odb`` would have had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 44
+
+   * - Check
+     - Input
+     - Result
+     - Figures
+   * - four-state
+     - RTL
+     - pass
+     - 120 cycles judged, all expected transfers seen
+   * - four-state
+     - B, ``1_2_yosys.v``
+     - pass
+     - 110 cycles judged, all expected transfers seen
+   * - four-state
+     - B, netlist of ``3_place.odb``
+     - pass
+     - 110 cycles judged, all expected transfers seen
+   * - scan shift
+     - B, netlist of ``3_place.odb``
+     - pass
+     - 16 chains, 12,168 flops, 8 chains of 761 and 8 of 760, each
+       delivering after exactly its length, 2,499 shifts
+   * - Vt mix
+     - B, ``3_place.odb``
+     - pass
+     - SLVT 4,576 of 71,868 cells (6.4 %, 5.1 % of cell area), LVT 33.0 %
+       (51.9 %), RVT 60.6 % (43.0 %)
+   * - four-state
+     - A, ``1_2_yosys.v``
+     - fail
+     - ``mx_st_ready`` unknown from cycle 47, six more outputs after it
+   * - four-state
+     - A, netlist of ``3_4_place_resized.odb``
+     - fail
+     - as A's ``1_2_yosys.v``
+   * - scan shift
+     - A, netlist of ``3_4_place_resized.odb``
+     - pass
+     - 16 chains, 12,049 flops, 753 and 754 long
+   * - Vt mix
+     - A, ``3_4_place_resized.odb``
+     - pass
+     - SLVT 4,396 of 71,611 cells (6.1 %)
+
+The ``checks`` target took 3.5 minutes on run B: about 5 s for the RTL, 25 s
+for each netlist, 2.5 minutes for the scan shift with its compile, and a few
+seconds for the Vt count. ``checks-fail`` took 2.5 minutes.
+
+Unknowns in run A
+^^^^^^^^^^^^^^^^^
+
+We traced the first unknown back through the cells. ``mx_st_ready`` comes from
+``store_ready_q``, whose D input is unknown because of bit 0 of the store row
+register (``u_line_buffer.store_row``), which has no reset. Logically the
+value does not matter, since no store row is held at that time, but the
+mapped logic joins the bit with its own complement in one ``OA211x2``:
+
+::
+
+  _057703_ = x <- OA211x2 A1=_057306_:x A2=_057308_:x B=1 C=1
+    _057306_ = x <- OA211x2 A1=1 A2=1 B=1 C=store_bank_next[0]:x
+    _057308_ = x <- AOI221x1 A1=1 A2=0 B1=0 B2=1 C=store_bank_next[0]:x
+
+An OR of a bit and its complement is 1 in silicon but X in a four-state
+simulation. With only that flop started at 0, both of run A's netlists pass.
+Run B maps the same register differently and passes as it stands, so the
+result depends on how synthesis maps this cone. A reset on the store row
+register would remove that dependence.
+
+
+Not run
+-------
+
+There is no routed database yet, so ``check-xprop-final``,
+``check-scan-final`` and ``check-vt-final`` have not run. The scan shift has
+therefore not been run with the clock tree and the hold buffers in the chains.

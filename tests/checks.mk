@@ -1,0 +1,163 @@
+# Project checks: four-state simulation, scan shift simulation and Vt mix
+
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+CHECKS         = build/checks
+TOU_RESULTS   ?= $(or $(RESULTS),build/flow/results/asap7/tou/base)
+SYNTH_NETLIST ?= $(TOU_RESULTS)/1_2_yosys.v
+PLACED_ODB    ?= $(TOU_RESULTS)/3_place.odb
+SCAN_CHAINS   ?= $(TOU_RESULTS)/scan_chains.txt
+FINAL_ODB     ?= $(TOU_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(TOU_RESULTS)/6_final.v
+
+SIM_TIMEOUT    = timeout 300
+OPENROAD_CHECK = openroad -no_init -exit -threads 2
+
+.PHONY: checks checks-fail
+checks: check-xprop check-xprop-synth check-xprop-place check-scan check-vt
+checks-fail: check-xprop-fails check-scan-fails check-vt-fails
+
+# Cell models
+# The kit has Verilog models for its RVT cells only, so the LVT and SLVT
+# flavours are renamed copies, without the UDPs that the RVT copy already
+# defines. Flop and latch outputs get a 10 ps delay, so that a flop behind a
+# clock gate or buffer samples the old value of a flop on the bare clock
+# whatever order the simulator takes the events of one time step in.
+STDCELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS  = $(addprefix $(STDCELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS = $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+OUTPUT_DELAY = s/^\(\s*buf\) (\(QN\?\), int_fwire_IQ/\1 \#0.01 (\2, int_fwire_IQ/
+
+$(CHECKS)/cells/asap7_R.v: $(KIT_MODELS)
+	mkdir -p $(@D)
+	sed -e '$(OUTPUT_DELAY)' $(KIT_MODELS) > $@
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_MODELS)
+	mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e '$(OUTPUT_DELAY)' $(KIT_MODELS) > $@
+
+# Four-state simulation
+# $(1) run name, $(2) design files. The log ends with the bench's result
+# line, or with a FAIL line of its own when the bench cannot run.
+XPROP_BENCH = tests/xprop/tou_xprop_tb.sv
+MACRO_MODEL = model/fakeram7_64x256.sv
+
+define xprop_sim
+	mkdir -p $(CHECKS)/xprop
+	rm -f $(CHECKS)/xprop/$(1).vvp $(CHECKS)/xprop/$(1).log
+	@if iverilog -g2012 -s tou_xprop_tb -o $(CHECKS)/xprop/$(1).vvp \
+	     $(XPROP_BENCH) $(2) $(MACRO_MODEL) $(CELL_MODELS) 2> $(CHECKS)/xprop/$(1).compile.log; then \
+	  $(SIM_TIMEOUT) vvp -n $(CHECKS)/xprop/$(1).vvp > $(CHECKS)/xprop/$(1).log 2>&1; \
+	  status=$$?; [ $$status = 0 ] || echo "XPROP FAIL: $(1) simulation ended with status $$status" >> $(CHECKS)/xprop/$(1).log; \
+	else \
+	  grep -v 'sorry: ifnone' $(CHECKS)/xprop/$(1).compile.log > $(CHECKS)/xprop/$(1).log; \
+	  echo "XPROP FAIL: $(1) does not compile" >> $(CHECKS)/xprop/$(1).log; \
+	fi
+	@tail -n 30 $(CHECKS)/xprop/$(1).log
+endef
+
+# A failed assertion in the RTL also fails the run.
+xprop_passed = grep -q '^XPROP PASS' $(CHECKS)/xprop/$(1).log && ! grep -q '^XPROP FAIL\|^ERROR' $(CHECKS)/xprop/$(1).log
+
+.PHONY: check-xprop check-xprop-synth check-xprop-place check-xprop-final check-xprop-fails
+check-xprop: $(CELL_MODELS)
+	$(call xprop_sim,rtl,$(RTL_FILES))
+	$(call xprop_passed,rtl)
+
+check-xprop-synth: $(CELL_MODELS)
+	test -f $(SYNTH_NETLIST) || { echo "XPROP FAIL: no netlist $(SYNTH_NETLIST)"; exit 1; }
+	$(call xprop_sim,synth,$(SYNTH_NETLIST))
+	$(call xprop_passed,synth)
+
+check-xprop-place: $(CHECKS)/scan/3_place.v $(CELL_MODELS)
+	$(call xprop_sim,place,$(CHECKS)/scan/3_place.v)
+	$(call xprop_passed,place)
+
+check-xprop-final: $(CELL_MODELS)
+	test -f $(FINAL_NETLIST) || { echo "XPROP FAIL: no netlist $(FINAL_NETLIST)"; exit 1; }
+	$(call xprop_sim,final,$(FINAL_NETLIST))
+	$(call xprop_passed,final)
+
+# The RTL with the reset of CTRL.ACCEPT taken out must fail on dsp_ready.
+BROKEN_REGS = $(CHECKS)/xprop/broken/tou_axi_regs.sv
+
+check-xprop-fails: $(CELL_MODELS)
+	mkdir -p $(dir $(BROKEN_REGS))
+	sed '/config_accept <= 1.b1;/d' rtl/tou_axi_regs.sv > $(BROKEN_REGS)
+	! cmp -s rtl/tou_axi_regs.sv $(BROKEN_REGS)
+	$(call xprop_sim,broken,$(patsubst rtl/tou_axi_regs.sv,$(BROKEN_REGS),$(RTL_FILES)))
+	grep -q '^XPROP FAIL: .* outputs unknown' $(CHECKS)/xprop/broken.log
+	grep -q '^unknown dsp_ready' $(CHECKS)/xprop/broken.log
+	@echo "check-xprop-fails: the bench fails the RTL without the CTRL.ACCEPT reset, as it must"
+
+# Scan shift simulation
+# The flow leaves no netlist of the placed design, so we write one, afresh on
+# every run because PLACED_ODB may name another database. Chain lengths come
+# from the flow's chain description.
+SCAN_BENCH = tests/scan/tou_scan_tb.sv
+
+.PHONY: $(CHECKS)/scan/3_place.v
+$(CHECKS)/scan/3_place.v:
+	test -f $(PLACED_ODB) || { echo "SCAN FAIL: no database $(PLACED_ODB)"; exit 1; }
+	mkdir -p $(@D)
+	TOU_ODB=$(PLACED_ODB) TOU_NETLIST=$@ $(OPENROAD_CHECK) tests/scan/write_netlist.tcl
+
+# $(1) run name, $(2) netlist
+define scan_sim
+	mkdir -p $(CHECKS)/scan
+	rm -f $(CHECKS)/scan/$(1).vvp $(CHECKS)/scan/$(1).log
+	python3 tests/scan/scan_chains.py $(SCAN_CHAINS) $(2) $(CHECKS)/scan/$(1).args > $(CHECKS)/scan/$(1).log \
+	  || { cat $(CHECKS)/scan/$(1).log; exit 1; }
+	@if iverilog -g2012 -s tou_scan_tb -o $(CHECKS)/scan/$(1).vvp \
+	     $(SCAN_BENCH) $(2) $(MACRO_MODEL) $(CELL_MODELS) 2> $(CHECKS)/scan/$(1).compile.log; then \
+	  $(SIM_TIMEOUT) vvp -n $(CHECKS)/scan/$(1).vvp $$(cat $(CHECKS)/scan/$(1).args) >> $(CHECKS)/scan/$(1).log 2>&1; \
+	  status=$$?; [ $$status = 0 ] || echo "SCAN FAIL: $(1) simulation ended with status $$status" >> $(CHECKS)/scan/$(1).log; \
+	else \
+	  grep -v 'sorry: ifnone' $(CHECKS)/scan/$(1).compile.log >> $(CHECKS)/scan/$(1).log; \
+	  echo "SCAN FAIL: $(1) does not compile" >> $(CHECKS)/scan/$(1).log; \
+	fi
+	@tail -n 20 $(CHECKS)/scan/$(1).log
+endef
+
+scan_passed = grep -q '^SCAN PASS' $(CHECKS)/scan/$(1).log && ! grep -q '^SCAN FAIL' $(CHECKS)/scan/$(1).log
+
+.PHONY: check-scan check-scan-final check-scan-fails
+check-scan: $(CHECKS)/scan/3_place.v $(CELL_MODELS)
+	$(call scan_sim,place,$(CHECKS)/scan/3_place.v)
+	$(call scan_passed,place)
+
+check-scan-final: $(CELL_MODELS)
+	test -f $(FINAL_NETLIST) || { echo "SCAN FAIL: no netlist $(FINAL_NETLIST)"; exit 1; }
+	$(call scan_sim,final,$(FINAL_NETLIST))
+	$(call scan_passed,final)
+
+# The placed netlist with flop 300 of chain 5 cut off from its predecessor must fail.
+check-scan-fails: $(CHECKS)/scan/3_place.v $(CELL_MODELS)
+	python3 tests/scan/cut_chain.py $(CHECKS)/scan/3_place.v $(SCAN_CHAINS) 5 300 $(CHECKS)/scan/cut.v
+	$(call scan_sim,cut,$(CHECKS)/scan/cut.v)
+	grep -q '^SCAN FAIL: 1 of 16 chains' $(CHECKS)/scan/cut.log
+	grep -q '^chain  5: .* first marker out after -1 shifts' $(CHECKS)/scan/cut.log
+	@echo "check-scan-fails: the bench fails the netlist with chain 5 cut, as it must"
+
+# Vt mix
+VT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+.PHONY: check-vt check-vt-final check-vt-fails
+check-vt:
+	test -f $(PLACED_ODB) || { echo "VT FAIL: no database $(PLACED_ODB)"; exit 1; }
+	TOU_ODB=$(PLACED_ODB) $(OPENROAD_CHECK) tests/vt_mix.tcl
+
+check-vt-final:
+	test -f $(FINAL_ODB) || { echo "VT FAIL: no database $(FINAL_ODB)"; exit 1; }
+	TOU_ODB=$(FINAL_ODB) $(OPENROAD_CHECK) tests/vt_mix.tcl
+
+# A hand-written case with SLVT on 4 of 9 cells must fail.
+check-vt-fails:
+	mkdir -p $(CHECKS)/vt
+	! TOU_DEF=tests/cases/vt_over_limit.def TOU_LEFS="$(VT_LEFS)" \
+	  $(OPENROAD_CHECK) tests/vt_mix.tcl > $(CHECKS)/vt/over_limit.log 2>&1
+	grep '^VT FAIL: SLVT on 4 of 9 cells' $(CHECKS)/vt/over_limit.log
