@@ -100,7 +100,11 @@ module tou
   logic [LINE_BITS-1:0]                new_first_line;
   logic [LINE_BITS-1:0]                new_last_line;
   logic [STRIDE_BITS-1:0]              new_stride;
-  logic [STRIDE_BITS-1:0]              new_stride_mask;
+  logic                                span_move;
+  logic [LINE_BITS-1:0]                span_first_line;
+  logic [STRIDE_BITS-1:0]              span_stride_mask;
+  logic                                span_stride_pow2;
+  logic [LOG2_BITS-1:0]                span_stride_log2;
   logic                                new_stride_pow2;
   logic [LOG2_BITS-1:0]                new_stride_log2;
   logic [BYTE_BITS-1:0]                new_byte_first;
@@ -134,9 +138,8 @@ module tou
   logic [ENTRIES-1:0]                  rows_delivered;
 
   // Answers
-  logic                                response_valid;
+  logic [BANKS-1:0]                    response_claim;
   logic                                response_apply;
-  logic [BANK_BITS-1:0]                response_bank;
   logic [INDEX_BITS-1:0]               response_index;
 
   // Store drain
@@ -148,8 +151,7 @@ module tou
   logic [BYTE_BITS-1:0]                drain_byte_first;
   logic [BYTE_BITS-1:0]                drain_byte_last;
   logic                                drain_grant;
-  logic                                drain_valid_next;
-  logic [BANK_BITS-1:0]                drain_bank_next;
+  logic [BANKS-1:0]                    drain_banks_next;
 
   // Store rows
   logic [SLOT_BITS-1:0]                fill_slot;
@@ -218,6 +220,11 @@ module tou
     .status_quiet     (status_quiet),
     .allocate         (allocate),
     .room_next        (room_next),
+    .span_move        (span_move),
+    .span_first_line  (span_first_line),
+    .span_stride_mask (span_stride_mask),
+    .span_stride_pow2 (span_stride_pow2),
+    .span_stride_log2 (span_stride_log2),
     .new_valid        (new_valid),
     .new_load         (new_load),
     .new_store        (new_store),
@@ -227,7 +234,6 @@ module tou
     .new_first_line   (new_first_line),
     .new_last_line    (new_last_line),
     .new_stride       (new_stride),
-    .new_stride_mask  (new_stride_mask),
     .new_stride_pow2  (new_stride_pow2),
     .new_stride_log2  (new_stride_log2),
     .new_byte_first   (new_byte_first),
@@ -249,13 +255,17 @@ module tou
     .new_first_line   (new_first_line),
     .new_last_line    (new_last_line),
     .new_stride       (new_stride),
-    .new_stride_mask  (new_stride_mask),
     .new_stride_pow2  (new_stride_pow2),
     .new_stride_log2  (new_stride_log2),
     .new_byte_first   (new_byte_first),
     .new_byte_last    (new_byte_last),
     .new_rows         (new_rows),
     .new_scope        (new_scope),
+    .span_move        (span_move),
+    .span_first_line  (span_first_line),
+    .span_stride_mask (span_stride_mask),
+    .span_stride_pow2 (span_stride_pow2),
+    .span_stride_log2 (span_stride_log2),
     .allocate         (allocate),
     .room_next        (room_next),
     .allocate_slot    (allocate_slot),
@@ -308,8 +318,7 @@ module tou
     .drain_byte_first       (drain_byte_first),
     .drain_byte_last        (drain_byte_last),
     .drain_grant            (drain_grant),
-    .drain_valid_next       (drain_valid_next),
-    .drain_bank_next        (drain_bank_next),
+    .drain_banks_next       (drain_banks_next),
     .fill_slot              (fill_slot),
     .fill_row               (fill_row),
     .fill_legal             (fill_legal),
@@ -333,9 +342,8 @@ module tou
     .l2_rd_rsp_tag    (l2_rd_rsp_tag),
     .l2_wr_ack_valid  (l2_wr_ack_valid),
     .l2_wr_ack_tag    (l2_wr_ack_tag),
-    .response_valid   (response_valid),
+    .response_claim   (response_claim),
     .response_apply   (response_apply),
-    .response_bank    (response_bank),
     .response_index   (response_index),
     .live             (live),
     .head             (head),
@@ -410,9 +418,8 @@ module tou
     .l2_rd_rsp_valid        (l2_rd_rsp_valid),
     .l2_rd_rsp_bank         (l2_rd_rsp_tag[BANK_BITS-1:0]),
     .l2_rd_rsp_data         (l2_rd_rsp_data),
-    .response_valid         (response_valid),
+    .response_claim         (response_claim),
     .response_apply         (response_apply),
-    .response_bank          (response_bank),
     .response_index         (response_index),
     .drain_valid            (drain_valid),
     .drain_bank             (drain_bank),
@@ -422,8 +429,7 @@ module tou
     .drain_byte_first       (drain_byte_first),
     .drain_byte_last        (drain_byte_last),
     .drain_grant            (drain_grant),
-    .drain_valid_next       (drain_valid_next),
-    .drain_bank_next        (drain_bank_next),
+    .drain_banks_next       (drain_banks_next),
     .fill_slot              (fill_slot),
     .fill_row               (fill_row),
     .fill_legal             (fill_legal),

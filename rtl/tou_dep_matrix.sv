@@ -1,8 +1,8 @@
-// The dependency matrix holds one set-reset bit per ordered pair of slots: bit E
-// of row N is set when N must wait for E. A row is written whole when its slot is
-// allocated, from the direct conflicts plus the rows of the fences that cover the
-// new entry. A completed slot's column is masked out of every row in the cycle its
-// completion flag is first seen, and the bits clear at the end of that cycle.
+// The dependency matrix holds one set-reset bit per ordered pair of slots, and
+// bit E of row N is set when N must wait for E. A row is written whole when its
+// slot is allocated, from the direct conflicts plus the rows of the fences that
+// cover the new entry. A completed slot's column is masked out of all rows in the
+// cycle its completion flag is first seen, and the bits clear at the end of it.
 module tou_dep_matrix
   import tou_pkg::*;
 (
@@ -27,7 +27,8 @@ module tou_dep_matrix
 
   assign new_row = (direct | copied) & ~done;
 
-  // Bit storage, one row per slot. The diagonal flop has no load and is removed.
+  // Bit storage, one row per slot. The diagonal bit is never read, so synthesis
+  // removes its flop.
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
     logic [ENTRIES-1:0] row_bits;
 

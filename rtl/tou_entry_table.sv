@@ -1,8 +1,9 @@
 // The entry table keeps the instructions in ENTRIES slots, allocated at the tail
-// of a circular order and released at its head, so every live slot is older than
-// the one being allocated. In the allocation cycle the new entry's span is
-// compared with every live slot and the result, with the rows of any covering
-// fences, is written into the new slot's row of the dependency matrix.
+// of a circular order and released at its head, so all live slots are older than
+// the one being allocated. The half of the span compare that needs only the base
+// line and stride runs a cycle early, while the instruction is in the span stage.
+// The half that needs the last line runs in the allocation cycle, which also
+// writes the new slot's matrix row together with the rows of covering fences.
 module tou_entry_table
   import tou_pkg::*;
 (
@@ -19,13 +20,18 @@ module tou_entry_table
   input  logic [LINE_BITS-1:0]                new_first_line,
   input  logic [LINE_BITS-1:0]                new_last_line,
   input  logic [STRIDE_BITS-1:0]              new_stride,
-  input  logic [STRIDE_BITS-1:0]              new_stride_mask,
   input  logic                                new_stride_pow2,
   input  logic [LOG2_BITS-1:0]                new_stride_log2,
   input  logic [BYTE_BITS-1:0]                new_byte_first,
   input  logic [BYTE_BITS-1:0]                new_byte_last,
   input  logic [COUNT_BITS-1:0]               new_rows,
   input  logic [3:0]                          new_scope,
+
+  input  logic                                span_move,
+  input  logic [LINE_BITS-1:0]                span_first_line,
+  input  logic [STRIDE_BITS-1:0]              span_stride_mask,
+  input  logic                                span_stride_pow2,
+  input  logic [LOG2_BITS-1:0]                span_stride_log2,
 
   output logic                                allocate,
   output logic                                room_next,
@@ -63,8 +69,11 @@ module tou_entry_table
   logic [ENTRIES-1:0]                 slot_covers_loads;
   logic [ENTRIES-1:0]                 slot_covers_stores;
 
+  logic [ENTRIES-1:0]                 early_overlap;
+  logic [ENTRIES-1:0]                 early_overlap_q;
+  logic                               early_bypass;
   logic [ENTRIES-1:0]                 direct;
-  logic [ENTRIES-1:0]                 copy_from;
+  logic [ENTRIES-1:0]                 covering;
 
   // Allocation and release
   assign allocate = new_valid & ~full;
@@ -158,37 +167,57 @@ module tou_entry_table
     assign slot_covers_stores[slot] = covers_stores;
   end
 
+  // Early half of the span compare, in the span stage. The slot being allocated
+  // in this cycle is compared through the allocation register instead.
+  function automatic logic early_match(input logic [LINE_BITS-1:0] last_line,
+                                       input logic [STRIDE_BITS-1:0] first_low,
+                                       input logic pow2,
+                                       input logic [LOG2_BITS-1:0] log2);
+    logic side_by_side;
+    side_by_side = span_stride_pow2 & pow2 & (span_stride_log2 == log2)
+                 & (|((span_first_line[STRIDE_BITS-1:0] ^ first_low) & span_stride_mask));
+    return (span_first_line <= last_line) & ~side_by_side;
+  endfunction
+
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_early
+    assign early_overlap[slot] = early_match(slot_last_line[slot], slot_first_line[slot][STRIDE_BITS-1:0],
+                                             slot_stride_pow2[slot], slot_stride_log2[slot]);
+  end
+
+  assign early_bypass = early_match(new_last_line, new_first_line[STRIDE_BITS-1:0], new_stride_pow2, new_stride_log2);
+
+  always_ff @(posedge clk) begin
+    if (span_move)
+      early_overlap_q <= (early_overlap & ~allocate_slot) | ({ENTRIES{early_bypass}} & allocate_slot);
+  end
+
   // Set rule against every live slot
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_compare
     logic overlap;
-    logic side_by_side;
     logic store_pair;
     logic open_entry;
     logic access_conflict;
     logic fence_conflict;
 
-    assign overlap = (new_first_line <= slot_last_line[slot]) & (slot_first_line[slot] <= new_last_line);
-    assign side_by_side = new_stride_pow2 & slot_stride_pow2[slot]
-                        & (new_stride_log2 == slot_stride_log2[slot])
-                        & (|((new_first_line[STRIDE_BITS-1:0] ^ slot_first_line[slot][STRIDE_BITS-1:0]) & new_stride_mask));
+    assign overlap = early_overlap_q[slot] & (slot_first_line[slot] <= new_last_line);
     assign store_pair = (new_store & (slot_load[slot] | slot_store[slot])) | (new_load & slot_store[slot]);
     assign open_entry = live[slot] & slot_legal[slot] & ~done[slot];
-    assign access_conflict = store_pair & overlap & ~side_by_side;
+    assign access_conflict = store_pair & overlap;
     assign fence_conflict = new_fence & ((new_scope[0] & slot_load[slot]) | (new_scope[1] & slot_store[slot]));
 
     assign direct[slot] = new_legal & open_entry & (access_conflict | fence_conflict);
-    assign copy_from[slot] = new_legal & live[slot] & slot_fence[slot] & slot_legal[slot]
-                       & (new_fence | (new_load & slot_covers_loads[slot]) | (new_store & slot_covers_stores[slot]));
+    assign covering[slot] = new_legal & live[slot] & slot_fence[slot] & slot_legal[slot]
+                          & (new_fence | (new_load & slot_covers_loads[slot]) | (new_store & slot_covers_stores[slot]));
   end
 
   // Dependency matrix
   tou_dep_matrix u_dep_matrix (
-    .clk      (clk),
-    .allocate (allocate_slot),
-    .direct   (direct),
-    .copy_from    (copy_from),
-    .done     (done),
-    .waiting  (waiting)
+    .clk       (clk),
+    .allocate  (allocate_slot),
+    .direct    (direct),
+    .copy_from (covering),
+    .done      (done),
+    .waiting   (waiting)
   );
 
   // Invariants

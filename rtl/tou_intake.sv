@@ -1,8 +1,8 @@
 // The intake registers each dispatched instruction at the pins (stage 0) and in
 // the next cycle works out its legality, line span, stride class and byte range
 // into the allocation register (stage 1), from which the entry table allocates.
-// The two stages form a two-entry buffer, so dsp_ready can come from a flop: it is
-// held low only when both stages will be full and no slot will be free.
+// The two stages form a two-entry buffer, so dsp_ready can come from a flop. It
+// is held low only when both stages will be full and no slot will be free.
 module tou_intake
   import tou_pkg::*;
 (
@@ -27,6 +27,12 @@ module tou_intake
   input  logic                   allocate,
   input  logic                   room_next,
 
+  output logic                   span_move,
+  output logic [LINE_BITS-1:0]   span_first_line,
+  output logic [STRIDE_BITS-1:0] span_stride_mask,
+  output logic                   span_stride_pow2,
+  output logic [LOG2_BITS-1:0]   span_stride_log2,
+
   output logic                   new_valid,
   output logic                   new_load,
   output logic                   new_store,
@@ -36,7 +42,6 @@ module tou_intake
   output logic [LINE_BITS-1:0]   new_first_line,
   output logic [LINE_BITS-1:0]   new_last_line,
   output logic [STRIDE_BITS-1:0] new_stride,
-  output logic [STRIDE_BITS-1:0] new_stride_mask,
   output logic                   new_stride_pow2,
   output logic [LOG2_BITS-1:0]   new_stride_log2,
   output logic [BYTE_BITS-1:0]   new_byte_first,
@@ -48,7 +53,6 @@ module tou_intake
   logic                   ready_q;
   logic                   accept;
   logic                   dispatch_valid;
-  logic                   dispatch_move;
   logic                   dispatch_valid_next;
   logic                   new_valid_next;
   logic                   dispatch_clk;
@@ -69,16 +73,17 @@ module tou_intake
   logic [STRIDE_BITS+ROW_BITS-1:0] row_offset;
   logic [LINE_BITS:0]     last_line;
   logic [BYTE_BITS:0]     byte_end;
-  logic                   is_access;
-  logic                   access_legal;
+  logic                   access_aligned;
+  logic                   new_access_aligned;
+  logic                   new_span_carry;
+  logic                   new_fence_op;
   logic                   stride_single_bit;
-  logic [LOG2_BITS-1:0]   stride_log2;
 
   // Dispatch handshake
   assign dsp_ready = ready_q & ~core_reset;
   assign accept = dsp_valid & dsp_ready;
 
-  // Stage 0: dispatch register
+  // Dispatch register, stage 0
   tou_clock_gate u_dispatch_gate (
     .clk         (clk),
     .enable      (accept),
@@ -96,9 +101,9 @@ module tou_intake
     dispatch_scope <= dsp_scope;
   end
 
-  assign dispatch_move = dispatch_valid & (~new_valid | allocate);
-  assign dispatch_valid_next = accept | (dispatch_valid & ~dispatch_move);
-  assign new_valid_next = dispatch_move | (new_valid & ~allocate);
+  assign span_move = dispatch_valid & (~new_valid | allocate);
+  assign dispatch_valid_next = accept | (dispatch_valid & ~span_move);
+  assign new_valid_next = span_move | (new_valid & ~allocate);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -119,23 +124,26 @@ module tou_intake
 
   // Legality
   assign byte_end = {1'b0, dispatch_base[5:0]} + {1'b0, dispatch_bytes};
-  assign is_access = (dispatch_op == OP_LOAD) | (dispatch_op == OP_STORE);
-  assign access_legal = (dispatch_stride[5:0] == 6'd0) & ~byte_end[BYTE_BITS] & ~last_line[LINE_BITS];
+  assign access_aligned = (dispatch_stride[5:0] == 6'd0) & ~byte_end[BYTE_BITS];
 
-  // Stride class: a power of two of at least two lines
-  assign stride_single_bit = (stride_line != '0) & ((stride_line & (stride_line - 1'b1)) == '0);
+  // Stride class, for a stride of a power of two lines from two up. The entry
+  // table uses it in this cycle for the early half of its span compare.
+  assign span_first_line = base_line;
+  assign span_stride_mask = stride_line - 1'b1;
+  assign stride_single_bit = (stride_line != '0) & ((stride_line & span_stride_mask) == '0);
+  assign span_stride_pow2 = stride_single_bit & ~stride_line[0];
 
   always_comb begin
-    stride_log2 = '0;
+    span_stride_log2 = '0;
     for (int bit_index = 0; bit_index < STRIDE_BITS; bit_index++)
       if (stride_line[bit_index])
-        stride_log2 = stride_log2 | LOG2_BITS'(bit_index);
+        span_stride_log2 = span_stride_log2 | LOG2_BITS'(bit_index);
   end
 
-  // Stage 1: allocation register
+  // Allocation register, stage 1
   tou_clock_gate u_span_gate (
     .clk         (clk),
-    .enable      (dispatch_move),
+    .enable      (span_move),
     .test_enable (scan_en),
     .gated_clk   (span_clk)
   );
@@ -144,19 +152,23 @@ module tou_intake
     new_load <= dispatch_op == OP_LOAD;
     new_store <= dispatch_op == OP_STORE;
     new_fence <= (dispatch_op == OP_FENCE) | (dispatch_op == OP_RESERVED);
-    new_legal <= is_access ? access_legal : (dispatch_op == OP_FENCE);
+    new_fence_op <= dispatch_op == OP_FENCE;
+    new_access_aligned <= access_aligned;
+    new_span_carry <= last_line[LINE_BITS];
     new_tag <= dispatch_tag;
     new_first_line <= base_line;
     new_last_line <= last_line[LINE_BITS-1:0];
     new_stride <= stride_line;
-    new_stride_mask <= stride_line - 1'b1;
-    new_stride_pow2 <= stride_single_bit & ~stride_line[0];
-    new_stride_log2 <= stride_log2;
+    new_stride_pow2 <= span_stride_pow2;
+    new_stride_log2 <= span_stride_log2;
     new_byte_first <= dispatch_base[5:0];
     new_byte_last <= byte_end[BYTE_BITS-1:0];
     new_rows <= COUNT_BITS'(dispatch_rows) + 1'b1;
     new_scope <= (dispatch_op == OP_FENCE) ? dispatch_scope : 4'd0;
   end
+
+  // The span carry is the last sum bit to settle, so legality is finished here
+  assign new_legal = (new_load | new_store) ? (new_access_aligned & ~new_span_carry) : new_fence_op;
 
   // Quiet window after a core reset
   always_comb begin

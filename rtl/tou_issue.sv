@@ -1,9 +1,9 @@
 // Issue picks, each cycle, the oldest load and the oldest store whose matrix rows
-// are empty and that have a row left to request, and registers each pick. In the
-// next cycle the picked slot's next-row line goes to the L2 read request register
+// are empty and that have a row left to request, and registers the slot and row.
+// In the next cycle the slot's next-row line goes to the L2 read request register
 // (load) or to the line buffer for its drain read (store), and one adder per
-// channel steps that slot's next-row line by its stride. Issue also steers store
-// rows from the matrix unit to the oldest store that still waits for rows.
+// channel steps that line by the stride in the cycle after. Issue also steers
+// store rows from the matrix unit to the oldest store still waiting for rows.
 module tou_issue
   import tou_pkg::*;
 (
@@ -39,8 +39,7 @@ module tou_issue
   output logic [BYTE_BITS-1:0]                drain_byte_first,
   output logic [BYTE_BITS-1:0]                drain_byte_last,
   input  logic                                drain_grant,
-  output logic                                drain_valid_next,
-  output logic [BANK_BITS-1:0]                drain_bank_next,
+  output logic [BANKS-1:0]                    drain_banks_next,
 
   output logic [SLOT_BITS-1:0]                fill_slot,
   output logic [ROW_BITS-1:0]                 fill_row,
@@ -57,42 +56,63 @@ module tou_issue
   logic [ENTRIES-1:0][COUNT_BITS-1:0] rows_issued;
   logic [ENTRIES-1:0][COUNT_BITS-1:0] rows_taken;
   logic [ENTRIES-1:0][COUNT_BITS-1:0] rows_written;
+  logic [ENTRIES-1:0][ROW_BITS-1:0]   load_next_row;
+  logic [ENTRIES-1:0][ROW_BITS-1:0]   store_next_row;
+  logic [ENTRIES-1:0][BANKS-1:0]      store_next_bank;
 
+  // Load pick and formation
   logic [ENTRIES-1:0]                 load_request;
   logic [ENTRIES-1:0]                 load_grant;
   logic                               load_any;
+  logic                               load_pick_free;
+  logic                               load_advance;
   logic [ENTRIES-1:0]                 load_pick;
   logic                               load_pick_valid;
   logic [SLOT_BITS-1:0]               load_pick_slot;
-  logic                               load_pick_free;
-  logic                               load_advance;
+  logic [ROW_BITS-1:0]                load_pick_row;
+  logic                               load_pick_gen;
+  logic [ROW_BITS-1:0]                load_grant_row;
+  logic                               load_grant_gen;
+  logic [LINE_BITS-1:0]               load_line_stored;
+  logic [STRIDE_BITS-1:0]             load_stride;
+  logic [LINE_BITS-1:0]               load_line;
+  logic                               load_step_valid;
+  logic [ENTRIES-1:0]                 load_step_slot;
+  logic [LINE_BITS-1:0]               load_step_base;
+  logic [STRIDE_BITS-1:0]             load_step_stride;
+  logic [LINE_BITS-1:0]               load_step_line;
 
+  // Store pick and formation
   logic [ENTRIES-1:0]                 store_request;
   logic [ENTRIES-1:0]                 store_grant;
   logic                               store_any;
+  logic                               store_pick_free;
   logic [ENTRIES-1:0]                 store_pick;
   logic                               store_pick_valid;
   logic [SLOT_BITS-1:0]               store_pick_slot;
-  logic                               store_pick_free;
-  logic [BANK_BITS-1:0]               store_grant_bank;
-  logic [ENTRIES-1:0][BANK_BITS-1:0]  next_bank;
-
-  logic [COUNT_BITS-1:0]              load_count;
-  logic [ROW_BITS-1:0]                load_row;
-  logic [LINE_BITS-1:0]               load_line;
-  logic [STRIDE_BITS-1:0]             load_stride;
-  logic                               load_gen;
-  logic [LINE_BITS-1:0]               load_line_after;
-
-  logic [COUNT_BITS-1:0]              store_count;
-  logic [ROW_BITS-1:0]                store_row;
+  logic [ROW_BITS-1:0]                store_pick_row;
+  logic                               store_pick_gen;
+  logic [ROW_BITS-1:0]                store_grant_row;
+  logic                               store_grant_gen;
+  logic [BANKS-1:0]                   store_grant_banks;
+  logic [LINE_BITS-1:0]               store_line_stored;
   logic [STRIDE_BITS-1:0]             store_stride;
-  logic                               store_gen;
-  logic [LINE_BITS-1:0]               store_line_after;
+  logic                               store_step_valid;
+  logic [ENTRIES-1:0]                 store_step_slot;
+  logic [LINE_BITS-1:0]               store_step_base;
+  logic [STRIDE_BITS-1:0]             store_step_stride;
+  logic [LINE_BITS-1:0]               store_step_line;
 
+  // L2 read request register and its skid register
   logic                               read_valid;
+  logic                               read_free;
   logic                               read_clk;
+  logic                               skid_valid;
+  logic                               skid_clk;
+  logic [LINE_BITS-1:0]               skid_addr;
+  logic [L2_TAG_BITS-1:0]             skid_tag;
 
+  // Store rows from the matrix unit
   logic [ENTRIES-1:0]                 awaiting;
   logic [ENTRIES-1:0]                 awaiting_next;
   logic [ENTRIES-1:0]                 fill_grant;
@@ -109,7 +129,9 @@ module tou_issue
   endfunction
 
   // Candidates. A slot whose only remaining row sits in the pick register is
-  // left out, because its counter moves only when that pick is used.
+  // left out, because its counter moves only when that pick is used. A slot in
+  // the pick register can be picked again only as that pick moves on, so its
+  // next row is one further on.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_request
     logic load_more;
     logic load_last_picked;
@@ -125,6 +147,10 @@ module tou_issue
     assign store_last_picked = store_pick[slot] & (rows_issued[slot] + 1'b1 == rows_written[slot]);
     assign store_request[slot] = live[slot] & slot_store[slot] & slot_legal[slot] & ~waiting[slot]
                                & store_more & ~store_last_picked;
+
+    assign load_next_row[slot] = rows_issued[slot][ROW_BITS-1:0] + ROW_BITS'(load_pick[slot]);
+    assign store_next_row[slot] = rows_issued[slot][ROW_BITS-1:0] + ROW_BITS'(store_pick[slot]);
+    assign store_next_bank[slot] = BANKS'(1) << store_next_row[slot][BANK_BITS-1:0];
   end
 
   // Pickers
@@ -142,8 +168,24 @@ module tou_issue
     .any       (store_any)
   );
 
+  // Picked rows
+  always_comb begin
+    load_grant_row = '0;
+    load_grant_gen = 1'b0;
+    store_grant_row = '0;
+    store_grant_gen = 1'b0;
+    store_grant_banks = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      load_grant_row = load_grant_row | ({ROW_BITS{load_grant[slot]}} & load_next_row[slot]);
+      load_grant_gen = load_grant_gen | (load_grant[slot] & slot_gen[slot]);
+      store_grant_row = store_grant_row | ({ROW_BITS{store_grant[slot]}} & store_next_row[slot]);
+      store_grant_gen = store_grant_gen | (store_grant[slot] & slot_gen[slot]);
+      store_grant_banks = store_grant_banks | ({BANKS{store_grant[slot]}} & store_next_bank[slot]);
+    end
+  end
+
   // Pick registers
-  assign load_advance = load_pick_valid & (~read_valid | l2_rd_req_ready);
+  assign load_advance = load_pick_valid & ~skid_valid;
   assign load_pick_free = ~load_pick_valid | load_advance;
   assign store_pick_free = ~store_pick_valid | drain_grant;
 
@@ -167,93 +209,120 @@ module tou_issue
   end
 
   always_ff @(posedge clk) begin
-    if (load_pick_free)
+    if (load_pick_free) begin
       load_pick_slot <= encode(load_grant);
-    if (store_pick_free)
+      load_pick_row <= load_grant_row;
+      load_pick_gen <= load_grant_gen;
+    end
+    if (store_pick_free) begin
       store_pick_slot <= encode(store_grant);
-  end
-
-  // Load request formation
-  always_comb begin
-    load_count = '0;
-    load_line = '0;
-    load_stride = '0;
-    load_gen = 1'b0;
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      load_count = load_count | ({COUNT_BITS{load_pick[slot]}} & rows_issued[slot]);
-      load_line = load_line | ({LINE_BITS{load_pick[slot]}} & next_line[slot]);
-      load_stride = load_stride | ({STRIDE_BITS{load_pick[slot]}} & slot_stride[slot]);
-      load_gen = load_gen | (load_pick[slot] & slot_gen[slot]);
+      store_pick_row <= store_grant_row;
+      store_pick_gen <= store_grant_gen;
     end
   end
 
-  assign load_row = load_count[ROW_BITS-1:0];
-  assign load_line_after = load_line + LINE_BITS'(load_stride);
+  // Banks the drain reads in the next cycle, for the store row ready
+  assign drain_banks_next = store_pick_free ? store_grant_banks
+                          : {BANKS{store_pick_valid}} & (BANKS'(1) << store_pick_row[BANK_BITS-1:0]);
 
-  // L2 read request register
-  tou_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (load_advance),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    l2_rd_req_addr <= load_line;
-    l2_rd_req_tag <= {load_pick_slot, load_gen, load_row};
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      read_valid <= 1'b0;
-    else
-      read_valid <= load_advance | (read_valid & ~l2_rd_req_ready);
-  end
-
-  assign l2_rd_req_valid = read_valid & ~core_reset;
-
-  // Store row formation, handed to the line buffer
+  // Line formation. A line stepped in the previous cycle has not yet reached
+  // next_line, so a slot picked twice in a row takes the stepped line directly.
   always_comb begin
-    store_count = '0;
-    drain_addr = '0;
+    load_line_stored = '0;
+    load_stride = '0;
+    store_line_stored = '0;
     store_stride = '0;
-    store_gen = 1'b0;
     drain_byte_first = '0;
     drain_byte_last = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      store_count = store_count | ({COUNT_BITS{store_pick[slot]}} & rows_issued[slot]);
-      drain_addr = drain_addr | ({LINE_BITS{store_pick[slot]}} & next_line[slot]);
+      load_line_stored = load_line_stored | ({LINE_BITS{load_pick[slot]}} & next_line[slot]);
+      load_stride = load_stride | ({STRIDE_BITS{load_pick[slot]}} & slot_stride[slot]);
+      store_line_stored = store_line_stored | ({LINE_BITS{store_pick[slot]}} & next_line[slot]);
       store_stride = store_stride | ({STRIDE_BITS{store_pick[slot]}} & slot_stride[slot]);
-      store_gen = store_gen | (store_pick[slot] & slot_gen[slot]);
       drain_byte_first = drain_byte_first | ({BYTE_BITS{store_pick[slot]}} & slot_byte_first[slot]);
       drain_byte_last = drain_byte_last | ({BYTE_BITS{store_pick[slot]}} & slot_byte_last[slot]);
     end
   end
 
-  assign store_row = store_count[ROW_BITS-1:0];
-  assign store_line_after = drain_addr + LINE_BITS'(store_stride);
+  assign load_step_line = load_step_base + LINE_BITS'(load_step_stride);
+  assign store_step_line = store_step_base + LINE_BITS'(store_step_stride);
+
+  assign load_line = (load_step_valid && (load_step_slot & load_pick) != '0) ? load_step_line : load_line_stored;
+  assign drain_addr = (store_step_valid && (store_step_slot & store_pick) != '0) ? store_step_line : store_line_stored;
 
   assign drain_valid = store_pick_valid;
-  assign drain_bank = store_row[BANK_BITS-1:0];
-  assign drain_index = {store_pick_slot, store_row[ROW_BITS-1:BANK_BITS]};
-  assign drain_tag = {store_pick_slot, store_gen, store_row};
+  assign drain_bank = store_pick_row[BANK_BITS-1:0];
+  assign drain_index = {store_pick_slot, store_pick_row[ROW_BITS-1:BANK_BITS]};
+  assign drain_tag = {store_pick_slot, store_pick_gen, store_pick_row};
 
-  // Bank of the drain read in the next cycle. When the slot in the pick
-  // register is picked again, its next row is one further on.
-  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_next_bank
-    assign next_bank[slot] = rows_issued[slot][BANK_BITS-1:0] + BANK_BITS'(store_pick[slot]);
+  // Line steps, added one cycle after formation
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_step_valid <= 1'b0;
+      store_step_valid <= 1'b0;
+    end
+    else begin
+      load_step_valid <= load_advance;
+      store_step_valid <= drain_grant;
+    end
   end
 
-  always_comb begin
-    store_grant_bank = '0;
-    for (int slot = 0; slot < ENTRIES; slot++)
-      store_grant_bank = store_grant_bank | ({BANK_BITS{store_grant[slot]}} & next_bank[slot]);
+  always_ff @(posedge clk) begin
+    if (load_advance) begin
+      load_step_slot <= load_pick;
+      load_step_base <= load_line;
+      load_step_stride <= load_stride;
+    end
+    if (drain_grant) begin
+      store_step_slot <= store_pick;
+      store_step_base <= drain_addr;
+      store_step_stride <= store_stride;
+    end
   end
 
-  assign drain_valid_next = store_pick_free ? store_any : store_pick_valid;
-  assign drain_bank_next = store_pick_free ? store_grant_bank : drain_bank;
+  // L2 read request register. The skid register takes a request that arrives
+  // while the request register is stalled, so the pick stage waits on a flop
+  // rather than on l2_rd_req_ready.
+  assign read_free = ~read_valid | l2_rd_req_ready;
 
-  // Store row fill target: the oldest store still waiting for rows
+  tou_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_free & (skid_valid | load_advance)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  tou_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_advance & ~read_free),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    l2_rd_req_addr <= skid_valid ? skid_addr : load_line;
+    l2_rd_req_tag <= skid_valid ? skid_tag : {load_pick_slot, load_pick_gen, load_pick_row};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_addr <= load_line;
+    skid_tag <= {load_pick_slot, load_pick_gen, load_pick_row};
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else begin
+      read_valid <= ~read_free | skid_valid | load_advance;
+      skid_valid <= (skid_valid & ~read_free) | (load_advance & ~read_free);
+    end
+  end
+
+  assign l2_rd_req_valid = read_valid & ~core_reset;
+
+  // Fill target for store rows, the oldest store still waiting for rows
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_fill
     logic last_row_taken;
 
@@ -280,7 +349,6 @@ module tou_issue
   end
 
   assign fill_row = fill_count[ROW_BITS-1:0];
-
   assign fill_slot = encode(fill_grant);
   assign store_rows_wanted_next = |awaiting_next;
 
@@ -297,10 +365,10 @@ module tou_issue
     always_ff @(posedge clk) begin
       if (allocate_slot[slot])
         next_line[slot] <= new_first_line;
-      else if (load_advance && load_pick[slot])
-        next_line[slot] <= load_line_after;
-      else if (drain_grant && store_pick[slot])
-        next_line[slot] <= store_line_after;
+      else if (load_step_valid && load_step_slot[slot])
+        next_line[slot] <= load_step_line;
+      else if (store_step_valid && store_step_slot[slot])
+        next_line[slot] <= store_step_line;
     end
 
     always_ff @(posedge clk) begin
@@ -324,6 +392,7 @@ module tou_issue
       assert (!store_row_written || (live[store_row_slot] && slot_store[store_row_slot]));
       assert (load_pick_valid == (load_pick != '0));
       assert (store_pick_valid == (store_pick != '0));
+      assert (!(skid_valid && !read_valid));
     end
   end
 

@@ -33,9 +33,8 @@ module tou_line_buffer
   input  logic [BANK_BITS-1:0]         l2_rd_rsp_bank,
   input  logic [ROW_DATA_BITS-1:0]     l2_rd_rsp_data,
 
-  input  logic                         response_valid,
+  input  logic [BANKS-1:0]             response_claim,
   input  logic                         response_apply,
-  input  logic [BANK_BITS-1:0]         response_bank,
   input  logic [INDEX_BITS-1:0]        response_index,
 
   input  logic                         drain_valid,
@@ -46,8 +45,7 @@ module tou_line_buffer
   input  logic [BYTE_BITS-1:0]         drain_byte_first,
   input  logic [BYTE_BITS-1:0]         drain_byte_last,
   output logic                         drain_grant,
-  input  logic                         drain_valid_next,
-  input  logic [BANK_BITS-1:0]         drain_bank_next,
+  input  logic [BANKS-1:0]             drain_banks_next,
 
   input  logic [SLOT_BITS-1:0]         fill_slot,
   input  logic [ROW_BITS-1:0]          fill_row,
@@ -93,8 +91,8 @@ module tou_line_buffer
   logic                                         drain_conflict_next;
 
   // Bank arbitration
-  logic [BANKS-1:0]                             response_claim;
   logic [BANKS-1:0]                             response_write;
+  logic [BANKS-1:0]                             response_select;
   logic [BANKS-1:0]                             drain_read;
   logic [BANKS-1:0]                             store_write;
   logic [BANKS-1:0]                             write_reread;
@@ -112,8 +110,7 @@ module tou_line_buffer
   logic                                         write_full;
   logic                                         load_full;
 
-  // Read tracking: each read flips its bank's read parity, and the parity of
-  // the last read to land tells whose row is in the read register
+  // Read tracking
   logic [BANKS-1:0]                             read_parity;
   logic [BANKS-1:0]                             read_pending;
   logic [BANKS-1:0]                             landed_parity;
@@ -130,9 +127,11 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][L2_TAG_BITS-1:0] write_entry_tag;
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_first;
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
-  logic [QUEUE_BITS-1:0]                        write_head;
-  logic [QUEUE_BITS-1:0]                        write_tail;
+  logic [QUEUE_BITS-1:0]                        write_count;
+  logic [QUEUE_BITS-1:0]                        write_push_entry;
   logic [BANK_BITS-1:0]                         write_head_bank;
+  logic [BYTE_BITS-1:0]                         write_head_byte_first;
+  logic [BYTE_BITS-1:0]                         write_head_byte_last;
   logic                                         write_head_ready;
   logic                                         write_pop;
   logic                                         write_out_valid;
@@ -153,8 +152,8 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][ROW_BITS-1:0]    load_entry_row;
   logic [READ_QUEUE_DEPTH-1:0]                  load_entry_last;
   logic [READ_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]   load_entry_slot;
-  logic [QUEUE_BITS-1:0]                        load_head;
-  logic [QUEUE_BITS-1:0]                        load_tail;
+  logic [QUEUE_BITS-1:0]                        load_count;
+  logic [QUEUE_BITS-1:0]                        load_push_entry;
   logic [BANK_BITS-1:0]                         load_head_bank;
   logic                                         load_head_zero;
   logic                                         load_head_ready;
@@ -164,8 +163,13 @@ module tou_line_buffer
   logic [ROW_DATA_BITS-1:0]                     load_crossbar;
   logic                                         load_meta_clk;
 
-  function automatic logic [QUEUE_BITS-1:0] next_entry(input logic [QUEUE_BITS-1:0] entry);
-    return (entry == QUEUE_BITS'(READ_QUEUE_DEPTH - 1)) ? '0 : entry + 1'b1;
+  // Queue entries are packed from entry 0, the oldest
+  function automatic logic [QUEUE_BITS-1:0] count_entries(input logic [READ_QUEUE_DEPTH-1:0] valid);
+    logic [QUEUE_BITS-1:0] count;
+    count = '0;
+    for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++)
+      count = count + QUEUE_BITS'(valid[entry]);
+    return count;
   endfunction
 
   // Bus data registers, one clock gate per group of lanes
@@ -227,6 +231,11 @@ module tou_line_buffer
     assign mx_ld_data[LOW +: GROUP_BITS] = load_part;
   end
 
+  // Write data select. This is a copy of the response claim, kept apart from the
+  // control paths because it drives 512 multiplexers in each bank.
+  always_ff @(posedge clk)
+    response_select <= {BANKS{l2_rd_rsp_valid & ~core_reset}} & (BANKS'(1) << l2_rd_rsp_bank);
+
   // Store row register
   assign mx_st_ready = store_ready_q & ~core_reset;
   assign store_row_accept = mx_st_valid & mx_st_ready;
@@ -254,12 +263,12 @@ module tou_line_buffer
   assign store_row_slot = store_slot;
 
   // Store row ready for the next cycle. Only a response or a drain read on the
-  // same bank can hold back the store row write, and both are known a cycle
-  // ahead: the response from the pins, the drain read from the store pick.
+  // same bank can hold back the store row write. Both are known a cycle ahead,
+  // the response from the pins and the drain read from the store pick.
   assign store_legal_next = store_row_accept ? fill_legal : store_legal;
   assign store_bank_next = store_row_accept ? fill_row[BANK_BITS-1:0] : store_bank;
   assign response_conflict_next = l2_rd_rsp_valid & (l2_rd_rsp_bank == store_bank_next);
-  assign drain_conflict_next = drain_valid_next & (drain_bank_next == store_bank_next);
+  assign drain_conflict_next = drain_banks_next[store_bank_next];
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -269,8 +278,9 @@ module tou_line_buffer
                      & ~(store_held_next & store_legal_next & (response_conflict_next | drain_conflict_next));
   end
 
-  // Bank arbitration, resolved per bank. Every request is known from flops
-  // except the checked response write, which enters last.
+  // Bank arbitration, resolved per bank from flops alone. A response claims its
+  // bank before it is checked, so a stale response leaves the bank idle for a
+  // cycle. Only the macro write enable waits for the check.
   assign write_full = &write_entry_valid;
   assign load_full = &load_entry_valid;
 
@@ -284,34 +294,31 @@ module tou_line_buffer
 
     assign want_drain = drain_valid & ~write_full & (drain_bank == BANK_BITS'(bank));
     assign want_store = store_held & store_legal & (store_bank == BANK_BITS'(bank));
-    assign want_write_reread = write_entry_gone[write_head] & ~write_out_valid & (write_head_bank == BANK_BITS'(bank));
-    assign want_load_reread = load_entry_gone[load_head] & ~load_out_valid & (load_head_bank == BANK_BITS'(bank));
+    assign want_write_reread = write_entry_gone[0] & ~write_out_valid & (write_head_bank == BANK_BITS'(bank));
+    assign want_load_reread = load_entry_gone[0] & ~load_out_valid & (load_head_bank == BANK_BITS'(bank));
     assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & (deliver_bank == BANK_BITS'(bank));
 
-    assign response_claim[bank] = response_valid & (response_bank == BANK_BITS'(bank));
-    assign response_write[bank] = response_apply & (response_bank == BANK_BITS'(bank));
+    assign response_write[bank] = response_apply & response_claim[bank];
 
-    // A stale response leaves its bank to the reads behind it, but the store
-    // row write still yields, because the write data select follows the claim
+    assign drain_read[bank] = want_drain & ~response_claim[bank];
     assign store_write[bank] = want_store & ~response_claim[bank] & ~want_drain;
-    assign drain_read[bank] = want_drain & ~response_write[bank];
-    assign write_reread[bank] = want_write_reread & ~want_drain & ~store_write[bank] & ~response_write[bank];
-    assign load_reread[bank] = want_load_reread & ~want_drain & ~store_write[bank] & ~want_write_reread
-                             & ~response_write[bank];
-    assign deliver_read[bank] = want_deliver & ~want_drain & ~store_write[bank] & ~want_write_reread
-                              & ~want_load_reread & ~response_write[bank];
+    assign write_reread[bank] = want_write_reread & ~response_claim[bank] & ~want_drain & ~want_store;
+    assign load_reread[bank] = want_load_reread & ~response_claim[bank] & ~want_drain & ~want_store
+                             & ~want_write_reread;
+    assign deliver_read[bank] = want_deliver & ~response_claim[bank] & ~want_drain & ~want_store
+                              & ~want_write_reread & ~want_load_reread;
 
     assign bank_read[bank] = drain_read[bank] | write_reread[bank] | load_reread[bank] | deliver_read[bank];
     assign bank_write[bank] = response_write[bank] | store_write[bank];
     assign bank_access[bank] = bank_read[bank] | bank_write[bank];
-    assign bank_write_data[bank] = response_claim[bank] ? response_data : store_data;
+    assign bank_write_data[bank] = response_select[bank] ? response_data : store_data;
 
     assign other_index = want_drain ? drain_index
-                       : store_write[bank] ? store_index
-                       : want_write_reread ? write_entry_index[write_head]
-                       : want_load_reread ? load_entry_index[load_head]
+                       : want_store ? store_index
+                       : want_write_reread ? write_entry_index[0]
+                       : want_load_reread ? load_entry_index[0]
                        : deliver_index;
-    assign bank_index[bank] = response_write[bank] ? response_index : other_index;
+    assign bank_index[bank] = response_claim[bank] ? response_index : other_index;
 
     tou_buffer_bank u_bank (
       .clk         (clk),
@@ -331,7 +338,8 @@ module tou_line_buffer
   assign deliver_go = (|deliver_read) | (deliver_valid & deliver_zero & ~load_full);
   assign deliver_grant = deliver_go;
 
-  // Read tracking
+  // Read tracking. Each read flips its bank's read parity, and the parity of the
+  // last read to land tells which queue entry's row is in the read register.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_parity <= '0;
@@ -353,9 +361,13 @@ module tou_line_buffer
                                       | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
   end
 
-  assign write_head_bank = write_entry_bank[write_head];
-  assign write_head_ready = write_entry_valid[write_head] & write_entry_landed[write_head] & ~write_entry_gone[write_head];
+  assign write_head_bank = write_entry_bank[0];
+  assign write_head_byte_first = write_entry_byte_first[0];
+  assign write_head_byte_last = write_entry_byte_last[0];
+  assign write_head_ready = write_entry_valid[0] & write_entry_landed[0] & ~write_entry_gone[0];
   assign write_pop = write_head_ready & (~write_out_valid | l2_wr_req_ready);
+  assign write_count = count_entries(write_entry_valid);
+  assign write_push_entry = write_count - QUEUE_BITS'(write_pop);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -363,47 +375,56 @@ module tou_line_buffer
       write_entry_landed <= '0;
       write_entry_lost <= '0;
       write_entry_parity <= '0;
-      write_head <= '0;
-      write_tail <= '0;
     end
     else begin
       for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
-        if (drain_grant && write_tail == QUEUE_BITS'(entry)) begin
+        if (drain_grant && write_push_entry == QUEUE_BITS'(entry)) begin
           write_entry_valid[entry] <= 1'b1;
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
           write_entry_parity[entry] <= ~read_parity[drain_bank];
         end
-        else if (write_reread_go && write_head == QUEUE_BITS'(entry)) begin
+        else if (write_pop && entry == READ_QUEUE_DEPTH - 1) begin
+          write_entry_valid[entry] <= 1'b0;
+          write_entry_landed[entry] <= 1'b0;
+          write_entry_lost[entry] <= 1'b0;
+        end
+        else if (write_pop) begin
+          write_entry_valid[entry] <= write_entry_valid[entry + 1];
+          write_entry_landed[entry] <= write_entry_valid[entry + 1];
+          write_entry_lost[entry] <= write_entry_gone[entry + 1];
+          write_entry_parity[entry] <= write_entry_parity[entry + 1];
+        end
+        else if (write_reread_go && entry == 0) begin
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
           write_entry_parity[entry] <= ~read_parity[write_head_bank];
-        end
-        else if (write_pop && write_head == QUEUE_BITS'(entry)) begin
-          write_entry_valid[entry] <= 1'b0;
-          write_entry_landed[entry] <= 1'b0;
         end
         else begin
           write_entry_landed[entry] <= write_entry_valid[entry];
           write_entry_lost[entry] <= write_entry_gone[entry];
         end
       end
-      if (drain_grant)
-        write_tail <= next_entry(write_tail);
-      if (write_pop)
-        write_head <= next_entry(write_head);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
-      if (drain_grant && write_tail == QUEUE_BITS'(entry)) begin
+      if (drain_grant && write_push_entry == QUEUE_BITS'(entry)) begin
         write_entry_bank[entry] <= drain_bank;
         write_entry_index[entry] <= drain_index;
         write_entry_addr[entry] <= drain_addr;
         write_entry_tag[entry] <= drain_tag;
         write_entry_byte_first[entry] <= drain_byte_first;
         write_entry_byte_last[entry] <= drain_byte_last;
+      end
+      else if (write_pop && entry < READ_QUEUE_DEPTH - 1) begin
+        write_entry_bank[entry] <= write_entry_bank[entry + 1];
+        write_entry_index[entry] <= write_entry_index[entry + 1];
+        write_entry_addr[entry] <= write_entry_addr[entry + 1];
+        write_entry_tag[entry] <= write_entry_tag[entry + 1];
+        write_entry_byte_first[entry] <= write_entry_byte_first[entry + 1];
+        write_entry_byte_last[entry] <= write_entry_byte_last[entry + 1];
       end
     end
   end
@@ -418,8 +439,8 @@ module tou_line_buffer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
-      write_byte_enable[lane] = (BYTE_BITS'(lane) >= write_entry_byte_first[write_head])
-                              & (BYTE_BITS'(lane) <= write_entry_byte_last[write_head]);
+      write_byte_enable[lane] = (BYTE_BITS'(lane) >= write_head_byte_first)
+                              & (BYTE_BITS'(lane) <= write_head_byte_last);
   end
 
   tou_clock_gate u_write_meta_gate (
@@ -430,8 +451,8 @@ module tou_line_buffer
   );
 
   always_ff @(posedge write_meta_clk) begin
-    l2_wr_req_addr <= write_entry_addr[write_head];
-    l2_wr_req_tag <= write_entry_tag[write_head];
+    l2_wr_req_addr <= write_entry_addr[0];
+    l2_wr_req_tag <= write_entry_tag[0];
     l2_wr_req_be <= write_byte_enable;
   end
 
@@ -451,10 +472,12 @@ module tou_line_buffer
                                      | (landed_parity[load_entry_bank[entry]] != load_entry_parity[entry]));
   end
 
-  assign load_head_bank = load_entry_bank[load_head];
-  assign load_head_zero = load_entry_zero[load_head];
-  assign load_head_ready = load_entry_valid[load_head] & load_entry_landed[load_head] & ~load_entry_gone[load_head];
+  assign load_head_bank = load_entry_bank[0];
+  assign load_head_zero = load_entry_zero[0];
+  assign load_head_ready = load_entry_valid[0] & load_entry_landed[0] & ~load_entry_gone[0];
   assign load_pop = load_head_ready & (~load_out_valid | mx_ld_ready);
+  assign load_count = count_entries(load_entry_valid);
+  assign load_push_entry = load_count - QUEUE_BITS'(load_pop);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -462,41 +485,42 @@ module tou_line_buffer
       load_entry_landed <= '0;
       load_entry_lost <= '0;
       load_entry_parity <= '0;
-      load_head <= '0;
-      load_tail <= '0;
     end
     else begin
       for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
-        if (deliver_go && load_tail == QUEUE_BITS'(entry)) begin
+        if (deliver_go && load_push_entry == QUEUE_BITS'(entry)) begin
           load_entry_valid[entry] <= 1'b1;
           load_entry_landed[entry] <= 1'b0;
           load_entry_lost[entry] <= 1'b0;
           load_entry_parity[entry] <= ~read_parity[deliver_bank];
         end
-        else if (load_reread_go && load_head == QUEUE_BITS'(entry)) begin
+        else if (load_pop && entry == READ_QUEUE_DEPTH - 1) begin
+          load_entry_valid[entry] <= 1'b0;
+          load_entry_landed[entry] <= 1'b0;
+          load_entry_lost[entry] <= 1'b0;
+        end
+        else if (load_pop) begin
+          load_entry_valid[entry] <= load_entry_valid[entry + 1];
+          load_entry_landed[entry] <= load_entry_valid[entry + 1];
+          load_entry_lost[entry] <= load_entry_gone[entry + 1];
+          load_entry_parity[entry] <= load_entry_parity[entry + 1];
+        end
+        else if (load_reread_go && entry == 0) begin
           load_entry_landed[entry] <= 1'b0;
           load_entry_lost[entry] <= 1'b0;
           load_entry_parity[entry] <= ~read_parity[load_head_bank];
-        end
-        else if (load_pop && load_head == QUEUE_BITS'(entry)) begin
-          load_entry_valid[entry] <= 1'b0;
-          load_entry_landed[entry] <= 1'b0;
         end
         else begin
           load_entry_landed[entry] <= load_entry_valid[entry];
           load_entry_lost[entry] <= load_entry_gone[entry];
         end
       end
-      if (deliver_go)
-        load_tail <= next_entry(load_tail);
-      if (load_pop)
-        load_head <= next_entry(load_head);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
-      if (deliver_go && load_tail == QUEUE_BITS'(entry)) begin
+      if (deliver_go && load_push_entry == QUEUE_BITS'(entry)) begin
         load_entry_zero[entry] <= deliver_zero;
         load_entry_bank[entry] <= deliver_bank;
         load_entry_index[entry] <= deliver_index;
@@ -504,6 +528,15 @@ module tou_line_buffer
         load_entry_row[entry] <= deliver_row;
         load_entry_last[entry] <= deliver_last;
         load_entry_slot[entry] <= deliver_slot;
+      end
+      else if (load_pop && entry < READ_QUEUE_DEPTH - 1) begin
+        load_entry_zero[entry] <= load_entry_zero[entry + 1];
+        load_entry_bank[entry] <= load_entry_bank[entry + 1];
+        load_entry_index[entry] <= load_entry_index[entry + 1];
+        load_entry_tag[entry] <= load_entry_tag[entry + 1];
+        load_entry_row[entry] <= load_entry_row[entry + 1];
+        load_entry_last[entry] <= load_entry_last[entry + 1];
+        load_entry_slot[entry] <= load_entry_slot[entry + 1];
       end
     end
   end
@@ -524,9 +557,9 @@ module tou_line_buffer
   );
 
   always_ff @(posedge load_meta_clk) begin
-    mx_ld_tag <= load_entry_tag[load_head];
-    mx_ld_row <= load_entry_row[load_head];
-    load_out_slot <= load_entry_slot[load_head];
+    mx_ld_tag <= load_entry_tag[0];
+    mx_ld_row <= load_entry_row[0];
+    load_out_slot <= load_entry_slot[0];
   end
 
   always_ff @(posedge clk) begin
@@ -537,7 +570,7 @@ module tou_line_buffer
     else begin
       load_out_valid <= load_pop | (load_out_valid & ~mx_ld_ready);
       if (load_pop)
-        mx_ld_last <= load_entry_last[load_head];
+        mx_ld_last <= load_entry_last[0];
     end
   end
 

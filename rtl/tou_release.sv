@@ -1,8 +1,8 @@
-// Release keeps one bit per row of every slot for a request that L2 has taken and
+// Release keeps one bit per row of each slot for a request that L2 has taken and
 // not yet answered. A response or acknowledgment is applied only when its tag
 // names such a row of a load or a store of the right generation, and is otherwise
-// dropped and counted as stale. A slot's completion flag is set once it has
-// completed, and the head slot is released once it has completed and delivered.
+// dropped and counted as stale. The head slot is released once it has completed
+// and, for a load, all its rows have been delivered.
 module tou_release
   import tou_pkg::*;
 (
@@ -20,9 +20,8 @@ module tou_release
   input  logic                               l2_wr_ack_valid,
   input  logic [L2_TAG_BITS-1:0]             l2_wr_ack_tag,
 
-  output logic                               response_valid,
+  output logic [BANKS-1:0]                   response_claim,
   output logic                               response_apply,
-  output logic [BANK_BITS-1:0]               response_bank,
   output logic [INDEX_BITS-1:0]              response_index,
 
   input  logic [ENTRIES-1:0]                 live,
@@ -54,21 +53,27 @@ module tou_release
   output logic [1:0]                         event_stale
 );
 
+  logic                   response_valid;
   logic                   ack_valid;
   logic                   ack_apply;
   logic                   response_stale;
   logic                   ack_stale;
-  logic [ENTRIES-1:0]     response_hit;
-  logic [ENTRIES-1:0]     ack_hit;
   logic [ENTRIES-1:0]     releasable;
   logic                   done_valid;
 
   logic [ENTRIES-1:0]     response_slot;
-  logic                   response_gen;
   logic [15:0]            response_row;
   logic [ENTRIES-1:0]     ack_slot;
-  logic                   ack_gen;
   logic [15:0]            ack_row;
+  logic [ENTRIES-1:0]     response_match;
+  logic [ENTRIES-1:0]     ack_match;
+  logic [ENTRIES-1:0][15:0] awaited_after;
+  logic [15:0]            response_awaited_pin;
+  logic [15:0]            response_awaited;
+  logic [15:0]            ack_awaited_pin;
+  logic [15:0]            ack_awaited;
+  logic [15:0]            response_rows;
+  logic [15:0]            ack_rows;
 
   logic                   read_taken;
   logic                   write_taken;
@@ -88,18 +93,39 @@ module tou_release
     return 16'd1 << row;
   endfunction
 
-  // Input registers, with slot and row decoded. Answers that arrive while the
-  // core reset is asserted are ignored.
+  // Slots that a response or acknowledgment at the pins can belong to, being
+  // live and of the right kind and generation. A slot allocated or released at
+  // this edge has no row awaited in the next cycle, so the match is taken early.
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_match
+    assign response_match[slot] = (l2_rd_rsp_tag[L2_TAG_BITS-1 -: SLOT_BITS] == SLOT_BITS'(slot))
+                                & live[slot] & slot_load[slot] & (slot_gen[slot] == l2_rd_rsp_tag[ROW_BITS]);
+    assign ack_match[slot] = (l2_wr_ack_tag[L2_TAG_BITS-1 -: SLOT_BITS] == SLOT_BITS'(slot))
+                           & live[slot] & slot_store[slot] & (slot_gen[slot] == l2_wr_ack_tag[ROW_BITS]);
+  end
+
+  // Rows still awaited by the matching slot after this cycle's answers. The
+  // check is split so that the macro write enable in the next cycle needs only
+  // the row select.
+  always_comb begin
+    response_awaited_pin = '0;
+    ack_awaited_pin = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      response_awaited_pin = response_awaited_pin | ({16{response_match[slot]}} & awaited_after[slot]);
+      ack_awaited_pin = ack_awaited_pin | ({16{ack_match[slot]}} & awaited_after[slot]);
+    end
+  end
+
+  // Input registers. Answers that arrive while the core reset is asserted are ignored.
   always_ff @(posedge clk) begin
     response_valid <= l2_rd_rsp_valid & ~core_reset;
-    response_slot <= slot_decode(l2_rd_rsp_tag[L2_TAG_BITS-1 -: SLOT_BITS]);
-    response_gen <= l2_rd_rsp_tag[ROW_BITS];
+    response_slot <= response_match & {ENTRIES{l2_rd_rsp_valid & ~core_reset}};
+    response_awaited <= response_awaited_pin;
     response_row <= row_decode(l2_rd_rsp_tag[ROW_BITS-1:0]);
-    response_bank <= l2_rd_rsp_tag[BANK_BITS-1:0];
+    response_claim <= {BANKS{l2_rd_rsp_valid & ~core_reset}} & (BANKS'(1) << l2_rd_rsp_tag[BANK_BITS-1:0]);
     response_index <= {l2_rd_rsp_tag[L2_TAG_BITS-1 -: SLOT_BITS], l2_rd_rsp_tag[ROW_BITS-1:BANK_BITS]};
     ack_valid <= l2_wr_ack_valid & ~core_reset;
-    ack_slot <= slot_decode(l2_wr_ack_tag[L2_TAG_BITS-1 -: SLOT_BITS]);
-    ack_gen <= l2_wr_ack_tag[ROW_BITS];
+    ack_slot <= ack_match & {ENTRIES{l2_wr_ack_valid & ~core_reset}};
+    ack_awaited <= ack_awaited_pin;
     ack_row <= row_decode(l2_wr_ack_tag[ROW_BITS-1:0]);
   end
 
@@ -121,16 +147,12 @@ module tou_release
     logic        all_answered;
     logic        complete_now;
 
-    assign response_hit[slot] = response_valid & response_slot[slot] & slot_load[slot]
-                              & (slot_gen[slot] == response_gen) & (|(awaited & response_row));
-    assign ack_hit[slot] = ack_valid & ack_slot[slot] & slot_store[slot]
-                         & (slot_gen[slot] == ack_gen) & (|(awaited & ack_row));
-
     assign taken_rows = ({16{read_taken & read_slot[slot]}} & read_row)
                       | ({16{write_taken & write_slot[slot]}} & write_row);
-    assign answer_rows = ({16{response_hit[slot]}} & response_row)
-                       | ({16{ack_hit[slot]}} & ack_row);
+    assign answer_rows = ({16{response_slot[slot]}} & response_rows)
+                       | ({16{ack_slot[slot]}} & ack_rows);
     assign answered_next = rows_answered[slot] | answer_rows;
+    assign awaited_after[slot] = awaited & ~answer_rows;
 
     always_ff @(posedge clk) begin
       if (allocate_slot[slot]) begin
@@ -162,10 +184,15 @@ module tou_release
     assign releasable[slot] = live[slot] & done[slot] & (~(slot_load[slot] & slot_legal[slot]) | rows_delivered[slot]);
   end
 
-  assign response_apply = |response_hit;
-  assign ack_apply = |ack_hit;
+  assign response_rows = response_awaited & response_row;
+  assign ack_rows = ack_awaited & ack_row;
+  assign response_apply = response_valid & (|response_rows);
+  assign ack_apply = ack_valid & (|ack_rows);
   assign response_stale = response_valid & ~response_apply;
   assign ack_stale = ack_valid & ~ack_apply;
+
+  // Dropped answers count in the cycle after they were at the pins
+  assign event_stale = {1'b0, response_stale} + {1'b0, ack_stale};
 
   // In-order release
   assign release_head = |(head & releasable);
@@ -177,7 +204,6 @@ module tou_release
       event_load <= 1'b0;
       event_store <= 1'b0;
       event_fence <= 1'b0;
-      event_stale <= 2'd0;
     end
     else begin
       done_valid <= release_head;
@@ -185,7 +211,6 @@ module tou_release
       event_load <= release_head & |(head & slot_legal & slot_load);
       event_store <= release_head & |(head & slot_legal & slot_store);
       event_fence <= release_head & |(head & slot_legal & slot_fence);
-      event_stale <= {1'b0, response_stale} + {1'b0, ack_stale};
     end
   end
 
@@ -210,8 +235,8 @@ module tou_release
   always @(posedge clk) begin
     if (!core_reset) begin
       assert (!release_head || (head & live) != '0);
-      assert ((response_hit & (response_hit - 1'b1)) == '0);
-      assert ((response_hit & ack_hit) == '0);
+      assert ((response_slot & (response_slot - 1'b1)) == '0);
+      assert ((response_slot & ack_slot) == '0);
     end
   end
 
