@@ -417,8 +417,9 @@ Instructions are released in dispatch order, at most one per cycle. A load is
 released when it has completed and all its rows have been delivered. Other
 instructions are released when they have completed. At release the unit
 presents ``dsp_done_valid`` for one cycle with the instruction's tag and
-``dsp_done_error``. A table slot freed by a release in cycle *t* can take a new
-instruction in cycle *t* + 1 at the earliest.
+``dsp_done_error``. The slot is free again in the cycle in which its release
+report is at the pins, so an instruction waiting at dispatch can be allocated
+to it in that cycle and is live in the next.
 
 
 Row streams
@@ -446,10 +447,10 @@ Each load's rows are delivered in row order, each exactly once, with
 ``mx_ld_row`` counting from 0 and ``mx_ld_last`` on the last. ``mx_ld_data``
 carries the whole line as L2 returned it, including bytes outside the load's
 byte range. A row becomes deliverable once it and every earlier row of the same
-load are in the buffer. In each cycle the unit offers the oldest load that has a
-deliverable row, so rows of different loads can interleave and one load that
-waits never holds back another. Beyond the per-load row order, the order of
-deliveries is free.
+load are in the buffer. Rows of different loads are offered oldest load first,
+as far as the line buffer banks allow, so rows of different loads can
+interleave and one load that waits never holds back another. Beyond the
+per-load row order, the order of deliveries is free.
 
 Matrix unit contract
 ^^^^^^^^^^^^^^^^^^^^
@@ -543,7 +544,8 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
      - ``STATUS``
      - RO
      - 0
-     - 5:0 live entries, 8 quiet window running, 9 core in reset
+     - 5:0 live entries, 8 quiet window running (0 while the core reset is
+       asserted), 9 core in reset
    * - 0x010
      - ``ILLEGAL_COUNT``
      - RW, clear

@@ -251,12 +251,22 @@ module tou_line_buffer
       store_held <= store_held_next;
   end
 
+  // The legal flag and row are reset so that four-state netlist simulation
+  // does not see X reach mx_st_ready through the discard term while idle.
   always_ff @(posedge clk) begin
-    if (store_row_accept) begin
+    if (core_reset) begin
+      store_legal <= 1'b0;
+      store_row <= '0;
+    end
+    else if (store_row_accept) begin
       store_legal <= fill_legal;
-      store_slot <= fill_slot;
       store_row <= fill_row;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_row_accept)
+      store_slot <= fill_slot;
   end
 
   assign store_row_written = store_write_go;
