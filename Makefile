@@ -1,0 +1,103 @@
+# Balmhorn-TOU
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+RESULTS = $(BUILD)/results/asap7/tou/base
+REPORTS = $(BUILD)/reports/asap7/tou/base
+STAMPS  = $(BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 and the other flops without a scan twin are left out.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+# Content stamps
+# A stage is rebuilt when the content of its inputs changes, whatever their
+# dates. Its stamp is named by a hash of those inputs and of the stage
+# before it, so a stamp that exists is a build of exactly that content.
+content_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+TOOLS_HASH := $(shell (echo '$(DONT_USE)'; openroad -version; yosys -V; cat $(FLOW_HOME)/platforms/asap7/config.mk) | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS = $(RTL_FILES) design.json flow/config.mk flow/synth.mk constraints/tou_flow.sdc
+FLOORPLAN_INPUTS = constraints/tou_func.sdc flow/floorplan.mk \
+	flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/macro_columns.tcl \
+	flow/scripts/macros.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl \
+	flow/scripts/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl
+
+SYNTH_HASH     := $(call content_hash,$(TOOLS_HASH),$(SYNTH_INPUTS))
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
+PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
+
+.PHONY: synth floorplan place
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(STAMPS)/place.$(PLACE_HASH)
+
+# Flow stages
+$(STAMPS)/synth.$(SYNTH_HASH):
+	rm -f $(STAMPS)/synth.*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(STAMPS) && touch $@
+
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(STAMPS)/floorplan.*
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+# Placed timing at the slow corner
+.PHONY: timing-place
+timing-place: place
+	TOU_ODB=$(RESULTS)/3_place.odb TOU_SDC=constraints/tou_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/scripts/report_timing.tcl > $(REPORTS)/3_place_timing_ss.txt
+	cat $(REPORTS)/3_place_timing_ss.txt
+
+# Layout picture
+.PHONY: picture
+picture: place
+	TOU_ODB=$(RESULTS)/3_place.odb TOU_SHAPES=$(REPORTS)/3_place_shapes.txt $(OPENROAD) flow/scripts/picture.tcl
+	klayout -zz -r flow/scripts/picture.py -rd shapes_file=$(REPORTS)/3_place_shapes.txt -rd png_file=$(REPORTS)/3_place.png
+
+# Floorplan and scan check
+CHECK_FLOORPLAN = TOU_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb TOU_FLOW_DIR=flow \
+	TOU_SCAN_CHAINS_FILE=$(RESULTS)/scan_chains.txt $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: place
+	TOU_PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+# The same check on a copy with one macro unmirrored must fail, and must say why.
+check-floorplan-fails: place
+	mkdir -p $(BUILD)/broken
+	TOU_ODB=$(RESULTS)/3_place.odb TOU_BROKEN_ODB=$(BUILD)/broken/3_place.odb \
+	  $(OPENROAD) tests/cases/unmirror_macro.tcl
+	if TOU_PLACED_ODB=$(BUILD)/broken/3_place.odb $(CHECK_FLOORPLAN) > $(BUILD)/broken/check.log 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	grep "^FAIL macro .* expected MY" $(BUILD)/broken/check.log
+
+# Constraints and taps by the sign-off tool, before routing
+.PHONY: signoff-early
+signoff-early: place
+	signoff run signoff/tou.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+.PHONY: ci-flow ci
+ci-flow: check-floorplan check-floorplan-fails signoff-early
+
+ci: ci-flow

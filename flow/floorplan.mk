@@ -1,0 +1,14 @@
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(TOU_FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL       = $(TOU_FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOU_FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOU_FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL         = $(TOU_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(TOU_FLOW_DIR)/scripts/pdn.tcl
+
+export TOU_UTILIZATION       = 0.43
+export TOU_CONTROL_WIDTH     = 60.0
+export TOU_PIN_CHANNEL_WIDTH = 14.0
+export MACRO_PLACE_HALO      = 1 1
+export MACRO_ROWS_HALO_X     = 1
+export MACRO_ROWS_HALO_Y     = 1

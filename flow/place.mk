@@ -1,0 +1,10 @@
+# Placement
+# Routability mode cannot spread the congestion at the pin channel mouths and
+# in the bus band, which comes from wires, not cells. On the first placement
+# it inflated cells by half and raised the target density to 0.98 without
+# curing it, so congestion is judged at global routing instead.
+export PLACE_DENSITY          = 0.65
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/scan_stitch.tcl
+export TOU_SCAN_CHAINS        = 16
+export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl

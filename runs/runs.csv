@@ -1,0 +1,6 @@
+run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,notes
+1,001_first_synthesis,first RTL,synthesis,,,,,,59184,7941.5,10552 flops; outline not yet placed
+2,002_scan_enable_net,first RTL,global placement stopped,,,,,,,,timing-driven repair stalled on the 10602-pin scan_en net
+3,003_placement_density,second RTL,detailed placement stopped,-427.0,-111208,-6.2,congestion 1.66,,70982,,timing after resizing; routability mode on; partial blockage stalled detailed placement
+4,003_placement_density,third RTL,detailed placement stopped,-132.2,-6434,1.6,0.10,,,,timing after resizing; routability off; partial blockage stalled detailed placement
+5,004_first_placement,fourth RTL,detailed placement,-136.0,-20353,4.1,0.10,,72327,10331,reg-to-reg worst +21.3 ps; failing paths start at l2_rd_rsp_tag and l2_wr_req_ready; utilization 42.99 % base and 45.14 % placed
