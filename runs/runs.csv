@@ -4,3 +4,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 3,003_placement_density,second RTL,detailed placement stopped,-427.0,-111208,-6.2,congestion 1.66,,70982,,timing after resizing; routability mode on; partial blockage stalled detailed placement
 4,003_placement_density,third RTL,detailed placement stopped,-132.2,-6434,1.6,0.10,,,,timing after resizing; routability off; partial blockage stalled detailed placement
 5,004_first_placement,fourth RTL,detailed placement,-136.0,-20353,4.1,0.10,,72327,10331,reg-to-reg worst +21.3 ps; failing paths start at l2_rd_rsp_tag and l2_wr_req_ready; utilization 42.99 % base and 45.14 % placed
+6,005_table_size,ENTRIES 16 and 20 copies,bench workload,,,,,,,,16 entries 979 rows/kcycle at L=233; 20 entries 1006 at L=291; 24 entries 1020 at L=350

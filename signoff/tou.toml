@@ -21,3 +21,35 @@ sdc = ["constraints/tou_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tou_shift.sdc"]
+
+# Port budgets the locked limits leave open
+[[timing.port]]
+name = "axi_clk_phase"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after floorplan"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters a two-flop synchronizer in its own domain"
