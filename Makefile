@@ -97,7 +97,23 @@ check-floorplan-fails: place
 signoff-early: place
 	signoff run signoff/tou.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
-.PHONY: ci-flow ci
+.PHONY: ci-flow
 ci-flow: check-floorplan check-floorplan-fails signoff-early
 
-ci: ci-flow
+# Testbench, mutants and the design description by the sign-off tool
+.PHONY: bench
+bench:
+	signoff run signoff/tou.toml --only lock,design,bench,mutants --out build/signoff_bench
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Four-state, scan shift and Vt mix checks
+include tests/checks.mk
+
+# The test command that CI runs
+.PHONY: ci
+ci: bench ci-flow
+	$(MAKE) checks checks-fail
