@@ -4,76 +4,171 @@ Balmhorn-TOU integration notes
 Balmhorn-TOU (level ``tou``) is a hard block, one per core, that sits directly
 south of the matrix unit and the core's L2 port with no channel between them.
 It runs on the core clock at 900 MHz, holds sixteen ``fakeram7_64x256`` macros
-along its south edge and uses M1 to M7 for signals and M8 and M9 for power.
-The ports, protocols and registers are specified in the Balmhorn-TOU interface
-document. Figures marked "to come" will be filled in from the runs.
+along its south edge, routes signals on M2 to M7 and uses M8 and M9 for power
+only. The ports, protocols and registers are specified in the Balmhorn-TOU
+interface document. Figures marked "to come" do not exist yet and will be
+filled in from the runs that make them.
 
 
 Outline and pins
 ----------------
 
-The core outline is about 382 x 108 um (estimate, derived in the design plan
-under *Sizes and margins*). The measured outline and die size are to come from
-the first floorplan.
+The outline is derived from the synthesized netlist at every floorplan, so it
+follows the RTL until the RTL is frozen. For the netlist of the first complete
+placement the core is 381.40 x 125.28 um and the die 385.72 x 129.60 um, with
+the core 2.16 um inside the die on every side (``runs/001_first_synthesis.rst``
+and ``runs/004_first_placement.rst``). The frozen outline is to come.
+
+``flow/scripts/pins.tcl`` places every signal pin on the north or west edge,
+snapped to the tracks of its layer, and fails if a port has no place or two
+pins share a track.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 10 44
+   :widths: 8 34 8 10 40
 
    * - Edge
      - Group, in order
      - Pins
-     - Notes
+     - Layers
+     - Extent
    * - north
-     - byte lanes 0 to 63, west to east
-     - 2,112
-     - Lane L carries byte L of ``mx_st_data``, ``mx_ld_data``,
-       ``l2_wr_req_data`` and ``l2_rd_rsp_data`` and bit L of
-       ``l2_wr_req_be``, 33 pins. Lanes 0 to 31 lie over the west half of
-       the macro field, lanes 32 to 63 over the east half.
+     - byte lanes 0 to 31, west to east
+     - 1,056
+     - M5, M7
+     - from the west side of pair 0 to the east side of pair 1, about 5.0 um
+       a lane
    * - north
-     - ``mx_`` handshake and tag fields
-     - 17
-     - east of the lanes
+     - byte lanes 32 to 63, west to east
+     - 1,056
+     - M5, M7
+     - from the west side of pair 2 to 1 um short of the fields, about 4.6 um
+       a lane
    * - north
-     - ``l2_`` valid, ready, address and tag fields
-     - 130
-     - at the east end, over the north-east corner
+     - ``mx_`` fields, then ``l2_`` fields
+     - 147
+     - M5, M7
+     - 0.096 um pitch, ending at the east core edge
    * - west
-     - test, register port, ``axi_rst_n``, ``axi_clk_phase``
+     - scan, register port, ``axi_rst_n``, ``axi_clk_phase``
      - 142
+     - M4, M6
      - south half, from south to north
    * - west
      - ``clk``
      - 1
-     - mid height, with two empty pitches on either side
+     - M4
+     - mid height
    * - west
      - ``rst_n``, dispatch
      - 117
+     - M4, M6
      - north half, from south to north
 
-The north pins alternate between M5 and M7 and meet the matrix unit and the L2
-port by abutment. Their order is frozen once placed, and it is kept for the
-final revision. The west pins alternate between M4 and M6. The pin coordinates
-are to come from the pin report of the first floorplan.
+Within a group the pins alternate between the two layers. Each lane is one row
+of 33 pins: bits 8L to 8L + 7 of ``mx_st_data``, ``mx_ld_data``,
+``l2_wr_req_data`` and ``l2_rd_rsp_data`` in that order, then bit L of
+``l2_wr_req_be``. The lanes lie over their own macro columns, so lanes 0 to 31
+sit over the low halves of the banks and lanes 32 to 63 over the high halves.
+The fields at the east end come in this order:
+
+* ``mx_st_valid``, ``mx_st_ready``, ``mx_ld_valid``, ``mx_ld_ready``,
+  ``mx_ld_tag``, ``mx_ld_row``, ``mx_ld_last``
+* ``l2_rd_req_valid``, ``l2_rd_req_ready``, ``l2_rd_req_addr``,
+  ``l2_rd_req_tag``, ``l2_wr_req_valid``, ``l2_wr_req_ready``,
+  ``l2_wr_req_addr``, ``l2_wr_req_tag``, ``l2_rd_rsp_valid``,
+  ``l2_rd_rsp_tag``, ``l2_wr_ack_valid``, ``l2_wr_ack_tag``
+
+with each bus from its lowest bit up. These pins meet the matrix unit and the
+L2 port by abutment. Their order is frozen once placed, and the final revision
+keeps it.
+
+On the west edge the south group runs from ``scan_mode`` and ``scan_en`` at the
+south end, through ``scan_in`` and ``scan_out`` paired by chain and the
+``s_axi_`` port, to ``axi_rst_n`` and ``axi_clk_phase`` next to ``clk``. The
+north group starts with ``rst_n`` and continues with the dispatch handshake and
+fields and then the release report. The pitch is half the core height less
+1 um, divided by 145 and rounded down to 0.048 um, which gives 0.384 um for the
+outline above. ``clk`` is three and a half pitches from its nearest neighbour
+on either side. The pin coordinates are to come from the pin report of the
+frozen floorplan.
 
 
 Clocking
 --------
 
 ``clk`` is the core clock, 1,111 ps. Inside the block one clock gate makes
-``axi_clk`` from ``clk``: a high sample of ``axi_clk_phase`` at ``clk`` edge n
-makes edge n + 1 a rising edge of ``axi_clk``. The clock controller must drive
-``axi_clk_phase`` high in alternate ``clk`` cycles and keep it toggling through
-both resets. The block captures it in a flop on ``clk`` at the west edge, so it
-should come straight from a flop of the clock controller.
+``axi_clk`` from ``clk``, and a high sample of ``axi_clk_phase`` at ``clk``
+edge n makes edge n + 1 a rising edge of ``axi_clk``. The clock controller
+must drive ``axi_clk_phase`` high in alternate ``clk`` cycles and keep it
+toggling through both resets. The block captures it in a flop on ``clk``, so
+it should come straight from a flop of the clock controller.
 
-The ``s_axi_`` ports are timed against ``axi_clk`` at the block boundary, as a
-clock generated from ``clk`` at the gate output with a 2,222 ps period. The
-register master on the chip side must run on a 450 MHz clock whose rising edges
-fall on the same ``clk`` edges. The external delays assumed at the ports, in
-and out, are 1,000 ps on ``s_axi_``, 390 ps on ``mx_``, 600 ps on ``l2_`` and
-500 ps on ``dsp_`` and ``axi_clk_phase``.
+``axi_clk`` is declared as a clock generated at the gate output. It rises on
+every other rising edge of ``clk``, keeps ``clk``'s high phase and has a
+period of 2,222 ps. The register master on the chip side must run on a
+450 MHz clock whose rising edges fall on the same ``clk`` edges.
+
+Port budgets
+^^^^^^^^^^^^
+
+``constraints/tou_func.sdc`` times the ports against the mean arrival of their
+clock at the block's registers, so the chip's side of each budget starts from
+that point. Every input is driven by a ``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Output load (fF)
+   * - ``mx_``
+     - ``clk``
+     - 0 to 390
+     - 0 to 390
+     - 5
+   * - ``l2_``
+     - ``clk``
+     - 0 to 600
+     - 0 to 600
+     - 5
+   * - ``dsp_``
+     - ``clk``
+     - 0 to 500
+     - 0 to 500
+     - 10
+   * - ``s_axi_``
+     - ``axi_clk``
+     - 0 to 1,000
+     - 0 to 1,000
+     - 10
+   * - ``axi_clk_phase``
+     - ``clk``
+     - 0 to 500
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0 to 100
+     - 0 to 100
+     - 10
+
+``scan_mode`` and ``scan_en`` are held at 0 in the functional mode. The reset
+pins feed only the first stages of their synchronizers, and the wire to them
+is held to 1,111 ps with no hold check. Clock uncertainty is 35 ps for setup
+and 8 ps for hold, and the derates are 5 % on cells and nets and 10 % on the
+macros, whose Liberty view is typical only.
+
+In the shift mode (``constraints/tou_shift.sdc``) ``clk`` runs at 100 MHz,
+``scan_mode`` and ``scan_en`` are held at 1, and every other port except the
+clock and the resets gets 3,000 ps of the 10,000 ps cycle on the tester's
+side. The
+``axi_clk`` gate then passes all edges.
+
+Clock insertion delays
+^^^^^^^^^^^^^^^^^^^^^^
 
 The macro clock pins are deliberately early, at least 60 ps ahead of the
 register clock at FF, to meet the macros' hold. A flat timing run of the chip
@@ -95,9 +190,6 @@ will show this as skew inside the block.
      - to come
      - to come
 
-In shift mode ``clk`` runs at 100 MHz and the ``axi_clk`` gate passes all
-edges.
-
 
 Resets
 ------
@@ -105,9 +197,7 @@ Resets
 ``rst_n`` (core) and ``axi_rst_n`` (registers) are active low and asynchronous
 at the pins. Each passes a two-flop synchronizer in its domain that asserts
 and releases the internal reset on clock edges, so the domain clock must run
-while its reset is low, for at least 3 cycles of that clock. The reset pins
-feed only the synchronizers' first stages, and the wire to them is held to one
-``clk`` period.
+while its reset is low, for at least 3 cycles of that clock.
 
 Each reset can be used alone. A core reset leaves the registers and the
 register port running, and a register reset leaves the core traffic running.
@@ -128,7 +218,8 @@ Power and IR drop
 -----------------
 
 The block's grid is M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9
-mesh. Its supply pins are on M9, where the chip grid connects.
+mesh of 1.6 um straps at a 21.6 um pitch. Its supply pins are on M9, where the
+chip grid connects.
 
 For its IR analysis the block assumes that the mesh is fed at the chip's
 bump sites, modelled as one pad footprint per rail every 50 um, with feed
@@ -174,17 +265,21 @@ Scan
 ----
 
 The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of equal
-length within one flop, shifted at 100 MHz on ``clk`` with ``scan_en`` high and
-``scan_mode`` high. Both are 0 in functional use. The scan flops have an
-inverting output only, so a chain with an odd number of flops returns the
-shifted data inverted. The chain length is to come from scan insertion.
+length within one flop, shifted at 100 MHz on ``clk`` with ``scan_en`` and
+``scan_mode`` high. Both are 0 in functional use. For the netlist of the first
+complete placement the chains hold 760 and 761 flops
+(``runs/004_first_placement.rst``). The scan flops have an inverting output
+only, so a chain with an odd number of flops returns the shifted data
+inverted. The flow writes the order of each chain to ``scan_chains.txt``
+beside its results. The chain lengths of the frozen netlist are to come.
 
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a routed database. Their file names
-and the target are to come with the first routed run.
+The Makefile will build the views below from a routed database. The flow runs
+to detailed placement so far, so their file names and the make target are to
+come with the first routed run.
 
 .. list-table::
    :header-rows: 1

@@ -401,12 +401,12 @@ with data, in cycle 6. The specification requires at most 5 and 7 cycles. The
 bounds are met when all of these hold:
 
 * *B* was accepted on dispatch in cycle −3 or earlier;
-* the request channel's ready is high from cycle 0 on, so that no earlier
+* the request channel's ready is high from cycle −4 on, so that no earlier
   request of that channel is still waiting inside the unit;
 * *B* is the oldest entry of its kind that has rows left to request;
 * for a store, its row 0 was taken on ``mx_st`` in cycle −2 or earlier, and no
-  read response for a row whose number is a multiple of 4 is at the pins in
-  cycle 2 (it would take bank 0 in the cycle that *B*'s first read needs).
+  read response is at the pins in cycles 1 and 2 (a response takes a bank of
+  the line buffer ahead of the reads that carry store rows).
 
 The same bounds apply when *B* waits on *A* through a fence.
 

@@ -7,12 +7,12 @@ queue, holds each access in a table until the older accesses it depends on have
 completed, and then moves its rows between the matrix unit, a 32 KB line buffer
 and the core's L2 port. The block is hardened flat as level ``tou`` in ASAP7 at
 900 MHz, with sixteen ``fakeram7_64x256`` macros as the line buffer. The table
-holds ``ENTRIES`` accesses (parameter in ``rtl/tou_pkg.sv``, 24 planned, 16 to
-32 allowed). A slot is one table entry.
+holds ``ENTRIES`` accesses (parameter in ``rtl/tou_pkg.sv``, 24 in this
+revision, 16 to 32 allowed). A slot is one table entry.
 
-The pins, registers and the behaviour seen at them are fixed in the
-Balmhorn-TOU interface document, and this plan covers the inside of the block
-and how it is sized.
+The pins, the registers and the behaviour seen at them are fixed in the
+Balmhorn-TOU interface document. Here we cover the inside of the block as it is
+built, and how it is sized.
 
 
 Units
@@ -27,21 +27,23 @@ Units
      - Job
    * - intake
      - ``tou_intake``
-     - skid register on dispatch, legality check, line span, byte enables
+     - dispatch and allocation registers, legality, line span, stride class,
+       quiet window
    * - entry table
      - ``tou_entry_table``, ``tou_dep_matrix``
-     - slots in flops, allocation, dependency matrix and its set rule
-   * - completion and issue
+     - slot fields, allocation and release order, span compare, dependency
+       matrix
+   * - issue
      - ``tou_picker``, ``tou_issue``
-     - column clear, readiness, two oldest-first pickers, L2 request formation
+     - readiness, oldest-first load and store pickers, pick registers,
+       next-row lines, L2 read request, store row steering
    * - line buffer
      - ``tou_line_buffer``, ``tou_buffer_bank``
-     - four banks of four macros, bank arbiter, write and read crossbars,
-       read registers
+     - four banks of four macros, bank arbiter, bus registers, read queues,
+       write and read crossbars
    * - release and delivery
      - ``tou_release``, ``tou_delivery``
-     - acknowledgment counters, completion flags, in-order release, load row
-       delivery
+     - L2 answer check, completion flags, in-order release, load row delivery
    * - registers
      - ``tou_axi_regs``
      - AXI4-Lite slave, configuration, status and event counters
@@ -53,76 +55,13 @@ Units
 The control units (entry table, matrix and pickers) are the hard part for
 timing. The line buffer is the hard part for routing.
 
-Intake
-^^^^^^
-
-The intake takes one instruction per cycle. ``dsp_ready`` is driven by a
-register, so a skid register catches the instruction offered in the cycle in
-which the table fills up. In the next cycle the intake checks legality and
-computes the last line of the span, ``(base >> 6) + dsp_rows * (stride >> 6)``.
-This is a 4-by-26-bit multiply and a 42-bit add, and a carry out of bit 41
-makes the access illegal. The intake also forms the 64-bit byte enable mask
-from ``base[5:0]`` and ``dsp_bytes``.
-
-Entry table and dependency matrix
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Slots are allocated at the tail of a circular order and released at its head,
-so a slot's distance from the head is its age. Each slot holds the instruction
-fields, the span, a next-row address and counter for requests, per-row bits for
-requested, answered and delivered rows, an acknowledgment counter, a completion
-flag and a generation bit.
-
-The dependency matrix has one set-reset flop for each ordered pair of slots.
-Bit E of row N is set when N must wait for E, and column E is cleared when E
-completes. This is the bit-matrix scheduler discussed in *tomasulo algorithm
-and reorder buffers for parallel vector engines / SIMD* (comp.arch, the posts
-on the function-unit dependency matrix). At 24 entries it is 576 flops. We
-leave its placement to the placer, because *coriolis2 experiment layout for
-Dependency Matrices* (Libre-SOC bug 329, comment 11) found that hand-arraying
-such a matrix gained little over automatic placement.
-
-Completion and issue
-^^^^^^^^^^^^^^^^^^^^
-
-The load picker feeds the L2 read request channel and the store picker the
-write request channel. The picked slot's next-row address is the previous one
-plus the stride in lines, so there is no multiplier in the issue path. Details
-are under `Completion and picking`_.
-
-Line buffer
-^^^^^^^^^^^
-
-Four banks of four macros hold the rows of all slots. A store row stays there
-from its arrival from the matrix unit until it has been written to L2, and a
-load row from its arrival from L2 until it has been delivered. The bank
-arbiter, the write crossbar (L2 response or store row into a bank) and the read
-crossbar (bank to ``mx_ld_data`` or ``l2_wr_req_data``) are in this unit. See
-`Line buffer organization`_.
-
-Release and delivery
-^^^^^^^^^^^^^^^^^^^^
-
-This unit counts acknowledgments and read responses per slot, sets the
-completion flags, releases slots in allocation order and delivers load rows to
-the matrix unit. See `Release and delivery rules`_.
-
-Registers
-^^^^^^^^^
-
-The AXI4-Lite slave runs on ``axi_clk``. Its paths to and from the core logic
-are ordinary paths within one clock tree (see `Clocks`_), so no synchronizer is
-needed there. Core events can fall in both ``clk`` cycles of one ``axi_clk``
-cycle, so each event counter must be able to add two in one ``axi_clk`` cycle.
-``STALE_COUNT`` must add up to four, because a read response and an
-acknowledgment can both be stale in the same ``clk`` cycle.
-
 
 Pipeline
 --------
 
 Cycle 0 is the cycle in which the event is at the pins. Each column is one
-``clk`` cycle.
+``clk`` cycle, and an entry names the work done in that cycle, ending in the
+register it loads.
 
 .. list-table::
    :header-rows: 1
@@ -137,69 +76,136 @@ Cycle 0 is the cycle in which the event is at the pins. Each column is one
      - 5
      - 6
    * - dispatch to table
-     - pins, skid register
-     - span, legality
-     - compare, allocate, set row
-     - entry live
+     - dispatch register
+     - span, legality, early span compare, allocation register
+     - late span compare, allocate, write matrix row
+     - entry live, can be picked
      -
      -
      -
-   * - acknowledgment to load request
-     - input register
-     - tag decode, count, completion register
-     - column mask, ready, pick register
-     - next-row address, request register
+   * - answer to dependent load's request
+     - input registers
+     - answer check, count, completion register
+     - column mask, readiness, load pick register
+     - line formation, request register
      - at pins
      -
      -
-   * - acknowledgment to store request
-     - input register
-     - count, completion register
-     - column mask, ready, pick register
-     - bank arbitration, SRAM address
-     - SRAM read, read register
-     - read crossbar, request register
+   * - answer to dependent store's request
+     - input registers
+     - answer check, count, completion register
+     - column mask, readiness, store pick register
+     - bank arbitration, SRAM read
+     - depth select, bank read register
+     - queue head, read crossbar, request register
      - at pins
-   * - read response
-     - input register
-     - bank write, count
-     - row can be delivered
-     -
-     -
-     -
-     -
+   * - read response to matrix unit
+     - input registers, bank claim
+     - answer check, bank write, row answered
+     - delivery pick register
+     - bank arbitration, SRAM read
+     - depth select, bank read register
+     - queue head, read crossbar, load row register
+     - at pins
+   * - store row to L2
+     - store row register
+     - bank write
+     - row counted, store pick register
+     - SRAM read
+     - bank read register
+     - request register
+     - at pins
 
-A read response that completes a load follows the acknowledgment rows from
-cycle 1 on, so a store or load waiting on that load sees the same timing. A
+The answer that completes an access may be a read response or a write
+acknowledgment, and both take the same path to the completion register. A
 dependent load's first request is at the pins in cycle 4 and a dependent
 store's, with its data, in cycle 6, against the required 5 and 7. The
-dependence may be direct or through a fence (see the row copy in
-`Ordering`_). The conditions under which these bounds hold are listed in the
-interface document, section *Latency*, and the testbench must assert the
-bounds under them.
+dependence may be direct or through a fence (see the row copy under
+`Ordering`_). The interface document lists, under *Latency*, the conditions at
+the pins under which these bounds hold, and the testbench asserts the bounds
+under them. Inside the unit the store bound needs two things. The write path
+must hold no row of another store that has to be read again (see `Read
+queues`_), and no read response may claim the bank of a pending drain read in
+cycle 2 or 3.
 
 An independent load offered at the dispatch pins in cycle 0 is live and picked
-in cycle 3 and reaches the L2 pins in cycle 5. A delivered load row takes the
-same bank read, read register and crossbar steps as a store drain.
+in cycle 3 and reaches the L2 pins in cycle 5. A store row taken from the
+matrix unit in cycle 0 can be requested from L2 in cycle 6 at the earliest.
 
-The only stalls are the ready inputs of the two request channels,
-``mx_st_ready``, ``mx_ld_ready``, a full table (``dsp_ready`` low) and the bank
-arbiter. The only bypass is the masking of columns whose completion is
-registered, which applies both to readiness and to the set rule at allocation.
-The set rule ignores such an entry in the fence rows that the new entry copies
-too, so a set and a clear of one matrix bit never fall in the same cycle. A
-drain or delivery read that loses its bank to a higher-priority requester holds
-its picker, and no younger entry is picked ahead of it.
+The stalls are the two L2 request readies, ``mx_ld_ready``, a store waiting for
+its rows from the matrix unit, a full table or a full intake (``dsp_ready``
+low, and also while ``CTRL.ACCEPT`` is clear or the quiet window runs), a full
+read queue and the bank arbiter. There are three bypasses:
+
+* Columns whose completion is registered are masked out of readiness, out of
+  the set rule at allocation and out of the fence rows that a new entry copies.
+* The early half of the span compare takes the entry being allocated in the
+  same cycle from the allocation register rather than from its slot.
+* Line formation takes the stepped line straight from the step adder when the
+  same slot is picked twice in a row.
+
+
+Intake
+------
+
+The intake is a two-entry buffer. At the edge that ends cycle 0 the dispatch
+register takes the instruction from the pins. In cycle 1 the intake checks
+legality and works out the last line of the span,
+``(base >> 6) + dsp_rows * (stride >> 6)`` (``dsp_rows`` being rows minus 1),
+and loads the allocation register. The span is a 4-by-26-bit multiply and a
+42-bit add, and a carry out of bit 41 makes the access illegal. In the same
+cycle the intake finds out whether ``stride >> 6`` is 2\ :sup:`k` with k of 1
+or more, and k, which the span compare needs. The entry table allocates from the
+allocation register in cycle 2. The first and last byte of the row are kept as
+two 6-bit numbers, and the byte enable mask is formed only at the L2 write
+request register.
+
+``dsp_ready`` comes from a flop. It is computed for the next cycle and is low
+only when both stages will hold an instruction and the table will have no free
+slot, or while ``CTRL.ACCEPT`` is clear or the quiet window runs. So with the
+table full two instructions can wait in the intake, and the next one waits at
+the pins.
+
+The quiet window counter is loaded from ``QUIET`` while the core reset is
+asserted and counts down from the first cycle after it. ``dsp_ready`` stays low
+until the count is 0 (see `QUIET window and generation bits`_).
 
 
 Ordering
 --------
 
+Entry table and dependency matrix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Slots are allocated at the tail of a circular order and released at its head,
+so a slot's distance from the head is its age. Each slot keeps the fields of
+its instruction (kind, legality, tag, first and last line, stride in lines and
+its class, first and last byte, row count, and for a fence the two
+younger-scope bits). These are written only at allocation, behind one clock
+gate per slot. The generation bit lives here too. The per-slot state that
+changes (next-row line, row counters, awaited and answered rows, completion
+flag) lives in the units that change it.
+
+The dependency matrix has one set-reset flop for each ordered pair of slots.
+Bit E of row N is set when N must wait for E, and column E is cleared when E
+completes. This is the bit-matrix scheduler discussed in *tomasulo algorithm
+and reorder buffers for parallel vector engines / SIMD* (comp.arch, the posts
+on the function-unit dependency matrix). The diagonal is never read, so
+synthesis removes it and leaves 552 flops at 24 entries. We leave its
+placement to the placer, because *coriolis2 experiment layout for Dependency
+Matrices* (Libre-SOC bug 329, comment 11) found that hand-arraying such a
+matrix gained little over automatic placement.
+
+Set rule
+^^^^^^^^
+
 At allocation (cycle 2) the new entry N is compared with every live older
-entry E. Entries that have completed are skipped, and so are those whose
-completion is registered and being masked in this cycle. Illegal instructions
+entry E. Entries whose completion flag is set are skipped, and that includes an
+entry whose completion was registered at the edge before. Illegal instructions
 set no matrix bits, no other entry sets a bit against them, and fences do not
-count them. An instruction with ``dsp_op`` of 3 counts as illegal here.
+count them. An instruction with ``dsp_op`` of 3 enters the table as an illegal
+fence with an empty scope, so its completion is registered in the cycle after
+its allocation.
 
 For two legal loads or stores, N sets bit E when at least one of them is a
 store and their line spans may share a line. Two loads are never ordered. Spans
@@ -210,15 +216,26 @@ no line and no bit is set. This is exact, not just conservative. With the same
 stride and equal low bits, the later of the two base lines is one of the other
 access's lines whenever the spans overlap.
 
+The compare is split over two cycles, so that the span adder and the compare do
+not fall in the same cycle. In cycle 1 the new base line is compared with each
+slot's last line, and the side-by-side refinement is checked, since both need
+only the base line and the stride class. The result is registered. In cycle 2
+each slot's base line is compared with the new last line, which the allocation
+register now holds. The instruction ahead, which the table allocates in cycle
+1, has no fields in its slot yet, so its early half is taken from the
+allocation register instead.
+
 A fence N sets bit E for older loads when scope bit 0 is set and for older
 stores when scope bit 1 is set. It sets no bit for older fences.
 
 An entry that a live older fence F covers does not set a bit for F. It ORs F's
-row (already masked by registered completions) into its row instead. F covers
-younger loads when its scope bit 2 is set, younger stores when bit 3 is set,
-and all younger fences. The entry then waits for what F still waits for, plus
-its same-line bits, and F adds no registered completion in between. Because a
-younger fence also copies the row, chains of fences collapse in the same way.
+row into its own instead. F covers younger loads when its scope bit 2 is set,
+younger stores when bit 3 is set, and all younger fences. The entry then waits
+for what F still waits for, plus its same-line bits, and F adds no registered
+completion in between. Because a younger fence also copies the row, chains of
+fences collapse in the same way. The copied row is masked by the completion
+flags like the direct bits, so a set and a clear of one matrix bit never fall
+in the same cycle.
 
 Worked examples
 ^^^^^^^^^^^^^^^
@@ -264,22 +281,96 @@ Completion and picking
 A load completes when the read responses of all its rows have arrived, a store
 when all its write acknowledgments have arrived, a fence when its row is empty,
 an illegal store once its rows have been taken and discarded, and an illegal
-load once its rows of zeros have been delivered. The completion event is
-registered and sets the slot's completion flag. In the next cycle the slot's
-column is masked out of all rows, readiness is recomputed from the masked rows
-and the pickers choose, so a dependent released by that completion is picked in
-the same cycle. The column flops themselves clear at the end of that cycle.
+load once its rows of zeros have been delivered. The completion is registered
+in the flag of its slot. In the next cycle the slot's column is masked out of
+all rows, readiness is recomputed from the masked rows and the pickers choose,
+so a dependent released by that completion is picked in the same cycle. The
+column flops themselves clear at the end of that cycle.
 
-A legal load is eligible for the load picker when its masked row is empty and
-it has rows left to request. A legal store is eligible for the store picker
-when its masked row is empty and its next row is in the line buffer. Each
-picker takes the eligible slot nearest the head of the circular order, one per
-cycle. The picked slot sends its next row, so the rows of one access go out in
-row order and usually back to back.
+A legal load is a candidate for the load picker when its masked row is empty
+and it has a row left to request. A legal store is a candidate for the store
+picker when its masked row is empty and its next row has been written into the
+line buffer. Each picker takes the candidate nearest the head of the circular
+order. A slot whose only remaining row is already in its pick register is left
+out, and a slot that is in the pick register offers the row after that one.
+
+Pick registers
+^^^^^^^^^^^^^^
+
+Each picker loads a pick register with the slot, the row number and the
+generation bit. The register moves on only when its row does, and while it
+holds, the picker's choice is not taken, so no younger slot is picked ahead of
+the held row:
+
+* The load pick register moves into the L2 read request register, or into its
+  skid register when the request register is stalled. It holds while the skid
+  register is full. The pick stage therefore waits on a flop and not on
+  ``l2_rd_req_ready``.
+* The store pick register is the drain read. It holds while its bank is taken
+  by a read response or the write queue is full.
+
+A slot's row counter steps when its row leaves the pick register.
+
+Next-row lines
+^^^^^^^^^^^^^^
+
+Each slot keeps the line of its next row, set to the base line at allocation.
+In the cycle after the pick, line formation selects the picked slot's line for
+the L2 read request or the store's write request. One adder per channel then
+adds the stride in lines in the following cycle and writes the result back to
+the slot, so there is no multiplier and no per-slot adder in the issue path.
+When the same slot is picked in two cycles in a row, its stepped line has not
+yet reached the slot, so formation takes it from the adder directly.
+
+L2 read request
+^^^^^^^^^^^^^^^
+
+The request register drives the ``l2_rd_req_`` pins. A skid register takes a
+formed request while the request register is stalled, and the request register
+takes from the skid register first when it frees up. With
+``l2_rd_req_ready`` low, three rows can stand in the read path (request, skid
+and pick registers), and a stream continues at one row per cycle once ready
+returns.
 
 
-Line buffer organization
-------------------------
+L2 answers
+----------
+
+A row counts as requested once L2 has taken its request at the pins. Each slot
+keeps a bit per row for a request taken and not yet answered, and a bit per row
+for an answer applied. An answer to a row that was picked but not yet taken is
+therefore stale. The request transfer is registered at the pins, so a row is
+marked in the cycle after L2 takes it. That is early enough, because its
+answer is at the pins one cycle after the transfer at the earliest and is
+checked in the cycle after that.
+
+Read responses and acknowledgments are registered at the pins with their
+tags, and checked in cycle 1. An answer is applied when its tag names a live
+slot of the right kind and generation and a row that the slot awaits. A match
+applies the answer and counts it, and a miss drops it and counts it in
+``STALE_COUNT``.
+
+A read response also claims its bank, from the two low row bits of its tag at
+the pins. The claim is registered in cycle 0 and takes the bank in cycle 1
+before the check is known, so the bank arbiter works from flops alone. Only
+the macro write enable waits for the check, and a stale response therefore
+idles its bank for a cycle but never writes. A copy of the claim drives the
+write data select of the banks, to keep the 512 multiplexers of each bank off
+the control paths.
+
+For example, let slot 5 be a load of generation 1 waiting for row 6, and L2
+return tag ``0x0B6`` (slot 5, generation 1, row 6) in cycle 0. At the end of
+cycle 0 the tag is registered and bank 2 is claimed. In cycle 1 we find slot 5
+live, a load of generation 1 and awaiting row 6, so bank 2 writes index 21.
+Had slot 5 already had its row 6, bank 2 would sit idle in cycle 1 and the
+response would be counted as stale.
+
+
+Line buffer
+-----------
+
+Organization
+^^^^^^^^^^^^
 
 A ``fakeram7_64x256`` is a single-port macro of 64 words of 256 bits,
 33.25 um wide and 46.8 um deep, with all signal pins on its west edge on M4.
@@ -297,44 +388,98 @@ one row per cycle visits each bank once in four cycles. Indices from 4 x
 ``ENTRIES`` up stay unused (96 to 127 at 24 entries).
 
 Each bank's output is registered once, after the select between its two depth
-macros and ahead of the read crossbar. That is 4 x 512 = 2,048 read register
-bits, half of the 4,096 that a register per macro would take. The select uses
-index bit 6 of the read, delayed one cycle to line up with the macro output.
+macros and ahead of the read crossbars. That is 4 x 512 = 2,048 read register
+bits, half of the 4,096 that a register per macro would take. A read in cycle
+c shows in the read register from cycle c + 2 and stays there until the next
+read of that bank replaces it.
 
-Each bank does one access per cycle. The requesters, in priority order:
+The four 512-bit buses each have a register at the block edge: the store row
+and read response inputs, and the L2 write request and load row outputs. Each
+is clock-gated in four groups of 16 lanes.
 
-1. L2 read response writes. The L2 port has no back-pressure, so a response is
-   written in the cycle after it arrives and needs no queue.
-2. Store drain reads. These carry the store latency bound, and only a response
-   written to the same bank in the same cycle can displace one.
-3. Load delivery reads.
-4. Store row writes from the matrix unit. These can wait, because
-   ``mx_st_ready`` holds the matrix unit back.
+Bank priority
+^^^^^^^^^^^^^
+
+Each bank does one access per cycle. The arbiter works per bank from flops
+alone, and the requesters, in priority order, are:
+
+1. L2 read response writes. The L2 port has no back-pressure, so a response
+   takes its bank in the cycle after it arrives and needs no queue.
+2. Store drain reads. These carry the store latency bound.
+3. Store row writes from the matrix unit.
+4. Re-reads of a row that a read queue lost, write queue first.
+5. Load delivery reads.
+
+Store row writes come before delivery reads so that ``mx_st_ready`` can be
+worked out a cycle ahead with a single 512-bit store row register. Only a
+response or a drain read can hold back the held row's write, and both are
+known a cycle early, the response from the pins and the drain read from the
+store pick. ``mx_st_ready`` is therefore high in a cycle only when a store in
+the table still waits for rows and any row held in that cycle will leave the
+register at its end.
+With delivery ahead of store writes, the prediction would need the delivery
+decision as well, or a second store row register.
+
+Store rows fill the oldest store in the table that still waits for rows. The
+register holds the slot and row number with the data, and the row is written
+in the next cycle unless a response or drain read takes its bank. An illegal
+store's row is dropped from the register without a write.
 
 At one row per cycle each row costs one write and one read, so the banks are
-busy about half the time on average. A requester that loses arbitration tries
-again in the next cycle. ``mx_st_ready`` is a register output, so it is
-computed a cycle ahead from the room left in the store row input buffer
-rather than from the arbiter's decision.
+busy about half the time on average.
+
+Read queues
+^^^^^^^^^^^
+
+Each output, the L2 write request and the matrix unit load row, keeps a
+three-entry queue of its reads in read order. A read pushes an entry with the
+row's bank, index and the rest of its request (line, tag and byte range for a
+write, load tag, row number and last flag for a load). The row itself waits in
+its bank's read register until the head of the queue is taken into the output
+register through the read crossbar. A drain or delivery read is made only when
+its queue has room. Three entries keep a stream at one row per cycle, since a
+row read in cycle c leaves the queue at the end of cycle c + 2 at the earliest.
+The entries stay where they were pushed, and head and tail pointers go round
+them. A pop therefore moves only the head pointer, and each output's ready
+input reaches just that pointer, the valid bits and the clock gates of the
+output register.
+
+No bank is reserved for a waiting row. Instead each read flips a parity bit of
+its bank, every queue entry keeps the parity that its own read gave, and the
+bank remembers the parity of the last read that reached its read register. When
+the two differ, a later read of the same bank has overwritten the row, and the
+entry is marked lost. A lost head entry is read again once its output register
+is empty, and lost entries behind it are read again as they reach the head.
+Rows of an illegal load read no bank and are never lost.
+
+For example, store row 5 (bank 1) is read for the write channel while
+``l2_wr_req_ready`` is low, and it waits in bank 1's read register. A delivery
+read of bank 1 two cycles later replaces it, so the write queue marks the entry
+lost. When the write request register has been taken and is empty, the entry
+is read again, and it reaches the pins three cycles later.
 
 
-Release and delivery rules
---------------------------
+Delivery and release
+--------------------
+
+Load rows are delivered per load. The delivery picker takes the oldest load
+whose next row to deliver has been answered, and registers the slot, row, tag
+and last flag in the delivery pick register. That register is the delivery
+read. It holds while its bank is taken by a higher requester or the load queue
+is full, and the picker's choice waits with it. An illegal load's rows count as
+answered and go into the queue as zeros without a bank read. ``mx_ld_tag``
+names the load, so rows of different loads may interleave, and a load that
+waits for a store does not hold back another load. The matrix unit's take is
+registered before the row is counted, so ``mx_ld_ready`` meets a flop. A load
+whose last row was taken at the edge before is already treated as delivered,
+so release is not held back by the extra register.
 
 Slots are released in allocation order, at most one per cycle, when the slot
-at the head has completed and, for a load, all its rows have been delivered.
-The release report (``dsp_done_valid`` with the tag and the error bit) goes out
-for one cycle. A slot whose release is registered in cycle t can be allocated
-again in cycle t + 1 at the earliest.
-
-Load rows are delivered per load. In each cycle the delivery unit offers the
-oldest load whose next row to deliver is in the buffer. ``mx_ld_tag`` names the
-load, so rows of different loads may interleave and a load that waits for a
-store does not hold back another load.
-
-Store rows come from the matrix unit in the dispatch order of the stores,
-illegal stores included, and fill the oldest store slot that still waits for
-rows. A store row can be requested once it is in the buffer.
+at the head has completed and, for a legal load, all its rows have been
+delivered. The release report (``dsp_done_valid`` with the tag and the error
+bit) is at the pins in the next cycle, and the slot is free again in that same
+cycle, so an instruction waiting in the allocation register takes it then and
+is live in the cycle after.
 
 Why delivery is per load
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -364,6 +509,20 @@ The matrix unit contract is stated in the interface document. In short:
   cannot get past R's (review SR-4).
 
 
+Registers
+---------
+
+The AXI4-Lite slave runs on ``axi_clk``. Its paths to and from the core logic
+are ordinary paths within one clock tree (see `Clocks`_), so no synchronizer is
+needed there. The handshake and the configuration registers are clocked by
+``axi_clk``. The event counters are clocked by ``clk``, because an event lasts
+one ``clk`` cycle and ``axi_clk`` sees only every other edge. Each counter adds
+at most one per ``clk`` cycle, except ``STALE_COUNT``, which adds two when a
+read response and an acknowledgment are both stale in one cycle. A counter
+clear is a flop on ``axi_clk`` that lasts a whole ``axi_clk`` cycle, so it
+holds the counter at 0 over both ``clk`` edges of that cycle.
+
+
 Clocks and resets
 -----------------
 
@@ -385,16 +544,17 @@ edges.
 Resets
 ^^^^^^
 
-Each reset pin has a ``tou_reset_sync`` of two flops in its domain. Both
-flops are plain D flops, so the internal reset is asserted at the second edge
-at which the pin is sampled low and released at the second edge at which it is
-sampled high. Assertion and release both happen on clock edges (review SR-3),
-and the domain clock must run while its reset is held. The other functional
-flops reset synchronously from the synchronizer output, so they are all plain
-D flops that scan can replace. The phase register is the one flop without a
-reset. The ready and valid outputs of a domain pass an AND gate with its
-internal reset after their output registers, so they fall in the cycle in which
-the reset is asserted rather than at the next edge.
+Each reset pin has a ``tou_reset_sync`` of two flops in its domain. Neither
+flop has an asynchronous clear, so the internal reset is asserted at the second
+edge at which the pin is sampled low and released at the second edge at which
+it is sampled high. Assertion and release both happen on clock edges (review
+SR-3), and the domain clock must run while its reset is held. The control
+flops of each domain reset synchronously from the synchronizer output, so every
+flop is a plain D flop that scan can replace. Data and field registers (slot
+fields, bus registers, pick and queue payloads) have no reset, and neither has
+the phase register. The ready and valid outputs of a domain pass an AND gate
+with its internal reset after their output registers, so they fall in the cycle
+in which the reset is asserted rather than at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -404,11 +564,11 @@ the reset is asserted rather than at the next edge.
      - Effect of this reset alone
      - First cycle after release
    * - ``rst_n`` (core)
-     - Table, matrix, counters, flags, intake and delivery state are cleared
-       and the generation bits go to 0. Outstanding L2 requests are
-       forgotten. Macro contents are left, since the row bits are cleared.
-       Registers, the register port and ``axi_clk`` run on.
-     - The QUIET counter starts from the ``QUIET`` register and holds
+     - Table, matrix, counters, flags, intake, issue, read queues and delivery
+       state are cleared and the generation bits go to 0. Outstanding L2
+       requests are forgotten. Macro contents are left, since the row bits are
+       cleared. Registers, the register port and ``axi_clk`` run on.
+     - The quiet window counter starts from the ``QUIET`` register and holds
        ``dsp_ready`` low until it expires. With ``QUIET`` at 0 a dispatch in
        that cycle is accepted. The ``mx_`` and ``l2_`` ports work normally.
    * - ``axi_rst_n`` (register)
@@ -417,8 +577,8 @@ the reset is asserted rather than at the next edge.
        lost. The core keeps its traffic going.
      - The register port accepts a transfer at the first ``axi_clk`` edge.
 
-L2 responses that arrive while the core reset is asserted are ignored. Those
-that arrive during the QUIET window find their slot free, so they are dropped
+L2 answers that arrive while the core reset is asserted are ignored. Those
+that arrive during the quiet window find their slot free, so they are dropped
 and counted in ``STALE_COUNT``.
 
 QUIET window and generation bits
@@ -426,39 +586,46 @@ QUIET window and generation bits
 
 The L2 tag carries a generation bit per slot, toggled at each allocation. One
 bit cannot tell an old response from a new one after a core reset, which is why
-the QUIET window exists (review SR-2). In one example, 24 fences pass through
+the quiet window exists (review SR-2). In one example, 24 fences pass through
 the table straight after a reset and a load then takes slot 0 with the
 generation it had before the reset. In another, two resets fall within one L2
 round trip. The ``QUIET`` register (default 1,024 cycles) must be at least the
 L2 port's longest response time of 1,000 cycles. Dispatch is then held until
-all responses to requests made before the reset have arrived and been dropped,
+all answers to requests made before the reset have arrived and been dropped,
 and only then can a slot be allocated again. With that guarantee the generation
-bits can be reset with the rest of the core state, and the L2 tags after a
-reset are known.
+bits are reset with the rest of the core state, and the L2 tags after a reset
+are known.
 
 
 Scan and clock gating
 ---------------------
 
-The design is full scan. After synthesis each functional flop is replaced by
-a scan flop of the ASAP7 ``SDFH`` family, and the flops are stitched by
-placement location into 16 chains of equal length, within one flop. An ``SDFH``
+The design is full scan. After synthesis the flow replaces each functional
+flop by the ASAP7 ``SDFH`` flop of the same size and threshold voltage, and
+leaves its SE and SI pins open. After global placement it stitches the flops by
+location into 16 chains of equal length, within one flop, and drives SE from
+``scan_en`` through one ``BUFx4_ASAP7_75t_L`` for every 32 flops. An ``SDFH``
 cell has only an inverting output, so a chain stitched from QN to SI inverts
 the shifted data at each flop, and the expected ``scan_out`` pattern depends on
 the parity of the chain length. A reset synchronizer's first stage is at
 neither end of a chain, so that a flop sampling an asynchronous pin does not
-also take ``scan_in`` or drive ``scan_out`` directly.
-Shift runs on ``clk`` at 100 MHz.
+also take ``scan_in`` or drive ``scan_out`` directly. Shift runs on ``clk`` at
+100 MHz.
 
-Clock gates, all through ``tou_clock_gate``:
+There are 51 clock gates, all through ``tou_clock_gate``:
 
-* one gate per slot on the entry fields, which are written only at allocation
-* gates on the wide data registers (bus input and output registers, request
-  data and read registers), enabled by their load condition
+* one per slot on the slot fields, which are written only at allocation
+* one each on the dispatch and allocation registers
+* four on each of the four bus registers, one per group of 16 lanes
+* one each on the payload of the L2 write request and the load row registers
+* one on each bank's read register
+* one each on the L2 read request and skid registers
 * the ``axi_clk`` gate
 
-Each gate has a test enable that is high when ``scan_en`` or ``scan_mode`` is
-high, so all gates pass all edges in test mode.
+The test enable of every gate is ``scan_en``, so all gates pass all edges
+during shift and work as in functional use during capture. ``scan_mode`` is
+held high with ``scan_en`` in shift mode, and no logic reads it in this
+revision.
 
 
 Floorplan and clocking
@@ -467,14 +634,15 @@ Floorplan and clocking
 The core is a rectangle about three times as wide as deep, sized so that the
 base netlist after scan replacement fills 43 % of the core area outside the
 macros. Utilization here always means standard-cell area (without fill, taps
-and decaps) over core area minus macro area. Each region is sized from the cell
-area of its units in the first synthesized netlist.
+and decaps) over core area minus macro area. ``flow/scripts/outline.tcl``
+derives the outline from the synthesized netlist at every floorplan, as worked
+out under `Outline and utilization`_.
 
 ::
 
-                        lanes 0 to 31            lanes 32 to 63     mx_, l2_
+                         lanes 0 to 31           lanes 32 to 63    mx_, l2_
    +-------+---------------------------------------------------------------+
-   |       | north band: bus registers, read crossbar        |  L2 corner  |
+   |       | north band: bus registers, read queues, read crossbars        |
    |control+---------------+---------------+---------------+---------------+
    |region |  0L  ||  1L   |  2L  ||  3L   |  0H  ||  1H   |  2H  ||  3H   |
    |       |      ||       |      ||       |      ||       |      ||       |
@@ -482,37 +650,42 @@ area of its units in the first synthesized netlist.
    +-------+---------------+---------------+---------------+---------------+
      west        pair 0          pair 1          pair 2          pair 3
 
-   nL, nH: low or high 256 bits of bank n, one macro in each row
+   nL, nH: low or high 256 bits of bank n, one depth macro in each row
    ||: pin channel shared by the two columns of a pair
 
 The sixteen macros stand in two rows of eight along the south edge, flush with
 it, as four pairs of columns. A column holds the two depth macros of one bank
-half. In each pair the west column is mirrored, so the pins of both columns
-face a shared channel of about 10 to 15 um, which holds that pair's write
-multiplexers, depth selects and read registers. Pairs 0 and 1 (west) hold the
-low 256 bits (lanes 0 to 31) of banks 0 and 1 and of banks 2 and 3. Pairs 2
-and 3 hold the high 256 bits (lanes 32 to 63). Lanes are placed over their
-pairs, so a lane's bits descend into two channels about 80 um apart and do not
-cross the die.
+half. The south row sits on the core edge and the north row on the first
+2.16 um step clear of it, since rows and M4 tracks meet again every 2.16 um,
+so the macro field is 94.32 um deep. In each pair the west column is mirrored
+(``MY``), so the pins of both columns face a shared 14 um channel, which holds
+that pair's write multiplexers, depth selects and read registers. The pairs
+abut one another, and pair 3 ends at the east core edge. Pairs 0 and 1 (west)
+hold the low 256 bits (lanes 0 to 31) of banks 0 and 1 and of banks 2 and 3.
+Pairs 2 and 3 hold the high 256 bits (lanes 32 to 63). Lanes are placed over
+their pairs, so a lane's bits descend into two channels about 80 um apart and
+do not cross the die.
 
-A band of about 15 to 20 um between the macro field and the north edge, set by
-the final cell area, holds the bus input and output registers under their lanes
-and the last level of the read crossbar. Each port is registered next to its
-pins, so the port budgets are spent on wire. The L2 request, tag and
-acknowledgment registers sit in the north-east corner under their pins. The
-control units sit at the west end next to the dispatch and register pins, in a
-region about 60 um wide that holds the entry table, matrix and pickers at no
-more than about 55 % local density. This keeps the completion, readiness and
-pick loop within about 100 um.
+The band between the macro field and the north edge holds the bus registers
+under their lanes, the read queues and the read crossbars. The ``mx_`` and
+``l2_`` handshake, tag and address pins sit at the east end of the north edge,
+over pair 3. The control units sit at the west end next to the dispatch and
+register pins, in a region about 60 um wide that holds the entry table, matrix
+and pickers at no more than about 55 % local density. This keeps the
+completion, readiness and pick loop within about 100 um. The placer is given
+no blockage there, because the detailed placer treats a partial blockage as
+full (``runs/003_placement_density.rst``), so the density is checked on the
+placed design instead.
 
-Signals use M1 to M7. The buses cross the macro field on M5 to M7, which the
-macros do not block, and M8 and M9 carry only power. The grid is M1 and M2
-rails, M5, M6 and M7 straps and an M8 and M9 mesh. The macros block M1 to M4,
-so the rails in a pin channel reach the grid only from above. Each pin channel
-therefore gets at least two M5 strap pairs, and M5 straps over the macros pick
-up the macros' M4 supply stripes. The bus descents use the M5 to M7 tracks
-between strap positions. The M8 and M9 straps are sized for the power density
-estimated under `IR drop`_ rather than left at the stock pitch.
+Signals are routed on M2 to M7 and clock nets on M4 to M7. The buses cross the
+macro field on M5 to M7, which the macros do not block, and M8 and M9 carry
+only power. The grid is M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9
+mesh. The macros block M1 to M4, so the rails in a pin channel reach the grid
+only from above. The M5 straps are therefore placed every 4.32 um, which puts
+at least three pairs in every 14 um channel, and the same straps pick up the
+macros' M4 supply stripes. The bus descents use the M5 to M7 tracks between
+strap positions. The M8 and M9 straps are sized for the power density estimated
+under `IR drop`_ rather than left at the stock pitch.
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
@@ -524,49 +697,58 @@ hold buffer per macro input is kept in the channels. The arithmetic is under
 Sizes and margins
 -----------------
 
-Outline and utilization (estimate)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Outline and utilization
+^^^^^^^^^^^^^^^^^^^^^^^
 
-These figures are estimates until the first synthesized netlist gives the
-cell area.
+The width is planned as the 60 um control region, eight 33.25 um macro columns
+and four 14 um pin channels, 382 um. The core area is the cell area after scan
+replacement over 0.43, plus the macro area of 16 x 33.25 x 46.8 =
+24,898 um\ :sup:`2`. The depth is that area over the planned width, rounded to
+the 2.16 um step, and the width is then taken again from the area. The macro
+columns are laid out from the east edge on the site grid, so the control region
+takes what is left at the west end.
 
-The width is set by the floorplan. The macro field is 8 x 33.25 = 266 um of
-macro columns plus four channels of 10 to 15 um, so 306 to 326 um, and the
-control region adds 60 um, giving 366 to 386 um. The depth is at least the two
-macro rows, 2 x 46.8 = 93.6 um (94.3 um on the 2.16 um row step), plus the
-north band. The macros take 16 x 33.25 x 46.8 = 24,898 um\ :sup:`2`.
+For the netlist placed in ``runs/004_first_placement.rst`` the cell area after
+scan replacement is 9,837.7 um\ :sup:`2` (``runs/001_first_synthesis.rst``):
 
-The netlist is estimated at about 12,700 flops and 35,000 other cells, about
-48,000 in all. As ``SDFHx1`` (0.3645 um\ :sup:`2`) the flops take
-4,630 um\ :sup:`2`, and the other cells at about 0.07 um\ :sup:`2` take
-2,450 um\ :sup:`2`, so 7,100 um\ :sup:`2` in total. At 43 % that needs
-16,500 um\ :sup:`2` of free area and a core of 41,400 um\ :sup:`2`.
+* core area = 9,837.7 / 0.43 + 24,897.6 = 47,776 um\ :sup:`2`
+* depth = 47,776 / 382 = 125.1 um, rounded to 125.28 um
+* width = 47,776 / 125.28 = 381.40 um
+* free area = 381.40 x 125.28 − 24,897.6 = 22,884 um\ :sup:`2`, so 42.99 %
 
-A strict 3:1 core of that area is 352 x 117 um. With 14 um channels the macro
-field takes 322 um of it, which leaves about 30 um for the control region,
-the failure of review OP-4. So the ratio gives way rather than the control
-region. At 382 um (60 um control region, 14 um channels) the core is about
-108 um deep, a ratio of about 3.5, and the north band is about 14 um. That
-band still holds the roughly 2,100 bus and request flops (770 um\ :sup:`2`)
-and the last crossbar level in 4,500 um\ :sup:`2`. A netlist of
-8,100 um\ :sup:`2` would give a 114 um core with a 20 um band and a ratio of
-3.3.
+That leaves 59.4 um for the control region and 125.28 − 94.32 = 31.0 um for
+the north band, at an aspect ratio of 3.04. The plan had estimated
+7,100 um\ :sup:`2` of cells and a core near 382 x 108 um. The netlist came out
+about 40 % larger, and since the width is fixed by the floorplan, the extra
+went into the depth of the north band.
 
-The control region at 60 x 108 um and 55 % holds about 3,600 um\ :sup:`2` of
-cells. Its units have about 5,400 flops (1,970 um\ :sup:`2`) plus the
-comparators and pickers, so it is the first region to check in the placed
-density map.
+The control region at 59.4 x 125.28 um and 55 % holds about
+4,090 um\ :sup:`2` of cells. In the first complete placement it is at 37.2 %,
+with its units in the northern two thirds (``runs/004_first_placement.rst``).
 
 The final revision adds about 4,000 cells, 280 to 600 um\ :sup:`2` at 0.07 to
-0.15 um\ :sup:`2` each. That is 1.7 to 3.6 points of the 16,500 um\ :sup:`2`
-free area, which keeps it at or below the 47 % allowed.
+0.15 um\ :sup:`2` each. That is 1.2 to 2.6 points of the 22,884 um\ :sup:`2`
+free area, so utilization ends at 44.2 to 45.6 %, within the 47 % allowed.
+
+Table size and cell count
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification expects about 48,000 cells. The synthesized netlist has
+67,185, including the 16 macros and 51 clock gates, and placement adds its
+buffers to that (see `Measured figures`_). Trial syntheses with ``ENTRIES``
+at 16, 24 and 32 cost about 1,840 cells and 250 um\ :sup:`2` per entry
+(``runs/001_first_synthesis.rst``), and even 16 entries gave 51,487 cells.
+This revision keeps 24 entries, which is what hides a 350-cycle round trip
+(see below).
 
 Throughput against round trip
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 At one 64-byte row per cycle a 16-row access must be replaced every 16
-cycles, so the table needs one slot for every 16 cycles of slot life. With an
-L2 round trip of L cycles, a 16-row access holds its slot for:
+cycles, so the table needs one slot for every 16 cycles of slot life. We count
+a slot's life from its allocation to the cycle in which it can be allocated
+again. With an L2 round trip of L cycles, from a request taken to its answer
+at the pins, a 16-row access holds its slot for:
 
 .. list-table::
    :header-rows: 1
@@ -575,37 +757,41 @@ L2 round trip of L cycles, a 16-row access holds its slot for:
    * - Step (cycles)
      - Load
      - Store
-   * - allocation to first row ready to send
-     - 1
-     - 9 (4 at the earliest, the rest is time for the matrix unit to
-       produce row 0)
-   * - first row to its request at the pins
-     - 2
-     - 4
+   * - allocation to first request at the pins
+     - 3
+     - 7 (row 0 taken from the matrix unit in the next cycle, then 6 to the
+       pins)
    * - remaining 15 rows, one per cycle
      - 15
      - 15
    * - round trip of the last row
      - L
      - L
-   * - last answer to slot free (write, deliver, release for a load)
+   * - last response to last row taken by the matrix unit
      - 6
+     -
+   * - to the release report, when the slot is free again
+     - 2
      - 3
    * - total
-     - L + 24
-     - L + 31
+     - L + 26
+     - L + 25
 
-Twenty-four slots carry one row per cycle while the slot life is at most
-24 x 16 = 384 cycles, so up to L = 360 for loads and L = 353 for stores. That
-is about 350 cycles, with only a few cycles to spare on the store side. With 16
-entries the limit is about L = 225, and with 32 about L = 481. The workload run
-must sustain 1,000 rows per 1,000 cycles with an L2 round trip of at least
+The store column assumes that the matrix unit sends a row in every cycle from
+the one after allocation. Twenty-four slots carry one row per cycle while the
+slot life is at most 24 x 16 = 384 cycles, so up to L = 358 for loads and
+L = 359 for stores. That is about 350 cycles with 8 to spare. With 16 entries
+the limit is about L = 230, and with 32 about L = 486. The workload run must
+sustain 1,000 rows per 1,000 cycles with an L2 round trip of at least
 350 x ``ENTRIES`` / 24 cycles.
 
-When the slots are the limit, throughput is 16 x ``ENTRIES`` / (L + 24) rows
-per cycle, so each added cycle of slot life costs about 1 / (L + 24) of it, or
-0.27 % at L = 350. Delivery and release must therefore stream, with no wait
-cycles between rows.
+When the slots are the limit, throughput is 16 x ``ENTRIES`` / (L + 26) rows
+per cycle for loads, so each added cycle of slot life costs about 1 / (L + 26)
+of it, or 0.27 % at L = 350. Delivery and release must therefore stream, with
+no wait cycles between rows. In the workload run every store is released
+right after the load before it, so both kinds hold their slot for L + 26. At
+L = 350 that gives 384 / 376, or 1,021 rows per 1,000 cycles, and the run
+measures 1,020.
 
 Latency bounds
 ^^^^^^^^^^^^^^
@@ -626,12 +812,14 @@ Latency bounds
      - 7
      - 1
 
-The spare cycle is kept for a register on the acknowledgment path between the
-north-east L2 corner and the west control region, about 300 um, if the placed
-design needs one.
+The spare cycle is kept for a register on the answer path between the L2 pins
+at the east end of the north edge and the west control region, about 300 um,
+if the placed design needs one.
 
 Macro clock advance and hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These figures are estimates until the clock tree run.
 
 At the fast corner a flop's clock to output is about 30 to 36 ps, and the hold
 check at a macro input needs 50 ps of hold plus 8 ps of uncertainty. With the
@@ -640,7 +828,7 @@ A + 30 − 58 ps. With A = 0 the slack is −28 ps on all 4,224 macro inputs
 (16 x 264). With A = 60 ps it is +32 ps before derates. The derates (10 % on
 the macro clock, which has a typical view only, and 5 % on the register clock)
 cost about 10 ps at fast-corner insertion delays near 100 ps, which leaves
-about 20 ps (estimate until the clock tree run).
+about 20 ps.
 
 Tree delays scale by about 0.55 from the slow corner to the fast one, so the
 advance has to be 60 / 0.55, about 110 ps, at the slow corner. It costs setup
@@ -653,42 +841,95 @@ path gains the same 110 ps, which covers the 10 % derate on the typical-only
 IR drop
 ^^^^^^^
 
-The sixteen macros are counted at 2.5 mW each, 40 mW in all. The cells are
-estimated at 20 to 25 mW, so the block draws about 60 to 65 mW on about
-0.041 mm\ :sup:`2`, a density of about 1.5 W/mm\ :sup:`2` (estimate until the
-workload power run). At the slow-corner supply of 0.63 V that is about 100 mA
-per rail. With one pad footprint per rail every 50 um, the core has about 16
-feed sites per rail, about 6 mA each. The limit of 3 % per rail and its split
-between the chip grid and the block are given in the integration notes.
+These figures are estimates until the workload power run.
+
+The sixteen macros are counted at 2.5 mW each, 40 mW in all. The cells were
+estimated at 20 to 25 mW for a 48,000-cell netlist, which scales to about 28
+to 35 mW for the measured one. The block then draws about 68 to 75 mW on
+0.048 mm\ :sup:`2`, a density of 1.4 to 1.6 W/mm\ :sup:`2`. At the slow-corner
+supply of 0.63 V that is up to about 120 mA per rail. With one pad footprint
+per rail every 50 um, the core has about 19 feed sites per rail, about 6 mA
+each. The limit of 3 % per rail and its split between the chip grid and the
+block are given in the integration notes.
 
 
 Measured figures
 ----------------
 
-This table takes the measured values once the runs exist. Until then the
-figures above are planning estimates.
-
 .. list-table::
    :header-rows: 1
+   :widths: 26 18 26 30
 
    * - Figure
-     - Planning value
+     - Planned
      - Measured
-   * - cells after scan replacement
+     - Source
+   * - cells, synthesized
      - about 48,000
-     - to come (first synthesis)
-   * - flops
+     - 67,185
+     - ``runs/001_first_synthesis.rst``
+   * - cells as placed, without macros, taps and end caps
+     -
+     - 72,327
+     - ``runs/004_first_placement.rst``
+   * - flops, all replaced by scan flops
      - about 12,700
-     - to come (first synthesis)
-   * - standard-cell area
+     - 12,170, in chains of 760 and 761
+     - ``runs/004_first_placement.rst``
+   * - cell area after scan replacement
      - about 7,100 um\ :sup:`2`
-     - to come (first synthesis)
-   * - ``ENTRIES``
-     - 24
-     - to come (after trial synthesis)
+     - 9,837.7 um\ :sup:`2`
+     - ``runs/001_first_synthesis.rst``
+   * - SLVT share of cells
+     - at most 35 %
+     - 12.7 %
+     - ``runs/001_first_synthesis.rst``
    * - core outline and utilization
      - about 382 x 108 um, 43 %
-     - to come (first floorplan)
+     - 381.40 x 125.28 um, 42.99 % (45.14 % as placed)
+     - ``runs/001_first_synthesis.rst``, ``runs/004_first_placement.rst``
+   * - control region density, placed
+     - at most 55 %
+     - 37.2 %
+     - ``runs/004_first_placement.rst``
+   * - setup WNS at SS, placed, ideal clocks
+     - 0 ps or more
+     - −136.0 ps (+21.3 ps between registers)
+     - ``runs/004_first_placement.rst``
+   * - hold WNS at SS, placed, ideal clocks
+     - 0 ps or more
+     - +4.1 ps
+     - ``runs/004_first_placement.rst``
+   * - slot life, 16-row load and store
+     - L + 24 and L + 31
+     - L + 26 and L + 25
+     - testbench trace (``+trace``) of ``test=workload`` for loads and
+       ``test=latency`` for stores
+   * - rows per 1,000 cycles at L = 350, 24 entries
+     - 1,000 or more
+     - 1,020
+     - testbench, ``test=workload``
+   * - dependent load and store latency
+     - 4 and 6 cycles
+     - 4 and 6 cycles
+     - testbench, ``test=latency`` and ``test=fences``
+   * - clock insertion delays, macro clock advance
+     - see above
+     - to come
+     - clock tree run
+   * - block power and static IR drop
+     - see above
+     - to come
+     - workload power run and sign-off IR check
+
+Every failing setup path of that placement starts at an L2 input pin. The
+worst is the match of ``l2_rd_rsp_tag`` against the awaited rows in the cycle
+the answer arrives, and the next is ``l2_wr_req_ready`` shifting the write
+queue (−129.1 ps). Its netlist predates the input registers on the answer tags
+and the read queues with head and tail pointers described above, so the
+placed timing of the current RTL is to come. The testbench figures are from
+the current RTL, and the results of every run are in the verification
+document.
 
 
 Final revision: store-to-load forwarding
