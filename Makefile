@@ -103,7 +103,7 @@ ci-flow: check-floorplan check-floorplan-fails signoff-early
 # Testbench, mutants and the design description by the sign-off tool
 .PHONY: bench
 bench:
-	signoff run signoff/tou.toml --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Protocol models, outside CI
 .PHONY: model

@@ -47,6 +47,7 @@
       "+test=illegal",
       "+test=resets",
       "+test=contract",
+      "+test=models",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload"

@@ -401,12 +401,14 @@ with data, in cycle 6. The specification requires at most 5 and 7 cycles. The
 bounds are met when all of these hold:
 
 * *B* was accepted on dispatch in cycle −3 or earlier;
-* the request channel's ready is high from cycle −4 on, so that no earlier
-  request of that channel is still waiting inside the unit;
-* *B* is the oldest entry of its kind that has rows left to request;
+* the request channel's ready is high in cycles 0 to 4 (load) or 0 to 6
+  (store);
+* in cycle 0, every older load (for a load *B*) or store (for a store *B*)
+  has had all its requests taken by the L2 port;
 * for a store, its row 0 was taken on ``mx_st`` in cycle −2 or earlier, and no
-  read response is at the pins in cycles 1 and 2 (a response takes a bank of
-  the line buffer ahead of the reads that carry store rows).
+  read response whose tag's row field is a multiple of 4 (dropped responses
+  included) is at the pins in cycle 2, since it would take bank 0 of the line
+  buffer in the cycle that *B*'s first read needs.
 
 The same bounds apply when *B* waits on *A* through a fence.
 

@@ -28,8 +28,8 @@ Testbench
    * - ``tb/tou_dispatcher.sv``
      - Offers queued instructions on ``dsp_``, holding each until it is taken
    * - ``tb/tou_mx_model.sv``
-     - Matrix unit: sends store rows in the dispatch order of stores and takes
-       load rows
+     - Matrix unit: sends store rows in the dispatch order of stores, takes
+       load rows, and checks its own side of the contract
    * - ``tb/tou_l2_model.sv``
      - L2 port: takes requests, answers each once in random order after a set
        round trip, and keeps the memory image
@@ -81,7 +81,9 @@ What every run checks
        the model allows, and is delivered only after its response arrived. An
        illegal load delivers zeros. Rows of one load on one line are equal.
        ``mx_st_ready`` is high only while a store dispatched in an earlier
-       cycle still waits for rows.
+       cycle still waits for rows. The matrix unit model keeps its own side of
+       the contract: a store's rows wait only for loads dispatched before the
+       store, and a run fails when a case breaks this without saying so.
    * - L2 port
      - Every request belongs to a live legal access, comes in row order with
        the tag format of the interface (slot below ``ENTRIES``, one slot and
@@ -112,28 +114,36 @@ Latency assertions
 
 When the response or acknowledgment that completes the last predecessor of a
 legal access B is at the pins in cycle 0, the scoreboard measures the cycle in
-which B's first request is presented. It asserts at most 5 cycles for a load
-and 7 for a store wherever the conditions of the interface hold, and it prints
-the range of measured values at the end of each run. Two of the conditions
-name state inside the unit, so the bench uses these readings of them:
+which B's first request is presented. It then checks the conditions of the
+interface, all of which are seen at the pins:
 
-* B was dispatched in cycle -4 or earlier.
-* Every older access of B's kind had sent all its requests by cycle 3 (load)
-  or 5 (store), and the request channel's ready was high from then on.
-* For a store, the matrix unit sent row 0 in cycle -8 or earlier, and no read
-  response was at the pins in cycles 1 to 3.
+* B was dispatched in cycle -3 or earlier.
+* The ready of B's request channel was high in every cycle from 0 up to the
+  cycle in which the request is due.
+* Every older legal access of B's kind had all its requests taken by cycle 0.
+* For a store, row 0 was taken on ``mx_st`` in cycle -2 or earlier, and no read
+  response whose tag carries a row that is a multiple of 4 was at the pins in
+  cycle 2.
 
-The run ``test=latency`` and the fence cases of ``test=fences`` assert the
-interface's own figures, exactly 4 and 6 cycles, and fail if fewer checks ran
-than they set up.
+Where they hold, a first request after cycle 5 (load) or 7 (store) fails the
+run as a miss of the required bound. A request after cycle 4 or 6 also fails
+it, because these are the figures that the interface gives for the unit under
+the same conditions. Each limit is judged on the conditions up to its own
+cycle, since nothing that happens later can move a request due in that cycle.
+
+Every run prints how many latencies it checked, their range, and how many were
+left unjudged because a condition failed. With ``+trace`` the bench also names
+the condition that failed for each unjudged one (for example
+``l2_wr_req_ready low in cycle 3``). ``test=latency``, the fence cases of
+``test=fences`` and the first protocol-model case expect exactly 4 and 6
+cycles, and fail if fewer checks ran than they set up.
 
 
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs`` in ``design.json``. Ten of
-the twelve allowed runs are used. One is kept for the counterexamples of the
-protocol models.
+Each run is one entry of the bench's ``plusargs`` in ``design.json``. Eleven
+of the twelve allowed runs are used.
 
 .. list-table::
    :header-rows: 1
@@ -176,15 +186,20 @@ protocol models.
      - Illegal stores and loads of every kind (reserved op, stride not a
        multiple of 64, bytes past the line, span past the top line) between
        legal ones whose data are checked, with store rows offered before
-       dispatch and ``mx_ld_ready`` random. A fence must not wait for an
-       illegal store whose rows have not come.
+       dispatch and ``mx_ld_ready`` random. An illegal store at the head of a
+       full table whose row is taken during a burst of 92 read responses to
+       rows 0, 4, 8 and 12 of 23 loads, while the store waiting at dispatch
+       takes over its slot. A fence must not wait for an illegal store whose
+       rows have not come.
      - LE-1
    * - ``test=resets``
      - Core reset in mid-traffic with L2, load and store valids held up and
        register traffic running, late responses dropped and counted, ``STATUS``
        during the reset and the quiet window. Responses to rows that are not
        outstanding (duplicate, wrong generation, row never requested,
-       acknowledgment to a load, response to a store, free slot). ``QUIET`` at
+       acknowledgment to a load, response to a store, free slot), then, with
+       every slot holding a load and then a store, a response and an
+       acknowledgment to every row that is not outstanding. ``QUIET`` at
        0 with a dispatch in the first cycle after the reset. A late response
        from before the reset while 24 fences and a load reuse its slot and
        generation, and the same response across two resets. Register reset
@@ -199,6 +214,9 @@ protocol models.
        240 random instructions in which every store waits for a load
        dispatched before it.
      - LE-4, case 4
+   * - ``test=models``
+     - The six counterexamples of the protocol models, described below.
+     - protocol models
    * - ``test=random +seed=1``, ``test=random +seed=2``
      - 500 random instructions in a 48-line region with every ready random,
        store rows offered early and L2 round trips of 2 to 150 cycles, then
@@ -220,83 +238,177 @@ in this revision, so OP-3 (a forwarding load completing and releasing) has no
 run yet.
 
 
-Results
--------
+Protocol-model cases
+--------------------
 
-All runs were made with ``signoff run signoff/tou.toml --only design,bench``
-on the RTL in ``rtl/``. The design check passes, and the bench check is open
-with one failing run, listed in ``tb/pending``.
+``test=models`` plays each counterexample of the protocol models at the ports,
+in the order below. Every access has one row of 64 bytes unless stated. The L2
+port answers after 20 cycles except where a case holds an answer back, and
+every other ready is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 14 46
+   :widths: 18 22 60
+
+   * - Case
+     - Model run
+     - What the bench does and checks
+   * - ``models 1``, fence order
+     - ``messages-fence-literal``
+     - Store S (line 0x000), fence with scope 0b0010, load L1 (line 0x040),
+       fence with scope 0b0101, load L2 (line 0x080), with the answers to S
+       and L1 held. L1's response is released and L2 must not be requested in
+       the next 30 cycles. S's acknowledgment is then released in cycle *U*,
+       and L2's read must come in cycle *U* + 4. The reference orders L2 and
+       the second fence after both S and L1.
+   * - ``models 2``, matrix unit reset
+     - ``messages-mx-keeps-rows``
+     - A two-row store at line 0x000 has row 0 taken, and row 1 is held back
+       when the core reset falls. The matrix unit model drops the row it still
+       owes. A store to line 0x100 after the quiet window must be written with
+       its own row.
+   * - ``models 3``, quiet window
+     - ``messages-quiet-short``
+     - With ``QUIET`` read back at its reset value, a load of line 0x001 is
+       requested and its answer held. A core reset follows, and a store to line
+       0x001 waits at dispatch from then on. The answer comes 900 cycles after
+       the request. The store must be taken exactly 1,024 cycles after the
+       reset ends and write after the late answer, and ``STALE_COUNT`` must
+       count that answer alone.
+   * - ``models 4``, contract broken
+     - ``messages-store-waits-younger``
+     - A store to line 0x0C0 whose rows wait for the younger load of the same
+       line, a breach of the matrix unit contract. The case marks it, and the
+       matrix unit model must report it. After 300 cycles the case lets the
+       rows go and the run must end idle. Both waited in this revision, as the
+       contract predicts. This case checks the bench, not the unit.
+   * - ``models 5``, fence row copy
+     - ``pipeline-copy-unmasked``
+     - Load of line 0x000 with its response held, fence with scope 0b1001,
+       and a store to line 0x040 dispatched in each cycle from -3 to 3 of the
+       load's response. The store must write and be released within 600
+       cycles, and the bench checks that the dispatch landed in the intended
+       cycle.
+   * - ``models 6``, set rule
+     - ``pipeline-set-unmasked``
+     - Two-row store to lines 0x000 and 0x001, the first acknowledgment
+       released early. A fence with scope 0b0110, and in a second sweep a load
+       of line 0x000, is dispatched in each cycle from -3 to 3 of the last
+       acknowledgment, and must be released within 600 cycles.
+
+
+Results
+-------
+
+The results below are from ``signoff run signoff/tou.toml --only
+lock,design,bench,coverage,mutants`` on the RTL in ``rtl/``, the set of checks
+that CI runs. Every check passes, with nothing left pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
 
    * - Run
      - Result
      - Cycles
-     - Notes
+     - Latencies checked (unjudged)
    * - ``test=registers``
      - pass
      - 2,304
-     -
+     - loads 2 at 4 (1), stores 3 at 6 (0)
    * - ``test=latency``
      - pass
      - 1,822
-     - loads 4 cycles, stores 6 cycles, 13 checks
+     - loads 6 at 4 (0), stores 7 at 6 (0)
    * - ``test=fences``
      - pass
      - 4,588
-     - loads 4 cycles, stores 6 cycles, 25 checks
+     - loads 13 at 4 (0), stores 12 at 6 (0)
    * - ``test=tiles``
      - pass
      - 4,016
-     -
+     - loads 10 at 4 (3), stores 3 at 6 (4)
    * - ``test=illegal``
      - pass
-     - 1,516
-     -
+     - 2,556
+     - loads 6 at 4 (4), stores none (0)
    * - ``test=resets``
      - pass
-     - 20,006
-     - 26 late responses dropped after the mid-traffic core reset
+     - 22,016
+     - loads 29 at 4 (67), stores 43 at 6 (29)
    * - ``test=contract``
      - pass
      - 12,162
-     -
+     - loads 46 at 4 (71), stores 52 at 6 (28)
+   * - ``test=models``
+     - pass
+     - 4,976
+     - loads 3 at 4 (3), stores none (4)
    * - ``test=random +seed=1``
      - pass
-     - 54,190
-     - 101 load latencies at 4 cycles, 166 store latencies at 6 or 7
+     - 53,640
+     - loads 89 at 4 (313), stores 109 at 6 (258)
    * - ``test=random +seed=2``
-     - fail
-     - 27,208
-     - see below
+     - pass
+     - 50,350
+     - loads 92 at 4 (340), stores 121 at 6 (229)
    * - ``test=workload``
      - pass
      - 16,562
-     - 1,020 rows per 1,000 cycles
+     - none, since no access waits for another
 
-The runs together took 3.3 s of simulation. ``test=random +seed=2`` fails in
-cycle 27208. Store #429 (tag ``ad``) waits for load #428, whose last response
-arrives in cycle 27200. From cycle 27195 the younger store #433 sends its rows
-as fast as the random ``l2_wr_req_ready`` allows, and #429's first request is
-still missing 7 cycles after the response. #429 is the oldest store with rows
-left to request and the write channel is ready from cycle 5 on, so the bound of
-the interface applies. The one store latency of 7 cycles in
-``test=random +seed=1`` (#346, freed in cycle 23641) has the same cause, a
-younger store's rows going out first.
+Every latency measured under the interface's conditions was exactly 4 cycles
+for a load and 6 for a store. The runs together take 4.7 s of simulation,
+which matters because gate-level and mutant checks repeat them many times
+within a limit of 40 s.
+
+``test=random +seed=2`` used to fail in cycle 27208. Store #429 waits for load
+#428, whose last response is at the pins in cycle 27200, and its first request
+was still missing 7 cycles later. The bench's old condition looked at
+``l2_wr_req_ready`` only from cycle 5 on, which is looser than the interface.
+Judged against the interface, ``l2_wr_req_ready`` was low in cycle 0 and in
+cycles 3 and 4, so the bound does not apply and the run passes. The trace now
+reads as follows::
+
+    27208: #429 first request missing after its last predecessor completed in
+           cycle 27200, not judged: l2_wr_req_ready low in cycle 0
+    27211: write request tag 2a0 line 00000004025 for #429 row 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Old condition
+     - Interface's condition
+   * - ``test=random +seed=1``
+     - pass, stores at 6 or 7
+     - pass, stores at 6
+   * - ``test=random +seed=2``
+     - fail in cycle 27208
+     - pass, stores at 6
+
+In ``test=random +seed=1`` ten stores measured 7 cycles and four measured 8.
+Each of them falls outside the interface's conditions, because an older store
+still had rows to request, ``l2_wr_req_ready`` was low, or a read response to a
+row that is a multiple of 4 was at the pins in cycle 2.
 
 The workload moved 1,020 rows per 1,000 cycles with a 350-cycle round trip and
 24 entries, against the required 1,000, in the window from 4,516 ns to
 17,896 ns.
 
+The bench also passes on the synthesized netlist
+(``build/flow/results/asap7/tou/base/1_2_yosys.v``), with all eleven runs
+passing from three random starts and from all ones. That netlist was written
+before the last edits to ``tou_delivery.sv``, ``tou_line_buffer.sv`` and
+``tou_release.sv``, so it must be simulated again once the flow has been rerun.
+
 
 Checks seen to fail
 -------------------
 
-Each kind of check was made to fail once by a scratch copy of the top that
-corrupts one signal between the unit and the bench. None of this is kept in
-the project.
+Each kind of check was made to fail once on a scratch copy of the top that
+corrupts one signal between the unit and the bench, or on a scratch copy of a
+bench agent or of one RTL file. None of this is kept in the project.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +445,113 @@ the project.
      - latency
      - request before its predecessor completed, release before completion,
        and a read of a line with a write outstanding
+   * - acknowledgments reach the unit one cycle late
+     - latency
+     - first request in cycle 5 where the interface gives 4
+   * - the LE-4 store of ``test=contract`` without its mark as a breach
+     - contract
+     - matrix unit model: rows wait for a load not dispatched before the store
+   * - matrix unit model keeps the row it owes across a core reset
+     - models
+     - store row out of the dispatch order of stores
+   * - dependency matrix with one-cycle completion flags and the copied fence
+       row not masked
+     - models
+     - ``models 5``, offset 0: store not released after 600 cycles
+   * - dependency matrix with one-cycle completion flags and the set rule not
+       masked
+     - models
+     - ``models 6``, fence, offset 0: fence not released after 600 cycles
+
+The last two faults are made on scratch copies of the RTL. Removing either mask
+alone changes nothing at the ports of this RTL, because a completed slot stays
+masked in every row until it is allocated again. The copies therefore also
+shorten the completion flag to one cycle, as in the plan's pipeline, which is
+the design the counterexamples were found in.
+
+
+Coverage
+--------
+
+``signoff run signoff/tou.toml --only coverage`` builds the bench with line
+coverage and runs all eleven runs. Every line and branch of the RTL is reached,
+so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Result
+   * - Lines
+     - 576 of 576
+     - 100 %, bar 90 %
+   * - Branches
+     - 197 of 197
+     - 100 %, bar 90 %
+
+
+Mutants
+-------
+
+``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
+modules and 20 in control logic, with the tool's default seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - All modules
+     - 30 of 30
+     - 26
+   * - Control logic
+     - 20 of 20
+     - 14
+
+The first run caught 27 of 30 and 19 of 20, leaving four survivors. Each is
+now caught by a case added for it, and the later runs caught all 50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 2
+     - ``tou_release.sv`` line 137, slot 22 takes a read response for row 8
+       as awaited
+     - ``test=resets``, answers to every row that is not outstanding, at every
+       slot. The response is applied instead of dropped, so ``STALE_COUNT``
+       reads one less.
+   * - 15
+     - ``tou_release.sv`` line 141, slot 21 marks the row of the last write
+       request as taken in every cycle
+     - ``test=resets``, the same sweep. The 16-row store before it makes row
+       15 the row of the last write request, so the response to row 15 of the
+       load in slot 21 is applied.
+   * - 27
+     - ``tou_release.sv`` line 152, slot 17 keeps row 15 awaited
+     - ``test=resets``, the same sweep, for both the load and the store in
+       slot 17.
+   * - 108
+     - ``tou_line_buffer.sv`` line 256, the held store row is always legal
+     - ``test=illegal``, the illegal store at the head of a full table. Its
+       row is written to its slot after the slot has passed to the next store,
+       which then writes twice.
 
 
 Not run
 -------
 
-The bench has not yet run on netlists, and coverage and mutant checks have not
-been run. The counterexamples of the protocol models are not yet cases.
+The bench has not run on the final netlist. ``--only gatesim`` fails on it for
+now, because the flow has not yet written
+``build/flow/results/asap7/tou/base/6_final.odb``. Power has not been estimated, since it needs the routed design. The
+``[power]`` table of ``signoff/tou.toml`` takes the activity from the window
+of ``test=workload`` between the figures ``window_start_ns`` and
+``window_end_ns``, where no reset falls.
 
 
 Readings of the specification
@@ -356,6 +568,28 @@ Where the interface leaves a choice, the bench takes these readings.
   up to that edge are cleared.
 * After a core reset whose last cycle is *r* - 1, ``dsp_ready`` is low in
   cycles *r* to *r* + ``QUIET`` - 1 and high in cycle *r* + ``QUIET``.
+* In the latency conditions, "the oldest entry of its kind that has rows left
+  to request" is judged in cycle 0: every older legal access of B's kind has
+  had all its requests taken by then. "Ready is high from cycle 0 on" runs up
+  to the cycle in which the request is due. The row of a read response is the
+  row field of its tag, and a response that is then dropped counts too.
 * In ``test=contract`` the store fed by a younger load (LE-4) lies outside the
-  matrix unit contract. The bench runs it to show that per-load delivery keeps
-  it from deadlocking.
+  matrix unit contract and is marked as such. The bench runs it to show that
+  per-load delivery keeps it from deadlocking.
+
+
+Known weaknesses
+----------------
+
+These were found by reading the RTL against the interface and have not been
+seen in simulation.
+
+* A read response at the pins in cycle 1 that takes the bank of a younger
+  store's row, picked in cycle 1 while *B* still waited, delays that row by a
+  cycle, and *B*'s first write request behind it can then reach the pins in
+  cycle 7. That is within the required 7 cycles but above the design's 6, and
+  the bench would report it as a miss of the design's claim.
+* With ``l2_wr_req_ready`` low for a while during load delivery, rows queued
+  for the write channel can be overwritten in their bank's read register and
+  are read again one at a time. The interface's latency conditions exclude
+  this case, because they need every older store's requests taken by cycle 0.

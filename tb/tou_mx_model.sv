@@ -14,21 +14,37 @@ module tou_mx_model
   tb_instruction offered;
   int offered_row = 0;
   bit taken = 1'b0;
+  tb_instruction breach_seen;
 
   initial begin
     mx_st_valid = 1'b0;
     mx_st_data = '0;
     mx_ld_ready = 1'b0;
     offered = null;
+    breach_seen = null;
   end
+
+  // A store's rows may wait only for loads dispatched before the store, which is our side of the contract.
+  function automatic void check_contract(tb_instruction store, tb_instruction load);
+    if ((load.queue_order >= 0 && load.queue_order < store.queue_order) || store == breach_seen)
+      return;
+    breach_seen = store;
+    if (!store.breaks_contract)
+      fail($sformatf("matrix unit model: rows of %s wait for %s, which is not dispatched before it",
+                     store.describe(), load.describe()));
+    note($sformatf("matrix unit model: rows of #%0d wait for the younger #%0d", store.number, load.number));
+    contract_breaks++;
+  endfunction
 
   // Store rows wait for the loads they are computed from
   function automatic bit inputs_delivered(tb_instruction store);
     foreach (store.wait_for_delivery[index]) begin
       tb_instruction load;
       load = store.wait_for_delivery[index];
-      if (!load.killed && load.delivered < load.rows())
+      if (!load.killed && load.delivered < load.rows()) begin
+        check_contract(store, load);
         return 1'b0;
+      end
     end
     return 1'b1;
   endfunction

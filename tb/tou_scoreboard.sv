@@ -204,64 +204,80 @@ module tou_scoreboard
         watch = new;
         watch.waiter = waiter;
         watch.completion = cycle;
+        foreach (live[older]) begin
+          if (live[older] == waiter)
+            break;
+          if (live[older].is_legal_access() && live[older].is_store() == waiter.is_store())
+            watch.older_of_kind.push_back(live[older]);
+        end
         watches.push_back(watch);
       end
     completed_now = {};
   endfunction
 
-  // Row 0 of a store counts as in the buffer 8 cycles after the matrix unit sent it, and any read
-  // response in cycles 1 to 3 counts as a write to bank 0, since neither is visible at the pins.
-  function automatic bit bound_applies(latency_watch watch, int last_cycle);
+  // The first of the interface's latency conditions that fails up to last_cycle, or ""
+  function automatic string condition_missed(latency_watch watch, int last_cycle);
     tb_instruction waiter;
     int completion;
-    int kind;
-    int first_ready;
     waiter = watch.waiter;
     completion = watch.completion;
-    kind = waiter.is_store() ? STORE : LOAD;
-    first_ready = completion + (kind == STORE ? 5 : 3);
-    if (waiter.dispatch_cycle > completion - 4)
-      return 1'b0;
-    for (int at = first_ready; at <= last_cycle; at++) begin
-      if (kind == STORE && !history(wr_ready_at, at))
-        return 1'b0;
-      if (kind == LOAD && !history(rd_ready_at, at))
-        return 1'b0;
-    end
-    foreach (live[index]) begin
+    if (waiter.dispatch_cycle > completion - 3)
+      return $sformatf("dispatched in cycle %0d", waiter.dispatch_cycle - completion);
+
+    foreach (watch.older_of_kind[index]) begin
       tb_instruction older;
-      older = live[index];
-      if (older == waiter)
-        break;
-      if (older.is_legal_access() && older.is_store() == waiter.is_store())
-        if (older.requested_all_cycle < 0 || older.requested_all_cycle > first_ready)
-          return 1'b0;
+      older = watch.older_of_kind[index];
+      if (older.requested_all_cycle < 0 || older.requested_all_cycle > completion)
+        return $sformatf("older #%0d had rows left to request", older.number);
     end
-    if (kind == STORE) begin
-      if (waiter.taken_cycle[0] < 0 || waiter.taken_cycle[0] > completion - 8)
-        return 1'b0;
-      for (int at = completion + 1; at <= completion + 3; at++)
-        if (history(rd_response_at, at))
-          return 1'b0;
+
+    if (waiter.is_store()) begin
+      if (waiter.taken_cycle[0] < 0 || waiter.taken_cycle[0] > completion - 2)
+        return waiter.taken_cycle[0] < 0 ? "row 0 not taken" : $sformatf("row 0 taken in cycle %0d",
+                                                                         waiter.taken_cycle[0] - completion);
+      if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
+        return "read response for a row that is a multiple of 4 in cycle 2";
     end
-    return 1'b1;
+
+    for (int at = completion; at <= last_cycle; at++) begin
+      if (waiter.is_store() && !history(wr_ready_at, at))
+        return $sformatf("l2_wr_req_ready low in cycle %0d", at - completion);
+      if (waiter.is_load() && !history(rd_ready_at, at))
+        return $sformatf("l2_rd_req_ready low in cycle %0d", at - completion);
+    end
+
+    return "";
   endfunction
 
   function automatic void judge(latency_watch watch, int measured);
     tb_instruction waiter;
     int kind;
+    int claim;
     int bound;
+    string seen;
+    string missed;
     waiter = watch.waiter;
     kind = waiter.is_store() ? STORE : LOAD;
+    claim = kind == STORE ? 6 : 4;
     bound = kind == STORE ? 7 : 5;
-    if (!bound_applies(watch, measured < 0 ? watch.completion + bound : watch.completion + measured)) begin
+    seen = measured < 0 ? "missing" : $sformatf("in cycle %0d", measured);
+
+    // A request due in cycle N cannot depend on anything after N, so each limit is judged
+    // on the conditions up to its own cycle.
+    if ((measured < 0 || measured > bound) && condition_missed(watch, watch.completion + bound) == "")
+      fail($sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, bound %0d",
+                     waiter.describe(), seen, watch.completion, bound));
+    if ((measured < 0 || measured > claim) && condition_missed(watch, watch.completion + claim) == "")
+      fail($sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, the interface gives %0d",
+                     waiter.describe(), seen, watch.completion, claim));
+    missed = condition_missed(watch, measured < 0 ? watch.completion + bound : watch.completion + measured);
+    if (missed != "") begin
+      note($sformatf("#%0d first request %s after its last predecessor completed in cycle %0d, not judged: %s",
+                     waiter.number, seen, watch.completion, missed));
       latency_skipped[kind]++;
       return;
     end
-    if (measured < 0 || measured > bound)
-      fail($sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, bound %0d",
-                     waiter.describe(), measured < 0 ? "missing" : $sformatf("in cycle %0d", measured),
-                     watch.completion, bound));
+
     waiter.latency = measured;
     latency_checked[kind]++;
     if (measured < latency_min[kind])
@@ -513,7 +529,7 @@ module tou_scoreboard
       dsp_ready_at[cycle % HISTORY] = 1'b0;
       rd_ready_at[cycle % HISTORY] = seen_rd_ready;
       wr_ready_at[cycle % HISTORY] = seen_wr_ready;
-      rd_response_at[cycle % HISTORY] = seen_rd_response != null;
+      bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
       status_at[cycle % HISTORY] = 2'b10;
       resync();
       last_progress = cycle;
@@ -524,7 +540,7 @@ module tou_scoreboard
     dsp_ready_at[cycle % HISTORY] = dsp_ready;
     rd_ready_at[cycle % HISTORY] = seen_rd_ready;
     wr_ready_at[cycle % HISTORY] = seen_wr_ready;
-    rd_response_at[cycle % HISTORY] = seen_rd_response != null;
+    bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
     status_at[cycle % HISTORY] = {1'b0, core_release_cycle >= 0 && cycle < core_release_cycle + quiet_window};
 
     // quiet window and CTRL.ACCEPT

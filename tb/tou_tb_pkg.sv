@@ -68,6 +68,8 @@ package tou_tb_pkg;
     line_data_t store_rows[16];
     bit illegal;
     tb_instruction wait_for_delivery[$];
+    bit breaks_contract = 0;
+    int queue_order = -1;
 
     bit dispatched = 0;
     int dispatch_cycle = -1;
@@ -166,6 +168,7 @@ package tou_tb_pkg;
   class latency_watch;
     tb_instruction waiter;
     int completion;
+    tb_instruction older_of_kind[$];
   endclass
 
   tou_reference reference_model;
@@ -245,7 +248,7 @@ package tou_tb_pkg;
   bit dsp_ready_at[HISTORY];
   bit rd_ready_at[HISTORY];
   bit wr_ready_at[HISTORY];
-  bit rd_response_at[HISTORY];
+  bit bank_zero_response_at[HISTORY];
   logic [1:0] status_at[HISTORY];
   int last_progress = 0;
 
@@ -302,7 +305,12 @@ package tou_tb_pkg;
     return make(OP_RESERVED, '0, '0, 1, 64, scope);
   endfunction
 
+  int enqueued = 0;
+  int contract_breaks = 0;
+
   function automatic void enqueue(tb_instruction instruction);
+    instruction.queue_order = enqueued;
+    enqueued++;
     dispatch_queue.push_back(instruction);
     if (instruction.is_store())
       store_queue.push_back(instruction);

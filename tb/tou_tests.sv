@@ -732,6 +732,8 @@ module tou_tests
     tb_instruction dropped;
     tb_instruction barrier;
     tb_instruction younger_load;
+    tb_instruction successor;
+    tb_instruction loads[$];
     logic [47:0] base;
     start();
     wait_quiet();
@@ -771,6 +773,39 @@ module tou_tests
     end
     wait_idle();
 
+    // An illegal store heads a full table and its row is taken while read responses keep its
+    // row's bank busy. The store waiting at dispatch takes over its slot.
+    base = 48'h24_0000;
+    ld_ready_percent = 100;
+    st_valid_low = 1'b1;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    dropped = make(OP_STORE, base, 65, 1, 64, 4'h0);
+    enqueue(dropped);
+    for (int index = 0; index < entries() - 1; index++) begin
+      loads.push_back(load(base + 48'h1_0000 + 48'(index * 1024), 64, 16));
+      for (int row = 0; row < 16; row++)
+        hold(row_line(loads[index].fields, row), 1'b1);
+      enqueue(loads[index]);
+    end
+    successor = store(base + 48'h100);
+    enqueue(successor);
+    foreach (loads[index])
+      wait_requested(loads[index]);
+    wait_cycles(l2_latency_max + 4);
+    foreach (loads[index])
+      for (int row = 0; row < 16; row += 4)
+        hold(row_line(loads[index].fields, row), 1'b0);
+    st_valid_low = 1'b0;
+    wait_cycles(150);
+    foreach (loads[index])
+      for (int row = 0; row < 16; row++)
+        hold(row_line(loads[index].fields, row), 1'b0);
+    wait_idle();
+    foreach (loads[index])
+      if (loads[index].tag_high >> 1 == successor.tag_high >> 1)
+        fail("the store behind the full table did not take the slot of the illegal store");
+
     // fence past an illegal store
     base = 48'h23_0000;
     gate = load(base);
@@ -809,6 +844,7 @@ module tou_tests
     tb_instruction partial;
     tb_instruction waiting_store;
     tb_instruction anchor;
+    tb_instruction sweep[$];
     axi_transaction write;
     axi_transaction read;
     logic [31:0] value;
@@ -891,6 +927,43 @@ module tou_tests
     hold(line_of(base + 48'h1040), 1'b0);
     wait_idle();
     check_counters();
+
+    // answers to rows not outstanding, at every slot and row
+    // The 16-row store makes row 15, not row 0, the row of the last write request before the sweep.
+    enqueue(store(base + 48'hA000, 64, 16));
+    wait_idle();
+    for (int kind = 0; kind < 2; kind++) begin
+      sweep = {};
+      for (int index = 0; index < entries(); index++) begin
+        if (kind == 0)
+          sweep.push_back(load(base + 48'hB000 + 48'(64 * index)));
+        else
+          sweep.push_back(store(base + 48'hC000 + 48'(64 * index)));
+        hold(line_of(sweep[index].fields.base), 1'b1);
+        enqueue(sweep[index]);
+      end
+      foreach (sweep[index])
+        wait_requested(sweep[index]);
+      wait_cycles(l2_latency_max + 4);
+      foreach (sweep[index]) begin
+        for (int row = 1; row < 16; row++) begin
+          injected_reads.push_back(bogus(1'b0, sweep[index].tag_high, row));
+          injected_acks.push_back(bogus(1'b1, sweep[index].tag_high, row));
+        end
+        injected_reads.push_back(bogus(1'b0, sweep[index].tag_high ^ 1, 0));
+        injected_acks.push_back(bogus(1'b1, sweep[index].tag_high ^ 1, 0));
+        if (kind == 0)
+          injected_acks.push_back(bogus(1'b1, sweep[index].tag_high, 0));
+        else
+          injected_reads.push_back(bogus(1'b0, sweep[index].tag_high, 0));
+      end
+      while (injected_reads.size() > 0 || injected_acks.size() > 0)
+        @(posedge clk);
+      foreach (sweep[index])
+        hold(line_of(sweep[index].fields.base), 1'b0);
+      wait_idle();
+      check_counters();
+    end
 
     // LE-2 with QUIET at 0
     axi_write(REG_QUIET, 32'h0);
@@ -1080,6 +1153,7 @@ module tou_tests
       dependent = load(base, 64, round == 0 ? 4 : 16);
       source = load(base + 48'h8000, 64, round == 0 ? 4 : 16);
       first_store.wait_for_delivery.push_back(source);
+      first_store.breaks_contract = 1'b1;
       enqueue(first_store);
       enqueue(dependent);
       enqueue(source);
@@ -1133,6 +1207,209 @@ module tou_tests
     start_traffic(240, 64, 6, 100);
     wait_traffic();
     wait_idle();
+  endtask
+
+  // Counterexamples of the protocol models
+
+  task automatic wait_released(tb_instruction instruction, string name, int limit = 600);
+    int start;
+    start = cycle;
+    while (instruction.release_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%s: %s not released after %0d cycles", name, instruction.describe(), limit));
+    end
+  endtask
+
+  // Lets the held answer to a line go and dispatches an instruction, the dispatch landing
+  // offset cycles after the answer. Both act at the next falling edge.
+  task automatic dispatch_at_offset(tb_instruction instruction, line_address_t line, int offset);
+    if (offset < 0) begin
+      enqueue(instruction);
+      wait_cycles(-offset);
+      hold(line, 1'b0);
+    end else begin
+      hold(line, 1'b0);
+      wait_cycles(offset);
+      enqueue(instruction);
+    end
+  endtask
+
+  function automatic void expect_offset(tb_instruction instruction, tb_instruction completed, int offset, string name);
+    if (instruction.dispatch_cycle - completed.complete_cycle != offset)
+      fail($sformatf("%s: dispatch landed in cycle %0d of the completion, not %0d", name,
+                     instruction.dispatch_cycle - completed.complete_cycle, offset));
+  endfunction
+
+  task automatic test_models();
+    tb_instruction older_store;
+    tb_instruction first_fence;
+    tb_instruction older_load;
+    tb_instruction second_fence;
+    tb_instruction younger_load;
+    tb_instruction younger_store;
+    tb_instruction waiter;
+    logic [31:0] value;
+    string name;
+    int taken_at;
+    int dropped_before;
+    int late_answer;
+    int breaks_before;
+    bit both_waited;
+    start();
+    wait_quiet();
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+
+    // models 1: fence order through two fences
+    older_store = store(48'h0000);
+    first_fence = fence(4'b0010);
+    older_load = load(48'h1000);
+    second_fence = fence(4'b0101);
+    younger_load = load(48'h2000);
+    hold(line_of(48'h0000), 1'b1);
+    hold(line_of(48'h1000), 1'b1);
+    enqueue(older_store);
+    enqueue(first_fence);
+    enqueue(older_load);
+    enqueue(second_fence);
+    enqueue(younger_load);
+    wait_requested(older_store);
+    wait_requested(older_load);
+    wait_dispatched(younger_load, 10);
+    expect_order(second_fence, {older_store, older_load}, "models 1, second fence");
+    expect_order(younger_load, {older_store, older_load}, "models 1, load behind two fences");
+    hold(line_of(48'h1000), 1'b0);
+    while (older_load.complete_cycle < 0)
+      @(posedge clk);
+    wait_cycles(30);
+    if (younger_load.row0_cycle >= 0)
+      fail("models 1: the load behind two fences was requested before the store that the first fence orders");
+    hold(line_of(48'h0000), 1'b0);
+    wait_idle();
+    expect_latency(younger_load, 4, "models 1, load behind two fences");
+
+    // models 2: matrix unit reset with the core in the middle of a store's rows
+    older_store = store(48'h0000, 64, 2);
+    enqueue(older_store);
+    while (older_store.taken < 1)
+      @(posedge clk);
+    st_valid_low = 1'b1;
+    wait_cycles(10);
+    if (older_store.taken != 1)
+      fail("models 2: the matrix unit model sent row 1 of the first store");
+    younger_store = store(48'h4000);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    enqueue(younger_store);
+    st_valid_low = 1'b0;
+    wait_cycles(3);
+    core_reset_request = 1'b0;
+    wait_idle();
+    if (younger_store.requested != 1)
+      fail("models 2: the store after the reset was not written");
+    $display("models 2: store tag %02h written with its own row after a core reset cut store tag %02h after row 0",
+             younger_store.fields.tag, older_store.fields.tag);
+
+    // models 3: QUIET at its reset value, with a late answer to a read from before the reset
+    axi_read(REG_QUIET, value);
+    if (value != QUIET_RESET)
+      fail("models 3: QUIET is not at its reset value");
+    older_load = load(48'h0040);
+    hold(line_of(48'h0040), 1'b1);
+    enqueue(older_load);
+    wait_requested(older_load);
+    taken_at = cycle;
+    wait_cycles(20);
+    dropped_before = int'(reference_model.dropped);
+    younger_store = store(48'h0040);
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    enqueue(younger_store);
+    wait_cycles(3);
+    core_reset_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+    while (cycle < taken_at + 900)
+      @(posedge clk);
+    hold(line_of(48'h0040), 1'b0);
+    while (int'(reference_model.dropped) == dropped_before)
+      @(posedge clk);
+    late_answer = cycle;
+    wait_idle();
+    if (int'(reference_model.dropped) != dropped_before + 1)
+      fail("models 3: the late answer was not the one answer dropped");
+    if (younger_store.dispatch_cycle != core_release_cycle + quiet_window)
+      fail($sformatf("models 3: the store waiting at dispatch was taken %0d cycles after the reset, QUIET is %0d",
+                     younger_store.dispatch_cycle - core_release_cycle, quiet_window));
+    if (younger_store.row0_cycle <= late_answer)
+      fail("models 3: the store wrote line 0x001 before the late answer to the read arrived");
+    check_counters();
+    $display("models 3: late answer in cycle %0d dropped and counted, the store dispatched %0d cycles after the reset",
+             late_answer, younger_store.dispatch_cycle - core_release_cycle);
+
+    // models 4: the bench's matrix unit breaks its contract
+    older_store = store(48'h3000);
+    younger_load = load(48'h3000);
+    older_store.wait_for_delivery.push_back(younger_load);
+    older_store.breaks_contract = 1'b1;
+    breaks_before = contract_breaks;
+    enqueue(older_store);
+    enqueue(younger_load);
+    wait_dispatched(younger_load, 300);
+    if (contract_breaks != breaks_before + 1)
+      fail("models 4: the matrix unit model did not report that it holds a store's rows for a younger load");
+    both_waited = older_store.taken == 0 && younger_load.presented == 0;
+    older_store.wait_for_delivery = {};
+    wait_idle();
+    $display("models 4: matrix unit model reported its breach, store and load %s",
+             both_waited ? "waited for each other for 300 cycles" : "went ahead");
+
+    // models 5: fence row copied in the cycle of a completion
+    for (int offset = -3; offset <= 3; offset++) begin
+      name = $sformatf("models 5, offset %0d", offset);
+      older_load = load(48'h0000);
+      first_fence = fence(4'b1001);
+      younger_store = store(48'h1000);
+      hold(line_of(48'h0000), 1'b1);
+      enqueue(older_load);
+      enqueue(first_fence);
+      wait_requested(older_load);
+      wait_dispatched(first_fence);
+      wait_cycles(l2_latency_max + 4);
+      dispatch_at_offset(younger_store, line_of(48'h0000), offset);
+      wait_released(younger_store, name);
+      expect_offset(younger_store, older_load, offset, name);
+      expect_order(younger_store, {older_load}, name);
+      if (younger_store.requested != 1)
+        fail($sformatf("%s: the store was released without its write", name));
+      wait_idle();
+    end
+    $display("models 5: the store behind the fence wrote and was released at every offset from -3 to 3");
+
+    // models 6: set rule in the cycle of a completion, for a fence and for a load
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -3; offset <= 3; offset++) begin
+        name = $sformatf("models 6, %s, offset %0d", kind == 0 ? "fence" : "load", offset);
+        older_store = store(48'h0000, 64, 2);
+        waiter = kind == 0 ? fence(4'b0110) : load(48'h0000);
+        hold(line_of(48'h0000), 1'b1);
+        hold(line_of(48'h0040), 1'b1);
+        enqueue(older_store);
+        wait_requested(older_store);
+        hold(line_of(48'h0000), 1'b0);
+        while (older_store.answered < 1)
+          @(posedge clk);
+        wait_cycles(4);
+        dispatch_at_offset(waiter, line_of(48'h0040), offset);
+        wait_released(waiter, name);
+        expect_offset(waiter, older_store, offset, name);
+        expect_order(waiter, {older_store}, name);
+        wait_idle();
+      end
+    $display("models 6: the fence and the load behind the store were released at every offset from -3 to 3");
   endtask
 
   // Random traffic
@@ -1251,8 +1528,8 @@ module tou_tests
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     $display("test %s, seed %0d", test_name, seed);
-    if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "random",
-                            "workload"}))
+    if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "models",
+                            "random", "workload"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1308,6 +1585,14 @@ module tou_tests
     #0;
     if (test_name == "contract") begin
       test_contract();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "models") begin
+      test_models();
       finish_run();
     end
   end

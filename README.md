@@ -42,7 +42,7 @@ models (Debian package `rumur`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants, flow through placement, early sign-off and the own checks |
-| `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan insertion and placement, each stage redone only when its inputs' content changes |
 | `make checks`, `make checks-fail` | four-state, scan shift and Vt mix checks, and each on its bad input |
 | `make model` | the two Murphi models (outside CI, about 13 minutes) |
@@ -66,7 +66,7 @@ Open items are listed in `signoff/pending`. In brief:
   not run yet, so slack, power, IR drop, DRC and LVS are unmeasured.
 - Placed setup misses by 136 ps on paths from the L2 response tag and the L2
   write-request ready.
-- Coverage is not yet part of CI.
+- Coverage (100 % of lines and branches) is checked by make bench.
 - The cell count is about 24,000 above the planned 48,000 at the table size
   that meets the throughput target.
 - The final revision (store-to-load forwarding) is not built.
