@@ -234,8 +234,17 @@ of the twelve allowed runs are used.
 
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
 review of the plan. The final revision's store-to-load forwarding is not built
-in this revision, so OP-3 (a forwarding load completing and releasing) has no
-run yet.
+in this revision, so these cases are planned for the final revision's bench
+and have no run yet:
+
+* OP-3: store, then an exact-match load that forwards, then a younger store to
+  the same tile, all released in order.
+* SR-1: forwarding on; store S to tile X, fence F (older stores, younger
+  loads), load L matching S exactly. L must not forward: it waits for S's
+  last write acknowledgment and then reads L2.
+* SR-5: store S completed and at the head of a full table; its release and the
+  compare cycle of a matching load L fall in the same cycle, and a new store
+  takes S's slot in the next. L must return S's data, read from L2.
 
 
 Protocol-model cases
