@@ -1,8 +1,8 @@
 // Delivery picks, each cycle, the oldest load whose next row is in the line buffer
 // and registers that row for a bank read, so each load's rows leave in row order
 // while different loads interleave. An illegal load's rows count as present and
-// are sent as zeros without a bank read. Delivered rows are counted when the
-// matrix unit takes them.
+// are sent as zeros without a bank read. Delivered rows are counted in the cycle
+// after the matrix unit takes them.
 module tou_delivery
   import tou_pkg::*;
 (
@@ -39,6 +39,7 @@ module tou_delivery
   logic [ENTRIES-1:0]                 grant;
   logic                               any;
   logic                               pick_free;
+  logic [ENTRIES-1:0]                 delivered;
 
   logic [SLOT_BITS-1:0]               grant_slot;
   logic [COUNT_BITS-1:0]              grant_count;
@@ -103,13 +104,26 @@ module tou_delivery
   assign deliver_bank = deliver_row[BANK_BITS-1:0];
   assign deliver_index = {deliver_slot, deliver_row[ROW_BITS-1:BANK_BITS]};
 
-  // Row counters, cleared at allocation
+  // Delivered row, registered per slot so that mx_ld_ready meets a flop
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      delivered <= '0;
+    else
+      for (int slot = 0; slot < ENTRIES; slot++)
+        delivered[slot] <= load_row_delivered & (load_row_slot == SLOT_BITS'(slot));
+  end
+
+  // Row counters, cleared at allocation. The row taken at the last edge already
+  // counts in rows_delivered, so a load is released as early as if it had been
+  // counted at that edge.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_count
     logic read_step;
     logic give_step;
+    logic given_all;
+    logic given_all_but_one;
 
     assign read_step = pick_free & grant[slot];
-    assign give_step = load_row_delivered & (load_row_slot == SLOT_BITS'(slot));
+    assign give_step = delivered[slot];
 
     always_ff @(posedge clk) begin
       if (allocate_slot[slot]) begin
@@ -122,7 +136,9 @@ module tou_delivery
       end
     end
 
-    assign rows_delivered[slot] = rows_given[slot] == slot_rows[slot];
+    assign given_all = rows_given[slot] == slot_rows[slot];
+    assign given_all_but_one = rows_given[slot] + 1'b1 == slot_rows[slot];
+    assign rows_delivered[slot] = given_all | (give_step & given_all_but_one);
   end
 
   // Invariants

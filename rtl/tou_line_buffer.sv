@@ -4,6 +4,8 @@
 // read. Rows read for the L2 write channel and for the matrix unit are queued in
 // read order and wait in their bank's read register until the output register
 // takes them, and a row that a later read of the same bank overwrote is read again.
+// A row taken into an output register leaves its queue a cycle later, so each
+// output's ready reaches only that register, its clock gates and a few flops.
 module tou_line_buffer
   import tou_pkg::*;
 (
@@ -50,7 +52,8 @@ module tou_line_buffer
   input  logic [SLOT_BITS-1:0]         fill_slot,
   input  logic [ROW_BITS-1:0]          fill_row,
   input  logic                         fill_legal,
-  input  logic                         store_rows_wanted_next,
+  input  logic                         store_wanted_taken,
+  input  logic                         store_wanted_held,
   output logic                         store_row_accept,
   output logic                         store_row_written,
   output logic [SLOT_BITS-1:0]         store_row_slot,
@@ -85,13 +88,14 @@ module tou_line_buffer
   logic                                         store_write_go;
   logic                                         store_discard;
   logic                                         store_held_next;
-  logic                                         store_legal_next;
-  logic [BANK_BITS-1:0]                         store_bank_next;
-  logic                                         response_conflict_next;
-  logic                                         drain_conflict_next;
+  logic                                         store_held_stays;
+  logic [BANK_BITS-1:0]                         fill_bank;
+  logic                                         conflict_taken;
+  logic                                         conflict_held;
+  logic                                         ready_taken;
+  logic                                         ready_held;
 
   // Bank arbitration
-  logic [BANKS-1:0]                             response_write;
   logic [BANKS-1:0]                             response_select;
   logic [BANKS-1:0]                             drain_read;
   logic [BANKS-1:0]                             store_write;
@@ -129,6 +133,8 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
   logic [QUEUE_BITS-1:0]                        write_count;
   logic [QUEUE_BITS-1:0]                        write_push_entry;
+  logic                                         write_pop_q;
+  logic [QUEUE_BITS-1:0]                        write_head;
   logic [BANK_BITS-1:0]                         write_head_bank;
   logic [BYTE_BITS-1:0]                         write_head_byte_first;
   logic [BYTE_BITS-1:0]                         write_head_byte_last;
@@ -154,6 +160,8 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]   load_entry_slot;
   logic [QUEUE_BITS-1:0]                        load_count;
   logic [QUEUE_BITS-1:0]                        load_push_entry;
+  logic                                         load_pop_q;
+  logic [QUEUE_BITS-1:0]                        load_head;
   logic [BANK_BITS-1:0]                         load_head_bank;
   logic                                         load_head_zero;
   logic                                         load_head_ready;
@@ -242,7 +250,7 @@ module tou_line_buffer
   assign store_bank = store_row[BANK_BITS-1:0];
   assign store_index = {store_slot, store_row[ROW_BITS-1:BANK_BITS]};
   assign store_discard = store_held & ~store_legal;
-  assign store_held_next = store_row_accept | (store_held & ~store_write_go & ~store_discard);
+  assign store_held_next = store_row_accept | store_held_stays;
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -274,25 +282,28 @@ module tou_line_buffer
 
   // Store row ready for the next cycle. Only a response or a drain read on the
   // same bank can hold back the store row write. Both are known a cycle ahead,
-  // the response from the pins and the drain read from the store pick.
-  assign store_legal_next = store_row_accept ? fill_legal : store_legal;
-  assign store_bank_next = store_row_accept ? fill_row[BANK_BITS-1:0] : store_bank;
-  assign response_conflict_next = l2_rd_rsp_valid & (l2_rd_rsp_bank == store_bank_next);
-  assign drain_conflict_next = drain_banks_next[store_bank_next];
+  // the response from the pins and the drain read from the store pick. The
+  // outcome is worked out both for a row taken in this cycle and for none, so
+  // mx_st_valid only selects between the two.
+  assign store_held_stays = store_held & ~store_write_go & ~store_discard;
+  assign fill_bank = fill_row[BANK_BITS-1:0];
+  assign conflict_taken = (l2_rd_rsp_valid & (l2_rd_rsp_bank == fill_bank)) | drain_banks_next[fill_bank];
+  assign conflict_held = (l2_rd_rsp_valid & (l2_rd_rsp_bank == store_bank)) | drain_banks_next[store_bank];
+  assign ready_taken = store_wanted_taken & ~(fill_legal & conflict_taken);
+  assign ready_held = store_wanted_held & ~(store_held_stays & store_legal & conflict_held);
 
   always_ff @(posedge clk) begin
     if (core_reset)
       store_ready_q <= 1'b0;
     else
-      store_ready_q <= store_rows_wanted_next
-                     & ~(store_held_next & store_legal_next & (response_conflict_next | drain_conflict_next));
+      store_ready_q <= store_row_accept ? ready_taken : ready_held;
   end
 
   // Bank arbitration, resolved per bank from flops alone. A response claims its
   // bank before it is checked, so a stale response leaves the bank idle for a
-  // cycle. Only the macro write enable waits for the check.
-  assign write_full = &write_entry_valid;
-  assign load_full = &load_entry_valid;
+  // cycle. Only the macro enables wait for the check, which arrives last.
+  assign write_full = &write_entry_valid & ~write_pop_q;
+  assign load_full = &load_entry_valid & ~load_pop_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                  want_drain;
@@ -304,11 +315,9 @@ module tou_line_buffer
 
     assign want_drain = drain_valid & ~write_full & (drain_bank == BANK_BITS'(bank));
     assign want_store = store_held & store_legal & (store_bank == BANK_BITS'(bank));
-    assign want_write_reread = write_entry_gone[0] & ~write_out_valid & (write_head_bank == BANK_BITS'(bank));
-    assign want_load_reread = load_entry_gone[0] & ~load_out_valid & (load_head_bank == BANK_BITS'(bank));
+    assign want_write_reread = write_entry_gone[0] & ~write_out_valid & (write_entry_bank[0] == BANK_BITS'(bank));
+    assign want_load_reread = load_entry_gone[0] & ~load_out_valid & (load_entry_bank[0] == BANK_BITS'(bank));
     assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & (deliver_bank == BANK_BITS'(bank));
-
-    assign response_write[bank] = response_apply & response_claim[bank];
 
     assign drain_read[bank] = want_drain & ~response_claim[bank];
     assign store_write[bank] = want_store & ~response_claim[bank] & ~want_drain;
@@ -319,8 +328,8 @@ module tou_line_buffer
                               & ~want_write_reread & ~want_load_reread;
 
     assign bank_read[bank] = drain_read[bank] | write_reread[bank] | load_reread[bank] | deliver_read[bank];
-    assign bank_write[bank] = response_write[bank] | store_write[bank];
-    assign bank_access[bank] = bank_read[bank] | bank_write[bank];
+    assign bank_write[bank] = response_claim[bank] ? response_apply : store_write[bank];
+    assign bank_access[bank] = response_claim[bank] ? response_apply : (bank_read[bank] | store_write[bank]);
     assign bank_write_data[bank] = response_select[bank] ? response_data : store_data;
 
     assign other_index = want_drain ? drain_index
@@ -363,21 +372,33 @@ module tou_line_buffer
     end
   end
 
-  // Write request queue. An entry's row is in its bank's read register from the
-  // second cycle after its read until another read of that bank lands.
+  // Write request queue, packed from entry 0. An entry's row is in its bank's read
+  // register from the second cycle after its read until another read of that bank
+  // lands. A popped entry stays at entry 0 for one more cycle, and the next row is
+  // then at entry 1. The output register is full in that cycle, so a re-read only
+  // ever concerns entry 0.
   for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_write_entry
     assign write_entry_gone[entry] = write_entry_valid[entry] & write_entry_landed[entry]
                                    & (write_entry_lost[entry]
                                       | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
   end
 
-  assign write_head_bank = write_entry_bank[0];
-  assign write_head_byte_first = write_entry_byte_first[0];
-  assign write_head_byte_last = write_entry_byte_last[0];
-  assign write_head_ready = write_entry_valid[0] & write_entry_landed[0] & ~write_entry_gone[0];
+  assign write_head = QUEUE_BITS'(write_pop_q);
+  assign write_head_bank = write_entry_bank[write_head];
+  assign write_head_byte_first = write_entry_byte_first[write_head];
+  assign write_head_byte_last = write_entry_byte_last[write_head];
+  assign write_head_ready = write_entry_valid[write_head] & write_entry_landed[write_head]
+                          & ~write_entry_gone[write_head];
   assign write_pop = write_head_ready & (~write_out_valid | l2_wr_req_ready);
   assign write_count = count_entries(write_entry_valid);
-  assign write_push_entry = write_count - QUEUE_BITS'(write_pop);
+  assign write_push_entry = write_count - QUEUE_BITS'(write_pop_q);
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      write_pop_q <= 1'b0;
+    else
+      write_pop_q <= write_pop;
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -394,12 +415,12 @@ module tou_line_buffer
           write_entry_lost[entry] <= 1'b0;
           write_entry_parity[entry] <= ~read_parity[drain_bank];
         end
-        else if (write_pop && entry == READ_QUEUE_DEPTH - 1) begin
+        else if (write_pop_q && entry == READ_QUEUE_DEPTH - 1) begin
           write_entry_valid[entry] <= 1'b0;
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
         end
-        else if (write_pop) begin
+        else if (write_pop_q) begin
           write_entry_valid[entry] <= write_entry_valid[entry + 1];
           write_entry_landed[entry] <= write_entry_valid[entry + 1];
           write_entry_lost[entry] <= write_entry_gone[entry + 1];
@@ -408,7 +429,7 @@ module tou_line_buffer
         else if (write_reread_go && entry == 0) begin
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
-          write_entry_parity[entry] <= ~read_parity[write_head_bank];
+          write_entry_parity[entry] <= ~read_parity[write_entry_bank[0]];
         end
         else begin
           write_entry_landed[entry] <= write_entry_valid[entry];
@@ -428,7 +449,7 @@ module tou_line_buffer
         write_entry_byte_first[entry] <= drain_byte_first;
         write_entry_byte_last[entry] <= drain_byte_last;
       end
-      else if (write_pop && entry < READ_QUEUE_DEPTH - 1) begin
+      else if (write_pop_q && entry < READ_QUEUE_DEPTH - 1) begin
         write_entry_bank[entry] <= write_entry_bank[entry + 1];
         write_entry_index[entry] <= write_entry_index[entry + 1];
         write_entry_addr[entry] <= write_entry_addr[entry + 1];
@@ -461,8 +482,8 @@ module tou_line_buffer
   );
 
   always_ff @(posedge write_meta_clk) begin
-    l2_wr_req_addr <= write_entry_addr[0];
-    l2_wr_req_tag <= write_entry_tag[0];
+    l2_wr_req_addr <= write_entry_addr[write_head];
+    l2_wr_req_tag <= write_entry_tag[write_head];
     l2_wr_req_be <= write_byte_enable;
   end
 
@@ -475,19 +496,29 @@ module tou_line_buffer
 
   assign l2_wr_req_valid = write_out_valid & ~core_reset;
 
-  // Delivery queue. Rows of illegal loads read no bank and are never lost.
+  // Delivery queue, kept like the write request queue. Rows of illegal loads read
+  // no bank and are never lost.
   for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_load_entry
     assign load_entry_gone[entry] = load_entry_valid[entry] & load_entry_landed[entry] & ~load_entry_zero[entry]
                                   & (load_entry_lost[entry]
                                      | (landed_parity[load_entry_bank[entry]] != load_entry_parity[entry]));
   end
 
-  assign load_head_bank = load_entry_bank[0];
-  assign load_head_zero = load_entry_zero[0];
-  assign load_head_ready = load_entry_valid[0] & load_entry_landed[0] & ~load_entry_gone[0];
+  assign load_head = QUEUE_BITS'(load_pop_q);
+  assign load_head_bank = load_entry_bank[load_head];
+  assign load_head_zero = load_entry_zero[load_head];
+  assign load_head_ready = load_entry_valid[load_head] & load_entry_landed[load_head]
+                         & ~load_entry_gone[load_head];
   assign load_pop = load_head_ready & (~load_out_valid | mx_ld_ready);
   assign load_count = count_entries(load_entry_valid);
-  assign load_push_entry = load_count - QUEUE_BITS'(load_pop);
+  assign load_push_entry = load_count - QUEUE_BITS'(load_pop_q);
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      load_pop_q <= 1'b0;
+    else
+      load_pop_q <= load_pop;
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -504,12 +535,12 @@ module tou_line_buffer
           load_entry_lost[entry] <= 1'b0;
           load_entry_parity[entry] <= ~read_parity[deliver_bank];
         end
-        else if (load_pop && entry == READ_QUEUE_DEPTH - 1) begin
+        else if (load_pop_q && entry == READ_QUEUE_DEPTH - 1) begin
           load_entry_valid[entry] <= 1'b0;
           load_entry_landed[entry] <= 1'b0;
           load_entry_lost[entry] <= 1'b0;
         end
-        else if (load_pop) begin
+        else if (load_pop_q) begin
           load_entry_valid[entry] <= load_entry_valid[entry + 1];
           load_entry_landed[entry] <= load_entry_valid[entry + 1];
           load_entry_lost[entry] <= load_entry_gone[entry + 1];
@@ -518,7 +549,7 @@ module tou_line_buffer
         else if (load_reread_go && entry == 0) begin
           load_entry_landed[entry] <= 1'b0;
           load_entry_lost[entry] <= 1'b0;
-          load_entry_parity[entry] <= ~read_parity[load_head_bank];
+          load_entry_parity[entry] <= ~read_parity[load_entry_bank[0]];
         end
         else begin
           load_entry_landed[entry] <= load_entry_valid[entry];
@@ -539,7 +570,7 @@ module tou_line_buffer
         load_entry_last[entry] <= deliver_last;
         load_entry_slot[entry] <= deliver_slot;
       end
-      else if (load_pop && entry < READ_QUEUE_DEPTH - 1) begin
+      else if (load_pop_q && entry < READ_QUEUE_DEPTH - 1) begin
         load_entry_zero[entry] <= load_entry_zero[entry + 1];
         load_entry_bank[entry] <= load_entry_bank[entry + 1];
         load_entry_index[entry] <= load_entry_index[entry + 1];
@@ -567,9 +598,9 @@ module tou_line_buffer
   );
 
   always_ff @(posedge load_meta_clk) begin
-    mx_ld_tag <= load_entry_tag[0];
-    mx_ld_row <= load_entry_row[0];
-    load_out_slot <= load_entry_slot[0];
+    mx_ld_tag <= load_entry_tag[load_head];
+    mx_ld_row <= load_entry_row[load_head];
+    load_out_slot <= load_entry_slot[load_head];
   end
 
   always_ff @(posedge clk) begin
@@ -580,7 +611,7 @@ module tou_line_buffer
     else begin
       load_out_valid <= load_pop | (load_out_valid & ~mx_ld_ready);
       if (load_pop)
-        mx_ld_last <= load_entry_last[0];
+        mx_ld_last <= load_entry_last[load_head];
     end
   end
 
@@ -592,6 +623,8 @@ module tou_line_buffer
   always @(posedge clk) begin
     if (!core_reset) begin
       assert (!store_row_accept || !store_held || store_write_go || store_discard);
+      assert (!write_pop_q || write_out_valid);
+      assert (!load_pop_q || load_out_valid);
       assert ((bank_read & bank_write) == '0);
       assert ((drain_read & (write_reread | load_reread | deliver_read)) == '0);
       assert ((write_reread & (load_reread | deliver_read)) == '0);
