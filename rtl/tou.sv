@@ -157,7 +157,8 @@ module tou
   logic [SLOT_BITS-1:0]                fill_slot;
   logic [ROW_BITS-1:0]                 fill_row;
   logic                                fill_legal;
-  logic                                store_rows_wanted_next;
+  logic                                store_wanted_taken;
+  logic                                store_wanted_held;
   logic                                store_row_accept;
   logic                                store_row_written;
   logic [SLOT_BITS-1:0]                store_row_slot;
@@ -322,7 +323,8 @@ module tou
     .fill_slot              (fill_slot),
     .fill_row               (fill_row),
     .fill_legal             (fill_legal),
-    .store_rows_wanted_next (store_rows_wanted_next),
+    .store_wanted_taken     (store_wanted_taken),
+    .store_wanted_held      (store_wanted_held),
     .store_row_accept       (store_row_accept),
     .store_row_written      (store_row_written),
     .store_row_slot         (store_row_slot),
@@ -433,7 +435,8 @@ module tou
     .fill_slot              (fill_slot),
     .fill_row               (fill_row),
     .fill_legal             (fill_legal),
-    .store_rows_wanted_next (store_rows_wanted_next),
+    .store_wanted_taken     (store_wanted_taken),
+    .store_wanted_held      (store_wanted_held),
     .store_row_accept       (store_row_accept),
     .store_row_written      (store_row_written),
     .store_row_slot         (store_row_slot),

@@ -44,7 +44,8 @@ module tou_issue
   output logic [SLOT_BITS-1:0]                fill_slot,
   output logic [ROW_BITS-1:0]                 fill_row,
   output logic                                fill_legal,
-  output logic                                store_rows_wanted_next,
+  output logic                                store_wanted_taken,
+  output logic                                store_wanted_held,
   input  logic                                store_row_accept,
   input  logic                                store_row_written,
   input  logic [SLOT_BITS-1:0]                store_row_slot,
@@ -114,7 +115,8 @@ module tou_issue
 
   // Store rows from the matrix unit
   logic [ENTRIES-1:0]                 awaiting;
-  logic [ENTRIES-1:0]                 awaiting_next;
+  logic [ENTRIES-1:0]                 awaiting_taken;
+  logic [ENTRIES-1:0]                 awaiting_held;
   logic [ENTRIES-1:0]                 fill_grant;
   logic                               fill_valid;
   logic [COUNT_BITS-1:0]              fill_count;
@@ -322,13 +324,16 @@ module tou_issue
 
   assign l2_rd_req_valid = read_valid & ~core_reset;
 
-  // Fill target for store rows, the oldest store still waiting for rows
+  // Fill target for store rows, the oldest store still waiting for rows. Whether
+  // one still waits in the next cycle is given both for a row taken in this cycle
+  // and for none, so that mx_st_valid only selects between the two.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_fill
-    logic last_row_taken;
+    logic last_row;
 
     assign awaiting[slot] = live[slot] & slot_store[slot] & (rows_taken[slot] != slot_rows[slot]);
-    assign last_row_taken = store_row_accept & fill_grant[slot] & (rows_taken[slot] + 1'b1 == slot_rows[slot]);
-    assign awaiting_next[slot] = (awaiting[slot] & ~last_row_taken) | (allocate_slot[slot] & new_store);
+    assign last_row = fill_grant[slot] & (rows_taken[slot] + 1'b1 == slot_rows[slot]);
+    assign awaiting_taken[slot] = (awaiting[slot] & ~last_row) | (allocate_slot[slot] & new_store);
+    assign awaiting_held[slot] = awaiting[slot] | (allocate_slot[slot] & new_store);
     assign store_rows_taken[slot] = rows_taken[slot] == slot_rows[slot];
   end
 
@@ -350,7 +355,8 @@ module tou_issue
 
   assign fill_row = fill_count[ROW_BITS-1:0];
   assign fill_slot = encode(fill_grant);
-  assign store_rows_wanted_next = |awaiting_next;
+  assign store_wanted_taken = |awaiting_taken;
+  assign store_wanted_held = |awaiting_held;
 
   // Next-row lines and row counters, set up at allocation
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_count
