@@ -439,10 +439,12 @@ its bank's read register until the head of the queue is taken into the output
 register through the read crossbar. A drain or delivery read is made only when
 its queue has room. Three entries keep a stream at one row per cycle, since a
 row read in cycle c leaves the queue at the end of cycle c + 2 at the earliest.
-The entries stay where they were pushed, and head and tail pointers go round
-them. A pop therefore moves only the head pointer, and each output's ready
-input reaches just that pointer, the valid bits and the clock gates of the
-output register.
+The entries shift toward the front, but only one cycle after a pop: the pop
+is registered, and until the shift the next row is taken from entry 1. Each
+output's ready input therefore reaches only its output register, that
+register's clock gate and the pop flop. Re-reads always use entry 0, and the
+queue counts a registered pop as room when it decides whether a read may be
+made, so the delay costs no throughput.
 
 No bank is reserved for a waiting row. Instead each read flips a parity bit of
 its bank, every queue entry keeps the parity that its own read gave, and the

@@ -5,3 +5,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 4,003_placement_density,third RTL,detailed placement stopped,-132.2,-6434,1.6,0.10,,,,timing after resizing; routability off; partial blockage stalled detailed placement
 5,004_first_placement,fourth RTL,detailed placement,-136.0,-20353,4.1,0.10,,72327,10331,reg-to-reg worst +21.3 ps; failing paths start at l2_rd_rsp_tag and l2_wr_req_ready; utilization 42.99 % base and 45.14 % placed
 6,005_table_size,ENTRIES 16 and 20 copies,bench workload,,,,,,,,16 entries 979 rows/kcycle at L=233; 20 entries 1006 at L=291; 24 entries 1020 at L=350
+7,007_input_registers,RTL of cea6e62,detailed placement,11.6,0,6.1,,,,9962.2,input pins registered before decode; worst path the stale count carry chain
