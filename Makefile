@@ -62,6 +62,9 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	$(ORFS) do-place
 	touch $@
 
+# Clock tree, routing and final stages
+include flow/backend.mk
+
 # Placed timing at the slow corner
 .PHONY: timing-place
 timing-place: place

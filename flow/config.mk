@@ -37,3 +37,5 @@ export SKIP_REPORT_METRICS = 1
 include $(TOU_FLOW_DIR)/synth.mk
 include $(TOU_FLOW_DIR)/floorplan.mk
 include $(TOU_FLOW_DIR)/place.mk
+include $(TOU_FLOW_DIR)/cts.mk
+include $(TOU_FLOW_DIR)/route.mk

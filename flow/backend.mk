@@ -1,0 +1,52 @@
+# Clock tree, routing and final stages
+
+CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl \
+	flow/scripts/cts_arrival.tcl flow/scripts/cts_axi_branch.tcl flow/scripts/cts_macro_clock.tcl \
+	flow/scripts/cts_report.tcl flow/scripts/route_slack.tcl \
+	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
+GRT_INPUTS = flow/route.mk flow/scripts/route_prepare.tcl flow/scripts/route_report.tcl \
+	flow/scripts/route_slack.tcl
+ROUTE_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl
+
+CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
+GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
+ROUTE_HASH := $(call content_hash,$(GRT_HASH),$(ROUTE_INPUTS))
+FINAL_HASH := $(call content_hash,$(ROUTE_HASH),$(FINAL_INPUTS))
+
+.PHONY: cts grt route final
+cts: $(STAMPS)/cts.$(CTS_HASH)
+grt: $(STAMPS)/grt.$(GRT_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/grt.*
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# The flow's do-route would run global routing again, so its steps are named.
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(STAMPS)/route.*
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) clean_finish
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	touch $@
+
+# Clock tree figures at both corners
+.PHONY: clock-report
+clock-report: cts
+	cat $(REPORTS)/4_cts_clock.txt

@@ -1,0 +1,21 @@
+# Clock tree
+# The macros' clock pins are taken off clk before the tree is built and put
+# back on it afterwards, ahead of the registers, by cts_macro_clock.tcl.
+export PRE_CTS_TCL  = $(TOU_FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(TOU_FLOW_DIR)/scripts/post_cts.tcl
+
+# CTS_ARGS replaces the flow's own tree options, so all of them are here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+
+# Macro clock advance over the register mean at FF (ps)
+export TOU_MACRO_CLOCK_ADVANCE = 75
+
+# Timing repair after the tree
+# Repair waits for post_cts.tcl, which reads the constraints again so that
+# the port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOU_FLOW_SDC           = $(TOU_ROOT)/constraints/tou_flow.sdc
+export HOLD_SLACK_MARGIN      = 10
+export TOU_HOLD_BUFFER_PERCENT     = 2
+export TOU_SETUP_REPAIR_ITERATIONS = 300

@@ -1,0 +1,15 @@
+# Global routing
+# Signals stay on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only
+# the power mesh.
+export PRE_GLOBAL_ROUTE_TCL  = $(TOU_FLOW_DIR)/scripts/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
+
+# The flow's repair after global routing has no cap, and the scan_en setup
+# misses keep it busy for hours, as after the tree. Timing is repaired at
+# the tree stage and only read here.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOU_FLOW_DIR)/scripts/route_final.tcl
