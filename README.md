@@ -47,6 +47,7 @@ models (Debian package `rumur`).
 | `make place` | synthesis, floorplan, scan insertion and placement, each stage redone only when its inputs' content changes |
 | `make checks`, `make checks-fail` | four-state, scan shift and Vt mix checks, and each on its bad input |
 | `make model` | the two Murphi models (outside CI, about 13 minutes) |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree and routing stages; a first trial, the tree's setup repair does not finish yet (run 006) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -63,8 +64,13 @@ Build output goes to `build/`, which may be a link to a cache folder.
 
 Open items are listed in `signoff/pending`. In brief:
 
-- The clock tree, routing, GDS and the whole sign-off run in both modes have
-  not run yet, so slack, power, IR drop, DRC and LVS are unmeasured.
+- The clock tree has been built once (run 006, on the run 004 netlist): the
+  macros sit 64 to 112 ps ahead of the register mean at FF and meet their hold
+  with no buffer, but setup repair after the tree does not finish, because the
+  flow constraints give `scan_en` 500 ps of the cycle. Routing, GDS and the
+  whole sign-off run in both modes have not run, so slack, power, IR drop, DRC
+  and LVS are unmeasured.
+- The block is flat, so there is no flat-timing script for a hierarchy.
 - Placed setup is met with ideal clocks by 11.6 ps; the macro inputs are
   expected to lose about 110 ps once the macro clock is advanced.
 - Coverage (100 % of lines and branches) is checked by make bench.
