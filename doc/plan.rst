@@ -193,7 +193,7 @@ and reorder buffers for parallel vector engines / SIMD* (comp.arch, the posts
 on the function-unit dependency matrix). The diagonal is never read, so
 synthesis removes it and leaves 552 flops at 24 entries. We leave its
 placement to the placer, because *coriolis2 experiment layout for Dependency
-Matrices* (Libre-SOC bug 329, comment 11) found that hand-arraying such a
+Matrices* (Libre-SOC bug tracker, comment 11) found that hand-arraying such a
 matrix gained little over automatic placement.
 
 Set rule
