@@ -8,3 +8,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 7,007_input_registers,RTL of cea6e62,detailed placement,11.6,0,6.1,,,,9962.2,input pins registered before decode; worst path the stale count carry chain
 8,006_clock_tree,fourth RTL,clock tree stopped in setup repair,-744.9,-2810448,,,,,,first tree with -balance_levels; axi_clk registers 280 ps late behind 18 delay buffers; east channel macros 23 ps ahead at FF
 9,006_clock_tree,fourth RTL,clock tree stopped in setup repair,-730.6,-2852046,-281.4,,,,,macros 64 to 112 ps ahead at FF and 93 to 182 at SS; hold capped at 1604 buffers; setup repair on scan_en SE pins did not end
+10,008_clean_checkout,RTL of cea6e62,detailed placement,-215.9,-6896,4.3,,,72702,10485,clean-clone .ci/run passed in 37 min; 8-thread placement; load step adder and bypass 23 levels

@@ -10,24 +10,24 @@ level `tou` in ASAP7 at 900 MHz.
 
 ![Placed layout: control region at the west end, the 16 macros as four mirrored pairs along the south edge, the bus band along the north edge](runs/tou_placed.png)
 
-The design is **not signed off**. The base revision is placed and meets setup
-there with ideal clocks; the clock tree, routing and the whole sign-off run
-are still to come (see Status).
+The design is **not signed off**. The base revision is placed, 216 ps short
+of setup with ideal clocks; the clock tree, routing and the whole sign-off
+run are still to come (see Status).
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed, ideal clocks: worst setup slack +11.6 ps, hold +6.1 ps | run 007 (`runs/007_input_registers.rst`), RTL of commit `cea6e62` |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed, ideal clocks: WNS -216 ps (TNS -6.9 ns) on the load next-row step adder, hold +4.3 ps; a three-thread placement of the same RTL met setup by 11.6 ps | run 008 (`runs/008_clean_checkout.rst`) and run 007, RTL of commit `cea6e62` |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk` | `constraints/tou_func.sdc` |
-| Scan shift at 100 MHz, 16 chains | 16 chains of 760 or 761 flops, shift simulation passes | `make check-scan`, run 004 database |
+| Scan shift at 100 MHz, 16 chains | 16 chains of 759 or 760 flops, shift simulation passes | `make check-scan`, run 008 database |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles | bench `+test=latency`, `+test=fences` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,583 cells synthesized (run 007), 72,327 as placed (run 004) | runs 004, 005, 007 |
-| Utilization 43 % of core minus macros (base netlist) | 43.00 % of the scan netlist (run 007); 45.14 % as placed in run 004 | runs 004, 007 |
-| Outline about three times as wide as deep | 383.67 x 125.28 um core, 3.06 | run 007 |
-| SLVT at most 35 % of cells | 6.4 % | `make check-vt`, run 004 database |
+| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.67 % as placed | run 008 |
+| Outline about three times as wide as deep | 382.00 x 125.28 um core, 3.05 | run 008 |
+| SLVT at most 35 % of cells | 5.3 % | `make check-vt`, run 008 database |
 | Signals on M1 to M7, M8 and M9 for power | set in the flow, not routed yet | `flow/config.mk` |
 | Static IR drop 3 % per rail with 2.5 mW a macro | not run | |
 | Setup and hold in both modes at SS and FF, DRC, LVS | not run | |
@@ -71,8 +71,10 @@ Open items are listed in `signoff/pending`. In brief:
   whole sign-off run in both modes have not run, so slack, power, IR drop, DRC
   and LVS are unmeasured.
 - The block is flat, so there is no flat-timing script for a hierarchy.
-- Placed setup is met with ideal clocks by 11.6 ps; the macro inputs are
-  expected to lose about 110 ps once the macro clock is advanced.
+- Placed setup misses by 216 ps at the flow's eight threads (run 008) on the
+  load next-row step adder and its bypass, which a three-thread placement met
+  (run 007); the fix is in the RTL. The macro inputs are expected to lose
+  about 110 ps once the macro clock is advanced.
 - Coverage (100 % of lines and branches) is checked by make bench.
 - The cell count is about 24,000 above the planned 48,000 at the table size
   that meets the throughput target.
