@@ -142,7 +142,8 @@ read queue and the bank arbiter. There are three bypasses:
 * The early half of the span compare takes the entry being allocated in the
   same cycle from the allocation register rather than from its slot.
 * Line formation takes the stepped line straight from the step adder when the
-  same slot is picked twice in a row.
+  same slot is picked twice in a row, and from the registered stepped line when
+  it is picked again two cycles after.
 
 
 Intake
@@ -317,10 +318,16 @@ Next-row lines
 Each slot keeps the line of its next row, set to the base line at allocation.
 In the cycle after the pick, line formation selects the picked slot's line for
 the L2 read request or the store's write request. One adder per channel then
-adds the stride in lines in the following cycle and writes the result back to
-the slot, so there is no multiplier and no per-slot adder in the issue path.
-When the same slot is picked in two cycles in a row, its stepped line has not
-yet reached the slot, so formation takes it from the adder directly.
+adds the stride in lines in the following cycle into a register, which is
+written back to the slot in the cycle after that, so there is no multiplier
+and no per-slot adder in the issue path, and the adder drives only the request,
+skid, step and stepped-line registers rather than all 24 slots. When the same
+slot is picked in two cycles in a row, its stepped line has not yet reached
+the slot, so formation takes it from the adder directly; when it is picked
+again two cycles after, formation takes it from the stepped-line register.
+The adder's first version wrote every slot directly and missed placed timing
+by 216 ps at the slow corner (run 008); the register took the adder's fanout
+from 26 loads a bit to four (run 009).
 
 L2 read request
 ^^^^^^^^^^^^^^^

@@ -2,7 +2,9 @@
 // are empty and that have a row left to request, and registers the slot and row.
 // In the next cycle the slot's next-row line goes to the L2 read request register
 // (load) or to the line buffer for its drain read (store), and one adder per
-// channel steps that line by the stride in the cycle after. Issue also steers
+// channel steps that line by the stride in the cycle after. The stepped line
+// is registered and written back to the slot's next-row line one cycle later
+// still, so the adder drives only a few registers. Issue also steers
 // store rows from the matrix unit to the oldest store still waiting for rows.
 module tou_issue
   import tou_pkg::*;
@@ -82,6 +84,9 @@ module tou_issue
   logic [LINE_BITS-1:0]               load_step_base;
   logic [STRIDE_BITS-1:0]             load_step_stride;
   logic [LINE_BITS-1:0]               load_step_line;
+  logic                               load_done_valid;
+  logic [ENTRIES-1:0]                 load_done_slot;
+  logic [LINE_BITS-1:0]               load_done_line;
 
   // Store pick and formation
   logic [ENTRIES-1:0]                 store_request;
@@ -103,6 +108,9 @@ module tou_issue
   logic [LINE_BITS-1:0]               store_step_base;
   logic [STRIDE_BITS-1:0]             store_step_stride;
   logic [LINE_BITS-1:0]               store_step_line;
+  logic                               store_done_valid;
+  logic [ENTRIES-1:0]                 store_done_slot;
+  logic [LINE_BITS-1:0]               store_done_line;
 
   // L2 read request register and its skid register
   logic                               read_valid;
@@ -227,8 +235,11 @@ module tou_issue
   assign drain_banks_next = store_pick_free ? store_grant_banks
                           : {BANKS{store_pick_valid}} & (BANKS'(1) << store_pick_row[BANK_BITS-1:0]);
 
-  // Line formation. A line stepped in the previous cycle has not yet reached
-  // next_line, so a slot picked twice in a row takes the stepped line directly.
+  // Line formation. A line reaches next_line two cycles after its slot was
+  // picked: it is stepped in the cycle after the pick and registered, and
+  // written in the cycle after that. A slot picked again in the cycle after its
+  // pick takes the stepped line straight from the adder; one picked again two
+  // cycles after takes the registered stepped line.
   always_comb begin
     load_line_stored = '0;
     load_stride = '0;
@@ -249,8 +260,12 @@ module tou_issue
   assign load_step_line = load_step_base + LINE_BITS'(load_step_stride);
   assign store_step_line = store_step_base + LINE_BITS'(store_step_stride);
 
-  assign load_line = (load_step_valid && (load_step_slot & load_pick) != '0) ? load_step_line : load_line_stored;
-  assign drain_addr = (store_step_valid && (store_step_slot & store_pick) != '0) ? store_step_line : store_line_stored;
+  assign load_line = (load_step_valid && (load_step_slot & load_pick) != '0) ? load_step_line
+                   : (load_done_valid && (load_done_slot & load_pick) != '0) ? load_done_line
+                   : load_line_stored;
+  assign drain_addr = (store_step_valid && (store_step_slot & store_pick) != '0) ? store_step_line
+                    : (store_done_valid && (store_done_slot & store_pick) != '0) ? store_done_line
+                    : store_line_stored;
 
   assign drain_valid = store_pick_valid;
   assign drain_bank = store_pick_row[BANK_BITS-1:0];
@@ -266,6 +281,30 @@ module tou_issue
     else begin
       load_step_valid <= load_advance;
       store_step_valid <= drain_grant;
+    end
+  end
+
+  // Stepped lines, registered on their way to next_line. A slot allocated in
+  // the step cycle takes its new first line instead.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_done_valid <= 1'b0;
+      store_done_valid <= 1'b0;
+    end
+    else begin
+      load_done_valid <= load_step_valid & ((load_step_slot & allocate_slot) == '0);
+      store_done_valid <= store_step_valid & ((store_step_slot & allocate_slot) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_step_valid) begin
+      load_done_slot <= load_step_slot;
+      load_done_line <= load_step_line;
+    end
+    if (store_step_valid) begin
+      store_done_slot <= store_step_slot;
+      store_done_line <= store_step_line;
     end
   end
 
@@ -371,10 +410,10 @@ module tou_issue
     always_ff @(posedge clk) begin
       if (allocate_slot[slot])
         next_line[slot] <= new_first_line;
-      else if (load_step_valid && load_step_slot[slot])
-        next_line[slot] <= load_step_line;
-      else if (store_step_valid && store_step_slot[slot])
-        next_line[slot] <= store_step_line;
+      else if (load_done_valid && load_done_slot[slot])
+        next_line[slot] <= load_done_line;
+      else if (store_done_valid && store_done_slot[slot])
+        next_line[slot] <= store_done_line;
     end
 
     always_ff @(posedge clk) begin
@@ -399,6 +438,10 @@ module tou_issue
       assert (load_pick_valid == (load_pick != '0));
       assert (store_pick_valid == (store_pick != '0));
       assert (!(skid_valid && !read_valid));
+      assert (!(load_step_valid && (load_step_slot & allocate_slot) != '0));
+      assert (!(store_step_valid && (store_step_slot & allocate_slot) != '0));
+      assert (!(load_done_valid && (load_done_slot & allocate_slot) != '0));
+      assert (!(store_done_valid && (store_done_slot & allocate_slot) != '0));
     end
   end
 
