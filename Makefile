@@ -116,6 +116,27 @@ model:
 # Four-state, scan shift and Vt mix checks
 include tests/checks.mk
 
+# Whole sign-off
+# From a clean checkout to GDS, then the sign-off command on every group in
+# both modes and the project's own checks on the final database and netlist.
+# The drop analysis is fed at the chip's bump sites, which
+# flow/scripts/power_sources.tcl writes from the final database into
+# signoff/tou.sources.toml (committed with each signed-off layout).
+SOURCES = signoff/tou.sources.toml
+
+.PHONY: sources final-checks signoff
+sources: final
+	TOU_ODB=$(RESULTS)/6_final.odb TOU_SOURCES=$(SOURCES) $(OPENROAD) flow/scripts/power_sources.tcl
+
+final-checks: final
+	$(MAKE) check-xprop-final check-scan-final check-vt-final check-util-final check-util-fails
+
+signoff: sources
+	status=0; \
+	signoff run signoff/tou.toml --out build/signoff || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
 # The test command that CI runs
 .PHONY: ci
 ci: bench ci-flow

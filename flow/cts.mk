@@ -8,8 +8,10 @@ export POST_CTS_TCL = $(TOU_FLOW_DIR)/scripts/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
-# Macro clock advance over the register mean at FF (ps)
-export TOU_MACRO_CLOCK_ADVANCE = 75
+# Macro clock advance over the register mean at FF (ps). The plan needs at
+# least 60 at FF; at the SS/FF ratio of run 006 (1.56) 66 ps gives about
+# 103 ps at SS, inside the 120 ps that the macro input paths can give up.
+export TOU_MACRO_CLOCK_ADVANCE = 66
 
 # Timing repair after the tree
 # Repair waits for post_cts.tcl, which reads the constraints again so that
@@ -17,5 +19,5 @@ export TOU_MACRO_CLOCK_ADVANCE = 75
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOU_FLOW_SDC           = $(TOU_ROOT)/constraints/tou_flow.sdc
 export HOLD_SLACK_MARGIN      = 10
-export TOU_HOLD_BUFFER_PERCENT     = 2
+export TOU_HOLD_BUFFER_PERCENT     = 12
 export TOU_SETUP_REPAIR_ITERATIONS = 300

@@ -4,10 +4,10 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(TOU_FLOW_DIR)/scripts/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
 
-# The flow's repair after global routing has no cap, and the scan_en setup
-# misses keep it busy for hours, as after the tree. Timing is repaired at
-# the tree stage and only read here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs setup and hold once more with global-route parasitics.
+# scan_en and scan_mode carry no setup budget in the flow SDC, so the repair
+# works only on functional and shift paths.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

@@ -1,4 +1,4 @@
-include = "signoff/tou.limits.toml"
+include = ["signoff/tou.limits.toml", "signoff/tou.sources.toml"]
 name = "tou-$revision"
 design = "design.json"
 

@@ -15,8 +15,8 @@ SIM_TIMEOUT    = timeout 300
 OPENROAD_CHECK = openroad -no_init -exit -threads 2
 
 .PHONY: checks checks-fail
-checks: check-xprop check-xprop-synth check-xprop-place check-scan check-vt
-checks-fail: check-xprop-fails check-scan-fails check-vt-fails
+checks: check-xprop check-xprop-synth check-xprop-place check-scan check-vt check-util
+checks-fail: check-xprop-fails check-scan-fails check-vt-fails check-util-fails
 
 # Cell models
 # The kit has Verilog models for its RVT cells only, so the LVT and SLVT
@@ -161,3 +161,20 @@ check-vt-fails:
 	! TOU_DEF=tests/cases/vt_over_limit.def TOU_LEFS="$(VT_LEFS)" \
 	  $(OPENROAD_CHECK) tests/vt_mix.tcl > $(CHECKS)/vt/over_limit.log 2>&1
 	grep '^VT FAIL: SLVT on 4 of 9 cells' $(CHECKS)/vt/over_limit.log
+
+# Utilization as the plan defines it
+.PHONY: check-util check-util-final check-util-fails
+check-util:
+	test -f $(PLACED_ODB) || { echo "UTILIZATION FAIL: no database $(PLACED_ODB)"; exit 1; }
+	TOU_ODB=$(PLACED_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
+
+check-util-final:
+	test -f $(FINAL_ODB) || { echo "UTILIZATION FAIL: no database $(FINAL_ODB)"; exit 1; }
+	TOU_ODB=$(FINAL_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
+
+# A hand-written case with ten flops on a 2.16 um square must fail.
+check-util-fails:
+	mkdir -p $(CHECKS)/util
+	! TOU_DEF=tests/cases/util_over_limit.def TOU_LEFS="$(VT_LEFS)" \
+	  $(OPENROAD_CHECK) tests/utilization.tcl > $(CHECKS)/util/over_limit.log 2>&1
+	grep '^UTILIZATION FAIL: 62.50 %' $(CHECKS)/util/over_limit.log

@@ -84,14 +84,23 @@ dict for {key members} $groups {
   foreach member $members {
     [lindex $member 0] connect $net
   }
-  dict set group_buffers $key [list $buffer $x $y]
+  # A second buffer sits at the source, so that the long wire to the group
+  # hangs on it and not on a tree net that also clocks registers.
+  set tap [odb::dbInst_create $block $buffer_master tou_macro_clock_tap_$index]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $tap setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block tou_macro_clock_feed_$index]
+  $feed setSigType CLOCK
+  [$tap findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+  dict set group_buffers $key [list $tap $x $y]
   incr index
 }
 
 # Source for each group
 # The advance is set at FF, where it is smallest, as the tree net within
 # reach whose arrival plus the group buffer and its input wire lands it
-# ahead of the register mean. The estimate takes 10 ps for the buffer and
+# ahead of the register mean. The estimate takes 20 ps for the two buffers and
 # 1.6 fs/um2 for the wire on M5, and the measured error corrects it. A
 # long wire would keep its delay at FF while the registers speed up, so
 # the reach is held to 200 um.
@@ -105,7 +114,7 @@ proc choose_source {tree_nets x y target dbu {tried {}}} {
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance > 200.0} continue
     set arrival [clock_arrival [[$driver getInst] getName]/Y fast]
-    set estimate [expr {$arrival + 10e-12 + 1.6e-15 * $distance * $distance}]
+    set estimate [expr {$arrival + 20e-12 + 1.6e-15 * $distance * $distance}]
     set error [expr {abs($estimate - $target)}]
     if {$error < $best_error} {
       set best $net
@@ -119,6 +128,14 @@ proc choose_source {tree_nets x y target dbu {tried {}}} {
 }
 
 proc connect_source {buffer net} {
+  # The tap buffer moves next to the driver of its source net.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      break
+    }
+  }
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect

@@ -14,13 +14,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair at both corners
-# With both corners in one session, axi_clk takes the slow corner's latency
-# up to its gate at the fast corner as well, and hold repair spends
-# thousands of buffers on crossings into axi_clk that a single-corner timer
-# does not see, so hold buffers are capped. The flow SDC gives scan_en
-# 500 ps of the 1111 ps clk cycle, which its 12,000-pin net misses by about
-# 500 ps. Setup repair then works through every SE pin for hours, and this
-# OpenROAD build does not honour -max_iterations.
+# The flow SDC leaves the clk and axi_clk crossings out of hold and scan_en
+# and scan_mode out of setup (see its comments). Hold repair then mends the
+# input registers and the scan links that the tree's skew leaves short. Hold
+# buffers stay capped, so that a constraint gone wrong cannot flood the core.
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOU_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 49 "hold repair stopped at the buffer cap: $message"
 }
