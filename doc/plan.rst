@@ -611,9 +611,16 @@ Scan and clock gating
 
 The design is full scan. After synthesis the flow replaces each functional
 flop by the ASAP7 ``SDFH`` flop of the same size and threshold voltage, and
-leaves its SE and SI pins open. After global placement it stitches the flops by
-location into 16 chains of equal length, within one flop, and drives SE from
-``scan_en`` through one ``BUFx4_ASAP7_75t_L`` for every 32 flops. An ``SDFH``
+leaves its SE and SI pins open. After global placement it stitches the flops
+into 16 chains of equal length, within one flop, and drives SE from
+``scan_en`` through one ``BUFx4_ASAP7_75t_L`` for every 32 flops. The flops
+are taken clock group by clock group (the flops behind one clock gate, and
+those on the bare clock), groups west to east by their mean position, and by
+location within a group, so that a scan link seldom crosses between branches
+of the clock tree. Stitched by location alone, the links between branches
+left 2,600 hold misses at FF after the tree (run 010); stitched by group, hold
+repair needed 4,926 buffers where it had used 9,890 without finishing
+(runs 011 and 012). An ``SDFH``
 cell has only an inverting output, so a chain stitched from QN to SI inverts
 the shifted data at each flop, and the expected ``scan_out`` pattern depends on
 the parity of the chain length. A reset synchronizer's first stage is at

@@ -7,17 +7,20 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl 
 GRT_INPUTS = flow/route.mk flow/scripts/route_prepare.tcl flow/scripts/route_report.tcl \
 	flow/scripts/route_slack.tcl
 ROUTE_INPUTS = flow/route.mk
+ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),$(ROUTE_INPUTS))
-FINAL_HASH := $(call content_hash,$(ROUTE_HASH),$(FINAL_INPUTS))
+ECO_HASH   := $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
@@ -33,13 +36,24 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	touch $@
 
 # The flow's do-route would run global routing again, so its steps are named.
+# Fill is left to the ECO stage.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+# ECO on the routed database: repair with extracted parasitics, incremental
+# placement and routing, fill. It starts from 5_2_route.odb every time.
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.*
+	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) clean_finish
 	$(ORFS) do-final

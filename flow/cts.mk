@@ -9,9 +9,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
 # Macro clock advance over the register mean at FF (ps). The plan needs at
-# least 60 at FF; at the SS/FF ratio of run 006 (1.56) 66 ps gives about
-# 103 ps at SS, inside the 120 ps that the macro input paths can give up.
-export TOU_MACRO_CLOCK_ADVANCE = 66
+# least 60 at FF; at the SS/FF ratio of run 010 (about 1.5) 70 ps gives about
+# 105 ps at SS, inside the 120 ps that the macro input paths can give up.
+export TOU_MACRO_CLOCK_ADVANCE = 70
 
 # Timing repair after the tree
 # Repair waits for post_cts.tcl, which reads the constraints again so that

@@ -154,15 +154,18 @@ dict for {key entry} $group_buffers {
 }
 
 # Correction passes
-# A source that lands late costs hold, one that lands early only costs the
-# register-to-macro paths, which have about 850 ps to spare. Each group
-# keeps the best source it has tried, counting lateness three times.
+# A source that lands late costs hold on the macro inputs, one that lands
+# early costs the register-to-macro setup paths. The plan needs 60 ps at FF,
+# so a source more than 6 ps behind the goal (TOU_MACRO_CLOCK_ADVANCE) is
+# taken only when every tried source is; otherwise each group keeps the
+# source nearest the goal. A group stops searching once it lands within 6 ps
+# late to 10 ps early.
 proc source_cost {late} {
-  return [expr {$late > 0 ? 3.0 * $late : -$late}]
+  return [expr {$late > 6e-12 ? 1.0 + $late : abs($late)}]
 }
 
 set group_best {}
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6} {
   estimate_parasitics -placement
   dict for {key entry} $group_buffers {
     lassign $entry buffer x y
@@ -173,7 +176,7 @@ foreach pass {1 2 3 4} {
     if {![dict exists $group_best $key] || [source_cost $late] < [lindex [dict get $group_best $key] 1]} {
       dict set group_best $key [list $net [source_cost $late]]
     }
-    if {$pass == 4 || ($late < 5e-12 && $late > -20e-12)} continue
+    if {$pass == 6 || ($late < 6e-12 && $late > -10e-12)} continue
     set target [expr {[dict get $group_targets $key] - $late}]
     dict set group_targets $key $target
     connect_source $buffer [choose_source $tree_nets $x $y $target $dbu [dict get $group_tried $key]]

@@ -78,19 +78,58 @@ if {[llength $first_stages] != 2} {
 }
 
 # Order
-# A serpentine over columns 5.4 um wide, south to north and back, keeps
-# each chain within one stretch of the block. lsort is stable, so sorting
-# by name, then along the column, then by column gives all three keys.
+# Flops are taken clock group by clock group: the flops behind one clock gate
+# form a group, and the flops on the bare clock another. A link between two
+# groups crosses from one branch of the clock tree to another, and skew
+# there ate the shift path's hold margin (run 010: 2,600 of 3,800 hold misses
+# at FF were scan links). Groups go west to east by their mean x. Within a
+# group, a serpentine over columns 5.4 um wide, south to north and back,
+# keeps the chain within one stretch of the block. lsort is stable, so
+# sorting by name, then along the column, then by column, then by group
+# gives all four keys.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 34 "scan flop [$inst getName] has no clock"
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
 set column_width 5.4
+set group_x {}
+set flops_in_group {}
+foreach flop $flops {
+  lassign $flop inst x y
+  set group [clock_group $inst]
+  dict incr flops_in_group $group
+  dict set group_x $group [expr {([dict exists $group_x $group] ? [dict get $group_x $group] : 0.0) + $x}]
+}
+set group_rank {}
+set ranked {}
+dict for {group total} $group_x {
+  lappend ranked [list $group [expr {$total / [dict get $flops_in_group $group]}]]
+}
+set rank 0
+foreach item [lsort -real -index 1 [lsort -index 0 $ranked]] {
+  dict set group_rank [lindex $item 0] $rank
+  incr rank
+}
+utl::info FLW 35 "[dict size $group_rank] clock groups of scan flops"
+
 set keyed {}
 foreach flop $flops {
   lassign $flop inst x y
   set column [expr {int($x / $column_width)}]
   set along [expr {$column % 2 ? -$y : $y}]
-  lappend keyed [list $column $along [$inst getName] $inst]
+  lappend keyed [list [dict get $group_rank [clock_group $inst]] $column $along [$inst getName] $inst]
 }
-set keyed [lsort -index 2 $keyed]
-set keyed [lsort -real -index 1 $keyed]
+set keyed [lsort -index 3 $keyed]
+set keyed [lsort -real -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 
 # Chains of equal length, within one flop
@@ -103,7 +142,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
   set members {}
   foreach item [lrange $keyed $start [expr {$start + $length - 1}]] {
-    lappend members [lindex $item 3]
+    lappend members [lindex $item 4]
   }
   incr start $length
 
@@ -220,9 +259,9 @@ for {set first 0} {$first < $total} {incr first $group_size} {
   [$buffer findITerm A] connect $enable_net
   [$buffer findITerm Y] connect $net
   foreach item $group {
-    [[lindex $item 3] findITerm SE] connect $net
+    [[lindex $item 4] findITerm SE] connect $net
   }
-  set middle [lindex $group [expr {[llength $group] / 2}] 3]
+  set middle [lindex $group [expr {[llength $group] / 2}] 4]
   $buffer setLocation {*}[$middle getLocation]
   $buffer setPlacementStatus PLACED
   incr group_count

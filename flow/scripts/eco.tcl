@@ -1,0 +1,93 @@
+# ECO on the routed database
+#
+# Repairs the setup and hold misses left after detailed routing, with
+# parasitics extracted from the routed wires, then places and routes only
+# what changed, and fills. Reads 5_2_route.odb (the router's result, which
+# stays as it is) and writes 5_3_fillcell.odb in place of the flow's fill
+# step, so that the stage can be run again from the same start.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# Instances with their master and place
+proc snapshot {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $result
+}
+
+source $::env(TOU_FLOW_DIR)/scripts/route_slack.tcl
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 90 [format "%s: %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack max $corner] [worst_slack min $corner]]
+  }
+}
+
+# Parasitics of the routed wires. Repair estimates the nets it changes from
+# placement, so that estimate is set up first.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "routed"
+
+set before [snapshot $block]
+
+# Repair
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set after [snapshot $block]
+set changed {}
+dict for {name entry} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+    lappend changed $name
+  }
+}
+set nets {}
+foreach name $changed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+# Route what changed
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+if {![design_is_routed]} {
+  utl::error FLW 92 "the ECO left unrouted nets"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "after the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
