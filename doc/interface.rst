@@ -586,8 +586,8 @@ of any value with at least one byte enabled clears a counter at the write's
 cycle. An event in the ``clk`` cycle that ends at that edge, or in either
 ``clk`` cycle of the following ``axi_clk`` cycle, is not counted. A write with
 no byte enabled changes nothing. The events are counted in the cycle in which
-their release report is at ``dsp_done_valid``, and a dropped L2 answer in the
-cycle after it is at the pins.
+their release report is at ``dsp_done_valid``, and a dropped L2 answer two
+cycles after it is at the pins.
 
 A read returns ``STATUS`` as it was in the ``clk`` cycle that ends at the
 read's transfer edge, and a counter as it was before that edge, so an event in

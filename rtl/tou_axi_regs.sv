@@ -73,6 +73,7 @@ module tou_axi_regs #(
 
   logic [1:0]          event_increment [COUNTERS];
   logic [31:0]         event_count [COUNTERS];
+  logic [1:0]          stale_q;
   logic [COUNTERS-1:0] count_clear;
 
   assign write_word = s_axi_awaddr[11:2];
@@ -118,8 +119,18 @@ module tou_axi_regs #(
   end
 
   // Event counters
+  // A dropped L2 answer is registered once more before it is counted: its
+  // detection ends a long path from the answer's tag, and the count's carry
+  // chain would follow it in the same cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      stale_q <= '0;
+    else
+      stale_q <= event_stale;
+  end
+
   assign event_increment[0] = {1'b0, event_illegal};
-  assign event_increment[1] = event_stale;
+  assign event_increment[1] = stale_q;
   assign event_increment[2] = {1'b0, event_load};
   assign event_increment[3] = {1'b0, event_store};
   assign event_increment[4] = {1'b0, event_fence};
