@@ -144,6 +144,21 @@ without a flavour suffix, also fails the check. The same script reads a DEF
 with the kit's LEFs, which is how the hand-written failing case is read.
 
 
+Utilization
+-----------
+
+``tests/utilization.tcl`` runs in ``openroad`` on a database and computes
+utilization as the plan defines it: standard-cell area without fill, taps and
+decaps (``CORE SPACER``, ``CORE WELLTAP``, ``ENDCAP`` and ``DECAP*``
+masters) over the core area minus the macros' area. It fails above 47 %, the
+requirements' bound for the final netlist, and on a cell of a class it does
+not know, an empty design or a core that the macros cover. ``check-util``
+judges the placed database, ``check-util-final`` the final one. The failing
+case ``tests/cases/util_over_limit.def`` puts ten ``DFFHQNx1`` flops on a
+2.16 um square (62.5 %); ``check-util-fails`` requires the script to fail it
+with that figure.
+
+
 Make targets
 ------------
 
@@ -169,11 +184,19 @@ Make targets
      - Vt mix of ``3_place.odb``
    * - ``check-vt-final``
      - Vt mix of ``6_final.odb``
+   * - ``check-util``
+     - utilization of ``3_place.odb``
+   * - ``check-util-final``
+     - utilization of ``6_final.odb``
    * - ``checks``
      - ``check-xprop``, ``check-xprop-synth``, ``check-xprop-place``,
-       ``check-scan`` and ``check-vt``
+       ``check-scan``, ``check-vt`` and ``check-util``
    * - ``checks-fail``
-     - the three failing-input demonstrations below
+     - the four failing-input demonstrations below
+   * - ``final-checks`` (top Makefile)
+     - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
+       ``check-util-final`` and ``check-util-fails``, as ``make signoff``
+       runs them
 
 The flow results are read from ``build/flow/results/asap7/tou/base``
 (``TOU_RESULTS``). Simulations run on one thread and ``openroad`` on two.
@@ -207,6 +230,11 @@ repeat this. Each of them passes only when its check fails for the expected reas
        2 RVT cells, a tap, a filler and a decap
      - ``VT FAIL: SLVT on 4 of 9 cells (44.4 %)``, which also shows that the
        tap, filler and decap were left out
+   * - ``check-util-fails``
+     - ``tests/cases/util_over_limit.def``, written by hand: ten
+       ``DFFHQNx1`` flops, a tap, two fillers and a decap on a 2.16 um square
+     - ``UTILIZATION FAIL: 62.50 %, over the limit of 47 %``, with the tap,
+       fillers and decap left out
 
 
 Results

@@ -180,8 +180,9 @@ of the twelve allowed runs are used.
        Four in-place updates of side-by-side tiles must each wait for their
        own load only and finish within 778 cycles. Stride-0 stores of 16 rows
        (four rounds, random acknowledgment order) and a partial one. Accesses
-       at the top of the address space, legal and illegal.
-     - OP-2, case 6, LE-5
+       at the top of the address space, legal and illegal. The two read-queue
+       cases described below.
+     - OP-2, case 6, LE-5, read queues
    * - ``test=illegal``
      - Illegal stores and loads of every kind (reserved op, stride not a
        multiple of 64, bytes past the line, span past the top line) between
@@ -306,6 +307,29 @@ every other ready is high.
        acknowledgment, and must be released within 600 cycles.
 
 
+Read-queue cases
+----------------
+
+``test=tiles`` ends with two cases for the read queues of the line buffer, with
+a 20-cycle round trip and every ready high.
+
+In the first, a 16-row load of line 0x5000 has the answer to row 0 held until
+the other 15 rows are answered, so the whole load is in the buffer when its
+delivery starts. Its rows must then be taken on ``mx_ld`` in 16 consecutive
+cycles. This is the one row per cycle that the workload's throughput needs, and
+it keeps all three entries of the load queue in use.
+
+In the second, four one-row stores to consecutive lines all use bank 0.
+``l2_wr_req_ready`` is held low while the first three rows are drained, so the
+first store waits in the write request register, and the third store's drain
+replaces the second store's row in the bank's read register, which marks that
+entry lost. The fourth store's row is then sent from 2 cycles before to 3
+cycles after ``l2_wr_req_ready`` returns, one round for each offset, so that
+its bank write and its drain fall in or next to the cycle in which the lost
+row is read again. Every write request must carry the row that the matrix
+unit sent for it.
+
+
 Results
 -------
 
@@ -335,7 +359,7 @@ that CI runs. Every check passes, with nothing left pending.
      - loads 13 at 4 (0), stores 12 at 6 (0)
    * - ``test=tiles``
      - pass
-     - 4,016
+     - 4,414
      - loads 10 at 4 (3), stores 3 at 6 (4)
    * - ``test=illegal``
      - pass
@@ -367,7 +391,7 @@ that CI runs. Every check passes, with nothing left pending.
      - none, since no access waits for another
 
 Every latency measured under the interface's conditions was exactly 4 cycles
-for a load and 6 for a store. The runs together take 4.7 s of simulation,
+for a load and 6 for a store. The runs together take 4.6 s of simulation,
 which matters because gate-level and mutant checks repeat them many times
 within a limit of 40 s.
 
@@ -405,11 +429,16 @@ The workload moved 1,020 rows per 1,000 cycles with a 350-cycle round trip and
 24 entries, against the required 1,000, in the window from 4,516 ns to
 17,896 ns.
 
-The bench also passes on the synthesized netlist
-(``build/flow/results/asap7/tou/base/1_2_yosys.v``), with all eleven runs
-passing from three random starts and from all ones. That netlist was written
-before the last edits to ``tou_delivery.sv``, ``tou_line_buffer.sv`` and
-``tou_release.sv``, so it must be simulated again once the flow has been rerun.
+The bench also passes on the synthesized netlist of commit ``2153600``
+(``signoff run --only gatesim``), with all eleven runs passing from three
+random starts and from all ones. From the first random start it failed at
+first with "register port offers a transfer while its reset is asserted" in
+cycle 4: the bench began judging outputs in cycle 4, one cycle before its own
+model of the register reset synchronizer had taken the pin through both
+stages (the second ``axi_clk`` edge comes in cycle 5), and a netlist that
+starts with that synchronizer released may still drive its ready and valid
+outputs until then. Judging now starts at the second ``axi_clk`` edge, as the
+interface's reset rule says.
 
 
 Checks seen to fail
@@ -550,6 +579,33 @@ now caught by a case added for it, and the later runs caught all 50.
      - ``test=illegal``, the illegal store at the head of a full table. Its
        row is written to its slot after the slot has passed to the next store,
        which then writes twice.
+
+On the present RTL the draw caught 29 of 30 and 19 of 20. Its two survivors
+showed at the ports only in traffic that no run had, and the read-queue cases
+of ``test=tiles`` were added for them. The next run caught all 50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 14
+     - ``tou_line_buffer.sv`` line 535, a delivery read pushed into entry 2 of
+       the load queue is marked as landed at once
+     - ``test=tiles``, the 16-row load in the buffer. The parity check then
+       looks at the bank before the entry's own read has landed, marks the
+       entry lost and has it read again, so the 16 rows take 58 cycles.
+       ``test=workload`` passes with this mutant at 466 rows per 1,000
+       cycles, because it prints its figure without judging it.
+   * - 106
+     - ``tou_line_buffer.sv`` line 318, bank 3 joins every re-read of the
+       write queue
+     - ``test=tiles``, the lost write row. When the fourth store's drain or
+       row write holds bank 0 in the re-read cycle, bank 3's read alone
+       restarts the lost entry. The drain then gives bank 0 the parity that
+       the entry expects, and the entry is sent with the fourth store's row.
 
 
 Not run

@@ -231,6 +231,7 @@ module tou_tb;
   bit axi_sync_1 = 1'b0;
   bit axi_sync_2 = 1'b0;
   bit axi_edge_before = 1'b0;
+  int axi_sync_steps = 0;
 
   // All bench actions happen at the falling edge, half a period away from the sampling edge.
   always @(negedge clk) begin
@@ -254,6 +255,7 @@ module tou_tb;
     if (axi_edge_before) begin
       axi_sync_2 = axi_sync_1;
       axi_sync_1 = axi_rst_n;
+      axi_sync_steps++;
     end
     axi_in_reset = !axi_sync_2;
     if (axi_in_reset) begin
@@ -268,7 +270,8 @@ module tou_tb;
     axi_edge_before = axi_edge_now;
 
     // Outputs are judged only once the first reset has acted, for netlists that start from random state.
-    if (cycle == 4)
+    // The register reset acts after two axi_clk edges, the second of them in cycle 5.
+    if (!checking && cycle >= 4 && axi_sync_steps >= 2)
       checking = 1'b1;
     if (cycle > cycle_limit)
       fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));

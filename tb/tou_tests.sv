@@ -626,6 +626,7 @@ module tou_tests
     logic [47:0] base;
     int span;
     int kept;
+    int first_row_cycle;
     start();
     wait_quiet();
 
@@ -723,6 +724,56 @@ module tou_tests
     enqueue(store(48'h13_0070, 64, 1, 17));
     enqueue(load(48'h13_0000, 64, 2));
     wait_idle();
+
+    // load rows streamed through the read queue
+    // Row 0 is answered last, so the whole load is in the buffer when its
+    // delivery starts and its rows must leave at one per cycle.
+    rows_load = load(48'h14_0000, 64, 16);
+    hold(row_line(rows_load.fields, 0), 1'b1);
+    enqueue(rows_load);
+    while (rows_load.answered < 15)
+      @(posedge clk);
+    hold(row_line(rows_load.fields, 0), 1'b0);
+    while (rows_load.delivered == 0)
+      @(posedge clk);
+    first_row_cycle = cycle;
+    while (rows_load.delivered < 16)
+      @(posedge clk);
+    $display("16-row load with its rows in the buffer: rows delivered over %0d cycles", cycle - first_row_cycle + 1);
+    if (cycle - first_row_cycle != 15)
+      fail($sformatf("16-row load with every row answered took %0d cycles to deliver, not 16",
+                     cycle - first_row_cycle + 1));
+    wait_idle();
+
+    // lost write row read again beside a store row of its bank
+    // Four one-row stores share bank 0. While l2_wr_req_ready is low, the third
+    // store's drain replaces the second store's row in the read register. The
+    // fourth store's row is sent from 2 cycles before to 3 cycles after ready
+    // returns, so its write and drain fall on or next to the re-read.
+    for (int offset = -2; offset <= 3; offset++) begin
+      base = 48'h15_0000 + 48'((offset + 2) * 4096);
+      stores = {};
+      for (int index = 0; index < 4; index++) begin
+        stores.push_back(store(base + 48'(64 * index)));
+        enqueue(stores[index]);
+      end
+      wr_ready_low = 1'b1;
+      while (stores[2].taken < 1)
+        @(posedge clk);
+      st_valid_low = 1'b1;
+      wait_cycles(12);
+      if (offset < 0) begin
+        wr_ready_low = 1'b0;
+        wait_cycles(-offset);
+        st_valid_low = 1'b0;
+      end else begin
+        st_valid_low = 1'b0;
+        wait_cycles(offset);
+        wr_ready_low = 1'b0;
+      end
+      wait_idle();
+    end
+    $display("lost write row read again with a store row of its bank written and drained at offsets -2 to 3");
   endtask
 
   // Illegal instructions
