@@ -9,3 +9,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 8,006_clock_tree,fourth RTL,clock tree stopped in setup repair,-744.9,-2810448,,,,,,first tree with -balance_levels; axi_clk registers 280 ps late behind 18 delay buffers; east channel macros 23 ps ahead at FF
 9,006_clock_tree,fourth RTL,clock tree stopped in setup repair,-730.6,-2852046,-281.4,,,,,macros 64 to 112 ps ahead at FF and 93 to 182 at SS; hold capped at 1604 buffers; setup repair on scan_en SE pins did not end
 10,008_clean_checkout,RTL of cea6e62,detailed placement,-215.9,-6896,4.3,,,72702,10485,clean-clone .ci/run passed in 37 min; 8-thread placement; load step adder and bypass 23 levels
+11,009_stepped_line,RTL of 40fb091,detailed placement,-120.2,-1084,6.2,,,,,stepped line registered; worst path the store row ready; flops 12285 in chains of 767 and 768; utilization 43.00 % base and 45.56 % placed
+12,010_clock_tree_taps,RTL of cea6e62 (run 008 placement),clock tree,-63.5,-280,-56.1,,,,,macro taps; register spread 99 ps at SS; macro advance 66.1 to 81.3 ps at FF; hold buffers capped at 1636
+13,011_first_tree_and_global_route,RTL of 40fb091,global route stopped,-35.2,-103,-17.4,20291 after 5 iterations,,,,9890 hold buffers (cap); overflow over pairs 0 and 1 on the bank write buses
+14,012_grouped_chains,RTL of 40fb091,global route,-37.8,-133,0.7,3337 after 5 iterations,,,,chains by clock group; 4926 hold buffers; 10 % track reserve above M3; overflow in the pin channels

@@ -74,11 +74,13 @@ utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict si
 global_route -end_incremental
 
 # Route what changed
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend arguments -or_seed $::env(OR_SEED)
+if {[llength $changed]} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$arguments
 }
-detailed_route {*}$arguments
 if {![design_is_routed]} {
   utl::error FLW 92 "the ECO left unrouted nets"
 }
