@@ -727,8 +727,11 @@ Outline and utilization
 The width is planned as the 60 um control region, eight 33.25 um macro columns
 and four 14 um pin channels, 382 um. The core area is the cell area after scan
 replacement over 0.43, plus the macro area of 16 x 33.25 x 46.8 =
-24,898 um\ :sup:`2`. The depth is that area over the planned width, rounded to
-the 2.16 um step, and the width is then taken again from the area. The macro
+24,898 um\ :sup:`2`. The depth is that area over the planned width, rounded
+down to the 2.16 um step, and the width is then taken again from the area.
+Rounding down keeps the control region at least as wide as planned. Rounded
+to the nearer step, the netlist of run 013 got a core of 379.5 x 127.4 um and
+a 57.4 um control region at 55.1 % density, over its 55 %. The macro
 columns are laid out from the east edge on the site grid, so the control region
 takes what is left at the west end.
 
@@ -736,7 +739,8 @@ For the netlist placed in ``runs/004_first_placement.rst`` the cell area after
 scan replacement is 9,837.7 um\ :sup:`2` (``runs/001_first_synthesis.rst``):
 
 * core area = 9,837.7 / 0.43 + 24,897.6 = 47,776 um\ :sup:`2`
-* depth = 47,776 / 382 = 125.1 um, rounded to 125.28 um
+* depth = 47,776 / 382 = 125.1 um, rounded to 125.28 um (the nearer step, as
+  the rule then was)
 * width = 47,776 / 125.28 = 381.40 um
 * free area = 381.40 x 125.28 − 24,897.6 = 22,884 um\ :sup:`2`, so 42.99 %
 

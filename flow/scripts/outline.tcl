@@ -33,13 +33,15 @@ foreach inst [$block getInsts] {
 # channels. The depth then follows from the area: standard cells fill
 # TOU_UTILIZATION of the core outside the macros, and what the two macro
 # rows leave of the depth is the bus band. Rows, M4 tracks and the macro
-# origins line up every 2.16 um, so the depth is rounded to that step and
-# the width taken again from the area.
+# origins line up every 2.16 um, so the depth is rounded down to that step
+# and the width taken again from the area. Rounding down keeps the control
+# region at least as wide as planned; rounded to the nearer step, one netlist
+# got a 57.4 um region at 55.1 % density, over its 55 % (run 013).
 set step 2.16
 set site_width 0.054
 set core_area [expr {$scan_area / $::env(TOU_UTILIZATION) + $macro_area}]
 set planned_width [expr {$::env(TOU_CONTROL_WIDTH) + 8 * $macro_width + 4 * $::env(TOU_PIN_CHANNEL_WIDTH)}]
-set height [expr {round($core_area / $planned_width / $step) * $step}]
+set height [expr {floor($core_area / $planned_width / $step) * $step}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
 # The core starts one step inside the die on every side.
