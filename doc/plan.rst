@@ -633,14 +633,14 @@ There are 47 clock gates, all through ``tou_clock_gate``:
 * one per slot on the slot fields, which are written only at allocation
 * one each on the dispatch and allocation registers
 * four on each of the store row, L2 write data and load row registers, one
-  per group of 16 lanes. The L2 write data gates open whenever a row is ready
-  at the write queue's head, and the register loads only when the row
-  leaves, so that ``l2_wr_req_ready`` reaches data inputs and not a gate's
-  enable. The L2 read response register has no gate: it takes the data pins
-  every cycle, since a response is written to its bank in the next cycle.
-  Gates enabled from ``l2_wr_req_ready`` and ``l2_rd_rsp_valid`` missed setup
-  by up to 38 ps after the tree (run 012), because a gate's clock pin is ahead
-  of its registers by its own subtree.
+  per group of 16 lanes. The L2 read response register has no gate: it takes
+  the data pins every cycle, since a response is written to its bank in the
+  next cycle, and a gate enabled from ``l2_rd_rsp_valid`` missed setup by
+  16 ps after the tree (run 012), because a gate's clock pin is ahead of its
+  registers by its own subtree. The L2 write data gates are still enabled
+  from ``l2_wr_req_ready`` (38 ps short after the tree). Moving that ready to
+  the registers' data inputs, as tried in run 013, spread it over 580 loads
+  and lost 330 ps at placement.
 * one each on the payload of the L2 write request and the load row registers
 * one on each bank's read register
 * one each on the L2 read request and skid registers

@@ -5,8 +5,6 @@
 # curing it, so congestion is judged at global routing instead.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOU_FLOW_DIR)/scripts/bank_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/scan_stitch.tcl
 export TOU_SCAN_CHAINS        = 16
-export PRE_DETAIL_PLACE_TCL   = $(TOU_FLOW_DIR)/scripts/bank_regions_end.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl

@@ -140,7 +140,6 @@ module tou_line_buffer
   logic [BYTE_BITS-1:0]                         write_head_byte_last;
   logic                                         write_head_ready;
   logic                                         write_pop;
-  logic                                         write_take;
   logic                                         write_out_valid;
   logic [ROW_DATA_BITS-1:0]                     write_crossbar;
   logic [LANES-1:0]                             write_byte_enable;
@@ -200,12 +199,9 @@ module tou_line_buffer
       .gated_clk   (store_clk)
     );
 
-    // The write register's gate opens whenever a row is ready at the queue
-    // head, and the register loads only when the row leaves the queue, so
-    // l2_wr_req_ready reaches data inputs rather than the gate's enable.
     tou_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_head_ready),
+      .enable      (write_pop),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -227,8 +223,7 @@ module tou_line_buffer
       response_part <= l2_rd_rsp_data[LOW +: GROUP_BITS];
 
     always_ff @(posedge write_clk)
-      if (write_take)
-        write_part <= write_crossbar[LOW +: GROUP_BITS];
+      write_part <= write_crossbar[LOW +: GROUP_BITS];
 
     always_ff @(posedge load_clk)
       load_part <= load_crossbar[LOW +: GROUP_BITS];
@@ -389,8 +384,7 @@ module tou_line_buffer
   assign write_head_byte_last = write_entry_byte_last[write_head];
   assign write_head_ready = write_entry_valid[write_head] & write_entry_landed[write_head]
                           & ~write_entry_gone[write_head];
-  assign write_take = ~write_out_valid | l2_wr_req_ready;
-  assign write_pop = write_head_ready & write_take;
+  assign write_pop = write_head_ready & (~write_out_valid | l2_wr_req_ready);
   assign write_count = count_entries(write_entry_valid);
   assign write_push_entry = write_count - QUEUE_BITS'(write_pop_q);
 
@@ -477,17 +471,15 @@ module tou_line_buffer
 
   tou_clock_gate u_write_meta_gate (
     .clk         (clk),
-    .enable      (write_head_ready),
+    .enable      (write_pop),
     .test_enable (scan_en),
     .gated_clk   (write_meta_clk)
   );
 
   always_ff @(posedge write_meta_clk) begin
-    if (write_take) begin
-      l2_wr_req_addr <= write_entry_addr[write_head];
-      l2_wr_req_tag <= write_entry_tag[write_head];
-      l2_wr_req_be <= write_byte_enable;
-    end
+    l2_wr_req_addr <= write_entry_addr[write_head];
+    l2_wr_req_tag <= write_entry_tag[write_head];
+    l2_wr_req_be <= write_byte_enable;
   end
 
   always_ff @(posedge clk) begin
