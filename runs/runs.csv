@@ -13,3 +13,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 12,010_clock_tree_taps,RTL of cea6e62 (run 008 placement),clock tree,-63.5,-280,-56.1,,,,,macro taps; register spread 99 ps at SS; macro advance 66.1 to 81.3 ps at FF; hold buffers capped at 1636
 13,011_first_tree_and_global_route,RTL of 40fb091,global route stopped,-35.2,-103,-17.4,20291 after 5 iterations,,,,9890 hold buffers (cap); overflow over pairs 0 and 1 on the bank write buses
 14,012_grouped_chains,RTL of 40fb091,global route,-37.8,-133,0.7,3337 after 5 iterations,,,,chains by clock group; 4926 hold buffers; 10 % track reserve above M3; overflow in the pin channels
+15,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-219.0,-31438,,,,,11166,channel regions for the bank write multiplexers; control region 57.4 um at 55.1 % density (check fails)
+16,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-328.7,-95695,,,,,11316,depth rounded down; l2_wr_req_ready on 580 data inputs; control region 63.9 um at 60.0 % (check fails); 48.24 % placed
