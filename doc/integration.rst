@@ -14,10 +14,11 @@ Outline and pins
 ----------------
 
 The outline is derived from the synthesized netlist at every floorplan, so it
-follows the RTL until the RTL is frozen. For the netlist of the first complete
-placement the core is 381.40 x 125.28 um and the die 385.72 x 129.60 um, with
-the core 2.16 um inside the die on every side (``runs/001_first_synthesis.rst``
-and ``runs/004_first_placement.rst``). The frozen outline is to come.
+follows the RTL until the RTL is frozen. For the frozen RTL (commit
+``588319d``) the core is 384.048 x 125.280 um and the die 388.368 x 129.600 um,
+with the core 2.16 um inside the die on every side
+(``runs/014_frozen_rtl_placement.rst``). Synthesis of the same RTL gives the
+same outline.
 
 ``flow/scripts/pins.tcl`` places every signal pin on the north or west edge,
 snapped to the tracks of its layer, and fails if a port has no place or two
@@ -266,12 +267,12 @@ Scan
 
 The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of equal
 length within one flop, shifted at 100 MHz on ``clk`` with ``scan_en`` and
-``scan_mode`` high. Both are 0 in functional use. For the netlist of the first
-complete placement the chains hold 760 and 761 flops
-(``runs/004_first_placement.rst``). The scan flops have an inverting output
+``scan_mode`` high. Both are 0 in functional use. For the frozen RTL the
+chains hold 767 and 768 flops (``runs/014_frozen_rtl_placement.rst``),
+stitched clock group by clock group. The scan flops have an inverting output
 only, so a chain with an odd number of flops returns the shifted data
 inverted. The flow writes the order of each chain to ``scan_chains.txt``
-beside its results. The chain lengths of the frozen netlist are to come.
+beside its results.
 
 
 Hand-off views

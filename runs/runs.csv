@@ -15,3 +15,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 14,012_grouped_chains,RTL of 40fb091,global route,-37.8,-133,0.7,3337 after 5 iterations,,,,chains by clock group; 4926 hold buffers; 10 % track reserve above M3; overflow in the pin channels
 15,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-219.0,-31438,,,,,11166,channel regions for the bank write multiplexers; control region 57.4 um at 55.1 % density (check fails)
 16,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-328.7,-95695,,,,,11316,depth rounded down; l2_wr_req_ready on 580 data inputs; control region 63.9 um at 60.0 % (check fails); 48.24 % placed
+17,014_frozen_rtl_placement,RTL of 588319d,detailed placement,-147.0,-771,6.6,,,72581,10510,RTL freeze; depth rounded down; control region 62.0 um at 36.7 %; utilization 42.99 % base and 45.27 % placed

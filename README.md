@@ -10,27 +10,33 @@ level `tou` in ASAP7 at 900 MHz.
 
 ![Placed layout: control region at the west end, the 16 macros as four mirrored pairs along the south edge, the bus band along the north edge](runs/tou_placed.png)
 
-The design is **not signed off**. The base revision is placed, 216 ps short
-of setup with ideal clocks; the clock tree, routing and the whole sign-off
-run are still to come (see Status).
+The design is **not signed off**. The base revision runs through placement and
+the clock tree with hold met and setup 38 ps short at the slow corner, but
+global routing still overflows in the four macro pin channels, so there is no
+routed database, no GDS and no whole sign-off run yet (see Status). The RTL is
+frozen at commit `588319d`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed, ideal clocks: WNS -216 ps (TNS -6.9 ns) on the load next-row step adder, hold +4.3 ps; a three-thread placement of the same RTL met setup by 11.6 ps | run 008 (`runs/008_clean_checkout.rst`) and run 007, RTL of commit `cea6e62` |
-| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk` | `constraints/tou_func.sdc` |
-| Scan shift at 100 MHz, 16 chains | 16 chains of 759 or 760 flops, shift simulation passes | `make check-scan`, run 008 database |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | frozen RTL placed, ideal clocks: WNS -147 ps (TNS -771 ps), hold +6.6 ps. RTL before the freeze after the clock tree: WNS -37.8 ps (TNS -133 ps) on the L2 write gate enables behind `l2_wr_req_ready`, hold +10.8 ps at SS and +0.7 ps at FF. No routed timing | runs 014 and 012 |
+| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 11 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 012 |
+| Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist | `make check-scan`, runs 012 and 014 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles | bench `+test=latency`, `+test=fences` |
-| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,583 cells synthesized (run 007), 72,327 as placed (run 004) | runs 004, 005, 007 |
-| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.67 % as placed | run 008 |
-| Outline about three times as wide as deep | 382.00 x 125.28 um core, 3.05 | run 008 |
-| SLVT at most 35 % of cells | 5.3 % | `make check-vt`, run 008 database |
-| Signals on M1 to M7, M8 and M9 for power | set in the flow, not routed yet | `flow/config.mk` |
-| Static IR drop 3 % per rail with 2.5 mW a macro | not run | |
+| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,581 placed | `signoff --only size`, run 014 |
+| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.27 % as placed | run 014 |
+| Final drop at 47 % or below | not reached (no routed database) | |
+| Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | run 014 |
+| SLVT at most 35 % of cells | 5.8 % as placed | `make check-vt`, run 014 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 62 to 81 ps for 14 macros, 52.6 and 53.0 ps for the pair 3 south group; macro input hold +50.9 ps at FF | run 012 |
+| Signals on M1 to M7, M8 and M9 for power | set in the flow; global routing overflows | run 012 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | not run (feed points at the bump sites are ready) | `flow/scripts/power_sources.tcl` |
 | Setup and hold in both modes at SS and FF, DRC, LVS | not run | |
+| Coverage 90 % of lines and branches | 100 % and 100 % | `make bench` |
+| Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | `make bench` |
 
 ## Using it
 
@@ -42,14 +48,26 @@ models (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, early sign-off and the own checks |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check, early sign-off and the own checks with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
-| `make place` | synthesis, floorplan, scan insertion and placement, each stage redone only when its inputs' content changes |
-| `make checks`, `make checks-fail` | four-state, scan shift and Vt mix checks, and each on its bad input |
+| `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the ECO on the routed database, and the final database with its GDS |
+| `make signoff` | everything to GDS, then the whole `signoff run` and the own checks on the final database and netlist |
+| `make checks`, `make checks-fail` | four-state, scan shift, Vt mix and utilization checks, and each on its bad input |
+| `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the two Murphi models (outside CI, about 13 minutes) |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree and routing stages; a first trial, the tree's setup repair does not finish yet (run 006) |
 
-Build output goes to `build/`, which may be a link to a cache folder.
+Build output goes to `build/`, which may be a link to a cache folder. The
+block is flat, so there is no flat-timing script for a hierarchy.
+
+## RTL freeze
+
+The RTL is frozen at commit `588319d`. From here an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message and in
+`runs/`. The last changes before the freeze came from the clock tree runs: the
+read response register lost its clock gate, the stale answer count gained a
+register (runs 012 and 013), and the stepped next-row line was registered
+(run 009).
 
 ## Documents
 
@@ -64,18 +82,23 @@ Build output goes to `build/`, which may be a link to a cache folder.
 
 Open items are listed in `signoff/pending`. In brief:
 
-- The clock tree has been built once (run 006, on the run 004 netlist): the
-  macros sit 64 to 112 ps ahead of the register mean at FF and meet their hold
-  with no buffer, but setup repair after the tree does not finish, because the
-  flow constraints give `scan_en` 500 ps of the cycle. Routing, GDS and the
-  whole sign-off run in both modes have not run, so slack, power, IR drop, DRC
-  and LVS are unmeasured.
-- The block is flat, so there is no flat-timing script for a hierarchy.
-- Placed setup misses by 216 ps at the flow's eight threads (run 008) on the
-  load next-row step adder and its bypass, which a three-thread placement met
-  (run 007); the fix is in the RTL. The macro inputs are expected to lose
-  about 110 ps once the macro clock is advanced.
-- Coverage (100 % of lines and branches) is checked by make bench.
-- The cell count is about 24,000 above the planned 48,000 at the table size
-  that meets the throughput target.
+- Global routing overflows. The macros block M1 to M4, so only M6 runs east
+  to west over the macro field, and each 14 um pin channel takes about 22
+  macro pins per micron of its height on M4. With the platform's 25 % track
+  reserve the router overflowed over pairs 0 and 1 on the bank write buses
+  (run 011); with 10 % above M3 the overflow fell to a sixth and sits in the
+  channels (run 012), and the router's extra iterations take several minutes
+  each. Placing the bank write multiplexers in their channels crowded the
+  control region and was taken back (run 013). Until routing converges there
+  is no routed database, GDS, extracted timing, power, IR drop, DRC or LVS,
+  and no whole sign-off run in either mode.
+- After the tree, setup misses by 37.8 ps at SS on the L2 write gate enables,
+  and one macro group is 52.6 ps ahead of the register mean at FF against the
+  plan's 60 ps. Hold is met at both corners.
+- The ECO stage (`flow/scripts/eco.tcl`) and `make signoff` are written but
+  have not run, since they need a routed database.
+- The synthesized netlist passes the bench from every start
+  (`signoff --only gatesim`); the final netlist does not exist yet.
+- The cell count is about 24,600 above the planned 48,000 as placed, at the
+  table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is not built.
