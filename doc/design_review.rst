@@ -232,3 +232,10 @@ them.
 * The span compare is split over the span and allocation cycles.
 * The L2 read request has a skid register, and the pick registers carry the
   row.
+* The next-row line is stepped into a register and reaches its slot a cycle
+  later, with a second bypass for a slot picked again two cycles after
+  (run 009).
+* The L2 read response register has no clock gate and takes the data pins in
+  every cycle.
+* A dropped L2 answer is counted in ``STALE_COUNT`` two cycles after it is at
+  the pins, not one.

@@ -14,6 +14,10 @@ The pins, the registers and the behaviour seen at them are fixed in the
 Balmhorn-TOU interface document. Here we cover the inside of the block as it is
 built, and how it is sized.
 
+The RTL of the base revision is frozen at commit ``588319d``. From there an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit and run record give that reason.
+
 
 Units
 -----
@@ -761,8 +765,9 @@ free area, so utilization ends at 44.2 to 45.6 %, within the 47 % allowed.
 Table size and cell count
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The specification expects about 48,000 cells. The synthesized netlist has
-67,185, including the 16 macros and 51 clock gates, and placement adds its
+The specification expects about 48,000 cells. The synthesized netlist of the
+frozen RTL has 67,445, including the 16 macros and 47 clock gates, and
+placement adds its
 buffers to that (see `Measured figures`_). Trial syntheses with ``ENTRIES``
 at 16, 24 and 32 cost about 1,840 cells and 250 um\ :sup:`2` per entry
 (``runs/001_first_synthesis.rst``), and even 16 entries gave 51,487 cells.
@@ -894,40 +899,40 @@ Measured figures
      - Source
    * - cells, synthesized
      - about 48,000
-     - 67,185
-     - ``runs/001_first_synthesis.rst``
+     - 67,445
+     - ``signoff --only size``, RTL of ``588319d``
    * - cells as placed, without macros, taps and end caps
      -
-     - 72,327
-     - ``runs/004_first_placement.rst``
+     - 72,581
+     - ``runs/014_frozen_rtl_placement.rst``
    * - flops, all replaced by scan flops
      - about 12,700
-     - 12,170, in chains of 760 and 761
-     - ``runs/004_first_placement.rst``
+     - about 12,280, in chains of 767 and 768
+     - ``runs/014_frozen_rtl_placement.rst``
    * - cell area after scan replacement
      - about 7,100 um\ :sup:`2`
-     - 9,837.7 um\ :sup:`2`
-     - ``runs/001_first_synthesis.rst``
-   * - SLVT share of cells
+     - 9,981 um\ :sup:`2`
+     - ``runs/014_frozen_rtl_placement.rst``
+   * - SLVT share of cells, placed
      - at most 35 %
-     - 12.7 %
-     - ``runs/001_first_synthesis.rst``
+     - 5.8 %
+     - ``runs/014_frozen_rtl_placement.rst``
    * - core outline and utilization
      - about 382 x 108 um, 43 %
-     - 381.40 x 125.28 um, 42.99 % (45.14 % as placed)
-     - ``runs/001_first_synthesis.rst``, ``runs/004_first_placement.rst``
+     - 384.05 x 125.28 um, 42.99 % (45.27 % as placed)
+     - ``runs/014_frozen_rtl_placement.rst``
    * - control region density, placed
      - at most 55 %
-     - 37.2 %
-     - ``runs/004_first_placement.rst``
+     - 36.7 %
+     - ``runs/014_frozen_rtl_placement.rst``
    * - setup WNS at SS, placed, ideal clocks
      - 0 ps or more
-     - −136.0 ps (+21.3 ps between registers)
-     - ``runs/004_first_placement.rst``
-   * - hold WNS at SS, placed, ideal clocks
+     - −147.0 ps
+     - ``runs/014_frozen_rtl_placement.rst``
+   * - setup and hold WNS after the clock tree, RTL before the freeze
      - 0 ps or more
-     - +4.1 ps
-     - ``runs/004_first_placement.rst``
+     - −37.8 ps at SS; hold +10.8 ps at SS, +0.7 ps at FF
+     - ``runs/012_grouped_chains.rst``
    * - slot life, 16-row load and store
      - L + 24 and L + 31
      - L + 26 and L + 25
@@ -941,23 +946,25 @@ Measured figures
      - 4 and 6 cycles
      - 4 and 6 cycles
      - testbench, ``test=latency`` and ``test=fences``
-   * - clock insertion delays, macro clock advance
-     - see above
-     - to come
-     - clock tree run
+   * - register mean of the clock tree, SS and FF
+     -
+     - 435.4 and 281.5 ps, spread 72 and 54 ps
+     - ``runs/012_grouped_chains.rst``
+   * - macro clock advance over the register mean at FF
+     - 60 ps or more
+     - 62 to 81 ps, and 52.6 and 53.0 ps for the pair 3 south group
+     - ``runs/012_grouped_chains.rst``
    * - block power and static IR drop
      - see above
      - to come
      - workload power run and sign-off IR check
 
-Every failing setup path of that placement starts at an L2 input pin. The
-worst is the match of ``l2_rd_rsp_tag`` against the awaited rows in the cycle
-the answer arrives, and the next is ``l2_wr_req_ready`` shifting the write
-queue (−129.1 ps). Its netlist predates the input registers on the answer tags
-and the read queues with head and tail pointers described above, so the
-placed timing of the current RTL is to come. The testbench figures are from
-the current RTL, and the results of every run are in the verification
-document.
+With ideal clocks the worst paths of the frozen RTL's placement are the
+answer's tag check into the macro enables and the delivery pick. After the
+tree, on the RTL before the freeze, only the L2 write gate enables, the store
+row ready and the stale count missed setup, and the last was registered for
+the freeze. The routed timing is to come, since global routing does not yet
+converge (``runs/012_grouped_chains.rst``).
 
 
 Final revision: store-to-load forwarding
