@@ -927,8 +927,8 @@ Measured figures
      - ``runs/014_frozen_rtl_placement.rst``
    * - setup WNS at SS, placed, ideal clocks
      - 0 ps or more
-     - −147.0 ps
-     - ``runs/014_frozen_rtl_placement.rst``
+     - −4.9 ps after the repair step, −147.0 ps before it
+     - ``runs/016_placement_repair.rst``, ``runs/014_frozen_rtl_placement.rst``
    * - setup and hold WNS after the clock tree, RTL before the freeze
      - 0 ps or more
      - −37.8 ps at SS; hold +10.8 ps at SS, +0.7 ps at FF
@@ -960,7 +960,8 @@ Measured figures
      - workload power run and sign-off IR check
 
 With ideal clocks the worst paths of the frozen RTL's placement are the
-answer's tag check into the macro enables and the delivery pick. After the
+answer's tag check into the macro enables and the store row ready, 4.9 and
+0.6 ps short after the flow's repair step. After the
 tree, on the RTL before the freeze, only the L2 write gate enables, the store
 row ready and the stale count missed setup, and the last was registered for
 the freeze. The routed timing is to come, since global routing does not yet

@@ -14,3 +14,4 @@ export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl
 # takes its result as 3_place.odb. Placement itself only repairs slew and
 # load, and left -147 ps at SS with ideal clocks on the frozen RTL (run 014).
 export TNS_END_PERCENT = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl

@@ -16,3 +16,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 15,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-219.0,-31438,,,,,11166,channel regions for the bank write multiplexers; control region 57.4 um at 55.1 % density (check fails)
 16,013_write_ready_and_channel_regions,RTL of 2153600,detailed placement,-328.7,-95695,,,,,11316,depth rounded down; l2_wr_req_ready on 580 data inputs; control region 63.9 um at 60.0 % (check fails); 48.24 % placed
 17,014_frozen_rtl_placement,RTL of 588319d,detailed placement,-147.0,-771,6.6,,,72581,10510,RTL freeze; depth rounded down; control region 62.0 um at 36.7 %; utilization 42.99 % base and 45.27 % placed
+18,015_global_route_iterations,RTL of 40fb091,global route stopped after 30 iterations,,,,728 after 25 iterations,,,,overflow 3337 1395 811 1328 728 at 5 to 25 iterations; rest in the pair 1 channel
+19,016_placement_repair,RTL of 588319d,detailed placement and repair,-4.9,-6,6.6,,,,10515,flow's repair step after placement: 65 cells resized and 50 hold buffers; supplies connected after it

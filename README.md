@@ -10,27 +10,27 @@ level `tou` in ASAP7 at 900 MHz.
 
 ![Placed layout of the frozen RTL (run 014): control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge](runs/tou_placed.png)
 
-The design is **not signed off**. The base revision runs through placement and
-the clock tree with hold met and setup 38 ps short at the slow corner, but
-global routing still overflows in the four macro pin channels, so there is no
-routed database, no GDS and no whole sign-off run yet (see Status). The RTL is
-frozen at commit `588319d`.
+The design is **not signed off**. The base revision is placed within 5 ps of
+the clock period at the slow corner (run 016) and has been through the clock
+tree with hold met (run 012), but global routing does not converge in the
+macro pin channels (run 015), so there is no routed database, no GDS and no
+whole sign-off run yet (see Status). The RTL is frozen at commit `588319d`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | frozen RTL placed, ideal clocks: WNS -147 ps (TNS -771 ps), hold +6.6 ps. RTL before the freeze after the clock tree: WNS -37.8 ps (TNS -133 ps) on the L2 write gate enables behind `l2_wr_req_ready`, hold +10.8 ps at SS and +0.7 ps at FF. No routed timing | runs 014 and 012 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | frozen RTL placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. RTL before the freeze after the clock tree: WNS -37.8 ps (TNS -133 ps) on the L2 write gate enables behind `l2_wr_req_ready`, hold +10.8 ps at SS and +0.7 ps at FF. No routed timing | runs 016 and 012 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 11 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 012 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist | `make check-scan`, runs 012 and 014 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles | bench `+test=latency`, `+test=fences` |
-| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,581 placed | `signoff --only size`, run 014 |
-| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.27 % as placed | run 014 |
+| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
+| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.29 % as placed | run 016 |
 | Final drop at 47 % or below | not reached (no routed database) | |
 | Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | run 014 |
-| SLVT at most 35 % of cells | 5.8 % as placed | `make check-vt`, run 014 |
+| SLVT at most 35 % of cells | 5.9 % as placed | `make check-vt`, run 016 |
 | Macro clock at least 60 ps ahead of the register mean at FF | 62 to 81 ps for 14 macros, 52.6 and 53.0 ps for the pair 3 south group; macro input hold +50.9 ps at FF | run 012 |
 | Signals on M1 to M7, M8 and M9 for power | set in the flow; global routing overflows | run 012 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | not run (feed points at the bump sites are ready) | `flow/scripts/power_sources.tcl` |
@@ -82,16 +82,18 @@ register (runs 012 and 013), and the stepped next-row line was registered
 
 Open items are listed in `signoff/pending`. In brief:
 
-- Global routing overflows. The macros block M1 to M4, so only M6 runs east
-  to west over the macro field, and each 14 um pin channel takes about 22
-  macro pins per micron of its height on M4. With the platform's 25 % track
-  reserve the router overflowed over pairs 0 and 1 on the bank write buses
-  (run 011); with 10 % above M3 the overflow fell to a sixth and sits in the
-  channels (run 012), and the router's extra iterations take several minutes
-  each. Placing the bank write multiplexers in their channels crowded the
-  control region and was taken back (run 013). Until routing converges there
-  is no routed database, GDS, extracted timing, power, IR drop, DRC or LVS,
-  and no whole sign-off run in either mode.
+- Global routing does not converge. The macros block M1 to M4, so only M6
+  runs east to west over the macro field, and each 14 um pin channel takes
+  about 22 macro pins per micron of its height on M4. With the platform's 25 %
+  track reserve the router overflowed over pairs 0 and 1 on the bank write
+  buses (run 011). With 10 % above M3 the overflow fell to a sixth and moved
+  into the channels (run 012), and after 25 extra iterations, two hours of
+  routing, 728 overflowed tracks were left, mostly in the pair 1 channel
+  (run 015). Placing the bank write multiplexers in their channels crowded the
+  control region and was taken back (run 013). Run 015 lists what to try
+  next. Until routing converges there is no routed database, GDS, extracted
+  timing, power, IR drop, DRC or LVS, and no whole sign-off run in either
+  mode.
 - After the tree, setup misses by 37.8 ps at SS on the L2 write gate enables,
   and one macro group is 52.6 ps ahead of the register mean at FF against the
   plan's 60 ps. Hold is met at both corners.
