@@ -642,9 +642,9 @@ There are 47 clock gates, all through ``tou_clock_gate``:
   next cycle, and a gate enabled from ``l2_rd_rsp_valid`` missed setup by
   16 ps after the tree (run 012), because a gate's clock pin is ahead of its
   registers by its own subtree. The L2 write data gates are still enabled
-  from ``l2_wr_req_ready`` (38 ps short after the tree). Moving that ready to
-  the registers' data inputs, as tried in run 013, spread it over 580 loads
-  and lost 330 ps at placement.
+  from ``l2_wr_req_ready`` (96 ps short after the tree, run 017). Moving that
+  ready to the registers' data inputs, as tried in run 013, spread it over
+  580 loads and lost 330 ps at placement.
 * one each on the payload of the L2 write request and the load row registers
 * one on each bank's read register
 * one each on the L2 read request and skid registers
@@ -929,10 +929,10 @@ Measured figures
      - 0 ps or more
      - −4.9 ps after the repair step, −147.0 ps before it
      - ``runs/016_placement_repair.rst``, ``runs/014_frozen_rtl_placement.rst``
-   * - setup and hold WNS after the clock tree, RTL before the freeze
+   * - setup and hold WNS after the clock tree
      - 0 ps or more
-     - −37.8 ps at SS; hold +10.8 ps at SS, +0.7 ps at FF
-     - ``runs/012_grouped_chains.rst``
+     - −95.5 ps at SS; hold +12.4 ps at SS, +6.7 ps at FF
+     - ``runs/017_frozen_rtl_clock_tree.rst``
    * - slot life, 16-row load and store
      - L + 24 and L + 31
      - L + 26 and L + 25
@@ -948,12 +948,12 @@ Measured figures
      - testbench, ``test=latency`` and ``test=fences``
    * - register mean of the clock tree, SS and FF
      -
-     - 435.4 and 281.5 ps, spread 72 and 54 ps
-     - ``runs/012_grouped_chains.rst``
-   * - macro clock advance over the register mean at FF
-     - 60 ps or more
-     - 62 to 81 ps, and 52.6 and 53.0 ps for the pair 3 south group
-     - ``runs/012_grouped_chains.rst``
+     - 484.2 and 311.0 ps, spread 100 and 78 ps
+     - ``runs/017_frozen_rtl_clock_tree.rst``
+   * - macro clock advance over the register mean, FF and SS
+     - 60 ps or more at FF, about 110 ps at SS
+     - 66.7 to 76.7 ps at FF, 80.0 to 103.5 ps at SS
+     - ``runs/017_frozen_rtl_clock_tree.rst``
    * - block power and static IR drop
      - see above
      - to come
@@ -961,11 +961,9 @@ Measured figures
 
 With ideal clocks the worst paths of the frozen RTL's placement are the
 answer's tag check into the macro enables and the store row ready, 4.9 and
-0.6 ps short after the flow's repair step. After the
-tree, on the RTL before the freeze, only the L2 write gate enables, the store
-row ready and the stale count missed setup, and the last was registered for
-the freeze. The routed timing is to come, since global routing does not yet
-converge (``runs/012_grouped_chains.rst``).
+0.6 ps short after the flow's repair step. After the tree only three L2 write
+gate enables miss setup, by up to 96 ps. The routed timing is to come, since
+global routing does not yet converge (``runs/015_global_route_iterations.rst``).
 
 
 Final revision: store-to-load forwarding

@@ -18,3 +18,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 17,014_frozen_rtl_placement,RTL of 588319d,detailed placement,-147.0,-771,6.6,,,72581,10510,RTL freeze; depth rounded down; control region 62.0 um at 36.7 %; utilization 42.99 % base and 45.27 % placed
 18,015_global_route_iterations,RTL of 40fb091,global route stopped after 30 iterations,,,,728 after 25 iterations,,,,overflow 3337 1395 811 1328 728 at 5 to 25 iterations; rest in the pair 1 channel
 19,016_placement_repair,RTL of 588319d,detailed placement and repair,-4.9,-6,6.6,,,,10515,flow's repair step after placement: 65 cells resized and 50 hold buffers; supplies connected after it
+20,017_frozen_rtl_clock_tree,RTL of 588319d,clock tree,-95.5,-163,6.7,,,,,6740 hold buffers; all macros 66.7 to 76.7 ps ahead at FF; three write gate enables behind l2_wr_req_ready left

@@ -12,7 +12,8 @@ level `tou` in ASAP7 at 900 MHz.
 
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (run 016) and has been through the clock
-tree with hold met (run 012), but global routing does not converge in the
+tree with hold met and three gate enables 96 ps short (run 017), but global
+routing does not converge in the
 macro pin channels (run 015), so there is no routed database, no GDS and no
 whole sign-off run yet (see Status). The RTL is frozen at commit `588319d`.
 
@@ -20,8 +21,8 @@ whole sign-off run yet (see Status). The RTL is frozen at commit `588319d`.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | frozen RTL placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. RTL before the freeze after the clock tree: WNS -37.8 ps (TNS -133 ps) on the L2 write gate enables behind `l2_wr_req_ready`, hold +10.8 ps at SS and +0.7 ps at FF. No routed timing | runs 016 and 012 |
-| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 11 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 012 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -95.5 ps (TNS -163 ps) on three L2 write gate enables behind `l2_wr_req_ready`, hold +12.4 ps at SS and +6.7 ps at FF. No routed timing | runs 016 and 017 |
+| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist | `make check-scan`, runs 012 and 014 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
@@ -31,7 +32,7 @@ whole sign-off run yet (see Status). The RTL is frozen at commit `588319d`.
 | Final drop at 47 % or below | not reached (no routed database) | |
 | Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | run 014 |
 | SLVT at most 35 % of cells | 5.9 % as placed | `make check-vt`, run 016 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 62 to 81 ps for 14 macros, 52.6 and 53.0 ps for the pair 3 south group; macro input hold +50.9 ps at FF | run 012 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 66.7 to 76.7 ps (80.0 to 103.5 at SS); macro input hold +33.0 ps at FF | run 017 |
 | Signals on M1 to M7, M8 and M9 for power | set in the flow; global routing overflows | run 012 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | not run (feed points at the bump sites are ready) | `flow/scripts/power_sources.tcl` |
 | Setup and hold in both modes at SS and FF, DRC, LVS | not run | |
@@ -94,9 +95,10 @@ Open items are listed in `signoff/pending`. In brief:
   next. Until routing converges there is no routed database, GDS, extracted
   timing, power, IR drop, DRC or LVS, and no whole sign-off run in either
   mode.
-- After the tree, setup misses by 37.8 ps at SS on the L2 write gate enables,
-  and one macro group is 52.6 ps ahead of the register mean at FF against the
-  plan's 60 ps. Hold is met at both corners.
+- After the tree, setup misses by 95.5 ps at SS on three L2 write gate
+  enables behind `l2_wr_req_ready` (run 017). Hold is met at both corners,
+  and every macro clock is at least 66.7 ps ahead of the register mean at
+  FF.
 - The ECO stage (`flow/scripts/eco.tcl`) and `make signoff` are written but
   have not run, since they need a routed database.
 - The synthesized netlist passes the bench from every start
