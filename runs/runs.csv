@@ -19,3 +19,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 18,015_global_route_iterations,RTL of 40fb091,global route stopped after 30 iterations,,,,728 after 25 iterations,,,,overflow 3337 1395 811 1328 728 at 5 to 25 iterations; rest in the pair 1 channel
 19,016_placement_repair,RTL of 588319d,detailed placement and repair,-4.9,-6,6.6,,,,10515,flow's repair step after placement: 65 cells resized and 50 hold buffers; supplies connected after it
 20,017_frozen_rtl_clock_tree,RTL of 588319d,clock tree,-95.5,-163,6.7,,,,,6740 hold buffers; all macros 66.7 to 76.7 ps ahead at FF; three write gate enables behind l2_wr_req_ready left
+21,016_placement_repair,RTL of 588319d (commit e0601e9),clean-checkout CI,-4.9,-6,6.6,,,72630,10515,.ci/run on a fresh clone with an empty home passed in 41 min: bench coverage mutants flow through placement and repair floorplan check early sign-off own checks
