@@ -20,3 +20,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 19,016_placement_repair,RTL of 588319d,detailed placement and repair,-4.9,-6,6.6,,,,10515,flow's repair step after placement: 65 cells resized and 50 hold buffers; supplies connected after it
 20,017_frozen_rtl_clock_tree,RTL of 588319d,clock tree,-95.5,-163,6.7,,,,,6740 hold buffers; all macros 66.7 to 76.7 ps ahead at FF; three write gate enables behind l2_wr_req_ready left
 21,016_placement_repair,RTL of 588319d (commit e0601e9),clean-checkout CI,-4.9,-6,6.6,,,72630,10515,.ci/run on a fresh clone with an empty home passed in 41 min: bench coverage mutants flow through placement and repair floorplan check early sign-off own checks
+22,018_route_trial_lower_reserve,RTL of 588319d (run 017 tree),global route with congestion allowed,,,,828,,,,trial: reserve 15 % on M2-M3 and 5 % above; clock NDR off; overflow on M4 and M6 in the pair 1 channel; flow stopped in power recovery (GRT-0116)

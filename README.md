@@ -90,9 +90,10 @@ Open items are listed in `signoff/pending`. In brief:
   buses (run 011). With 10 % above M3 the overflow fell to a sixth and moved
   into the channels (run 012), and after 25 extra iterations, two hours of
   routing, 728 overflowed tracks were left, mostly in the pair 1 channel
-  (run 015). Placing the bank write multiplexers in their channels crowded the
-  control region and was taken back (run 013). Run 015 lists what to try
-  next. Until routing converges there is no routed database, GDS, extracted
+  (run 015). With less reserve and congestion allowed, 828 were left, almost
+  all on M4 and M6 in and over the pair 1 channel (run 018). Placing the bank
+  write multiplexers in their channels crowded the control region and was
+  taken back (run 013). Runs 015 and 018 list what to try next. Until routing converges there is no routed database, GDS, extracted
   timing, power, IR drop, DRC or LVS, and no whole sign-off run in either
   mode.
 - After the tree, setup misses by 95.5 ps at SS on three L2 write gate
