@@ -53,7 +53,7 @@ document. Model runs are those of ``make model``, and run records are in
        150 % local density.
      - serious
      - The outline is derived from the measured netlist, the control region
-       is about 60 um wide, and each region is sized from its units. The
+       is about 38 um wide, and each region is sized from its units. The
        density limit is checked on the placed design, since a partial
        blockage stalled detailed placement.
      - ``runs/003_placement_density.rst`` and
@@ -136,7 +136,7 @@ document. Model runs are those of ``make model``, and run records are in
      - serious
      - At least two M5 strap pairs in each channel, with the bus descents
        between strap positions. The grid places M5 pairs every 4.32 um, so
-       every 14 um channel has at least three.
+       every 20 um channel has at least four.
      - Supply connectivity in ``runs/004_first_placement.rst``. The sign-off
        grid and IR checks have not been run.
    * - BU-3

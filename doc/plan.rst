@@ -686,7 +686,7 @@ it, as four pairs of columns. A column holds the two depth macros of one bank
 half. The south row sits on the core edge and the north row on the first
 2.16 um step clear of it, since rows and M4 tracks meet again every 2.16 um,
 so the macro field is 94.32 um deep. In each pair the west column is mirrored
-(``MY``), so the pins of both columns face a shared 14 um channel, which holds
+(``MY``), so the pins of both columns face a shared 20 um channel, which holds
 that pair's write multiplexers, depth selects and read registers. The pairs
 abut one another, and pair 3 ends at the east core edge. Pairs 0 and 1 (west)
 hold the low 256 bits (lanes 0 to 31) of banks 0 and 1 and of banks 2 and 3.
@@ -694,11 +694,21 @@ Pairs 2 and 3 hold the high 256 bits (lanes 32 to 63). Lanes are placed over
 their pairs, so a lane's bits descend into two channels about 80 um apart and
 do not cross the die.
 
+The channel width is set by routing, not by cells. Each column sends about
+512 nets up or down past the north row (the write data of the south macro
+and the depth-selected read data), so a channel carries about 1,000 vertical
+nets. A 14 um channel holds about 700 vertical tracks on M3, M5 and M7 after
+the reserve, and the rest had to step out over the macros on M6, the only
+layer that runs east to west there. Global routing then overflowed on M6
+just over the macro edges beside the channels. At 20 um the channels took
+the vertical load and the overflow of a short global route fell from 1,850 to
+410 tracks (``runs/019_pin_channel_width.rst``).
+
 The band between the macro field and the north edge holds the bus registers
 under their lanes, the read queues and the read crossbars. The ``mx_`` and
 ``l2_`` handshake, tag and address pins sit at the east end of the north edge,
 over pair 3. The control units sit at the west end next to the dispatch and
-register pins, in a region about 60 um wide that holds the entry table, matrix
+register pins, in a region about 38 um wide that holds the entry table, matrix
 and pickers at no more than about 55 % local density. This keeps the
 completion, readiness and pick loop within about 100 um. The placer is given
 no blockage there, because the detailed placer treats a partial blockage as
@@ -710,7 +720,7 @@ macro field on M5 to M7, which the macros do not block, and M8 and M9 carry
 only power. The grid is M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9
 mesh. The macros block M1 to M4, so the rails in a pin channel reach the grid
 only from above. The M5 straps are therefore placed every 4.32 um, which puts
-at least three pairs in every 14 um channel, and the same straps pick up the
+at least four pairs in every 20 um channel, and the same straps pick up the
 macros' M4 supply stripes. The bus descents use the M5 to M7 tracks between
 strap positions. The M8 and M9 straps are sized for the power density estimated
 under `IR drop`_ rather than left at the stock pitch.
@@ -728,8 +738,10 @@ Sizes and margins
 Outline and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The width is planned as the 60 um control region, eight 33.25 um macro columns
-and four 14 um pin channels, 382 um. The core area is the cell area after scan
+The width is planned as a 36 um control region, eight 33.25 um macro columns
+and four 20 um pin channels, 382 um. The channels were first planned at 14 um
+with a 60 um control region, and were widened for routing at the same
+outline (see `Floorplan and clocking`_). The core area is the cell area after scan
 replacement over 0.43, plus the macro area of 16 x 33.25 x 46.8 =
 24,898 um\ :sup:`2`. The depth is that area over the planned width, rounded
 down to the 2.16 um step, and the width is then taken again from the area.
@@ -757,6 +769,10 @@ went into the depth of the north band.
 The control region at 59.4 x 125.28 um and 55 % holds about
 4,090 um\ :sup:`2` of cells. In the first complete placement it is at 37.2 %,
 with its units in the northern two thirds (``runs/004_first_placement.rst``).
+With the frozen netlist and 20 um channels the core is 384.05 x 125.28 um, the
+control region 37.8 um wide, and its placed density 30.9 %
+(``runs/019_pin_channel_width.rst``), since the placer spreads the control
+units along the band.
 
 The final revision adds about 4,000 cells, 280 to 600 um\ :sup:`2` at 0.07 to
 0.15 um\ :sup:`2` each. That is 1.2 to 2.6 points of the 22,884 um\ :sup:`2`

@@ -7,8 +7,8 @@ export TAPCELL_TCL         = $(TOU_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(TOU_FLOW_DIR)/scripts/pdn.tcl
 
 export TOU_UTILIZATION       = 0.43
-export TOU_CONTROL_WIDTH     = 60.0
-export TOU_PIN_CHANNEL_WIDTH = 14.0
+export TOU_CONTROL_WIDTH     = 36.0
+export TOU_PIN_CHANNEL_WIDTH = 20.0
 export MACRO_PLACE_HALO      = 1 1
 export MACRO_ROWS_HALO_X     = 1
 export MACRO_ROWS_HALO_Y     = 1

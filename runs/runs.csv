@@ -21,3 +21,9 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 20,017_frozen_rtl_clock_tree,RTL of 588319d,clock tree,-95.5,-163,6.7,,,,,6740 hold buffers; all macros 66.7 to 76.7 ps ahead at FF; three write gate enables behind l2_wr_req_ready left
 21,016_placement_repair,RTL of 588319d (commit e0601e9),clean-checkout CI,-4.9,-6,6.6,,,72630,10515,.ci/run on a fresh clone with an empty home passed in 41 min: bench coverage mutants flow through placement and repair floorplan check early sign-off own checks
 22,018_route_trial_lower_reserve,RTL of 588319d (run 017 tree),global route with congestion allowed,,,,828,,,,trial: reserve 15 % on M2-M3 and 5 % above; clock NDR off; overflow on M4 and M6 in the pair 1 channel; flow stopped in power recovery (GRT-0116)
+23,019_pin_channel_width,RTL of 588319d (commit d7a1170),clock tree,-95.5,-163,6.7,,,,,rebuild on a replaced machine: placement and tree identical to runs 016 and 017
+24,019_pin_channel_width,RTL of 588319d,short global route on the placed design,,,,1850,,,,14 um channels: trial route with 5 extra iterations; 1300 of the overflow over macro edges beside the channels on M6
+25,019_pin_channel_width,RTL of 588319d,short global route on the placed design,,,,772,,,,17.5 um channels and a 48 um control region (33.6 %)
+26,019_pin_channel_width,RTL of 588319d,short global route on the placed design,,,,96435,,,,17.5 um channels with the write multiplexers held in channel regions: wire length up by half
+27,019_pin_channel_width,RTL of 588319d,short global route on the placed design,,,,410,,,,20 um channels and a 37.8 um control region (30.9 %)
+28,019_pin_channel_width,RTL of 588319d,clock tree and global route stopped,-97.0,-213,9.9,191,,,,17.5 um channels: flow's route after the tree at extra iteration 15 of 30; stopped for the 20 um floorplan

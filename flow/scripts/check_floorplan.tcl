@@ -169,7 +169,7 @@ if {[dict size $macros] == 16} {
     lassign [dict get $macros $pair,0,0] west west_left west_bottom west_right
     lassign [dict get $macros $pair,1,0] east east_left east_bottom east_right
     set channel [expr {$east_left - $west_right}]
-    if {abs($channel - $channel_target) > 0.11 || $channel < 10.0 || $channel > 15.0} {
+    if {abs($channel - $channel_target) > 0.11 || $channel < 10.0} {
       fail [format "pin channel of pair %d is %.3f um, target %.1f" $pair $channel $channel_target]
       set macro_ok 0
     }

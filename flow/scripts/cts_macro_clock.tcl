@@ -38,7 +38,7 @@ utl::info FLW 44 "[dict size $tree_nets] ungated clock tree nets"
 
 # Macro groups
 # The two macros that face each other across a pin channel, in one row,
-# share a buffer placed between their clock pins. Pins less than 20 um
+# share a buffer placed between their clock pins. Pins less than 40 um
 # apart in x are in one channel.
 set pins {}
 foreach entry $::tou_macro_clock_pins {
@@ -52,7 +52,7 @@ set groups {}
 set channel -1
 set last_x -1e9
 foreach pin [lsort -real -index 1 $pins] {
-  if {[lindex $pin 1] - $last_x > 20.0} {
+  if {[lindex $pin 1] - $last_x > 40.0} {
     incr channel
   }
   set last_x [lindex $pin 1]
