@@ -21,3 +21,6 @@ if {[llength $::tou_macro_clock_pins] != 16} {
   utl::error FLW 41 "took [llength $::tou_macro_clock_pins] macro clock pins off the tree, expected 16"
 }
 utl::info FLW 42 "16 macro clock pins taken off the tree"
+
+source $::env(TOU_FLOW_DIR)/scripts/gate_split.tcl
+detailed_placement

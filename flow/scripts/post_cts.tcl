@@ -5,6 +5,8 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 source $::env(TOU_FLOW_DIR)/scripts/cts_axi_branch.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_macro_clock.tcl
 
+source $::env(TOU_FLOW_DIR)/scripts/port_buffers.tcl
+
 # Constraints again
 # The port budgets count from the mean register arrival, which exists only
 # now that the tree is built.
