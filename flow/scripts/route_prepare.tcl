@@ -10,3 +10,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 keep the reserve for pin access; M4 to M7 keep 10 %.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Clock nets without the tree's non-default rule
+# With the rule on, the router's extra iterations ended by taking it off one
+# clock net at a time and starting over for each (GRT-0273, run 018).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 70 "non-default rule taken off $ndr_nets clock nets"
