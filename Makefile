@@ -139,6 +139,21 @@ signoff: sources
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
+# Hand-off views
+# GDS, netlist, parasitics and constraints come from the final stage; the
+# abstract and the timing models at SS and FF from views.tcl.
+VIEWS = build/views
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	for corner in SS FF; do \
+	  TOU_CORNER=$$corner TOU_ODB=$(RESULTS)/6_final.odb TOU_SPEF=$(RESULTS)/6_final.spef TOU_VIEWS=$(VIEWS) \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/scripts/views.tcl || exit 1; \
+	done
+	ls -l $(VIEWS)
+
 # The test command that CI runs
 .PHONY: ci
 ci: bench ci-flow

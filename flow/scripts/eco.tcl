@@ -71,7 +71,9 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict size $nets] nets rerouted"
-global_route -end_incremental
+# The global routes kept from before detailed routing may still count
+# overflow that the detailed router cleared, so congestion is allowed here.
+global_route -end_incremental -allow_congestion
 
 # Route what changed
 if {[llength $changed]} {
