@@ -28,3 +28,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 27,019_pin_channel_width,RTL of 588319d,short global route on the placed design,,,,410,,,,20 um channels and a 37.8 um control region (30.9 %)
 28,019_pin_channel_width,RTL of 588319d,clock tree and global route stopped,-97.0,-213,9.9,191,,,,17.5 um channels: flow's route after the tree at extra iteration 15 of 30; stopped for the 20 um floorplan
 29,020_write_gates_and_port_buffers,RTL of 588319d,clock tree,-41.4,-254,5.9,,,,,20 um channels; 35 write gate copies and 394 input buffers moved to their pins; 6410 hold buffers
+30,019_pin_channel_width,RTL of 588319d (commit 805899c),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 37 min on the 20 um channel floorplan
+31,021_global_route_converges,RTL of 588319d (commit ba14999),global route and repair stopped,-53.6,-258,-260.0,0,,,,no overflow after 21 extra iterations; 3632 read register hold misses at global route; stopped in hold repair

@@ -11,29 +11,29 @@ level `tou` in ASAP7 at 900 MHz.
 ![Placed layout of the frozen RTL (run 014): control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge](runs/tou_placed.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
-the clock period at the slow corner (run 016) and has been through the clock
-tree with hold met and three gate enables 96 ps short (run 017), but global
-routing does not converge in the
-macro pin channels (run 015), so there is no routed database, no GDS and no
-whole sign-off run yet (see Status). The RTL is frozen at commit `588319d`.
+the clock period at the slow corner (runs 016 and 019), has been through the
+clock tree with hold met and the worst setup path 41 ps short (run 020), and
+global routing now converges with no overflow on 20 um pin channels
+(runs 019 and 021). Detailed routing, GDS and the whole sign-off run are the
+next steps (see Status). The RTL is frozen at commit `588319d`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -95.5 ps (TNS -163 ps) on three L2 write gate enables behind `l2_wr_req_ready`, hold +12.4 ps at SS and +6.7 ps at FF. No routed timing | runs 016 and 017 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -41.4 ps (TNS -254 ps) on L2 write gate enables behind `l2_wr_req_ready`, hold +10.3 ps at SS and +5.9 ps at FF. No routed timing | runs 016 and 020 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist | `make check-scan`, runs 012 and 014 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles | bench `+test=latency`, `+test=fences` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
-| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.29 % as placed | run 016 |
+| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.06 % as placed | run 019 |
 | Final drop at 47 % or below | not reached (no routed database) | |
-| Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | run 014 |
+| Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | runs 014 and 019 |
 | SLVT at most 35 % of cells | 5.9 % as placed | `make check-vt`, run 016 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 66.7 to 76.7 ps (80.0 to 103.5 at SS); macro input hold +33.0 ps at FF | run 017 |
-| Signals on M1 to M7, M8 and M9 for power | set in the flow; global routing overflows | run 012 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 64.7 to 81.4 ps (84.3 to 109.4 at SS); macro input hold +50.4 ps at FF | run 020 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow | run 021 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | not run (feed points at the bump sites are ready) | `flow/scripts/power_sources.tcl` |
 | Setup and hold in both modes at SS and FF, DRC, LVS | not run | |
 | Coverage 90 % of lines and branches | 100 % and 100 % | `make bench` |
@@ -54,6 +54,7 @@ models (Debian package `rumur`).
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the ECO on the routed database, and the final database with its GDS |
 | `make signoff` | everything to GDS, then the whole `signoff run` and the own checks on the final database and netlist |
+| `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix and utilization checks, and each on its bad input |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the two Murphi models (outside CI, about 13 minutes) |
@@ -83,25 +84,16 @@ register (runs 012 and 013), and the stepped next-row line was registered
 
 Open items are listed in `signoff/pending`. In brief:
 
-- Global routing does not converge. The macros block M1 to M4, so only M6
-  runs east to west over the macro field, and each 14 um pin channel takes
-  about 22 macro pins per micron of its height on M4. With the platform's 25 %
-  track reserve the router overflowed over pairs 0 and 1 on the bank write
-  buses (run 011). With 10 % above M3 the overflow fell to a sixth and moved
-  into the channels (run 012), and after 25 extra iterations, two hours of
-  routing, 728 overflowed tracks were left, mostly in the pair 1 channel
-  (run 015). With less reserve and congestion allowed, 828 were left, almost
-  all on M4 and M6 in and over the pair 1 channel (run 018). Placing the bank
-  write multiplexers in their channels crowded the control region and was
-  taken back (run 013). Runs 015 and 018 list what to try next. Until routing converges there is no routed database, GDS, extracted
-  timing, power, IR drop, DRC or LVS, and no whole sign-off run in either
-  mode.
-- After the tree, setup misses by 95.5 ps at SS on three L2 write gate
-  enables behind `l2_wr_req_ready` (run 017). Hold is met at both corners,
-  and every macro clock is at least 66.7 ps ahead of the register mean at
-  FF.
-- The ECO stage (`flow/scripts/eco.tcl`) and `make signoff` are written but
-  have not run, since they need a routed database.
+- Global routing converges on the 20 um channel floorplan: no overflow after
+  21 extra iterations (run 021). On 14 um channels it did not (runs 011 to
+  018), because each channel carries about 1,000 vertical nets past the north
+  macro row and the rest stepped out over the macros on M6 (run 019).
+- After the tree, setup misses by 41.4 ps at SS on L2 write gate enables
+  behind `l2_wr_req_ready`, which cross about 300 um from the pin (run 020).
+  Hold is met at both corners, and every macro clock is at least 64.7 ps
+  ahead of the register mean at FF.
+- Detailed routing, the ECO stage, GDS, extracted timing, power, IR drop,
+  DRC, LVS and the whole sign-off run in either mode have not run yet.
 - The synthesized netlist passes the bench from every start
   (`signoff --only gatesim`); the final netlist does not exist yet.
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
