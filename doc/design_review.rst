@@ -242,7 +242,8 @@ them.
 * The pin channels are 20 um wide instead of 14 um, and the control region
   shrinks from about 60 to about 38 um at the same outline
   (``runs/019_pin_channel_width.rst``).
-* Each L2 write data and address gate is copied so that no copy clocks more
-  than 16 registers, and input port buffers more than 10 um from their pins
-  are moved to the pins before timing repair after the clock tree
-  (``runs/020_write_gates_and_port_buffers.rst``).
+* Each L2 write data and address gate and each bank read gate is copied so
+  that no copy clocks more than 16 registers, and input port buffers more
+  than 10 um from their pins are moved to the pins before timing repair
+  after the clock tree (``runs/020_write_gates_and_port_buffers.rst`` and
+  ``runs/022_read_gates_and_corner_sessions.rst``).

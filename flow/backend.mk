@@ -5,8 +5,8 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl 
 	flow/scripts/cts_report.tcl flow/scripts/route_slack.tcl \
 	flow/scripts/gate_split.tcl flow/scripts/port_buffers.tcl \
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
-GRT_INPUTS = flow/route.mk flow/scripts/route_prepare.tcl flow/scripts/route_report.tcl \
-	flow/scripts/route_slack.tcl
+GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
+	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl
@@ -33,7 +33,8 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/grt.*
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
 # The flow's do-route would run global routing again, so its steps are named.

@@ -13,8 +13,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # 105 ps at SS, inside the 120 ps that the macro input paths can give up.
 export TOU_MACRO_CLOCK_ADVANCE = 70
 
-# Registers under one copy of an L2 write gate (gate_split.tcl)
-export TOU_GATE_SINKS = 16
+# Clock gates copied by place (gate_split.tcl), and the registers under one copy
+export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell
+export TOU_GATE_SINKS  = 16
 
 # Timing repair after the tree
 # Repair waits for post_cts.tcl, which reads the constraints again so that

@@ -1,19 +1,55 @@
-# L2 write gates split by place
-# The L2 write data, address and tag registers are gated by write_pop, which
-# comes from l2_wr_req_ready at the east end of the north edge. A gate that
-# clocks a whole lane group sits high in the tree, about 160 ps ahead of its
-# registers, and its enable missed setup by 97 ps after the tree (run 019).
-# Each gate is copied so that no copy drives more than TOU_GATE_SINKS
-# registers, grouped from west to east, and every copy then sits at leaf
-# level. The copies share the enable, test enable and clock of the original.
+# Wide clock gates split by place
+# A gate that clocks hundreds of registers sits high in the tree, far ahead
+# of its registers, and its registers come out late. The L2 write gates'
+# enables, which come from l2_wr_req_ready at the east end, then missed setup
+# by 95.5 ps after the tree (run 017), and the registers behind the banks'
+# read gates came out so late that the macros' read data missed hold by up
+# to 260 ps at global route (run 021). Each gate named in TOU_SPLIT_GATES is
+# copied so that no copy clocks more than TOU_GATE_SINKS registers, grouped
+# by place, and every copy then sits at leaf level beside its registers. The
+# copies share the enable, test enable and clock of the original.
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set copies 0
+
+# Groups of sinks, halved across their longer side until each is small enough
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_center {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+set gates {}
 foreach inst [$block getInsts] {
+  foreach pattern $::env(TOU_SPLIT_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend gates $inst
+      break
+    }
+  }
+}
+
+set copies 0
+foreach inst $gates {
   set name [$inst getName]
-  if {![string match *u_write_gate.u_cell $name] && ![string match *u_write_meta_gate.u_cell $name]} continue
-  set output [$inst findITerm GCLK]
-  set gated_net [$output getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -21,11 +57,13 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set sinks [lsort -integer -index 1 $sinks]
-  set count [expr {int(ceil([llength $sinks] / double($::env(TOU_GATE_SINKS))))}]
-  set size [expr {int(ceil([llength $sinks] / double($count)))}]
-  for {set part 1} {$part < $count} {incr part} {
-    set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  set groups [sink_groups $sinks $::env(TOU_GATE_SINKS)]
+
+  # The original keeps the first group.
+  $inst setLocation {*}[group_center [lindex $groups 0]]
+  set part 0
+  foreach members [lrange $groups 1 end] {
+    incr part
     set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$part]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -33,26 +71,14 @@ foreach inst [$block getInsts] {
     set net [odb::dbNet_create $block [$gated_net getName]_copy$part]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $members {
-      lassign $member iterm x y
+      set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setLocation {*}[group_center $members]
     $copy setPlacementStatus PLACED
     incr copies
   }
-  set members [lrange $sinks 0 [expr {$size - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 1]
-    incr sum_y [lindex $member 2]
-  }
-  $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
-utl::info FLW 72 "$copies copies of the L2 write gates"
+utl::info FLW 72 "[llength $gates] clock gates split into $copies more copies"

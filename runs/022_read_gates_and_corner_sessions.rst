@@ -1,0 +1,72 @@
+Read gates and hold with both corners loaded
+============================================
+
+The hold misses of run 021 (3,632 read registers, up to 260 ps) came from
+the flow's session, which loads the slow and fast corners together. The
+same tree timed one corner at a time, as sign-off does, does not show them.
+
+Check
+-----
+
+A script of our own read the tree of run 021 with one corner's Liberty,
+the flow SDC and propagated clocks, ran pin access and a global route
+without extra iterations, and timed with global route parasitics. The worst
+endpoint of the flow's hold repair met hold at FF::
+
+   222.2 ^ u_line_buffer.g_bank[1].u_bank.u_sram_low_1.u_macro/clk
+   418.4 v u_line_buffer.g_bank[1].u_bank.u_sram_low_1.u_macro/rd_out[194]
+   375.0 ^ u_line_buffer.g_bank[1].u_bank.read_data[194]$_DFF_P_/CLK
+    75.5   slack (MET)          (the flow's session: -260.0)
+
+The same check at SS on the tree of run 017 gave a hold WNS of −4.8 ps and
+a TNS of −5.9 ps. This is the trap the flow notes describe: with several
+corners in one session, a clock behind a gate gets the slow corner's
+latency at the fast corner, and the flow repairs hold misses that timing
+one corner at a time does not see.
+
+Changes
+-------
+
+* ``global_route.tcl`` takes the place of the flow's global route step. It
+  runs the same steps, repairs slew and setup but not hold, and lets every
+  incremental route finish with congestion, reporting what is left. Hold is
+  repaired on the routed database.
+* ``gate_split.tcl`` now also copies the banks' read gates, and groups a
+  gate's registers by halving them across their longer side, so that each
+  copy clocks registers of one channel. The 10 split gates got 162 copies.
+
+Clock tree with the read gates split (``make cts``, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (ps)
+     - Run 020
+     - This run
+   * - setup WNS and TNS at SS
+     - −41.4, −254.3
+     - −67.1, −299.4
+   * - hold WNS at SS and FF
+     - +10.3, +5.9
+     - +6.8, +4.9
+   * - register spread at SS and FF
+     - 170.8, 95.8
+     - 135.1, 89.9
+   * - macro advance at FF
+     - 64.7 to 81.4
+     - 67.6 to 78.6
+   * - hold at FF on macro inputs
+     - +50.4
+     - +44.1
+   * - hold buffers
+     - 6,410
+     - 6,633
+
+The worst setup paths are again the enables of the lane group 0 L2 write
+gates (−83.3 ps in our report), which vary by some tens of picoseconds
+from one tree to the next. With global route parasitics at SS, one corner
+loaded, this tree has a setup WNS of −64.6 ps (``u_issue.store_pick_row``)
+and a hold WNS of −19.9 ps (TNS −29.9 ps, on ``u_release.response_tag``).
+
+``make grt`` with the new script was started on this tree. Its result,
+detailed routing, the ECO, GDS and the whole sign-off run are still to come.
