@@ -644,7 +644,10 @@ There are 47 clock gates, all through ``tou_clock_gate``:
   registers by its own subtree. The L2 write data gates are still enabled
   from ``l2_wr_req_ready`` (96 ps short after the tree, run 017). Moving that
   ready to the registers' data inputs, as tried in run 013, spread it over
-  580 loads and lost 330 ps at placement.
+  580 loads and lost 330 ps at placement. Before the tree, the flow copies
+  the L2 write gates and the bank read gates by place so that no copy clocks
+  more than 16 registers, which puts each copy at leaf level near its
+  registers (runs 020 and 022).
 * one each on the payload of the L2 write request and the load row registers
 * one on each bank's read register
 * one each on the L2 read request and skid registers
@@ -939,16 +942,20 @@ Measured figures
      - ``runs/014_frozen_rtl_placement.rst``
    * - control region density, placed
      - at most 55 %
-     - 36.7 %
-     - ``runs/014_frozen_rtl_placement.rst``
+     - 30.9 % (37.8 um wide, 20 um channels)
+     - ``runs/019_pin_channel_width.rst``
    * - setup WNS at SS, placed, ideal clocks
      - 0 ps or more
      - −4.9 ps after the repair step, −147.0 ps before it
      - ``runs/016_placement_repair.rst``, ``runs/014_frozen_rtl_placement.rst``
    * - setup and hold WNS after the clock tree
      - 0 ps or more
-     - −95.5 ps at SS; hold +12.4 ps at SS, +6.7 ps at FF
-     - ``runs/017_frozen_rtl_clock_tree.rst``
+     - −67.1 ps at SS; hold +6.8 ps at SS, +4.9 ps at FF
+     - ``runs/022_read_gates_and_corner_sessions.rst``
+   * - global route overflow
+     - none
+     - none after 21 extra iterations
+     - ``runs/021_global_route_converges.rst``
    * - slot life, 16-row load and store
      - L + 24 and L + 31
      - L + 26 and L + 25
@@ -964,12 +971,12 @@ Measured figures
      - testbench, ``test=latency`` and ``test=fences``
    * - register mean of the clock tree, SS and FF
      -
-     - 484.2 and 311.0 ps, spread 100 and 78 ps
-     - ``runs/017_frozen_rtl_clock_tree.rst``
+     - 493.7 and 327.1 ps, spread 135 and 90 ps
+     - ``runs/022_read_gates_and_corner_sessions.rst``
    * - macro clock advance over the register mean, FF and SS
      - 60 ps or more at FF, about 110 ps at SS
-     - 66.7 to 76.7 ps at FF, 80.0 to 103.5 ps at SS
-     - ``runs/017_frozen_rtl_clock_tree.rst``
+     - 67.6 to 78.6 ps at FF, 88.0 to 103.2 ps at SS
+     - ``runs/022_read_gates_and_corner_sessions.rst``
    * - block power and static IR drop
      - see above
      - to come
@@ -977,9 +984,10 @@ Measured figures
 
 With ideal clocks the worst paths of the frozen RTL's placement are the
 answer's tag check into the macro enables and the store row ready, 4.9 and
-0.6 ps short after the flow's repair step. After the tree only three L2 write
-gate enables miss setup, by up to 96 ps. The routed timing is to come, since
-global routing does not yet converge (``runs/015_global_route_iterations.rst``).
+0.6 ps short after the flow's repair step. After the tree the L2 write gate
+enables miss setup by up to 67 ps (run 022). Global routing converges on the
+20 um channels (``runs/021_global_route_converges.rst``), and the routed
+timing is to come.
 
 
 Final revision: store-to-load forwarding

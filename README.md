@@ -97,8 +97,9 @@ Open items are listed in `signoff/pending`. In brief:
   at a time does not show (+75 ps on the worst at FF, run 022). Global route
   now runs `flow/scripts/global_route.tcl`, which repairs setup only. Its
   first run had not finished when this was written.
-- Detailed routing, the ECO stage, GDS, extracted timing, power, IR drop,
-  DRC, LVS and the whole sign-off run in either mode have not run yet.
+- Detailed routing, the ECO stage, GDS, the hand-off views (`make views`),
+  extracted timing, power, IR drop, DRC, LVS and the whole sign-off run in
+  either mode have not run yet.
 - The synthesized netlist passes the bench from every start
   (`signoff --only gatesim`); the final netlist does not exist yet.
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
