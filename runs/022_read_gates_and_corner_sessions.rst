@@ -1,9 +1,10 @@
-Read gates and hold with both corners loaded
-============================================
+Read gates and the hold misses at global route
+==============================================
 
-The hold misses of run 021 (3,632 read registers, up to 260 ps) came from
-the flow's session, which loads the slow and fast corners together. The
-same tree timed one corner at a time, as sign-off does, does not show them.
+The hold misses of run 021 (3,632 read registers, up to 260 ps) were seen
+only in the flow's global route step. Timed in sessions of our own, with
+global route parasitics, the same registers meet hold, and the cause is not
+found yet.
 
 Check
 -----
@@ -19,10 +20,16 @@ endpoint of the flow's hold repair met hold at FF::
     75.5   slack (MET)          (the flow's session: -260.0)
 
 The same check at SS on the tree of run 017 gave a hold WNS of −4.8 ps and
-a TNS of −5.9 ps. This is the trap the flow notes describe: with several
-corners in one session, a clock behind a gate gets the slow corner's
-latency at the fast corner, and the flow repairs hold misses that timing
-one corner at a time does not see.
+a TNS of −5.9 ps. The flow's session loads both corners, so the check was
+repeated on the tree below with both corners loaded in one session of our
+own: the same endpoint kept +77.1 ps at SS and +99.4 ps at FF, and the worst
+hold was −19.9 ps at SS. Loading both corners is therefore not the cause by
+itself. What our checks leave out is the flow's converged route (ours had no
+extra iterations, so its wires are shorter and less detoured) and the
+changes made before hold repair in the flow's session (912 buffers for slew,
+and setup repair, which removed 20 buffers and resized 635 cells). The
+global route report of the next run times the converged route without any
+hold repair, which will tell the two apart.
 
 Changes
 -------
@@ -30,7 +37,9 @@ Changes
 * ``global_route.tcl`` takes the place of the flow's global route step. It
   runs the same steps, repairs slew and setup but not hold, and lets every
   incremental route finish with congestion, reporting what is left. Hold is
-  repaired on the routed database.
+  repaired on the routed database, with extracted parasitics, where the
+  flow's hold repair at global route added about three buffers a minute
+  against 3,632 endpoints.
 * ``gate_split.tcl`` now also copies the banks' read gates, and groups a
   gate's registers by halving them across their longer side, so that each
   copy clocks registers of one channel. The 10 split gates got 162 copies.

@@ -92,11 +92,13 @@ Open items are listed in `signoff/pending`. In brief:
   enables behind `l2_wr_req_ready`, which cross about 300 um from the pin
   (runs 020 and 022). Hold is met at both corners, and every macro clock is
   at least 64.7 ps ahead of the register mean at FF.
-- The flow's global route step, with both corners in one session, showed
-  hold misses of up to 260 ps on the read registers that timing one corner
-  at a time does not show (+75 ps on the worst at FF, run 022). Global route
-  now runs `flow/scripts/global_route.tcl`, which repairs setup only. Its
-  first run had not finished when this was written.
+- The flow's global route step showed hold misses of up to 260 ps on 3,632
+  read registers that our own timing with global route parasitics does not
+  show, one corner or both corners loaded (+75 to +99 ps on the worst of
+  them, run 022). The cause is not found. Global route now runs
+  `flow/scripts/global_route.tcl`, which repairs setup only and leaves hold
+  to the routed database. Its first run had not finished when this was
+  written.
 - Detailed routing, the ECO stage, GDS, the hand-off views (`make views`),
   extracted timing, power, IR drop, DRC, LVS and the whole sign-off run in
   either mode have not run yet.
