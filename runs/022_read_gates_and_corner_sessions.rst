@@ -77,5 +77,27 @@ from one tree to the next. With global route parasitics at SS, one corner
 loaded, this tree has a setup WNS of −64.6 ps (``u_issue.store_pick_row``)
 and a hold WNS of −19.9 ps (TNS −29.9 ps, on ``u_release.response_tag``).
 
-``make grt`` with the new script was started on this tree. Its result,
-detailed routing, the ECO, GDS and the whole sign-off run are still to come.
+Global route with the new script
+--------------------------------
+
+``make grt`` on this tree (twelve threads, commit ``f297323``) routed with
+no overflow after 23 extra iterations::
+
+   iteration      5      10     15     20     23
+   overflow   1,099     259     55      7      0
+
+   Total          5551071       2403788           43.30%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1603171 um
+   [INFO GRT-0303] Global routing runtime = 01:05:24
+
+``repair_design`` then added 945 buffers in 448 nets (16 minutes), and the
+incremental route after it kept no overflow. Setup repair started from
+−103.5 ps on 673 endpoints and had reached −90.1 ps (TNS −20.5 ns) after
+850 iterations, 20 minutes in, when the run was stopped at the end of the
+working session::
+
+   850* | 9 | 614 | 15 | 0 | 14 | +0.0% | -90.062 | -47066.6 | -20490.5 | 673 | u_line_buffer.g_lanes\[1\].load_part\[82\]$_DFF_P_/D
+
+So no global route database was written, and the timing of the converged
+route without hold repair is still to be read. Detailed routing, the ECO,
+GDS and the whole sign-off run have not been run.

@@ -32,3 +32,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 31,021_global_route_converges,RTL of 588319d (commit ba14999),global route and repair stopped,-53.6,-258,-260.0,0,,,,no overflow after 21 extra iterations; 3632 read register hold misses at global route; stopped in hold repair
 32,022_read_gates_and_corner_sessions,RTL of 588319d,clock tree,-67.1,-299,4.9,,,,,read gates split too (10 gates into 162 copies); spread 135.1 ps at SS; 6633 hold buffers; one corner at a time with global route parasitics: setup -64.6 and hold -19.9 at SS
 33,022_read_gates_and_corner_sessions,RTL of 588319d (commit f297323),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 44 min
+34,022_read_gates_and_corner_sessions,RTL of 588319d (commit f297323),global route and setup repair stopped,-90.1,-20490,,0,,,,global_route.tcl: no overflow after 23 extra iterations; 945 slew buffers; setup repair from -103.5 ps on 673 endpoints stopped at the end of the session

@@ -97,8 +97,9 @@ Open items are listed in `signoff/pending`. In brief:
   show, one corner or both corners loaded (+75 to +99 ps on the worst of
   them, run 022). The cause is not found. Global route now runs
   `flow/scripts/global_route.tcl`, which repairs setup only and leaves hold
-  to the routed database. Its first run had not finished when this was
-  written.
+  to the routed database. Its first run routed with no overflow after 23
+  extra iterations and was stopped during setup repair, at −90.1 ps
+  (run 022), before it wrote a database.
 - Detailed routing, the ECO stage, GDS, the hand-off views (`make views`),
   extracted timing, power, IR drop, DRC, LVS and the whole sign-off run in
   either mode have not run yet.
