@@ -9,6 +9,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
 # the repair works only on functional and shift paths. The overflow fell to
 # none after 21 extra iterations on 20 um channels (run 021).
 export TOU_GRT_ITERATIONS = 30
+export TOU_GRT_SETUP_ITERATIONS = 300
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

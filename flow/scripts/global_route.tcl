@@ -31,8 +31,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Setup repair is bounded: at run 022 it took 850 moves (20 minutes) to bring
+# the worst slack from -103.5 to -90.1 ps, and the router then changes the
+# figures again.
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations $::env(TOU_GRT_SETUP_ITERATIONS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
