@@ -37,12 +37,23 @@ estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack "routed"
+# The worst hold path of each corner, as read before any repair
+set report [open $::env(REPORTS_DIR)/5_2_eco_hold_before.txt w]
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
+    puts $report [format "%s %.1f %s" $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $report
 
 set before [snapshot $block]
 
 # Repair
 global_route -start_incremental
-repair_timing_helper -setup
+# Setup repair is bounded as at global route (about 1.4 s a move).
+set setup_moves 300
+repair_timing_helper -setup -max_iterations $setup_moves
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
@@ -82,7 +93,15 @@ if {[llength $changed]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
   detailed_route {*}$arguments
+  # Rerouted long nets can break the antenna rules again.
+  set round 0
+  while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr round
+  }
 }
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 92 "the ECO left unrouted nets"
 }
