@@ -9,7 +9,7 @@ GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prep
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
-FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl
+FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
@@ -55,11 +55,15 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 
+# The kit ships no layout for the line buffer macro, so the GDS holds it as
+# an empty cell of its LEF's name, and sign-off treats it as a black box.
+GDS_ALLOW_EMPTY = fakeram7_64x256
+
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) clean_finish
 	$(ORFS) do-final
-	$(ORFS) do-gds
+	$(ORFS) do-gds GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 	touch $@
 
 # Clock tree figures at both corners

@@ -54,7 +54,18 @@ global_route -start_incremental
 # Setup repair is bounded as at global route (about 1.4 s a move).
 set setup_moves 300
 repair_timing_helper -setup -max_iterations $setup_moves
-repair_timing_helper -hold
+# Hold repair runs only where buffers can mend the misses. A routed hold
+# miss beyond the bound comes from a late clock wire (a detoured clock route
+# added up to 265 ps to one buffer's stage at global route, run 023), and
+# thousands of hold buffers would not mend it but crowd the channels; the
+# stage then leaves hold as routed and says so.
+set hold_bound -100.0
+set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
+if {$hold_worst >= $hold_bound} {
+  repair_timing_helper -hold
+} else {
+  utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
+}
 detailed_placement
 check_placement -verbose
 
