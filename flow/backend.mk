@@ -7,14 +7,14 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl 
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
-ROUTE_INPUTS = flow/route.mk
+ROUTE_INPUTS = flow/route.mk flow/backend.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
-ROUTE_HASH := $(call content_hash,$(GRT_HASH),$(ROUTE_INPUTS))
-ECO_HASH   := $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(TOU_DRT_END_ITERATION),$(ROUTE_INPUTS))
+ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
 .PHONY: cts grt route eco final
@@ -37,12 +37,19 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
+# A quick pass through every later stage, with its results marked as such:
+#   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
+# stops the router after its first iteration, whatever violations are left,
+# and keeps the ECO to fill. Both settings are part of the stamps' hashes.
+TOU_DRT_END_ITERATION ?=
+TOU_ECO_REPAIR        ?= 1
+
 # The flow's do-route would run global routing again, so its steps are named.
 # Fill is left to the ECO stage.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route $(if $(TOU_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOU_DRT_END_ITERATION))
 	touch $@
 
 # ECO on the routed database: repair with extracted parasitics, incremental
@@ -50,7 +57,7 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.*
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco TOU_ECO_REPAIR=$(TOU_ECO_REPAIR)
 	test -f $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@

@@ -47,70 +47,76 @@ foreach corner {slow fast} {
 }
 close $report
 
-set before [snapshot $block]
+# TOU_ECO_REPAIR = 0 keeps the stage to fill, for a quick pass whose router
+# was stopped early (see backend.mk).
+if {$::env(TOU_ECO_REPAIR)} {
+  set before [snapshot $block]
 
-# Repair
-global_route -start_incremental
-# Setup repair is bounded as at global route (about 1.4 s a move).
-set setup_moves 300
-repair_timing_helper -setup -max_iterations $setup_moves
-# Hold repair runs only where buffers can mend the misses. A routed hold
-# miss beyond the bound comes from a late clock wire (a detoured clock route
-# added up to 265 ps to one buffer's stage at global route, run 023), and
-# thousands of hold buffers would not mend it but crowd the channels; the
-# stage then leaves hold as routed and says so.
-set hold_bound -100.0
-set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
-if {$hold_worst >= $hold_bound} {
-  repair_timing_helper -hold
-} else {
-  utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
-}
-detailed_placement
-check_placement -verbose
+  # Repair
+  global_route -start_incremental
+  # Setup repair is bounded as at global route (about 1.4 s a move).
+  set setup_moves 300
+  repair_timing_helper -setup -max_iterations $setup_moves
+  # Hold repair runs only where buffers can mend the misses. A routed hold
+  # miss beyond the bound comes from a late clock wire (a detoured clock route
+  # added up to 265 ps to one buffer's stage at global route, run 023), and
+  # thousands of hold buffers would not mend it but crowd the channels; the
+  # stage then leaves hold as routed and says so.
+  set hold_bound -100.0
+  set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
+  if {$hold_worst >= $hold_bound} {
+    repair_timing_helper -hold
+  } else {
+    utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
+  }
+  detailed_placement
+  check_placement -verbose
 
-# Wires of the nets whose pins changed or moved
-set after [snapshot $block]
-set changed {}
-dict for {name entry} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
-    lappend changed $name
+  # Wires of the nets whose pins changed or moved
+  set after [snapshot $block]
+  set changed {}
+  dict for {name entry} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+      lappend changed $name
+    }
   }
-}
-set nets {}
-foreach name $changed {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+  set nets {}
+  foreach name $changed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict size $nets] nets rerouted"
-# The global routes kept from before detailed routing may still count
-# overflow that the detailed router cleared, so congestion is allowed here.
-global_route -end_incremental -allow_congestion
+  utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict size $nets] nets rerouted"
+  # The global routes kept from before detailed routing may still count
+  # overflow that the detailed router cleared, so congestion is allowed here.
+  global_route -end_incremental -allow_congestion
 
-# Route what changed
-if {[llength $changed]} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$arguments
-  # Rerouted long nets can break the antenna rules again.
-  set round 0
-  while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+  # Route what changed
+  if {[llength $changed]} {
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} {
+      lappend arguments -or_seed $::env(OR_SEED)
+    }
     detailed_route {*}$arguments
-    incr round
+    # Rerouted long nets can break the antenna rules again.
+    set round 0
+    while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr round
+    }
   }
+} else {
+  utl::warn FLW 94 "no repair: TOU_ECO_REPAIR is 0"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
