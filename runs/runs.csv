@@ -33,3 +33,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 32,022_read_gates_and_corner_sessions,RTL of 588319d,clock tree,-67.1,-299,4.9,,,,,read gates split too (10 gates into 162 copies); spread 135.1 ps at SS; 6633 hold buffers; one corner at a time with global route parasitics: setup -64.6 and hold -19.9 at SS
 33,022_read_gates_and_corner_sessions,RTL of 588319d (commit f297323),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 44 min
 34,022_read_gates_and_corner_sessions,RTL of 588319d (commit f297323),global route and setup repair stopped,-90.1,-20490,,0,,,,global_route.tcl: no overflow after 23 extra iterations; 945 slew buffers; setup repair from -103.5 ps on 673 endpoints stopped at the end of the session
+35,023_first_detailed_route,RTL of 588319d (commit b74aaae),global route with bounded setup repair,-158.8,-6148,-339.6,0,,,,same route as run 022; setup repair stopped after 972 moves at -220.5 ps on a write gate copy; the stage's report after the last incremental route is given; hold misses from long clock delay nets
+36,023_first_detailed_route,RTL of 588319d,trial: clock nets on M6 and M7 only,-626.7,,-283.1,0,,,,global route parasitics before any repair; no overflow after 23 iterations; hold barely better so layer choice is not the fix
+37,023_first_detailed_route,RTL of 588319d (commit 187397a),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 48 min
+38,023_first_detailed_route,RTL of 588319d (commit 737ff03),detailed route stopped,,,,,82221,,,first router iteration 45 minutes on twelve threads; stopped 16 minutes into the second

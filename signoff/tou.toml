@@ -1,6 +1,8 @@
 include = ["signoff/tou.limits.toml", "signoff/tou.sources.toml"]
 name = "tou-$revision"
 design = "design.json"
+# A flat 87,000-cell layout: each tool gets three times its usual time-out.
+patience = 3
 
 [vars]
 revision = "base"

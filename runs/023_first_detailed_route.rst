@@ -1,0 +1,107 @@
+First detailed route and a quick pass to GDS
+============================================
+
+The first pass from the clock tree of run 022 to a routed database. Global
+routing converged again with no overflow, and its timing estimate showed
+hold misses of up to 340 ps on read registers behind the tree's widest
+delay nets. The routed and extracted database does not show them (worst
+hold −47.5 ps at FF). The full detailed route would have taken several
+hours, so a quick pass, with the router stopped after two iterations and
+no repair, took the design on to GDS so that the whole sign-off run could
+run once.
+
+Global route (commit ``b74aaae``, twelve threads)
+-------------------------------------------------
+
+``make grt`` repeated run 022's route exactly (23 extra iterations, no
+overflow, 1,603,171 um, 1:09:28), and ``repair_design`` again added 945
+buffers in 448 nets (20 minutes). Setup repair was given
+``-max_iterations 300``; the repairer counts its moves differently and
+stopped after 972 (10 minutes). It did not converge. It started at
+−409.7 ps on an AXI register (with both corners loaded, the divided clock's
+latency mixes the corners, as the tool's notes warn), was at −97.5 ps by
+move 317 and −103.5 ps from move 340, and at move 890 the reported WNS
+jumped to −220.4 ps on a lane group 0 write gate copy, where it stayed::
+
+    final | 10 | 965 | 6 | 1 | 8 | +0.0% | -220.461 | -43488.9 | -5908.5 | 132 | u_line_buffer.g_lanes\[0\].u_write_gate.u_cell_copy1/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The stage's own report (``route_report.tcl``, both corners loaded, global
+route parasitics after the last incremental route), in ps::
+
+   setup slow wns -158.8
+   hold slow wns -339.6
+   setup fast wns 5.6
+   hold fast wns -303.4
+   setup tns -6148.1
+   hold fast macro_inputs -44.6
+
+Reading the global route figures
+--------------------------------
+
+A session of our own on the saved database, timed with global route
+parasitics, gave the same figures. The worst hold path is a bank 1 read
+register, whose capture clock passes a chain of the tree's delay buffers,
+with stages of up to 265 ps at the slow corner::
+
+   177.4  202.8 ^ wire22799/Y (BUFx12f_ASAP7_75t_SL)
+   114.7  527.0 ^ delaybuf_73_clk/Y (BUFx24_ASAP7_75t_L)
+   265.1  792.2 ^ delaybuf_71_clk/Y (BUFx24_ASAP7_75t_L)
+   173.4  965.5 ^ delaybuf_69_clk/Y (BUFx24_ASAP7_75t_L)
+  1093.7 ^ u_line_buffer.g_bank[1].u_bank.read_data[71]$_DFF_P_/CLK
+  -339.6   slack (VIOLATED)
+
+These stages sit on the tree's widest nets. ``delaybuf_71_clk`` (BUFx24)
+drives 15 leaf buffers spread from x = 79 to 174 um and y = 30 to 98 um,
+and the root's second buffer ``wire22799`` stands 158 um east of the
+first. The route guides show clock nets whose guides span up to 120 um more
+than their pins (``clknet_leaf_23_clk``: pins over 92.8 um, guides over
+213.2 um; ``delaynet_71_clk``: pins over 161.6 um, guides over 201.2 um).
+With a global route of the same tree without extra iterations (run 022's
+check, repeated in the flow's own session this time), the same kind of
+endpoint met hold by +77.1 ps at SS and +99.4 ps at FF.
+
+A trial of our own routed the same tree with the clock nets on M6 and M7
+only (about 12 ohm a micrometre, and M7 is 22 % used), with the same 30
+extra iterations, and timed it with global route parasitics before any
+repair. It converged with no overflow after 23 iterations (1,599,437 um,
+1:15:07 on three threads), and hold was barely better: −283.1 ps at SS and
+−255.3 ps at FF, on the same endpoint, with ``delaybuf_71_clk`` at
+241.6 ps.
+
+The routed database, extracted (below), does not show these misses: its
+worst hold is −31.7 ps at SS and −47.5 ps at FF, on other endpoints. So the
+hold misses seen at global route in runs 021 to 023 come from the global
+route estimate of the wide clock nets, not from the wires as routed, and
+hold repair at global route would have added thousands of needless
+buffers. Timing at global route is read from here on with that in mind,
+and hold is judged only on extracted parasitics.
+
+Detailed route
+--------------
+
+The flow's detailed route step (twelve threads, commit ``737ff03``) on this
+global route ended its first iteration after 45 minutes with 82,221
+violations, most of them on M2 to M4::
+
+   [INFO DRT-0199]   Number of violations = 82221.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   8046    465   2492     74   3568    128   1168     23    512     17     98
+   eolKeepOut           0  16794      0   5498      0   7604      0   1259      0    324      0      6
+   Total wire length = 1409110 um.
+
+At that rate the router would not have finished within the working
+session, and its result would have carried the clock delays above. It was
+stopped 16 minutes into its second iteration, and the quick pass below
+was started instead, so that every later step and the whole sign-off run
+could run once on a routed database.
+
+Quick pass
+----------
+
+``make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0`` (commit
+``d98f687``, twelve threads) stops the router after its second iteration
+(the router's end iteration counts from zero) and keeps the ECO stage to
+fill, so that the layout is knowingly left with routing violations and the
+timing misses above. Its results stand only as a first run of each check.
+
