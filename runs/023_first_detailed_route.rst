@@ -4,11 +4,11 @@ First detailed route and a quick pass to GDS
 The first pass from the clock tree of run 022 to a routed database. Global
 routing converged again with no overflow, and its timing estimate showed
 hold misses of up to 340 ps on read registers behind the tree's widest
-delay nets. The routed and extracted database does not show them (worst
-hold −47.5 ps at FF). The full detailed route would have taken several
-hours, so a quick pass, with the router stopped after two iterations and
-no repair, took the design on to GDS so that the whole sign-off run could
-run once.
+delay nets. The sign-off run on the routed database confirms them (−378 ps
+at SS on the same endpoint). The full detailed route would have taken
+several hours, so a quick pass, with the router stopped after two
+iterations and no repair, took the design on to GDS so that the whole
+sign-off run could run once.
 
 Global route (commit ``b74aaae``, twelve threads)
 -------------------------------------------------
@@ -69,13 +69,14 @@ repair. It converged with no overflow after 23 iterations (1,599,437 um,
 −255.3 ps at FF, on the same endpoint, with ``delaybuf_71_clk`` at
 241.6 ps.
 
-The routed database, extracted (below), does not show these misses: its
-worst hold is −31.7 ps at SS and −47.5 ps at FF, on other endpoints. So the
-hold misses seen at global route in runs 021 to 023 come from the global
-route estimate of the wide clock nets, not from the wires as routed, and
-hold repair at global route would have added thousands of needless
-buffers. Timing at global route is read from here on with that in mind,
-and hold is judged only on extracted parasitics.
+The sign-off run on the routed database (below) gives −378.3 ps of hold at
+SS on this same endpoint, so the misses are in the wires as routed, not in
+the estimate. The tree's delay nets are too wide for the wires that routing
+gives them: what it needs is delay nets no wider than a leaf cluster,
+either by balancing below the split gates rather than above them, or by
+buffering every clock net longer than some tens of micrometres after the
+tree, with the clock wire estimate set to the layers and lengths that
+routing gives.
 
 Detailed route
 --------------
@@ -104,4 +105,23 @@ Quick pass
 (the router's end iteration counts from zero) and keeps the ECO stage to
 fill, so that the layout is knowingly left with routing violations and the
 timing misses above. Its results stand only as a first run of each check.
+
+The router's second iteration ended with 31,997 violations, 1:43:46 after
+the step began::
+
+   [INFO DRT-0199]   Number of violations = 31997.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2541    144   1092     36   1967     29    226      7    140      1      1
+   eolKeepOut           0   6090      0   2724      0   4791      0    841      0    264      0     27
+
+The ECO stage timed both corners in one session after extracting the
+routed wires, and printed −117.1 ps of setup and −31.7 ps of hold at SS,
+and −47.5 ps of hold at FF. Those figures are not the routed ones: the
+FF hold endpoints and values match a session of our own that timed the
+tree with placement estimates (``write_part`` registers at −47.5 ps), and
+sign-off, which extracts the same wires and times one corner at a time,
+finds −378 ps of hold at SS. With both corners loaded, the extraction did
+not replace the placement estimate that the stage had made first; the
+flow's notes give the cure (write the extracted parasitics and read them
+back for each corner). The ECO's own timing is therefore not used below.
 
