@@ -4,9 +4,11 @@
 
 set corner $::env(TOU_CORNER)
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Where the kit has two dates of one library (SIMPLE RVT at FF), the older
+# one is the flow's, as the platform lists it.
 foreach group {AO INVBUF OA SIMPLE SEQ} {
   foreach vt {LVT RVT SLVT} {
-    read_liberty [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $library_dir/fakeram7_64x256.lib
