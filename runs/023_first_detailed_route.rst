@@ -125,3 +125,90 @@ not replace the placement estimate that the stage had made first; the
 flow's notes give the cure (write the extracted parasitics and read them
 back for each corner). The ECO's own timing is therefore not used below.
 
+The final stage (fill, the flow's final report, GDS merge with the line
+buffer macro as an empty cell) and ``make views`` (abstract LEF of
+388.368 by 129.6 um, timing models at SS and FF written in one session
+each) ran without error. The layout picture of the flow's final report,
+reduced with ImageMagick (``convert -resize 1000x -colors 32``), is
+``runs/tou_routed_quick.png``: the router's markers crowd the four pin
+channels and the bus band along the north edge.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/tou.toml`` on the quick-pass layout, both modes,
+all groups, about 60 minutes (layout from commit ``d98f687``, sign-off
+configuration of commit ``57f2703``)::
+
+   SIGNOFF FAIL tou-base (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, goals; open: routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every group listed as failed failed only on its own pending row ("nothing
+fails under the pending row: remove the row"): the final netlist passes
+the bench from every start (gatesim), is equivalent to the RTL (equiv,
+rtl), and structure, crossings, placement, macros, grid, antenna, power,
+corners, parasitics and goals pass. Those rows are taken off the pending
+list. What is open, with sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - slack
+     - func: setup −201.9 ps at SS (1,003 of 29,007 endpoints; entry table
+       load to a bank 0 macro write enable), −65.3 at TT, −9.5 at FF
+       (``l2_wr_req_ready`` to a lane group 0 write gate copy); hold
+       −378.3 ps at SS (bank 1 read register behind the wide delay nets),
+       −318.8 ps at FF (1,615 endpoints); output setup −109.9 ps at SS;
+       minimum pulse width −55.3 ps at SS on an AXI register clock.
+       shift: setup +977.4 ps at SS, hold as in func
+   * - clocks
+     - port register skew 368.3 ps at SS, 728 of 2,565 port registers over
+       55.6 ps
+   * - electrical
+     - 1,193 pins over the 320 ps slew limit at SS (951.5 ps worst, into a
+       macro write data buffer), 3 bank read registers over their
+       capacitance limit (53.3 fF against 46.1)
+   * - routing
+     - 46 of 49 rule items over, from the unfinished route
+   * - drc
+     - 21 rules over on 102 of 507 windows (M3 corner spacing 5,405, M2
+       1,191, M4 bends 906, and more); 13 database wires missing from the
+       GDS
+   * - lvs
+     - 1,455 shorts; the same 13 wires
+   * - ir
+     - 3.14 % on VDD (at the clock root buffer ``wire22799``), 3.68 % on
+       VSS (at a bank 3 macro), against 3 %, fed at the 80 and 100 bump
+       points of ``signoff/tou.sources.toml``
+   * - record
+     - ``runs/signoff.csv`` had no row yet
+
+Figures of the run: power 116.08 mW on the workload (macros 81.00 mW,
+clock 11.52 mW, leakage 2.21 mW), 82,817 cells of 11,980.6 um2, wire length
+1,406,554 um.
+
+Own checks on the final netlist and database (``make final-checks``, in the
+same ``make signoff``)::
+
+   XPROP PASS: no unknown output in 110 judged cycles
+   SCAN PASS: 16 chains, 12287 flops, 767 to 768 long, 2520 shifts
+   VT PASS: SLVT on 5202 of 82817 cells (6.3 %), limit 35 %
+   UTILIZATION FAIL: 51.60 %, over the limit of 47 %
+
+Utilization grew from 45.06 % as placed to 51.60 %: the tree's 6,633 hold
+buffers and 162 gate copies, 945 slew buffers at global route, and resizing.
+
+What comes next
+---------------
+
+* The clock tree's delay nets: balance with delay buffers next to the
+  sinks they serve, or buffer every clock net longer than some tens of
+  micrometres after the tree, and time the tree with the clock wire
+  estimate of the layers it is routed on. Judge at global route, where the
+  estimate now agrees with sign-off on the worst hold path (−339.6 against
+  −378.3 ps at SS).
+* The ECO stage now writes the extracted parasitics and reads them back for
+  each corner, so that its repair sees the routed wires.
+* A full detailed route needs about 45 minutes an iteration at first on
+  twelve threads; it is started only once global route timing is near.

@@ -32,10 +32,21 @@ proc report_slack {label} {
 }
 
 # Parasitics of the routed wires. Repair estimates the nets it changes from
-# placement, so that estimate is set up first.
+# placement, so that estimate is set up first. With both corners loaded, the
+# extraction alone did not replace that estimate in timing (run 023: the
+# stage printed -47.5 ps of hold at FF where sign-off found -378 ps at SS),
+# so the extracted parasitics are written and read back for each corner.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc read_routed_parasitics {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_routed_parasitics 5_2_eco_routed
 report_slack "routed"
 # The worst hold path of each corner, as read before any repair
 set report [open $::env(REPORTS_DIR)/5_2_eco_hold_before.txt w]
@@ -58,10 +69,10 @@ if {$::env(TOU_ECO_REPAIR)} {
   set setup_moves 300
   repair_timing_helper -setup -max_iterations $setup_moves
   # Hold repair runs only where buffers can mend the misses. A routed hold
-  # miss beyond the bound comes from a late clock wire (a detoured clock route
-  # added up to 265 ps to one buffer's stage at global route, run 023), and
-  # thousands of hold buffers would not mend it but crowd the channels; the
-  # stage then leaves hold as routed and says so.
+  # miss beyond the bound comes from a late clock wire (the tree's wide delay
+  # nets added up to 265 ps to one stage in run 023), and thousands of hold
+  # buffers would not mend it but crowd the channels; the stage then leaves
+  # hold as routed and says so.
   set hold_bound -100.0
   set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
   if {$hold_worst >= $hold_bound} {
@@ -128,6 +139,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics 5_2_eco_final
 report_slack "after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

@@ -11,31 +11,33 @@ level `tou` in ASAP7 at 900 MHz.
 ![Placed layout of the frozen RTL (run 014): control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge](runs/tou_placed.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
-the clock period at the slow corner (runs 016 and 019), has been through the
-clock tree with hold met and the worst setup path 67 ps short (run 022), and
-global routing now converges with no overflow on 20 um pin channels
-(runs 019 and 021). Detailed routing, GDS and the whole sign-off run are the
-next steps (see Status). The RTL is frozen at commit `588319d`.
+the clock period at the slow corner (runs 016 and 019), and has been taken
+once through every later stage to GDS and a whole sign-off run in both
+modes (run 023). That pass was a quick one: the router was stopped after
+two iterations with 31,997 violations and nothing was repaired after
+routing, so routing, DRC, LVS, timing, clock skew, slew and IR drop are
+open. Its main finding is the clock tree's wide delay nets, which cost
+378 ps of hold at SS (see Status). The RTL is frozen at commit `588319d`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps (TNS -299 ps) on L2 write gate enables behind `l2_wr_req_ready`, hold +6.8 ps at SS and +4.9 ps at FF. With global route parasitics, one corner at a time: setup -64.6 ps, hold -19.9 ps at SS. No routed timing | runs 016 and 022 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets | runs 016, 022 and 023 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
-| Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist | `make check-scan`, runs 012 and 014 |
+| Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles | bench `+test=latency`, `+test=fences` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
 | Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.06 % as placed | run 019 |
-| Final drop at 47 % or below | not reached (no routed database) | |
+| Final drop at 47 % or below | 51.60 % on the quick-pass layout | `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | runs 014 and 019 |
-| SLVT at most 35 % of cells | 5.9 % as placed | `make check-vt`, run 016 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF | run 022 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow | run 021 |
-| Static IR drop 3 % per rail with 2.5 mW a macro | not run (feed points at the bump sites are ready) | `flow/scripts/power_sources.tcl` |
-| Setup and hold in both modes at SS and FF, DRC, LVS | not run | |
+| SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps after the tree (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF. Quick-pass layout: port register skew 368.3 ps at SS against 55.6 | runs 022 and 023 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left | runs 021 and 023 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | 3.14 % on VDD and 3.68 % on VSS on the quick-pass layout, fed at the bump sites | sign-off, run 023 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % | `make bench` |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | `make bench` |
 
@@ -84,27 +86,36 @@ register (runs 012 and 013), and the stepped next-row line was registered
 
 Open items are listed in `signoff/pending`. In brief:
 
-- Global routing converges on the 20 um channel floorplan: no overflow after
-  21 extra iterations (run 021). On 14 um channels it did not (runs 011 to
-  018), because each channel carries about 1,000 vertical nets past the north
-  macro row and the rest stepped out over the macros on M6 (run 019).
-- After the tree, setup misses by 41 to 83 ps at SS on L2 write gate
-  enables behind `l2_wr_req_ready`, which cross about 300 um from the pin
-  (runs 020 and 022). Hold is met at both corners, and every macro clock is
-  at least 64.7 ps ahead of the register mean at FF.
-- The flow's global route step showed hold misses of up to 260 ps on 3,632
-  read registers that our own timing with global route parasitics does not
-  show, one corner or both corners loaded (+75 to +99 ps on the worst of
-  them, run 022). The cause is not found. Global route now runs
-  `flow/scripts/global_route.tcl`, which repairs setup only and leaves hold
-  to the routed database. Its first run routed with no overflow after 23
-  extra iterations and was stopped during setup repair, at −90.1 ps
-  (run 022), before it wrote a database.
-- Detailed routing, the ECO stage, GDS, the hand-off views (`make views`),
-  extracted timing, power, IR drop, DRC, LVS and the whole sign-off run in
-  either mode have not run yet.
-- The synthesized netlist passes the bench from every start
-  (`signoff --only gatesim`); the final netlist does not exist yet.
+- Run 023 took the design once through detailed routing, GDS, the hand-off
+  views and the whole sign-off run in both modes (`make signoff
+  TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0`, a quick pass: the router was
+  stopped after two iterations and nothing was repaired after routing).
+  Sign-off passes the final netlist's bench from every start, equivalence
+  with the RTL, structure, crossings, placement, macros, grid, antennas,
+  power (116.08 mW on the workload), corners, parasitics, constraints and
+  goals. Open on that layout: routing (31,997 violations left), DRC and LVS
+  (from the unfinished route), slack, clock skew at the ports, slew, IR
+  drop (3.14 % on VDD, 3.68 % on VSS), utilization (51.60 %) and the
+  sign-off record.
+
+  ![Routed layout of the quick pass (run 023): the router's markers crowd the four pin channels and the north bus band](runs/tou_routed_quick.png)
+
+- The clock tree's wide delay nets are the main timing finding. The tree
+  builder balances latency with delay buffers that each drive leaf buffers
+  spread over about 100 um, and the root's second buffer stands 158 um
+  from the first. Routed, those nets cost up to 265 ps a stage, so bank
+  read registers miss hold by 378 ps at SS and 319 ps at FF, and port
+  registers spread by 368 ps. Global route parasitics show the same
+  (−339.6 ps on the same endpoint); clock nets on M6 and M7 only did not
+  help (run 023). The tree is the next piece of work.
+- Setup at SS misses by 202 ps on the quick-pass layout, on an entry table
+  register into a bank 0 macro write enable through a crowded channel, and
+  on the L2 write gate enables behind `l2_wr_req_ready` (runs 020 to 023).
+- The ECO stage now times the routed wires at each corner: in run 023, with
+  both corners loaded, its extraction did not replace the placement
+  estimate, and it printed hold figures that sign-off does not confirm.
+- A full detailed route takes about 45 minutes an iteration at first on
+  twelve threads (82,221 violations after the first, run 023).
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
   table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is not built.
