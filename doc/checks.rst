@@ -321,9 +321,17 @@ result depends on how synthesis maps this cone. A reset on the store row
 register would remove that dependence.
 
 
-Not run
--------
+Final netlist and database
+--------------------------
 
-There is no routed database yet, so ``check-xprop-final``,
-``check-scan-final`` and ``check-vt-final`` have not run. The scan shift has
-therefore not been run with the clock tree and the hold buffers in the chains.
+``make final-checks`` ran on the quick-pass layout of run 023 (router
+stopped after two iterations, no repair after routing), so with the clock
+tree and its hold buffers in the chains::
+
+   XPROP PASS: no unknown output in 110 judged cycles
+   SCAN PASS: 16 chains, 12287 flops, 767 to 768 long, 2520 shifts
+   VT PASS: SLVT on 5202 of 82817 cells (6.3 %), limit 35 %
+   UTILIZATION FAIL: 51.60 %, over the limit of 47 %
+
+The utilization miss is listed in ``signoff/pending``. These checks have
+not run on a fully routed layout.

@@ -257,9 +257,11 @@ split is reopened.
    * - Figure
      - Value
    * - block power in the workload run
-     - to come
+     - 116.08 mW, of it 81.00 mW in the macros (quick-pass layout of run
+       023; final figure to come)
    * - static IR drop of the block, VDD and VSS
-     - to come
+     - 3.14 % and 3.68 %, at the clock root buffer and at a bank 3 macro
+       (quick-pass layout of run 023; final figure to come)
 
 
 Scan
@@ -278,9 +280,13 @@ beside its results.
 Hand-off views
 --------------
 
-The Makefile will build the views below from a routed database. The flow runs
-to detailed placement so far, so their file names and the make target are to
-come with the first routed run.
+``make views`` builds the views below from the final database into
+``build/views``: ``6_final.gds``, ``6_final.v``, ``6_final.spef``,
+``6_final.sdc``, ``tou.lef`` and ``tou_ss.lib`` and ``tou_ff.lib``. It
+has run once, on the quick-pass layout of run 023 (abstract of 388.368 by
+129.6 um; each timing model written in a session with its corner alone, so
+that the fast model keeps the fast clock-to-output). That layout is not fit
+for integration: its routing is unfinished and its timing open.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +302,8 @@ come with the first routed run.
    * - netlist
      - final Verilog netlist after scan insertion
    * - SPEF
-     - extracted parasitics, one file per corner
+     - extracted parasitics, one file; the kit has one set of extraction
+       rules, which serves both corners
    * - SDC
      - constraints of the functional and shift modes
 

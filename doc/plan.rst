@@ -986,8 +986,11 @@ With ideal clocks the worst paths of the frozen RTL's placement are the
 answer's tag check into the macro enables and the store row ready, 4.9 and
 0.6 ps short after the flow's repair step. After the tree the L2 write gate
 enables miss setup by up to 67 ps (run 022). Global routing converges on the
-20 um channels (``runs/021_global_route_converges.rst``), and the routed
-timing is to come.
+20 um channels (``runs/021_global_route_converges.rst``). On the
+quick-pass layout of run 023, sign-off finds setup at SS 202 ps short and
+hold 378 ps short at SS, the hold misses behind the clock tree's delay
+nets, each of which drives leaf buffers spread over about 100 um
+(``runs/023_first_detailed_route.rst``).
 
 
 Final revision: store-to-load forwarding

@@ -611,12 +611,13 @@ of ``test=tiles`` were added for them. The next run caught all 50.
 Not run
 -------
 
-The bench has not run on the final netlist. ``--only gatesim`` fails on it for
-now, because the flow has not yet written
-``build/flow/results/asap7/tou/base/6_final.odb``. Power has not been estimated, since it needs the routed design. The
+The bench has run on the final netlist once, on the quick-pass layout of
+run 023, where sign-off's gatesim group passed every run from every start.
+Power on that layout was 116.08 mW for the workload (macros 81.00 mW). The
 ``[power]`` table of ``signoff/tou.toml`` takes the activity from the window
 of ``test=workload`` between the figures ``window_start_ns`` and
-``window_end_ns``, where no reset falls.
+``window_end_ns``, where no reset falls. No fully routed layout has been
+simulated yet.
 
 
 Readings of the specification
