@@ -39,8 +39,9 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 
 # A quick pass through every later stage, with its results marked as such:
 #   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
-# stops the router after its first iteration, whatever violations are left,
-# and keeps the ECO to fill. Both settings are part of the stamps' hashes.
+# stops the router after its second iteration (the router counts them from
+# zero), whatever violations are left, and keeps the ECO to fill. Both
+# settings are part of the stamps' hashes.
 TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
 
