@@ -38,3 +38,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 37,023_first_detailed_route,RTL of 588319d (commit 187397a),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 48 min
 38,023_first_detailed_route,RTL of 588319d (commit 737ff03),detailed route stopped,,,,,82221,,,first router iteration 45 minutes on twelve threads; stopped 16 minutes into the second
 39,023_first_detailed_route,RTL of 588319d (commit d98f687),quick pass: two router iterations and no repair; whole sign-off run,-201.9,-35760,-378.3,,31997,82817,11980.6,sign-off in both modes: 9 groups pass and 13 more pass but for their pending rows; open: slack routing drc lvs ir clocks electrical record; power 116.08 mW; drop 3.68 %; utilization 51.60 %
+40,023_first_detailed_route,RTL of 588319d (commit 469bc67),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 55 min
