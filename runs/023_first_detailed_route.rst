@@ -212,3 +212,15 @@ What comes next
   each corner, so that its repair sees the routed wires.
 * A full detailed route needs about 45 minutes an iteration at first on
   twelve threads; it is started only once global route timing is near.
+
+Record
+------
+
+A second whole run with ``--record`` (commit ``469bc67``, same layout)
+wrote the run's 20 main figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF FAIL tou-base (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record item failed only on its pending row, which is now taken off.
+The figures are those of the quick pass and are renewed with the next
+layout.

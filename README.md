@@ -95,8 +95,8 @@ Open items are listed in `signoff/pending`. In brief:
   power (116.08 mW on the workload), corners, parasitics, constraints and
   goals. Open on that layout: routing (31,997 violations left), DRC and LVS
   (from the unfinished route), slack, clock skew at the ports, slew, IR
-  drop (3.14 % on VDD, 3.68 % on VSS), utilization (51.60 %) and the
-  sign-off record.
+  drop (3.14 % on VDD, 3.68 % on VSS) and utilization (51.60 %). Its
+  figures are recorded in `runs/signoff.csv`.
 
   ![Routed layout of the quick pass (run 023): the router's markers crowd the four pin channels and the north bus band](runs/tou_routed_quick.png)
 
