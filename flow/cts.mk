@@ -8,6 +8,10 @@ export POST_CTS_TCL = $(TOU_FLOW_DIR)/scripts/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
+# A register further than this from its leaf buffer (um) moves to a nearer
+# leaf buffer of the register tree (cts_leaf_outliers.tcl).
+export TOU_LEAF_REACH = 40
+
 # Macro clock advance over the register mean at FF (ps). The plan needs at
 # least 60 at FF; at the SS/FF ratio of run 010 (about 1.5) 70 ps gives about
 # 105 ps at SS, inside the 120 ps that the macro input paths can give up.

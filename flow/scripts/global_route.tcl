@@ -1,5 +1,6 @@
 # Global route with setup repair
-# This follows the flow's own step with two changes. Every incremental route
+# This follows the flow's own step with three changes. The clock nets are
+# routed before the signal nets (see below). Every incremental route
 # may finish with congestion, since the flow's step stops at the first one
 # that leaves any overflow (GRT-0116, run 018), and the overflow left is
 # reported instead. Hold is not repaired here: in the flow's session with
@@ -15,8 +16,76 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
-global_route -congestion_iterations $::env(TOU_GRT_ITERATIONS) -congestion_report_iter_step 5 \
-  -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# Clock nets first
+# Routed together with the signals, the clock nets took detours of up to
+# 2.8 times their length around congested gcells, and the tree's balance,
+# set with placement estimates, was lost: in run 023 a bank read register's
+# clock came 584 ps later routed than estimated, against 167 ps for the
+# median register. So the clock nets are routed first, alone, and the
+# signal nets are then routed incrementally around them. The router knows
+# only the nets that it has routed, and it takes a net into an incremental
+# route when the net is created, so each signal net is taken apart before
+# the first route and built again, under its own name and with the same
+# pins, once the incremental route has started.
+set block [ord::get_db_block]
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {[$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 95 "signal net [$net getName] carries a property that rebuilding it would lose"
+  }
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    lappend iterms $iterm
+  }
+  set bterms {}
+  foreach bterm [$net getBTerms] {
+    lappend bterms $bterm
+  }
+  lappend signal_nets [list [$net getName] $iterms $bterms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+}
+set signal_pins 0
+foreach entry $signal_nets {
+  incr signal_pins [llength [lindex $entry 1]]
+  incr signal_pins [llength [lindex $entry 2]]
+}
+utl::info FLW 96 "[llength $signal_nets] signal nets with $signal_pins pins set aside for the clock route"
+
+global_route -congestion_iterations $::env(TOU_GRT_ITERATIONS) -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+
+global_route -start_incremental
+set rebuilt_pins 0
+foreach entry $signal_nets {
+  lassign $entry name iterms bterms
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 97 "could not rebuild signal net $name"
+  }
+  $net setSigType SIGNAL
+  foreach iterm $iterms {
+    $iterm connect $net
+    incr rebuilt_pins
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+    incr rebuilt_pins
+  }
+}
+if {$rebuilt_pins != $signal_pins} {
+  utl::error FLW 98 "rebuilt $rebuilt_pins signal pins, expected $signal_pins"
+}
+utl::info FLW 99 "[llength $signal_nets] signal nets rebuilt with $rebuilt_pins pins"
+global_route -end_incremental -allow_congestion -verbose -congestion_iterations $::env(TOU_GRT_ITERATIONS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -29,3 +29,62 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 71 "$moved input buffers moved to their pins"
+
+# A buffer at every port
+# Sign-off wants a buffer between each switching port and the logic. The
+# flow buffers the ports before scan stitching, so a scan port that the
+# stitch joined straight to a flop, or whose flop also drives other logic,
+# has none (run 023: scan_in[3], scan_in[8] and four scan outputs). Such a
+# port gets a buffer beside its pin here.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+proc port_is_buffered {bterm net} {
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] != 1} {
+      return 0
+    }
+    return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+  }
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+    return 0
+  }
+  set iterm [lindex $iterms 0]
+  # A constant output does not switch.
+  if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+    return 1
+  }
+  return [expr {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  if {[port_is_buffered $bterm $net]} continue
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer_master tou_port_buffer_$name]
+  set inner [odb::dbNet_create $block tou_port_net_$name]
+  $inner setSigType SIGNAL
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin_box [$bterm getBBox]
+  set width [$port_buffer_master getWidth]
+  set height [$port_buffer_master getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+utl::info FLW 73 "$added ports given a buffer of their own"

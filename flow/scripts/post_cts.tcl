@@ -2,6 +2,7 @@
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+source $::env(TOU_FLOW_DIR)/scripts/cts_leaf_outliers.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_axi_branch.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_macro_clock.tcl
 
@@ -26,6 +27,8 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOU_HOLD_BUFFE
 repair_timing_helper -setup -max_iterations $::env(TOU_SETUP_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
+# Supply pins of the cells added since placement
+global_connect
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_repaired.odb
 

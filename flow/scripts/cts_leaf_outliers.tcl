@@ -1,0 +1,56 @@
+# Far sinks of the register tree's leaf nets
+# The tree builder clusters what is left over at the end into a last few
+# leaf nets, whose sinks can lie far apart: in run 023 one leaf buffer drove
+# registers 82 um to its west and 82 um to its east, and the routed net,
+# 364 um long, gave 517 ps of clock slew. A register more than
+# TOU_LEAF_REACH um from its leaf buffer moves to the nearest other leaf
+# buffer of the same tree, which is at the same depth.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(TOU_LEAF_REACH) * $dbu}]
+
+proc leaf_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  lappend leaves [list $inst $net {*}[leaf_center $inst]]
+}
+
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf driver net x y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match clkload* [$sink getName]]} continue
+    lassign [leaf_center $sink] sx sy
+    if {abs($sx - $x) + abs($sy - $y) <= $reach} continue
+    set best ""
+    set best_distance 1e18
+    foreach other $leaves {
+      lassign $other other_driver other_net ox oy
+      if {$other_net eq $net} continue
+      set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {$distance < $best_distance} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > $reach} {
+      utl::warn FLW 74 [format "register %s is %.1f um from its leaf buffer and has no nearer one" \
+        [$sink getName] [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+utl::info FLW 75 "$moved registers moved to a nearer leaf buffer of the register tree"
