@@ -12,6 +12,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # leaf buffer of the register tree (cts_leaf_outliers.tcl).
 export TOU_LEAF_REACH = 40
 
+# A gated group of registers whose mean lies further than this from the
+# goal (ps at SS) gets its latency changed at its entry (cts_gate_trim.tcl).
+export TOU_GATE_TOLERANCE = 15
+
 # Macro clock advance over the register mean at FF (ps). The plan needs at
 # least 60 at FF; at the SS/FF ratio of run 010 (about 1.5) 70 ps gives about
 # 105 ps at SS, inside the 120 ps that the macro input paths can give up.

@@ -1,0 +1,212 @@
+# Gated branches balanced by delay
+# The tree builder balances each clock gate's branch by its own estimate.
+# That left the registers under single gate copies from 70 ps before to
+# 63 ps after the register mean at SS (placement estimate, run 024), while
+# the registers under one gate lie within 15 ps of each other (nine gates in
+# ten). Sign-off wants every register on a port path within 5 % of the
+# period (55.6 ps) of the mean.
+#
+# The registers fall into groups: those under each clock gate, and those
+# on no gate. A group's latency is changed only at its entry (the gate's
+# clock pin, or the input of the ungated tree's root buffer), so that no
+# other group moves with it. The goal is the 90th percentile of the group
+# means at SS. A later group whose entry sits at the end of a chain of the
+# tree builder's delay buffers that feeds nothing else drops as many of
+# them as its lateness calls for; an earlier group gets its own chain of
+# delay buffers at the entry. Three rounds re-measure and correct the
+# chains. The axi_clk gate is left to cts_axi_branch.tcl.
+
+source $::env(TOU_FLOW_DIR)/scripts/cts_arrival.tcl
+
+set block [ord::get_db_block]
+set tolerance [expr {$::env(TOU_GATE_TOLERANCE) * 1e-12}]
+set ::trim_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Register clock pins below a net, through buffers and inverters
+proc trim_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[trim_sinks [$output getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend found [$inst getName]/CLK
+    }
+  }
+  return $found
+}
+
+proc trim_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder's delay buffers in a chain that feeds only this entry,
+# nearest first
+proc trim_chain {entry} {
+  set chain {}
+  set net [$entry getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match delaybuf_* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Own delay buffers in front of an entry, nearest first
+proc trim_own {entry} {
+  set own {}
+  set net [$entry getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match tou_gate_delay_* [$inst getName]]} break
+    lappend own $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $own
+}
+
+# Remove the first count buffers of a chain in front of an entry
+proc trim_drop {entry chain count} {
+  set source [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+  $entry disconnect
+  $entry connect $source
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output_net getITerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+}
+
+set ::trim_index 0
+proc trim_add {block master entry count} {
+  lassign [[$entry getInst] getLocation] x y
+  set source [$entry getNet]
+  $entry disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master tou_gate_delay_$::trim_index]
+    set net [odb::dbNet_create $block tou_gate_delay_net_$::trim_index]
+    incr ::trim_index
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  $entry connect $source
+}
+
+# Groups: {name entry pins}
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] eq "u_axi_clock_gate.u_cell"} continue
+  set output_net [[$inst findITerm GCLK] getNet]
+  if {$output_net eq "NULL"} continue
+  set pins [trim_sinks $output_net]
+  if {![llength $pins]} continue
+  lappend groups [list [$inst getName] [$inst findITerm CLK] $pins]
+}
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL" || [$root_net getFirstOutput] eq "NULL"} {
+  utl::error FLW 78 "no ungated register tree root (net clk_regs)"
+}
+set root [[$root_net getFirstOutput] getInst]
+set ungated [trim_sinks $root_net]
+lappend groups [list ungated [$root findITerm A] $ungated]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set step 20e-12
+foreach round {1 2 3} {
+  set means {}
+  foreach group $groups {
+    lassign $group name entry pins
+    dict set means $name [trim_mean $pins]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set goal [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+  set dropped 0
+  set added 0
+  set off 0
+  foreach group $groups {
+    lassign $group name entry pins
+    set deviation [expr {[dict get $means $name] - $goal}]
+    if {abs($deviation) <= $tolerance} continue
+    incr off
+    set own [trim_own $entry]
+    if {$deviation > 0} {
+      set count [expr {round($deviation / $step)}]
+      if {[llength $own]} {
+        set count [expr {min($count, [llength $own])}]
+        if {$count > 0} {
+          trim_drop $entry $own $count
+          incr dropped $count
+        }
+      } else {
+        set chain [trim_chain $entry]
+        set count [expr {min($count, [llength $chain])}]
+        if {$count > 0} {
+          trim_drop $entry $chain $count
+          incr dropped $count
+        }
+      }
+    } else {
+      set count [expr {max(1, round(-$deviation / $step))}]
+      trim_add $block $::trim_delay_master $entry $count
+      incr added $count
+    }
+  }
+  utl::info FLW 76 [format "gate trim round %d: goal %.1f ps at SS, %d of %d groups off, %d buffers dropped, %d added" \
+    $round [expr {$goal * 1e12}] $off [llength $groups] $dropped $added]
+  estimate_parasitics -placement
+  # Delay of one own buffer as placed, for the next round
+  set total 0.0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match tou_gate_delay_* [$inst getName]]} continue
+    set total [expr {$total + [clock_arrival [$inst getName]/Y slow] - [clock_arrival [$inst getName]/A slow]}]
+    incr buffers
+  }
+  if {$buffers} {
+    set step [expr {$total / $buffers}]
+  }
+}
+
+set off 0
+set spread {}
+foreach group $groups {
+  lassign $group name entry pins
+  set deviation [expr {[trim_mean $pins] - $goal}]
+  lappend spread $deviation
+  if {abs($deviation) > $tolerance} {
+    incr off
+    utl::info FLW 79 [format "group %s %.1f ps from the goal" $name [expr {$deviation * 1e12}]]
+  }
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match tou_gate_delay_* [$inst getName]]} {
+    incr buffers
+  }
+}
+utl::info FLW 77 [format "gate trim: %d of %d groups more than %s ps from the goal %.1f ps, group means from %.1f to %.1f ps of it, %d delay buffers of %.1f ps" \
+  $off [llength $groups] $::env(TOU_GATE_TOLERANCE) [expr {$goal * 1e12}] \
+  [expr {[tcl::mathfunc::min {*}$spread] * 1e12}] [expr {[tcl::mathfunc::max {*}$spread] * 1e12}] $buffers [expr {$step * 1e12}]]
