@@ -728,6 +728,33 @@ macros' M4 supply stripes. The bus descents use the M5 to M7 tracks between
 strap positions. The M8 and M9 straps are sized for the power density estimated
 under `IR drop`_ rather than left at the stock pitch.
 
+The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
+``flow/scripts/post_cts.tcl``). The macros' clock pins are taken off
+``clk``, the tree builder builds one tree from the west pin, and then:
+
+* a register more than 40 um from its leaf buffer moves to the nearest
+  other leaf buffer of the register tree (``cts_leaf_outliers.tcl``);
+* the registers are taken in groups, those under each clock gate and those
+  on no gate, and each group's mean arrival at SS is brought within 15 ps
+  of the 90th percentile of the group means, by delay buffers at the
+  group's entry (the gate's clock pin, or the ungated tree's root) or by
+  dropping the tree builder's delay buffers where they feed only that
+  entry (``cts_gate_trim.tcl``). Sign-off holds every register on a port
+  path within 5 % of the period of the mean, and the registers under one
+  gate already lie close together, so the groups' means are what is
+  balanced;
+* the ``axi_clk`` gate is moved up its delay chain to the register mean
+  (``cts_axi_branch.tcl``);
+* the macros hang on the tree, ahead of the registers (below and
+  ``cts_macro_clock.tcl``);
+* every switching port gets a buffer of its own (``port_buffers.tcl``).
+
+Global routing routes the clock nets first, alone, and then the signal
+nets around them (``flow/scripts/global_route.tcl``). Routed together with
+the signals, the clock nets took detours of up to 2.8 times their length
+through congested gcells, and the routed tree lost the balance that it was
+built with (``runs/024_clock_first_route.rst``).
+
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
 corner. This meets the macros' 50 ps hold without buffer chains. Room for one

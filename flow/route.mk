@@ -9,6 +9,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
 # the repair works only on functional and shift paths. The overflow fell to
 # none after 21 extra iterations on 20 um channels (run 021).
 export TOU_GRT_ITERATIONS = 30
+
+# Clock nets routed before the signals (global_route.tcl), and the clock
+# groups balanced again on the routed clock nets; the top Makefile passes
+# both and hashes them.
+export TOU_GRT_CLOCK_FIRST ?= 1
+export TOU_GRT_GATE_TRIM ?= 1
 export TOU_GRT_SETUP_ITERATIONS = 300
 
 # Final report

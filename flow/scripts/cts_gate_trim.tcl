@@ -132,8 +132,22 @@ set root [[$root_net getFirstOutput] getInst]
 set ungated [trim_sinks $root_net]
 lappend groups [list ungated [$root findITerm A] $ungated]
 
+# Parasitics: placement estimates after the tree; after global routing
+# (::trim_global_route set to 1) the routed clock nets, with each round's
+# new buffers legalized and routed incrementally.
+if {![info exists ::trim_global_route]} {
+  set ::trim_global_route 0
+}
+proc trim_estimate {} {
+  if {$::trim_global_route} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+trim_estimate
 set step 20e-12
 foreach round {1 2 3} {
   set means {}
@@ -146,6 +160,9 @@ foreach round {1 2 3} {
   set dropped 0
   set added 0
   set off 0
+  if {$::trim_global_route} {
+    global_route -start_incremental
+  }
   foreach group $groups {
     lassign $group name entry pins
     set deviation [expr {[dict get $means $name] - $goal}]
@@ -176,7 +193,11 @@ foreach round {1 2 3} {
   }
   utl::info FLW 76 [format "gate trim round %d: goal %.1f ps at SS, %d of %d groups off, %d buffers dropped, %d added" \
     $round [expr {$goal * 1e12}] $off [llength $groups] $dropped $added]
-  estimate_parasitics -placement
+  if {$::trim_global_route} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+  }
+  trim_estimate
   # Delay of one own buffer as placed, for the next round
   set total 0.0
   set buffers 0

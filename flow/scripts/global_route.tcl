@@ -29,6 +29,7 @@ pin_access
 # the first route and built again, under its own name and with the same
 # pins, once the incremental route has started.
 set block [ord::get_db_block]
+if {$::env(TOU_GRT_CLOCK_FIRST)} {
 set signal_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -86,11 +87,24 @@ if {$rebuilt_pins != $signal_pins} {
 utl::info FLW 99 "[llength $signal_nets] signal nets rebuilt with $rebuilt_pins pins"
 global_route -end_incremental -allow_congestion -verbose -congestion_iterations $::env(TOU_GRT_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+} else {
+global_route -congestion_iterations $::env(TOU_GRT_ITERATIONS) -congestion_report_iter_step 5 \
+  -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Clock groups balanced again on the routed clock nets
+# The same trim as after the tree (cts_gate_trim.tcl), now timed with the
+# global route's clock wires, detours included.
+if {$::env(TOU_GRT_GATE_TRIM)} {
+  set ::trim_global_route 1
+  source $::env(TOU_FLOW_DIR)/scripts/cts_gate_trim.tcl
+  global_connect
+}
 estimate_parasitics -global_routing
 
 # Repair with global route parasitics
