@@ -735,14 +735,17 @@ The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
 * a register more than 40 um from its leaf buffer moves to the nearest
   other leaf buffer of the register tree (``cts_leaf_outliers.tcl``);
 * the registers are taken in groups, those under each clock gate and those
-  on no gate, and each group's mean arrival at SS is brought within 15 ps
-  of the 90th percentile of the group means, by delay buffers at the
-  group's entry (the gate's clock pin, or the ungated tree's root) or by
-  dropping the tree builder's delay buffers where they feed only that
-  entry (``cts_gate_trim.tcl``). Sign-off holds every register on a port
-  path within 5 % of the period of the mean, and the registers under one
-  gate already lie close together, so the groups' means are what is
-  balanced;
+  under each leaf buffer of the ungated tree, and each group's mean arrival
+  at SS is brought within 15 ps of the 90th percentile of the group means,
+  by delay buffers at the group's entry (the gate's clock pin, or the leaf
+  buffer's input) or by dropping the tree builder's delay buffers where
+  they feed only that entry (``cts_gate_trim.tcl``). Sign-off holds every
+  register on a port path within 5 % of the period of the mean, and the
+  registers under one gate already lie close together, so the groups'
+  means are what is balanced. A group whose registers mostly capture
+  straight from input pins is placed 30 ps ahead of the others: an input's
+  hold budget starts at the register mean, so this saves hold buffers, and
+  the group stays inside the 55.6 ps window;
 * the ``axi_clk`` gate is moved up its delay chain to the register mean
   (``cts_axi_branch.tcl``);
 * the macros hang on the tree, ahead of the registers (below and

@@ -15,6 +15,10 @@ export TOU_LEAF_REACH = 40
 # A gated group of registers whose mean lies further than this from the
 # goal (ps at SS) gets its latency changed at its entry (cts_gate_trim.tcl).
 export TOU_GATE_TOLERANCE = 15
+# A group whose registers mostly capture from input pins is placed this far
+# ahead of the goal (ps at SS), inside the port skew window of 55.6 ps, so
+# that its hold from the pins needs fewer buffers.
+export TOU_INPUT_ADVANCE = 30
 
 # Macro clock advance over the register mean at FF (ps). The plan needs at
 # least 60 at FF; at the SS/FF ratio of run 010 (about 1.5) 70 ps gives about

@@ -7,9 +7,9 @@
 # period (55.6 ps) of the mean.
 #
 # The registers fall into groups: those under each clock gate, and those
-# on no gate. A group's latency is changed only at its entry (the gate's
-# clock pin, or the input of the ungated tree's root buffer), so that no
-# other group moves with it. The goal is the 90th percentile of the group
+# under each leaf buffer of the ungated tree. A group's latency is changed
+# only at its entry (the gate's clock pin, or the leaf buffer's input), so
+# that no other group moves with it. The goal is the 90th percentile of the group
 # means at SS. A later group whose entry sits at the end of a chain of the
 # tree builder's delay buffers that feeds nothing else drops as many of
 # them as its lateness calls for; an earlier group gets its own chain of
@@ -124,13 +124,62 @@ foreach inst [$block getInsts] {
   if {![llength $pins]} continue
   lappend groups [list [$inst getName] [$inst findITerm CLK] $pins]
 }
-set root_net [$block findNet clk_regs]
-if {$root_net eq "NULL" || [$root_net getFirstOutput] eq "NULL"} {
-  utl::error FLW 78 "no ungated register tree root (net clk_regs)"
+# Groups that take their data from the pins
+# An input's hold budget starts at the register mean (minimum input delay 0),
+# so a group whose registers mostly capture straight from input pins is
+# placed TOU_INPUT_ADVANCE ps ahead of the goal: its hold then needs fewer
+# buffers, and it stays inside the port skew window of 55.6 ps.
+set input_registers {}
+if {$::env(TOU_INPUT_ADVANCE) > 0} {
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[get_full_name $port] in {clk rst_n axi_rst_n scan_en scan_mode}} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set input_registers [get_full_name $pin] 1
+    }
+  }
 }
-set root [[$root_net getFirstOutput] getInst]
-set ungated [trim_sinks $root_net]
-lappend groups [list ungated [$root findITerm A] $ungated]
+proc trim_input_share {pins registers} {
+  if {![dict size $registers]} {
+    return 0.0
+  }
+  set count 0
+  foreach pin $pins {
+    set data [string map {\\ {}} [regsub {/CLK$} $pin /D]]
+    if {[dict exists $registers $data]} {
+      incr count
+    }
+  }
+  return [expr {double($count) / [llength $pins]}]
+}
+
+# The ungated tree's leaf buffers are groups of their own, so that its
+# leaves are balanced too and a leaf of input registers can be placed ahead.
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} continue
+  set pins [trim_sinks $output_net]
+  if {![llength $pins]} continue
+  lappend groups [list [$inst getName] [$inst findITerm A] $pins]
+  incr leaves
+}
+if {$leaves < 100} {
+  utl::error FLW 81 "only $leaves leaf buffers found on the ungated register tree"
+}
+set advance [expr {$::env(TOU_INPUT_ADVANCE) * 1e-12}]
+set offsets {}
+set input_groups 0
+foreach group $groups {
+  lassign $group name entry pins
+  if {[trim_input_share $pins $input_registers] >= 0.8} {
+    dict set offsets $name $advance
+    incr input_groups
+  } else {
+    dict set offsets $name 0.0
+  }
+}
+utl::info FLW 80 "$input_groups register groups capture from the pins and are placed $::env(TOU_INPUT_ADVANCE) ps ahead"
 
 # Parasitics: placement estimates after the tree; after global routing
 # (::trim_global_route set to 1) the routed clock nets, with each round's
@@ -165,7 +214,7 @@ foreach round {1 2 3} {
   }
   foreach group $groups {
     lassign $group name entry pins
-    set deviation [expr {[dict get $means $name] - $goal}]
+    set deviation [expr {[dict get $means $name] - ($goal - [dict get $offsets $name])}]
     if {abs($deviation) <= $tolerance} continue
     incr off
     set own [trim_own $entry]
@@ -215,7 +264,7 @@ set off 0
 set spread {}
 foreach group $groups {
   lassign $group name entry pins
-  set deviation [expr {[trim_mean $pins] - $goal}]
+  set deviation [expr {[trim_mean $pins] - ($goal - [dict get $offsets $name])}]
   lappend spread $deviation
   if {abs($deviation) > $tolerance} {
     incr off
