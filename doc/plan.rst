@@ -752,11 +752,14 @@ The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
   ``cts_macro_clock.tcl``);
 * every switching port gets a buffer of its own (``port_buffers.tcl``).
 
-Global routing routes the clock nets first, alone, and then the signal
-nets around them (``flow/scripts/global_route.tcl``). Routed together with
-the signals, the clock nets took detours of up to 2.8 times their length
-through congested gcells, and the routed tree lost the balance that it was
-built with (``runs/024_clock_first_route.rst``).
+Routed together with the signals, the clock nets took detours of up to
+2.8 times their length through congested gcells, and the routed tree lost
+the balance that it was built with (``runs/024_clock_first_route.rst``).
+Global routing therefore runs the same group trim again, timed with the
+global route's clock wires, before its repair
+(``flow/scripts/global_route.tcl``). Routing the clock nets first and the
+signals around them was tried too; it left overflow, and is kept as a
+setting that is off.
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow

@@ -13,7 +13,7 @@ FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 # Global route: clock nets first, and the clock groups balanced again on the
 # routed clock (global_route.tcl). Both settings enter the stamp's hash.
-TOU_GRT_CLOCK_FIRST ?= 1
+TOU_GRT_CLOCK_FIRST ?= 0
 TOU_GRT_GATE_TRIM   ?= 1
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))

@@ -12,8 +12,9 @@ export TOU_GRT_ITERATIONS = 30
 
 # Clock nets routed before the signals (global_route.tcl), and the clock
 # groups balanced again on the routed clock nets; the top Makefile passes
-# both and hashes them.
-export TOU_GRT_CLOCK_FIRST ?= 1
+# both and hashes them. The clock-first route is off: it left 434 gcells of
+# overflow and took two hours for its incremental signal route (run 024).
+export TOU_GRT_CLOCK_FIRST ?= 0
 export TOU_GRT_GATE_TRIM ?= 1
 export TOU_GRT_SETUP_ITERATIONS = 300
 

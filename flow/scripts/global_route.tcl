@@ -1,6 +1,7 @@
 # Global route with setup repair
-# This follows the flow's own step with three changes. The clock nets are
-# routed before the signal nets (see below). Every incremental route
+# This follows the flow's own step with three changes. The clock groups are
+# balanced again on the routed clock wires, and the clock nets can be
+# routed before the signal nets (both below). Every incremental route
 # may finish with congestion, since the flow's step stops at the first one
 # that leaves any overflow (GRT-0116, run 018), and the overflow left is
 # reported instead. Hold is not repaired here: in the flow's session with
@@ -17,7 +18,8 @@ source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
 
-# Clock nets first
+# Clock nets first (TOU_GRT_CLOCK_FIRST, off since run 024, where the
+# incremental signal route took two hours and left 434 gcells of overflow)
 # Routed together with the signals, the clock nets took detours of up to
 # 2.8 times their length around congested gcells, and the tree's balance,
 # set with placement estimates, was lost: in run 023 a bank read register's
