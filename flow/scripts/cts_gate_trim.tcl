@@ -100,6 +100,11 @@ proc trim_add {block master entry count} {
   set source [$entry getNet]
   $entry disconnect
   for {set i 0} {$i < $count} {incr i} {
+    # Names from an earlier trim (after the tree) stay taken.
+    while {[$block findInst tou_gate_delay_$::trim_index] ne "NULL" \
+        || [$block findNet tou_gate_delay_net_$::trim_index] ne "NULL"} {
+      incr ::trim_index
+    }
     set buffer [odb::dbInst_create $block $master tou_gate_delay_$::trim_index]
     set net [odb::dbNet_create $block tou_gate_delay_net_$::trim_index]
     incr ::trim_index
