@@ -1004,8 +1004,16 @@ Measured figures
      - testbench, ``test=latency`` and ``test=fences``
    * - register mean of the clock tree, SS and FF
      -
-     - 493.7 and 327.1 ps, spread 135 and 90 ps
-     - ``runs/022_read_gates_and_corner_sessions.rst``
+     - 517.5 and 340.0 ps, spread 86.6 and 67.4 ps with the input groups
+       30 ps ahead (493.7 and 327.1 ps, spread 135 and 90 ps, before the
+       group trim)
+     - ``runs/024_clock_first_route.rst``,
+       ``runs/022_read_gates_and_corner_sessions.rst``
+   * - registers on port paths within 55.6 ps of the mean
+     - all, at SS and FF
+     - all by the tree's estimate (worst 41.0 ps at SS); 728 over at SS on
+       the quick-pass layout of run 023, before the group trim
+     - ``runs/024_clock_first_route.rst``
    * - macro clock advance over the register mean, FF and SS
      - 60 ps or more at FF, about 110 ps at SS
      - 67.6 to 78.6 ps at FF, 88.0 to 103.2 ps at SS

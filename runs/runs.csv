@@ -39,3 +39,9 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 38,023_first_detailed_route,RTL of 588319d (commit 737ff03),detailed route stopped,,,,,82221,,,first router iteration 45 minutes on twelve threads; stopped 16 minutes into the second
 39,023_first_detailed_route,RTL of 588319d (commit d98f687),quick pass: two router iterations and no repair; whole sign-off run,-201.9,-35760,-378.3,,31997,82817,11980.6,sign-off in both modes: 9 groups pass and 13 more pass but for their pending rows; open: slack routing drc lvs ir clocks electrical record; power 116.08 mW; drop 3.68 %; utilization 51.60 %
 40,023_first_detailed_route,RTL of 588319d (commit 469bc67),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 55 min
+41,024_clock_first_route,RTL of 588319d (commit 57e24e9),global route with the clock nets first; stopped in repair,,,,434,,,,clock route 61404 um in 7 s; incremental signal route 2:03 and 1690109 um; repair_design stopped after 45000 of 87000 nets
+42,024_clock_first_route,RTL of 588319d (commit 57e24e9),clock tree D: far sinks moved and ports buffered,-67.1,-299.4,4.7,,,,,register spread 135.1 ps at SS; 6602 hold buffers; own session with placement estimate: 227 port registers over 55.6 ps at SS
+43,024_clock_first_route,RTL of 588319d (commit 5b2c0fa),clock tree E: groups trimmed at gates and ungated root,-29.7,-211.3,3.0,,,,,register spread 59.9 ps at SS and 58.4 at FF; 236 trim buffers; 6695 hold buffers; no port register over 55.6 ps by estimate
+44,024_clock_first_route,RTL of 588319d (commit adc9f5a),global route of tree E; stopped in the trim on routed clocks,,,,79,,,,30 extra iterations 1:40:32 and 1626229 um; trim buffer names taken (fixed in 24ff229)
+45,024_clock_first_route,RTL of 588319d (commit 0a12851),clock tree F: ungated leaves trimmed and input groups 30 ps ahead,-27.6,-207.2,5.4,,,,,register spread 86.6 ps at SS and 67.4 at FF; 661 trim buffers; 5986 hold buffers; no port register over 55.6 ps by estimate
+46,024_clock_first_route,RTL of 588319d (commit 0a12851),global route of tree F; stopped in the trim on routed clocks,,,,0,,,,22 extra iterations 1:04:04 and 1597017 um; trim buffer names taken (fixed in 24ff229)

@@ -16,8 +16,10 @@ once through every later stage to GDS and a whole sign-off run in both
 modes (run 023). That pass was a quick one: the router was stopped after
 two iterations with 31,997 violations and nothing was repaired after
 routing, so routing, DRC, LVS, timing, clock skew, slew and IR drop are
-open. Its main finding is the clock tree's wide delay nets, which cost
-378 ps of hold at SS (see Status). The RTL is frozen at commit `588319d`.
+open. Its main finding is that global routing detoured the clock nets,
+which cost 378 ps of hold at SS; run 024 rebalances the tree for that,
+and has not been routed to the end yet (see Status). The RTL is frozen at
+commit `588319d`.
 
 ## Targets and results
 
@@ -35,6 +37,7 @@ open. Its main finding is the clock tree's wide delay nets, which cost
 | Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | runs 014 and 019 |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
 | Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps after the tree (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF. Quick-pass layout: port register skew 368.3 ps at SS against 55.6 | runs 022 and 023 |
+| Port registers within 55.6 ps of the register mean | trimmed tree F, placement estimate: none over (worst 41.0 ps at SS, 26.5 at FF); not yet routed | run 024 |
 | Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left | runs 021 and 023 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 3.14 % on VDD and 3.68 % on VSS on the quick-pass layout, fed at the bump sites | sign-off, run 023 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
@@ -100,14 +103,20 @@ Open items are listed in `signoff/pending`. In brief:
 
   ![Routed layout of the quick pass (run 023): the router's markers crowd the four pin channels and the north bus band](runs/tou_routed_quick.png)
 
-- The clock tree's wide delay nets are the main timing finding. The tree
-  builder balances latency with delay buffers that each drive leaf buffers
-  spread over about 100 um, and the root's second buffer stands 158 um
-  from the first. Routed, those nets cost up to 265 ps a stage, so bank
-  read registers miss hold by 378 ps at SS and 319 ps at FF, and port
-  registers spread by 368 ps. Global route parasitics show the same
-  (−339.6 ps on the same endpoint); clock nets on M6 and M7 only did not
-  help (run 023). The tree is the next piece of work.
+- The routed clock departs from the tree that was built: on the
+  quick-pass layout every register is clocked 144 to 584 ps later than the
+  tree's estimate, because the negotiated global route sent clock nets
+  round congested gcells at up to 2.8 times their length (run 024). That
+  gives the 378 ps hold miss and the 368 ps port register spread. Run 024
+  changed the tree: far sinks of leaf nets move to a nearer leaf, and the
+  register groups (under each clock gate and under each leaf of the
+  ungated tree) are balanced at their entries, which brought every port
+  register within 41 ps of the mean by the tree's estimate (227 over
+  55.6 ps before). The same trim now runs again on the global route's
+  clock wires. Its first two runs stopped on a naming fault, since fixed,
+  so no routed figures of the new tree exist yet. Routing the clock nets
+  before the signals was tried and left overflow; it is kept as a setting
+  that is off.
 - Setup at SS misses by 202 ps on the quick-pass layout, on an entry table
   register into a bank 0 macro write enable through a crowded channel, and
   on the L2 write gate enables behind `l2_wr_req_ready` (runs 020 to 023).
