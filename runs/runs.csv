@@ -45,3 +45,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 44,024_clock_first_route,RTL of 588319d (commit adc9f5a),global route of tree E; stopped in the trim on routed clocks,,,,79,,,,30 extra iterations 1:40:32 and 1626229 um; trim buffer names taken (fixed in 24ff229)
 45,024_clock_first_route,RTL of 588319d (commit 0a12851),clock tree F: ungated leaves trimmed and input groups 30 ps ahead,-27.6,-207.2,5.4,,,,,register spread 86.6 ps at SS and 67.4 at FF; 661 trim buffers; 5986 hold buffers; no port register over 55.6 ps by estimate
 46,024_clock_first_route,RTL of 588319d (commit 0a12851),global route of tree F; stopped in the trim on routed clocks,,,,0,,,,22 extra iterations 1:04:04 and 1597017 um; trim buffer names taken (fixed in 24ff229)
+47,024_clock_first_route,RTL of 588319d (commit 80e75eb),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 41 min
