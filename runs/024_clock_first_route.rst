@@ -169,3 +169,34 @@ for a name that the trim after the tree had taken::
 The names now skip those taken (commit ``24ff229``); a run of the fixed
 trim on tree F's database after its repair completed (5 of 660 groups
 more than 15 ps off, from −15.0 to +31.2 ps).
+
+Tree F routed
+-------------
+
+A trial session (commit ``24ff229``'s scripts, eight threads) repeated
+tree F's negotiated route exactly (no overflow, 1,597,017 um, 1:04:24)
+and saved it before any repair. Timed with global route parasitics, one
+corner at a time, with the sign-off functional constraints, at SS::
+
+   worst slack min -377.53
+   worst slack max -546.96
+   registers 12065 mean 747.1 sd 77.4 min 664.7 max 1131.6
+   port registers 2566, 623 over 55.6 ps from the mean, worst 288.8 at
+     u_line_buffer.g_lanes[0].write_part[86]$_DFF_P_
+
+Against the tree's own estimate (mean 554.2, standard deviation 10.0,
+no port register over), the routed clock is again about 190 ps later and
+spread as widely as before the trim: the group trim after the tree cannot
+hold against the detours of the negotiated route. The trim on the routed
+clock wires then began with 658 of its 660 groups off a goal of 827.9 ps
+and added 4,200 delay buffers in its first round::
+
+   [INFO FLW-0076] gate trim round 1: goal 827.9 ps at SS, 658 of 660 groups off, 21 buffers dropped, 4200 added
+
+The session was still running when this record was written, and its end
+is not recorded. Even if it balances the groups, that many buffers costs
+about 1.6 points of utilization and adds some 280 ps of clock latency,
+so the detours themselves have to go: the clock nets need their routes
+before the signals negotiate, without the overflow that the clock-first
+route of this run left. That is the next piece of work.
+

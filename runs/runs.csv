@@ -46,3 +46,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 45,024_clock_first_route,RTL of 588319d (commit 0a12851),clock tree F: ungated leaves trimmed and input groups 30 ps ahead,-27.6,-207.2,5.4,,,,,register spread 86.6 ps at SS and 67.4 at FF; 661 trim buffers; 5986 hold buffers; no port register over 55.6 ps by estimate
 46,024_clock_first_route,RTL of 588319d (commit 0a12851),global route of tree F; stopped in the trim on routed clocks,,,,0,,,,22 extra iterations 1:04:04 and 1597017 um; trim buffer names taken (fixed in 24ff229)
 47,024_clock_first_route,RTL of 588319d (commit 80e75eb),clean-checkout CI,,,,,,72163,10462,.ci/run on a fresh clone with an empty home passed in 41 min
+48,024_clock_first_route,RTL of 588319d (commit 24ff229),trial: global route of tree F before repair,-547.0,-29266,-377.5,0,,,,own one-corner session with global route parasitics at SS: register clock sd 77.4 ps; 623 port registers over 55.6 ps; trim on routed clocks added 4200 buffers in its first round; its end not recorded

@@ -112,11 +112,13 @@ Open items are listed in `signoff/pending`. In brief:
   register groups (under each clock gate and under each leaf of the
   ungated tree) are balanced at their entries, which brought every port
   register within 41 ps of the mean by the tree's estimate (227 over
-  55.6 ps before). The same trim now runs again on the global route's
-  clock wires. Its first two runs stopped on a naming fault, since fixed,
-  so no routed figures of the new tree exist yet. Routing the clock nets
-  before the signals was tried and left overflow; it is kept as a setting
-  that is off.
+  55.6 ps before). Routed, the trimmed tree is again about 190 ps later
+  than its estimate and spread as before (623 port registers over, hold
+  −377.5 ps at SS, global route parasitics), so the detours themselves
+  have to go. The same trim now runs again on the global route's clock
+  wires, and began by adding 4,200 delay buffers; its end is not
+  recorded. Routing the clock nets before the signals was tried and left
+  434 gcells of overflow; it is kept as a setting that is off.
 - Setup at SS misses by 202 ps on the quick-pass layout, on an entry table
   register into a bank 0 macro write enable through a crowded channel, and
   on the L2 write gate enables behind `l2_wr_req_ready` (runs 020 to 023).
