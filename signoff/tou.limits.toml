@@ -63,6 +63,14 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Outline at RTL freeze: the frozen base netlist, after scan replacement, fills
+# 43 % of the core outside the macros (50,332.5 um2 of die). Both revisions
+# keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 50300
+max = 50400
+
 # The line buffer: sixteen 64x256 macros.
 [[goal]]
 figure = "macro_area_um2"

@@ -1,4 +1,4 @@
-# Block outline from the synthesized netlist
+# Block outline and the netlist's utilization in it
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,20 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# The width is the control region, eight macro columns and four pin
-# channels. The depth then follows from the area: standard cells fill
-# TOU_UTILIZATION of the core outside the macros, and what the two macro
-# rows leave of the depth is the bus band. Rows, M4 tracks and the macro
-# origins line up every 2.16 um, so the depth is rounded down to that step
-# and the width taken again from the area. Rounding down keeps the control
-# region at least as wide as planned; rounded to the nearer step, one netlist
-# got a 57.4 um region at 55.1 % density, over its 55 % (run 013).
+# The outline was fixed at RTL freeze, from the frozen netlist at 43 % (the
+# core 384.048 x 125.28 um, 50,332.5 um2 of die). Both revisions keep it, so
+# a later netlist only changes the utilization reported below.
+set width $::env(TOU_CORE_WIDTH)
+set height $::env(TOU_CORE_HEIGHT)
 set step 2.16
-set site_width 0.054
-set core_area [expr {$scan_area / $::env(TOU_UTILIZATION) + $macro_area}]
-set planned_width [expr {$::env(TOU_CONTROL_WIDTH) + 8 * $macro_width + 4 * $::env(TOU_PIN_CHANNEL_WIDTH)}]
-set height [expr {floor($core_area / $planned_width / $step) * $step}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
 # The core starts one step inside the die on every side.
 set margin $step
