@@ -2,6 +2,10 @@
 # The macros' clock pins are taken off clk before the tree is built and put
 # back on it afterwards, ahead of the registers, by cts_macro_clock.tcl.
 export PRE_CTS_TCL  = $(TOU_FLOW_DIR)/scripts/cts_prepare.tcl
+# Own trunk along the bus band (cts_trunk.tcl): its buffers and the height of
+# its line (um), in the band between the macro field and the north edge
+export TOU_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export TOU_TRUNK_Y      = 111.24
 export POST_CTS_TCL = $(TOU_FLOW_DIR)/scripts/post_cts.tcl
 
 # CTS_ARGS replaces the flow's own tree options, so all of them are here.

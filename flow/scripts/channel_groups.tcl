@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
     dict set channels $pair east [$box xMin]
   }
 }
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+# Regions keep 1 um from the macros, as their placement halo does.
+set halo [expr {round(1.0 * $dbu)}]
 
 # Cells on the macro pins
 # The driver of every macro input, the loads of every macro output, and the

@@ -24,3 +24,5 @@ utl::info FLW 42 "16 macro clock pins taken off the tree"
 
 source $::env(TOU_FLOW_DIR)/scripts/gate_split.tcl
 detailed_placement
+
+source $::env(TOU_FLOW_DIR)/scripts/cts_trunk.tcl

@@ -11,12 +11,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# Clock nets without the tree's non-default rule
+# Clock nets without the tree builder's non-default rule
 # With the rule on, the router's extra iterations ended by taking it off one
-# clock net at a time and starting over for each (GRT-0273, run 018).
+# clock net at a time and starting over for each (GRT-0273, run 018). The
+# own trunk (cts_trunk.tcl) keeps its wide wires: it is a few nets in the
+# band.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "tou_trunk"} {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }

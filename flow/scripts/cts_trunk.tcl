@@ -1,0 +1,130 @@
+# Clock trunk
+# A balanced binary trunk runs east to west along the bus band, fed from the
+# west clk pin, and its eight taps stand at the centres of eight 48 um slices
+# of the core. Every register and clock gate on clk moves to the tap of its
+# slice, and the tree builder then builds only below the taps and the gates.
+# The tree builder's own trunk took detours of up to 2.8 times its length
+# through the congested field when routed with the signals (run 024), so
+# the trunk is placed here, in the band, on wide and widely spaced wires.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::trunk_master [[ord::get_db] findMaster $::env(TOU_TRUNK_BUFFER)]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+proc microns_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Trunk buffers are placed on the trunk line, snapped to sites and rows,
+# and fixed before the tree builder runs.
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set width [$::trunk_master getWidth]
+  set row_height [$::trunk_master getHeight]
+  set site [expr {[microns_to_dbu 0.054]}]
+  set left [expr {round(([microns_to_dbu $x] - $width / 2) / double($site)) * $site}]
+  set core_bottom [[$block getCoreArea] yMin]
+  set bottom [expr {$core_bottom + round(([microns_to_dbu $y] - $core_bottom) / double($row_height)) * $row_height}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+# Trunk line and slices
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set trunk_y $::env(TOU_TRUNK_Y)
+set slices 8
+set slice_width [expr {($core_right - $core_left) / $slices}]
+
+# Sinks on clk, by slice
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] ok x y
+  set slice [expr {min($slices - 1, max(0, int(($x / double($dbu) - $core_left) / $slice_width)))}]
+  dict lappend sinks $slice $iterm
+}
+
+# Feed from the pin to the trunk centre
+# Two repeaters split the run of about 240 um from the west pin.
+lassign [$clock_port getFirstPinLocation] ok pin_x pin_y
+set pin_y [expr {$pin_y / double($dbu)}]
+set center_x [expr {($core_left + $core_right) / 2}]
+set net [trunk_buffer tou_clock_root [expr {$core_left + 1.0}] $pin_y $clock_net]
+set net [trunk_buffer tou_clock_feed_0 [expr {$core_left + $center_x / 3}] $trunk_y $net]
+set net [trunk_buffer tou_clock_feed_1 [expr {$core_left + 2 * $center_x / 3}] $trunk_y $net]
+
+# Binary trunk: the centre buffer, then two, four and eight taps
+set level [list [list $center_x [trunk_buffer tou_clock_trunk_0 $center_x $trunk_y $net]]]
+set span [expr {($core_right - $core_left) / 4}]
+set index 1
+foreach depth {1 2 3} {
+  set next {}
+  foreach node $level {
+    lassign $node x parent
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $span}]
+      if {$depth == 3} {
+        set name tou_clock_tap_[llength $next]
+      } else {
+        set name tou_clock_trunk_$index
+        incr index
+      }
+      lappend next [list $child_x [trunk_buffer $name $child_x $trunk_y $parent]]
+    }
+  }
+  set level $next
+  set span [expr {$span / 2}]
+}
+
+# Sinks onto their taps
+set tap_nets {}
+foreach node $level {
+  lassign $node x net
+  set slice [expr {int(($x - $core_left) / $slice_width)}]
+  lappend tap_nets [$net getName]
+  if {![dict exists $sinks $slice]} continue
+  foreach iterm [dict get $sinks $slice] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 120 "clock tap $slice at x [format %.1f $x] um: [llength [dict get $sinks $slice]] sinks"
+}
+
+# Wide, widely spaced wires on the trunk
+create_ndr -name tou_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach net [$block getNets] {
+  if {[string match tou_clock_* [$net getName]] && ![string match tou_clock_tap_* [$net getName]]} {
+    assign_ndr -ndr tou_trunk -net [$net getName]
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match tou_clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Nets the tree builder builds
+# The tap nets and every clock gate's output net. A gated net left out of
+# the list would get no tree.
+set clock_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+# The tree builder splits the names at spaces and looks each up as written,
+# backslashes included, so they go in as one plain string.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets]}"
+utl::info FLW 121 "clock trunk built: [llength $tap_nets] taps, [llength $clock_nets] nets for the tree builder"
