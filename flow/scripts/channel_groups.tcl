@@ -5,9 +5,8 @@
 # and about 1,100 read-side nets ran from one channel to the other over the
 # macros, where M6 is the only free horizontal layer, and global routing
 # needed 22 extra iterations to clear the overflow there. Each bank's cells
-# on its macro pins are therefore fenced into its own channel, and a cell
-# that feeds the channels of two banks is fenced into the bus band, so that
-# the bits spread sideways above the macros and descend straight down.
+# on its macro pins are therefore fenced into its own channel, and the
+# logic that feeds two channels stays in the band above them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,12 +42,8 @@ set halo [expr {round(1.0 * $dbu)}]
 set member [dict create]
 proc add_member {inst group} {
   upvar member member
-  if {[[$inst getMaster] isBlock]} return
-  if {[dict exists $member $inst] && [dict get $member $inst] ne $group} {
-    dict set member $inst band
-  } else {
-    dict set member $inst $group
-  }
+  if {[[$inst getMaster] isBlock] || [dict exists $member $inst]} return
+  dict set member $inst $group
 }
 foreach inst [dict keys $macro_pair] {
   set pair [dict get $macro_pair $inst]
@@ -75,32 +70,10 @@ foreach inst [dict keys $macro_pair] {
   }
 }
 
-# Cells that feed the channel cells of two pairs
-dict for {inst group} [dict create {*}$member] {
-  if {$group eq "band"} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set pairs {}
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      } elseif {[dict exists $member [$other getInst]]} {
-        lappend pairs [dict get $member [$other getInst]]
-      }
-    }
-    if {$driver ne {} && ![dict exists $member $driver] && [llength [lsort -unique $pairs]] > 1
-        && ![[$driver getMaster] isSequential]} {
-      dict set member $driver band
-    }
-  }
-}
-
 # Regions and groups
-# The regions are inclusive: their cells must stay inside, and other cells
-# may use the space left.
+# Global placement keeps every other cell out of a region, so the channels
+# hold only these cells. The regions are inclusive, so that the detailed
+# placer can still put the tree's and the repair's buffers there.
 set counts [dict create]
 foreach pair {0 1 2 3} {
   set region [odb::dbRegion_create $block tou_channel_$pair]
@@ -109,10 +82,6 @@ foreach pair {0 1 2 3} {
     [expr {[dict get $channels $pair east] - $halo}] [expr {$field_top - $halo}]
   set fence($pair) [odb::dbGroup_create $region tou_channel_$pair]
 }
-set region [odb::dbRegion_create $block tou_band]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {$field_top + $halo}] [$core xMax] [$core yMax]
-set fence(band) [odb::dbGroup_create $region tou_band]
 dict for {inst name} $member {
   $fence($name) addInst $inst
   dict incr counts $name

@@ -4,7 +4,8 @@
 # registers 82 um to its west and 82 um to its east, and the routed net,
 # 364 um long, gave 517 ps of clock slew. A register more than
 # TOU_LEAF_REACH um from its leaf buffer moves to the nearest other leaf
-# buffer of the same tree, which is at the same depth.
+# buffer below the trunk taps. The group trim that follows balances the
+# leaves.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +18,7 @@ proc leaf_center {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_tou_clock_tap_*_regs [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   lappend leaves [list $inst $net {*}[leaf_center $inst]]
