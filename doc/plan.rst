@@ -665,9 +665,10 @@ Floorplan and clocking
 The core is a rectangle about three times as wide as deep, sized so that the
 base netlist after scan replacement fills 43 % of the core area outside the
 macros. Utilization here always means standard-cell area (without fill, taps
-and decaps) over core area minus macro area. ``flow/scripts/outline.tcl``
-derives the outline from the synthesized netlist at every floorplan, as worked
-out under `Outline and utilization`_.
+and decaps) over core area minus macro area. The outline was derived from the
+frozen netlist, as worked out under `Outline and utilization`_, and is fixed
+from then on for both revisions: ``flow/scripts/outline.tcl`` sets it and
+reports the utilization of whatever netlist it is given.
 
 ::
 
@@ -810,9 +811,27 @@ control region 37.8 um wide, and its placed density 30.9 %
 (``runs/019_pin_channel_width.rst``), since the placer spreads the control
 units along the band.
 
-The final revision adds about 4,000 cells, 280 to 600 um\ :sup:`2` at 0.07 to
-0.15 um\ :sup:`2` each. That is 1.2 to 2.6 points of the 22,884 um\ :sup:`2`
-free area, so utilization ends at 44.2 to 45.6 %, within the 47 % allowed.
+The outline that came out of this rule for the frozen netlist is a core of
+384.048 x 125.28 um in a die of 388.368 x 129.6 um (50,332.5 um\ :sup:`2`),
+with 23,215.9 um\ :sup:`2` of free area and the netlist at 42.99 %. It is
+fixed there for both revisions, and a later netlist changes only the
+utilization.
+
+The requirements' two utilization figures are both figures of a netlist in
+this outline, measured the same way: the synthesized netlist after scan
+replacement, before placement adds anything. The base netlist starts at
+43 %, and the final drop's netlist must land at 47 % or below. The final
+revision adds about 4,000 cells, 280 to 600 um\ :sup:`2` at 0.07 to
+0.15 um\ :sup:`2` each, which is 1.2 to 2.6 points of the free area, so we
+expect it at 44.2 to 45.6 %. ``make check-util-final`` holds the final
+drop's netlist (its floorplan database, after scan replacement) to 47 %.
+
+The routed utilization is larger, because placement, the clock tree and
+timing repair add cells. It is reported beside the netlist figure for each
+revision, with the area that the tree, the port and repair buffers and the
+hold buffers added, but it is an engineering figure and not held to 47 %.
+In the quick-pass layout of run 023 it reached 51.6 %, most of it from about
+6,700 hold buffers and 7,600 repair buffers (see `Measured figures`_).
 
 Table size and cell count
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1,6 +1,6 @@
 # Clock tree, routing and final stages
 
-CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl flow/scripts/post_cts.tcl \
+CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_tap_balance.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/cts_arrival.tcl flow/scripts/cts_axi_branch.tcl flow/scripts/cts_macro_clock.tcl \
 	flow/scripts/cts_report.tcl flow/scripts/cts_leaf_outliers.tcl flow/scripts/cts_gate_trim.tcl flow/scripts/route_slack.tcl \
 	flow/scripts/gate_split.tcl flow/scripts/port_buffers.tcl \

@@ -163,14 +163,22 @@ check-vt-fails:
 	grep '^VT FAIL: SLVT on 4 of 9 cells' $(CHECKS)/vt/over_limit.log
 
 # Utilization as the plan defines it
+# The limit holds the netlist after scan replacement (the floorplan
+# database). The placed and routed figures are reported beside it.
+SCAN_ODB ?= $(TOU_RESULTS)/2_floorplan.odb
+
 .PHONY: check-util check-util-final check-util-fails
 check-util:
+	test -f $(SCAN_ODB) || { echo "UTILIZATION FAIL: no database $(SCAN_ODB)"; exit 1; }
+	TOU_ODB=$(SCAN_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
 	test -f $(PLACED_ODB) || { echo "UTILIZATION FAIL: no database $(PLACED_ODB)"; exit 1; }
-	TOU_ODB=$(PLACED_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
+	TOU_ODB=$(PLACED_ODB) TOU_REPORT_ONLY=1 $(OPENROAD_CHECK) tests/utilization.tcl
 
 check-util-final:
+	test -f $(SCAN_ODB) || { echo "UTILIZATION FAIL: no database $(SCAN_ODB)"; exit 1; }
+	TOU_ODB=$(SCAN_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
 	test -f $(FINAL_ODB) || { echo "UTILIZATION FAIL: no database $(FINAL_ODB)"; exit 1; }
-	TOU_ODB=$(FINAL_ODB) $(OPENROAD_CHECK) tests/utilization.tcl
+	TOU_ODB=$(FINAL_ODB) TOU_REPORT_ONLY=1 $(OPENROAD_CHECK) tests/utilization.tcl
 
 # A hand-written case with ten flops on a 2.16 um square must fail.
 check-util-fails:

@@ -161,7 +161,7 @@ proc trim_input_share {pins registers} {
 # leaves are balanced too and a leaf of input registers can be placed ahead.
 set leaves 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_tou_clock_tap_*_regs [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_tou_clock_tap_* [$inst getName]]} continue
   set output_net [[$inst findITerm Y] getNet]
   if {$output_net eq "NULL"} continue
   set pins [trim_sinks $output_net]

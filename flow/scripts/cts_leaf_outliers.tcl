@@ -18,7 +18,7 @@ proc leaf_center {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_tou_clock_tap_*_regs [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_tou_clock_tap_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   lappend leaves [list $inst $net {*}[leaf_center $inst]]

@@ -1,7 +1,7 @@
 # Clock trunk
 # A balanced binary trunk runs east to west along the bus band, fed from the
-# west clk pin, and its eight taps stand at the centres of eight 48 um slices
-# of the core. Every register and clock gate on clk moves to the tap of its
+# west clk pin, and its taps stand at the centres of eight 48 um slices of
+# the core. Every register and clock gate on clk moves to the tap of its
 # slice, and the tree builder then builds only below the taps and the gates.
 # The tree builder's own trunk took detours of up to 2.8 times its length
 # through the congested field when routed with the signals (run 024), so
@@ -74,12 +74,13 @@ foreach depth {1 2 3} {
     foreach side {-1 1} {
       set child_x [expr {$x + $side * $span}]
       if {$depth == 3} {
-        set name tou_clock_tap_[llength $next]
+        set tap [llength $next]
+        lappend next [list $child_x [trunk_buffer tou_clock_tap_$tap $child_x $trunk_y $parent] \
+          [trunk_buffer tou_clock_gate_tap_$tap [expr {$child_x + 2.0}] $trunk_y $parent]]
       } else {
-        set name tou_clock_trunk_$index
+        lappend next [list $child_x [trunk_buffer tou_clock_trunk_$index $child_x $trunk_y $parent]]
         incr index
       }
-      lappend next [list $child_x [trunk_buffer $name $child_x $trunk_y $parent]]
     }
   }
   set level $next
@@ -87,24 +88,34 @@ foreach depth {1 2 3} {
 }
 
 # Sinks onto their taps
+# Each slice has two taps on the same trunk net, one for its registers and
+# one for its clock gates. Below a shared tap the gates came out at leaf
+# level, and their registers 60 to 140 ps behind the ungated ones (estimate
+# at SS), which the group trim could only close by delaying 600 leaves.
 set tap_nets {}
 foreach node $level {
-  lassign $node x net
+  lassign $node x register_net gate_net
   set slice [expr {int(($x - $core_left) / $slice_width)}]
-  lappend tap_nets [$net getName]
+  lappend tap_nets [$register_net getName] [$gate_net getName]
   if {![dict exists $sinks $slice]} continue
+  set gates 0
   foreach iterm [dict get $sinks $slice] {
     $iterm disconnect
-    $iterm connect $net
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $gate_net
+      incr gates
+    } else {
+      $iterm connect $register_net
+    }
   }
-  utl::info FLW 120 "clock tap $slice at x [format %.1f $x] um: [llength [dict get $sinks $slice]] sinks"
+  utl::info FLW 120 "clock tap $slice at x [format %.1f $x] um: [llength [dict get $sinks $slice]] sinks, $gates of them clock gates"
 }
 
 # Wide, widely spaced wires on the trunk
 create_ndr -name tou_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net [$block getNets] {
-  if {[string match tou_clock_* [$net getName]] && ![string match tou_clock_tap_* [$net getName]]} {
+  if {[string match tou_clock_* [$net getName]] && ![string match tou_clock_*tap_* [$net getName]]} {
     assign_ndr -ndr tou_trunk -net [$net getName]
   }
 }

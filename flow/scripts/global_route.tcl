@@ -94,6 +94,9 @@ global_route -congestion_iterations $::env(TOU_GRT_ITERATIONS) -congestion_repor
   -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 }
 
+# The route before any change, for timing the clock one corner at a time
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_route.odb
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]

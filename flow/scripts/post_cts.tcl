@@ -3,6 +3,7 @@
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 source $::env(TOU_FLOW_DIR)/scripts/cts_leaf_outliers.tcl
+source $::env(TOU_FLOW_DIR)/scripts/cts_tap_balance.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_gate_trim.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_axi_branch.tcl
 source $::env(TOU_FLOW_DIR)/scripts/cts_macro_clock.tcl
