@@ -70,6 +70,38 @@ foreach inst [dict keys $macro_pair] {
   }
 }
 
+# Logic of one channel only
+# A cell whose connections reach one channel's cells and no other channel's
+# (the two banks' read data multiplexed together, say) joins that channel
+# too, two levels deep. Without this, the fenced channels pushed about
+# 1,400 um2 of such logic into the control region and the band.
+foreach level {1 2} {
+  set joins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $member $inst]} continue
+    set touched [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set others [$net getITerms]
+      if {[llength $others] > 32} continue
+      foreach other $others {
+        set cell [$other getInst]
+        if {$cell ne $inst && [dict exists $member $cell]} {
+          dict incr touched [dict get $member $cell]
+        }
+      }
+    }
+    if {[dict size $touched] == 1 && [lindex [dict values $touched] 0] >= 2} {
+      lappend joins $inst [lindex [dict keys $touched] 0]
+    }
+  }
+  foreach {inst pair} $joins {
+    dict set member $inst $pair
+  }
+}
+
 # Regions and groups
 # Global placement keeps every other cell out of a region, so the channels
 # hold only these cells. The regions are inclusive, so that the detailed

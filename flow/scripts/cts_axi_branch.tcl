@@ -57,5 +57,43 @@ foreach round {1 2 3} {
   }
   estimate_parasitics -placement
 }
+# Delay ahead of the gate
+# Behind the trunk's gate tap the axi_clk registers come out about 140 ps
+# ahead of the clk registers instead, so the gate gets a delay chain of its
+# own when it is early.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set step 20.0
+set index 0
+foreach round {1 2 3} {
+  set early [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+  set count [expr {round($early / $step)}]
+  if {$count <= 0} break
+  set clock_pin [$gate findITerm CLK]
+  set source [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $delay_master tou_axi_delay_$index]
+    set net [odb::dbNet_create $block tou_axi_delay_net_$index]
+    incr index
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  $clock_pin connect $source
+  detailed_placement
+  estimate_parasitics -placement
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {[string match tou_axi_delay_* [$inst getName]]} {
+      set total [expr {$total + [clock_arrival [$inst getName]/Y slow] - [clock_arrival [$inst getName]/A slow]}]
+    }
+  }
+  set step [expr {$total * 1e12 / $index}]
+  utl::info FLW 54 [format "axi_clk registers %.1f ps ahead of clk, %d delay buffers added" $early $count]
+}
 utl::info FLW 53 [format "axi_clk register mean %.1f ps, clk register mean %.1f ps at SS" \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
