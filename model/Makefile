@@ -6,10 +6,12 @@ THREADS ?= 4
 LIMIT   ?= 300
 BUILD   ?= ../build/murphi
 
-MODELS   := messages messages-side-by-side pipeline pipeline-illegal
+MODELS   := messages messages-side-by-side pipeline pipeline-illegal forwarding
 VARIANTS := messages-quiet-short messages-mx-keeps-rows messages-store-waits-younger \
             messages-fence-literal messages-side-by-side-any-base \
-            pipeline-copy-unmasked pipeline-set-unmasked
+            pipeline-copy-unmasked pipeline-set-unmasked \
+            forwarding-hold-first-load forwarding-hold-at-read forwarding-rows-in-event \
+            forwarding-decided-early forwarding-past-fence
 
 .PHONY: all models variants clean $(MODELS) $(VARIANTS)
 
@@ -33,6 +35,9 @@ pipeline: DEADLOCK := stuttering
 pipeline-illegal: SOURCE := tou_pipeline.m
 pipeline-illegal: DEADLOCK := stuttering
 pipeline-illegal: EDITS := FENCES=false ILLEGAL=true
+
+forwarding: SOURCE := tou_forwarding.m
+forwarding: DEADLOCK := stuttering
 
 # Variants that must fail, each with the error it is kept for
 messages-quiet-short: SOURCE := tou_messages.m
@@ -69,6 +74,33 @@ pipeline-set-unmasked: SOURCE := tou_pipeline.m
 pipeline-set-unmasked: DEADLOCK := stuttering
 pipeline-set-unmasked: EDITS := SET_MASKED=false
 pipeline-set-unmasked: EXPECT := matrix row at allocation differs from the ordering rule
+
+# The two hold variants run without the hold check, so that the data check
+# at mx_ld is what stops them.
+forwarding-hold-first-load: SOURCE := tou_forwarding.m
+forwarding-hold-first-load: DEADLOCK := stuttering
+forwarding-hold-first-load: EDITS := HOLD_PER_LOAD=false CHECK_HOLD=false
+forwarding-hold-first-load: EXPECT := load row read from a slot its store no longer holds
+
+forwarding-hold-at-read: SOURCE := tou_forwarding.m
+forwarding-hold-at-read: DEADLOCK := stuttering
+forwarding-hold-at-read: EDITS := HOLD_UNTIL_TAKEN=false CHECK_HOLD=false
+forwarding-hold-at-read: EXPECT := load row read from a slot its store no longer holds
+
+forwarding-rows-in-event: SOURCE := tou_forwarding.m
+forwarding-rows-in-event: DEADLOCK := stuttering
+forwarding-rows-in-event: EDITS := ROWS_IN_LEVEL=false
+forwarding-rows-in-event: EXPECT := deadlock
+
+forwarding-decided-early: SOURCE := tou_forwarding.m
+forwarding-decided-early: DEADLOCK := stuttering
+forwarding-decided-early: EDITS := DECIDE_MASKED=false
+forwarding-decided-early: EXPECT := forwarding load names a live older store
+
+forwarding-past-fence: SOURCE := tou_forwarding.m
+forwarding-past-fence: DEADLOCK := stuttering
+forwarding-past-fence: EDITS := FENCE_BLOCKS=false
+forwarding-past-fence: EXPECT := request passes a predecessor of a covering fence
 
 # Each target copies its model, applies its constant edits, generates and
 # compiles the verifier, and runs it under the time limit. A model passes
