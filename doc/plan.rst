@@ -580,14 +580,17 @@ in which the reset is asserted rather than at the next edge.
      - Table, matrix, counters, flags, intake, issue, read queues and delivery
        state are cleared and the generation bits go to 0. Outstanding L2
        requests are forgotten. Macro contents are left, since the row bits are
-       cleared. Registers, the register port and ``axi_clk`` run on.
+       cleared. In the final revision the rows-in flags clear too, and the
+       hold on a forwarded store's slot ends with the live bits it is formed
+       from. Registers, the register port and ``axi_clk`` run on.
      - The quiet window counter starts from the ``QUIET`` register and holds
        ``dsp_ready`` low until it expires. With ``QUIET`` at 0 a dispatch in
        that cycle is accepted. The ``mx_`` and ``l2_`` ports work normally.
    * - ``axi_rst_n`` (register)
      - Configuration registers return to their reset values (``ACCEPT`` 1,
-       ``QUIET`` 1,024) and the counters clear. An open AXI transaction is
-       lost. The core keeps its traffic going.
+       ``QUIET`` 1,024, ``FWD_ENABLE`` 0) and the counters clear. An open AXI
+       transaction is lost. The core keeps its traffic going, and loads that
+       already forward keep doing so.
      - The register port accepts a transfer at the first ``axi_clk`` edge.
 
 L2 answers that arrive while the core reset is asserted are ignored. Those
@@ -1040,29 +1043,98 @@ Final revision: store-to-load forwarding
 The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``.
 It is not built in this revision, where that bit reads as 0. It adds about
 4,000 cells and no pins, and the outline, pins, macro placement and grid stay
-as the base revision placed them.
+as the base revision placed them. The rules below were settled by the third
+review and checked with the forwarding model (Protocol models, *Forwarding
+model*) before any RTL.
 
-A load forwards when its base, stride, rows and bytes per row equal those of
-the youngest older store that overlaps it, and the stride is not 0. It takes
-its rows from that store's slot instead of from L2. Its matrix bit against that
-store is cleared when the store's rows are all in the buffer rather than at the
-store's completion. A forwarding load does not enter the load picker and sends
-nothing to L2, and it completes when its last row has been read from the
-store's slot. The store's slot is not released, and so not allocated again,
-until then. The enable bit is sampled at allocation, so changing it affects
-only later loads. All other rules stay as above.
+Decision at allocation
+^^^^^^^^^^^^^^^^^^^^^^
 
-Two further rules settle review cases:
+The whole decision is taken in the allocation cycle (cycle 2), with the same
+completion mask as the set rule, so a completion registered at the edge
+before counts. The early half of the span compare in cycle 1 decides nothing
+here. A legal load L forwards when all of these hold:
 
-* A load does not forward from a store that a live older fence covering the
-  load has in its row (review SR-1). The fence orders the load after the
-  store's completion, so the load keeps its normal bit and reads L2.
-* A load forwards only from a store whose completion is not yet registered in
-  the load's compare cycle (review SR-5). A store whose completion is
-  registered in that cycle can be released in the same cycle, before the
-  load's hold on the slot takes effect, and the slot can then be reused. The
-  load takes no bit against such a store and reads L2, which already holds the
-  data.
+* the core's copy of ``FWD_ENABLE`` is set in that cycle;
+* S, the youngest live older legal store whose span overlaps L's by the set
+  rule (completed or not), has L's base (all 48 bits), stride, row count and
+  bytes per row, and the stride is not 0 (review LE-5);
+* S's completion flag is clear, mask included (review SR-5). A store whose
+  completion shows in this cycle can be released in this same cycle, so L
+  reads L2, which already holds S's data;
+* no live older fence that covers L has S in its row (review SR-1). The fence
+  orders L after S's completion, so L keeps its bit and reads L2.
 
-A load with stride 0 does not forward, since a stride-0 store may leave any one
-of its rows in the line (review LE-5).
+If any of these fails, L is an ordinary load. In particular a load with
+stride 0 never forwards, and a younger overlapping store that does not match
+exactly (a different row count, bytes per row or stride, or a partial overlap
+of the span) blocks forwarding from an older match, since it is the youngest
+overlap. Counting completed stores in the search makes no difference, because
+a store that overlaps L also overlaps S and waits for it, so a completed
+younger overlap means S has completed too.
+
+L writes S's slot number as its source, with its matrix row, at the end of
+cycle 2. The release logic sees the source from cycle 3, which is the first
+cycle in which a completion of S that the decision let through can show.
+
+Waiting and delivery
+^^^^^^^^^^^^^^^^^^^^
+
+L sets its ordinary bits against every other entry, including stores older
+than S that overlap it and the rows of covering fences, but no bit against S.
+It waits for S's rows instead. Each slot has a rows-in flag, set in the cycle
+after its store's last row is written into the line buffer and cleared at
+release. The wait is a level on this flag, not a bit that an event clears,
+because S's rows are usually all in long before L is allocated, and then no
+event would ever come.
+
+L stays out of the load picker and sends nothing to L2. Its rows count as
+answered from the first cycle in which its masked row is empty and S's
+rows-in flag is set. The delivery picker then treats it like any other load,
+and reads its row r from bank r mod 4 at index 4 x source + r div 4. The
+rows take the normal load path, including the re-read of a row that its
+queue lost. A forwarded row carries all 64 bytes of S's row as the matrix
+unit sent them, so bytes outside the byte range are S's bytes, not memory.
+
+L completes in the cycle after its last row is read, which clears its column
+for younger entries. A younger store that overlaps L also overlaps S, so it
+still waits for S's acknowledgments.
+
+Hold on the source slot
+^^^^^^^^^^^^^^^^^^^^^^^
+
+S is not released while any live load names it as source and has not had its
+last row taken on ``mx_ld``. The take is the registered take that release
+already uses. The hold is worked out every cycle from the loads' own live
+bit, source and delivery count, not kept as a flag per store, so any number
+of loads can forward from one store and nothing is held after a core reset.
+
+The hold must run to the take and not to the last read, because a read row
+can still be lost in its bank's read register and read again from the slot.
+For example, S in slot 6 is complete at the head of a full table and L is
+reading its last rows while ``mx_ld_ready`` is low. Delivery reads of other
+loads overwrite the rows that wait in the load queue. Had S been released at
+L's last read, slot 6 would go to the store waiting at dispatch, and the
+re-read would deliver that store's rows. With two loads L1 and L2 forwarding
+from S, S stays at the head until L2's last row is taken, even when L1 is
+done long before.
+
+A store that is forwarded from keeps its slot until its loads are delivered,
+which lengthens its slot life. Loads and stores of the workload run never
+overlap, so its throughput is unchanged.
+
+Enable and resets
+^^^^^^^^^^^^^^^^^
+
+``FWD_ENABLE`` resets to 0 with the register domain. The core takes a copy at
+every ``clk`` edge, so the cycle-2 decision does not wait for the register
+port, and a load uses the copy as it stands in its allocation cycle. A change,
+or a register reset, therefore affects only loads allocated after it. Loads
+already allocated keep their decision, and a store that they forward from
+keeps its hold.
+
+A core reset clears the rows-in flags with the rest of the slot state, and
+the live bits and delivery counts from which the hold is formed. A forwarding
+load has no L2 request, so no late answer can come back for it, and its
+store's late acknowledgments are dropped in the quiet window like those of
+any other store.
