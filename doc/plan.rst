@@ -127,10 +127,13 @@ store's, with its data, in cycle 6, against the required 5 and 7. The
 dependence may be direct or through a fence (see the row copy under
 `Ordering`_). The interface document lists, under *Latency*, the conditions at
 the pins under which these bounds hold, and the testbench asserts the bounds
-under them. Inside the unit the store bound needs two things. The write path
-must hold no row of another store that has to be read again (see `Read
-queues`_), and no read response may claim the bank of a pending drain read in
-cycle 2 or 3.
+under them. Inside the unit the store figure needs four things. Row 0 of the
+store must be in the line buffer by cycle 1, the store pick register must be
+free in cycle 2, bank 0 must not be taken by a read response in cycle 3, and
+the write path must hold no row of another store that has to be read again
+(see `Read queues`_). Each cycle that one of these is late costs the store a
+cycle, and each row read again ahead of it costs about four (see `Latency
+bounds`_).
 
 An independent load offered at the dispatch pins in cycle 0 is live and picked
 in cycle 3 and reaches the L2 pins in cycle 5. A store row taken from the
@@ -145,9 +148,9 @@ read queue and the bank arbiter. There are three bypasses:
   the set rule at allocation and out of the fence rows that a new entry copies.
 * The early half of the span compare takes the entry being allocated in the
   same cycle from the allocation register rather than from its slot.
-* Line formation takes the stepped line straight from the step adder when the
-  same slot is picked twice in a row, and from the registered stepped line when
-  it is picked again two cycles after.
+* Line formation takes the stepped line straight from the step adder when a
+  row of the same slot left the pick register in the cycle before, and from
+  the registered stepped line when one left two cycles before.
 
 
 Intake
@@ -312,7 +315,9 @@ the held row:
   register is full. The pick stage therefore waits on a flop and not on
   ``l2_rd_req_ready``.
 * The store pick register is the drain read. It holds while its bank is taken
-  by a read response or the write queue is full.
+  by a read response or the write queue is full. An older store that becomes
+  ready meanwhile waits behind the held row, one cycle for each cycle of the
+  hold.
 
 A slot's row counter steps when its row leaves the pick register.
 
@@ -320,15 +325,25 @@ Next-row lines
 ^^^^^^^^^^^^^^
 
 Each slot keeps the line of its next row, set to the base line at allocation.
-In the cycle after the pick, line formation selects the picked slot's line for
-the L2 read request or the store's write request. One adder per channel then
-adds the stride in lines in the following cycle into a register, which is
-written back to the slot in the cycle after that, so there is no multiplier
-and no per-slot adder in the issue path, and the adder drives only the request,
-skid, step and stepped-line registers rather than all 24 slots. When the same
-slot is picked in two cycles in a row, its stepped line has not yet reached
-the slot, so formation takes it from the adder directly; when it is picked
-again two cycles after, formation takes it from the stepped-line register.
+While a row is in the pick register, line formation selects its slot's line
+for the L2 read request or the store's write request, and the line is used in
+the cycle in which the row leaves the pick register. One adder per channel
+then adds the stride in lines in the following cycle into a register, which
+is written back to the slot in the cycle after that, so there is no
+multiplier and no per-slot adder in the issue path, and the adder drives only
+the request, skid, step and stepped-line registers rather than all 24 slots.
+
+Every step of this is keyed to the cycle in which a row leaves the pick
+register, not to the cycle of its pick, since a held pick register puts the
+two apart. When a row of the same slot left in the cycle before, its stepped
+line has not reached the slot yet, and formation takes it from the adder.
+When one left two cycles before, formation takes it from the stepped-line
+register. Otherwise it takes the slot's own line. For example, let row 4 of
+slot A be picked in cycle p and held in p + 1 while the skid register is
+full. Row 3 left in cycle p, so in p + 1 the adder holds row 4's line, and in
+p + 2 the stepped-line register does. Row 4 leaves in p + 2 with that line,
+row 5 is picked at the end of p + 2, and in p + 3 the adder steps row 4's
+line into row 5's.
 The adder's first version wrote every slot directly and missed placed timing
 by 216 ps at the slow corner (run 008); the register took the adder's fanout
 from 26 loads a bit to four (run 009).
@@ -341,7 +356,9 @@ formed request while the request register is stalled, and the request register
 takes from the skid register first when it frees up. With
 ``l2_rd_req_ready`` low, three rows can stand in the read path (request, skid
 and pick registers), and a stream continues at one row per cycle once ready
-returns.
+returns. Because the pick register holds while the skid register is full,
+the skid register is empty from the cycle after the ready returns, so a
+younger load's stream never keeps it full ahead of a dependent load.
 
 
 L2 answers
@@ -461,7 +478,10 @@ No bank is reserved for a waiting row. Instead each read flips a parity bit of
 its bank, every queue entry keeps the parity that its own read gave, and the
 bank remembers the parity of the last read that reached its read register. When
 the two differ, a later read of the same bank has overwritten the row, and the
-entry is marked lost. A lost head entry is read again once its output register
+entry is marked lost. An entry read in cycle c compares in every cycle from
+c + 2, when its own row is in the read register, and the mark stays until the
+entry is read again. Comparing only at the head would miss a row whose bank
+was read twice since, because the parity is then back at its old value. A lost head entry is read again once its output register
 is empty, and lost entries behind it are read again as they reach the head.
 Rows of an illegal load read no bank and are never lost.
 
@@ -635,7 +655,11 @@ neither end of a chain, so that a flop sampling an asynchronous pin does not
 also take ``scan_in`` or drive ``scan_out`` directly. Shift runs on ``clk`` at
 100 MHz.
 
-There are 47 clock gates, all through ``tou_clock_gate``:
+There are 47 clock gates in the RTL, all through ``tou_clock_gate``. Before
+the tree the flow copies 10 of them (the L2 write data and payload gates and
+the bank read gates) into 162 more, so the placed netlist has 209 (run record *Read gates and
+the hold misses at global route*).
+The 47 are:
 
 * one per slot on the slot fields, which are written only at allocation
 * one each on the dispatch and allocation registers
@@ -655,6 +679,22 @@ There are 47 clock gates, all through ``tou_clock_gate``:
 * one on each bank's read register
 * one each on the L2 read request and skid registers
 * the ``axi_clk`` gate
+
+The L2 write gates take ``l2_wr_req_ready`` straight into their enables,
+since a gate must open in the cycle in which the port takes the register. The
+budget of that path at SS is 1,111 − 600 − 35 = 476 ps, less the enable setup
+and the lead of the copies' clock pins over the register mean, about
+90 ps. That leaves about 360 ps for the port buffer, the gating with the
+output valid and about 300 um of wire to the copies of lane group 0, and the
+wire alone took 240 ps (run record *L2 write gates and input port buffers*).
+After the tree the worst enable was 67 ps short (run record *Read gates and
+the hold misses at global route*). Two steps fit within the existing rules. The L2 write data
+and payload groups can be placed late within the 55.6 ps port window, since
+their outputs see a 600 ps output delay and little logic, and the ready can
+run from a buffer at its pin as one buffered trunk on M7 along the band. This
+is the second path for which the frozen RTL is being changed, and that
+change's run record reports the ready to gate enable paths after the tree at
+SS and FF.
 
 The test enable of every gate is ``scan_en``, so all gates pass all edges
 during shift and work as in functional use during capture. ``scan_mode`` is
@@ -713,13 +753,19 @@ the vertical load and the overflow of a short global route fell from 1,850 to
 The band between the macro field and the north edge holds the bus registers
 under their lanes, the read queues and the read crossbars. The ``mx_`` and
 ``l2_`` handshake, tag and address pins sit at the east end of the north edge,
-over pair 3. The control units sit at the west end next to the dispatch and
-register pins, in a region about 38 um wide that holds the entry table, matrix
-and pickers at no more than about 55 % local density. This keeps the
-completion, readiness and pick loop within about 100 um. The placer is given
-no blockage there, because the detailed placer treats a partial blockage as
-full (``runs/003_placement_density.rst``), so the density is checked on the
-placed design instead.
+over pair 3. The control units are placed at the west end next to the
+dispatch and register pins. The control region west of the macro field is
+about 38 um wide, and at 55 % it holds about 2,600 um\ :sup:`2` of cells,
+less than the entry table, matrix and pickers need (about 2,800 um\ :sup:`2`
+in the first complete placement, and 280 to 600 um\ :sup:`2` more in the
+final revision). The placer is given no region or blockage for them, because
+the detailed placer treats a partial blockage as full
+(``runs/003_placement_density.rst``), so they spill from the control region
+into the west end of the north band, and the region's density check on the
+placed design passes only because they do. The completion, readiness and pick
+loop is therefore no longer held within the 100 um first planned. Its timing
+is judged at sign-off on the routed design of each revision, and it stays an
+open point until the final revision passes there.
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. The buses cross the
 macro field on M5 to M7, which the macros do not block, and M8 and M9 carry
@@ -777,7 +823,14 @@ Sizes and margins
 Outline and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The width is planned as a 36 um control region, eight 33.25 um macro columns
+The outline is fixed for both revisions: a die of 388.368 x 129.6 um and a
+core of 384.048 x 125.28 um, one 2.16 um step inside the die on every side.
+It was derived from the frozen netlist at 43 % as below, and a later netlist
+only changes the utilization. A wider control region, which the final
+revision's control units would need to stay within it at 55 %, is therefore
+not available.
+
+The width was planned as a 36 um control region, eight 33.25 um macro columns
 and four 20 um pin channels, 382 um. The channels were first planned at 14 um
 with a 60 um control region, and were widened for routing at the same
 outline (see `Floorplan and clocking`_). The core area is the cell area after scan
@@ -900,9 +953,41 @@ Latency bounds
      - 7
      - 1
 
-The spare cycle is kept for a register on the answer path between the L2 pins
-at the east end of the north edge and the west control region, about 300 um,
-if the placed design needs one.
+The built figures hold under the conditions that the interface document
+lists under *Latency*. The spare cycle is kept for a register on the answer
+path between the L2 pins at the east end of the north edge and the west
+control region, about 300 um, if the placed design needs one. With that
+register both bounds are met exactly under the same conditions, with no cycle
+left for contention.
+
+The load figure needs nothing beyond an empty pick path, which the skid rule
+gives. The store figure depends on the banks and the write path, and under
+contention the frozen RTL misses the required 7 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Contention (cycle 0 is the completing answer at the pins)
+     - First write request
+     - Design review
+   * - read responses to the bank of a younger store's row held in the store
+       pick register, at the pins in cycles 1 and 2
+     - cycle 8, one more per further response
+     - CR-2
+   * - read responses with row fields 0, 4, 8 and 12 at the pins in cycles
+       −2 to 1, holding back the store's row 0
+     - cycle 8 (7 with three of them)
+     - CR-3
+   * - three rows of a younger store lost in the write path while
+       ``l2_wr_req_ready`` was low, read again ahead of the store
+     - after cycle 12, about four cycles per lost row
+     - CR-1
+
+Keeping the store bound under mixed traffic needs an RTL change, for example
+letting an older ready store take the store pick register from a held younger
+row, whose counter has not stepped. That change is not made in the base
+revision and is an open point for the final one.
 
 Macro clock advance and hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -925,6 +1010,18 @@ slow corner these keep 1,111 − 110 − 50 − 35 − 70, about 850 ps, for ban
 arbitration, address, write multiplexers and wire. The macro-to-read-register
 path gains the same 110 ps, which covers the 10 % derate on the typical-only
 218 ps clock to output.
+
+One register-to-macro path does not fit this budget. The answer check runs
+from the tag register at the east end of the north edge to the slot state in
+the west control region and back east to the macro write enables, about
+300 um each way. With ideal clocks it was 4.9 ps short after repair (run record *Timing
+repair after placement*),
+so it needs about 1,030 ps for clock to output, logic and wire, against the
+916 ps (1,111 − 110 − 50 − 35) that the budget leaves. With the measured
+advance of 88 to 103 ps at SS, and the tag register in an input group 30 ps
+ahead, it would be about 60 to 80 ps short after the tree. It is one of the
+two paths for which the frozen RTL is being changed, and that change's run
+record gives the path after the clock tree at SS.
 
 IR drop
 ^^^^^^^
