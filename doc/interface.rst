@@ -398,19 +398,58 @@ completes *A* is at the pins. If that completion leaves an ordered load *B*
 with nothing left to wait for, ``l2_rd_req_valid`` carries *B*'s first row in
 cycle 4. For an ordered store *B*, ``l2_wr_req_valid`` carries its first row,
 with data, in cycle 6. The specification requires at most 5 and 7 cycles. The
-bounds are met when all of these hold:
+same figures apply when *B* waits on *A* through a fence. They hold when all
+of these hold:
 
-* *B* was accepted on dispatch in cycle −3 or earlier;
+* *B* was allocated in cycle −1 or earlier (see `Allocation`_), which needs
+  its dispatch transfer in cycle −3 or earlier and a free slot;
 * the request channel's ready is high in cycles 0 to 4 (load) or 0 to 6
   (store);
 * in cycle 0, every older load (for a load *B*) or store (for a store *B*)
-  has had all its requests taken by the L2 port;
-* for a store, its row 0 was taken on ``mx_st`` in cycle −2 or earlier, and no
-  read response whose tag's row field is a multiple of 4 (dropped responses
-  included) is at the pins in cycle 2, since it would take bank 0 of the line
-  buffer in the cycle that *B*'s first read needs.
+  has had all its requests taken by the L2 port.
 
-The same bounds apply when *B* waits on *A* through a fence.
+For a store *B* the line buffer banks and the write path must also be free
+when *B* needs them. Here the row of a read response is the row field of its
+tag, and dropped responses count too.
+
+* *B*'s row 0 was taken on ``mx_st`` in cycle −2 or earlier, and in at least
+  one of cycles −2 to 0 no read response whose row is a multiple of 4 is at
+  the pins, so that the row is in the line buffer by cycle 1.
+* No read response is at the pins in cycle 1 while a store younger than *B*
+  has a row that was taken on ``mx_st`` and not yet presented on
+  ``l2_wr_req``. Such a response can take the bank of that store's next drain
+  read, which then holds the one store pick stage in cycle 2.
+* No read response whose row is a multiple of 4 is at the pins in cycle 2.
+* No write request was refused (``l2_wr_req_valid`` high and
+  ``l2_wr_req_ready`` low) since the last cycle in which every row taken on
+  ``mx_st`` for a legal store had been presented on ``l2_wr_req``. After a
+  refusal, rows that wait for the port can be overwritten in the line buffer
+  and are then read again one at a time.
+
+Outside these conditions the request comes later, and for a store the
+specification's 7 cycles can be missed. Each read response that holds back
+one of the steps above costs one cycle, so read responses to the bank of a
+held younger store row in cycles 1 and 2 put *B*'s first write request in
+cycle 8, as do responses with rows 0, 4, 8 and 12 in cycles −2 to 1. Each row
+of another store that is read again ahead of *B* costs about four cycles. A
+load has no such cases. In particular a younger load's row in the read
+request path never delays *B* once ``l2_rd_req_ready`` is high.
+
+A load that forwards (see `Forwarding`_) sends no request and is outside
+these figures.
+
+Allocation
+^^^^^^^^^^
+
+An instruction is allocated to a slot two cycles after its dispatch transfer
+if a slot is free, and otherwise in the first later cycle in which one is. A
+slot is free again in the cycle in which its release report is at
+``dsp_done_valid``. Instructions are allocated in dispatch order, at most one
+per cycle, so instruction *k* is allocated in the first cycle that is at
+least two after its dispatch transfer, later than the allocation of
+instruction *k* − 1, and in which fewer than ``ENTRIES`` earlier instructions
+have no release report at ``dsp_done_valid`` in that cycle or before. The
+allocation cycle decides forwarding.
 
 Release
 ^^^^^^^
@@ -448,7 +487,7 @@ Load rows
 Each load's rows are delivered in row order, each exactly once, with
 ``mx_ld_row`` counting from 0 and ``mx_ld_last`` on the last. ``mx_ld_data``
 carries the whole line as L2 returned it, including bytes outside the load's
-byte range. A row becomes deliverable once it and every earlier row of the same
+byte range. A forwarded row is the exception (see `Forwarding`_). A row becomes deliverable once it and every earlier row of the same
 load are in the buffer. Rows of different loads are offered oldest load first,
 as far as the line buffer banks allow, so rows of different loads can
 interleave and one load that waits never holds back another. Beyond the
@@ -465,6 +504,50 @@ The matrix unit and the core must keep these rules, or the unit can deadlock:
 * ``mx_ld_ready`` never waits for the delivery of another load or for the
   unit to take store rows. A load is dispatched only when the matrix unit can
   accept its destination being overwritten.
+
+
+Forwarding
+----------
+
+Store-to-load forwarding exists only in the final revision (``ID`` revision
+1). There a legal load *L* forwards when ``CTRL.FWD_ENABLE`` applies to it
+(see `Registers`_) and, in its allocation cycle *a*:
+
+* the youngest older legal store *S* whose line span overlaps *L*'s, in the
+  sense of the ordering rule, has *L*'s ``dsp_base``, ``dsp_stride``,
+  ``dsp_rows`` and ``dsp_bytes``, and the stride is not 0;
+* the answer that completes *S* was at the pins in cycle *a* − 1 or later, or
+  has not come yet;
+* *L* is not ordered after *S* by a fence (see `Ordering`_).
+
+Otherwise *L* is an ordinary load. A store with stride 0 is never forwarded
+from, and a younger store that overlaps *L* without matching it exactly
+blocks forwarding from an older one. For example, after a 16-row store *S*
+and a 4-row store to *S*'s first lines, a 16-row load matching *S* reads L2
+once both have completed.
+
+A forwarding load sends no L2 request. It gets its rows from *S*: each
+forwarded row is *S*'s row as the matrix unit sent it on ``mx_st``, all 64
+bytes, including bytes outside the byte range, and it is delivered on
+``mx_ld`` under the same rules as any load row. A forwarded row becomes
+deliverable once *S*'s last row has been taken on ``mx_st`` and everything
+else that *L* is ordered after has completed. For the ordering rule, *L*
+completes when its last row has been read from the line buffer, which lies
+after *S*'s last row was taken on ``mx_st`` and before *L*'s last row is
+first offered on ``mx_ld``. A request ordered after *L* alone may therefore
+be presented anywhere in that interval. A store that overlaps *L* also
+overlaps *S*, so it still waits for *S*'s acknowledgments.
+
+Any number of loads can forward from one store, and each gets all of *S*'s
+rows. *S*'s release report comes after the cycle in which the last row of
+every load that forwards from it was taken on ``mx_ld``, even when *S* has
+completed long before. Release stays in dispatch order, so the instructions
+behind *S* wait too.
+
+A core reset drops a forwarding load like any other load: no rows are
+delivered for it after the reset, and no slot stays held. A register reset
+clears ``FWD_ENABLE`` as a write of 0 at the edge at which the reset is
+asserted would, and loads already allocated keep their decision.
 
 
 L2 port
@@ -535,8 +618,9 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
      - ``CTRL``
      - RW
      - 0x0000_0001
-     - 0 ``ACCEPT``: dispatch is accepted while set, 1 ``FWD_ENABLE``: reads as
-       0 and ignores writes in the base revision
+     - 0 ``ACCEPT``: dispatch is accepted while set, 1 ``FWD_ENABLE``: loads
+       may forward while set (reset 0). It reads as 0 and ignores writes in
+       the base revision
    * - 0x008
      - ``QUIET``
      - RW
@@ -589,11 +673,22 @@ no byte enabled changes nothing. The events are counted in the cycle in which
 their release report is at ``dsp_done_valid``, and a dropped L2 answer two
 cycles after it is at the pins.
 
+An event whose counting cycle falls while the register reset is asserted is
+not counted either. For the counters the register reset lasts from the
+``clk`` cycle that begins at the ``axi_clk`` edge at which it is asserted to
+the ``clk`` cycle that ends at the edge at which it is released. For example,
+with the release at ``clk`` edge *n*, a dropped answer at the pins in the
+cycle that ends at edge *n* − 2 is lost, and one in the cycle after it is
+counted.
+
 A read returns ``STATUS`` as it was in the ``clk`` cycle that ends at the
 read's transfer edge, and a counter as it was before that edge, so an event in
 that cycle shows only in a later read. A write to ``CTRL.ACCEPT`` is seen at
 ``dsp_ready`` at most 4 ``clk`` cycles after the write's transfer edge, and an
-instruction already accepted is never taken back.
+instruction already accepted is never taken back. A write to
+``CTRL.FWD_ENABLE`` that transfers at ``clk`` edge *w* applies to every load
+whose allocation cycle begins at edge *w* + 1 or later, and a load allocated
+in a cycle that begins at edge *w* or earlier keeps the old value.
 
 One read and one write can be open at once. The slave sees a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high at an ``axi_clk`` edge and
