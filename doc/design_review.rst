@@ -1,14 +1,21 @@
 Balmhorn-TOU design review
 ==========================
 
-This table keeps the findings of the two reviews of the plan, one row per
+These tables keep the findings of the three reviews of the plan, one row per
 failing case. The IDs OP (ordinary operation), LE (limits, errors and mode
-changes) and BU (budgets) come from the first review, and SR from the second.
+changes) and BU (budgets) come from the first review, SR from the second, and
+FR and CR from the third.
 
 The last column names what covers each finding. Testbench runs are named as
 the bench's plusargs name them, and their results are in the verification
 document. Model runs are those of ``make model``, and run records are in
-``runs/``. A finding that nothing covers yet says so.
+``runs/``. A finding that nothing covers yet says so, with the test that is
+planned for it. The cases of ``test=forwarding`` belong to the final
+revision's bench and are listed in the verification document.
+
+
+First and second reviews
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +53,8 @@ document. Model runs are those of ``make model``, and run records are in
      - serious
      - A forwarding load stays out of the load picker and completes when its
        last row has been read from the store's slot.
-     - Not covered. Forwarding is not built in this revision.
+     - The model run ``forwarding``. Not covered yet by the bench: case
+       ``forwarding shapes`` of ``test=forwarding``.
    * - OP-4
      - Eight macro columns and four channels left 19 to 39 um of a 345 um
        core for about 5,400 scan flops plus comparators and pickers, 60 to
@@ -117,8 +125,8 @@ document. Model runs are those of ``make model``, and run records are in
      - A span that carries past the last line is illegal. A stride-0 load does
        not forward.
      - ``test=tiles`` (accesses at the top of the address space, legal and
-       illegal). The stride-0 part is not covered, since forwarding is not
-       built.
+       illegal). The stride-0 part is not covered yet: case ``forwarding
+       shapes`` of ``test=forwarding``.
    * - BU-1
      - About 12,700 flops (4,630 um\ :sup:`2`) and 35,000 other cells made
        about 7,100 um\ :sup:`2`, 48 % of the free area of the 345 x 115 um
@@ -162,7 +170,9 @@ document. Model runs are those of ``make model``, and run records are in
      - serious
      - A load does not forward from a store that a live older fence covering
        it has in its row. It keeps the normal bit and reads L2.
-     - Not covered. Forwarding is not built in this revision.
+     - The model run ``forwarding-past-fence`` (error without the rule). Not
+       covered yet by the bench: case ``forwarding fence`` of
+       ``test=forwarding``.
    * - SR-2
      - One generation bit did not reject pre-reset L2 answers after a core
        reset. After the reset 24 fences pass through and a load takes slot 0
@@ -201,8 +211,9 @@ document. Model runs are those of ``make model``, and run records are in
        while it was released in the same cycle and reallocated.
      - serious
      - A load forwards only from a store whose completion is not yet
-       registered in its compare cycle.
-     - Not covered. Forwarding is not built in this revision.
+       registered in its allocation cycle (made precise by FR-5).
+     - The model run ``forwarding-decided-early``. Not covered yet by the
+       bench: case ``forwarding release race`` of ``test=forwarding``.
    * - SR-6
      - A multi-row store with stride 0 had no stated result, since the L2
        port may apply its rows in any order.
@@ -212,38 +223,193 @@ document. Model runs are those of ``make model``, and run records are in
      - ``test=tiles`` (16-row stride-0 stores in four rounds with random
        acknowledgment order, and a partial one)
 
-Each counterexample of the protocol models is also a case of
-``test=models``.
 
+Third review: forwarding and the base revision changes
+------------------------------------------------------
 
-Changes not yet reviewed
-------------------------
+The third review covered the final revision's store-to-load forwarding (FR)
+and the ten changes that the RTL work made to the base revision after the
+second review (CR): store row writes ahead of delivery reads, the read queues
+with their re-reads, the early bank claim of read responses, the split span
+compare, the skid register and the pick registers that carry the row, the
+stepped-line register and its second bypass, the ungated read response
+register, the later count of dropped answers, the 20 um pin channels, and the
+copied write and read gates with input buffers moved to their pins. The base
+revision's RTL stays frozen apart from two timing changes, so a CR fix states
+what the design does and what the plan and the interface now promise.
 
-The RTL work changed the design after the second review, and these changes
-have not been through a review of their own yet. The plan describes each of
-them.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
 
-* Store row writes come before load delivery reads in the bank priority.
-* Rows read for the L2 write channel and the matrix unit wait in their bank's
-  read register behind a three-entry queue per output, and a row that a later
-  read of its bank overwrote is read again.
-* A read response claims its bank from the pins, a cycle before its answer
-  check, and only the macro write enable waits for the check.
-* The span compare is split over the span and allocation cycles.
-* The L2 read request has a skid register, and the pick registers carry the
-  row.
-* The next-row line is stepped into a register and reaches its slot a cycle
-  later, with a second bypass for a slot picked again two cycles after
-  (run 009).
-* The L2 read response register has no clock gate and takes the data pins in
-  every cycle.
-* A dropped L2 answer is counted in ``STALE_COUNT`` two cycles after it is at
-  the pins, not one.
-* The pin channels are 20 um wide instead of 14 um, and the control region
-  shrinks from about 60 to about 38 um at the same outline
-  (``runs/019_pin_channel_width.rst``).
-* Each L2 write data and address gate and each bank read gate is copied so
-  that no copy clocks more than 16 registers, and input port buffers more
-  than 10 um from their pins are moved to the pins before timing repair
-  after the clock tree (``runs/020_write_gates_and_port_buffers.rst`` and
-  ``runs/022_read_gates_and_corner_sessions.rst``).
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FR-1
+     - Store S complete at the head of a full table, load L forwarding from
+       it with ``mx_ld_ready`` low. L's last rows waited in the load queue and
+       were overwritten in their banks' read registers. The hold ended at L's
+       last read, so S was released, its slot went to the next store, and the
+       re-read delivered that store's rows.
+     - serious
+     - S's slot is held until every load that forwards from it has had its
+       last row taken on ``mx_ld``. L still completes at its last read.
+     - The model run ``forwarding-hold-at-read``. Not covered yet by the
+       bench: case ``forwarding lost row`` of ``test=forwarding``.
+   * - FR-2
+     - Loads L1 and L2 both forwarded from S. A hold kept per store and ended
+       by L1 let S go while L2 still read its slot.
+     - serious
+     - The hold is formed in every cycle from the live loads that name S as
+       their source and have rows left to take.
+     - The model run ``forwarding-hold-first-load``. Not covered yet: case
+       ``forwarding two loads``.
+   * - FR-3
+     - L was allocated after S's last row was written, which is the usual
+       case, or in that cycle. Its bit against S waited for the event of S's
+       rows coming in, which never came, so L, S and the table stopped.
+     - serious
+     - L sets no bit against S. It waits for S's rows-in flag, a level set in
+       the cycle after S's last row is written and cleared at release.
+     - The model run ``forwarding-rows-in-event`` (deadlock without the
+       rule). Not covered yet: case ``forwarding rows in``.
+   * - FR-4
+     - Only L2 responses answered a row, so a forwarding load's rows were
+       never deliverable.
+     - serious
+     - Its rows count as answered once its masked row is empty and S's
+       rows-in flag is set. Row r is read from bank r mod 4 at index
+       4 x source + r div 4.
+     - The model run ``forwarding``. Not covered yet: case ``forwarding
+       paced rows``.
+   * - FR-5
+     - With the span compare split over cycles 1 and 2, SR-5 read in cycle 1
+       let L forward from S whose completion showed in cycle 2, the cycle of
+       S's release, and S's slot was reused.
+     - minor, wrong data under one reading
+     - The whole decision is taken in the allocation cycle with the set
+       rule's mask. The source is written with the matrix row, and release
+       sees it from the next cycle.
+     - The model run ``forwarding-decided-early``. Not covered yet: case
+       ``forwarding release race``.
+   * - FR-6
+     - The interface gave no outcome for a forwarded row's bytes outside the
+       byte range, no exception for its missing L2 request, and no cycle from
+       which a write of ``FWD_ENABLE`` applies.
+     - minor
+     - The interface has a forwarding section (all 64 bytes of the store row,
+       no request, outside the latency figures), defines the allocation cycle,
+       and applies a write to loads allocated from the cycle after its
+       transfer edge.
+     - Not covered yet: case ``forwarding bytes and enable``.
+   * - FR-7
+     - A hold formed from slot fields without the live bit would keep S's slot
+       after a core reset. The reset table did not list the forwarding state.
+     - minor
+     - The hold is formed only from live loads, and the reset table lists the
+       rows-in flags and ``FWD_ENABLE``. A register reset clears only the
+       enable, and loads already allocated keep their decision.
+     - Not covered yet: case ``forwarding resets``.
+   * - CR-1
+     - Store B waited for A. Three rows of a younger store were lost in the
+       write path while ``l2_wr_req_ready`` was low in cycles −20 to −1, and
+       their re-reads put B's first write request after cycle 12, with every
+       interface condition met.
+     - serious
+     - Not kept in the frozen RTL. The interface's store conditions now
+       exclude a refused write request since the write path was last empty,
+       and say that each re-read ahead of B costs about four cycles. They also
+       need B allocated by cycle −1, which a full table can delay.
+     - Not covered yet: ``test=review_cr1``.
+   * - CR-2
+     - A younger store's drain read was held in the store pick register by
+       read responses to its bank at the pins in cycles 1 and 2. B waited
+       behind it and reached the pins in cycle 8.
+     - serious
+     - Not kept in the frozen RTL. The interface excludes a read response in
+       cycle 1 while a younger store has rows not yet requested, and counts a
+       cycle for each response that holds the pick register. Letting an older
+       ready store take the pick register from a held younger row is left
+       open for the final revision.
+     - Not covered yet: ``test=review_cr2``.
+   * - CR-3
+     - B's row 0 was taken in cycle −2, and read responses for rows 0, 4, 8
+       and 12 at the pins in cycles −2 to 1 held its write to cycle 3. B
+       reached the pins in cycle 8, and in cycle 7 with three responses.
+     - serious
+     - The interface now needs row 0 in the line buffer by cycle 1, that is
+       one of cycles −2 to 0 without a read response for bank 0.
+     - Not covered yet: ``test=review_cr3`` (cycle 8, and cycle 6 without the
+       response of cycle 0).
+   * - CR-4
+     - A younger load's row filled the skid register in cycle −3, and a
+       stream was taken to keep it full, putting B's read request in cycle 5.
+     - none
+     - Not a fault. The load pick register holds while the skid register is
+       full, so the skid register empties in the first cycle with the ready
+       high, and B is still at the pins in cycle 4. The plan now says so.
+     - Not covered yet: a case of ``test=latency`` with the ready low in each
+       of cycles −3 to −1.
+   * - CR-5
+     - Row 4 of slot A was held in the load pick register for a cycle. Keyed
+       to the pick cycle, the bypass sent row 5 with row 4's line.
+     - serious (wording)
+     - The plan keys formation, the step and the write-back to the cycle in
+       which a row leaves the pick register, which is what the RTL does.
+     - Not covered yet: ``test=review_cr5``.
+   * - CR-6
+     - A write queue entry whose bank was read twice while it waited showed
+       its own parity again when compared only at the head, and would send a
+       load row as store data.
+     - minor
+     - Each entry compares in every cycle from the second after its read, and
+       the lost mark stays until the re-read, as the RTL does. The plan says
+       so.
+     - ``test=tiles`` covers one lost entry. A bank read twice is not covered
+       yet: ``test=review_cr1``, whose ready-low stretch reads every bank
+       several times.
+   * - CR-7
+     - The answer check from the tag register to the macro write enables
+       needs about 1,030 ps against the 916 ps of the register-to-macro
+       budget, about 60 to 80 ps short after the tree.
+     - minor
+     - The plan gives the path's budget and figure. The path is one of the two
+       timing changes made to the frozen RTL.
+     - Not covered yet: the path's timing at SS after the tree, in that
+       change's run record.
+   * - CR-8
+     - The 37.8 um control region holds about 2,600 um\ :sup:`2` at 55 %,
+       less than the control units' 2,800 um\ :sup:`2`, to which the final
+       revision adds 280 to 600 um\ :sup:`2`. The units spread into the band,
+       and the 100 um bound on their loop was not shown.
+     - serious
+     - The outline is fixed for both revisions (die 388.368 x 129.6 um, core
+       384.048 x 125.28 um) and cannot be widened. The control units spill
+       into the west end of the bus band, the plan drops the 100 um bound,
+       and the loop's timing is judged at sign-off. This stays open.
+     - Not covered yet: sign-off setup at SS of the completion to pick paths
+       on each revision's routed design.
+   * - CR-9
+     - The L2 write gate enables missed setup by 67 ps after the tree, with no
+       budget showing closure, and the plan gave 47 clock gates where the
+       placed netlist has 209.
+     - serious
+     - The plan gives the budget (about 360 ps for the port buffer, gating
+       and 300 um of wire) and two steps within the existing rules, and the
+       gate count in the RTL and after copying. The path is the second timing
+       change made to the frozen RTL.
+     - Not covered yet: the ready to gate enable paths at SS and FF after the
+       tree, in that change's run record.
+   * - CR-10
+     - A dropped answer counted around the release of a register reset alone
+       had no stated outcome.
+     - minor
+     - The interface states that an event counted in a cycle of the register
+       reset is lost, and which cycles those are at each edge.
+     - Not covered yet: a case of ``test=resets`` with dropped answers in each
+       of the four cycles around the release.
+
+Each counterexample of the protocol models is also a case of ``test=models``,
+or, for the forwarding model, of ``test=forwarding``.
