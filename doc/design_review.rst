@@ -329,7 +329,7 @@ what the design does and what the plan and the interface now promise.
        behind it and reached the pins in cycle 8.
      - serious
      - Not kept in the frozen RTL. The interface excludes a read response in
-       cycle 1 while a younger store has rows not yet requested, and counts a
+       cycle 1 while a younger store has rows not yet presented, and counts a
        cycle for each response that holds the pick register. Letting an older
        ready store take the pick register from a held younger row is left
        open for the final revision.

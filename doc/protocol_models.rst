@@ -2,13 +2,16 @@ Protocol models
 ===============
 
 Ordering is the main job of Balmhorn-TOU, so we check its ordering protocol
-with two small Murphi models before the control RTL is trusted. The message
+with small Murphi models before the control RTL is trusted. The message
 model (``model/tou_messages.m``) takes one step per transfer at a port and
 treats each table slot as a state machine. The pipeline model
 (``model/tou_pipeline.m``) takes one step per core clock cycle and holds the
 tables of the plan: entry table, dependency matrix, completion registers,
-pickers, row counters, line buffer rows and the delivery register. Both are
-checked exhaustively by rumur at the smallest sizes at which requests collide.
+pickers, row counters, line buffer rows and the delivery register. The
+forwarding model (``model/tou_forwarding.m``) is a cut-down pipeline model
+with the final revision's store-to-load forwarding, written before its RTL.
+All three are checked exhaustively by rumur at the smallest sizes at which
+requests collide.
 
 Every check in the models is one of four kinds. The last column names the run
 that shows the check failing on a broken rule.
@@ -22,12 +25,16 @@ that shows the check failing on a broken rule.
    * - Ownership
      - A slot is never allocated while live. A store row goes to the store
        that the matrix unit sends it for. An L2 answer is taken only for a
-       row that its slot is waiting for, and every such answer is taken.
-     - ``messages-mx-keeps-rows``
+       row that its slot is waiting for, and every such answer is taken. A
+       forwarded store is not released while a load still has rows to take
+       from its slot.
+     - ``messages-mx-keeps-rows``, ``forwarding-decided-early``
    * - Data
      - Each delivered load row holds the value that the ordering rule allows,
-       an illegal load delivers zeros, and a store drains its own rows.
-     - none
+       an illegal load delivers zeros, and a store drains its own rows. A
+       forwarding load's rows are read from its own store while that store
+       holds the slot.
+     - ``forwarding-hold-first-load``, ``forwarding-hold-at-read``
    * - Order
      - No L2 request is presented while an older access that shares a line
        with it (other than two loads), or a predecessor of a covering fence,
@@ -36,16 +43,17 @@ that shows the check failing on a broken rule.
        exactly what the interface's ordering rule requires.
      - ``messages-side-by-side-any-base``, ``messages-quiet-short``,
        ``messages-fence-literal``, ``pipeline-copy-unmasked``,
-       ``pipeline-set-unmasked``
+       ``pipeline-set-unmasked``, ``forwarding-past-fence``
    * - Deadlock
      - No state is reached in which an instruction is live and no port can
        make a transfer.
-     - ``messages-store-waits-younger``
+     - ``messages-store-waits-younger``, ``forwarding-rows-in-event``
 
-The data check has not been seen failing, because each broken rule in the variants
-trips an order check first, at the request, before a wrong value reaches
-``mx_ld``. The asserts on unexpected answers in the pipeline model have not
-been seen failing either.
+In the message and pipeline models each broken rule trips an order check at
+the request before a wrong value reaches ``mx_ld``, so there the data check
+has not been seen failing. A forwarding load has no request, and the two hold
+variants of the forwarding model are stopped by the data check. The asserts
+on unexpected answers have not been seen failing.
 
 
 Running the models
@@ -62,7 +70,8 @@ error all fail the target. rumur is the Debian package of that name
 (2025.02.02).
 
 The figures below are from one run of ``make -C model`` on the 15-core
-machine, with 4 threads for each run.
+machine, with 4 threads for each run. The forwarding rows are from a later
+run of the six forwarding targets alone, with ``THREADS=3``.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +100,11 @@ machine, with 4 threads for each run.
      - as ``pipeline``, illegal instructions instead of fences
      - 6,630,216
      - 203 s
+     - no error
+   * - ``forwarding``
+     - 3 slots, 2 rows, 2 lines, three fence scopes, forwarding
+     - 2,429,953
+     - 125 s
      - no error
    * - ``messages-quiet-short``
      - 3 slots, quiet window ends early
@@ -127,8 +141,37 @@ machine, with 4 threads for each run.
      - 8,495
      - 0 s
      - error, as expected
+   * - ``forwarding-hold-first-load``
+     - 3 slots, hold kept per store and ended by the first load's last take,
+       hold check off
+     - 373,590
+     - 15 s
+     - error, as expected
+   * - ``forwarding-hold-at-read``
+     - 3 slots, hold ended at the load's last read, hold check off
+     - 67,628
+     - 2 s
+     - error, as expected
+   * - ``forwarding-rows-in-event``
+     - 3 slots, source wait cleared by the event of the store's last row
+     - 63,068
+     - 3 s
+     - deadlock, as expected
+   * - ``forwarding-decided-early``
+     - 3 slots, decision without the completion registered at the edge
+       before
+     - 44,993
+     - 1 s
+     - error, as expected
+   * - ``forwarding-past-fence``
+     - 3 slots, forwarding past a covering fence that has the store
+     - 7,538
+     - 1 s
+     - error, as expected
 
-The whole target took 12.5 minutes, compilation included. The variants stop
+The whole target took 12.5 minutes, compilation included, before the
+forwarding model was added. The six forwarding targets took 5.7 minutes with
+3 threads, most of it generating and compiling the verifiers. The variants stop
 at their first error, so their counts and traces change with thread timing.
 The counterexamples below are built from their traces.
 
@@ -517,15 +560,105 @@ testbench case moves the fence, and in a second run a load of line 0x000,
 from cycle −3 to cycle 3.
 
 
-Final revision
---------------
+Forwarding model
+----------------
 
-Store-to-load forwarding is not modelled. Two cases need a model run before
-its RTL is written. In the first, a load forwards from a store that a fence
-between them also orders it after. The plan clears the load's matrix bit for
-the store when the store's rows are in the buffer, and the bit that the fence
-row copy sets is the same flop, so the load would pass the fence. In the
-second, the load picks as its source a store whose release is registered in
-the cycle of the load's allocation, so the slot can be allocated again while
-the load still reads from it. Both turn on whether a completed store still
-counts as the youngest older store, which the plan does not say.
+The forwarding model follows the pipeline model, one rule firing per core
+cycle with the same edge order, and adds the final revision's forwarding as
+the plan states it (Balmhorn-TOU design plan, *Final revision: store-to-load
+forwarding*). At allocation a load takes the youngest live older store that
+overlaps it. It forwards when that store has its base, stride and row count,
+the stride is not 0, the store's completion is not registered (mask
+included), and no covering fence has the store in its row. A forwarding load
+sets no bit against its source, waits for the source's rows-in flag, reads its
+rows from the source's slot, completes at its last read, and holds the source
+until its last row is taken on ``mx_ld``.
+
+Three slots is the smallest table in which a forwarding load, its store, a
+fence and a new occupant of the store's slot meet, and in which two loads
+forward from one store. The run reaches both. Loads and stores have three
+shapes: two rows at lines 0 and 1, one row at line 0, and two rows at line 0
+with stride 0, so that exact matches, partial overlaps and stride 0 all
+occur. Fences take three scopes: older stores with younger loads (the SR-1
+case), older and younger loads (a covering fence without the store), and
+older and younger stores.
+
+Between the line buffer and ``mx_ld`` the model keeps one read row and the
+output register. While the read row waits behind a full output register, a
+rule parameter may overwrite it, as a later read of its bank would, and it is
+then read again from its slot once the output register is empty.
+
+The checks added to those of the pipeline model are:
+
+* every forwarded row is read while its source still holds the slot, and
+  carries the value of the store row;
+* a forwarding load's first read passes no access that it is ordered after,
+  other than its source;
+* no slot is released or allocated while a live load still has rows to take
+  from it;
+* the matrix row of a forwarding load equals the ordering rule except for the
+  source's bit, which is clear.
+
+Writing the model settled these points, which the plan now states:
+
+#. **Completed stores count in the search for the youngest overlap.** This
+   gives the same result as leaving them out, because a younger store that
+   overlaps the load overlaps the match too and waits for it.
+#. **The source's rows are waited for on a level.** A bit cleared by the
+   event of the last row's write is never cleared when the rows came first,
+   which is the usual case (``forwarding-rows-in-event``).
+#. **The decision uses the set rule's completion mask** in the allocation
+   cycle. Without the completion registered at the edge before, the source
+   can be released in the allocation cycle itself (``forwarding-decided-early``).
+#. **The hold is formed from the loads and lasts to the take.** A hold per
+   store ends with the first load, and one that ends at the last read lets a
+   lost row be read again from the next occupant
+   (``forwarding-hold-first-load``, ``forwarding-hold-at-read``).
+#. **The source's matrix bit is cleared whatever set it.** A covering fence's
+   row can carry it as well, which is why SR-1 must stop forwarding there
+   (``forwarding-past-fence``).
+
+Left out of the forwarding model:
+
+* illegal instructions, the register port, ``FWD_ENABLE`` (always on) and
+  core resets, so FR-6 and FR-7 rest on the bench cases alone;
+* byte ranges, since bytes per row is matched like the row count;
+* the intake stages, pick registers and skid register, bank arbitration and
+  the three-entry queues, which the free overwrite of the waiting row stands
+  in for;
+* more than one live fence, four slots, and so a fence together with two
+  forwarding loads in one state.
+
+Forwarding counterexamples
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each trace is given in the terms of the bench. S is a store of two rows at
+line 0x000 with a stride of 64 bytes unless stated, and a load "matching S"
+has S's fields. The verification document lists the bench case for each.
+
+7. **Hold ended by the first load** (``forwarding-hold-first-load``). A fence,
+   S, and loads L1 and L2 both matching S, which fill the table once the
+   fence is released. S's rows and acknowledgments come, and L1's two rows
+   are taken on ``mx_ld``. With the hold gone, S is released while L2's row
+   waits behind a full load row register and is overwritten, a fence takes
+   S's slot, and L2's re-read finds no row of S. Bench case ``forwarding two
+   loads``.
+8. **Hold ended at the last read** (``forwarding-hold-at-read``). S, a fence
+   with scope 0b0101, and L matching S. L reads both rows, its row 1 waits
+   with ``mx_ld_ready`` low and is overwritten, S's acknowledgments release
+   it, and the next load takes its slot before the re-read. Bench case
+   ``forwarding lost row``.
+9. **Source wait cleared by an event** (``forwarding-rows-in-event``). A
+   one-row store S whose row is taken in the cycle after its dispatch, a
+   fence with scope 0b0101, and a one-row load matching S a cycle later. The
+   load's wait is set after the event has passed, so the load, S and the
+   fence wait for ever. Bench case ``forwarding rows in``.
+10. **Decision without the mask** (``forwarding-decided-early``). A one-row
+    store S with its acknowledgment at the pins in cycle 0, and a one-row load
+    matching S allocated in cycle 2, the cycle of S's release. The load
+    forwards, and S's slot is free in cycle 3 while the load still reads from
+    it. With the mask the load reads L2. Bench case ``forwarding release
+    race``.
+11. **Forwarding past a fence** (``forwarding-past-fence``). S, a fence with
+    scope 0b0110, and a load matching S. The load reads S's rows before S's
+    acknowledgments, passing the fence. Bench case ``forwarding fence``.

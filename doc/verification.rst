@@ -234,19 +234,69 @@ of the twelve allowed runs are used.
      - throughput, power
 
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
-review of the plan. The final revision's store-to-load forwarding is not built
-in this revision, so these cases are planned for the final revision's bench
-and have no run yet:
+review of the plan.
 
-* OP-3: store, then an exact-match load that forwards, then a younger store to
-  the same tile, all released in order.
-* SR-1: forwarding on; store S to tile X, fence F (older stores, younger
-  loads), load L matching S exactly. L must not forward: it waits for S's
-  last write acknowledgment and then reads L2.
-* SR-5: store S completed and at the head of a full table; its release and the
-  compare cycle of a matching load L fall in the same cycle, and a new store
-  takes S's slot in the next. L must return S's data, read from L2.
+The final revision's store-to-load forwarding is not built in this revision.
+Its bench gets one more run, ``test=forwarding``, with forwarding enabled and
+these cases. Cases marked with a model run replay that run's counterexample.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - What the bench does and checks
+     - Covers
+   * - ``forwarding shapes``
+     - A store, then loads that match it exactly and loads that differ in
+       row count, bytes per row, stride or base, a stride-0 pair, and a
+       younger overlapping store between a match and its load. Only exact
+       matches forward (no L2 read), the rest read L2 after the stores
+       complete, and all are released in order.
+     - OP-3, LE-5, FR-6
+   * - ``forwarding fence``
+     - Store S, fence with scope 0b0110, load L matching S. L must not
+       forward: no read before S's last acknowledgment, then a read of L2.
+       The same with scope 0b0101, where L forwards.
+     - SR-1, ``forwarding-past-fence``
+   * - ``forwarding release race``
+     - S complete at the head of a full table, L's dispatch swept from 4
+       cycles before to 1 after S's last acknowledgment, and a store waiting
+       at dispatch for S's slot. L forwards only when S's answer was at the
+       pins in L's allocation cycle − 1 or later, and always gets S's data.
+     - SR-5, FR-5, ``forwarding-decided-early``
+   * - ``forwarding lost row``
+     - S complete at the head of a full table and L forwarding from it, with
+       ``mx_ld_ready`` low while another load's rows are read from the same
+       banks, and a store waiting at dispatch. L's rows must be S's, and S's
+       release report must follow L's last row taken.
+     - FR-1, ``forwarding-hold-at-read``
+   * - ``forwarding two loads``
+     - S, L1 and L2 both matching, in a full table, with S's last
+       acknowledgment before L1's last row and a store waiting at dispatch.
+       Both loads get S's rows, and S is released after L2's last row.
+     - FR-2, ``forwarding-hold-first-load``
+   * - ``forwarding rows in``
+     - A one-row and a 16-row store, with the matching load dispatched at
+       every offset from 4 cycles before to 50 after the store's last
+       ``mx_st`` row. Every load is delivered and released within 600 cycles.
+     - FR-3, ``forwarding-rows-in-event``
+   * - ``forwarding paced rows``
+     - A 16-row store whose rows come one every 4 cycles, with the matching
+       load dispatched before its first row. No forwarded row is offered
+       before the store's last row is taken, and the data are the store's.
+     - FR-4
+   * - ``forwarding bytes and enable``
+     - Partial byte ranges, where a forwarded row must carry the store's
+       bytes outside the range, and ``FWD_ENABLE`` written at every
+       ``axi_clk`` edge from 4 cycles before to 4 after a load's dispatch.
+     - FR-6
+   * - ``forwarding resets``
+     - A core reset with a forwarding load in flight, then a refill that
+       reuses the source slot for a store, which must be released. A register
+       reset in mid-traffic with ``FWD_ENABLE`` set: later loads read L2, and
+       loads already allocated still forward.
+     - FR-7
 
 Protocol-model cases
 --------------------
