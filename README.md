@@ -62,7 +62,7 @@ models (Debian package `rumur`).
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix and utilization checks, and each on its bad input |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
-| `make model` | the two Murphi models (outside CI, about 13 minutes) |
+| `make model` | the three Murphi models (outside CI, about 18 minutes) |
 
 Build output goes to `build/`, which may be a link to a cache folder. The
 block is flat, so there is no flat-timing script for a hierarchy.
