@@ -823,8 +823,8 @@ Sizes and margins
 Outline and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The outline is fixed for both revisions: a die of 388.368 x 129.6 um and a
-core of 384.048 x 125.28 um, one 2.16 um step inside the die on every side.
+The outline is fixed for both revisions, with a die of 388.368 x 129.6 um
+and a core of 384.048 x 125.28 um one 2.16 um step inside it on every side.
 It was derived from the frozen netlist at 43 % as below, and a later netlist
 only changes the utilization. A wider control region, which the final
 revision's control units would need to stay within it at 55 %, is therefore
