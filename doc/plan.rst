@@ -751,6 +751,20 @@ just over the macro edges beside the channels. At 20 um the channels took
 the vertical load and the overflow of a short global route fell from 1,850 to
 410 tracks (``runs/019_pin_channel_width.rst``).
 
+Each channel holds only the logic of its own two bank columns: the write
+multiplexers that drive the macros' data inputs, the depth selects and read
+registers behind their data outputs, and the logic that connects to these
+and to nothing in another channel (``flow/scripts/channel_groups.tcl``). The
+banks of one half share their data bits, and left to itself the placer put
+a bank's multiplexers in the other channel of its half whenever that
+shortened a shared input. In run 024, 396 of the 2,048 bank write data nets
+ran from one channel to the other over the macros, on M6, the only free
+horizontal layer there. The channels are therefore regions during global
+placement, about 25 % full, and the logic that feeds two channels stays in
+the band above them, where the bits spread sideways on M2, M4 and M6 before
+they descend. The regions are released before detailed placement, so that
+the tree's and the repair's buffers can still use the channels.
+
 The band between the macro field and the north edge holds the bus registers
 under their lanes, the read queues and the read crossbars. The ``mx_`` and
 ``l2_`` handshake, tag and address pins sit at the east end of the north edge,
@@ -779,37 +793,52 @@ strap positions. The M8 and M9 straps are sized for the power density estimated
 under `IR drop`_ rather than left at the stock pitch.
 
 The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
-``flow/scripts/post_cts.tcl``). The macros' clock pins are taken off
-``clk``, the tree builder builds one tree from the west pin, and then:
+``flow/scripts/post_cts.tcl``). Its top is a trunk of our own
+(``cts_trunk.tcl``), laid out before the tree builder runs:
 
+* a root buffer at the west ``clk`` pin and two repeaters carry the clock
+  to the middle of the bus band, at y = 111.24 um;
+* from there a balanced binary trunk of BUFx24 buffers on that line splits
+  into two, four and eight branches, so that its eight ends stand at the
+  centres of eight 48 um slices of the core, each about 240 + 96 + 48 + 24
+  um of wire from the pin;
+* each end drives two taps, one for the slice's registers and one for its
+  clock gates, and every sink of ``clk`` moves to its slice's tap;
+* the trunk nets get twice the width and spacing on M4 to M7, and the tree
+  builder builds only below the taps and below each gate (``-clk_nets``).
+
+The trunk stays in the band, where the router has horizontal room, so its
+routes follow their placement and its delay does not depend on how the
+field's congestion is negotiated. Below the taps, the tree builder's
+subtrees are local to a slice. Then:
+
+* the register taps are delayed by delay buffers at their inputs until
+  their registers' mean arrival at SS reaches the 90th percentile of the
+  gated groups' means, since a gated register is one gate and one subtree
+  further from the trunk (``cts_tap_balance.tcl``);
 * a register more than 40 um from its leaf buffer moves to the nearest
-  other leaf buffer of the register tree (``cts_leaf_outliers.tcl``);
+  other leaf buffer below the taps (``cts_leaf_outliers.tcl``);
 * the registers are taken in groups, those under each clock gate and those
-  under each leaf buffer of the ungated tree, and each group's mean arrival
+  under each leaf buffer below a register tap, and each group's mean arrival
   at SS is brought within 15 ps of the 90th percentile of the group means,
-  by delay buffers at the group's entry (the gate's clock pin, or the leaf
-  buffer's input) or by dropping the tree builder's delay buffers where
-  they feed only that entry (``cts_gate_trim.tcl``). Sign-off holds every
-  register on a port path within 5 % of the period of the mean, and the
-  registers under one gate already lie close together, so the groups'
-  means are what is balanced. A group whose registers mostly capture
-  straight from input pins is placed 30 ps ahead of the others: an input's
-  hold budget starts at the register mean, so this saves hold buffers, and
-  the group stays inside the 55.6 ps window;
-* the ``axi_clk`` gate is moved up its delay chain to the register mean
-  (``cts_axi_branch.tcl``);
+  by delay buffers at the group's entry or by dropping the tree builder's
+  delay buffers where they feed only that entry (``cts_gate_trim.tcl``).
+  Sign-off holds every register on a port path within 5 % of the period of
+  the mean, and the registers under one gate already lie close together, so
+  the groups' means are what is balanced. A group whose registers mostly
+  capture straight from input pins is placed 30 ps ahead of the others: an
+  input's hold budget starts at the register mean, so this saves hold
+  buffers, and the group stays inside the 55.6 ps window;
+* the ``axi_clk`` gate gets a delay chain that brings its registers to the
+  ``clk`` register mean (``cts_axi_branch.tcl``);
 * the macros hang on the tree, ahead of the registers (below and
   ``cts_macro_clock.tcl``);
 * every switching port gets a buffer of its own (``port_buffers.tcl``).
 
-Routed together with the signals, the clock nets took detours of up to
-2.8 times their length through congested gcells, and the routed tree lost
-the balance that it was built with (``runs/024_clock_first_route.rst``).
-Global routing therefore runs the same group trim again, timed with the
-global route's clock wires, before its repair
-(``flow/scripts/global_route.tcl``). Routing the clock nets first and the
-signals around them was tried too; it left overflow, and is kept as a
-setting that is off.
+The tree builder's own tree, routed together with the signals, took
+detours of up to 2.8 times its nets' length through congested gcells, and
+the routed tree lost the balance that it was built with
+(``runs/024_clock_first_route.rst``). That is why the trunk is our own.
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
