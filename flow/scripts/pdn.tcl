@@ -19,9 +19,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 17.28 -offset 4.32
 
-# Mesh for about 1.6 W/mm2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+# Mesh, fed at the bumps through the M9 straps under each pad
+# Straps 1 um wide or more need 1 um to their neighbours (M8.S.8, M9.S.8), and
+# M8 may be at most 2 um wide. At a 10.8 um pitch every 22 um pad covers two
+# straps of its rail.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 2.16
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
