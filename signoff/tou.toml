@@ -56,8 +56,10 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters a two-flop synchronizer in its own domain"
 
-# Power activity from the steady part of the workload run
+# Power activity from the steady part of the workload run, at the slow
+# corner where the specification sets the drop limit
 [power]
+corner = "SS"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
