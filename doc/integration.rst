@@ -219,13 +219,15 @@ Power and IR drop
 -----------------
 
 The block's grid is M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9
-mesh of 1.6 um straps at a 21.6 um pitch. Its supply pins are on M9, where the
-chip grid connects.
+mesh of 1.8 um straps at a 10.8 um pitch, VDD and VSS 1 um apart. Its supply
+pins are the M9 straps, where the chip grid connects. Every 22 um pad placed
+anywhere over the block covers at least two M9 straps of its rail.
 
 For its IR analysis the block assumes that the mesh is fed at the chip's
 bump sites, modelled as one pad footprint per rail every 50 um, with feed
 points along the straps under each footprint. Each of the sixteen macros is
-counted at 2.5 mW on top of its Liberty power, 40 mW in all.
+counted at 2.5 mW on top of its Liberty power, 40 mW in all. The drop is
+judged at SS (0.63 V) with the power of the workload run at that corner.
 
 The limit of 3 % static drop per rail covers the chip grid and the block
 together, since their drops add. We split it as follows:
@@ -243,13 +245,11 @@ together, since their drops add. We split it as follows:
      - 2.5 %
      - 15.8 mV
 
-The block takes the larger share because its rails and pin channels carry most
-of the drop. The channels reach the grid only through M5 straps, since the
-macros block M1 to M4. The chip share only has to cover the path from each
-bump to the footprint directly under it. At about 6 mA per site (estimate in
-the design plan), 3.2 mV allows about 0.5 ohm on that path. If the first block
-IR run comes out above 2.5 %, the M8 and M9 straps are widened before this
-split is reopened.
+The block takes the larger share because its mesh, straps and rails carry
+most of the drop. The chip share only has to cover the path from each bump to
+the footprint directly under it. A VDD site of the block carries about 14 mA
+at SS (14 sites for 197 mA, which includes the final revision), so 3.2 mV
+allows about 0.23 ohm on that path.
 
 .. list-table::
    :header-rows: 1
@@ -257,11 +257,12 @@ split is reopened.
    * - Figure
      - Value
    * - block power in the workload run
-     - 116.08 mW, of it 81.00 mW in the macros (quick-pass layout of run
-       023; final figure to come)
-   * - static IR drop of the block, VDD and VSS
-     - 3.14 % and 3.68 %, at the clock root buffer and at a bank 3 macro
-       (quick-pass layout of run 023; final figure to come)
+     - 116.08 mW at TT and 110.5 mW at SS, of it about 81 mW in the macros
+       at either corner (quick-pass layout of run 023)
+   * - static IR drop of the block at SS, VDD and VSS
+     - 1.64 % and 1.51 %, at a bank 3 macro and at two clock delay buffers
+       (quick-pass layout of run 023 with this grid, run 025). The earlier
+       mesh of 1.6 um straps at 21.6 um dropped 3.37 % and 4.41 %.
 
 
 Scan

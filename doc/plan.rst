@@ -725,8 +725,10 @@ mesh. The macros block M1 to M4, so the rails in a pin channel reach the grid
 only from above. The M5 straps are therefore placed every 4.32 um, which puts
 at least four pairs in every 20 um channel, and the same straps pick up the
 macros' M4 supply stripes. The bus descents use the M5 to M7 tracks between
-strap positions. The M8 and M9 straps are sized for the power density estimated
-under `IR drop`_ rather than left at the stock pitch.
+strap positions. The M8 and M9 mesh has 1.8 um straps at a 10.8 um pitch,
+1 um apart, so that every 22 um bump pad covers two straps of its rail. It is
+sized from the measured power under `IR drop`_, and since no signal uses M8
+or M9 its width costs no tracks.
 
 The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
 ``flow/scripts/post_cts.tcl``). The macros' clock pins are taken off
@@ -926,16 +928,85 @@ path gains the same 110 ps, which covers the 10 % derate on the typical-only
 IR drop
 ^^^^^^^
 
-These figures are estimates until the workload power run.
+The specification allows 3 % static drop per rail at SS, and the integration
+notes give 2.5 % of it to the block, 15.8 mV at 0.63 V. Sign-off counts each
+macro at 2.5 mW on top of its Liberty power.
 
-The sixteen macros are counted at 2.5 mW each, 40 mW in all. The cells were
-estimated at 20 to 25 mW for a 48,000-cell netlist, which scales to about 28
-to 35 mW for the measured one. The block then draws about 68 to 75 mW on
-0.048 mm\ :sup:`2`, a density of 1.4 to 1.6 W/mm\ :sup:`2`. At the slow-corner
-supply of 0.63 V that is up to about 120 mA per rail. With one pad footprint
-per rail every 50 um, the core has about 19 feed sites per rail, about 6 mA
-each. The limit of 3 % per rail and its split between the chip grid and the
-block are given in the integration notes.
+**Power.** The workload power run on the quick-pass layout of run 023
+measured 116.08 mW at TT, of which 81.0 mW is in the macros (41.0 mW from
+their Liberty model and 40 mW counted). The first estimate of 68 to 75 mW had
+counted the macros at 2.5 mW alone. On the core's 0.0481 mm\ :sup:`2` the
+average is 2.4 W/mm\ :sup:`2`, about 3.3 W/mm\ :sup:`2` over the macro field
+and 1.5 W/mm\ :sup:`2` over the logic. We size the grid for 124 mW, which
+leaves 8 mW for the final revision's 4,000 cells, drawn at the SS supply.
+That is 197 mA per rail. The same activity at SS gives 110.5 mW, so this is
+on the safe side.
+
+**Feed.** The mesh is fed at the chip's bump sites, one 22 um pad per rail
+every 50 um. In this outline VDD has 14 sites and VSS 16, so a VDD site
+carries about 14 mA.
+
+**Where the drop is.** On the run 023 grid the drop at SS was 4.41 % on VSS
+(27.8 mV, at a bank 3 macro) and 3.37 % on VDD. Setting the resistance of
+some layers to zero in turn shows where it builds up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Drop at the bank 3 macro, VSS, SS
+   * - M8, M9 and V8 (mesh)
+     - 21.8 mV
+   * - M5 to M7 and V5 to V7
+     - 5.1 mV
+   * - rails, V1 to V4 and the macro pins
+     - 0.9 mV
+   * - total
+     - 27.8 mV (4.41 %)
+
+So the mesh held 78 % of the drop, and the M5 to M7 straps and the rails stay
+as they are. Widening M5 to M7 would also cost signal tracks where the buses
+descend. Their strap pairs already take about 7 % of the tracks on each of
+the three layers.
+
+**Mesh.** Straps of width w at pitch p conduct along their direction like a
+sheet of R\ :sub:`sq` p / w. Sign-off takes M8 and M9 at 0.401 ohm/sq, the
+value of M7, because the kit gives them none. The extraction rules give 8.45
+and 8.89 ohm/um at their 40 nm width, or 0.34 and 0.36 ohm/sq, so the sign-off figure is
+the higher one. The old 1.6 um straps at 21.6 um made a 5.4 ohm/sq sheet in
+each direction. Each pad covered one strap of its rail, so a site's whole
+current entered the mesh through one strap.
+
+Scaled to 124 mW, the path below the mesh takes 6.8 mV of the 15.8 mV, which
+leaves 9.0 mV for the mesh against the 24.5 mV it had. The mesh must
+therefore conduct about 2.7 times better. The kit bounds the straps. M8 and M9
+may be at most 2 um wide, and straps 1 um wide or more need 1 um spacing
+(M8.S.8 and M9.S.8). The old 0.4 um gap broke these in 22 places in the
+windows that sign-off checked on run 023. We take 1.8 um straps,
+1 um apart, at a 10.8 um pitch:
+
+* The sheet falls to 0.401 x 10.8 / 1.8 = 2.4 ohm/sq, 2.25 times lower.
+* Every 22 um pad now covers two straps of its rail (the pad is wider than
+  two pitches). Each feed strap carries half of a site's current away from
+  the pad, and the site has twice the feed points.
+
+The sheet alone would leave the mesh at about 10.9 mV, over its 9.0 mV. The
+second strap under each pad has to make up the rest, and since that part
+cannot be worked out reliably by hand, the run decides. At the two worst
+points of the old grid the mesh part fell from 21.8 to 2.9 mV (VSS, bank 3
+macro) and from 12.9 to 3.2 mV (VDD, north band). At the same bank 3 macro
+on VDD it fell only from 8.1 to 5.9 mV, because that macro lies 25 um east of
+the last VDD pad column and is fed from one side. A 7.2 um pitch was also
+tried and gained only about 0.15 points at TT, because most of what is left lies
+below the mesh.
+
+**Result.** With this grid, sign-off finds a drop at SS on the layout of run
+023 of 1.64 % on VDD (10.3 mV, at the same bank 3 macro) and 1.51 % on VSS
+(9.5 mV, at two clock delay buffers at 264.4, 49.7 um). At the bank 3 macro the mesh now
+takes 5.9 mV of VDD's 10.3 mV. At the delay buffers only 2.1 mV of VSS's
+9.5 mV is in the mesh, and the rest is local to the rails and M5 to M7 under
+that cluster. Scaled by 8 mW for the final revision, VDD comes to about
+1.76 %. The method and the figures are in ``runs/025_power_grid.rst``.
 
 
 Measured figures
@@ -1018,10 +1089,15 @@ Measured figures
      - 60 ps or more at FF, about 110 ps at SS
      - 67.6 to 78.6 ps at FF, 88.0 to 103.2 ps at SS
      - ``runs/022_read_gates_and_corner_sessions.rst``
-   * - block power and static IR drop
-     - see above
-     - to come
-     - workload power run and sign-off IR check
+   * - block power, workload run
+     - 124 mW with the final revision
+     - 116.08 mW at TT, 110.5 mW at SS
+     - sign-off on the layout of run 023 and ``runs/025_power_grid.rst``
+   * - static IR drop at SS, VDD and VSS
+     - 2.5 % or less
+     - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
+       layout of run 023
+     - sign-off, ``runs/025_power_grid.rst``
 
 With ideal clocks the worst paths of the frozen RTL's placement are the
 answer's tag check into the macro enables and the store row ready, 4.9 and

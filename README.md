@@ -15,8 +15,9 @@ the clock period at the slow corner (runs 016 and 019), and has been taken
 once through every later stage to GDS and a whole sign-off run in both
 modes (run 023). That pass was a quick one: the router was stopped after
 two iterations with 31,997 violations and nothing was repaired after
-routing, so routing, DRC, LVS, timing, clock skew, slew and IR drop are
-open. Its main finding is that global routing detoured the clock nets,
+routing, so routing, DRC, LVS, timing, clock skew and slew are
+open. The static drop passes on that layout with the widened mesh of run
+025. Its main finding is that global routing detoured the clock nets,
 which cost 378 ps of hold at SS; run 024 rebalances the tree for that,
 and has not been routed to the end yet (see Status). The RTL is frozen at
 commit `588319d`.
@@ -39,7 +40,7 @@ commit `588319d`.
 | Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps after the tree (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF. Quick-pass layout: port register skew 368.3 ps at SS against 55.6 | runs 022 and 023 |
 | Port registers within 55.6 ps of the register mean | trimmed tree F, placement estimate: none over (worst 41.0 ps at SS, 26.5 at FF); not yet routed | run 024 |
 | Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left | runs 021 and 023 |
-| Static IR drop 3 % per rail with 2.5 mW a macro | 3.14 % on VDD and 3.68 % on VSS on the quick-pass layout, fed at the bump sites | sign-off, run 023 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % | `make bench` |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | `make bench` |
@@ -98,8 +99,13 @@ Open items are listed in `signoff/pending`. In brief:
   power (116.08 mW on the workload), corners, parasitics, constraints and
   goals. Open on that layout: routing (31,997 violations left), DRC and LVS
   (from the unfinished route), slack, clock skew at the ports, slew, IR
-  drop (3.14 % on VDD, 3.68 % on VSS) and utilization (51.60 %). Its
+  drop (3.14 % on VDD, 3.68 % on VSS at TT) and utilization (51.60 %). Its
   figures are recorded in `runs/signoff.csv`.
+- The M8 and M9 mesh was widened to 1.8 um straps at a 10.8 um pitch
+  (run 025), and sign-off now judges the drop at SS. On the layout of run
+  023 with the new mesh the drop at SS is 1.64 % on VDD and 1.51 % on VSS,
+  against 3.37 % and 4.41 % before. Only the floorplan has been built with
+  it so far.
 
   ![Routed layout of the quick pass (run 023): the router's markers crowd the four pin channels and the north bus band](runs/tou_routed_quick.png)
 
