@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 17.28 -of
 
 # Mesh, fed at the bumps through the M9 straps under each pad
 # Straps 1 um wide or more need 1 um to their neighbours (M8.S.8, M9.S.8), and
-# M8 may be at most 2 um wide. At a 10.8 um pitch every 22 um pad covers two
+# none may be wider than 2 um. At a 10.8 um pitch every 22 um pad covers two
 # straps of its rail.
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 2.16
