@@ -171,10 +171,13 @@ Not checked
 * Only the floorplan was built with the new grid. Placement, routing and a
   full sign-off of a final database from the flow were not run. The grid
   changes nothing on M1 to M7, so neither should change.
-* No GDS was streamed from the rebuilt database, so DRC and LVS of the new
-  mesh were not run. The V7 and V8 arrays are more numerous now, and V7.M8.AUX.2
-  and the V8 enclosure rules, which stock blocks also break, will show more
-  markers.
+* Sign-off's DRC was started on a GDS streamed from the rebuilt database
+  (``do-gds`` of the flow, same ``--out`` practice) and stopped after 37 of
+  its 102 windows for time, so it gave no verdict. In those windows every rule
+  kept the count of run 023 except three. M8.S.8 went from 19 markers to
+  none and M9.S.8 from 12 to none. V7.M8.AUX.2, a rule that stock blocks
+  also break and sign-off does not judge, went from 3,571 to 7,345, since
+  there are twice as many V7 arrays. LVS of the new mesh was not run.
 * The final revision's power is scaled, not measured.
 * The macros have a typical-only Liberty model, so their part of the SS power
   is an estimate.
