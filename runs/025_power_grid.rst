@@ -172,7 +172,7 @@ Not checked
   full sign-off of a final database from the flow were not run. The grid
   changes nothing on M1 to M7, so neither should change.
 * Sign-off's DRC was started on a GDS streamed from the rebuilt database
-  (``do-gds`` of the flow, same ``--out`` practice) and stopped after 37 of
+  by the flow's ``do-gds``, with its own ``--out``, and stopped after 37 of
   its 102 windows for time, so it gave no verdict. In those windows every rule
   kept the count of run 023 except three. M8.S.8 went from 19 markers to
   none and M9.S.8 from 12 to none. V7.M8.AUX.2, a rule that stock blocks
