@@ -74,31 +74,52 @@ foreach inst [dict keys $macro_pair] {
 # A cell whose connections reach one channel's cells and no other channel's
 # (the two banks' read data multiplexed together, say) joins that channel
 # too, two levels deep. Without this, the fenced channels pushed about
-# 1,400 um2 of such logic into the control region and the band.
+# 1,400 um2 of such logic into the control region and the band. A cell that
+# would join one channel but takes an input from a cell joining the other
+# stays out, since the net between them would cross the macros: the four
+# banks' read data are combined in the band.
+proc channel_neighbors {inst member} {
+  set touched [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set others [$net getITerms]
+    if {[llength $others] > 32} continue
+    foreach other $others {
+      set cell [$other getInst]
+      if {$cell ne $inst && [dict exists $member $cell]} {
+        dict incr touched [dict get $member $cell]
+      }
+    }
+  }
+  return $touched
+}
 foreach level {1 2} {
-  set joins {}
+  set joins [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $member $inst]} continue
-    set touched [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set others [$net getITerms]
-      if {[llength $others] > 32} continue
-      foreach other $others {
-        set cell [$other getInst]
-        if {$cell ne $inst && [dict exists $member $cell]} {
-          dict incr touched [dict get $member $cell]
-        }
-      }
-    }
+    set touched [channel_neighbors $inst $member]
     if {[dict size $touched] == 1 && [lindex [dict values $touched] 0] >= 2} {
-      lappend joins $inst [lindex [dict keys $touched] 0]
+      dict set joins $inst [lindex [dict keys $touched] 0]
     }
   }
-  foreach {inst pair} $joins {
-    dict set member $inst $pair
+  set crossing [dict create]
+  dict for {inst pair} $joins {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {[dict exists $joins $source] && [dict get $joins $source] ne $pair} {
+        dict set crossing $inst 1
+      }
+    }
+  }
+  dict for {inst pair} $joins {
+    if {![dict exists $crossing $inst]} {
+      dict set member $inst $pair
+    }
   }
 }
 
