@@ -256,6 +256,7 @@ module tou_scoreboard
     int bound;
     string seen;
     string missed;
+    string verdict;
     waiter = watch.waiter;
     kind = waiter.is_store() ? STORE : LOAD;
     claim = kind == STORE ? 6 : 4;
@@ -264,13 +265,22 @@ module tou_scoreboard
 
     // A request due in cycle N cannot depend on anything after N, so each limit is judged
     // on the conditions up to its own cycle.
+    verdict = "";
     if ((measured < 0 || measured > bound) && condition_missed(watch, watch.completion + bound) == "")
-      fail($sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, bound %0d",
-                     waiter.describe(), seen, watch.completion, bound));
-    if ((measured < 0 || measured > claim) && condition_missed(watch, watch.completion + claim) == "")
-      fail($sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, the interface gives %0d",
-                     waiter.describe(), seen, watch.completion, claim));
+      verdict = $sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, bound %0d",
+                          waiter.describe(), seen, watch.completion, bound);
+    else if ((measured < 0 || measured > claim) && condition_missed(watch, watch.completion + claim) == "")
+      verdict = $sformatf("%s: first request %s, completion of its last predecessor in cycle %0d, the interface gives %0d",
+                          waiter.describe(), seen, watch.completion, claim);
     missed = condition_missed(watch, measured < 0 ? watch.completion + bound : watch.completion + measured);
+    if (waiter.latency_by_case) begin
+      waiter.latency_seen = measured;
+      waiter.latency_missed = missed;
+      waiter.latency_verdict = verdict;
+      waiter.latency_done = 1'b1;
+    end
+    else if (verdict != "")
+      fail(verdict);
     if (missed != "") begin
       note($sformatf("#%0d first request %s after its last predecessor completed in cycle %0d, not judged: %s",
                      waiter.number, seen, watch.completion, missed));
@@ -295,7 +305,7 @@ module tou_scoreboard
       waiter = watch.waiter;
       if (waiter.row0_cycle >= 0)
         judge(watch, waiter.row0_cycle - watch.completion);
-      else if (cycle > watch.completion + (waiter.is_store() ? 7 : 5))
+      else if (cycle > watch.completion + (waiter.latency_by_case ? 64 : waiter.is_store() ? 7 : 5))
         judge(watch, -1);
       else
         waiting.push_back(watch);
@@ -354,9 +364,13 @@ module tou_scoreboard
       fail($sformatf("%s: L2 tag %h carries row %0d where row %0d is next", owner.describe(), tag, tag[3:0], row));
     if (row >= owner.rows())
       fail($sformatf("%s: more requests than rows", owner.describe()));
-    if (address != row_line(owner.fields, row))
+    if (address != row_line(owner.fields, row)) begin
+      if (review_label != "")
+        $display("%s row %0d of #%0d requested at line %h, the reference gives %h", review_label, row, owner.number,
+                 address, row_line(owner.fields, row));
       fail($sformatf("%s: row %0d requested at line %h, expected %h", owner.describe(), row, address,
                      row_line(owner.fields, row)));
+    end
     foreach (owner.entry.ordered_after[index])
       if (!completed_before(owner.entry.ordered_after[index], cycle))
         fail($sformatf("%s: row %0d requested before %s completed", owner.describe(), row,

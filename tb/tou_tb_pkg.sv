@@ -12,6 +12,7 @@ package tou_tb_pkg;
   int unsigned seed = 1;
 
   bit trace = 0;
+  string review_label = "";
 
   function automatic void note(string message);
     if (trace)
@@ -93,6 +94,14 @@ package tou_tb_pkg;
     int delivered = 0;
     int delivered_cycle = -1;
     int latency = -1;
+
+    // A case that reports a latency itself sets latency_by_case. The scoreboard
+    // then watches past the bound and leaves its verdict here instead of failing.
+    bit latency_by_case = 0;
+    bit latency_done = 0;
+    int latency_seen = -1;
+    string latency_missed = "";
+    string latency_verdict = "";
 
     function new();
       for (int row = 0; row < 16; row++) begin
