@@ -12,6 +12,8 @@ module tou_tests
   localparam int STORE = 1;
 
   tb_instruction nothing[$];
+  string review_cases[$];
+  string review_misses[$];
 
   // Waiting
 
@@ -161,6 +163,13 @@ module tou_tests
     check_counters();
     check_status(32'h0);
     $display("LATENCY loads: %s; stores: %s", latency_summary(LOAD), latency_summary(STORE));
+    if (review_misses.size() > 0) begin
+      string listed;
+      listed = review_misses[0];
+      for (int index = 1; index < review_misses.size(); index++)
+        listed = {listed, "; ", review_misses[index]};
+      fail($sformatf("%0d of the cases miss the specification: %s", review_misses.size(), listed));
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -1523,6 +1532,292 @@ module tou_tests
       @(posedge clk);
   endtask
 
+  // Third review
+  // The cases run alone or as a list (+test=review_cr1,review_cr2). A latency
+  // miss is printed and counted, and the run fails at its end, so that every
+  // case of a list reports its figure.
+
+  function automatic void split_cases(string text);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text.getc(index) == ",") begin
+        review_cases.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  // Offset, from cycle zero, of the cycle whose falling edge comes next
+  function automatic int next_offset(int zero);
+    return cycle + 1 - zero;
+  endfunction
+
+  function automatic void expect_cycle(string label, string what, int seen, int zero, int offset);
+    if (seen < 0 || seen - zero != offset)
+      fail($sformatf("%s: %s in cycle %0d, not %0d, so the case did not drive its scenario", label, what,
+                     seen < 0 ? seen : seen - zero, offset));
+  endfunction
+
+  task automatic report_latency(string label, string round, tb_instruction waiter);
+    int start;
+    start = cycle;
+    while (!waiter.latency_done) begin
+      @(posedge clk);
+      if (cycle - start > 200)
+        fail($sformatf("%s %s: no latency measured for %s", label, round, waiter.describe()));
+    end
+    if (waiter.latency_missed != "")
+      fail($sformatf("%s %s: the interface's latency conditions do not hold (%s), so the case did not drive its scenario",
+                     label, round, waiter.latency_missed));
+    $display("%s %s: latency %s, specification 6, required 7", label, round,
+             waiter.latency_seen < 0 ? "over 64 cycles" : $sformatf("%0d cycles", waiter.latency_seen));
+    if (waiter.latency_verdict == "") begin
+      $display("%s %s: pass", label, round);
+      return;
+    end
+    $display("ERROR cycle %0d: %s", cycle, waiter.latency_verdict);
+    $display("%s %s: MISS", label, round);
+    review_misses.push_back($sformatf("%s %s at %0d cycles", label, round, waiter.latency_seen));
+  endtask
+
+  // CR-1: a younger store's lost write rows ahead of a dependent store
+  task automatic review_cr1();
+    tb_instruction first;
+    tb_instruction waiter;
+    tb_instruction younger;
+    tb_instruction reader;
+    logic [47:0] base;
+    int zero;
+    int counted;
+    string taken_at;
+    base = 48'h30_0000;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    first = store(base);
+    waiter = store(base);
+    younger = store(base + 48'h1000, 64, 4);
+    reader = load(base + 48'h2000, 64, 16);
+    waiter.latency_by_case = 1'b1;
+
+    hold(line_of(base), 1'b1);
+    for (int row = 0; row < 16; row++)
+      hold(row_line(reader.fields, row), 1'b1);
+    enqueue(first);
+    wait_requested(first);
+
+    // Y drains into the write queue behind its row 0, which waits at the pins
+    wr_ready_low = 1'b1;
+    enqueue(waiter);
+    enqueue(younger);
+    enqueue(reader);
+    while (younger.presented == 0)
+      @(posedge clk);
+    wait_cycles(12);
+
+    // The load's delivery reads replace Y's rows in the read registers of banks 1 to 3.
+    for (int row = 0; row < 16; row++)
+      hold(row_line(reader.fields, row), 1'b0);
+    while (reader.delivered < 16)
+      @(posedge clk);
+    wait_cycles(4);
+    if (younger.presented != 1 || younger.requested != 0)
+      fail("REVIEW_CR1: the younger store's row 0 does not wait at the pins before cycle 0");
+
+    // cycle 0
+    zero = cycle + 1;
+    wr_ready_low = 1'b0;
+    hold(line_of(base), 1'b0);
+    counted = 0;
+    taken_at = "";
+    while (!waiter.latency_done || younger.requested < 4) begin
+      @(posedge clk);
+      if (younger.requested > counted) begin
+        taken_at = $sformatf("%s %0d", taken_at, cycle - zero);
+        counted = younger.requested;
+      end
+      if (cycle - zero > 200)
+        fail("REVIEW_CR1: the younger store's rows were not all taken");
+    end
+    expect_cycle("REVIEW_CR1", "acknowledgment of A", first.complete_cycle, zero, 0);
+    $display("REVIEW_CR1 rows of the younger store taken by L2 in cycles%s", taken_at);
+    report_latency("REVIEW_CR1", "store behind a younger store's lost rows", waiter);
+    wait_idle();
+  endtask
+
+  // CR-2: a younger store's drain read held by response claims to its bank
+  task automatic review_cr2();
+    tb_instruction first;
+    tb_instruction waiter;
+    tb_instruction younger;
+    l2_transaction claims[$];
+    logic [47:0] base;
+    int zero;
+    base = 48'h31_0000;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    first = store(base);
+    waiter = store(base);
+    younger = store(base + 48'h1000, 64, 2);
+    waiter.latency_by_case = 1'b1;
+
+    hold(line_of(base), 1'b1);
+    enqueue(first);
+    enqueue(waiter);
+    enqueue(younger);
+    while (younger.taken == 0)
+      @(posedge clk);
+    st_valid_low = 1'b1;
+    wait_requested(first);
+    while (younger.requested == 0)
+      @(posedge clk);
+    wait_cycles(l2_latency_max + 4);
+
+    // Y's row 1 (bank 1) is taken in cycle -1, so Y is picked in cycle 1, and
+    // responses with tag rows 1 and 5 claim bank 1 in cycles 2 and 3.
+    zero = cycle + 3;
+    while (next_offset(zero) <= 2) begin
+      case (next_offset(zero))
+        -1: st_valid_low = 1'b0;
+        0: hold(line_of(base), 1'b0);
+        1: claims.push_back(bogus(1'b0, 62, 1));
+        2: claims.push_back(bogus(1'b0, 62, 5));
+        default: ;
+      endcase
+      if (next_offset(zero) >= 1)
+        injected_reads.push_back(claims[claims.size() - 1]);
+      @(posedge clk);
+    end
+
+    report_latency("REVIEW_CR2", "store behind a held younger pick", waiter);
+    expect_cycle("REVIEW_CR2", "acknowledgment of A", first.complete_cycle, zero, 0);
+    expect_cycle("REVIEW_CR2", "row 1 of Y taken", younger.taken_cycle[1], zero, -1);
+    expect_cycle("REVIEW_CR2", "response to row 1", claims[0].sent_cycle, zero, 1);
+    expect_cycle("REVIEW_CR2", "response to row 5", claims[1].sent_cycle, zero, 2);
+    wait_idle();
+  endtask
+
+  // CR-3: read responses to bank 0 ahead of a dependent store's row 0 write
+  task automatic review_cr3_round(logic [47:0] base, int offsets[$], string round);
+    tb_instruction first;
+    tb_instruction waiter;
+    l2_transaction claims[$];
+    int zero;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    first = store(base);
+    waiter = store(base);
+    waiter.latency_by_case = 1'b1;
+
+    hold(line_of(base), 1'b1);
+    enqueue(first);
+    enqueue(waiter);
+    while (first.taken == 0)
+      @(posedge clk);
+    st_valid_low = 1'b1;
+    wait_requested(first);
+    wait_cycles(l2_latency_max + 4);
+
+    // B's row 0 is taken in cycle -2, and each response claims bank 0 in the cycle after it.
+    zero = cycle + 4;
+    while (next_offset(zero) <= 1) begin
+      if (next_offset(zero) == -2)
+        st_valid_low = 1'b0;
+      if (next_offset(zero) == 0)
+        hold(line_of(base), 1'b0);
+      if (next_offset(zero) inside {offsets}) begin
+        claims.push_back(bogus(1'b0, 62, 4 * claims.size()));
+        injected_reads.push_back(claims[claims.size() - 1]);
+      end
+      @(posedge clk);
+    end
+
+    report_latency("REVIEW_CR3", round, waiter);
+    expect_cycle("REVIEW_CR3", "acknowledgment of A", first.complete_cycle, zero, 0);
+    expect_cycle("REVIEW_CR3", "row 0 of B taken", waiter.taken_cycle[0], zero, -2);
+    foreach (claims[index])
+      expect_cycle("REVIEW_CR3", $sformatf("response to row %0d", 4 * index), claims[index].sent_cycle, zero,
+                   offsets[index]);
+    wait_idle();
+  endtask
+
+  task automatic review_cr3();
+    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, "responses in cycles -2 to 1");
+    review_cr3_round(48'h32_1000, '{-2, -1, 0}, "responses in cycles -2 to 0");
+    review_cr3_round(48'h32_2000, '{-2, -1, 1}, "responses in cycles -2, -1 and 1");
+  endtask
+
+  // CR-5: next-row lines after the pick register has held
+  task automatic review_cr5();
+    tb_instruction reader;
+    tb_instruction first;
+    tb_instruction waiter;
+    logic [47:0] base;
+    int reads;
+    int writes;
+    review_label = "REVIEW_CR5";
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    reads = 0;
+    writes = 0;
+
+    // 16-row loads with a 1 KB stride, l2_rd_req_ready repeating each pattern of four cycles
+    for (int pattern = 1; pattern < 16; pattern++) begin
+      reader = load(48'h40_0000 + 48'(pattern * 16384), 1024, 16);
+      enqueue(reader);
+      while (reader.requested < 16) begin
+        rd_ready_low = !pattern[(cycle + 1) % 4];
+        @(posedge clk);
+      end
+      rd_ready_low = 1'b0;
+      wait_idle();
+      reads += reader.requested;
+    end
+
+    // 16-row stores with a 1 KB stride, all rows in the buffer before the first
+    // drain, with responses claiming one bank in each pattern of four cycles.
+    // The claims stop after 24 cycles, because a response in every cycle would
+    // shut the bank out for as long as it lasts.
+    for (int bank = 0; bank < 4; bank++)
+      for (int pattern = 1; pattern < 16; pattern++) begin
+        base = 48'h50_0000 + 48'((bank * 16 + pattern) * 16384);
+        first = store(base);
+        waiter = store(base, 1024, 16);
+        hold(line_of(base), 1'b1);
+        enqueue(first);
+        enqueue(waiter);
+        while (waiter.taken < 16)
+          @(posedge clk);
+        wait_cycles(4);
+        hold(line_of(base), 1'b0);
+        for (int step = 0; step < 24; step++) begin
+          if (pattern[(cycle + 1) % 4])
+            injected_reads.push_back(bogus(1'b0, 62, bank));
+          @(posedge clk);
+        end
+        wait_idle();
+        writes += first.requested + waiter.requested;
+      end
+
+    $display("REVIEW_CR5 %0d read and %0d write requests, each at the line the reference gives", reads, writes);
+    $display("REVIEW_CR5 pass");
+    review_label = "";
+  endtask
+
+  task automatic test_review();
+    start();
+    wait_quiet();
+    foreach (review_cases[index]) begin
+      $display("case %s", review_cases[index]);
+      case (review_cases[index])
+        "review_cr1": review_cr1();
+        "review_cr2": review_cr2();
+        "review_cr3": review_cr3();
+        "review_cr5": review_cr5();
+        default: fail($sformatf("unknown case %s", review_cases[index]));
+      endcase
+    end
+  endtask
+
   // Workload
 
   task automatic test_workload();
@@ -1579,8 +1874,10 @@ module tou_tests
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     $display("test %s, seed %0d", test_name, seed);
-    if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "models",
-                            "random", "workload"}))
+    if (test_name.substr(0, 5) == "review")
+      split_cases(test_name);
+    else if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "models",
+                                 "random", "workload"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1660,6 +1957,14 @@ module tou_tests
     #0;
     if (test_name == "workload") begin
       test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (review_cases.size() > 0) begin
+      test_review();
       finish_run();
     end
   end
