@@ -38,7 +38,8 @@ Testbench
    * - ``tb/tou_scoreboard.sv``
      - Checks on every core-side transfer, and the latency assertions
    * - ``tb/tou_tests.sv``
-     - The cases, one per run
+     - The cases, one per run except for those of the third review, which
+       share one
    * - ``tb/tou_tb.sv``
      - Top: clock, ``axi_clk_phase``, both resets and the design under test
 
@@ -131,6 +132,11 @@ it, because these are the figures that the interface gives for the unit under
 the same conditions. Each limit is judged on the conditions up to its own
 cycle, since nothing that happens later can move a request due in that cycle.
 
+A case can take the verdict over for one access, as the cases of the third
+review do. The scoreboard then keeps watching until the request arrives, for up
+to 64 cycles, and hands the case the same verdict and the measured figure
+instead of failing the run at once.
+
 Every run prints how many latencies it checked, their range, and how many were
 left unjudged because a condition failed. With ``+trace`` the bench also names
 the condition that failed for each unjudged one (for example
@@ -142,8 +148,9 @@ cycles, and fail if fewer checks ran than they set up.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs`` in ``design.json``. Eleven
-of the twelve allowed runs are used.
+Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
+twelve allowed runs are used, so the four cases of the third review share the
+last one.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +239,9 @@ of the twelve allowed runs are used.
        ``l2_latency_cycles``, ``entries`` and the window in ns. No reset falls
        in the window, which also gives the activity for power.
      - throughput, power
+   * - ``test=review_cr1,review_cr2,review_cr3,review_cr5``
+     - The cases of the third review, described below, one after the other.
+     - CR-1, CR-2, CR-3, CR-5
 
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
 review of the plan. The final revision's store-to-load forwarding is not built
@@ -330,12 +340,116 @@ row is read again. Every write request must carry the row that the matrix
 unit sent for it.
 
 
+Cases of the third review
+-------------------------
+
+The third review of the plan worked through cases in which a dependent store
+reaches the L2 port later than the interface promises, and one in which a
+request could go out with the wrong line. The last run drives four of them as
+the review describes them. Each case can also be run alone, for example with
+``+test=review_cr3``, and a list separated by commas runs the cases in turn.
+
+In the latency cases, A is a one-row store whose acknowledgment is held, and B
+is a one-row store to the same line, so B waits for A. Cycle 0 is the cycle in
+which A's acknowledgment is at the pins. The scoreboard measures B's latency as
+it does for every access, but for these cases it keeps watching until B's
+first request arrives and hands its verdict to the case. The verdict follows
+the same rule as everywhere else in the bench, so more than 6 cycles misses
+the interface and more than 7 misses the requirement. The case also checks that
+every latency condition of the interface held and that each stimulus landed in
+its intended cycle. If not, it fails at once, because it has not driven its
+scenario. A latency miss is printed and counted, the next case runs, and the
+run fails at its end, so every case reports its figure. The log keeps one line
+per case, for example::
+
+    REVIEW_CR3 responses in cycles -2 to 1: latency 8 cycles, specification 6, required 7
+    REVIEW_CR3 responses in cycles -2 to 1: MISS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 18 32
+
+   * - Case
+     - What it drives
+     - What it measures
+     - Result
+   * - CR-1
+     - A's write is taken, then ``l2_wr_req_ready`` goes low and B, a younger
+       independent four-row store Y and a 16-row load are dispatched. Y's row
+       0 waits at the pins and its rows 1 to 3 are drained behind it. The
+       load's 16 rows are then answered and delivered, so its delivery reads
+       replace Y's rows in the read registers of banks 1 to 3. The ready
+       returns in cycle 0, together with A's acknowledgment.
+     - cycles from A's acknowledgment to B's first write request
+     - fail, 13 cycles. Y's rows are taken in cycles 0, 4, 8 and 12, and B
+       follows them.
+   * - CR-2
+     - Y is a younger independent two-row store whose row 0 has already been
+       written to L2. Y's row 1 (bank 1) is taken on ``mx_st`` in cycle -1, so
+       that Y is picked in cycle 1. Read responses with tag rows 1 and 5 are at the
+       pins in cycles 1 and 2 and claim bank 1 in cycles 2 and 3.
+     - as CR-1
+     - fail, 8 cycles
+   * - CR-3
+     - B's row 0 is taken on ``mx_st`` in cycle -2. Read responses with tag
+       rows 0, 4, 8 and 12 are at the pins in cycles -2 to 1. Two more rounds
+       send them in cycles -2 to 0, and in cycles -2, -1 and 1.
+     - as CR-1, in each round
+     - fail, 8 cycles with four responses and 7 with three. The round with a
+       gap in cycle 0 gives 6 and passes.
+   * - CR-5
+     - Fifteen 16-row loads with a 1 KB stride, each while
+       ``l2_rd_req_ready`` repeats one of the 15 patterns of four cycles that
+       are not all low. Then sixty 16-row stores with a 1 KB stride, each
+       behind a one-row store to its first line, so that all its rows are in
+       the buffer before the first drain. While it drains, read responses
+       claim one bank in one of the 15 patterns, for each of the four banks,
+       for 24 cycles.
+     - the line of every request against the reference model, and the data
+       of every write
+     - pass, 240 read and 1,020 write requests, each at its line
+
+The results are from ``make bench`` on commit ``8b52e01``, and the single
+runs of each case gave the same figures. CR-1, CR-2 and CR-3 fail because the
+RTL misses the interface, and the run stays in the bench as a listed miss in
+``signoff/pending``. The RTL is not changed here. If the interface is settled
+differently, for example with a condition on younger stores or on read
+responses before cycle 2 as the review proposes, the expected figure of each
+case changes with it, and the reason goes into its commit.
+
+Where the review's steps did not fit the bench, the cases differ as follows.
+
+* CR-1. The review holds ``l2_wr_req_ready`` low in cycles -20 to -1. The case
+  holds it low in cycles -53 to -1, because Y's rows and the load's responses
+  must first reach the buffer. The interface asks for the
+  ready only from cycle 0 on, so this does not change the bound. The load
+  shares no line with the stores, so it orders nothing.
+* CR-2 and CR-3. The responses are injected with slot 31, which no entry uses
+  at 24 entries, so they are dropped and counted in ``STALE_COUNT``. The review
+  allows any slot. A is a store, so the read response channel is free for
+  them.
+* CR-5. The pick registers cannot be seen at the pins, so the case can only
+  apply the patterns that make them hold, not show that they held. To check
+  that it would notice, we built a scratch copy of ``tou_issue.sv`` in which
+  line formation takes the adder or the stepped-line register when the slot
+  was picked one or two cycles before, as the plan words it, instead of when
+  its row left the pick register. The case failed on it in its third load
+  round, with the ready high in two cycles of four (row 3 requested at row
+  2's line). The same copy also fails ``test=tiles``, ``test=resets``,
+  ``test=contract`` and ``test=random``, so the older runs already catch this
+  fault. The copy is not kept.
+
+
 Results
 -------
 
-The results below are from ``signoff run signoff/tou.toml --only
-lock,design,bench,coverage,mutants`` on the RTL in ``rtl/``, the set of checks
-that CI runs. Every check passes, with nothing left pending.
+The results below are from ``make bench`` (``signoff run signoff/tou.toml
+--only lock,design,bench,coverage,mutants``, the set of checks that CI runs) on
+commit ``8b52e01``. Every run passes except that of the third review's cases,
+which misses the interface in CR-1, CR-2 and CR-3. The coverage and mutant
+checks need every run to pass, so they could not run. All three stand in
+``signoff/pending``, and the verdict was open for bench, coverage and mutants.
+The lock check had nothing to compare in that worktree.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +503,16 @@ that CI runs. Every check passes, with nothing left pending.
      - pass
      - 16,562
      - none, since no access waits for another
+   * - ``test=review_cr1,review_cr2,review_cr3,review_cr5``
+     - fail, listed
+     - 7,064 at its end
+     - stores 57 at 6 to 13 (8)
 
-Every latency measured under the interface's conditions was exactly 4 cycles
-for a load and 6 for a store. The runs together take 4.6 s of simulation,
-which matters because gate-level and mutant checks repeat them many times
-within a limit of 40 s.
+In the first eleven runs every latency measured under the interface's
+conditions was exactly 4 cycles for a load and 6 for a store. The review run
+measured 13, 8, 8 and 7 cycles in its four missing rounds, and 6 everywhere
+else. The twelve runs together take 3.7 s of simulation, which matters because
+gate-level and mutant checks repeat them many times within a limit of 40 s.
 
 ``test=random +seed=2`` used to fail in cycle 27208. Store #429 waits for load
 #428, whose last response is at the pins in cycle 27200, and its first request
@@ -512,7 +631,12 @@ Coverage
 --------
 
 ``signoff run signoff/tou.toml --only coverage`` builds the bench with line
-coverage and runs all eleven runs. Every line and branch of the RTL is reached,
+coverage and runs every run. It stops when a run fails, so it cannot measure
+anything while the third review's run fails. We therefore measured coverage
+and mutants on a scratch copy of commit ``8b52e01`` whose ``design.json`` lists
+``+test=review_cr5`` as the twelfth run in place of the four cases (``signoff
+run --only design,bench,coverage,mutants``). The cases of CR-1 to CR-3 reach no
+line that the other runs miss. Every line and branch of the RTL is reached,
 so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
 
 .. list-table::
@@ -522,10 +646,10 @@ so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
      - Covered
      - Result
    * - Lines
-     - 576 of 576
+     - 639 of 639
      - 100 %, bar 90 %
    * - Branches
-     - 197 of 197
+     - 205 of 205
      - 100 %, bar 90 %
 
 
@@ -533,7 +657,9 @@ Mutants
 -------
 
 ``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
-modules and 20 in control logic, with the tool's default seed.
+modules and 20 in control logic, with the tool's default seed. It needs every
+run to pass with no mutant on, so like coverage it was measured on the scratch
+copy described above.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +673,15 @@ modules and 20 in control logic, with the tool's default seed.
    * - Control logic
      - 20 of 20
      - 14
+
+On the scratch copy ``test=review_cr5`` was the first run to catch two of
+the control mutants, number 94 (``tou_issue.sv`` line 222, the generation bit
+of the load pick register loads while the register holds) and number 104
+(``tou_issue.sv`` line 419, bit 4 of slot 22's count of store rows taken stuck
+at 0). The
+mutant check tries the shortest runs first, and ``test=random`` also catches
+both, so the draw would be caught in full without the case. Neither mutant
+breaks the bypass that CR-5 is about, and the draw holds no mutant that does.
 
 The first run caught 27 of 30 and 19 of 20, leaving four survivors. Each is
 now caught by a case added for it, and the later runs caught all 50.
@@ -647,15 +782,16 @@ Where the interface leaves a choice, the bench takes these readings.
 Known weaknesses
 ----------------
 
-These were found by reading the RTL against the interface and have not been
-seen in simulation.
+Two weaknesses were first found by reading the RTL against the interface. The
+cases of the third review have since shown both in simulation, under every
+latency condition of the interface.
 
-* A read response at the pins in cycle 1 that takes the bank of a younger
-  store's row, picked in cycle 1 while *B* still waited, delays that row by a
-  cycle, and *B*'s first write request behind it can then reach the pins in
-  cycle 7. That is within the required 7 cycles but above the design's 6, and
-  the bench would report it as a miss of the design's claim.
-* With ``l2_wr_req_ready`` low for a while during load delivery, rows queued
-  for the write channel can be overwritten in their bank's read register and
-  are read again one at a time. The interface's latency conditions exclude
-  this case, because they need every older store's requests taken by cycle 0.
+* A read response that takes the bank of a younger store's row, picked while
+  *B* still waited, holds that row in the store pick register, and *B* waits
+  behind it. With responses in cycles 1 and 2, *B*'s first write request is at
+  the pins in cycle 8 (CR-2).
+* With ``l2_wr_req_ready`` low during load delivery, rows queued for the write
+  channel are overwritten in their bank's read register and are read again one
+  at a time, about four cycles apart. The interface's conditions exclude this
+  only for older stores. For a younger store's rows, *B*'s first write request
+  is at the pins in cycle 13 (CR-1).
