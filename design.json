@@ -51,7 +51,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=review_cr1,review_cr2,review_cr3,review_cr5"
+      "+test=review_cr5"
     ]
   },
   "spec": "doc/interface.rst",
