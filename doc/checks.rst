@@ -188,11 +188,15 @@ Make targets
      - utilization of ``3_place.odb``
    * - ``check-util-final``
      - utilization of ``6_final.odb``
+   * - ``check-review-latency``
+     - CR-1, CR-2 and CR-3 of the third review as listed misses, described in
+       Balmhorn-TOU verification (*Listed misses*)
    * - ``checks``
      - ``check-xprop``, ``check-xprop-synth``, ``check-xprop-place``,
-       ``check-scan``, ``check-vt`` and ``check-util``
+       ``check-scan``, ``check-vt``, ``check-util`` and
+       ``check-review-latency``
    * - ``checks-fail``
-     - the four failing-input demonstrations below
+     - the five failing-input demonstrations below
    * - ``final-checks`` (top Makefile)
      - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
        ``check-util-final`` and ``check-util-fails``, as ``make signoff``
@@ -235,6 +239,11 @@ repeat this. Each of them passes only when its check fails for the expected reas
        ``DFFHQNx1`` flops, a tap, two fillers and a decap on a 2.16 um square
      - ``UTILIZATION FAIL: 62.50 %, over the limit of 47 %``, with the tap,
        fillers and decap left out
+   * - ``check-review-latency-fails``
+     - a copy of ``tests/cases/review_latency.txt`` in
+       ``build/checks/review`` that expects CR-1 at 6 cycles
+     - ``REVIEW FAIL``, with CR-1 reported as missing at 13 cycles, listed
+       at 6
 
 
 Results
