@@ -29,8 +29,12 @@ export TOU_INPUT_ADVANCE = 30
 # 105 ps at SS, inside the 120 ps that the macro input paths can give up.
 export TOU_MACRO_CLOCK_ADVANCE = 70
 
-# Clock gates copied by place (gate_split.tcl), and the registers under one copy
-export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell
+# Clock gates copied by place (gate_split.tcl), and the registers under one copy.
+# The slot field gates clock 148 registers each, and with one deep subtree
+# apiece they came out up to 75 ps behind the other groups, which set the
+# trim's goal for all of them.
+export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell \
+  *u_field_gate.u_cell
 export TOU_GATE_SINKS  = 16
 
 # Timing repair after the tree
