@@ -27,7 +27,10 @@ content_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 
 TOOLS_HASH := $(shell (echo '$(DONT_USE)'; openroad -version; yosys -V; cat $(FLOW_HOME)/platforms/asap7/config.mk) | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS = $(RTL_FILES) design.json flow/config.mk flow/synth.mk constraints/tou_flow.sdc
+# Of design.json only the top and the RTL files count, so that a change to the
+# bench's runs does not rebuild the layout.
+SYNTH_DESIGN = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])')
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk constraints/tou_flow.sdc
 FLOORPLAN_INPUTS = constraints/tou_func.sdc flow/floorplan.mk \
 	flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/macro_columns.tcl \
 	flow/scripts/macros.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl \
@@ -35,7 +38,7 @@ FLOORPLAN_INPUTS = constraints/tou_func.sdc flow/floorplan.mk \
 PLACE_INPUTS = flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl \
 	flow/scripts/channel_groups.tcl flow/scripts/post_global_place.tcl
 
-SYNTH_HASH     := $(call content_hash,$(TOOLS_HASH),$(SYNTH_INPUTS))
+SYNTH_HASH     := $(call content_hash,$(TOOLS_HASH) $(SYNTH_DESIGN),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 
