@@ -751,20 +751,6 @@ just over the macro edges beside the channels. At 20 um the channels took
 the vertical load and the overflow of a short global route fell from 1,850 to
 410 tracks (``runs/019_pin_channel_width.rst``).
 
-Each channel holds only the logic of its own two bank columns: the write
-multiplexers that drive the macros' data inputs, the depth selects and read
-registers behind their data outputs, and the logic that connects to these
-and to nothing in another channel (``flow/scripts/channel_groups.tcl``). The
-banks of one half share their data bits, and left to itself the placer put
-a bank's multiplexers in the other channel of its half whenever that
-shortened a shared input. In run 024, 396 of the 2,048 bank write data nets
-ran from one channel to the other over the macros, on M6, the only free
-horizontal layer there. The channels are therefore regions during global
-placement, about 25 % full, and the logic that feeds two channels stays in
-the band above them, where the bits spread sideways on M2, M4 and M6 before
-they descend. The regions are released before detailed placement, so that
-the tree's and the repair's buffers can still use the channels.
-
 The band between the macro field and the north edge holds the bus registers
 under their lanes, the read queues and the read crossbars. The ``mx_`` and
 ``l2_`` handshake, tag and address pins sit at the east end of the north edge,

@@ -5,8 +5,7 @@
 # curing it, so congestion is judged at global routing instead.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL   = $(TOU_FLOW_DIR)/scripts/channel_groups.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/scan_stitch.tcl
 export TOU_SCAN_CHAINS        = 16
 export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl
 

@@ -8,7 +8,7 @@ the rows between the matrix unit, a 32 KB line buffer of sixteen
 `fakeram7_64x256` macros and the core's L2 port. It is implemented flat as the
 level `tou` in ASAP7 at 900 MHz.
 
-![Placed layout of the frozen RTL (run 014): control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge](runs/tou_placed.png)
+![Placed layout of run 027: control region at the west end, the 16 macros as four mirrored pairs along the south edge, each pin channel holding its own banks' multiplexers and read registers, the bus band along the north edge](runs/tou_placed_027.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (runs 016 and 019), and has been taken
