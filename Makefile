@@ -114,6 +114,32 @@ ci-flow: check-floorplan check-floorplan-fails signoff-early
 bench:
 	signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# Final revision
+# Its RTL change, and the bench's once there is one, are patches that we apply
+# to a copy of the frozen sources in build/fwd. A hunk that does not apply
+# exactly stops the build. Its synthesis and floorplan go to their own folder.
+FWD         = build/fwd
+FWD_BUILD   = build/fwd_flow
+FWD_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))')
+FWD_PATCH   = patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(FWD)
+
+.PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan
+fwd-sources:
+	rm -rf $(FWD)
+	mkdir -p $(FWD)
+	cp -r rtl model tb $(FWD)/
+	$(FWD_PATCH) < eco/fwd/rtl.patch
+	if [ -f eco/fwd/tb.patch ]; then $(FWD_PATCH) < eco/fwd/tb.patch; fi
+
+fwd-bench: fwd-sources
+	signoff run signoff/tou_fwd.toml --only lock,design,bench,coverage,mutants --out build/signoff_fwd_bench
+
+fwd-synth: fwd-sources
+	$(MAKE) synth RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
+
+fwd-floorplan: fwd-sources
+	$(MAKE) floorplan RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
+
 # Protocol models, outside CI
 .PHONY: model
 model:
