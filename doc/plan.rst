@@ -1359,3 +1359,47 @@ the live bits and delivery counts from which the hold is formed. A forwarding
 load has no L2 request, so no late answer can come back for it, and its
 store's late acknowledgments are dropped in the quiet window like those of
 any other store.
+
+Building the final revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base revision's RTL and scripts stay as they are, so ``make`` still
+rebuilds the base revision. The forwarding change is kept as a unified diff
+against ``rtl/`` in ``eco/fwd/rtl.patch``. ``make fwd-sources`` copies
+``rtl/``, ``model/`` and ``tb/`` into ``build/fwd/`` and applies that patch,
+and then the bench's own patch ``eco/fwd/tb.patch`` once it exists. A hunk
+that does not apply exactly stops the build. ``eco/fwd/design.json`` names the
+patched copies, and ``signoff/tou_fwd.toml`` judges them against the same
+locked limits as the base revision. ``make fwd-bench`` runs its bench,
+coverage and mutants, and ``make fwd-synth`` and ``make fwd-floorplan`` take
+the patched RTL through synthesis and scan replacement in
+``build/fwd_flow/``.
+
+The patch changes these modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Change
+   * - ``tou_axi_regs``
+     - ``CTRL.FWD_ENABLE`` and its ``clk`` copy, ``ID`` revision 1
+   * - ``tou_entry_table``, ``tou_dep_matrix``
+     - exact-match compare against every slot, youngest overlapping store,
+       the decision, and the forward flag and source in the slot fields. The
+       matrix passes out the copied fence rows for the SR-1 test.
+   * - ``tou_issue``
+     - rows-in flags, and forwarding loads kept out of the load picker
+   * - ``tou_delivery``
+     - forwarding rows answered from the rows-in flag, read index from the
+       source slot, completion at the last read
+   * - ``tou_forward`` (new)
+     - the rows-in wait per load and the hold. Release is in order, so the
+       hold is formed for the head slot alone.
+   * - ``tou_release``, ``tou``
+     - completion and hold at release, and the wiring
+
+To change the RTL of the final revision, we edit a copy of ``build/fwd/rtl/``
+and write its difference from ``rtl/`` back into ``eco/fwd/rtl.patch``, with
+``a/rtl/`` and ``b/rtl/`` as the paths, so that it applies with ``patch -p1``.
