@@ -1395,8 +1395,8 @@ The patch changes these modules:
      - forwarding rows answered from the rows-in flag, read index from the
        source slot, completion at the last read
    * - ``tou_forward`` (new)
-     - the rows-in wait per load and the hold. Release is in order, so the
-       hold is formed for the head slot alone.
+     - the rows-in wait per load, and the hold per store from each load's
+       decoded source
    * - ``tou_release``, ``tou``
      - completion and hold at release, and the wiring
 

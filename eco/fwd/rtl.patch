@@ -26,7 +26,7 @@
 +  logic [ENTRIES-1:0]                  rows_in;
 +  logic [ENTRIES-1:0]                  forward_ready;
 +  logic [ENTRIES-1:0]                  forward_complete;
-+  logic                                head_hold;
++  logic [ENTRIES-1:0]                  source_hold;
 +
    // Answers
    logic [BANKS-1:0]                    response_claim;
@@ -87,7 +87,7 @@
      .store_rows_taken (store_rows_taken),
      .rows_delivered   (rows_delivered),
 +    .forward_complete (forward_complete),
-+    .head_hold        (head_hold),
++    .source_hold      (source_hold),
      .done             (done),
      .rows_answered    (rows_answered),
      .release_head     (release_head),
@@ -101,7 +101,7 @@
      .deliver_valid      (deliver_valid),
      .deliver_zero       (deliver_zero),
      .deliver_bank       (deliver_bank),
-@@ -395,7 +417,23 @@
+@@ -395,7 +417,22 @@
      .deliver_grant      (deliver_grant),
      .load_row_delivered (load_row_delivered),
      .load_row_slot      (load_row_slot),
@@ -114,7 +114,6 @@
 +    .clk            (clk),
 +    .core_reset     (core_reset),
 +    .live           (live),
-+    .head           (head),
 +    .waiting        (waiting),
 +    .slot_store     (slot_store),
 +    .slot_forward   (slot_forward),
@@ -122,11 +121,11 @@
 +    .rows_in        (rows_in),
 +    .rows_delivered (rows_delivered),
 +    .forward_ready  (forward_ready),
-+    .head_hold      (head_hold)
++    .source_hold    (source_hold)
    );
  
    tou_line_buffer u_line_buffer (
-@@ -479,6 +517,7 @@
+@@ -479,6 +516,7 @@
      .s_axi_rresp   (s_axi_rresp),
      .config_accept (config_accept),
      .config_quiet  (config_quiet),
@@ -462,12 +461,12 @@
  
 --- a/rtl/tou_forward.sv
 +++ b/rtl/tou_forward.sv
-@@ -0,0 +1,53 @@
+@@ -0,0 +1,50 @@
 +// A forwarding load reads its rows from the slot of an older store instead of
 +// asking L2 for them. Its rows count as answered once its own masked row is empty
-+// and the store's rows-in flag is set. Release goes in order, so only the store
-+// at the head needs the hold: it stays while any live forwarding load that names
-+// it still has a row to be taken on mx_ld, worked out afresh every cycle.
++// and the store's rows-in flag is set. The store is held at release while any
++// live forwarding load that names it still has a row to be taken on mx_ld, and
++// the hold is formed afresh every cycle from the loads' slot state.
 +module tou_forward
 +  import tou_pkg::*;
 +(
@@ -475,7 +474,6 @@
 +  input  logic                              core_reset,
 +
 +  input  logic [ENTRIES-1:0]                live,
-+  input  logic [ENTRIES-1:0]                head,
 +  input  logic [ENTRIES-1:0]                waiting,
 +  input  logic [ENTRIES-1:0]                slot_store,
 +  input  logic [ENTRIES-1:0]                slot_forward,
@@ -484,27 +482,25 @@
 +  input  logic [ENTRIES-1:0]                rows_delivered,
 +
 +  output logic [ENTRIES-1:0]                forward_ready,
-+  output logic                              head_hold
++  output logic [ENTRIES-1:0]                source_hold
 +);
 +
-+  logic [SLOT_BITS-1:0] head_slot;
-+  logic [ENTRIES-1:0]   taking;
-+  logic [ENTRIES-1:0]   holding;
++  logic [ENTRIES-1:0][ENTRIES-1:0] source_select;
++  logic [ENTRIES-1:0]              taking;
 +
-+  always_comb begin
-+    head_slot = '0;
-+    for (int slot = 0; slot < ENTRIES; slot++)
-+      if (head[slot])
-+        head_slot = head_slot | SLOT_BITS'(slot);
-+  end
-+
++  // Per load
 +  for (genvar load = 0; load < ENTRIES; load++) begin : g_load
-+    assign forward_ready[load] = slot_forward[load] & ~waiting[load] & rows_in[slot_source[load]];
++    assign source_select[load] = ENTRIES'(1) << slot_source[load];
++    assign forward_ready[load] = slot_forward[load] & ~waiting[load] & (|(source_select[load] & rows_in));
 +    assign taking[load] = live[load] & slot_forward[load] & ~rows_delivered[load];
-+    assign holding[load] = taking[load] & (slot_source[load] == head_slot);
 +  end
 +
-+  assign head_hold = |holding;
++  // Hold per store
++  always_comb begin
++    source_hold = '0;
++    for (int load = 0; load < ENTRIES; load++)
++      source_hold = source_hold | ({ENTRIES{taking[load]}} & source_select[load]);
++  end
 +
 +  // Invariants
 +  always @(posedge clk) begin
@@ -583,7 +579,7 @@
    input  logic [ENTRIES-1:0]                 store_rows_taken,
    input  logic [ENTRIES-1:0]                 rows_delivered,
 +  input  logic [ENTRIES-1:0]                 forward_complete,
-+  input  logic                               head_hold,
++  input  logic [ENTRIES-1:0]                 source_hold,
  
    output logic [ENTRIES-1:0]                 done,
    output logic [ENTRIES-1:0][15:0]           rows_answered,
@@ -597,12 +593,13 @@
  
      always_ff @(posedge clk) begin
        if (core_reset || allocate_slot[slot])
-@@ -207,7 +211,7 @@
-   assign event_stale = {1'b0, response_stale} + {1'b0, ack_stale};
+@@ -190,7 +194,8 @@
+         done[slot] <= 1'b1;
+     end
  
-   // In-order release
--  assign release_head = |(head & releasable);
-+  assign release_head = |(head & releasable) & ~head_hold;
+-    assign releasable[slot] = live[slot] & done[slot] & (~(slot_load[slot] & slot_legal[slot]) | rows_delivered[slot]);
++    assign releasable[slot] = live[slot] & done[slot] & (~(slot_load[slot] & slot_legal[slot]) | rows_delivered[slot])
++                            & ~source_hold[slot];
  
-   always_ff @(posedge clk) begin
-     if (core_reset) begin
+     always @(posedge clk) begin
+       if (!core_reset && live[slot])
