@@ -1241,6 +1241,14 @@ Measured figures
      - 124 mW with the final revision
      - 116.08 mW at TT, 110.5 mW at SS
      - sign-off on the layout of run 023 and ``runs/025_power_grid.rst``
+   * - cells added by forwarding, synthesized
+     - about 4,000
+     - 7,399 (74,844 against 67,445), 186 of them flops
+     - ``runs/028_forwarding_synthesis.rst``
+   * - final revision's utilization after scan replacement
+     - 47 % or less
+     - 46.83 % (10,872.2 um\ :sup:`2`)
+     - ``runs/028_forwarding_synthesis.rst``
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the

@@ -49,3 +49,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 48,024_clock_first_route,RTL of 588319d (commit 24ff229),trial: global route of tree F before repair,-547.0,-29266,-377.5,0,,,,own one-corner session with global route parasitics at SS: register clock sd 77.4 ps; 623 port registers over 55.6 ps; trim on routed clocks added 4200 buffers in its first round; its end not recorded
 49,025_power_grid,RTL of 588319d (commit dd9ed68),floorplan; mesh rebuilt on the quick-pass layout of run 023,,,,,,,,static drop at SS 1.64 % on VDD and 1.51 % on VSS by sign-off (3.37 % and 4.41 % with the 1.6 um mesh); M8 and M9 straps 1.8 um at 10.8 um
 50,026_ready_registers_trial,RTL of branch rtl-ready (commit 70130b3),synthesis; not merged,,,,,,72357,9870.3,13979 flops and 61 clock gates; each output ready reaches 4 flops; base netlist about 46.9 % of the outline; six bench runs stop on the 6-cycle store bound; left out of the base revision
+51,028_forwarding_synthesis,final revision (eco/fwd/rtl.patch of commit 20e2131),floorplan with scan replacement,,,,,,74844,9962.9,12473 flops; 46.83 % of the free area after scan replacement (10872.2 um2) against 42.99 % for the frozen RTL; the trial with the hold at the head slot gave 76097 cells and 47.40 % and was reverted

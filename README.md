@@ -34,7 +34,7 @@ commit `588319d`.
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles in every run of the bench; a store misses in three cases of the third review, at 13 cycles (CR-1), 8 (CR-2), and 8 and 7 (CR-3) | bench `+test=latency`, `+test=fences`; `make check-review-latency` on commit `71f0406` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
 | Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.06 % as placed | run 019 |
-| Final drop at 47 % or below | 51.60 % on the quick-pass layout | `make check-util-final`, run 023 |
+| Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement, 7,399 cells over the base against about 4,000 planned; the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, run 028; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | runs 014 and 019 |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
 | Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps after the tree (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF. Quick-pass layout: port register skew 368.3 ps at SS against 55.6 | runs 022 and 023 |
@@ -139,7 +139,12 @@ Open items are listed in `signoff/pending`. In brief:
   twelve threads (82,221 violations after the first, run 023).
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
   table size that meets the throughput target (runs 005 and 014).
-- The final revision (store-to-load forwarding) is not built.
+- The final revision (store-to-load forwarding) is built as a patch on the
+  frozen RTL (`eco/fwd`) and taken through synthesis and scan replacement, at
+  46.83 % of the outline against the 47 % limit (run 028). Its forwarding
+  cases are not written yet, and the base bench stops at the start of every
+  run, because the final revision's `ID` reads revision 1. It has not been
+  placed.
 - Three cases of the third review miss the store latency bound. A
   dependent store reaches the L2 port in 13 cycles behind a younger store's
   lost write rows (CR-1), and in 8 behind a held younger pick (CR-2) or four
