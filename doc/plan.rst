@@ -1227,6 +1227,14 @@ Measured figures
      - 124 mW with the final revision
      - 116.08 mW at TT, 110.5 mW at SS
      - sign-off on the layout of run 023 and ``runs/025_power_grid.rst``
+   * - cells added by forwarding, synthesized
+     - about 4,000
+     - 7,399 (74,844 against 67,445), 186 of them flops
+     - ``runs/028_forwarding_synthesis.rst``
+   * - final revision's utilization after scan replacement
+     - 47 % or less
+     - 46.83 % (10,872.2 um\ :sup:`2`)
+     - ``runs/028_forwarding_synthesis.rst``
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
@@ -1345,3 +1353,47 @@ the live bits and delivery counts from which the hold is formed. A forwarding
 load has no L2 request, so no late answer can come back for it, and its
 store's late acknowledgments are dropped in the quiet window like those of
 any other store.
+
+Building the final revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base revision's RTL and scripts stay as they are, so ``make`` still
+rebuilds the base revision. The forwarding change is kept as a unified diff
+against ``rtl/`` in ``eco/fwd/rtl.patch``. ``make fwd-sources`` copies
+``rtl/``, ``model/`` and ``tb/`` into ``build/fwd/`` and applies that patch,
+and then the bench's own patch ``eco/fwd/tb.patch`` once it exists. A hunk
+that does not apply exactly stops the build. ``eco/fwd/design.json`` names the
+patched copies, and ``signoff/tou_fwd.toml`` judges them against the same
+locked limits as the base revision. ``make fwd-bench`` runs its bench,
+coverage and mutants, and ``make fwd-synth`` and ``make fwd-floorplan`` take
+the patched RTL through synthesis and scan replacement in
+``build/fwd_flow/``.
+
+The patch changes these modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Change
+   * - ``tou_axi_regs``
+     - ``CTRL.FWD_ENABLE`` and its ``clk`` copy, ``ID`` revision 1
+   * - ``tou_entry_table``, ``tou_dep_matrix``
+     - exact-match compare against every slot, youngest overlapping store,
+       the decision, and the forward flag and source in the slot fields. The
+       matrix passes out the copied fence rows for the SR-1 test.
+   * - ``tou_issue``
+     - rows-in flags, and forwarding loads kept out of the load picker
+   * - ``tou_delivery``
+     - forwarding rows answered from the rows-in flag, read index from the
+       source slot, completion at the last read
+   * - ``tou_forward`` (new)
+     - the rows-in wait per load, and the hold per store from each load's
+       decoded source
+   * - ``tou_release``, ``tou``
+     - completion and hold at release, and the wiring
+
+To change the RTL of the final revision, we edit a copy of ``build/fwd/rtl/``
+and write its difference from ``rtl/`` back into ``eco/fwd/rtl.patch``, with
+``a/rtl/`` and ``b/rtl/`` as the paths, so that it applies with ``patch -p1``.
