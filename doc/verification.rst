@@ -248,67 +248,8 @@ by our own check ``make check-review-latency`` as listed misses, and not from
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
 review of the plan.
 
-The final revision's store-to-load forwarding is not built in this revision.
-Its bench gets one more run, ``test=forwarding``, with forwarding enabled and
-these cases. Cases marked with a model run replay that run's counterexample.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 56 22
-
-   * - Case
-     - What the bench does and checks
-     - Covers
-   * - ``forwarding shapes``
-     - A store, then loads that match it exactly and loads that differ in
-       row count, bytes per row, stride or base, a stride-0 pair, and a
-       younger overlapping store between a match and its load. Only exact
-       matches forward (no L2 read), the rest read L2 after the stores
-       complete, and all are released in order.
-     - OP-3, LE-5, FR-6
-   * - ``forwarding fence``
-     - Store S, fence with scope 0b0110, load L matching S. L must not
-       forward: no read before S's last acknowledgment, then a read of L2.
-       The same with scope 0b0101, where L forwards.
-     - SR-1, ``forwarding-past-fence``
-   * - ``forwarding release race``
-     - S complete at the head of a full table, L's dispatch swept from 4
-       cycles before to 1 after S's last acknowledgment, and a store waiting
-       at dispatch for S's slot. L forwards only when S's answer was at the
-       pins in L's allocation cycle − 1 or later, and always gets S's data.
-     - SR-5, FR-5, ``forwarding-decided-early``
-   * - ``forwarding lost row``
-     - S complete at the head of a full table and L forwarding from it, with
-       ``mx_ld_ready`` low while another load's rows are read from the same
-       banks, and a store waiting at dispatch. L's rows must be S's, and S's
-       release report must follow L's last row taken.
-     - FR-1, ``forwarding-hold-at-read``
-   * - ``forwarding two loads``
-     - S, L1 and L2 both matching, in a full table, with S's last
-       acknowledgment before L1's last row and a store waiting at dispatch.
-       Both loads get S's rows, and S is released after L2's last row.
-     - FR-2, ``forwarding-hold-first-load``
-   * - ``forwarding rows in``
-     - A one-row and a 16-row store, with the matching load dispatched at
-       every offset from 4 cycles before to 50 after the store's last
-       ``mx_st`` row. Every load is delivered and released within 600 cycles.
-     - FR-3, ``forwarding-rows-in-event``
-   * - ``forwarding paced rows``
-     - A 16-row store whose rows come one every 4 cycles, with the matching
-       load dispatched before its first row. No forwarded row is offered
-       before the store's last row is taken, and the data are the store's.
-     - FR-4
-   * - ``forwarding bytes and enable``
-     - Partial byte ranges, where a forwarded row must carry the store's
-       bytes outside the range, and ``FWD_ENABLE`` written at every
-       ``axi_clk`` edge from 4 cycles before to 4 after a load's dispatch.
-     - FR-6
-   * - ``forwarding resets``
-     - A core reset with a forwarding load in flight, then a refill that
-       reuses the source slot for a store, which must be released. A register
-       reset in mid-traffic with ``FWD_ENABLE`` set: later loads read L2, and
-       loads already allocated still forward.
-     - FR-7
+The final revision's store-to-load forwarding has its own bench, a patch on
+this one with the run ``test=forwarding`` (see *Final revision bench*).
 
 Protocol-model cases
 --------------------
@@ -916,3 +857,317 @@ latency condition of the interface.
   at a time, about four cycles apart. The interface's conditions exclude this
   only for older stores. For a younger store's rows, *B*'s first write request
   is at the pins in cycle 13 (CR-1).
+
+
+Final revision bench
+--------------------
+
+The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``
+(interface, *Forwarding*). Its bench is the base bench with one patch,
+``eco/fwd/tb.patch``, which ``make fwd-sources`` applies to the copies of
+``tb/`` and ``model/tou_reference.sv`` in ``build/fwd/``. The base revision's
+bench and its twelve runs are not changed by it.
+
+What the patch changes
+^^^^^^^^^^^^^^^^^^^^^^
+
+The forwarding decision depends on the allocation cycle, so the scoreboard
+now follows allocation as the interface defines it. An instruction is
+allocated in the first cycle that is at least two after its dispatch, after
+the allocation of the one before it, and in which fewer than ``ENTRIES``
+earlier instructions are still without a release report (a report in that
+same cycle counts). The count starts again at each core reset.
+
+In that cycle the reference model decides, for a legal load L, whether it
+forwards. It looks for the youngest older legal store S still live whose
+span overlaps L's by the ordering rule. L forwards from S when all of these
+hold:
+
+* ``FWD_ENABLE`` applies to L, that is its value after the last write whose
+  transfer edge *w* satisfies *w* + 2 <= allocation cycle, a register reset
+  counting as a write of 0 at the edge that asserts it;
+* S has L's base, stride, row count and bytes per row, and the stride is not
+  0;
+* S's completing answer was not at the pins in the allocation cycle − 2 or
+  earlier;
+* L is not ordered after S through a fence. The model keeps, for every
+  access, the predecessors it took over from covering fences, which is where
+  S shows up in the SR-1 case.
+
+A forwarding load then expects S's rows as the matrix unit sent them, all 64
+bytes, instead of the memory image. The other changes are checks that every
+run makes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Failure message
+   * - A forwarding load sends no L2 request.
+     - ``... forwards from #n ... and must send no L2 request``
+   * - A forwarded row is first offered after S's last row was taken on
+       ``mx_st`` and after everything else L is ordered after has completed.
+       Its data equal S's row and the reference.
+     - ``forwarded row r offered before ...``, ``forwarded row r differs ...``
+   * - S's release report comes after the cycle in which the last row of
+       every load that forwards from it was taken.
+     - ``... released before the last row of ..., which forwards from it``
+   * - No request is presented, and nothing is released, before its
+       instruction's allocation cycle has passed.
+     - ``... before ... is allocated``, ``released before the cycle after its
+       allocation``
+   * - ``CTRL`` reads back bit 1 when ``ID`` reads revision 1.
+     - ``read of 004 returned ...``
+
+A request ordered after a forwarding load L is checked against the earliest
+cycle that the interface allows for L's completion, which is after S's last
+row was taken and after L's other predecessors completed. The pins do not
+show L's last read, so no latency is measured for an access whose
+predecessors include a forwarding load, and a forwarding load is not counted
+among the older accesses of the latency conditions. The latency conditions
+also gained the interface's own "allocated in cycle −1 or earlier", which
+the base bench took from the dispatch cycle alone. With a full table held by
+a forwarded store, a load waiting for a free slot was otherwise judged
+against the 5-cycle bound.
+
+``start`` accepts ``ID`` revision 0 or 1 and hands the revision to the model.
+``test=workload`` keeps its traffic running through two windows. The first is
+measured as before. ``FWD_ENABLE`` is then written, and after another 3,000
+cycles a second window of 12,000 cycles prints ``rows_per_kcycle_forwarding``,
+``window_start_forwarding_ns`` and ``window_end_forwarding_ns``. Loads and
+stores of the workload never overlap, so no load forwards in it and the two
+figures must agree.
+
+Runs
+^^^^
+
+The final revision's design file may also list at most twelve runs, and it
+needs ``test=forwarding`` besides the base revision's twelve. ``test=tiles``
+therefore ends with the CR-5 case, which still runs alone as
+``test=review_cr5``, and the final revision's design file should list these
+runs:
+
+.. code-block:: text
+
+   +test=registers        +test=latency          +test=fences
+   +test=tiles            +test=illegal          +test=resets
+   +test=contract         +test=models           +test=random +seed=1
+   +test=random +seed=2   +test=workload         +test=forwarding
+
+Together they took 9.5 s of processor time on the forwarding RTL, against
+the limit of 40 s. ``test=workload`` takes 31,602 cycles (16,562 before) and
+prints both figures, so the sign-off's ``bench_cycles`` comes from it as
+before. ``test=forwarding`` takes 35,338 cycles.
+
+Forwarding cases
+^^^^^^^^^^^^^^^^
+
+``test=forwarding`` sets ``FWD_ENABLE`` and runs the cases below in turn, each
+in its own process. ``+case=NAME`` runs a list of them alone, for example
+``+test=forwarding +case=lost_row,two_loads``. The L2 port answers after 20
+cycles. In most cases S's answers are held until L is allocated, so that the
+decision never depends on when S completes. Each case prints one line per
+load with its decision, for example in the full run::
+
+    release race, dispatch offset -1: #173 load           tag ad base 000000633000 stride 00000040 rows 1 bytes 64 forwarded from #172
+    release race, dispatch offset 0: #198 load           tag c6 base 000000634000 stride 00000040 rows 1 bytes 64 read L2
+
+Every case checks the reference's decision against the decision that the
+case itself expects, and a forwarding load must end with no request and all
+its rows delivered. An ordinary load must have read every row from L2.
+
+The results are from ``eco/fwd/tb.patch`` at commit ``910a0cf``, applied
+to copies of the sources as ``make fwd-sources`` does. It ran against the RTL
+of ``eco/fwd/rtl.patch`` at commit ``7b779aa`` (forwarding RTL) and against
+the base RTL, each built by ``verilator --binary --timing`` as the sign-off
+command builds the bench. The base RTL reads ``FWD_ENABLE`` as 0 and ``ID``
+as revision 0. The run then says so and judges the cases as for revision 1,
+so on the base RTL every case must fail at its first load that the
+reference forwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 33 24 28
+
+   * - Case (covers)
+     - What it drives
+     - What it checks
+     - Result of ``test=forwarding``
+   * - ``shapes`` (OP-3, LE-5)
+     - Store S, then a load: exact matches (1 row, 16 rows at strides of 64
+       and 1,024 bytes, 3 rows of 20 bytes at byte 16). Near misses: fewer and
+       more rows, other bytes per row, other stride, the same base with a
+       stride of 1,024 and 2 rows across S's 16 lines, the same lines at
+       another byte offset, the span one line on. Between S and L: a younger store to one
+       of S's lines, a younger exact match, a side-by-side store, a shorter
+       load. Stride 0 with 4 rows and with 1 row.
+     - Only exact matches forward, from the youngest overlap. The younger
+       partial overlap and both stride-0 loads read L2 after S completes.
+     - Forwarding RTL: pass, 7 loads forwarded and 11 read L2. Base RTL:
+       fails in cycle 1,089 at the first exact match, "#0 store ... released
+       before the last row of #1 load ..., which forwards from it, was taken
+       on mx_ld".
+   * - ``fence`` (SR-1, ``forwarding-past-fence``)
+     - S, a fence of each of the 16 scopes, L matching S. S, fence 0b0010,
+       fence 0b0100, L. S, fence 0b0100, L. S, L, fence 0b1001 and a store
+       that it covers.
+     - L reads L2 after S's last acknowledgment for scopes 0b0110, 0b0111,
+       0b1110, 0b1111 and through the two fences, and forwards otherwise. The
+       covered store waits for L.
+     - Forwarding RTL: pass, 14 forwarded, 5 read L2. Base RTL: fails in
+       cycle 1,090 at scope 0b0000, S released before L's last row.
+   * - ``release_race`` (SR-5, FR-5, ``forwarding-decided-early``)
+     - One-row S at the head, 22 fences with scope 0b0010 behind it, then L
+       dispatched from 4 cycles before to 1 after S's acknowledgment, and a
+       store waiting at dispatch for a slot.
+     - The dispatch lands at its offset and L is allocated 2 cycles later. L
+       forwards exactly when the acknowledgment was at the pins in its
+       allocation cycle − 1 or later, and always gets S's data. The waiting
+       store is not allocated before S's release.
+     - Forwarding RTL: pass, offsets −4 to −1 forward, 0 and 1 read L2.
+       Base RTL: fails in cycle 1,111 at offset −4, S released before L's
+       last row.
+   * - ``lost_row`` (FR-1, ``forwarding-hold-at-read``)
+     - 4-row S, 21 fences with scope 0b0101, L matching S and another 4-row
+       load M on the same banks, in a full table with a store or a load
+       waiting at dispatch. ``mx_ld_ready`` is low while L's rows are read and
+       M's answers arrive 0, 3, 9 or 20 cycles later. S completes before the
+       rows wait or while they wait, M is older or younger than L. Four more
+       rounds with ``mx_ld_ready`` high 30 % of the time.
+     - L's rows are S's. S is released only after L's last row is taken. No
+       row is delivered while the ready is low.
+     - Forwarding RTL: pass, 20 rounds. Base RTL: fails in cycle 1,095 in
+       the first round, S released before L's last row.
+   * - ``two_loads`` (FR-2, ``forwarding-hold-first-load``)
+     - 4-row S, 21 fences, L1 and L2 both matching S, a store (then a load)
+       waiting at dispatch. S completes, L1 is delivered, then
+       ``mx_ld_ready`` is low for 60 cycles.
+     - Both loads forward and get S's rows. S is not released while L2 has
+       rows left.
+     - Forwarding RTL: pass, both rounds. Base RTL: fails in cycle 1,092,
+       S released before L1's last row.
+   * - ``rows_in`` (FR-3, ``forwarding-rows-in-event``)
+     - The model's trace (one-row S whose row is offered early, fence 0b0101,
+       L). Then a one-row and a 16-row S with the matching L dispatched at
+       each offset from 4 cycles before to 50 after S's last ``mx_st`` row.
+     - Each dispatch lands at its offset, L forwards and is released within
+       600 cycles.
+     - Forwarding RTL: pass, 111 loads forwarded. Base RTL: fails in cycle
+       1,089 in the trace, S released before L's last row.
+   * - ``paced_rows`` (FR-4)
+     - 16-row S whose rows are sent one every 4 cycles, L dispatched before
+       the first, ``mx_ld_ready`` always high and then high half the time.
+     - No forwarded row before S's last row is taken, data are S's.
+     - Forwarding RTL: pass. Base RTL: fails in cycle 1,150, S released
+       before L's last row.
+   * - ``bytes_and_enable`` (FR-6)
+     - S and L of 24 bytes from byte 8, and of byte 63 alone, forwarding. The
+       first again with ``FWD_ENABLE`` clear. Then a write that sets, and one
+       that clears, ``FWD_ENABLE`` with its transfer edge from 10 cycles
+       after to 6 before L's dispatch.
+     - Forwarded rows carry S's bytes outside the byte range. L follows the
+       value that applies in its allocation cycle. Every edge from 4 before
+       to 4 after the dispatch is reached in both directions.
+     - Forwarding RTL: pass, the write applies to loads dispatched in its
+       transfer cycle or later. Base RTL: fails in cycle 1,092 at the first
+       load, S released before L's last row.
+   * - ``resets`` (FR-7)
+     - Core reset with L forwarding from a completed S and ``mx_ld_ready``
+       low, ``QUIET`` at 0, and a new S and matching L offered from the
+       first cycle after the reset. Then one store for every slot. Register
+       reset with L1 forwarding and its rows held, L2 allocated while the
+       reset is asserted, and a write setting ``FWD_ENABLE`` offered in the
+       first cycle after it, followed by L3.
+     - The old L delivers nothing, the new S is dispatched in the first
+       cycle, its L forwards, a store reuses the old S's slot and every store
+       is released. L1 still forwards, L2 reads L2, the write is seen at the
+       first ``axi_clk`` edge after the reset and taken at the next, and L3
+       forwards.
+     - Forwarding RTL: pass. Base RTL: fails in cycle 1,098, S released
+       before L's last row.
+   * - ``random``
+     - 400 instructions in a 48-line region, 60 % of the loads copying a
+       recent store's fields, ``FWD_ENABLE`` toggled every 50 to 400 cycles,
+       every ready random, round trips of 2 to 120 cycles.
+     - Every check of the bench. At least one load forwards.
+     - Forwarding RTL: pass, 24 of 144 loads forwarded. Base RTL: fails in
+       cycle 1,336, S released before L's last row.
+
+The 12 base runs, with ``test=tiles`` including CR-5, also pass with the
+patched bench on both RTLs, with the same latency counts as in *Results*.
+``test=workload`` gives 1,020 rows per 1,000 cycles in both windows on
+both RTLs, and on the forwarding RTL none of its 480 loads of the second
+window forwarded.
+
+Where the model's traces did not fit the pins, the cases differ as follows.
+
+* ``rows_in``. In the model the store row is taken in the cycle after the
+  store's dispatch and the load comes one cycle later. At the pins
+  ``mx_st_ready`` rises 3 cycles after the dispatch, so the row and the load
+  come in the other order. The sweep of dispatch offsets covers the load one
+  cycle after the row.
+* ``lost_row`` and ``two_loads``. A row lost in its bank's read register is
+  not visible at the pins, so the cases apply the stalls and the other load's
+  reads that cause it but cannot show that a row was read again.
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+Each forwarding rule of the reference was broken once on a scratch copy, and
+one port-level fault was put into a scratch copy of the top. All were run
+against the forwarding RTL with the bench of commit ``719ac70``, which
+differs from the final patch only in a case name and the lines of
+``two_loads``. None of this is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Fault
+     - Case
+     - First failure
+   * - completion at allocation cycle − 1 counts as registered
+     - ``release_race``
+     - offset −1, "row 0 delivered before its response arrived"
+   * - fence rule (SR-1) left out
+     - ``fence``
+     - scope 0b0110, S released before the last row of the load that the
+       reference forwards
+   * - ``FWD_ENABLE`` applied one cycle early
+     - ``bytes_and_enable``
+     - the set with its edge one cycle after L's dispatch, S released before
+       the last row of L
+   * - stride 0 allowed to forward
+     - ``shapes``
+     - stride 0 with 4 rows, S released before the last row of L
+   * - bit 100 of ``mx_ld_data`` inverted on row 2
+     - ``shapes``
+     - "forwarded row 2 differs from row 2 of #2 as the matrix unit sent it"
+
+Not run
+^^^^^^^
+
+The hold checks of FR-1 and FR-2 have not been seen failing, because that
+needs a broken forwarding RTL, which this bench does not make. Coverage,
+mutants and the gate-level runs of the final revision have not been run with
+this bench, since the final revision's design file does not list
+``test=forwarding`` yet.
+
+Readings of the specification
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The youngest overlap is searched among the stores still live. A store that
+  has been released has completed, and so has every older store that
+  overlaps the load, so the result is the same as searching all of them.
+* The register reset is taken to clear ``FWD_ENABLE`` at the ``clk`` edge
+  that begins the first cycle in which the bench's copy of the reset
+  synchronizer shows it asserted. Loads allocated from two cycles after that
+  edge read L2.
+* ``test=forwarding`` on a unit whose ``ID`` reads revision 0 judges the
+  cases as for revision 1, so that the base RTL fails them where forwarding
+  is missing rather than at the first read of ``CTRL``.
+* A forwarding load completes somewhere between S's last ``mx_st`` take and
+  the first offer of its own last row. The bench allows a request ordered
+  after it from the cycle after the take, and takes the cycle before the
+  offer as its completion for the release check.
