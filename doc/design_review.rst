@@ -11,7 +11,8 @@ the bench's plusargs name them, and their results are in the verification
 document. Model runs are those of ``make model``, and run records are in
 ``runs/``. A finding that nothing covers yet says so, with the test that is
 planned for it. The cases of ``test=forwarding`` belong to the final
-revision's bench and are listed in the verification document.
+revision's bench. They pass on the forwarding RTL and are listed, with
+their results, in the verification document.
 
 
 First and second reviews
@@ -53,8 +54,8 @@ First and second reviews
      - serious
      - A forwarding load stays out of the load picker and completes when its
        last row has been read from the store's slot.
-     - The model run ``forwarding``. Not covered yet by the bench: case
-       ``forwarding shapes`` of ``test=forwarding``.
+     - The model run ``forwarding``, and case ``shapes`` of
+       ``test=forwarding`` in the final revision's bench.
    * - OP-4
      - Eight macro columns and four channels left 19 to 39 um of a 345 um
        core for about 5,400 scan flops plus comparators and pickers, 60 to
@@ -125,8 +126,8 @@ First and second reviews
      - A span that carries past the last line is illegal. A stride-0 load does
        not forward.
      - ``test=tiles`` (accesses at the top of the address space, legal and
-       illegal). The stride-0 part is not covered yet: case ``forwarding
-       shapes`` of ``test=forwarding``.
+       illegal). The stride-0 part is case ``shapes`` of
+       ``test=forwarding`` in the final revision's bench.
    * - BU-1
      - About 12,700 flops (4,630 um\ :sup:`2`) and 35,000 other cells made
        about 7,100 um\ :sup:`2`, 48 % of the free area of the 345 x 115 um
@@ -170,9 +171,9 @@ First and second reviews
      - serious
      - A load does not forward from a store that a live older fence covering
        it has in its row. It keeps the normal bit and reads L2.
-     - The model run ``forwarding-past-fence`` (error without the rule). Not
-       covered yet by the bench: case ``forwarding fence`` of
-       ``test=forwarding``.
+     - The model run ``forwarding-past-fence`` (error without the rule), and
+       case ``fence`` of ``test=forwarding`` in the final revision's bench
+       (all 16 scopes).
    * - SR-2
      - One generation bit did not reject pre-reset L2 answers after a core
        reset. After the reset 24 fences pass through and a load takes slot 0
@@ -212,8 +213,9 @@ First and second reviews
      - serious
      - A load forwards only from a store whose completion is not yet
        registered in its allocation cycle (made precise by FR-5).
-     - The model run ``forwarding-decided-early``. Not covered yet by the
-       bench: case ``forwarding release race`` of ``test=forwarding``.
+     - The model run ``forwarding-decided-early``, and case
+       ``release_race`` of ``test=forwarding`` in the final revision's
+       bench.
    * - SR-6
      - A multi-row store with stride 0 had no stated result, since the L2
        port may apply its rows in any order.
@@ -256,16 +258,17 @@ what the design does and what the plan and the interface now promise.
      - serious
      - S's slot is held until every load that forwards from it has had its
        last row taken on ``mx_ld``. L still completes at its last read.
-     - The model run ``forwarding-hold-at-read``. Not covered yet by the
-       bench: case ``forwarding lost row`` of ``test=forwarding``.
+     - The model run ``forwarding-hold-at-read``, and case ``lost_row`` of
+       ``test=forwarding`` in the final revision's bench. That a row was
+       read again is not visible at the pins.
    * - FR-2
      - Loads L1 and L2 both forwarded from S. A hold kept per store and ended
        by L1 let S go while L2 still read its slot.
      - serious
      - The hold is formed in every cycle from the live loads that name S as
        their source and have rows left to take.
-     - The model run ``forwarding-hold-first-load``. Not covered yet: case
-       ``forwarding two loads``.
+     - The model run ``forwarding-hold-first-load``, and case ``two_loads``
+       of ``test=forwarding``.
    * - FR-3
      - L was allocated after S's last row was written, which is the usual
        case, or in that cycle. Its bit against S waited for the event of S's
@@ -274,7 +277,7 @@ what the design does and what the plan and the interface now promise.
      - L sets no bit against S. It waits for S's rows-in flag, a level set in
        the cycle after S's last row is written and cleared at release.
      - The model run ``forwarding-rows-in-event`` (deadlock without the
-       rule). Not covered yet: case ``forwarding rows in``.
+       rule), and case ``rows_in`` of ``test=forwarding``.
    * - FR-4
      - Only L2 responses answered a row, so a forwarding load's rows were
        never deliverable.
@@ -282,8 +285,8 @@ what the design does and what the plan and the interface now promise.
      - Its rows count as answered once its masked row is empty and S's
        rows-in flag is set. Row r is read from bank r mod 4 at index
        4 x source + r div 4.
-     - The model run ``forwarding``. Not covered yet: case ``forwarding
-       paced rows``.
+     - The model run ``forwarding``, and case ``paced_rows`` of
+       ``test=forwarding``.
    * - FR-5
      - With the span compare split over cycles 1 and 2, SR-5 read in cycle 1
        let L forward from S whose completion showed in cycle 2, the cycle of
@@ -292,8 +295,8 @@ what the design does and what the plan and the interface now promise.
      - The whole decision is taken in the allocation cycle with the set
        rule's mask. The source is written with the matrix row, and release
        sees it from the next cycle.
-     - The model run ``forwarding-decided-early``. Not covered yet: case
-       ``forwarding release race``.
+     - The model run ``forwarding-decided-early``, and case
+       ``release_race`` of ``test=forwarding``.
    * - FR-6
      - The interface gave no outcome for a forwarded row's bytes outside the
        byte range, no exception for its missing L2 request, and no cycle from
@@ -303,7 +306,7 @@ what the design does and what the plan and the interface now promise.
        no request, outside the latency figures), defines the allocation cycle,
        and applies a write to loads allocated from the cycle after its
        transfer edge.
-     - Not covered yet: case ``forwarding bytes and enable``.
+     - Case ``bytes_and_enable`` of ``test=forwarding``.
    * - FR-7
      - A hold formed from slot fields without the live bit would keep S's slot
        after a core reset. The reset table did not list the forwarding state.
@@ -311,7 +314,7 @@ what the design does and what the plan and the interface now promise.
      - The hold is formed only from live loads, and the reset table lists the
        rows-in flags and ``FWD_ENABLE``. A register reset clears only the
        enable, and loads already allocated keep their decision.
-     - Not covered yet: case ``forwarding resets``.
+     - Case ``resets`` of ``test=forwarding``.
    * - CR-1
      - Store B waited for A. Three rows of a younger store were lost in the
        write path while ``l2_wr_req_ready`` was low in cycles −20 to −1, and

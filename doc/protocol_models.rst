@@ -641,24 +641,25 @@ has S's fields. The verification document lists the bench case for each.
    fence is released. S's rows and acknowledgments come, and L1's two rows
    are taken on ``mx_ld``. With the hold gone, S is released while L2's row
    waits behind a full load row register and is overwritten, a fence takes
-   S's slot, and L2's re-read finds no row of S. Bench case ``forwarding two
-   loads``.
+   S's slot, and L2's re-read finds no row of S. Bench case ``two_loads`` of
+   ``test=forwarding``.
 8. **Hold ended at the last read** (``forwarding-hold-at-read``). S, a fence
    with scope 0b0101, and L matching S. L reads both rows, its row 1 waits
    with ``mx_ld_ready`` low and is overwritten, S's acknowledgments release
    it, and the next load takes its slot before the re-read. Bench case
-   ``forwarding lost row``.
+   ``lost_row`` of ``test=forwarding``.
 9. **Source wait cleared by an event** (``forwarding-rows-in-event``). A
    one-row store S whose row is taken in the cycle after its dispatch, a
    fence with scope 0b0101, and a one-row load matching S a cycle later. The
    load's wait is set after the event has passed, so the load, S and the
-   fence wait for ever. Bench case ``forwarding rows in``.
+   fence wait for ever. Bench case ``rows_in`` of ``test=forwarding``.
 10. **Decision without the mask** (``forwarding-decided-early``). A one-row
     store S with its acknowledgment at the pins in cycle 0, and a one-row load
     matching S allocated in cycle 2, the cycle of S's release. The load
     forwards, and S's slot is free in cycle 3 while the load still reads from
-    it. With the mask the load reads L2. Bench case ``forwarding release
-    race``.
+    it. With the mask the load reads L2. Bench case ``release_race``
+    of ``test=forwarding``.
 11. **Forwarding past a fence** (``forwarding-past-fence``). S, a fence with
     scope 0b0110, and a load matching S. The load reads S's rows before S's
-    acknowledgments, passing the fence. Bench case ``forwarding fence``.
+    acknowledgments, passing the fence. Bench case ``fence`` of
+    ``test=forwarding``.
