@@ -955,10 +955,11 @@ runs:
    +test=contract         +test=models           +test=random +seed=1
    +test=random +seed=2   +test=workload         +test=forwarding
 
-Together they took 9.5 s of processor time on the forwarding RTL, against
-the limit of 40 s. ``test=workload`` takes 31,602 cycles (16,562 before) and
-prints both figures, so the sign-off's ``bench_cycles`` comes from it as
-before. ``test=forwarding`` takes 35,338 cycles.
+In the sign-off command's bench check on the forwarding RTL (see *Sign-off
+checks* below) they took 7.5 s of processor time together, against the limit
+of 40 s. ``test=workload`` takes 31,602 cycles (16,562 before) and prints
+both figures, so the sign-off's ``bench_cycles`` comes from it as before.
+``test=forwarding`` takes 36,284 cycles.
 
 Forwarding cases
 ^^^^^^^^^^^^^^^^
@@ -977,11 +978,13 @@ Every case checks the reference's decision against the decision that the
 case itself expects, and a forwarding load must end with no request and all
 its rows delivered. An ordinary load must have read every row from L2.
 
-The results are from ``eco/fwd/tb.patch`` at commit ``910a0cf``, applied
-to copies of the sources as ``make fwd-sources`` does. It ran against the RTL
-of ``eco/fwd/rtl.patch`` at commit ``7b779aa`` (forwarding RTL) and against
-the base RTL, each built by ``verilator --binary --timing`` as the sign-off
-command builds the bench. The base RTL reads ``FWD_ENABLE`` as 0 and ``ID``
+The results on the forwarding RTL are from ``eco/fwd/tb.patch`` at commit
+``5b979c9``, applied with ``make fwd-sources`` to the RTL of
+``eco/fwd/rtl.patch`` at commit ``7b779aa`` (unchanged up to ``06b70cd``),
+in the sign-off command's bench check. The results on the base RTL are from
+the patch at commit ``910a0cf``, built by ``verilator --binary --timing`` as
+the sign-off command builds the bench. The slot walk that ``5b979c9`` adds
+comes after the first failure of ``paced_rows`` on that RTL. The base RTL reads ``FWD_ENABLE`` as 0 and ``ID``
 as revision 0. The run then says so and judges the cases as for revision 1,
 so on the base RTL every case must fail at its first load that the
 reference forwards.
@@ -1058,9 +1061,14 @@ reference forwards.
    * - ``paced_rows`` (FR-4)
      - 16-row S whose rows are sent one every 4 cycles, L dispatched before
        the first, ``mx_ld_ready`` always high and then high half the time.
-     - No forwarded row before S's last row is taken, data are S's.
-     - Forwarding RTL: pass. Base RTL: fails in cycle 1,150, S released
-       before L's last row.
+       Then 24 rounds of a held load, two fences with scope 0b0001, a 2-row S
+       whose rows are held back, and L, which moves S and L on by five slots
+       a round.
+     - No forwarded row before S's last row is taken, data are S's. No row
+       of L in the 12 cycles after its allocation. S's write tags show it in
+       each of the 24 slots.
+     - Forwarding RTL: pass, 26 loads forwarded. Base RTL: fails in cycle
+       1,150, S released before L's last row.
    * - ``bytes_and_enable`` (FR-6)
      - S and L of 24 bytes from byte 8, and of byte 63 alone, forwarding. The
        first again with ``FWD_ENABLE`` clear. Then a write that sets, and one
@@ -1091,7 +1099,7 @@ reference forwards.
        recent store's fields, ``FWD_ENABLE`` toggled every 50 to 400 cycles,
        every ready random, round trips of 2 to 120 cycles.
      - Every check of the bench. At least one load forwards.
-     - Forwarding RTL: pass, 24 of 144 loads forwarded. Base RTL: fails in
+     - Forwarding RTL: pass, 27 of 133 loads forwarded. Base RTL: fails in
        cycle 1,336, S released before L's last row.
 
 The 12 base runs, with ``test=tiles`` including CR-5, also pass with the
@@ -1145,14 +1153,44 @@ differs from the final patch only in a case name and the lines of
      - ``shapes``
      - "forwarded row 2 differs from row 2 of #2 as the matrix unit sent it"
 
+Sign-off checks
+^^^^^^^^^^^^^^^
+
+The final revision's design file does not list ``test=forwarding`` yet. We
+ran the sign-off command on a scratch copy of the sources at commit
+``06b70cd``, with the patch of commit ``5b979c9`` and a design file that
+lists the twelve runs above. ``signoff run signoff/tou_fwd.toml --only
+design,bench,coverage,mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design
+     - pass, 14 of 14 items
+   * - bench
+     - pass, 15 of 15 items, every run ``BENCH PASS``. ``bench_cycles``
+       31,602, ``bench_rows_per_kcycle`` and
+       ``bench_rows_per_kcycle_forwarding`` both 1,020
+   * - coverage
+     - pass, lines 679 of 679, branches 216 of 216
+   * - mutants
+     - pass, 30 of 30 over all modules and 20 of 20 in control logic
+
+With the patch of commit ``910a0cf`` the same draw caught 29 of 30. Its
+survivor was mutant 8, ``tou_forward.sv`` line 30, ``forward_ready[14]``
+stuck at 1, so a forwarding load in slot 14 could read its rows before they
+had come. No case had a forwarding load waiting for its store's rows in that
+slot. The slot walk of ``paced_rows`` was added for it, and
+``test=forwarding`` now catches it.
+
 Not run
 ^^^^^^^
 
 The hold checks of FR-1 and FR-2 have not been seen failing, because that
-needs a broken forwarding RTL, which this bench does not make. Coverage,
-mutants and the gate-level runs of the final revision have not been run with
-this bench, since the final revision's design file does not list
-``test=forwarding`` yet.
+needs a broken forwarding RTL, which this bench does not make. The gate-level
+runs of the final revision have not been made.
 
 Readings of the specification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
