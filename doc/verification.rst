@@ -979,11 +979,11 @@ case itself expects, and a forwarding load must end with no request and all
 its rows delivered. An ordinary load must have read every row from L2.
 
 The results on the forwarding RTL are from ``eco/fwd/tb.patch`` at commit
-``5b979c9``, applied with ``make fwd-sources`` to the RTL of
+``dc2e704``, applied with ``make fwd-sources`` to the RTL of
 ``eco/fwd/rtl.patch`` at commit ``7b779aa`` (unchanged up to ``06b70cd``),
 in the sign-off command's bench check. The results on the base RTL are from
 the patch at commit ``910a0cf``, built by ``verilator --binary --timing`` as
-the sign-off command builds the bench. The slot walk that ``5b979c9`` adds
+the sign-off command builds the bench. The slot walk that ``dc2e704`` adds
 comes after the first failure of ``paced_rows`` on that RTL. The base RTL reads ``FWD_ENABLE`` as 0 and ``ID``
 as revision 0. The run then says so and judges the cases as for revision 1,
 so on the base RTL every case must fail at its first load that the
@@ -1158,7 +1158,7 @@ Sign-off checks
 
 The final revision's design file does not list ``test=forwarding`` yet. We
 ran the sign-off command on a scratch copy of the sources at commit
-``06b70cd``, with the patch of commit ``5b979c9`` and a design file that
+``06b70cd``, with the patch of commit ``dc2e704`` and a design file that
 lists the twelve runs above. ``signoff run signoff/tou_fwd.toml --only
 design,bench,coverage,mutants`` gave:
 
