@@ -185,5 +185,5 @@ views: final
 
 # The test command that CI runs
 .PHONY: ci
-ci: bench ci-flow
+ci: bench fwd-bench ci-flow
 	$(MAKE) checks checks-fail

@@ -52,7 +52,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=review_cr5"
+      "+test=forwarding"
     ]
   },
   "spec": "doc/interface.rst",

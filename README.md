@@ -55,7 +55,7 @@ models (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check, early sign-off and the own checks with their failing inputs |
+| `make ci` | the test command: bench, coverage and mutants of both revisions, the flow through placement, the floorplan check, early sign-off and the own checks with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the ECO on the routed database, and the final database with its GDS |
@@ -141,10 +141,15 @@ Open items are listed in `signoff/pending`. In brief:
   table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
   frozen RTL (`eco/fwd`) and taken through synthesis and scan replacement, at
-  46.83 % of the outline against the 47 % limit (run 028). Its forwarding
-  cases are not written yet, and the base bench stops at the start of every
-  run, because the final revision's `ID` reads revision 1. It has not been
-  placed.
+  46.83 % of the outline against the 47 % limit (run 028). Its bench is a
+  patch too (`eco/fwd/tb.patch`): `test=forwarding` covers exact matches and
+  near misses, fences of every scope, the release race, lost rows, two loads
+  on one store, resets and the enable changed at every edge, and the
+  workload prints its figure with forwarding off and on (1,020 rows per
+  1,000 cycles both, since the workload's loads never overlap its stores).
+  `make fwd-bench` passes bench, coverage (679 of 679 lines, 216 of 216
+  branches) and mutants (30 of 30, 20 of 20), and runs in CI. The final
+  revision has not been placed.
 - Three cases of the third review miss the store latency bound. A
   dependent store reaches the L2 port in 13 cycles behind a younger store's
   lost write rows (CR-1), and in 8 behind a held younger pick (CR-2) or four
