@@ -8,7 +8,7 @@ the rows between the matrix unit, a 32 KB line buffer of sixteen
 `fakeram7_64x256` macros and the core's L2 port. It is implemented flat as the
 level `tou` in ASAP7 at 900 MHz.
 
-![Placed layout of run 027: control region at the west end, the 16 macros as four mirrored pairs along the south edge, each pin channel holding its own banks' multiplexers and read registers, the bus band along the north edge](runs/tou_placed_027.png)
+![Layout of run 027 after the clock tree: control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge with the clock trunk's buffers in it](runs/tou_placed_027.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (runs 016 and 019), and has been taken
@@ -18,9 +18,11 @@ two iterations with 31,997 violations and nothing was repaired after
 routing, so routing, DRC, LVS, timing, clock skew and slew are
 open. The static drop passes on that layout with the widened mesh of run
 025. Its main finding is that global routing detoured the clock nets,
-which cost 378 ps of hold at SS; run 024 rebalances the tree for that,
-and has not been routed to the end yet (see Status). The RTL is frozen at
-commit `588319d`.
+which cost 378 ps of hold at SS. Run 027 replaces the top of the clock tree
+with a trunk of our own in the bus band, judged at global route (see
+Status). The RTL is frozen at commit `588319d`. The final revision with
+store-to-load forwarding is built as a patch on it and passes its bench, but
+has not been placed.
 
 ## Targets and results
 
@@ -115,20 +117,21 @@ Open items are listed in `signoff/pending`. In brief:
 
 - The routed clock departs from the tree that was built: on the
   quick-pass layout every register is clocked 144 to 584 ps later than the
-  tree's estimate, because the negotiated global route sent clock nets
-  round congested gcells at up to 2.8 times their length (run 024). That
-  gives the 378 ps hold miss and the 368 ps port register spread. Run 024
-  changed the tree: far sinks of leaf nets move to a nearer leaf, and the
-  register groups (under each clock gate and under each leaf of the
-  ungated tree) are balanced at their entries, which brought every port
-  register within 41 ps of the mean by the tree's estimate (227 over
-  55.6 ps before). Routed, the trimmed tree is again about 190 ps later
-  than its estimate and spread as before (623 port registers over, hold
-  −377.5 ps at SS, global route parasitics), so the detours themselves
-  have to go. The same trim now runs again on the global route's clock
-  wires, and began by adding 4,200 delay buffers; its end is not
-  recorded. Routing the clock nets before the signals was tried and left
-  434 gcells of overflow; it is kept as a setting that is off.
+  tree's estimate, because the negotiated global route sent the tree
+  builder's long root and delay nets round congested gcells at up to 2.8
+  times their length (run 024). That gives the 378 ps hold miss and the
+  368 ps port register spread. Run 027 replaces the top of the tree with a
+  trunk of our own along the bus band (a root at the west pin, two
+  repeaters, and a balanced binary trunk to a register tap and a gate tap in
+  each 48 um slice, on double-width wires), delays the register taps to the
+  gated groups, and copies the slot field gates as well. On the placement
+  of run 024 that tree estimates a register spread of 63.1 ps at SS and
+  59.6 ps at FF, a standard deviation of 11.1 ps, and no port register
+  beyond 50.6 ps of the mean. GLOBAL_ROUTE_RESULT
+- Fencing each bank's channel logic into its pin channel during global
+  placement was tried in run 027 and taken out again: it pushed the write
+  crossbar's registers out of the channels and tripled the global route's
+  overflow (7,138 gcells after five extra iterations, against 1,113).
 - Setup at SS misses by 202 ps on the quick-pass layout, on an entry table
   register into a bank 0 macro write enable through a crowded channel, and
   on the L2 write gate enables behind `l2_wr_req_ready` (runs 020 to 023).
