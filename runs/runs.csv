@@ -50,3 +50,8 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 49,025_power_grid,RTL of 588319d (commit dd9ed68),floorplan; mesh rebuilt on the quick-pass layout of run 023,,,,,,,,static drop at SS 1.64 % on VDD and 1.51 % on VSS by sign-off (3.37 % and 4.41 % with the 1.6 um mesh); M8 and M9 straps 1.8 um at 10.8 um
 50,026_ready_registers_trial,RTL of branch rtl-ready (commit 70130b3),synthesis; not merged,,,,,,72357,9870.3,13979 flops and 61 clock gates; each output ready reaches 4 flops; base netlist about 46.9 % of the outline; six bench runs stop on the 6-cycle store bound; left out of the base revision
 51,028_forwarding_synthesis,final revision (eco/fwd/rtl.patch of commit 20e2131),floorplan with scan replacement,,,,,,74844,9962.9,12473 flops; 46.83 % of the free area after scan replacement (10872.2 um2) against 42.99 % for the frozen RTL; the trial with the hold at the head slot gave 76097 cells and 47.40 % and was reverted
+52,027_clock_trunk_and_channel_regions,RTL of 588319d (commit 93dd16d),placement with channel regions and the first trunk tree,-83.3,-1285.2,6.8,,,,,flow report after the tree: register spread 177.0 ps at SS; 95 tap and 1373 trim delay buffers; own session at SS: sd 23.2 ps and no port register over 55.6 ps
+53,027_clock_trunk_and_channel_regions,RTL of 588319d (commit 93dd16d),global route of the channel-region placement; stopped at extra iteration 11,,,,3910,,,,overflow 7138 after five extra iterations and 3910 after ten (run 024: 1113 and 274); write and load crossbar nets in the field
+54,027_clock_trunk_and_channel_regions,RTL of 588319d (commit 45526d3 with the field gates copied),placement without the merge cells in the channels and the trunk tree; global route stopped in pin access,-33.4,-137.3,10.1,,,,,register spread 68.9 ps at SS and 51.1 at FF; 47 tap and 628 trim delay buffers
+55,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree with the field gates copied,-39.1,-258.4,12.0,,,85098,12341.4,register spread 63.1 ps at SS and 59.6 at FF; own session sd 11.1 and 9.7 ps and no port register over 55.6 ps; 39 tap 469 trim and 5 axi_clk delay buffers; 8089 hold buffers
+56,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree; global route before repair,-504.6,-54053,-144.4,0,,,,23 extra iterations 58:09 and 1621843 um; own one-corner sessions with global route parasitics: register clock mean 542.9 ps at SS (estimate 542.4) sd 20.5 ps SS and 17.2 FF; 68 port registers over 55.6 ps at SS (worst 171.2) and 41 at FF; south macros of pair 0 172 ps late at FF

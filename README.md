@@ -37,10 +37,10 @@ has not been placed.
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
 | Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.06 % as placed | run 019 |
 | Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement, 7,399 cells over the base against about 4,000 planned; the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, run 028; `make check-util-final`, run 023 |
-| Outline about three times as wide as deep | 384.05 x 125.28 um core, 3.07 | runs 014 and 019 |
+| Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 67.6 to 78.6 ps after the tree (88.0 to 103.2 at SS); macro input hold +44.1 ps at FF. Quick-pass layout: port register skew 368.3 ps at SS against 55.6 | runs 022 and 023 |
-| Port registers within 55.6 ps of the register mean | trimmed tree F, placement estimate: none over (worst 41.0 ps at SS, 26.5 at FF); not yet routed | run 024 |
+| Macro clock at least 60 ps ahead of the register mean at FF | trunk tree, estimate: 72.0 to 99.1 ps at FF. Its global route: twelve macros 62.5 to 102.7 ps ahead, the four south macros of pairs 0 and 1 13 to 172 ps behind, their clock nets detoured through the channels | run 027 |
+| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 68 over at SS and 41 at FF, worst 171.2 ps (623 for tree F of run 024) | run 027 |
 | Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left | runs 021 and 023 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
@@ -127,7 +127,14 @@ Open items are listed in `signoff/pending`. In brief:
   gated groups, and copies the slot field gates as well. On the placement
   of run 024 that tree estimates a register spread of 63.1 ps at SS and
   59.6 ps at FF, a standard deviation of 11.1 ps, and no port register
-  beyond 50.6 ps of the mean. GLOBAL_ROUTE_RESULT
+  beyond 50.6 ps of the mean. Its negotiated global route (no overflow,
+  23 extra iterations) keeps the register clock mean within 0.5 ps of the
+  estimate at SS (run 024's was about 190 ps late), with a standard
+  deviation of 20.5 ps at SS and 17.2 at FF (77.4 in run 024) and 68 port
+  registers over 55.6 ps at SS (623), worst 171.2 ps, before any repair.
+  The rest comes from leaf and macro clock nets routed through the
+  congested channels: the south macros of pair 0 arrive 172 ps after the
+  register mean at FF. Hold at SS is -144.4 ps there (-377.5 in run 024).
 - Fencing each bank's channel logic into its pin channel during global
   placement was tried in run 027 and taken out again: it pushed the write
   crossbar's registers out of the channels and tripled the global route's
