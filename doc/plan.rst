@@ -826,7 +826,11 @@ subtrees are local to a slice. Then:
 The tree builder's own tree, routed together with the signals, took
 detours of up to 2.8 times its nets' length through congested gcells, and
 the routed tree lost the balance that it was built with
-(``runs/024_clock_first_route.rst``). That is why the trunk is our own.
+(``runs/024_clock_first_route.rst``). That is why the trunk is our own. On
+the same placement, the trunk's global route keeps the register clock mean
+within 0.5 ps of the estimate at SS, with a standard deviation of 20.5 ps
+(77.4 ps before), and what is left comes from leaf and macro clock nets
+routed through the channels (``runs/027_clock_trunk_and_channel_regions.rst``).
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
