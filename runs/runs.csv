@@ -55,3 +55,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 54,027_clock_trunk_and_channel_regions,RTL of 588319d (commit 45526d3 with the field gates copied),placement without the merge cells in the channels and the trunk tree; global route stopped in pin access,-33.4,-137.3,10.1,,,,,register spread 68.9 ps at SS and 51.1 at FF; 47 tap and 628 trim delay buffers
 55,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree with the field gates copied,-39.1,-258.4,12.0,,,85098,12341.4,register spread 63.1 ps at SS and 59.6 at FF; own session sd 11.1 and 9.7 ps and no port register over 55.6 ps; 39 tap 469 trim and 5 axi_clk delay buffers; 8089 hold buffers
 56,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree; global route before repair,-504.6,-54053,-144.4,0,,,,23 extra iterations 58:09 and 1621843 um; own one-corner sessions with global route parasitics: register clock mean 542.9 ps at SS (estimate 542.4) sd 20.5 ps SS and 17.2 FF; 68 port registers over 55.6 ps at SS (worst 171.2) and 41 at FF; south macros of pair 0 172 ps late at FF
+57,027_clock_trunk_and_channel_regions,RTL of 588319d (commit b361cf1),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 44 min; bench coverage and mutants of both revisions; check-review-latency with its listed misses
