@@ -11,8 +11,7 @@ ROUTE_INPUTS = flow/route.mk flow/backend.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
-# Global route: clock nets first, and the clock groups balanced again on the
-# routed clock (global_route.tcl). Both settings enter the stamp's hash.
+# Global route options, hashed into the stamp
 TOU_GRT_CLOCK_FIRST ?= 0
 TOU_GRT_GATE_TRIM   ?= 1
 
@@ -43,24 +42,22 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
-# A quick pass through every later stage, with its results marked as such:
+# Quick pass through the later stages
 #   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
-# stops the router after its second iteration (the router counts them from
-# zero), whatever violations are left, and keeps the ECO to fill. Both
-# settings are part of the stamps' hashes.
+# stops the router after its second iteration (they count from zero), with
+# whatever violations are left, and cuts the ECO down to fill.
 TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
 
-# The flow's do-route would run global routing again, so its steps are named.
-# Fill is left to the ECO stage.
+# Detailed route by its own step, because the flow's do-route would run
+# global routing again. Fill is left to the ECO stage.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route $(if $(TOU_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOU_DRT_END_ITERATION))
 	touch $@
 
-# ECO on the routed database: repair with extracted parasitics, incremental
-# placement and routing, fill. It starts from 5_2_route.odb every time.
+# ECO, started from 5_2_route.odb every time
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.*
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
@@ -69,8 +66,8 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 
-# The kit ships no layout for the line buffer macro, so the GDS holds it as
-# an empty cell of its LEF's name, and sign-off treats it as a black box.
+# The kit has no layout for the line buffer macro, so the GDS holds an empty
+# cell of its LEF name and sign-off treats it as a black box.
 GDS_ALLOW_EMPTY = fakeram7_64x256
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)

@@ -19,12 +19,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Corners
-# Synthesis maps at the slow corner. Repair sees both, and the SRAM's typical
-# view stands in at each of them.
+# Synthesis maps at the slow corner and repair sees both. The SRAM has only a
+# typical view, which stands in at each corner.
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# LVT first, so flops and clock buffers are LVT
 export ASAP7_USE_VT    = LVT RVT SLVT
 
 # Routing layers

@@ -1,7 +1,6 @@
 # Synthesis
-# LVT is named first, so flops and clock buffers are LVT. The stock adder
-# map (FAx1, HAxp5) is too slow for the span adder and the pickers at
-# 1111 ps, and SYNTH_ARGS keeps Yosys's own ABC run out.
+# The stock adder map (FAx1, HAxp5) is too slow for the span adder and the
+# pickers at 1111 ps. SYNTH_ARGS keeps Yosys's own ABC run out.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
