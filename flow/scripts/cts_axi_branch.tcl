@@ -8,12 +8,11 @@ if {$gate eq "NULL"} {
   utl::error FLW 50 "no u_axi_clock_gate.u_cell"
 }
 
-# Delay chain ahead of the gate
-# The tree builder balances the gate as if its branch were as deep as the
-# slot and bus gates, and puts a chain of delay buffers in front of it. The
-# axi_clk registers then come out about 280 ps behind the clk registers at
-# SS. We connect the gate partway up the chain instead, in up to three
-# rounds since the delay per buffer is only estimated.
+# Tree builder's delay chain ahead of the gate
+# The tree builder pads the gate as if its branch were as deep as the slot
+# and bus gates, which leaves the axi_clk registers late. The gate is moved up
+# the chain in up to three rounds, because the delay per buffer is only an
+# estimate.
 proc delay_chain {gate} {
   set chain {}
   set net [[$gate findITerm CLK] getNet]
@@ -57,10 +56,10 @@ foreach round {1 2 3} {
   }
   estimate_parasitics -placement
 }
-# Delay ahead of the gate
-# Behind the trunk's gate tap the axi_clk registers come out about 140 ps
-# ahead of the clk registers instead, so the gate gets a delay chain of its
-# own when it is early.
+
+# Own delay chain when the branch is early
+# Behind the trunk's gate tap the axi_clk registers can arrive ahead of the
+# clk registers instead.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set step 20.0
 set index 0

@@ -1,20 +1,4 @@
-# Gated branches balanced by delay
-# The tree builder balances each clock gate's branch by its own estimate.
-# That left the registers under single gate copies from 70 ps before to
-# 63 ps after the register mean at SS (placement estimate, run 024), while
-# the registers under one gate lie within 15 ps of each other (nine gates in
-# ten). Sign-off wants every register on a port path within 5 % of the
-# period (55.6 ps) of the mean.
-#
-# The registers fall into groups: those under each clock gate, and those
-# under each leaf buffer of the ungated tree. A group's latency is changed
-# only at its entry (the gate's clock pin, or the leaf buffer's input), so
-# that no other group moves with it. The goal is the 90th percentile of the group
-# means at SS. A later group whose entry sits at the end of a chain of the
-# tree builder's delay buffers that feeds nothing else drops as many of
-# them as its lateness calls for; an earlier group gets its own chain of
-# delay buffers at the entry. Three rounds re-measure and correct the
-# chains. The axi_clk gate is left to cts_axi_branch.tcl.
+# Clock groups balanced by delay
 
 source $::env(TOU_FLOW_DIR)/scripts/cts_arrival.tcl
 
@@ -118,7 +102,9 @@ proc trim_add {block master entry count} {
   $entry connect $source
 }
 
-# Groups: {name entry pins}
+# Gated groups {name entry pins}
+# A group's latency is changed only at its entry, so no other group moves
+# with it. The axi_clk gate is left to cts_axi_branch.tcl.
 set groups {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -129,11 +115,11 @@ foreach inst [$block getInsts] {
   if {![llength $pins]} continue
   lappend groups [list [$inst getName] [$inst findITerm CLK] $pins]
 }
-# Groups that take their data from the pins
-# An input's hold budget starts at the register mean (minimum input delay 0),
-# so a group whose registers mostly capture straight from input pins is
-# placed TOU_INPUT_ADVANCE ps ahead of the goal: its hold then needs fewer
-# buffers, and it stays inside the port skew window of 55.6 ps.
+# Groups that capture from the pins
+# An input's hold budget starts at the register mean (minimum input delay 0).
+# A group of mostly input registers is placed TOU_INPUT_ADVANCE ps ahead of
+# the goal, so its hold needs fewer buffers while it stays inside the 55.6 ps
+# port skew window.
 set input_registers {}
 if {$::env(TOU_INPUT_ADVANCE) > 0} {
   foreach port [get_ports -quiet * -filter "direction == input"] {
@@ -157,8 +143,7 @@ proc trim_input_share {pins registers} {
   return [expr {double($count) / [llength $pins]}]
 }
 
-# The ungated tree's leaf buffers are groups of their own, so that its
-# leaves are balanced too and a leaf of input registers can be placed ahead.
+# Leaf groups of the ungated tree
 set leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_tou_clock_tap_* [$inst getName]]} continue
@@ -186,9 +171,9 @@ foreach group $groups {
 }
 utl::info FLW 80 "$input_groups register groups capture from the pins and are placed $::env(TOU_INPUT_ADVANCE) ps ahead"
 
-# Parasitics: placement estimates after the tree; after global routing
-# (::trim_global_route set to 1) the routed clock nets, with each round's
-# new buffers legalized and routed incrementally.
+# Parasitics
+# After global routing (::trim_global_route 1) the routed clock nets are
+# timed, and each round's new buffers are legalized and routed incrementally.
 if {![info exists ::trim_global_route]} {
   set ::trim_global_route 0
 }
@@ -200,6 +185,11 @@ proc trim_estimate {} {
   }
 }
 
+# Trim rounds
+# Each group is trimmed to the 90th percentile of the group means at SS, because
+# sign-off wants the registers on port paths within 55.6 ps (5 % of the
+# period) of the mean. A late group drops delay buffers from a chain that
+# feeds only its entry, and an early one gets a chain of its own.
 set_propagated_clock [all_clocks]
 trim_estimate
 set step 20e-12

@@ -1,11 +1,4 @@
 # Far sinks of the register tree's leaf nets
-# The tree builder clusters what is left over at the end into a last few
-# leaf nets, whose sinks can lie far apart: in run 023 one leaf buffer drove
-# registers 82 um to its west and 82 um to its east, and the routed net,
-# 364 um long, gave 517 ps of clock slew. A register more than
-# TOU_LEAF_REACH um from its leaf buffer moves to the nearest other leaf
-# buffer below the trunk taps. The group trim that follows balances the
-# leaves.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,6 +17,10 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst $net {*}[leaf_center $inst]]
 }
 
+# Registers moved to a nearer leaf
+# The tree builder's last few leaf nets can have sinks far apart and a large
+# clock slew. A register more than TOU_LEAF_REACH um from its leaf buffer
+# moves to the nearest other one, and the group trim then balances the leaves.
 set moved 0
 foreach leaf $leaves {
   lassign $leaf driver net x y

@@ -1,10 +1,4 @@
 # Register taps delayed to the gated registers
-# Below the trunk, the ungated registers of a slice arrive one clock gate
-# and one gated subtree sooner than the registers behind the gates (about
-# 430 against 500 to 590 ps at SS, placement estimate). Each register tap
-# gets a chain of delay buffers at its input that brings its registers'
-# mean to the 90th percentile of the gated groups' means. The group trim
-# then only corrects what is left, leaf by leaf and gate by gate.
 
 source $::env(TOU_FLOW_DIR)/scripts/cts_arrival.tcl
 
@@ -58,6 +52,10 @@ if {[llength $taps] != 8 || ![llength $gates]} {
   utl::error FLW 122 "found [llength $taps] register taps and [llength $gates] gated groups"
 }
 
+# Delay chains at the register taps
+# The ungated registers of a slice arrive one gate and one gated subtree
+# before the gated ones. Each tap is delayed to the 90th percentile of the
+# gated groups' means, and the group trim corrects what is left.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set step 30e-12

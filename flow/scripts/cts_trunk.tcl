@@ -1,11 +1,4 @@
-# Clock trunk
-# A balanced binary trunk runs east to west along the bus band, fed from the
-# west clk pin, and its taps stand at the centres of eight 48 um slices of
-# the core. Every register and clock gate on clk moves to the tap of its
-# slice, and the tree builder then builds only below the taps and the gates.
-# The tree builder's own trunk took detours of up to 2.8 times its length
-# through the congested field when routed with the signals (run 024), so
-# the trunk is placed here, in the band, on wide and widely spaced wires.
+# Clock trunk along the bus band
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +11,7 @@ proc microns_to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Trunk buffers are placed on the trunk line, snapped to sites and rows,
-# and fixed before the tree builder runs.
+# Trunk buffer on the trunk line, snapped to sites and rows
 proc trunk_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::trunk_master $name]
@@ -39,6 +31,9 @@ proc trunk_buffer {name x y input_net} {
 }
 
 # Trunk line and slices
+# The tree builder's own trunk detours through the congested field, so a
+# balanced binary trunk is placed in the band with a tap at the centre of
+# each of eight slices. The tree builder then builds only below the taps.
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set trunk_y $::env(TOU_TRUNK_Y)
@@ -88,10 +83,8 @@ foreach depth {1 2 3} {
 }
 
 # Sinks onto their taps
-# Each slice has two taps on the same trunk net, one for its registers and
-# one for its clock gates. Below a shared tap the gates came out at leaf
-# level, and their registers 60 to 140 ps behind the ungated ones (estimate
-# at SS), which the group trim could only close by delaying 600 leaves.
+# Registers and clock gates get separate taps on the same trunk net. Below a
+# shared tap the gates end up at leaf level and their registers arrive late.
 set tap_nets {}
 foreach node $level {
   lassign $node x register_net gate_net
@@ -126,9 +119,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets the tree builder builds
-# The tap nets and every clock gate's output net. A gated net left out of
-# the list would get no tree.
+# Nets for the tree builder
+# A gated net left out of this list would get no tree.
 set clock_nets $tap_nets
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -136,6 +128,6 @@ foreach inst [$block getInsts] {
   }
 }
 # The tree builder splits the names at spaces and looks each up as written,
-# backslashes included, so they go in as one plain string.
+# backslashes included, so they are passed as one plain string.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets]}"
 utl::info FLW 121 "clock trunk built: [llength $tap_nets] taps, [llength $clock_nets] nets for the tree builder"

@@ -1,13 +1,4 @@
 # Wide clock gates split by place
-# A gate that clocks hundreds of registers sits high in the tree, far ahead
-# of its registers, and its registers come out late. The L2 write gates'
-# enables, which come from l2_wr_req_ready at the east end, then missed setup
-# by 95.5 ps after the tree (run 017), and the registers behind the banks'
-# read gates came out so late that the macros' read data missed hold by up
-# to 260 ps at global route (run 021). Each gate named in TOU_SPLIT_GATES is
-# copied so that no copy clocks more than TOU_GATE_SINKS registers, grouped
-# by place, and every copy then sits at leaf level beside its registers. The
-# copies share the enable, test enable and clock of the original.
 
 set block [ord::get_db_block]
 
@@ -46,6 +37,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Copies of each gate
+# A gate that clocks hundreds of registers sits high in the tree and its
+# registers arrive late. Each gate in TOU_SPLIT_GATES is copied so that no
+# copy clocks more than TOU_GATE_SINKS registers and each sits beside them.
 set copies 0
 foreach inst $gates {
   set name [$inst getName]

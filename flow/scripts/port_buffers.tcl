@@ -1,9 +1,9 @@
+# Port buffers
+
 # Input buffers at their pins
-# The sign-off driver of an input port is a BUFx2. Where the placer pulled the
-# port's buffer towards its loads, that BUFx2 drives the whole wire, and
-# l2_wr_req_ready lost about 80 ps before its first buffer (run 019).
-# A buffer more than 10 um from its pin goes next to the pin; the detailed
-# placer legalizes it there.
+# The sign-off driver of an input port is a BUFx2, which is too weak for a
+# long wire to a buffer that the placer pulled towards its loads. A buffer
+# more than 10 um from its pin is moved next to it and legalized later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -31,11 +31,9 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 71 "$moved input buffers moved to their pins"
 
 # A buffer at every port
-# Sign-off wants a buffer between each switching port and the logic. The
-# flow buffers the ports before scan stitching, so a scan port that the
-# stitch joined straight to a flop, or whose flop also drives other logic,
-# has none (run 023: scan_in[3], scan_in[8] and four scan outputs). Such a
-# port gets a buffer beside its pin here.
+# Sign-off wants a buffer between each switching port and the logic. The flow
+# buffers the ports before scan stitching, which leaves some scan ports
+# without one.
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 proc port_is_buffered {bterm net} {
   set iterms [$net getITerms]

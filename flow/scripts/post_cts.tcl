@@ -19,10 +19,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair at both corners
-# The flow SDC leaves the clk and axi_clk crossings out of hold and scan_en
-# and scan_mode out of setup (see its comments). Hold repair then mends the
-# input registers and the scan links that the tree's skew leaves short. Hold
-# buffers stay capped, so that a constraint gone wrong cannot flood the core.
+# Hold buffers are capped, so that a constraint gone wrong cannot flood the
+# core.
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOU_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 49 "hold repair stopped at the buffer cap: $message"
 }
