@@ -186,9 +186,9 @@ proc trim_estimate {} {
 }
 
 # Trim rounds
-# Each group is trimmed to the 90th percentile of the group means at SS, because
-# sign-off wants the registers on port paths within 55.6 ps (5 % of the
-# period) of the mean. A late group drops delay buffers from a chain that
+# Each group is trimmed to the 90th percentile of the group means at SS,
+# because sign-off wants the registers on port paths within 55.6 ps (5 % of
+# the period) of the mean. A late group drops delay buffers from a chain that
 # feeds only its entry, and an early one gets a chain of its own.
 set_propagated_clock [all_clocks]
 trim_estimate

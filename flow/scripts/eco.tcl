@@ -1,11 +1,6 @@
 # ECO on the routed database
-#
-# Repairs the setup and hold misses left after detailed routing, with
-# parasitics extracted from the routed wires, then places and routes only
-# what changed, and fills. Reads 5_2_route.odb (the router's result, which
-# stays as it is) and writes 5_3_fillcell.odb in place of the flow's fill
-# step, so that the stage can be run again from the same start.
 
+# The router's result stays as it is, so the stage can run again from it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -31,11 +26,10 @@ proc report_slack {label} {
   }
 }
 
-# Parasitics of the routed wires. Repair estimates the nets it changes from
-# placement, so that estimate is set up first. With both corners loaded, the
-# extraction alone did not replace that estimate in timing (run 023: the
-# stage printed -47.5 ps of hold at FF where sign-off found -378 ps at SS),
-# so the extracted parasitics are written and read back for each corner.
+# Parasitics of the routed wires
+# Repair estimates the nets it changes from placement, so that estimate is
+# set up first. With both corners loaded the extraction alone does not reach
+# timing, so it is written out and read back for each corner.
 estimate_parasitics -placement
 proc read_routed_parasitics {name} {
   define_process_corner -ext_model_index 0 X
@@ -48,7 +42,7 @@ proc read_routed_parasitics {name} {
 }
 read_routed_parasitics 5_2_eco_routed
 report_slack "routed"
-# The worst hold path of each corner, as read before any repair
+# Worst hold paths before repair
 set report [open $::env(REPORTS_DIR)/5_2_eco_hold_before.txt w]
 foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
@@ -58,8 +52,7 @@ foreach corner {slow fast} {
 }
 close $report
 
-# TOU_ECO_REPAIR = 0 keeps the stage to fill, for a quick pass whose router
-# was stopped early (see backend.mk).
+# TOU_ECO_REPAIR 0 leaves only fill, for a quick pass (backend.mk)
 if {$::env(TOU_ECO_REPAIR)} {
   set before [snapshot $block]
 
@@ -68,11 +61,9 @@ if {$::env(TOU_ECO_REPAIR)} {
   # Setup repair is bounded as at global route (about 1.4 s a move).
   set setup_moves 300
   repair_timing_helper -setup -max_iterations $setup_moves
-  # Hold repair runs only where buffers can mend the misses. A routed hold
-  # miss beyond the bound comes from a late clock wire (the tree's wide delay
-  # nets added up to 265 ps to one stage in run 023), and thousands of hold
-  # buffers would not mend it but crowd the channels; the stage then leaves
-  # hold as routed and says so.
+  # Hold repair is skipped when the worst miss is beyond the bound. Such a
+  # miss comes from a late clock wire, which hold buffers cannot mend and
+  # would only crowd the channels.
   set hold_bound -100.0
   set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
   if {$hold_worst >= $hold_bound} {
@@ -141,4 +132,5 @@ check_placement
 
 read_routed_parasitics 5_2_eco_final
 report_slack "after the ECO"
+# In place of the flow's fill step
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

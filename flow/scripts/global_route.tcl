@@ -1,14 +1,4 @@
 # Global route with setup repair
-# This follows the flow's own step with three changes. The clock groups are
-# balanced again on the routed clock wires, and the clock nets can be
-# routed before the signal nets (both below). Every incremental route
-# may finish with congestion, since the flow's step stops at the first one
-# that leaves any overflow (GRT-0116, run 018), and the overflow left is
-# reported instead. Hold is not repaired here: in the flow's session with
-# both corners loaded, 3,632 read registers showed hold misses of up to
-# 260 ps that timing one corner at a time with the same kind of parasitics
-# does not show (+75 ps on the worst of them at FF, run 021). Hold is
-# repaired by the ECO on the routed database.
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,18 +8,11 @@ source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
 
-# Clock nets first (TOU_GRT_CLOCK_FIRST, off since run 024, where the
-# incremental signal route took two hours and left 434 gcells of overflow)
-# Routed together with the signals, the clock nets took detours of up to
-# 2.8 times their length around congested gcells, and the tree's balance,
-# set with placement estimates, was lost: in run 023 a bank read register's
-# clock came 584 ps later routed than estimated, against 167 ps for the
-# median register. So the clock nets are routed first, alone, and the
-# signal nets are then routed incrementally around them. The router knows
-# only the nets that it has routed, and it takes a net into an incremental
-# route when the net is created, so each signal net is taken apart before
-# the first route and built again, under its own name and with the same
-# pins, once the incremental route has started.
+# Clock nets first (TOU_GRT_CLOCK_FIRST)
+# Routed with the signals, the clock nets detour around congested gcells and
+# lose the balance the tree had at placement. The router takes a net into an
+# incremental route only when the net is created, so each signal net is taken
+# apart for the clock route and rebuilt with its own name and pins after it.
 set block [ord::get_db_block]
 if {$::env(TOU_GRT_CLOCK_FIRST)} {
 set signal_nets {}
@@ -90,6 +73,8 @@ utl::info FLW 99 "[llength $signal_nets] signal nets rebuilt with $rebuilt_pins 
 global_route -end_incremental -allow_congestion -verbose -congestion_iterations $::env(TOU_GRT_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 } else {
+# Congestion is allowed and reported, because the flow's step stops at the
+# first route that leaves any overflow (GRT-0116).
 global_route -congestion_iterations $::env(TOU_GRT_ITERATIONS) -congestion_report_iter_step 5 \
   -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 }
@@ -102,9 +87,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Clock groups balanced again on the routed clock nets
-# The same trim as after the tree (cts_gate_trim.tcl), now timed with the
-# global route's clock wires, detours included.
+# Clock groups trimmed again on the routed clock nets
 if {$::env(TOU_GRT_GATE_TRIM)} {
   set ::trim_global_route 1
   source $::env(TOU_FLOW_DIR)/scripts/cts_gate_trim.tcl
@@ -113,15 +96,17 @@ if {$::env(TOU_GRT_GATE_TRIM)} {
 estimate_parasitics -global_routing
 
 # Repair with global route parasitics
+# Hold is left to the ECO on the routed database, because this session with
+# both corners loaded shows hold misses that timing one corner at a time
+# does not.
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Setup repair is bounded: at run 022 it took 850 moves (20 minutes) to bring
-# the worst slack from -103.5 to -90.1 ps, and the router then changes the
-# figures again.
+# Setup repair is capped, because each move takes over a second and detailed
+# routing shifts the slack again (run 022).
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(TOU_GRT_SETUP_ITERATIONS)
 global_route -start_incremental
