@@ -68,8 +68,8 @@ proc cell_area {block} {
 }
 
 # Utilization and outline
-# The base netlist is the one the outline was sized for: the synthesized
-# netlist after scan replacement, before placement adds buffers.
+# The outline was sized for the base netlist, which is the synthesized netlist
+# after scan replacement and before placement adds buffers.
 set tolerance 1.0
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(TOU_FLOORPLAN_ODB)
@@ -93,10 +93,7 @@ if {$aspect < 2.5 || $aspect > 3.5} {
 }
 
 # Macros
-# Each is placed and firm, inside the core, on the site and row grid, and
-# overlaps no other. Pair, column, depth and orientation follow from its
-# name: pairs 0 and 1 hold the low halves of banks 0-1 and 2-3, pairs 2 and
-# 3 the high halves, the west column of a pair is mirrored.
+# Pair, column and depth follow from the name, as in macro_columns.tcl.
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -147,7 +144,7 @@ dict for {key record} $macros {
   }
 }
 if {[dict size $macros] == 16} {
-  # Rows: depth 0 on the south core edge, depth 1 stacked above it
+  # Depth rows
   foreach pair {0 1 2 3} {
     foreach column {0 1} {
       lassign [dict get $macros $pair,$column,0] inst left bottom right top
@@ -162,8 +159,7 @@ if {[dict size $macros] == 16} {
       }
     }
   }
-  # Pairs: west to east, a pin channel inside each, backs touching between
-  # them, and the last one on the east core edge
+  # Pairs and pin channels
   set previous_right $core_left
   foreach pair {0 1 2 3} {
     lassign [dict get $macros $pair,0,0] west west_left west_bottom west_right
@@ -191,8 +187,7 @@ if {$macro_ok} {
   pass "macros: 16 in four mirrored pairs, flush south and east, on grid, no overlap"
 }
 
-# Keep-outs
-# No standard cell within a macro's halo
+# Macro halos
 set halo [dict get $settings MACRO_ROWS_HALO_X]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -220,8 +215,7 @@ if {$intruders} {
   pass "no cell within $halo um of a macro"
 }
 
-# Control region density: standard cells whose centre lies west of pair 0,
-# over the region's area
+# Control region density
 if {[dict size $macros] == 16} {
   set control_right [lindex [dict get $macros 0,0,0] 1]
   set control_cells 0.0
@@ -242,9 +236,7 @@ if {[dict size $macros] == 16} {
 }
 
 # Pins
-# Bus lanes and fields on the north edge (M5, M7), everything else on the
-# west edge (M4, M6). Along the north edge lane numbers never fall, lanes
-# 0-31 lie over pairs 0-1 and 32-63 over pairs 2-3, and the mx_ then l2_
+# Lanes rise from west to east over their own pairs, and the mx_ and l2_
 # fields follow east of lane 63.
 set north {}
 set pin_ok 1
@@ -324,9 +316,8 @@ if {$pin_ok} {
 }
 
 # Scan chains
-# Read the chain file, then trace each link in the netlist through buffers
-# and inverters: scan_in to the first SI, QN to the next SI, the last QN to
-# scan_out.
+# Each link of the chain file is traced in the netlist through buffers and
+# inverters.
 proc follow {net depth} {
   set reached [dict create $net 1]
   set frontier [list $net]
@@ -430,8 +421,7 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   set chain_ok 0
 }
 
-# Synchronizer first stages: the flop of u_core_reset_sync or
-# u_axi_reset_sync whose D is reached from its reset port
+# No chain ends on a synchronizer first stage
 foreach {prefix port} {u_core_reset_sync. rst_n u_axi_reset_sync. axi_rst_n} {
   set reached [follow [[$block findBTerm $port] getNet] 6]
   set found 0
@@ -456,9 +446,7 @@ if {$chain_ok} {
   pass "scan: [dict size $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, linked, no synchronizer first stage at an end"
 }
 
-# Supplies and layers
-# Every cell's supply pins are on VDD and VSS, the grid reaches every rail,
-# and only VDD and VSS use M8 and M9.
+# Supplies and power layers
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -1,5 +1,4 @@
 # Supply pins of the cells that placement added
-# The flow connects them only in its final report, so the placed database
-# would otherwise show thousands of open VDD and VSS pins.
 
+# The flow would connect them only in its final report.
 global_connect

@@ -28,10 +28,8 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# Core size
-# The outline was fixed at RTL freeze, from the frozen netlist at 43 % (the
-# core 384.048 x 125.28 um, 50,332.5 um2 of die). Both revisions keep it, so
-# a later netlist only changes the utilization reported below.
+# Core size, fixed at RTL freeze
+# A later netlist changes only the utilization reported below.
 set width $::env(TOU_CORE_WIDTH)
 set height $::env(TOU_CORE_HEIGHT)
 set step 2.16

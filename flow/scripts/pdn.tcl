@@ -29,8 +29,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen packs V6 cuts 34 nm apart and V8 cuts too close for the wire check;
-# these pitches keep both legal.
+# V6 and V8 cut pitches are set by hand, because pdngen packs the cuts too
+# close for the wire check (V6 at 34 nm).
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

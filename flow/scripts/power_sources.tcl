@@ -1,13 +1,8 @@
-# Feed points for the sign-off drop analysis at the chip's bump sites
-#
-# Generator of signoff/tou.sources.toml. The integration notes ("Power and IR
-# drop") model the chip's supply as one pad footprint per rail every 50 um. The
-# footprints here are 22 um squares (one M9 strap pitch and a little, so that
-# each covers a strap of its rail) on a 50 um grid centred on the core, VSS
-# offset by 25 um in x from VDD on the same rows, and each footprint feeds its
-# rail's M9 straps under it at points 4 um apart along each strap. A rail with
-# no strap under some footprint, or no feed point at all, stops the script.
+# Feed points at the bump sites for the sign-off drop analysis
 
+# Pad model of the integration notes (Power and IR drop)
+# Each rail has a 22 um pad every 50 um, VSS 25 um east of VDD on the same
+# rows, and every pad feeds its rail's M9 straps at points 4 um apart.
 set pitch 50.0
 set footprint 22.0
 set step 4.0
@@ -48,7 +43,7 @@ foreach {net offset} {VDD 0.0 VSS 25.0} {
   set net_straps [straps $block $net $dbu]
   set points {}
   set sites 0
-  # The grid is centred on the core: rows 25 um either side of its middle
+  # Pad grid centred on the core
   set x_start [expr {($x_low + $x_high) / 2.0 + $offset}]
   while {$x_start - $pitch > $x_low} {
     set x_start [expr {$x_start - $pitch}]

@@ -1,10 +1,9 @@
 # Scan flop replacement
-# scan_replace crashes on ASAP7, so each DFFHQN is swapped for the SDFH of
-# the same size and Vt by hand. SE and SI stay open until the chains are
-# stitched after global placement: the timing-driven placer's repair
-# re-estimates a net after every buffer it adds, and on a 10,000-pin scan_en
-# net it had not finished after 20 minutes.
 
+# scan_replace crashes on ASAP7, so each DFFHQN is swapped by hand for the
+# SDFH of the same size and Vt. SE and SI stay open until stitching after
+# global placement, because the placer's repair is too slow on a 10,000-pin
+# scan_en net.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0

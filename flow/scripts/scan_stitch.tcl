@@ -78,15 +78,10 @@ if {[llength $first_stages] != 2} {
 }
 
 # Order
-# Flops are taken clock group by clock group: the flops behind one clock gate
-# form a group, and the flops on the bare clock another. A link between two
-# groups crosses from one branch of the clock tree to another, and skew
-# there ate the shift path's hold margin (run 010: 2,600 of 3,800 hold misses
-# at FF were scan links). Groups go west to east by their mean x. Within a
-# group, a serpentine over columns 5.4 um wide, south to north and back,
-# keeps the chain within one stretch of the block. lsort is stable, so
-# sorting by name, then along the column, then by column, then by group
-# gives all four keys.
+# Flops are chained one clock group at a time, because a link between two
+# branches of the tree loses its hold margin to skew. Groups go west to east,
+# and within a group a serpentine over 5.4 um columns keeps the chain local.
+# lsort is stable, so four sorts from the last key to the first suffice.
 proc clock_group {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -162,9 +157,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Net behind an input port
-# buffer_ports may have put a buffer on the port; the net then starts at its
-# output.
+# Net behind an input port, past any port buffer
 proc port_input_net {block name} {
   set net [[$block findBTerm $name] getNet]
   set loads {}
@@ -203,8 +196,8 @@ proc remove_tie {net} {
 }
 
 # Scan outputs
-# The RTL ties scan_out low. The tie goes, and the last flop of the chain
-# drives the port, through the output buffer if buffer_ports added one.
+# The RTL ties scan_out low. The tie is removed and the last flop drives the
+# port, through its port buffer if it has one.
 proc connect_scan_output {block name source} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]

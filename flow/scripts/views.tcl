@@ -1,7 +1,7 @@
 # Hand-off views of the final database
-# One session a corner: with both corners loaded, the fast view got the slow
-# clock-to-output and would hide hold misses at the chip level.
 
+# One session per corner, because with both loaded the fast view gets the
+# slow clock-to-output and would hide hold misses at the chip level.
 set corner $::env(TOU_CORNER)
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Where the kit has two dates of one library (SIMPLE RVT at FF), the older
