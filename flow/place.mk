@@ -1,4 +1,5 @@
 # Placement
+
 # Routability mode is off, because the congestion at the pin channel mouths
 # and in the bus band comes from wires, not cells. It is judged at global
 # routing instead.

@@ -1,5 +1,4 @@
 # Global routing
-# M8 and M9 carry only the power mesh.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOU_FLOW_DIR)/scripts/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
 

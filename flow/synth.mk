@@ -1,4 +1,5 @@
 # Synthesis
+
 # The stock adder map (FAx1, HAxp5) is too slow for the span adder and the
 # pickers at 1111 ps. SYNTH_ARGS keeps Yosys's own ABC run out.
 export ADDER_MAP_FILE         =
