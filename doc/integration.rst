@@ -6,23 +6,77 @@ south of the matrix unit and the core's L2 port with no channel between them.
 It runs on the core clock at 900 MHz, holds sixteen ``fakeram7_64x256`` macros
 along its south edge, routes signals on M2 to M7 and uses M8 and M9 for power
 only. The ports, protocols and registers are specified in the Balmhorn-TOU
-interface document. Figures marked "to come" do not exist yet and will be
-filled in from the runs that make them.
+interface document.
+
+The block comes in two revisions that share one outline, pinout, macro
+placement and power grid. The base revision is the frozen RTL (commit
+``588319d``). The final revision adds store-to-load forwarding and is built
+from the same sources with the forwarding patch applied (``make
+fwd-sources``). What these notes say holds for both revisions unless a
+section says otherwise, and a figure that no run has made yet is marked as
+not measured.
+
+
+Revisions
+---------
+
+Seen from the chip, the final revision differs only in two register fields
+and in the forwarding that they control. ``CTRL`` resets to 0x0000_0001 in
+both, so forwarding is off after a register reset, and while
+``CTRL.FWD_ENABLE`` is clear every load of the final revision is an ordinary
+load, as in the base revision. Software tells the revisions apart by the
+revision field of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - ``ID`` (0x000), revision field (15:8)
+     - 0, so ``ID`` reads 0x544F_0018
+     - 1, so ``ID`` reads 0x544F_0118
+   * - ``CTRL.FWD_ENABLE`` (0x004, bit 1)
+     - reads as 0 and ignores writes
+     - read-write, cleared by ``axi_rst_n``
+   * - pins, outline, macro placement, power grid
+     - as in these notes
+     - the same
+   * - cells, synthesized (run 028)
+     - 67,445
+     - 74,844
+   * - utilization after scan replacement (run 028)
+     - 42.99 %
+     - 46.83 %
+   * - power in the workload run
+     - see `Power and IR drop`_
+     - not measured yet
+   * - layout
+     - taken once to GDS in a quick pass that is not fit for integration
+       (run 023)
+     - synthesized and scan-replaced only (run 028), not placed
+
+Forwarding adds no pin and no rule for the chip. The matrix unit contract and
+the rules of the L2 port are the same for both revisions (see `Interface
+contracts`_). One effect shows at the pins once forwarding is on. A store
+that loads forward from is released only after the last row of every such
+load has been taken on ``mx_ld``, so while the matrix unit holds
+``mx_ld_ready`` low, the store's slot and the instructions behind it wait
+(the Balmhorn-TOU interface document, section Forwarding).
 
 
 Outline and pins
 ----------------
 
-The outline is derived from the synthesized netlist at every floorplan, so it
-follows the RTL until the RTL is frozen. For the frozen RTL (commit
-``588319d``) the core is 384.048 x 125.280 um and the die 388.368 x 129.600 um,
-with the core 2.16 um inside the die on every side
-(``runs/014_frozen_rtl_placement.rst``). Synthesis of the same RTL gives the
-same outline.
+The outline was derived from the synthesized netlist of the frozen RTL and
+has been fixed in the flow since then (``flow/floorplan.mk``), so both
+revisions have it. The core is 384.048 x 125.280 um and the die 388.368 x
+129.600 um, with the core 2.16 um inside the die on every side (run 014).
 
 ``flow/scripts/pins.tcl`` places every signal pin on the north or west edge,
 snapped to the tracks of its layer, and fails if a port has no place or two
-pins share a track.
+pins share a track. The two revisions have the same ports, so it gives them
+the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +145,8 @@ north group starts with ``rst_n`` and continues with the dispatch handshake and
 fields and then the release report. The pitch is half the core height less
 1 um, divided by 145 and rounded down to 0.048 um, which gives 0.384 um for the
 outline above. ``clk`` is three and a half pitches from its nearest neighbour
-on either side. The pin coordinates are to come from the pin report of the
-frozen floorplan.
+on either side. A list of pin coordinates has not been written out yet. It
+will come from the frozen floorplan, which is the same for both revisions.
 
 
 Clocking
@@ -115,7 +169,9 @@ Port budgets
 
 ``constraints/tou_func.sdc`` times the ports against the mean arrival of their
 clock at the block's registers, so the chip's side of each budget starts from
-that point. Every input is driven by a ``BUFx2_ASAP7_75t_L``.
+that point. Every input is driven by a ``BUFx2_ASAP7_75t_L``. The final
+revision is timed with the same constraint files, so the budgets below and
+the clock requirements above hold for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +221,7 @@ macros, whose Liberty view is typical only.
 In the shift mode (``constraints/tou_shift.sdc``) ``clk`` runs at 100 MHz,
 ``scan_mode`` and ``scan_en`` are held at 1, and every other port except the
 clock and the resets gets 3,000 ps of the 10,000 ps cycle on the tester's
-side. The
-``axi_clk`` gate then passes all edges.
+side. The ``axi_clk`` gate then passes all edges.
 
 Clock insertion delays
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -182,14 +237,19 @@ will show this as skew inside the block.
      - SS
      - FF
    * - ``clk`` insertion delay to registers
-     - to come
-     - to come
+     - not measured yet
+     - not measured yet
    * - ``clk`` insertion delay to macro clock pins
-     - to come
-     - to come
+     - not measured yet
+     - not measured yet
    * - ``axi_clk`` insertion delay to registers
-     - to come
-     - to come
+     - not measured yet
+     - not measured yet
+
+Neither revision has been detail-routed with the current clock tree, so
+these delays are not measured yet. For a first estimate, the clock tree of
+run 027 on the base revision's placement puts the register mean at 542.9 ps
+at SS after global route and before any repair.
 
 
 Resets
@@ -213,6 +273,11 @@ before the reset have all arrived before a slot can be reused. ``QUIET`` must
 not be set below the L2 port's longest response time, which the chip must keep
 at 1,000 cycles or less. It may be set to 0 only where no L2 request can be
 outstanding at a core reset.
+
+The limit and the default of ``QUIET`` are the same for the final revision.
+A forwarding load sends no L2 request, so forwarding adds no answer that
+could arrive late, and the acknowledgments to a forwarded store's requests
+are dropped in the quiet window like any others.
 
 
 Power and IR drop
@@ -247,22 +312,36 @@ together, since their drops add. We split it as follows:
 
 The block takes the larger share because its mesh, straps and rails carry
 most of the drop. The chip share only has to cover the path from each bump to
-the footprint directly under it. A VDD site of the block carries about 14 mA
-at SS (14 sites for 197 mA, which includes the final revision), so 3.2 mV
-allows about 0.23 ohm on that path.
+the footprint directly under it.
+
+The grid was sized for 124 mW at the SS supply, 197 mA per rail. That is
+the base revision's 116.08 mW at TT with 8 mW allowed for the final
+revision's forwarding logic (the Balmhorn-TOU design plan, section IR drop).
+At that current each of the 14 VDD sites over the block carries about
+14 mA, so the chip's 3.2 mV allows about 0.23 ohm on the path from bump to
+footprint. The base revision draws 110.5 mW at SS (run 025), below the
+sizing figure. The final revision is covered only as far as its power
+stays within the allowance, which was set for the planned 4,000 cells. The
+forwarding logic came to 7,399 cells (run 028), and the final revision's
+power and drop are not measured yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Base revision
+     - Final revision
    * - block power in the workload run
-     - 116.08 mW at TT and 110.5 mW at SS, of it about 81 mW in the macros
-       at either corner (quick-pass layout of run 023)
+     - 116.08 mW at TT, of it 81.0 mW in the macros (sign-off on the
+       quick-pass layout, run 023), and 110.5 mW at SS (sign-off's own SS
+       power run on that layout, run 025)
+     - not measured yet
    * - static IR drop of the block at SS, VDD and VSS
      - 1.64 % and 1.51 %, at a bank 3 macro and at two clock delay buffers
        (quick-pass layout of run 023 with this grid, run 025). The earlier
        mesh of 1.6 um straps at 21.6 um dropped 3.37 % and 4.41 %.
+     - not measured yet. Scaled from the base revision by the 8 mW
+       allowance, VDD comes to about 1.76 % (run 025).
 
 
 Scan
@@ -270,9 +349,11 @@ Scan
 
 The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of equal
 length within one flop, shifted at 100 MHz on ``clk`` with ``scan_en`` and
-``scan_mode`` high. Both are 0 in functional use. For the frozen RTL the
-chains hold 767 and 768 flops (``runs/014_frozen_rtl_placement.rst``),
-stitched clock group by clock group. The scan flops have an inverting output
+``scan_mode`` high. Both are 0 in functional use. The chains are stitched
+clock group by clock group after global placement. In the base revision they
+hold 767 and 768 flops (run 014). The final revision has 12,473 flops
+(run 028), which will give chains of 779 and 780, but it has not been placed,
+so its chains are not stitched yet. The scan flops have an inverting output
 only, so a chain with an odd number of flops returns the shifted data
 inverted. The flow writes the order of each chain to ``scan_chains.txt``
 beside its results.
@@ -321,4 +402,5 @@ document. Breaking either can deadlock the unit or corrupt data. The block
 drops and counts L2 answers that match no outstanding row (``STALE_COUNT``),
 but it detects no other breach. In particular the L2 port must answer each
 request once within 1,000 cycles and take no back-pressure on answers, and
-``QUIET`` depends on that limit.
+``QUIET`` depends on that limit. The contracts are the same for both
+revisions.
