@@ -362,13 +362,20 @@ beside its results.
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final database into
-``build/views``: ``6_final.gds``, ``6_final.v``, ``6_final.spef``,
-``6_final.sdc``, ``tou.lef`` and ``tou_ss.lib`` and ``tou_ff.lib``. It
-has run once, on the quick-pass layout of run 023 (abstract of 388.368 by
-129.6 um; each timing model written in a session with its corner alone, so
-that the fast model keeps the fast clock-to-output). That layout is not fit
-for integration: its routing is unfinished and its timing open.
+``make views`` builds the base revision's views from its final database into
+``build/views``. The GDS, netlist, parasitics and constraints are copied as
+the final stage wrote them (``6_final.gds``, ``6_final.v``, ``6_final.spef``
+and ``6_final.sdc``), and ``flow/scripts/views.tcl`` writes the abstract
+(``tou.lef``) and the timing models (``tou_ss.lib`` and ``tou_ff.lib``). It
+has run once, on the quick-pass layout of run 023, and gave an abstract of
+388.368 by 129.6 um. That layout is not fit for integration, because its
+routing is unfinished and its timing open.
+
+The final revision's views are not built yet. The Makefile takes the final
+revision through synthesis and scan replacement (``make fwd-floorplan``) and
+has no target for its later stages or its views. Its outline and pins will
+be the base revision's, but its netlist, parasitics, obstructions and timing
+models can only come from its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -376,21 +383,50 @@ for integration: its routing is unfinished and its timing open.
    * - View
      - Contents
    * - GDS
-     - full layout with the macros
+     - full layout. The kit has no layout for the line buffer macro, so each
+       macro is an empty cell of its LEF name.
    * - LEF
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - timing model at SS and FF, one file per corner
+     - timing model of the functional mode at SS and FF, one file per corner
    * - netlist
      - final Verilog netlist after scan insertion
    * - SPEF
-     - extracted parasitics, one file; the kit has one set of extraction
-       rules, which serves both corners
+     - extracted parasitics in one file, since the kit has one set of
+       extraction rules, which serves both corners
    * - SDC
-     - constraints of the functional and shift modes
+     - the flow's constraints (``constraints/tou_flow.sdc``, read again after
+       the clock tree). They are the functional mode with the scan controls
+       left free and no hold check between ``clk`` and ``axi_clk``, and they
+       do not contain the shift mode.
 
-The macros have a typical-only timing view, so all figures and timing arcs
-that pass through a macro are estimates, timed with 10 % OCV on the macros.
+Sign-off times the block in both modes with ``constraints/tou_func.sdc`` and
+``constraints/tou_shift.sdc``, which are not among the views.
+
+Each timing model is written in an OpenROAD session of its own, with only
+that corner's standard-cell libraries loaded, because with both corners
+loaded the fast model gets the slow clock-to-output and would hide hold
+misses at the chip level. The session reads the final database and its SPEF,
+propagates the clocks and counts their latency from the ``clk`` pin, so the
+model carries the block's own insertion delay. Its constraints
+(``constraints/tou_views.sdc``) keep the clocks, uncertainty, output loads
+and derates of the functional mode and hold ``scan_mode`` and ``scan_en`` at
+0. They set no driving cell, because the model would count a driver on the
+clock port into every arc, and no port budgets. The abstract is written in
+the SS session.
+
+The models leave out:
+
+* the port drivers, the port budgets and the 1,111 ps bound on the reset
+  pins, which the chip's own SDC must apply as given under `Port budgets`_
+* the shift mode
+* a typical corner
+* corner data for the macros, whose Liberty view is typical only and is read
+  at both corners, so every arc through a macro is an estimate derated by
+  10 %
+* on-chip variation beyond the flat derates of 5 % on cells and nets and
+  10 % on the macros
+* crosstalk and noise, which no run of the block has analysed
 
 
 Interface contracts
