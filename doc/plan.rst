@@ -758,9 +758,10 @@ over pair 3. The control units are placed at the west end next to the
 dispatch and register pins. The control region west of the macro field is
 about 38 um wide, and at 55 % it holds about 2,600 um\ :sup:`2` of cells,
 less than the entry table, matrix and pickers need (about 2,800 um\ :sup:`2`
-in the first complete placement, and 280 to 600 um\ :sup:`2` more in the
-final revision). The placer is given no region or blockage for them, because
-the detailed placer treats a partial blockage as full
+in the first complete placement). The final revision adds 878 um\ :sup:`2`
+of synthesized cells (run 028), most of them in the entry table's compare
+against every slot. The placer is given no region or blockage for the
+control units, because the detailed placer treats a partial blockage as full
 (``runs/003_placement_density.rst``), so they spill from the control region
 into the west end of the north band, and the region's density check on the
 placed design passes only because they do. The completion, readiness and pick
@@ -897,11 +898,15 @@ utilization.
 The requirements' two utilization figures are both figures of a netlist in
 this outline, measured the same way: the synthesized netlist after scan
 replacement, before placement adds anything. The base netlist starts at
-43 %, and the final drop's netlist must land at 47 % or below. The final
-revision adds about 4,000 cells, 280 to 600 um\ :sup:`2` at 0.07 to
-0.15 um\ :sup:`2` each, which is 1.2 to 2.6 points of the free area, so we
-expect it at 44.2 to 45.6 %. ``make check-util-final`` holds the final
-drop's netlist (its floorplan database, after scan replacement) to 47 %.
+43 %, and the final drop's netlist must land at 47 % or below. The
+requirements estimated the forwarding logic at about 4,000 cells, 280 to
+600 um\ :sup:`2` at 0.07 to 0.15 um\ :sup:`2` each, which would have been 1.2
+to 2.6 points of the free area and put the final revision at 44.2 to 45.6 %.
+Run 028 measured 7,399 more cells and 891.7 um\ :sup:`2` more after scan
+replacement, or 3.84 points, so the final revision's netlist is at 46.83 %.
+That leaves 0.17 points (about 39 um\ :sup:`2`) under the limit for any later
+RTL fix. ``make check-util-final`` holds the final drop's netlist (its floorplan
+database, after scan replacement) to 47 %.
 
 The routed utilization is larger, because placement, the clock tree and
 timing repair add cells. It is reported beside the netlist figure for each
@@ -1259,12 +1264,19 @@ nets, each of which drives leaf buffers spread over about 100 um
 Final revision: store-to-load forwarding
 ----------------------------------------
 
-The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``.
-It is not built in this revision, where that bit reads as 0. It adds about
-4,000 cells and no pins, and the outline, pins, macro placement and grid stay
-as the base revision placed them. The rules below were settled by the third
-review and checked with the forwarding model (Protocol models, *Forwarding
-model*) before any RTL.
+The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``,
+which reads as 0 in the base revision. It is built as a patch on the frozen
+RTL (see `Building the final revision`_), and its bench, coverage and mutant
+checks pass with ``test=forwarding`` (Balmhorn-TOU verification, *Final
+revision bench*). Run 028 took it through synthesis and scan replacement.
+The requirements estimated the forwarding logic at about 4,000 cells, and
+it came to 7,399 (74,844 against 67,445 for the base revision), which puts
+the netlist at 46.83 % of the outline. It adds no pins, and the outline,
+pins, macro placement and grid stay as the base revision placed them. The
+final revision has not been placed or timed yet.
+
+The rules below were settled by the third review and checked with the
+forwarding model (Protocol models, *Forwarding model*) before any RTL.
 
 Decision at allocation
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1364,14 +1376,17 @@ Building the final revision
 The base revision's RTL and scripts stay as they are, so ``make`` still
 rebuilds the base revision. The forwarding change is kept as a unified diff
 against ``rtl/`` in ``eco/fwd/rtl.patch``. ``make fwd-sources`` copies
-``rtl/``, ``model/`` and ``tb/`` into ``build/fwd/`` and applies that patch,
-and then the bench's own patch ``eco/fwd/tb.patch`` once it exists. A hunk
+``rtl/``, ``model/`` and ``tb/`` into ``build/fwd/`` and applies that patch.
+It then applies the bench's patch, ``eco/fwd/tb.patch``, which adds
+forwarding to the reference model and the ``test=forwarding`` run. A hunk
 that does not apply exactly stops the build. ``eco/fwd/design.json`` names the
 patched copies, and ``signoff/tou_fwd.toml`` judges them against the same
-locked limits as the base revision. ``make fwd-bench`` runs its bench,
-coverage and mutants, and ``make fwd-synth`` and ``make fwd-floorplan`` take
-the patched RTL through synthesis and scan replacement in
-``build/fwd_flow/``.
+locked limits as the base revision. ``make fwd-bench`` runs the bench,
+coverage and mutants on them and passes, and ``make ci`` has run it beside
+the base revision's bench since commit ``b361cf1``. ``make fwd-synth`` and
+``make fwd-floorplan`` take the patched RTL through synthesis and scan
+replacement in ``build/fwd_flow/``, as in run 028. There is no target yet for
+placing the final revision.
 
 The patch changes these modules:
 
