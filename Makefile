@@ -114,9 +114,9 @@ bench:
 	signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Final revision
-# Its RTL change, and the bench's once there is one, are patches that we apply
-# to a copy of the frozen sources in build/fwd. A hunk that does not apply
-# exactly stops the build. Its synthesis and floorplan go to their own folder.
+# Its RTL change and its bench change are patches that we apply to a copy of
+# the frozen sources in build/fwd. A hunk that does not apply exactly stops the
+# build. Its synthesis and floorplan go to their own folder.
 FWD         = build/fwd
 FWD_BUILD   = build/fwd_flow
 FWD_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))')

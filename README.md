@@ -67,7 +67,7 @@ models (Debian package `rumur`).
 | `make check-review-latency` | CR-1, CR-2 and CR-3 of the third review, which miss the store latency bound. They run here as listed misses and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while each case misses with the figure in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the three Murphi models (outside CI, about 18 minutes) |
-| `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and, once it exists, `eco/fwd/tb.patch` applied |
+| `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and then `eco/fwd/tb.patch` applied |
 | `make fwd-bench` | `signoff run signoff/tou_fwd.toml --only lock,design,bench,coverage,mutants` on those sources |
 | `make fwd-synth`, `make fwd-floorplan` | synthesis, and floorplan with scan replacement, of the final revision in `build/fwd_flow` |
 
