@@ -1083,7 +1083,15 @@ average is 2.4 W/mm\ :sup:`2`, about 3.3 W/mm\ :sup:`2` over the macro field
 and 1.5 W/mm\ :sup:`2` over the logic. We size the grid for 124 mW, which
 leaves 8 mW for the final revision's 4,000 cells, drawn at the SS supply.
 That is 197 mA per rail. The same activity at SS gives 110.5 mW, so this is
-on the safe side.
+on the safe side for the base revision.
+
+The 8 mW allowance was set for the 4,000 cells that the requirements
+estimated for forwarding. Run 028 synthesized 7,399, so the allowance may be
+short, and the final revision's power and drop have not been measured yet.
+Scaled by cell count at the allowance's rate of 2 uW a cell, the forwarding
+logic would draw about 15 mW and the block about 131 mW at TT, over the
+124 mW that the grid was sized for. That is an estimate only, until a power
+run of the final revision replaces it.
 
 **Feed.** The mesh is fed at the chip's bump sites, one 22 um pad per rail
 every 50 um. In this outline VDD has 14 sites and VSS 16, so a VDD site
@@ -1148,8 +1156,12 @@ below the mesh.
 (9.5 mV, at two clock delay buffers at 264.4, 49.7 um). At the bank 3 macro the mesh now
 takes 5.9 mV of VDD's 10.3 mV. At the delay buffers only 2.1 mV of VSS's
 9.5 mV is in the mesh, and the rest is local to the rails and M5 to M7 under
-that cluster. Scaled by 8 mW for the final revision, VDD comes to about
-1.76 %. The method and the figures are in ``runs/025_power_grid.rst``.
+that cluster. The method and the figures are in ``runs/025_power_grid.rst``.
+
+For the final revision we only have scaled figures. Taking the drop in
+proportion to the power at SS (110.5 mW), the 8 mW allowance brings VDD to
+about 1.76 %, and the 15 mW of the cell-count estimate to about 1.86 %, both
+within the 2.5 %. Neither has been run.
 
 
 Measured figures
@@ -1234,7 +1246,8 @@ Measured figures
      - ``runs/022_read_gates_and_corner_sessions.rst``
    * - block power, workload run
      - 124 mW with the final revision
-     - 116.08 mW at TT, 110.5 mW at SS
+     - base revision 116.08 mW at TT, 110.5 mW at SS. The final revision is
+       not measured
      - sign-off on the layout of run 023 and ``runs/025_power_grid.rst``
    * - cells added by forwarding, synthesized
      - about 4,000
