@@ -919,13 +919,13 @@ Table size and cell count
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The specification expects about 48,000 cells. The synthesized netlist of the
-frozen RTL has 67,445, including the 16 macros and 47 clock gates, and
-placement adds its
-buffers to that (see `Measured figures`_). Trial syntheses with ``ENTRIES``
-at 16, 24 and 32 cost about 1,840 cells and 250 um\ :sup:`2` per entry
-(``runs/001_first_synthesis.rst``), and even 16 entries gave 51,487 cells.
-This revision keeps 24 entries, which is what hides a 350-cycle round trip
-(see below).
+frozen RTL has 67,445 cells without the 16 macros (run 014), 47 of them
+clock gates. The synthesis statistics of run 026 count the macros too and
+give 67,461. Placement adds its buffers to that (see `Measured figures`_).
+Trial syntheses with ``ENTRIES`` at 16, 24 and 32 cost about 1,840 cells and
+250 um\ :sup:`2` per entry (``runs/001_first_synthesis.rst``), and even 16
+entries gave 51,487 cells. This revision keeps 24 entries, which is what
+hides a 350-cycle round trip (see below).
 
 Throughput against round trip
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1175,7 +1175,7 @@ Measured figures
      - Planned
      - Measured
      - Source
-   * - cells, synthesized
+   * - cells, synthesized, without macros
      - about 48,000
      - 67,445
      - ``signoff --only size``, RTL of ``588319d``
