@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # The macros block M1 to M4, so rails in the pin channels reach the grid only
-# through M5. A 4.32 um pitch puts at least three M5 pairs in every 14 um
+# through M5. A 4.32 um pitch puts at least four M5 pairs in every 20 um
 # channel, and the same straps pick up the macros' M4 stripes.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
