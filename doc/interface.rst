@@ -612,8 +612,10 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
    * - 0x000
      - ``ID``
      - RO
-     - 0x544F_00\ *nn*
+     - 0x544F_00\ *nn* in the base revision, 0x544F_01\ *nn* in the final
+       revision
      - 31:16 0x544F, 15:8 revision (0 base, 1 forwarding), 7:0 ``ENTRIES``
+       (*nn*, 0x18 at 24 entries)
    * - 0x004
      - ``CTRL``
      - RW
