@@ -945,8 +945,7 @@ Runs
 The final revision's design file may also list at most twelve runs, and it
 needs ``test=forwarding`` besides the base revision's twelve. ``test=tiles``
 therefore ends with the CR-5 case, which still runs alone as
-``test=review_cr5``, and the final revision's design file should list these
-runs:
+``test=review_cr5``, and the final revision's design file lists these runs:
 
 .. code-block:: text
 
@@ -1156,10 +1155,14 @@ differs from the final patch only in a case name and the lines of
 Sign-off checks
 ^^^^^^^^^^^^^^^
 
-The final revision's design file does not list ``test=forwarding`` yet. We
-ran the sign-off command on a scratch copy of the sources at commit
+The final revision's design file (``eco/fwd/design.json``) lists
+``test=forwarding`` as its twelfth run, and ``make fwd-bench`` runs the
+sign-off command's bench, coverage and mutant checks on it in CI. They passed
+in the clean-checkout CI run of commit ``b361cf1``. The figures below come
+from an earlier run, made before the design file listed ``test=forwarding``.
+We ran it on a scratch copy of the sources at commit
 ``06b70cd``, with the patch of commit ``dc2e704`` and a design file that
-lists the twelve runs above. ``signoff run signoff/tou_fwd.toml --only
+listed the twelve runs above. ``signoff run signoff/tou_fwd.toml --only
 design,bench,coverage,mutants`` gave:
 
 .. list-table::
