@@ -691,10 +691,13 @@ After the tree the worst enable was 67 ps short (run record *Read gates and
 the hold misses at global route*). Two steps fit within the existing rules. The L2 write data
 and payload groups can be placed late within the 55.6 ps port window, since
 their outputs see a 600 ps output delay and little logic, and the ready can
-run from a buffer at its pin as one buffered trunk on M7 along the band. This
-is the second path for which the frozen RTL is being changed, and that
-change's run record reports the ready to gate enable paths after the tree at
-SS and FF.
+run from a buffer at its pin as one buffered trunk on M7 along the band.
+Run 026 tried an RTL change for this path, a second register on each output
+so that the ready reaches four flops and no gate enable. It was measured on
+the synthesized netlist and not merged, so the RTL is still frozen at
+``588319d`` and this setup path remains open. The change was never placed,
+and no figure for the ready to gate enable paths after the tree comes from
+it.
 
 The test enable of every gate is ``scan_en``, so all gates pass all edges
 during shift and work as in functional use during capture. ``scan_mode`` is
@@ -1064,9 +1067,12 @@ repair after placement*),
 so it needs about 1,030 ps for clock to output, logic and wire, against the
 916 ps (1,111 − 110 − 50 − 35) that the budget leaves. With the measured
 advance of 88 to 103 ps at SS, and the tag register in an input group 30 ps
-ahead, it would be about 60 to 80 ps short after the tree. It is one of the
-two paths for which the frozen RTL is being changed, and that change's run
-record gives the path after the clock tree at SS.
+ahead, it would be about 60 to 80 ps short after the tree. The trial of
+run 026 also registered the check per bank and wrote the response to its
+bank a cycle later. It was measured and not merged, because its 1,692 flops
+would take the base netlist to about 46.9 % of the outline's free area. The
+RTL is still frozen, so this setup path remains open as well. Both paths
+are to be judged on the routed layout with the trunk tree.
 
 IR drop
 ^^^^^^^
