@@ -1243,13 +1243,16 @@ Measured figures
        ``runs/022_read_gates_and_corner_sessions.rst``
    * - registers on port paths within 55.6 ps of the mean
      - all, at SS and FF
-     - all by the tree's estimate (worst 41.0 ps at SS); 728 over at SS on
-       the quick-pass layout of run 023, before the group trim
-     - ``runs/024_clock_first_route.rst``
+     - trunk tree, estimate: all (worst 50.6 ps at SS, 37.1 ps at FF). Its
+       global route, before repair: 68 over at SS and 41 at FF, worst
+       171.2 and 177.0 ps
+     - run 027
    * - macro clock advance over the register mean, FF and SS
      - 60 ps or more at FF, about 110 ps at SS
-     - 67.6 to 78.6 ps at FF, 88.0 to 103.2 ps at SS
-     - ``runs/022_read_gates_and_corner_sessions.rst``
+     - trunk tree, estimate: 72.0 to 99.1 ps at FF. Its global route, at FF:
+       twelve macros 62.5 to 102.7 ps ahead, the south macros of pair 0
+       172 ps and those of pair 1 13 ps behind. Not reported at SS
+     - run 027
    * - block power, workload run
      - 124 mW with the final revision
      - base revision 116.08 mW at TT, 110.5 mW at SS. The final revision is
