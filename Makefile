@@ -128,7 +128,7 @@ fwd-sources:
 	mkdir -p $(FWD)
 	cp -r rtl model tb $(FWD)/
 	$(FWD_PATCH) < eco/fwd/rtl.patch
-	if [ -f eco/fwd/tb.patch ]; then $(FWD_PATCH) < eco/fwd/tb.patch; fi
+	$(FWD_PATCH) < eco/fwd/tb.patch
 
 fwd-bench: fwd-sources
 	signoff run signoff/tou_fwd.toml --only lock,design,bench,coverage,mutants --out build/signoff_fwd_bench
