@@ -65,9 +65,7 @@ First and second reviews
        is about 38 um wide, and each region is sized from its units. The
        density limit is checked on the placed design, since a partial
        blockage stalled detailed placement.
-     - ``runs/003_placement_density.rst`` and
-       ``runs/004_first_placement.rst`` (37.2 % with
-       ``check_floorplan.tcl`` passing)
+     - Runs 003 and 004 (37.2 % with ``check_floorplan.tcl`` passing)
    * - OP-5
      - The throughput cost of one cycle of slot life was given as 16 /
        ``ENTRIES`` percent.
@@ -136,8 +134,7 @@ First and second reviews
      - The outline is sized from the first synthesized netlist after scan
        replacement, and bank outputs are registered after the depth select
        (2,048 flops instead of 4,096).
-     - ``runs/001_first_synthesis.rst`` (cell area and the outline derived
-       from it)
+     - Run 001 (cell area and the outline derived from it)
    * - BU-2
      - The macros block M1 to M4, so the rails in each pin channel were
        isolated, and M5 straps were kept out of the channels. The channel
@@ -146,8 +143,8 @@ First and second reviews
      - At least two M5 strap pairs in each channel, with the bus descents
        between strap positions. The grid places M5 pairs every 4.32 um, so
        every 20 um channel has at least four.
-     - Supply connectivity in ``runs/004_first_placement.rst``. The sign-off
-       grid and IR checks have not been run.
+     - Supply connectivity in run 004. The sign-off grid and IR checks have
+       not been run.
    * - BU-3
      - A 50 ps macro clock advance at SS is about 28 ps at FF. With 50 ps
        hold, 8 ps uncertainty and 30 to 36 ps clock to output, hold at the

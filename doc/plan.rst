@@ -752,7 +752,7 @@ the reserve, and the rest had to step out over the macros on M6, the only
 layer that runs east to west there. Global routing then overflowed on M6
 just over the macro edges beside the channels. At 20 um the channels took
 the vertical load and the overflow of a short global route fell from 1,850 to
-410 tracks (``runs/019_pin_channel_width.rst``).
+410 tracks (run 019).
 
 The band between the macro field and the north edge holds the bus registers
 under their lanes, the read queues and the read crossbars. The ``mx_`` and
@@ -765,12 +765,12 @@ in the first complete placement). The final revision adds 878 um\ :sup:`2`
 of synthesized cells (run 028), most of them in the entry table's compare
 against every slot. The placer is given no region or blockage for the
 control units, because the detailed placer treats a partial blockage as full
-(``runs/003_placement_density.rst``), so they spill from the control region
-into the west end of the north band, and the region's density check on the
-placed design passes only because they do. The completion, readiness and pick
-loop is therefore no longer held within the 100 um first planned. Its timing
-is judged at sign-off on the routed design of each revision, and it stays an
-open point until the final revision passes there.
+(run 003), so they spill from the control region into the west end of the
+north band, and the region's density check on the placed design passes only
+because they do. The completion, readiness and pick loop is therefore no
+longer held within the 100 um first planned. Its timing is judged at
+sign-off on the routed design of each revision, and it stays an open point
+until the final revision passes there.
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. The buses cross the
 macro field on M5 to M7, which the macros do not block, and M8 and M9 carry
@@ -829,12 +829,11 @@ subtrees are local to a slice. Then:
 
 The tree builder's own tree, routed together with the signals, took
 detours of up to 2.8 times its nets' length through congested gcells, and
-the routed tree lost the balance that it was built with
-(``runs/024_clock_first_route.rst``). That is why the trunk is our own. On
-the same placement, the trunk's global route keeps the register clock mean
-within 0.5 ps of the estimate at SS, with a standard deviation of 20.5 ps
-(77.4 ps before), and what is left comes from leaf and macro clock nets
-routed through the channels (``runs/027_clock_trunk_and_channel_regions.rst``).
+the routed tree lost the balance that it was built with (run 024). That is
+why the trunk is our own. On the same placement, the trunk's global route
+keeps the register clock mean within 0.5 ps of the estimate at SS, with a
+standard deviation of 20.5 ps (77.4 ps before), and what is left comes from
+leaf and macro clock nets routed through the channels (run 027).
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
@@ -869,8 +868,8 @@ a 57.4 um control region at 55.1 % density, over its 55 %. The macro
 columns are laid out from the east edge on the site grid, so the control region
 takes what is left at the west end.
 
-For the netlist placed in ``runs/004_first_placement.rst`` the cell area after
-scan replacement is 9,837.7 um\ :sup:`2` (``runs/001_first_synthesis.rst``):
+For the netlist placed in run 004 the cell area after scan replacement is
+9,837.7 um\ :sup:`2` (run 001):
 
 * core area = 9,837.7 / 0.43 + 24,897.6 = 47,776 um\ :sup:`2`
 * depth = 47,776 / 382 = 125.1 um, rounded to 125.28 um (the nearer step, as
@@ -886,11 +885,10 @@ went into the depth of the north band.
 
 The control region at 59.4 x 125.28 um and 55 % holds about
 4,090 um\ :sup:`2` of cells. In the first complete placement it is at 37.2 %,
-with its units in the northern two thirds (``runs/004_first_placement.rst``).
+with its units in the northern two thirds (run 004).
 With the frozen netlist and 20 um channels the core is 384.05 x 125.28 um, the
-control region 37.8 um wide, and its placed density 30.9 %
-(``runs/019_pin_channel_width.rst``), since the placer spreads the control
-units along the band.
+control region 37.8 um wide, and its placed density 30.9 % (run 019), since
+the placer spreads the control units along the band.
 
 The outline that came out of this rule for the frozen netlist is a core of
 384.048 x 125.28 um in a die of 388.368 x 129.6 um (50,332.5 um\ :sup:`2`),
@@ -926,9 +924,9 @@ frozen RTL has 67,445 cells without the 16 macros (run 014), 47 of them
 clock gates. The synthesis statistics of run 026 count the macros too and
 give 67,461. Placement adds its buffers to that (see `Measured figures`_).
 Trial syntheses with ``ENTRIES`` at 16, 24 and 32 cost about 1,840 cells and
-250 um\ :sup:`2` per entry (``runs/001_first_synthesis.rst``), and even 16
-entries gave 51,487 cells. This revision keeps 24 entries, which is what
-hides a 350-cycle round trip (see below).
+250 um\ :sup:`2` per entry (run 001), and even 16 entries gave 51,487
+cells. This revision keeps 24 entries, which is what hides a 350-cycle
+round trip (see below).
 
 Throughput against round trip
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1162,7 +1160,7 @@ below the mesh.
 (9.5 mV, at two clock delay buffers at 264.4, 49.7 um). At the bank 3 macro the mesh now
 takes 5.9 mV of VDD's 10.3 mV. At the delay buffers only 2.1 mV of VSS's
 9.5 mV is in the mesh, and the rest is local to the rails and M5 to M7 under
-that cluster. The method and the figures are in ``runs/025_power_grid.rst``.
+that cluster. The method and the figures are in the record of run 025.
 
 For the final revision we only have scaled figures. Taking the drop in
 proportion to the power at SS (110.5 mW), the 8 mW allowance brings VDD to
@@ -1188,39 +1186,39 @@ Measured figures
    * - cells as placed, without macros, taps and end caps
      -
      - 72,581
-     - ``runs/014_frozen_rtl_placement.rst``
+     - run 014
    * - flops, all replaced by scan flops
      - about 12,700
      - about 12,280, in chains of 767 and 768
-     - ``runs/014_frozen_rtl_placement.rst``
+     - run 014
    * - cell area after scan replacement
      - about 7,100 um\ :sup:`2`
      - 9,981 um\ :sup:`2`
-     - ``runs/014_frozen_rtl_placement.rst``
+     - run 014
    * - SLVT share of cells, placed
      - at most 35 %
      - 5.8 %
-     - ``runs/014_frozen_rtl_placement.rst``
+     - run 014
    * - core outline and utilization
      - about 382 x 108 um, 43 %
      - 384.05 x 125.28 um, 42.99 % (45.27 % as placed)
-     - ``runs/014_frozen_rtl_placement.rst``
+     - run 014
    * - control region density, placed
      - at most 55 %
      - 30.9 % (37.8 um wide, 20 um channels)
-     - ``runs/019_pin_channel_width.rst``
+     - run 019
    * - setup WNS at SS, placed, ideal clocks
      - 0 ps or more
      - −4.9 ps after the repair step, −147.0 ps before it
-     - ``runs/016_placement_repair.rst``, ``runs/014_frozen_rtl_placement.rst``
+     - runs 016 and 014
    * - setup and hold WNS after the clock tree
      - 0 ps or more
      - −67.1 ps at SS; hold +6.8 ps at SS, +4.9 ps at FF
-     - ``runs/022_read_gates_and_corner_sessions.rst``
+     - run 022
    * - global route overflow
      - none
      - none after 21 extra iterations
-     - ``runs/021_global_route_converges.rst``
+     - run 021
    * - slot life, 16-row load and store
      - L + 24 and L + 31
      - L + 26 and L + 25
@@ -1239,8 +1237,7 @@ Measured figures
      - 517.5 and 340.0 ps, spread 86.6 and 67.4 ps with the input groups
        30 ps ahead (493.7 and 327.1 ps, spread 135 and 90 ps, before the
        group trim)
-     - ``runs/024_clock_first_route.rst``,
-       ``runs/022_read_gates_and_corner_sessions.rst``
+     - runs 024 and 022
    * - registers on port paths within 55.6 ps of the mean
      - all, at SS and FF
      - trunk tree, estimate: all (worst 50.6 ps at SS, 37.1 ps at FF). Its
@@ -1257,30 +1254,29 @@ Measured figures
      - 124 mW with the final revision
      - base revision 116.08 mW at TT, 110.5 mW at SS. The final revision is
        not measured
-     - sign-off on the layout of run 023 and ``runs/025_power_grid.rst``
+     - sign-off on the layout of run 023, and run 025
    * - cells added by forwarding, synthesized
      - about 4,000
      - 7,399 (74,844 against 67,445), 186 of them flops
-     - ``runs/028_forwarding_synthesis.rst``
+     - run 028
    * - final revision's utilization after scan replacement
      - 47 % or less
      - 46.83 % (10,872.2 um\ :sup:`2`)
-     - ``runs/028_forwarding_synthesis.rst``
+     - run 028
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
        layout of run 023
-     - sign-off, ``runs/025_power_grid.rst``
+     - sign-off, run 025
 
 With ideal clocks the worst paths of the frozen RTL's placement are the
 answer's tag check into the macro enables and the store row ready, 4.9 and
 0.6 ps short after the flow's repair step. After the tree the L2 write gate
 enables miss setup by up to 67 ps (run 022). Global routing converges on the
-20 um channels (``runs/021_global_route_converges.rst``). On the
-quick-pass layout of run 023, sign-off finds setup at SS 202 ps short and
-hold 378 ps short at SS, the hold misses behind the clock tree's delay
-nets, each of which drives leaf buffers spread over about 100 um
-(``runs/023_first_detailed_route.rst``).
+20 um channels (run 021). On the quick-pass layout of run 023, sign-off
+finds setup at SS 202 ps short and hold 378 ps short at SS, the hold misses
+behind the clock tree's delay nets, each of which drives leaf buffers spread
+over about 100 um.
 
 
 Final revision: store-to-load forwarding
