@@ -234,8 +234,9 @@ compare, the skid register and the pick registers that carry the row, the
 stepped-line register and its second bypass, the ungated read response
 register, the later count of dropped answers, the 20 um pin channels, and the
 copied write and read gates with input buffers moved to their pins. The base
-revision's RTL stays frozen apart from two timing changes, so a CR fix states
-what the design does and what the plan and the interface now promise.
+revision's RTL stays frozen, since the timing change tried for CR-7 and CR-9
+in run 026 was not merged. A CR fix therefore states what the design does
+and what the plan and the interface now promise.
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +376,10 @@ what the design does and what the plan and the interface now promise.
        needs about 1,030 ps against the 916 ps of the register-to-macro
        budget, about 60 to 80 ps short after the tree.
      - minor
-     - The plan gives the path's budget and figure. The path is one of the two
-       timing changes made to the frozen RTL.
-     - Not covered yet: the path's timing at SS after the tree, in that
-       change's run record.
+     - The plan gives the path's budget and figure. The RTL change tried for
+       it in run 026 was not merged, so the path stays open.
+     - Not covered yet: the path's setup at SS on the routed layout with the
+       trunk tree.
    * - CR-8
      - The 37.8 um control region holds about 2,600 um\ :sup:`2` at 55 %,
        less than the control units' 2,800 um\ :sup:`2`, to which the final
@@ -398,10 +399,10 @@ what the design does and what the plan and the interface now promise.
      - serious
      - The plan gives the budget (about 360 ps for the port buffer, gating
        and 300 um of wire) and two steps within the existing rules, and the
-       gate count in the RTL and after copying. The path is the second timing
-       change made to the frozen RTL.
-     - Not covered yet: the ready to gate enable paths at SS and FF after the
-       tree, in that change's run record.
+       gate count in the RTL and after copying. The RTL change tried for it
+       in run 026 was not merged, so the path stays open.
+     - Not covered yet: the ready to gate enable paths at SS and FF on the
+       routed layout with the trunk tree.
    * - CR-10
      - A dropped answer counted around the release of a register reset alone
        had no stated outcome.
