@@ -102,8 +102,9 @@ dict for {key members} $groups {
 # reach whose arrival plus the group buffer and its input wire lands it
 # ahead of the register mean. The estimate takes 20 ps for the two buffers and
 # 1.6 fs/um2 for the wire on M5, and the measured error corrects it. A
-# long wire would keep its delay at FF while the registers speed up, so
-# the reach is held to 200 um.
+# long wire would keep its delay at FF while the registers speed up, and
+# the router detours it through the channels, so the reach is held to
+# TOU_MACRO_FEED_REACH.
 proc choose_source {tree_nets x y target dbu {tried {}}} {
   set best {}
   set best_error 1.0
@@ -112,7 +113,7 @@ proc choose_source {tree_nets x y target dbu {tried {}}} {
     if {$name in $tried} continue
     lassign [pin_center $driver $dbu] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > 200.0} continue
+    if {$distance > $::env(TOU_MACRO_FEED_REACH)} continue
     set arrival [clock_arrival [[$driver getInst] getName]/Y fast]
     set estimate [expr {$arrival + 20e-12 + 1.6e-15 * $distance * $distance}]
     set error [expr {abs($estimate - $target)}]
@@ -122,7 +123,7 @@ proc choose_source {tree_nets x y target dbu {tried {}}} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 46 "no clock tree net within 200 um of macro group at $x $y"
+    utl::error FLW 46 "no clock tree net within $::env(TOU_MACRO_FEED_REACH) um of macro group at $x $y"
   }
   return $best
 }
