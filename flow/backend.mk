@@ -6,17 +6,13 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl
 	flow/scripts/gate_split.tcl flow/scripts/port_buffers.tcl \
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
-	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl flow/scripts/cts_gate_trim.tcl
+	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
 ROUTE_INPUTS = flow/route.mk flow/backend.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
-# Global route options, hashed into the stamp
-TOU_GRT_CLOCK_FIRST ?= 0
-TOU_GRT_GATE_TRIM   ?= 1
-
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
-GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_CLOCK_FIRST) $(TOU_GRT_GATE_TRIM),$(GRT_INPUTS))
+GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
 ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(TOU_DRT_END_ITERATION),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
@@ -37,8 +33,7 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/grt.*
 	$(ORFS) clean_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	  TOU_GRT_CLOCK_FIRST=$(TOU_GRT_CLOCK_FIRST) TOU_GRT_GATE_TRIM=$(TOU_GRT_GATE_TRIM)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
 

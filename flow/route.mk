@@ -7,11 +7,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOU_FLOW_DIR)/scripts/route_report.tcl
 # channels (run 021).
 export TOU_GRT_ITERATIONS = 30
 
-# Clock-first route, clock group trim and setup repair (global_route.tcl)
-# The clock-first route is off, because its signal route took hours and still
-# left overflow (run 024).
-export TOU_GRT_CLOCK_FIRST ?= 0
-export TOU_GRT_GATE_TRIM ?= 1
+# Setup repair moves at global route (global_route.tcl)
 export TOU_GRT_SETUP_ITERATIONS = 300
 
 # Final report

@@ -171,27 +171,13 @@ foreach group $groups {
 }
 utl::info FLW 80 "$input_groups register groups capture from the pins and are placed $::env(TOU_INPUT_ADVANCE) ps ahead"
 
-# Parasitics
-# After global routing (::trim_global_route 1) the routed clock nets are
-# timed, and each round's new buffers are legalized and routed incrementally.
-if {![info exists ::trim_global_route]} {
-  set ::trim_global_route 0
-}
-proc trim_estimate {} {
-  if {$::trim_global_route} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 # Trim rounds
 # Each group is trimmed to the 90th percentile of the group means at SS,
 # because sign-off wants the registers on port paths within 55.6 ps (5 % of
 # the period) of the mean. A late group drops delay buffers from a chain that
 # feeds only its entry, and an early one gets a chain of its own.
 set_propagated_clock [all_clocks]
-trim_estimate
+estimate_parasitics -placement
 set step 20e-12
 foreach round {1 2 3} {
   set means {}
@@ -204,9 +190,6 @@ foreach round {1 2 3} {
   set dropped 0
   set added 0
   set off 0
-  if {$::trim_global_route} {
-    global_route -start_incremental
-  }
   foreach group $groups {
     lassign $group name entry pins
     set deviation [expr {[dict get $means $name] - ($goal - [dict get $offsets $name])}]
@@ -237,11 +220,7 @@ foreach round {1 2 3} {
   }
   utl::info FLW 76 [format "gate trim round %d: goal %.1f ps at SS, %d of %d groups off, %d buffers dropped, %d added" \
     $round [expr {$goal * 1e12}] $off [llength $groups] $dropped $added]
-  if {$::trim_global_route} {
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-  }
-  trim_estimate
+  estimate_parasitics -placement
   # Delay of one own buffer as placed, for the next round
   set total 0.0
   set buffers 0
