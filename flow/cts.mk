@@ -29,11 +29,8 @@ export TOU_INPUT_ADVANCE = 30
 # 105 ps at SS, inside the 120 ps that the macro input paths can give up.
 export TOU_MACRO_CLOCK_ADVANCE = 70
 
-# Reach of a macro group's clock feed (um, Manhattan) from its source net's
-# driver. A channel's south group lies 62 um below the trunk. With 200 um the
-# south groups of pairs 0 and 1 took sources 110 um east and 72 um west of their
-# channel, and the router detoured those feeds: the south macros of pair 0
-# came 184 ps after the register mean at SS with global-route parasitics.
+# Reach of a macro group's clock feed (um) from the nearest point of its
+# trunk net. A channel's south group lies 62 um below the trunk line.
 export TOU_MACRO_FEED_REACH = 80
 
 # Clock gates copied by place (gate_split.tcl), and the registers under one copy.

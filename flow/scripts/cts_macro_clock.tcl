@@ -97,49 +97,83 @@ dict for {key members} $groups {
   incr index
 }
 
-# Source for each group
-# The advance is set at FF, where it is smallest, as the tree net within
-# reach whose arrival plus the group buffer and its input wire lands it
-# ahead of the register mean. The estimate takes 20 ps for the two buffers and
-# 1.6 fs/um2 for the wire on M5, and the measured error corrects it. A
-# long wire would keep its delay at FF while the registers speed up, and
-# the router detours it through the channels, so the reach is held to
-# TOU_MACRO_FEED_REACH.
-proc choose_source {tree_nets x y target dbu {tried {}}} {
-  set best {}
-  set best_error 1.0
-  dict for {name entry} $tree_nets {
-    lassign $entry net driver
-    if {$name in $tried} continue
-    lassign [pin_center $driver $dbu] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > $::env(TOU_MACRO_FEED_REACH)} continue
-    set arrival [clock_arrival [[$driver getInst] getName]/Y fast]
-    set estimate [expr {$arrival + 20e-12 + 1.6e-15 * $distance * $distance}]
-    set error [expr {abs($estimate - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
+# Sources on the trunk
+# A feed taps the trunk line straight above its group, so that its only long
+# wire runs down the channel, and a chain of delay buffers at the tap sets
+# the advance. A feed that took its delay from wire along the band kept that
+# delay at FF and was detoured by the router.
+set trunk_sources {}
+dict for {name entry} $tree_nets {
+  lassign $entry net driver
+  set driver_name [[$driver getInst] getName]
+  if {[string match tou_clock_* $driver_name] && ![string match tou_clock_*tap_* $driver_name]} {
+    lappend trunk_sources [list $net $driver]
   }
-  if {$best eq ""} {
-    utl::error FLW 46 "no clock tree net within $::env(TOU_MACRO_FEED_REACH) um of macro group at $x $y"
-  }
-  return $best
+}
+if {![llength $trunk_sources]} {
+  utl::error FLW 46 "no trunk nets to feed the macro groups from"
 }
 
-proc connect_source {buffer net} {
-  # The tap buffer moves next to the driver of its source net.
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set location [[$iterm getInst] getLocation]
-      $buffer setLocation [lindex $location 0] [lindex $location 1]
-      break
+proc nearest_point {net x y dbu} {
+  set box [$net getTermBBox]
+  set px [expr {min(max($x, [$box xMin] / double($dbu)), [$box xMax] / double($dbu))}]
+  set py [expr {min(max($y, [$box yMin] / double($dbu)), [$box yMax] / double($dbu))}]
+  return [list $px $py]
+}
+
+# The estimate at FF takes 20 ps for the tap and group buffers and 1.6 fs/um2
+# for the feed wire. Of the sources that land early, the latest is taken, so
+# that the chain is shortest.
+proc choose_source {sources x y target dbu} {
+  set best {}
+  set earliest {}
+  foreach source $sources {
+    lassign $source net driver
+    lassign [nearest_point $net $x $y $dbu] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance > $::env(TOU_MACRO_FEED_REACH)} continue
+    set estimate [expr {[clock_arrival [[$driver getInst] getName]/Y fast] + 20e-12 + 1.6e-15 * $distance * $distance}]
+    set entry [list $net $estimate $px $py]
+    if {$estimate <= $target && ($best eq "" || $estimate > [lindex $best 1])} {
+      set best $entry
+    }
+    if {$earliest eq "" || $estimate < [lindex $earliest 1]} {
+      set earliest $entry
     }
   }
-  set input [$buffer findITerm A]
+  if {$earliest eq ""} {
+    utl::error FLW 49 "no trunk net within $::env(TOU_MACRO_FEED_REACH) um of macro group at $x $y"
+  }
+  return [expr {$best ne "" ? $best : $earliest}]
+}
+
+# Tap on its source net, behind a chain of delay buffers
+proc feed_from {block index tap source count dbu} {
+  lassign $source net estimate px py
+  foreach inst [$block getInsts] {
+    if {[string match tou_macro_clock_delay_${index}_* [$inst getName]]} {
+      set output_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+    }
+  }
+  set x [expr {round($px * $dbu)}]
+  set y [expr {round($py * $dbu)}]
+  $tap setLocation $x $y
+  set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
+  }
+  for {set link 0} {$link < $count} {incr link} {
+    set delay [odb::dbInst_create $block $::trim_delay_master tou_macro_clock_delay_${index}_$link]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block tou_macro_clock_delay_${index}_${link}_net]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
   }
   $input connect $net
 }
@@ -147,48 +181,50 @@ proc connect_source {buffer net} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set goal [expr {[mean_clock_arrival clk fast] * 1e-12 - $advance}]
+set step 12e-12
+set feeds {}
+set index 0
 dict for {key entry} $group_buffers {
-  lassign $entry buffer x y
-  connect_source $buffer [choose_source $tree_nets $x $y $goal $dbu]
-  dict set group_targets $key $goal
-  dict set group_tried $key {}
+  lassign $entry tap x y
+  set source [choose_source $trunk_sources $x $y $goal $dbu]
+  set count [expr {max(0, round(($goal - [lindex $source 1]) / $step))}]
+  feed_from $block $index $tap $source $count $dbu
+  dict set feeds $key [list $index $source $count]
+  incr index
 }
+detailed_placement
 
 # Correction passes
-# A source that lands late costs hold on the macro inputs, one that lands
+# A group that lands late costs hold on the macro inputs, one that lands
 # early costs the register-to-macro setup paths. The plan needs 60 ps at FF,
-# so a source more than 6 ps behind the goal (TOU_MACRO_CLOCK_ADVANCE) is
-# taken only when every tried source is; otherwise each group keeps the
-# source nearest the goal. A group stops searching once it lands within 6 ps
-# late to 10 ps early.
-proc source_cost {late} {
-  return [expr {$late > 6e-12 ? 1.0 + $late : abs($late)}]
-}
-
-set group_best {}
-foreach pass {1 2 3 4 5 6} {
+# so each chain is set until its group lands within 6 ps late to 10 ps early
+# of the goal (TOU_MACRO_CLOCK_ADVANCE). A group still late with no chain
+# moves to an earlier trunk net.
+foreach pass {1 2 3 4} {
   estimate_parasitics -placement
+  set changed 0
   dict for {key entry} $group_buffers {
-    lassign $entry buffer x y
+    lassign $entry tap x y
+    lassign [dict get $feeds $key] index source count
     set member [lindex [dict get $groups $key] 0 0]
     set late [expr {[clock_arrival [[$member getInst] getName]/clk fast] - $goal}]
-    set net [[$buffer findITerm A] getNet]
-    dict lappend group_tried $key [$net getName]
-    if {![dict exists $group_best $key] || [source_cost $late] < [lindex [dict get $group_best $key] 1]} {
-      dict set group_best $key [list $net [source_cost $late]]
+    if {$late < 6e-12 && $late > -10e-12} continue
+    set new_count [expr {max(0, $count - round($late / $step))}]
+    if {$late > 0 && $count == 0} {
+      set source [choose_source $trunk_sources $x $y [expr {[lindex $source 1] - $late}] $dbu]
+    } elseif {$new_count == $count} {
+      continue
     }
-    if {$pass == 6 || ($late < 6e-12 && $late > -10e-12)} continue
-    set target [expr {[dict get $group_targets $key] - $late}]
-    dict set group_targets $key $target
-    connect_source $buffer [choose_source $tree_nets $x $y $target $dbu [dict get $group_tried $key]]
+    feed_from $block $index $tap $source $new_count $dbu
+    dict set feeds $key [list $index $source $new_count]
+    incr changed
   }
+  if {!$changed} break
+  detailed_placement
 }
-dict for {key entry} $group_buffers {
-  set buffer [lindex $entry 0]
-  set best [lindex [dict get $group_best $key] 0]
-  if {[[$buffer findITerm A] getNet] ne $best} {
-    connect_source $buffer $best
-  }
+dict for {key entry} $feeds {
+  lassign $entry index source count
+  utl::info FLW 50 "macro group $key fed from [[lindex $source 0] getName] through $count delay buffers"
 }
 estimate_parasitics -placement
 
