@@ -23,12 +23,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 
 # Repair with global route parasitics
+# Repair buffers on long nets can land over a macro, further from a row than
+# the legalizer's default reach (about 27 um), so the reach is raised (um).
+set dpl_reach {150 80}
 # Hold is left to the ECO on the routed database, because this session with
 # both corners loaded shows hold misses that timing one corner at a time
 # does not.
 repair_design_helper
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $dpl_reach
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -37,7 +40,7 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(TOU_GRT_SETUP_ITERATIONS)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $dpl_reach
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
