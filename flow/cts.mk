@@ -9,8 +9,11 @@ export TOU_TRUNK_Y      = 111.24
 export POST_CTS_TCL = $(TOU_FLOW_DIR)/scripts/post_cts.tcl
 
 # CTS_ARGS replaces the flow's own tree options, so all of them are here.
+# The trunk has its own BUFx24 (TOU_TRUNK_BUFFER). Below it the tree builder
+# puts its root buffer at the top of every gated net, even one of 16 sinks,
+# and BUFx24 there took 7 % of the cell area, most of it in the bus band.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx8_ASAP7_75t_L
 
 # A register further than this from its leaf buffer (um) moves to a nearer
 # leaf buffer of the register tree (cts_leaf_outliers.tcl).
@@ -33,12 +36,15 @@ export TOU_MACRO_CLOCK_ADVANCE = 70
 # trunk net. A channel's south group lies 62 um below the trunk line.
 export TOU_MACRO_FEED_REACH = 80
 
-# Clock gates copied by place (gate_split.tcl), and the registers under one copy.
+# Clock gates copied before the tree (gate_split.tcl), and the registers under one copy.
 # The slot field gates clock 148 registers each, and with one deep subtree
 # apiece they came out up to 75 ps behind the other groups, which set the
 # trim's goal for all of them.
+# The lanes' store and load gates clock 128 registers each through a tree of
+# their own, and came out 11 and 25 ps behind the register mean at SS, where
+# the store parts, which capture from the pins, should be 30 ps ahead.
 export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell \
-  *u_field_gate.u_cell
+  *u_field_gate.u_cell *u_store_gate.u_cell *u_load_gate.u_cell
 export TOU_GATE_SINKS  = 16
 
 # Timing repair after the tree
