@@ -198,10 +198,22 @@ detailed_placement
 # A group that lands late costs hold on the macro inputs, one that lands
 # early costs the register-to-macro setup paths. The plan needs 60 ps at FF,
 # so each chain is set until its group lands within 6 ps late to 10 ps early
-# of the goal (TOU_MACRO_CLOCK_ADVANCE). A group still late with no chain
-# moves to an earlier trunk net.
-foreach pass {1 2 3 4} {
+# of the goal (TOU_MACRO_CLOCK_ADVANCE), with the delay of one chain buffer
+# measured in each pass. A group still late with no chain moves to an
+# earlier trunk net.
+foreach pass {1 2 3 4 5 6 7 8} {
   estimate_parasitics -placement
+  # Delay of one chain buffer as placed, for this pass
+  set total 0.0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match tou_macro_clock_delay_* [$inst getName]]} continue
+    set total [expr {$total + [clock_arrival [$inst getName]/Y fast] - [clock_arrival [$inst getName]/A fast]}]
+    incr buffers
+  }
+  if {$buffers} {
+    set step [expr {$total / $buffers}]
+  }
   set changed 0
   dict for {key entry} $group_buffers {
     lassign $entry tap x y
