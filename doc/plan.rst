@@ -797,7 +797,9 @@ The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
 * each end drives two taps, one for the slice's registers and one for its
   clock gates, and every sink of ``clk`` moves to its slice's tap;
 * the trunk nets get twice the width and spacing on M4 to M7, and the tree
-  builder builds only below the taps and below each gate (``-clk_nets``).
+  builder builds only below the taps and below each gate (``-clk_nets``),
+  with BUFx8 as its root buffer, since a BUFx24 at the top of each of the
+  gated nets took 7 % of the cell area (run 029).
 
 The trunk stays in the band, where the router has horizontal room, so its
 routes follow their placement and its delay does not depend on how the
@@ -823,8 +825,12 @@ subtrees are local to a slice. Then:
   buffers, and the group stays inside the 55.6 ps window;
 * the ``axi_clk`` gate gets a delay chain that brings its registers to the
   ``clk`` register mean (``cts_axi_branch.tcl``);
-* the macros hang on the tree, ahead of the registers (below and
-  ``cts_macro_clock.tcl``);
+* the macros hang on the trunk, ahead of the registers
+  (``cts_macro_clock.tcl``): the two macros that face each other across a
+  channel share a buffer between their clock pins, fed from a buffer that
+  taps the trunk net passing nearest above the channel, with a chain of
+  delay buffers that sets the advance, so that the only long macro clock
+  wire runs straight down the channel (run 030);
 * every switching port gets a buffer of its own (``port_buffers.tcl``).
 
 The tree builder's own tree, routed together with the signals, took
@@ -833,7 +839,13 @@ the routed tree lost the balance that it was built with (run 024). That is
 why the trunk is our own. On the same placement, the trunk's global route
 keeps the register clock mean within 0.5 ps of the estimate at SS, with a
 standard deviation of 20.5 ps (77.4 ps before), and what is left comes from
-leaf and macro clock nets routed through the channels (run 027).
+leaf and macro clock nets routed through the channels (run 027). With the
+macro feeds on the trunk every macro keeps its advance after global routing
+(run 030). The clock gates placed in the channels, the bank read gate copies
+above all, still come late there, since their subtrees run through the
+crowded channels (runs 030 and 032). The lanes' store and load gates are
+copied like the write and read gates, so that the store parts, which
+capture from the pins, can sit ahead of the mean (run 031).
 
 The macro clock pins are planned to arrive at least 60 ps before the mean of
 the register tree at the fast corner, which is about 110 ps at the slow
@@ -1246,10 +1258,11 @@ Measured figures
      - run 027
    * - macro clock advance over the register mean, FF and SS
      - 60 ps or more at FF, about 110 ps at SS
-     - trunk tree, estimate: 72.0 to 99.1 ps at FF. Its global route, at FF:
-       twelve macros 62.5 to 102.7 ps ahead, the south macros of pair 0
-       172 ps and those of pair 1 13 ps behind. Not reported at SS
-     - run 027
+     - macro feeds on the trunk, estimate: 67.0 to 81.2 ps at FF and 87.4
+       to 112.6 ps at SS. Global route before repair, eight threads: 66.9 to
+       101.9 ps at FF and 89.5 to 140.8 ps at SS (run 027's feeds left four
+       macros 13 to 172 ps behind at FF)
+     - run 030
    * - block power, workload run
      - 124 mW with the final revision
      - base revision 116.08 mW at TT, 110.5 mW at SS. The final revision is
