@@ -56,3 +56,13 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 55,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree with the field gates copied,-39.1,-258.4,12.0,,,85098,12341.4,register spread 63.1 ps at SS and 59.6 at FF; own session sd 11.1 and 9.7 ps and no port register over 55.6 ps; 39 tap 469 trim and 5 axi_clk delay buffers; 8089 hold buffers
 56,027_clock_trunk_and_channel_regions,RTL of 588319d (commit dba50e2 on the placement of run 024 tree F),trunk tree; global route before repair,-504.6,-54053,-144.4,0,,,,23 extra iterations 58:09 and 1621843 um; own one-corner sessions with global route parasitics: register clock mean 542.9 ps at SS (estimate 542.4) sd 20.5 ps SS and 17.2 FF; 68 port registers over 55.6 ps at SS (worst 171.2) and 41 at FF; south macros of pair 0 172 ps late at FF
 57,027_clock_trunk_and_channel_regions,RTL of 588319d (commit b361cf1),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 44 min; bench coverage and mutants of both revisions; check-review-latency with its listed misses
+58,029_trunk_repair_and_detailed_route,RTL of 588319d (run 027's saved global route; scripts of ef5de0e),global route repaired without the trim,-43.4,-695.8,-145.0,0,,,,own one-corner sessions with global route parasitics: hold -174.9 ps at FF on pair 0's south macro inputs; register clock sd 20.8 and 17.2 ps; 70 and 44 port registers over 55.6 ps; repair_design 1036 buffers; 14 min on eight threads
+59,029_trunk_repair_and_detailed_route,RTL of 588319d (as row 58),detailed route stopped in its second iteration,,,,,136419,,,first iteration 70 min on eleven threads; mostly M2 and M3 end-of-line keep-out and shorts; band west half and control region at 80 to 95 % cell density after global route
+60,030_macro_clock_feeds,RTL of 588319d (commit 5441d6a; four threads),clock tree and global route before repair,-576.7,-42591.0,-162.7,0,,,,macro feeds tapped from the trunk: advance 68.7 to 100.9 ps at FF after global route; register clock sd 16.4 and 14.7 ps; 7 and 9 port registers over 55.6 ps; 22 extra iterations 1:02:45
+61,030_macro_clock_feeds,RTL of 588319d (commit 5441d6a; make grt on eight threads),global route; the stage stopped in legalization (DPL-0036) and its repair was replayed from the saved route,-23.9,-87.8,-130.1,0,,,,before repair: advance 66.9 to 101.9 ps at FF; 50 and 34 port registers over 55.6 ps; 25 extra iterations 1:11:56; after repair: hold -152.3 ps at FF; sd 18.2 and 15.8 ps
+62,031_placement_density,RTL of 588319d (trial branch density; four threads),global route stopped after extra iteration 25,,,,238,,,,placement density 0.50: placement setup +0.008 ns with ideal clocks; tree with BUFx8 root and lane gates copied: 6815 hold buffers; overflow 1026 591 369 470 238 after 5 10 15 20 25 extra iterations
+63,032_gate_feeds_and_root_buffer,RTL of 588319d (branch trial-gate-feeds; four threads),clock tree with gate feeds BUFx8 root and lane gates copied,-12.1,-32600.6,,,,,,6193 hold buffers (8050 in run 030); 555 trim delay buffers; 27 BUFx24; macro advance 31.5 to 80.3 ps at FF from too few correction passes
+64,032_gate_feeds_and_root_buffer,RTL of 588319d (as row 63),global route before repair,-431.9,-35502.4,-206.2,0,,,,21 extra iterations 50:51 and 1593975 um; 19 and 3 port registers over 55.6 ps; bank 1 read registers up to 254 ps late at FF (hold -215.1 ps); gate feeds not taken over
+65,032_gate_feeds_and_root_buffer,RTL of 588319d (branch trial-gate-feeds with measured macro passes; four threads),clock tree,-12.5,-32600.9,,,,,,macro advance 67.5 to 80.5 ps at FF and 86.4 to 113.5 at SS; 6210 hold buffers
+66,030_macro_clock_feeds,RTL of 588319d (commit 5441d6a),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 46 min
+67,032_gate_feeds_and_root_buffer,RTL of 588319d (commit 8110a93; make cts on eight threads),clock tree,-22.3,-32893.3,,,,,,BUFx8 root and lane gates copied without gate feeds: macro advance 66.0 to 79.1 ps at FF and 92.7 to 115.3 at SS; 6475 hold buffers; 831 trim delay buffers; 26 BUFx24

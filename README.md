@@ -13,14 +13,15 @@ level `tou` in ASAP7 at 900 MHz.
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (runs 016 and 019), and has been taken
 once through every later stage to GDS and a whole sign-off run in both
-modes (run 023). That pass was a quick one: the router was stopped after
-two iterations with 31,997 violations and nothing was repaired after
-routing, so routing, DRC, LVS, timing, clock skew and slew are
-open. The static drop passes on that layout with the widened mesh of run
-025. Its main finding is that global routing detoured the clock nets,
-which cost 378 ps of hold at SS. Run 027 replaces the top of the clock tree
-with a trunk of our own in the bus band, judged at global route (see
-Status). The RTL is frozen at commit `588319d`. The final revision with
+modes (run 023), a quick pass whose router was stopped after two
+iterations, so routing, DRC, LVS, timing, clock skew and slew are open. The
+top of the clock tree is now a trunk of our own in the bus band, and the
+macro clock feeds tap it above their channels, so that after global routing
+the register clock keeps its estimate and every macro its advance (runs 027
+and 030). A full detailed route of that tree stopped after its first
+iteration with 136,419 violations where the bus band and the control region
+are crowded (run 029). That is the item that blocks sign-off (see Status).
+The RTL is frozen at commit `588319d`. The final revision with
 store-to-load forwarding is built as a patch on it and passes its bench, but
 has not been placed.
 
@@ -28,7 +29,7 @@ has not been placed.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets | runs 016, 022 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets. Trunk tree with the macro feeds, global route after repair: setup -23.9 ps at SS (TNS -0.09 ns), +131.4 ps at FF; hold -130.1 ps at SS and -152.3 ps at FF, on bank read registers behind late read gate copies | runs 016, 022, 023 and 030 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
@@ -39,9 +40,9 @@ has not been placed.
 | Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement, 7,399 cells over the base against about 4,000 planned; the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, run 028; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | trunk tree, estimate: 72.0 to 99.1 ps at FF. Its global route: twelve macros 62.5 to 102.7 ps ahead, the four south macros of pairs 0 and 1 13 to 172 ps behind, their clock nets detoured through the channels | run 027 |
-| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 68 over at SS and 41 at FF, worst 171.2 ps (623 for tree F of run 024) | run 027 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left | runs 021 and 023 |
+| Macro clock at least 60 ps ahead of the register mean at FF | macro feeds tapped from the trunk: 67.0 to 81.2 ps at FF by estimate, 66.9 to 101.9 ps after global route (run 027's feeds: four macros 13 to 172 ps behind); the current tree of `main`, by estimate: 66.0 to 79.1 ps | runs 027, 030 and 032 |
+| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 50 over at SS and 34 at FF, worst 154.8 ps, in the flow's own build (7 and 9 in a four-thread route of the same tree; 623 for tree F of run 024) | runs 027 and 030 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left; full detailed route of the trunk tree stopped after its first iteration with 136,419 violations | runs 021, 023 and 029 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % (639 lines, 205 branches) | `make bench` on commit `620deb8` |
@@ -115,38 +116,65 @@ Open items are listed in `signoff/pending`. In brief:
 
   ![Routed layout of the quick pass (run 023): the router's markers crowd the four pin channels and the north bus band](runs/tou_routed_quick.png)
 
-- The routed clock departs from the tree that was built: on the
-  quick-pass layout every register is clocked 144 to 584 ps later than the
-  tree's estimate, because the negotiated global route sent the tree
-  builder's long root and delay nets round congested gcells at up to 2.8
-  times their length (run 024). That gives the 378 ps hold miss and the
-  368 ps port register spread. Run 027 replaces the top of the tree with a
-  trunk of our own along the bus band (a root at the west pin, two
-  repeaters, and a balanced binary trunk to a register tap and a gate tap in
-  each 48 um slice, on double-width wires), delays the register taps to the
-  gated groups, and copies the slot field gates as well. On the placement
-  of run 024 that tree estimates a register spread of 63.1 ps at SS and
-  59.6 ps at FF, a standard deviation of 11.1 ps, and no port register
-  beyond 50.6 ps of the mean. Its negotiated global route (no overflow,
-  23 extra iterations) keeps the register clock mean within 0.5 ps of the
-  estimate at SS (run 024's was about 190 ps late), with a standard
-  deviation of 20.5 ps at SS and 17.2 at FF (77.4 in run 024) and 68 port
-  registers over 55.6 ps at SS (623), worst 171.2 ps, before any repair.
-  The rest comes from leaf and macro clock nets routed through the
-  congested channels: the south macros of pair 0 arrive 172 ps after the
-  register mean at FF. Hold at SS is -144.4 ps there (-377.5 in run 024).
-- Fencing each bank's channel logic into its pin channel during global
-  placement was tried in run 027 and taken out again: it pushed the write
-  crossbar's registers out of the channels and tripled the global route's
-  overflow (7,138 gcells after five extra iterations, against 1,113).
-- Setup at SS misses by 202 ps on the quick-pass layout, on an entry table
-  register into a bank 0 macro write enable through a crowded channel, and
-  on the L2 write gate enables behind `l2_wr_req_ready` (runs 020 to 023).
-- The ECO stage now times the routed wires at each corner: in run 023, with
+- The clock tree's top is a trunk of our own along the bus band (run 027):
+  a root at the west pin, two repeaters and a balanced binary trunk of
+  BUFx24 on double-width wires to a register tap and a gate tap in each
+  48 um slice, with the tree builder working only below the taps. Its
+  global route keeps the register clock mean where the tree put it, where
+  the tree builder's own trunk came out about 190 ps late (run 024). Since
+  run 030 each macro group's clock feed taps the trunk straight above its
+  channel, with a chain of delay buffers for the advance, and every macro
+  keeps 66.9 to 101.9 ps of advance at FF after global routing (four were
+  13 to 172 ps behind before). The clock-first route and the trim on routed
+  clocks are gone from global routing (run 029). What still comes late after
+  global routing are the clock gates placed in the channels: bank 1's read
+  gate copies (hold -173.5 ps at FF on their read registers' scan inputs)
+  and, in the flow's own eight-thread route, lane 0's load gate subtree
+  (50 port registers over 55.6 ps at SS, worst 154.8 ps). Copying the lane
+  load gates took lane 0's load parts out of that list (19 port registers
+  over at SS, worst 85.1 ps, run 032). Feeding the gates in the channels
+  from buffers of their own did not help the read gates, whose tree still
+  runs through the crowded channel (hold -215.1 ps at FF, run 032), and was
+  not taken over.
+- Routability is the item that blocks sign-off. The trunk tree's global
+  route clears its overflow only after 22 to 25 extra iterations (an hour),
+  and its full detailed route ended its first iteration after 70 minutes
+  with 136,419 violations, mostly end-of-line keep-outs and shorts on M2 and
+  M3 (run 029). The cells of the bus band's west half and the control region
+  stand at 60 to 69 % density after placement and 80 to 95 % after the tree,
+  hold and repair buffers, while the south half of the control region and
+  the channel bottoms stay nearly empty. The tree builder's BUFx24 root
+  buffers alone held 7 % of the cell area, most of it in the band. A lower
+  global density target (0.50) evened the placement out but slowed the
+  global route (238 gcells of overflow still after 25 extra iterations, run
+  031), as fencing each bank's channel logic into its channel had (7,138
+  gcells after five extra iterations against 1,113, run 027). The tree
+  builder's root buffer is now BUFx8 (27 BUFx24 left, 26 of them the
+  trunk's), and run 032's global route of that tree on the original
+  placement cleared in 21 extra iterations with 1.4 % less wire. What the
+  band needs is room where the tree and hold buffers go, by padding or a
+  density limit of its own, without spreading the channels; that has not
+  been tried yet.
+- Hold: after run 027's tree, 8,089 hold buffers, of them 1,253 on the
+  store parts' data inputs and 936 on the response parts', which capture
+  from the pins,
+  and about 1,800 on scan inputs (783 on the bank read registers). The store
+  parts sat 11.5 ps behind the register mean at SS where the input groups
+  are meant to be 30 ps ahead, because their lane gate clocked 128 registers
+  through a deep subtree that the trim cannot make earlier; copying the
+  lane store and load gates puts them 28.2 ps ahead (run 031), and with the
+  smaller root buffer the tree needs 6,193 hold buffers (run 032). The scan
+  inputs need the chains reordered by clock arrival after the tree, which is
+  not done yet.
+- Setup at SS misses by 202 ps on the quick-pass layout of run 023. On the
+  trunk tree's repaired global route it misses by 43.4 ps (run 029), on 53
+  endpoints in four groups: the entry table's full flag to the issue
+  stage's next line, `l2_wr_req_ready` to the lanes' write gate enables (the
+  structural path that run 026 tried to cut in the RTL), the intake's
+  new-store flag to the dependency rows, and two release paths.
+- The ECO stage times the routed wires at each corner: in run 023, with
   both corners loaded, its extraction did not replace the placement
   estimate, and it printed hold figures that sign-off does not confirm.
-- A full detailed route takes about 45 minutes an iteration at first on
-  twelve threads (82,221 violations after the first, run 023).
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
   table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
