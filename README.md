@@ -27,6 +27,10 @@ has not been placed.
 
 ## Targets and results
 
+Each figure names the run that made it. The run's record in `runs/` and its
+row in `runs/runs.csv` give the commit it ran on; the latest figures are from
+commits `ef5de0e` to `8110a93` (runs 029 to 032).
+
 | Target (specification) | Result | Source |
 |---|---|---|
 | Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets. Trunk tree with the macro feeds, global route after repair: setup -23.9 ps at SS (TNS -0.09 ns), +131.4 ps at FF; hold -130.1 ps at SS and -152.3 ps at FF, on bank read registers behind late read gate copies | runs 016, 022, 023 and 030 |
