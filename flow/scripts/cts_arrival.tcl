@@ -22,3 +22,16 @@ proc clock_arrival {pin_name corner} {
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
+
+# Mean delay (s) of the buffers whose names match a pattern, from input to
+# output arrival, or an empty string when there are none
+proc mean_buffer_delay {pattern corner} {
+  set total 0.0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set total [expr {$total + [clock_arrival [$inst getName]/Y $corner] - [clock_arrival [$inst getName]/A $corner]}]
+    incr buffers
+  }
+  return [expr {$buffers ? $total / $buffers : ""}]
+}

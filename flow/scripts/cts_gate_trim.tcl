@@ -222,15 +222,9 @@ foreach round {1 2 3} {
     $round [expr {$goal * 1e12}] $off [llength $groups] $dropped $added]
   estimate_parasitics -placement
   # Delay of one own buffer as placed, for the next round
-  set total 0.0
-  set buffers 0
-  foreach inst [$block getInsts] {
-    if {![string match tou_gate_delay_* [$inst getName]]} continue
-    set total [expr {$total + [clock_arrival [$inst getName]/Y slow] - [clock_arrival [$inst getName]/A slow]}]
-    incr buffers
-  }
-  if {$buffers} {
-    set step [expr {$total / $buffers}]
+  set measured [mean_buffer_delay tou_gate_delay_* slow]
+  if {$measured ne ""} {
+    set step $measured
   }
 }
 

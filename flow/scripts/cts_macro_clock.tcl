@@ -204,15 +204,9 @@ detailed_placement
 foreach pass {1 2 3 4 5 6 7 8} {
   estimate_parasitics -placement
   # Delay of one chain buffer as placed, for this pass
-  set total 0.0
-  set buffers 0
-  foreach inst [$block getInsts] {
-    if {![string match tou_macro_clock_delay_* [$inst getName]]} continue
-    set total [expr {$total + [clock_arrival [$inst getName]/Y fast] - [clock_arrival [$inst getName]/A fast]}]
-    incr buffers
-  }
-  if {$buffers} {
-    set step [expr {$total / $buffers}]
+  set measured [mean_buffer_delay tou_macro_clock_delay_* fast]
+  if {$measured ne ""} {
+    set step $measured
   }
   set changed 0
   dict for {key entry} $group_buffers {
