@@ -24,7 +24,9 @@ export TOU_LEAF_REACH = 40
 export TOU_GATE_TOLERANCE = 15
 # A group whose registers mostly capture from input pins is placed this far
 # ahead of the goal (ps at SS), inside the port skew window of 55.6 ps, so
-# that its hold from the pins needs fewer buffers.
+# that its hold from the pins needs fewer buffers. The ungated registers that
+# capture from the pins hang on input taps of their own (cts_trunk.tcl),
+# which the tap balance places this far ahead.
 export TOU_INPUT_ADVANCE = 30
 
 # Macro clock advance over the register mean at FF (ps). The plan needs at

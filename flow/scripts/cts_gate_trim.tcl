@@ -146,7 +146,7 @@ proc trim_input_share {pins registers} {
 # Leaf groups of the ungated tree
 set leaves 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_tou_clock_tap_* [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_tou_clock_*tap_* [$inst getName]]} continue
   set output_net [[$inst findITerm Y] getNet]
   if {$output_net eq "NULL"} continue
   set pins [trim_sinks $output_net]

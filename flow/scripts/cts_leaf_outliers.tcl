@@ -11,19 +11,20 @@ proc leaf_center {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_tou_clock_tap_* [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_tou_clock_*tap_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
-  lappend leaves [list $inst $net {*}[leaf_center $inst]]
+  lappend leaves [list $inst $net {*}[leaf_center $inst] [string match *_input_tap_* [$inst getName]]]
 }
 
 # Registers moved to a nearer leaf
 # The tree builder's last few leaf nets can have sinks far apart and a large
 # clock slew. A register more than TOU_LEAF_REACH um from its leaf buffer
-# moves to the nearest other one, and the group trim then balances the leaves.
+# moves to the nearest other one of its kind (input tap or register tap), and
+# the group trim then balances the leaves.
 set moved 0
 foreach leaf $leaves {
-  lassign $leaf driver net x y
+  lassign $leaf driver net x y kind
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
@@ -33,8 +34,8 @@ foreach leaf $leaves {
     set best ""
     set best_distance 1e18
     foreach other $leaves {
-      lassign $other other_driver other_net ox oy
-      if {$other_net eq $net} continue
+      lassign $other other_driver other_net ox oy other_kind
+      if {$other_net eq $net || $other_kind != $kind} continue
       set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
       if {$distance < $best_distance} {
         set best $other_net

@@ -32,12 +32,24 @@ proc tap_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Taps {inst pins offset}: the input taps of cts_trunk.tcl are placed
+# TOU_INPUT_ADVANCE ps ahead of the goal.
 set taps {}
+set register_taps 0
 foreach inst [$block getInsts] {
-  if {![string match tou_clock_tap_* [$inst getName]]} continue
+  if {[string match tou_clock_tap_* [$inst getName]]} {
+    set offset 0.0
+  } elseif {[string match tou_clock_input_tap_* [$inst getName]]} {
+    set offset [expr {$::env(TOU_INPUT_ADVANCE) * 1e-12}]
+  } else {
+    continue
+  }
   set pins [tap_registers [[$inst findITerm Y] getNet]]
   if {[llength $pins]} {
-    lappend taps [list $inst $pins]
+    lappend taps [list $inst $pins $offset]
+    if {$offset == 0.0} {
+      incr register_taps
+    }
   }
 }
 set gates {}
@@ -48,8 +60,8 @@ foreach inst [$block getInsts] {
     lappend gates $pins
   }
 }
-if {[llength $taps] != 8 || ![llength $gates]} {
-  utl::error FLW 122 "found [llength $taps] register taps and [llength $gates] gated groups"
+if {$register_taps != 8 || ![llength $gates]} {
+  utl::error FLW 122 "found $register_taps register taps and [llength $gates] gated groups"
 }
 
 # Delay chains at the register taps
@@ -65,8 +77,8 @@ foreach round {1 2 3} {
   set goal [lindex $gate_means [expr {int(0.9 * ([llength $gate_means] - 1))}]]
   set added 0
   foreach tap $taps {
-    lassign $tap inst pins
-    set count [expr {round(($goal - [tap_mean $pins]) / $step)}]
+    lassign $tap inst pins offset
+    set count [expr {round(($goal - $offset - [tap_mean $pins]) / $step)}]
     if {$count <= 0} continue
     set entry [$inst findITerm A]
     set source [$entry getNet]
@@ -101,6 +113,6 @@ foreach round {1 2 3} {
     $round [expr {$goal * 1e12}] $added [expr {$step * 1e12}]]
 }
 foreach tap $taps {
-  lassign $tap inst pins
+  lassign $tap inst pins offset
   utl::info FLW 124 [format "register tap %s: mean %.1f ps at SS" [$inst getName] [expr {[tap_mean $pins] * 1e12}]]
 }

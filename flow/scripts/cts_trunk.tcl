@@ -71,7 +71,8 @@ foreach depth {1 2 3} {
       if {$depth == 3} {
         set tap [llength $next]
         lappend next [list $child_x [trunk_buffer tou_clock_tap_$tap $child_x $trunk_y $parent] \
-          [trunk_buffer tou_clock_gate_tap_$tap [expr {$child_x + 2.0}] $trunk_y $parent]]
+          [trunk_buffer tou_clock_gate_tap_$tap [expr {$child_x + 2.0}] $trunk_y $parent] \
+          [trunk_buffer tou_clock_input_tap_$tap [expr {$child_x - 2.0}] $trunk_y $parent]]
       } else {
         lappend next [list $child_x [trunk_buffer tou_clock_trunk_$index $child_x $trunk_y $parent]]
         incr index
@@ -82,26 +83,69 @@ foreach depth {1 2 3} {
   set span [expr {$span / 2}]
 }
 
+# An ungated register that captures straight from an input pin, through at
+# most the pin's buffer
+proc captures_from_pin {inst} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne "axi_clk_phase"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sinks onto their taps
 # Registers and clock gates get separate taps on the same trunk net. Below a
 # shared tap the gates end up at leaf level and their registers arrive late.
+# Registers that capture from the pins get a third tap, which
+# cts_tap_balance.tcl places TOU_INPUT_ADVANCE ps ahead of the others,
+# because their hold budget from the pins starts at the register mean.
 set tap_nets {}
 foreach node $level {
-  lassign $node x register_net gate_net
+  lassign $node x register_net gate_net input_net
   set slice [expr {int(($x - $core_left) / $slice_width)}]
   lappend tap_nets [$register_net getName] [$gate_net getName]
   if {![dict exists $sinks $slice]} continue
   set gates 0
+  set inputs 0
   foreach iterm [dict get $sinks $slice] {
     $iterm disconnect
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       $iterm connect $gate_net
       incr gates
+    } elseif {[captures_from_pin $inst]} {
+      $iterm connect $input_net
+      incr inputs
     } else {
       $iterm connect $register_net
     }
   }
-  utl::info FLW 120 "clock tap $slice at x [format %.1f $x] um: [llength [dict get $sinks $slice]] sinks, $gates of them clock gates"
+  if {$inputs} {
+    lappend tap_nets [$input_net getName]
+  }
+  utl::info FLW 120 "clock tap $slice at x [format %.1f $x] um: [llength [dict get $sinks $slice]] sinks, $gates of them clock gates, $inputs input registers"
+}
+# Input taps left without sinks are removed.
+foreach node $level {
+  set input_net [lindex $node 3]
+  if {[llength [$input_net getITerms]] == 1} {
+    set driver [[lindex [$input_net getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $input_net
+  }
 }
 
 # Wide, widely spaced wires on the trunk
