@@ -35,7 +35,8 @@ FLOORPLAN_INPUTS = constraints/tou_func.sdc flow/floorplan.mk \
 	flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/macro_columns.tcl \
 	flow/scripts/macros.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl \
 	flow/scripts/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl
+PLACE_INPUTS = flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl \
+	flow/scripts/place_density.tcl flow/scripts/post_global_place.tcl
 
 SYNTH_HASH     := $(call content_hash,$(TOOLS_HASH) $(SYNTH_DESIGN),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))

@@ -5,8 +5,17 @@
 # routing instead.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(TOU_FLOW_DIR)/scripts/place_density.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/post_global_place.tcl
 export TOU_SCAN_CHAINS        = 16
+
+# Density limits by region (place_density.tcl): x0 y0 x1 y1 in um and the
+# percent of PLACE_DENSITY allowed there, for global placement only. The bus
+# band's west half and the control region's north part are where the tree,
+# hold and repair cells go and where the detailed router met most of its
+# violations; 77 % of the target is about 0.50. A lower global target spread
+# the channels' logic across the macro field instead.
+export TOU_DENSITY_REGIONS    = 0 65 42 129.6 77; 42 88 145 129.6 77
 export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl
 
 # Timing repair after detailed placement
