@@ -45,9 +45,15 @@ export TOU_MACRO_FEED_REACH = 80
 # The lanes' store and load gates clock 128 registers each through a tree of
 # their own, and came out 11 and 25 ps behind the register mean at SS, where
 # the store parts, which capture from the pins, should be 30 ps ahead.
+# The issue stage's skid gate and the intake's span gate clock registers
+# spread along the band.
 export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell \
-  *u_field_gate.u_cell *u_store_gate.u_cell *u_load_gate.u_cell
+  *u_field_gate.u_cell *u_store_gate.u_cell *u_load_gate.u_cell *u_skid_gate.u_cell *u_span_gate.u_cell
 export TOU_GATE_SINKS  = 16
+# A gate's sinks are parted first where they lie more than this far apart
+# (um), so that no copy clocks registers in two channels, whose clock wire
+# the global route then detours.
+export TOU_GATE_GAP    = 15
 
 # Timing repair after the tree
 # Repair waits for post_cts.tcl, which reads the constraints again so that

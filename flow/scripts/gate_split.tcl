@@ -2,8 +2,31 @@
 
 set block [ord::get_db_block]
 
-# Groups of sinks, halved across their longer side until each is small enough
-proc sink_groups {sinks limit} {
+# Groups of sinks
+# A group is cut where its sinks lie furthest apart along either side, if
+# that gap is over TOU_GATE_GAP um, so that no copy clocks registers in two
+# channels or strays far from its group; otherwise a group over the limit is
+# halved across its longer side.
+proc sink_groups {sinks limit gap} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set best_gap -1
+  foreach index {1 2} {
+    set sorted [lsort -integer -index $index $sinks]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set distance [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$distance > $best_gap} {
+        set best_gap $distance
+        set best_sorted $sorted
+        set best_cut $i
+      }
+    }
+  }
+  if {$best_gap > $gap} {
+    return [concat [sink_groups [lrange $best_sorted 0 [expr {$best_cut - 1}]] $limit $gap] \
+      [sink_groups [lrange $best_sorted $best_cut end] $limit $gap]]
+  }
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
   }
@@ -13,8 +36,8 @@ proc sink_groups {sinks limit} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $gap] \
+    [sink_groups [lrange $sorted $half end] $limit $gap]]
 }
 
 proc group_center {members} {
@@ -52,7 +75,8 @@ foreach inst $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set groups [sink_groups $sinks $::env(TOU_GATE_SINKS)]
+  set groups [sink_groups $sinks $::env(TOU_GATE_SINKS) \
+    [expr {round($::env(TOU_GATE_GAP) * [$block getDbUnitsPerMicron])}]]
 
   # The original keeps the first group.
   $inst setLocation {*}[group_center [lindex $groups 0]]
