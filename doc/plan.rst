@@ -674,7 +674,11 @@ The 47 are:
   580 loads and lost 330 ps at placement. Before the tree, the flow copies
   the L2 write gates and the bank read gates by place so that no copy clocks
   more than 16 registers, which puts each copy at leaf level near its
-  registers (runs 020 and 022).
+  registers (runs 020 and 022). A gate's registers are parted first where
+  they lie more than 15 um apart, so that no copy clocks registers in two
+  channels: halved by count alone, such a copy got a long clock wire that
+  the global route detoured, and its registers came up to 250 ps late
+  (runs 033 to 035).
 * one each on the payload of the L2 write request and the load row registers
 * one on each bank's read register
 * one each on the L2 read request and skid registers
@@ -767,7 +771,14 @@ against every slot. The placer is given no region or blockage for the
 control units, because the detailed placer treats a partial blockage as full
 (run 003), so they spill from the control region into the west end of the
 north band, and the region's density check on the placed design passes only
-because they do. The completion, readiness and pick loop is therefore no
+because they do. The global placer does honour a partial blockage's
+density, so the flow makes two at 77 % of the density target (about 0.50)
+over the control region's north part and the band's west half for global
+placement alone, and removes them before detailed placement. The tree, hold
+and repair cells, which go there, then find room: by global route the
+densest of those 10 um bins reached 87 % at the uniform target and 74 % with
+the limits, and the global route converges in 17 extra iterations instead of 28
+(run 034). The completion, readiness and pick loop is therefore no
 longer held within the 100 um first planned. Its timing is judged at
 sign-off on the routed design of each revision, and it stays an open point
 until the final revision passes there.
@@ -794,8 +805,10 @@ The clock tree is built in steps (``flow/scripts/cts_prepare.tcl`` and
   into two, four and eight branches, so that its eight ends stand at the
   centres of eight 48 um slices of the core, each about 240 + 96 + 48 + 24
   um of wire from the pin;
-* each end drives two taps, one for the slice's registers and one for its
-  clock gates, and every sink of ``clk`` moves to its slice's tap;
+* each end drives three taps, one for the slice's clock gates, one for its
+  registers that capture straight from an input pin (through at most the
+  pin's buffer), and one for its other registers, and every sink of ``clk``
+  moves to its slice's tap;
 * the trunk nets get twice the width and spacing on M4 to M7, and the tree
   builder builds only below the taps and below each gate (``-clk_nets``),
   with BUFx8 as its root buffer, since a BUFx24 at the top of each of the
@@ -809,7 +822,8 @@ subtrees are local to a slice. Then:
 * the register taps are delayed by delay buffers at their inputs until
   their registers' mean arrival at SS reaches the 90th percentile of the
   gated groups' means, since a gated register is one gate and one subtree
-  further from the trunk (``cts_tap_balance.tcl``);
+  further from the trunk, and the input taps until they are 30 ps ahead of
+  it (``cts_tap_balance.tcl``);
 * a register more than 40 um from its leaf buffer moves to the nearest
   other leaf buffer below the taps (``cts_leaf_outliers.tcl``);
 * the registers are taken in groups, those under each clock gate and those
