@@ -123,7 +123,7 @@ FWD_BUILD   = build/fwd_flow
 FWD_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))')
 FWD_PATCH   = patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(FWD)
 
-.PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan
+.PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan fwd-place fwd-cts fwd-grt fwd-route
 fwd-sources:
 	rm -rf $(FWD)
 	mkdir -p $(FWD)
@@ -139,6 +139,10 @@ fwd-synth: fwd-sources
 
 fwd-floorplan: fwd-sources
 	$(MAKE) floorplan RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
+
+# Later stages of the final revision, with the base's scripts and outline
+fwd-place fwd-cts fwd-grt fwd-route: fwd-sources
+	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
 
 # Protocol models, outside CI
 .PHONY: model

@@ -199,8 +199,10 @@ detailed_placement
 # early costs the register-to-macro setup paths. The plan needs 60 ps at FF,
 # so each chain is set until its group lands within 6 ps late to 10 ps early
 # of the goal (TOU_MACRO_CLOCK_ADVANCE), with the delay of one chain buffer
-# measured in each pass. A group still late with no chain moves to an
-# earlier trunk net.
+# measured in each pass. A late group loses enough buffers to land early and
+# an early one gains only as many as keep it early, so that a chain buffer
+# longer than the window cannot swing a group from late to early and back.
+# A group still late with no chain moves to an earlier trunk net.
 foreach pass {1 2 3 4 5 6 7 8} {
   estimate_parasitics -placement
   # Delay of one chain buffer as placed, for this pass
@@ -215,7 +217,11 @@ foreach pass {1 2 3 4 5 6 7 8} {
     set member [lindex [dict get $groups $key] 0 0]
     set late [expr {[clock_arrival [[$member getInst] getName]/clk fast] - $goal}]
     if {$late < 6e-12 && $late > -10e-12} continue
-    set new_count [expr {max(0, $count - round($late / $step))}]
+    if {$late > 0} {
+      set new_count [expr {max(0, $count - int(ceil($late / $step)))}]
+    } else {
+      set new_count [expr {$count + int(floor(-$late / $step))}]
+    }
     if {$late > 0 && $count == 0} {
       set source [choose_source $trunk_sources $x $y [expr {[lindex $source 1] - $late}] $dbu]
     } elseif {$new_count == $count} {
@@ -227,6 +233,9 @@ foreach pass {1 2 3 4 5 6 7 8} {
   }
   if {!$changed} break
   detailed_placement
+}
+if {$changed} {
+  utl::warn FLW 51 "macro clock chains still changed in the last correction pass"
 }
 dict for {key entry} $feeds {
   lassign $entry index source count
