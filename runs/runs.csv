@@ -66,3 +66,10 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 65,032_gate_feeds_and_root_buffer,RTL of 588319d (branch trial-gate-feeds with measured macro passes; four threads),clock tree,-12.5,-32600.9,,,,,,macro advance 67.5 to 80.5 ps at FF and 86.4 to 113.5 at SS; 6210 hold buffers
 66,030_macro_clock_feeds,RTL of 588319d (commit 5441d6a),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 46 min
 67,032_gate_feeds_and_root_buffer,RTL of 588319d (commit 8110a93; make cts on eight threads),clock tree,-22.3,-32893.3,,,,,,BUFx8 root and lane gates copied without gate feeds: macro advance 66.0 to 79.1 ps at FF and 92.7 to 115.3 at SS; 6475 hold buffers; 831 trim delay buffers; 26 BUFx24
+68,033_global_route_of_the_bufx8_tree,RTL of 588319d (commit 7916ce1; make grt on eight threads; machine shared),global route after repair,-145.4,-2128.0,-99.9,0,,,,our one-corner SS session; 28 extra iterations 1:29:16 and 1605818 um; repair_design 1060 buffers on 497 nets; flow's session -31.3 ps on 6 endpoints; FF setup +151.8 and hold -99.0; 3 port registers over 55.6 ps (worst 141.0); macro advance 60.9 to 86.2 ps at FF; band west half 66 to 87 % dense
+69,034_density_by_region,RTL of 588319d (branch trial-density; seven threads),placement,,,,,,,,density limits by region: band west half 46 to 55 % and control region 35 to 53 % after placement (62 to 69 % and 37 to 68 % on main); setup +1.2 ps with ideal clocks
+70,034_density_by_region,RTL of 588319d (as row 69),clock tree,-76.9,-393.6,,,,,,main's tree scripts of 7916ce1: 6490 hold buffers; band west half 50 to 73 %; macro advance 65.5 to 81.3 ps at FF
+71,034_density_by_region,RTL of 588319d (as row 69),global route after repair,-111.1,-397.4,-132.5,0,,,,our one-corner SS session; 17 extra iterations 0:40:12 and 1600025 um; repair_design 778 buffers on 372 nets; flow's session -74.8 ps on 22 endpoints; FF setup +33.2 and hold -161.0 (bank 3 read gate copy 5 across two channels); 16 port registers over 55.6 ps (worst 118.5); band west half 51 to 74 %
+72,035_input_taps_scan_order_gate_gaps,RTL of 588319d (branch trial-input-tap; four threads),clock tree with input taps and scan reorder,-22.6,-31.9,,,,,,5762 hold buffers (6475); response part data inputs 1015 -> 486; scan reorder relinked 6837 inputs and left 1782 hold buffers on scan inputs (1699); not taken over
+73,035_input_taps_scan_order_gate_gaps,RTL of 588319d (branch trial-input-tap; four threads),clock tree with input taps and gate gaps,-75.9,-669.7,,,,,,5571 hold buffers; 44 gates into 687 copies; register spread 63.4 ps at SS (117.6) and 39.7 at FF (61.9); setup on l2_wr_req_ready to lane 0 write gate enable
+74,036_main_with_density_limits_and_gate_gaps,RTL of 588319d (commit 692d128),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 47 min while other runs shared the machine

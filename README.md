@@ -8,19 +8,20 @@ the rows between the matrix unit, a 32 KB line buffer of sixteen
 `fakeram7_64x256` macros and the core's L2 port. It is implemented flat as the
 level `tou` in ASAP7 at 900 MHz.
 
-![Layout of run 027 after the clock tree: control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge with the clock trunk's buffers in it](runs/tou_placed_027.png)
+![Placement of run 036: control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge; the control region's north part and the band's west half are placed at a lower density](runs/tou_placed_036.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (runs 016 and 019), and has been taken
 once through every later stage to GDS and a whole sign-off run in both
 modes (run 023), a quick pass whose router was stopped after two
 iterations, so routing, DRC, LVS, timing, clock skew and slew are open. The
-top of the clock tree is now a trunk of our own in the bus band, and the
-macro clock feeds tap it above their channels, so that after global routing
-the register clock keeps its estimate and every macro its advance (runs 027
-and 030). A full detailed route of that tree stopped after its first
-iteration with 136,419 violations where the bus band and the control region
-are crowded (run 029). That is the item that blocks sign-off (see Status).
+top of the clock tree is a trunk of our own in the bus band, and the macro
+clock feeds tap it above their channels (runs 027 and 030). A full detailed
+route of that tree stopped after its first iteration with 136,419
+violations where the bus band and the control region are crowded (run
+029); with a density limit for those regions at placement the first
+iteration ends with 78,664 (run 034). Routing is the item that blocks
+sign-off (see Status).
 The RTL is frozen at commit `588319d`. The final revision with
 store-to-load forwarding is built as a patch on it and passes its bench, but
 has not been placed.
@@ -29,11 +30,11 @@ has not been placed.
 
 Each figure names the run that made it. The run's record in `runs/` and its
 row in `runs/runs.csv` give the commit it ran on; the latest figures are from
-commits `ef5de0e` to `8110a93` (runs 029 to 032).
+commits `7916ce1` to `692d128` (runs 033 to 036).
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets. Trunk tree with the macro feeds, global route after repair: setup -23.9 ps at SS (TNS -0.09 ns), +131.4 ps at FF; hold -130.1 ps at SS and -152.3 ps at FF, on bank read registers behind late read gate copies | runs 016, 022, 023 and 030 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets. Trunk tree with the macro feeds, global route after repair: setup -23.9 ps at SS (TNS -0.09 ns), +131.4 ps at FF; hold -130.1 ps at SS and -152.3 ps at FF, on bank read registers behind late read gate copies. Global route after repair in one-corner sessions: setup -145.4 ps at SS, +151.8 ps at FF, hold -99.9 and -99.0 ps (run 033, `main` before the density limits); with the density limits -111.1 and +33.2 ps, hold -132.5 and -161.0 ps, behind a read gate copy that spans two channels (run 034); the tree that parts such copies: setup -25.6 ps at SS, hold +20.0 and +5.8 ps by estimate (run 036) | runs 016, 022, 023, 030, 033, 034 and 036 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
@@ -44,9 +45,9 @@ commits `ef5de0e` to `8110a93` (runs 029 to 032).
 | Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement, 7,399 cells over the base against about 4,000 planned; the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, run 028; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | macro feeds tapped from the trunk: 67.0 to 81.2 ps at FF by estimate, 66.9 to 101.9 ps after global route (run 027's feeds: four macros 13 to 172 ps behind); the current tree of `main`, by estimate: 66.0 to 79.1 ps | runs 027, 030 and 032 |
-| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 50 over at SS and 34 at FF, worst 154.8 ps, in the flow's own build (7 and 9 in a four-thread route of the same tree; 623 for tree F of run 024) | runs 027 and 030 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left; full detailed route of the trunk tree stopped after its first iteration with 136,419 violations | runs 021, 023 and 029 |
+| Macro clock at least 60 ps ahead of the register mean at FF | macro feeds tapped from the trunk: 67.0 to 81.2 ps at FF by estimate, 66.9 to 101.9 ps after global route (run 027's feeds: four macros 13 to 172 ps behind); after global route 60.9 to 86.2 ps (run 033) and 67.6 to 95.0 ps (run 034); run 036's tree, by estimate: 55.0 to 76.5 ps, six macros under 60 ps from the macro step's correction passes (corrected since, not yet measured) | runs 027, 030, 032, 033, 034 and 036 |
+| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 50 over at SS and 34 at FF, worst 154.8 ps, in the flow's own build (7 and 9 in a four-thread route of the same tree; 623 for tree F of run 024). Later global routes, at SS in one-corner sessions: 3 over, worst 141.0 ps (run 033), and 16 over, worst 118.5 ps (run 034) | runs 027, 030, 033 and 034 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left; full detailed route of the trunk tree stopped after its first iteration with 136,419 violations; with density limits by region 78,664 after the first iteration, and the run ended by a machine restart in the second (53,322 at 60 % of it) | runs 021, 023, 029 and 034 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % (639 lines, 205 branches) | `make bench` on commit `620deb8` |
@@ -122,60 +123,50 @@ Open items are listed in `signoff/pending`. In brief:
 
 - The clock tree's top is a trunk of our own along the bus band (run 027):
   a root at the west pin, two repeaters and a balanced binary trunk of
-  BUFx24 on double-width wires to a register tap and a gate tap in each
-  48 um slice, with the tree builder working only below the taps. Its
-  global route keeps the register clock mean where the tree put it, where
-  the tree builder's own trunk came out about 190 ps late (run 024). Since
-  run 030 each macro group's clock feed taps the trunk straight above its
-  channel, with a chain of delay buffers for the advance, and every macro
-  keeps 66.9 to 101.9 ps of advance at FF after global routing (four were
-  13 to 172 ps behind before). The clock-first route and the trim on routed
-  clocks are gone from global routing (run 029). What still comes late after
-  global routing are the clock gates placed in the channels: bank 1's read
-  gate copies (hold -173.5 ps at FF on their read registers' scan inputs)
-  and, in the flow's own eight-thread route, lane 0's load gate subtree
-  (50 port registers over 55.6 ps at SS, worst 154.8 ps). Copying the lane
-  load gates took lane 0's load parts out of that list (19 port registers
-  over at SS, worst 85.1 ps, run 032). Feeding the gates in the channels
-  from buffers of their own did not help the read gates, whose tree still
-  runs through the crowded channel (hold -215.1 ps at FF, run 032), and was
-  not taken over.
-- Routability is the item that blocks sign-off. The trunk tree's global
-  route clears its overflow only after 22 to 25 extra iterations (an hour),
-  and its full detailed route ended its first iteration after 70 minutes
-  with 136,419 violations, mostly end-of-line keep-outs and shorts on M2 and
-  M3 (run 029). The cells of the bus band's west half and the control region
-  stand at 60 to 69 % density after placement and 80 to 95 % after the tree,
-  hold and repair buffers, while the south half of the control region and
-  the channel bottoms stay nearly empty. The tree builder's BUFx24 root
-  buffers alone held 7 % of the cell area, most of it in the band. A lower
-  global density target (0.50) evened the placement out but slowed the
-  global route (238 gcells of overflow still after 25 extra iterations, run
-  031), as fencing each bank's channel logic into its channel had (7,138
-  gcells after five extra iterations against 1,113, run 027). The tree
-  builder's root buffer is now BUFx8 (27 BUFx24 left, 26 of them the
-  trunk's), and run 032's global route of that tree on the original
-  placement cleared in 21 extra iterations with 1.4 % less wire. What the
-  band needs is room where the tree and hold buffers go, by padding or a
-  density limit of its own, without spreading the channels; that has not
-  been tried yet.
-- Hold: after run 027's tree, 8,089 hold buffers, of them 1,253 on the
-  store parts' data inputs and 936 on the response parts', which capture
-  from the pins,
-  and about 1,800 on scan inputs (783 on the bank read registers). The store
-  parts sat 11.5 ps behind the register mean at SS where the input groups
-  are meant to be 30 ps ahead, because their lane gate clocked 128 registers
-  through a deep subtree that the trim cannot make earlier; copying the
-  lane store and load gates puts them 28.2 ps ahead (run 031), and with the
-  smaller root buffer the tree needs 6,193 hold buffers (run 032). The scan
-  inputs need the chains reordered by clock arrival after the tree, which is
-  not done yet.
+  BUFx24 on double-width wires to three taps in each 48 um slice (clock
+  gates, registers that capture from the pins, other registers), with the
+  tree builder working only below the taps. Its global route keeps the
+  register clock mean where the tree put it, where the tree builder's own
+  trunk came out about 190 ps late (run 024). Each macro group's clock feed
+  taps the trunk straight above its channel, with a chain of delay buffers
+  for the advance (run 030). What came late after global routing were gate
+  copies whose registers lay in two channels, because the gate split halved
+  them by count: bank 1's and bank 3's read registers were clocked up to
+  150 and 250 ps after the register mean (hold -99.9 ps at SS on `main`'s
+  route, run 033; -161.0 ps at FF on run 034's). Gate copies are now parted
+  wherever their registers lie more than 15 um apart, which halves the
+  register arrival spread after the tree (117.6 to 57.5 ps at SS, run 036).
+  On run 036's tree six macros of pairs 2 and 3 are 55.0 to 58.2 ps ahead
+  at FF, under the plan's 60 ps: the macro step's correction passes rounded
+  each chain change both ways and could swing a group from late to early
+  and back. They now remove whole buffers from a late group and add to an
+  early one only what keeps it early; no run has measured that yet.
+- Routability is the item that blocks sign-off. The bus band's west half
+  and the control region's north part, where the tree, hold and repair
+  cells go, reached 80 to 95 % cell density by global route, and the trunk
+  tree's full detailed route ended its first iteration with 136,419
+  violations there (run 029). A lower global density target (run 031) and
+  fences for the channel logic (run 027) made the global route worse. Since
+  run 034 the global placer gets a density limit of about 0.50 in those two
+  regions only: the densest bin there is 74 % after global route repair
+  (87 % before), the global route clears its overflow after 17 extra
+  iterations instead of 28, and its first detailed route iteration ends
+  with 78,664 violations (run 034). The second iteration was at 53,322
+  after 60 % of its work when the machine was restarted, which ended the
+  run; no detailed route has been finished since the quick pass.
+- Hold: the tree of `main` before this round needed 6,475 hold buffers.
+  The response parts, which capture from the pins on the ungated tree, took
+  1,015 of them at the register mean; on taps of their own 30 ps ahead they
+  take 486 (run 035), and run 036's tree needs 5,296 in all. About 1,700
+  sit on scan inputs, and reordering the chains by clock arrival did not
+  reduce them: those links need the buffers at zero skew under the flow's
+  10 ps hold margin (run 035).
 - Setup at SS misses by 202 ps on the quick-pass layout of run 023. On the
-  trunk tree's repaired global route it misses by 43.4 ps (run 029), on 53
-  endpoints in four groups: the entry table's full flag to the issue
-  stage's next line, `l2_wr_req_ready` to the lanes' write gate enables (the
-  structural path that run 026 tried to cut in the RTL), the intake's
-  new-store flag to the dependency rows, and two release paths.
+  global routes of runs 033 and 034 the worst paths, in our one-corner
+  sessions, are the entry table to macro write and chip enables (-145.4 ps,
+  run 033) and `l2_wr_req_ready` to the write gate enables (-111.1 ps, run
+  034), both structural (an RTL change, tried in run 026 and not taken
+  over).
 - The ECO stage times the routed wires at each corner: in run 023, with
   both corners loaded, its extraction did not replace the placement
   estimate, and it printed hold figures that sign-off does not confirm.
