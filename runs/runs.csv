@@ -73,3 +73,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 72,035_input_taps_scan_order_gate_gaps,RTL of 588319d (branch trial-input-tap; four threads),clock tree with input taps and scan reorder,-22.6,-31.9,,,,,,5762 hold buffers (6475); response part data inputs 1015 -> 486; scan reorder relinked 6837 inputs and left 1782 hold buffers on scan inputs (1699); not taken over
 73,035_input_taps_scan_order_gate_gaps,RTL of 588319d (branch trial-input-tap; four threads),clock tree with input taps and gate gaps,-75.9,-669.7,,,,,,5571 hold buffers; 44 gates into 687 copies; register spread 63.4 ps at SS (117.6) and 39.7 at FF (61.9); setup on l2_wr_req_ready to lane 0 write gate enable
 74,036_main_with_density_limits_and_gate_gaps,RTL of 588319d (commit 692d128),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 47 min while other runs shared the machine
+75,034_density_by_region,RTL of 588319d (as row 69; eight threads),detailed route first iteration,,,,,78664,,,65 min and 33.5 GB; 1411867 um; second iteration at 53322 after 60 % of its work when a machine restart ended the run
+76,036_main_with_density_limits_and_gate_gaps,RTL of 588319d (commit 692d128; seven threads),clock tree,-25.6,-223.5,20.0,,,,,5296 hold buffers; input taps and gate gaps; register spread 57.5 ps at SS and 39.4 at FF; macro advance 55.0 to 76.5 ps at FF (six under 60); global route ended by a machine restart in its 22nd extra iteration
