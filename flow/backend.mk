@@ -45,11 +45,15 @@ TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
 
 # Detailed route by its own step, because the flow's do-route would run
-# global routing again. Fill is left to the ECO stage.
+# global routing again. Fill is left to the ECO stage. The router writes its
+# violations after every iteration, so that a route that does not converge
+# can be read where it stands.
+DRT_ARGS = -verbose 1 -drc_report_iter_step 1 $(if $(TOU_DRT_END_ITERATION),-droute_end_iter $(TOU_DRT_END_ITERATION))
+
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route $(if $(TOU_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOU_DRT_END_ITERATION))
+	$(ORFS) do-5_2_route DETAILED_ROUTE_ARGS="$(DRT_ARGS)"
 	touch $@
 
 # ECO, started from 5_2_route.odb every time

@@ -7,9 +7,28 @@ patience = 3
 [vars]
 revision = "fwd"
 
+[files]
+synth = "build/fwd_flow/results/asap7/tou/base/1_2_yosys.v"
+odb = "build/fwd_flow/results/asap7/tou/base/6_final.odb"
+gds = "build/fwd_flow/results/asap7/tou/base/6_final.gds"
+
+# The final revision keeps the base's outline and pinout. The base's final
+# database is the start; the macro placement and the grid are held to the
+# base's by the project's floorplan check.
+[frozen]
+start = "build/flow/results/asap7/tou/base/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision is closed in the base's frozen outline and pinout"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/fwd/model/fakeram7_64x256.sv"]
+
+# The final revision's own target: the workload with forwarding on moves at
+# least the row a cycle that the specification asks of the base.
+[[goal]]
+figure = "bench_rows_per_kcycle_forwarding"
+min = 1000
 
 [[mode]]
 name = "func"
