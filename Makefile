@@ -40,7 +40,10 @@ PLACE_INPUTS = flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/connect_s
 
 SYNTH_HASH     := $(call content_hash,$(TOOLS_HASH) $(SYNTH_DESIGN),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
-PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
+# The global placer's largest step coefficient: the flow's 1.05 unless a
+# revision sets another, which then counts in the placement's hash.
+PLACE_STEP ?= 1.05
+PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH)$(if $(filter-out 1.05,$(PLACE_STEP)), step $(PLACE_STEP)),$(PLACE_INPUTS))
 
 .PHONY: synth floorplan place
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -63,7 +66,7 @@ $(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
 $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	rm -f $(STAMPS)/place.*
 	$(ORFS) clean_place
-	$(ORFS) do-place
+	$(ORFS) do-place MAX_PLACE_STEP_COEF=$(PLACE_STEP)
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
@@ -140,9 +143,37 @@ fwd-synth: fwd-sources
 fwd-floorplan: fwd-sources
 	$(MAKE) floorplan RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
 
-# Later stages of the final revision, with the base's scripts and outline
+# Later stages of the final revision, with the base's scripts and outline.
+# At the flow's step coefficient of 1.05 the global placer diverged on this
+# netlist after its second timing-driven step and was not stopped (HPWL 19 m
+# and overflow 0.42 after 2,500 iterations, run 038); at 1.03 it diverged
+# later and went back to its best state, at overflow 0.190, as the base's
+# placer does at 0.172.
+FWD_PLACE_STEP = 1.03
+
 fwd-place fwd-cts fwd-grt fwd-route: fwd-sources
-	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
+	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP)
+
+# The final revision's floorplan against the base's: outline, pins, macro
+# placement and power grid, compared line by line on the placed databases,
+# and the same comparison with one of the final revision's macros moved one
+# site, which must fail on that macro.
+FWD_RESULTS = $(FWD_BUILD)/results/asap7/tou/base
+SIGNATURE = $(OPENROAD) tests/frozen/floorplan_signature.tcl
+
+.PHONY: check-frozen check-frozen-fails
+check-frozen: place fwd-place
+	mkdir -p build/frozen
+	TOU_ODB=$(RESULTS)/3_place.odb TOU_SIGNATURE=build/frozen/base.txt $(SIGNATURE)
+	TOU_ODB=$(FWD_RESULTS)/3_place.odb TOU_SIGNATURE=build/frozen/fwd.txt $(SIGNATURE)
+	diff build/frozen/base.txt build/frozen/fwd.txt
+
+check-frozen-fails: check-frozen
+	TOU_ODB=$(FWD_RESULTS)/3_place.odb TOU_BROKEN_ODB=build/frozen/moved.odb $(OPENROAD) tests/cases/move_macro.tcl
+	TOU_ODB=build/frozen/moved.odb TOU_SIGNATURE=build/frozen/moved.txt $(SIGNATURE)
+	if diff build/frozen/base.txt build/frozen/moved.txt > build/frozen/moved.diff; then \
+	  echo "the frozen floorplan comparison passed a moved macro"; exit 1; fi
+	grep "^> macro " build/frozen/moved.diff
 
 # Protocol models, outside CI
 .PHONY: model
@@ -190,5 +221,5 @@ views: final
 
 # The test command that CI runs
 .PHONY: ci
-ci: bench fwd-bench ci-flow
+ci: bench fwd-bench ci-flow check-frozen-fails
 	$(MAKE) checks checks-fail

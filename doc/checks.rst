@@ -159,6 +159,26 @@ case ``tests/cases/util_over_limit.def`` puts ten ``DFFHQNx1`` flops on a
 with that figure.
 
 
+Frozen floorplan
+----------------
+
+The final revision keeps the base's outline, pins, macro placement and
+power grid. ``make check-frozen`` (top Makefile) writes a signature of each
+revision's placed database with ``tests/frozen/floorplan_signature.tcl``:
+the die and core boxes, every pin shape with its layer, every macro with its
+master, location, orientation and placement status, and every shape and via
+of the supply nets, one item a line and sorted. The two signatures must be
+equal, and ``diff`` prints each line that differs. A database without
+macros or without supply shapes stops the script with an error. The
+sign-off configuration of the final revision compares the pins, their order
+and the outline with the base's final database (its ``[frozen]`` table); the
+macros and the grid are held by this check.
+
+``check-frozen-fails`` moves the first of the final revision's macros one
+site (54 nm) east with ``tests/cases/move_macro.tcl`` and passes only if the
+comparison then fails on that macro's line.
+
+
 Make targets
 ------------
 
@@ -197,6 +217,9 @@ Make targets
        ``check-review-latency``
    * - ``checks-fail``
      - the five failing-input demonstrations below
+   * - ``check-frozen``, ``check-frozen-fails`` (top Makefile)
+     - the final revision's placed floorplan against the base's, and the
+       same with one macro moved
    * - ``final-checks`` (top Makefile)
      - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
        ``check-util-final`` and ``check-util-fails``, as ``make signoff``

@@ -63,7 +63,7 @@ models (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both revisions, the flow through placement, the floorplan check, early sign-off and the own checks with their failing inputs |
+| `make ci` | the test command: bench, coverage and mutants of both revisions, the flow of both revisions through placement, the floorplan checks, early sign-off and the own checks with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the ECO on the routed database, and the final database with its GDS |
@@ -76,6 +76,8 @@ models (Debian package `rumur`).
 | `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and then `eco/fwd/tb.patch` applied |
 | `make fwd-bench` | `signoff run signoff/tou_fwd.toml --only lock,design,bench,coverage,mutants` on those sources |
 | `make fwd-synth`, `make fwd-floorplan` | synthesis, and floorplan with scan replacement, of the final revision in `build/fwd_flow` |
+| `make fwd-place`, `make fwd-cts`, `make fwd-grt`, `make fwd-route` | the final revision's later stages with the base's scripts, outline, pins, macros and grid |
+| `make check-frozen`, `make check-frozen-fails` | the final revision's placed floorplan (outline, pins, macros, power grid) against the base's, and the same with one macro moved, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder. The
 block is flat, so there is no flat-timing script for a hierarchy.
