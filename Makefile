@@ -149,10 +149,14 @@ fwd-floorplan: fwd-sources
 # and overflow 0.42 after 2,500 iterations, run 038); at 1.03 it diverged
 # later and went back to its best state, at overflow 0.190, as the base's
 # placer does at 0.172.
+# Its stages run on six threads, the count at which that was seen, so that
+# they repeat exactly.
 FWD_PLACE_STEP = 1.03
+FWD_NUM_CORES  = 6
 
 fwd-place fwd-cts fwd-grt fwd-route: fwd-sources
-	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP)
+	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
+	  NUM_CORES=$(FWD_NUM_CORES)
 
 # The final revision's floorplan against the base's: outline, pins, macro
 # placement and power grid, compared line by line on the placed databases,
