@@ -74,6 +74,16 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 # Clock tree, routing and final stages
 include flow/backend.mk
 
+# Global route timed one corner at a time, as sign-off times: slack, register
+# clock spread, port registers against the 55.6 ps window and macro advance
+.PHONY: grt-timing
+grt-timing: grt
+	for corner in SS FF; do \
+	  TOU_CORNER=$$corner TOU_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/grt_corner.tcl > $(REPORTS)/grt_$$corner.txt 2>&1 || exit 1; \
+	  grep "^GRT" $(REPORTS)/grt_$$corner.txt; \
+	done
+
 # Placed timing at the slow corner
 .PHONY: timing-place
 timing-place: place
@@ -126,7 +136,7 @@ FWD_BUILD   = build/fwd_flow
 FWD_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))')
 FWD_PATCH   = patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(FWD)
 
-.PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan fwd-place fwd-cts fwd-grt fwd-route
+.PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan fwd-place fwd-cts fwd-grt fwd-route fwd-grt-timing
 fwd-sources:
 	rm -rf $(FWD)
 	mkdir -p $(FWD)
@@ -154,7 +164,7 @@ fwd-floorplan: fwd-sources
 FWD_PLACE_STEP = 1.03
 FWD_NUM_CORES  = 6
 
-fwd-place fwd-cts fwd-grt fwd-route: fwd-sources
+fwd-place fwd-cts fwd-grt fwd-route fwd-grt-timing: fwd-sources
 	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
 	  NUM_CORES=$(FWD_NUM_CORES)
 

@@ -844,7 +844,13 @@ subtrees are local to a slice. Then:
   channel share a buffer between their clock pins, fed from a buffer that
   taps the trunk net passing nearest above the channel, with a chain of
   delay buffers that sets the advance, so that the only long macro clock
-  wire runs straight down the channel (run 030);
+  wire runs straight down the channel (run 030). The chains aim at 70 ps
+  ahead at FF and are corrected in up to eight passes until each group
+  lands between 6 ps late and 10 ps early of that: a late group loses as
+  many whole buffers as bring it early, an early one gains only as many as
+  keep it early, so that a buffer longer than the window cannot swing a
+  group back and forth (six macros ended 55 to 58 ps ahead in run 036
+  before this rule, 65.4 to 79.2 ps after it in run 037);
 * every switching port gets a buffer of its own (``port_buffers.tcl``).
 
 The tree builder's own tree, routed together with the signals, took
@@ -1317,8 +1323,10 @@ revision bench*). Run 028 took it through synthesis and scan replacement.
 The requirements estimated the forwarding logic at about 4,000 cells, and
 it came to 7,399 (74,844 against 67,445 for the base revision), which puts
 the netlist at 46.83 % of the outline. It adds no pins, and the outline,
-pins, macro placement and grid stay as the base revision placed them. The
-final revision has not been placed or timed yet.
+pins, macro placement and grid stay as the base revision placed them. Run
+038 placed it in the base's floorplan (50.04 % as placed, setup met at SS
+with ideal clocks) and built its clock tree and global route with the
+base's scripts; it has not been routed in detail.
 
 The rules below were settled by the third review and checked with the
 forwarding model (Protocol models, *Forwarding model*) before any RTL.
@@ -1430,8 +1438,16 @@ locked limits as the base revision. ``make fwd-bench`` runs the bench,
 coverage and mutants on them and passes, and ``make ci`` has run it beside
 the base revision's bench since commit ``b361cf1``. ``make fwd-synth`` and
 ``make fwd-floorplan`` take the patched RTL through synthesis and scan
-replacement in ``build/fwd_flow/``, as in run 028. There is no target yet for
-placing the final revision.
+replacement in ``build/fwd_flow/``, as in run 028, and ``make fwd-place``,
+``fwd-cts``, ``fwd-grt`` and ``fwd-route`` go on with the base's scripts in
+the same folder. Two settings differ from the base's, both for the global
+placer's sake: the step coefficient is 1.03 against the flow's 1.05, at
+which the placer diverged on this netlist without noticing (run 038), and
+the stages run on six threads, the count at which the placement was seen.
+``make check-frozen`` holds the placed floorplan (outline, pins, macros and
+supply shapes) to the base's line by line, and the final revision's
+sign-off configuration holds pins, pin order and outline to the base's
+final database under ``[frozen]``.
 
 The patch changes these modules:
 
