@@ -75,3 +75,10 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 74,036_main_with_density_limits_and_gate_gaps,RTL of 588319d (commit 692d128),clean-checkout CI,,,,,,,,.ci/run on a fresh clone with an empty home passed in 47 min while other runs shared the machine
 75,034_density_by_region,RTL of 588319d (as row 69; eight threads),detailed route first iteration,,,,,78664,,,65 min and 33.5 GB; 1411867 um; second iteration at 53322 after 60 % of its work when a machine restart ended the run
 76,036_main_with_density_limits_and_gate_gaps,RTL of 588319d (commit 692d128; seven threads),clock tree,-25.6,-223.5,20.0,,,,,5296 hold buffers; input taps and gate gaps; register spread 57.5 ps at SS and 39.4 at FF; macro advance 55.0 to 76.5 ps at FF (six under 60); global route ended by a machine restart in its 22nd extra iteration
+77,037_main_to_detailed_route,RTL of 588319d (commits 64ee247 to 8a54e9f; eight threads),placement,1.2,,,,,,,setup after repair with ideal clocks; utilization 45.20 % as placed
+78,037_main_to_detailed_route,RTL of 588319d (commits 64ee247 to 8a54e9f; eight threads),clock tree,-25.6,-203.6,20.0,,,,,5309 hold buffers; macro advance 65.4 to 79.2 ps at FF by estimate
+79,037_main_to_detailed_route,RTL of 588319d (commits 64ee247 to 8a54e9f; eight threads),global route (one corner a session),-103.7,-370.3,-8.9,0,,,,no overflow after 20 extra iterations (42 min); +145.4 ps setup and -32.4 ps hold at FF; register spread 10.3 ps (SS) and 7.6 ps (FF) standard deviation; 0 of 2566 port registers over 55.6 ps; macro advance 67.0 to 83.3 ps at FF
+80,037_main_to_detailed_route,RTL of 588319d (commits 64ee247 to 8a54e9f; eight threads),detailed route (stopped),,,,,29837,,,78093 after the first iteration (1:09:54; 33.2 GB; 1401197 um); 39649 at 80-90 % of the second; 29837 at 40 % of the third when stopped
+81,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),placement,0.8,,,,,82261,,placer step 1.03 (diverged at 1.05); utilization 46.83 % synthesized and 50.04 % as placed
+82,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),clock tree,-69.2,-12036,,,,,,5002 hold buffers
+83,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),global route (stopped),,,,2175,,,,gcells with overflow after 25 extra iterations; not converged after 30; column x 120-160 um on the bank write and read data buses

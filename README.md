@@ -22,32 +22,36 @@ violations where the bus band and the control region are crowded (run
 029); with a density limit for those regions at placement the first
 iteration ends with 78,664 (run 034). Routing is the item that blocks
 sign-off (see Status).
+On the current tree every clock target holds at global route: register
+arrivals within 10.3 ps (standard deviation at SS), no port register
+outside the 55.6 ps window, every macro 67 ps or more ahead at FF (run 037).
 The RTL is frozen at commit `588319d`. The final revision with
-store-to-load forwarding is built as a patch on it and passes its bench, but
-has not been placed.
+store-to-load forwarding is built as a patch on it, passes its bench, and
+has been placed in the base's frozen floorplan (run 038); its global route
+did not converge.
 
 ## Targets and results
 
 Each figure names the run that made it. The run's record in `runs/` and its
 row in `runs/runs.csv` give the commit it ran on; the latest figures are from
-commits `7916ce1` to `692d128` (runs 033 to 036).
+commits `7916ce1` to `8a54e9f` (runs 033 to 038).
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed and repaired, ideal clocks: WNS -4.9 ps (TNS -5.6 ps), hold +6.6 ps. After the clock tree: WNS -67.1 ps, hold +6.8 ps at SS and +4.9 ps at FF. Quick-pass layout, sign-off: setup -201.9 ps at SS, -9.5 ps at FF; hold -378.3 ps at SS and -318.8 ps at FF, behind the clock tree's wide delay nets. Trunk tree with the macro feeds, global route after repair: setup -23.9 ps at SS (TNS -0.09 ns), +131.4 ps at FF; hold -130.1 ps at SS and -152.3 ps at FF, on bank read registers behind late read gate copies. Global route after repair in one-corner sessions: setup -145.4 ps at SS, +151.8 ps at FF, hold -99.9 and -99.0 ps (run 033, `main` before the density limits); with the density limits -111.1 and +33.2 ps, hold -132.5 and -161.0 ps, behind a read gate copy that spans two channels (run 034); the tree that parts such copies: setup -25.6 ps at SS, hold +20.0 and +5.8 ps by estimate (run 036) | runs 016, 022, 023, 030, 033, 034 and 036 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed with ideal clocks: +1.2 ps after repair. Global route of `main` after repair, one corner at a time: setup -103.7 ps at SS (TNS -0.37 ns, one long wire into a lane write part, then the bank 0 macro enables at -59.0 ps), +145.4 ps at FF; hold -8.9 ps at SS and -32.4 ps at FF on pin-capture and scan inputs. Only sign-off run so far, the quick-pass layout of run 023: setup -201.9 ps, hold -378.3 ps at SS | runs 037 and 023 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles in every run of the bench; a store misses in three cases of the third review, at 13 cycles (CR-1), 8 (CR-2), and 8 and 7 (CR-3) | bench `+test=latency`, `+test=fences`; `make check-review-latency` on commit `71f0406` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
-| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.06 % as placed | run 019 |
-| Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement, 7,399 cells over the base against about 4,000 planned; the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, run 028; `make check-util-final`, run 023 |
+| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.20 % as placed | runs 019 and 037 |
+| Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement (7,399 cells over the base against about 4,000 planned), 50.04 % as placed in the base's floorplan (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, runs 028 and 038; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | macro feeds tapped from the trunk: 67.0 to 81.2 ps at FF by estimate, 66.9 to 101.9 ps after global route (run 027's feeds: four macros 13 to 172 ps behind); after global route 60.9 to 86.2 ps (run 033) and 67.6 to 95.0 ps (run 034); run 036's tree, by estimate: 55.0 to 76.5 ps, six macros under 60 ps from the macro step's correction passes (corrected since, not yet measured) | runs 027, 030, 032, 033, 034 and 036 |
-| Port registers within 55.6 ps of the register mean | trunk tree, estimate: none over (worst 50.6 ps at SS). Its global route, before repair: 50 over at SS and 34 at FF, worst 154.8 ps, in the flow's own build (7 and 9 in a four-thread route of the same tree; 623 for tree F of run 024). Later global routes, at SS in one-corner sessions: 3 over, worst 141.0 ps (run 033), and 16 over, worst 118.5 ps (run 034) | runs 027, 030, 033 and 034 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow; quick-pass detailed route on M2 to M7 with 31,997 violations left; full detailed route of the trunk tree stopped after its first iteration with 136,419 violations; with density limits by region 78,664 after the first iteration, and the run ended by a machine restart in the second (53,322 at 60 % of it) | runs 021, 023, 029 and 034 |
+| Macro clock at least 60 ps ahead of the register mean at FF | global route of `main`: 67.0 to 83.3 ps at FF (80.3 to 125.9 ps at SS); the tree's estimate 65.4 to 79.2 ps | run 037 |
+| Port registers within 55.6 ps of the register mean | global route of `main`: none of 2,566 over, worst 45.2 ps at SS and 29.0 ps at FF; register arrival standard deviation 10.3 ps at SS and 7.6 ps at FF. The quick-pass layout of run 023 had 728 over | runs 037 and 023 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 20 extra iterations (42 minutes); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093 and its third stood at 29,837 at 40 % of its work when it was stopped | runs 023, 029, 034 and 037 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % (639 lines, 205 branches) | `make bench` on commit `620deb8` |
@@ -142,7 +146,11 @@ Open items are listed in `signoff/pending`. In brief:
   at FF, under the plan's 60 ps: the macro step's correction passes rounded
   each chain change both ways and could swing a group from late to early
   and back. They now remove whole buffers from a late group and add to an
-  early one only what keeps it early; no run has measured that yet.
+  early one only what keeps it early, and every macro is 65.4 ps or more
+  ahead at FF by the tree's estimate and 67.0 ps or more after global route
+  (run 037). On that route the register arrivals have a standard deviation
+  of 10.3 ps at SS and none of the 2,566 port registers is outside the
+  55.6 ps window (`make grt-timing`).
 - Routability is the item that blocks sign-off. The bus band's west half
   and the control region's north part, where the tree, hold and repair
   cells go, reached 80 to 95 % cell density by global route, and the trunk
@@ -183,8 +191,18 @@ Open items are listed in `signoff/pending`. In brief:
   workload prints its figure with forwarding off and on (1,020 rows per
   1,000 cycles both, since the workload's loads never overlap its stores).
   `make fwd-bench` passes bench, coverage (679 of 679 lines, 216 of 216
-  branches) and mutants (30 of 30, 20 of 20), and runs in CI. The final
-  revision has not been placed.
+  branches) and mutants (30 of 30, 20 of 20), and runs in CI. Run 038
+  placed it in the base's floorplan with the base's scripts: `make
+  check-frozen` finds the outline, pins, macros and power grid equal to the
+  base's, placement ends at 50.04 % utilization with setup met at SS with
+  ideal clocks, and its global placer needs a smaller step (1.03) than the
+  base's, at which it had diverged unnoticed. Its tree added 5,002 hold
+  buffers and left setup at -69.2 ps at SS by estimate. Its global route
+  did not converge: after 30 extra iterations about 2,000 gcells still
+  overflowed, in the pin channel between the first two macro pairs (x 120
+  to 160 um), on the bank write and read data buses, and the run was
+  stopped. Why the final revision fills that channel where the base does
+  not is open.
 - Three cases of the third review miss the store latency bound. A
   dependent store reaches the L2 port in 13 cycles behind a younger store's
   lost write rows (CR-1), and in 8 behind a held younger pick (CR-2) or four
