@@ -9,6 +9,15 @@ export PRE_GLOBAL_PLACE_TCL   = $(TOU_FLOW_DIR)/scripts/place_density.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/post_global_place.tcl
 export TOU_SCAN_CHAINS        = 16
 
+# Cell padding, one site each side, at global and detailed placement and at
+# every later legalization (cts.tcl, global_route.tcl, eco.tcl and the
+# flow's own steps read CELL_PAD_IN_SITES_DETAIL_PLACEMENT). The detailed
+# router's violations were mostly M2 end-of-line keep-outs and shorts where
+# cells abut in the crowded regions (runs 029 and 037), where every cell's
+# M1 pins are reached from M2 tracks that its neighbour's pins also need.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Density limits by region (place_density.tcl): x0 y0 x1 y1 in um and the
 # percent of PLACE_DENSITY allowed there, for global placement only. The bus
 # band's west half and the control region's north part are where the tree,
