@@ -12,7 +12,9 @@ ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
-GRT_HASH   := $(call content_hash,$(CTS_HASH),$(GRT_INPUTS))
+# A track reserve given on the command line (TOU_GRT_ADJUST) counts in the
+# global route's hash; its default is in route.mk, which counts as a file.
+GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
 ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(TOU_DRT_END_ITERATION),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))

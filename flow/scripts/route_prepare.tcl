@@ -2,11 +2,11 @@
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Track reserve by layer
-# M2 and M3 keep the platform's 25 % for pin access. M4 to M7 keep 10 %, so
-# that the bank buses fit over the macros, where only M6 runs east to west.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+# Track reserve by layer (TOU_GRT_ADJUST in route.mk: layers and reserve)
+foreach {layers reserve} $::env(TOU_GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layers $reserve
+  utl::info FLW 71 "global route reserve $reserve on $layers"
+}
 
 # Clock nets without the tree builder's non-default rule
 # With the rule on, the router's congestion iterations take it off one clock
