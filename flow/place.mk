@@ -17,6 +17,11 @@ export TOU_SCAN_CHAINS        = 16
 # M1 pins are reached from M2 tracks that its neighbour's pins also need.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# The global placer can leave a timing-driven repair buffer deep over a
+# macro (a BUFx16f on the scan enable, 25 um inside one, with the padding),
+# further than the legalizer's default reach of about 27 um, so the reach
+# is raised (um), as at global route.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 80}
 
 # Density limits by region (place_density.tcl): x0 y0 x1 y1 in um and the
 # percent of PLACE_DENSITY allowed there, for global placement only. The bus
