@@ -47,8 +47,12 @@ export TOU_MACRO_FEED_REACH = 80
 # the store parts, which capture from the pins, should be 30 ps ahead.
 # The issue stage's skid gate and the intake's span gate clock registers
 # spread along the band.
+# The intake's dispatch gate clocks the registers that capture the dsp_*
+# pins; as one group it came out 73 ps behind the goal, and its 100 or so
+# registers then took 830 hold buffers (run 039).
 export TOU_SPLIT_GATES = *u_write_gate.u_cell *u_write_meta_gate.u_cell *u_read_gate.u_cell \
-  *u_field_gate.u_cell *u_store_gate.u_cell *u_load_gate.u_cell *u_skid_gate.u_cell *u_span_gate.u_cell
+  *u_field_gate.u_cell *u_store_gate.u_cell *u_load_gate.u_cell *u_skid_gate.u_cell *u_span_gate.u_cell \
+  *u_dispatch_gate.u_cell
 export TOU_GATE_SINKS  = 16
 # A gate's sinks are parted first where they lie more than this far apart
 # (um), so that no copy clocks registers in two channels, whose clock wire
@@ -62,4 +66,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOU_FLOW_SDC           = $(TOU_ROOT)/constraints/tou_flow.sdc
 export HOLD_SLACK_MARGIN      = 10
 export TOU_HOLD_BUFFER_PERCENT     = 12
+# Hold repair may use the kit's delay cells, which the flow's ban on *xp*
+# cells would bar. About 3,400 of run 037's tree's 5,900 hold buffers were
+# BUFx2 of 12 ps at FF in chains of three or four on the store and L2
+# response data inputs, whose registers need about 40 ps at FF: the early
+# and late derates on a 400 ps insertion delay, which an input budget
+# against a register pin does not credit back, the clock uncertainty and the
+# hold time. A delay cell does that with fewer cells in the band.
+export TOU_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export TOU_SETUP_REPAIR_ITERATIONS = 300

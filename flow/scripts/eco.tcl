@@ -70,7 +70,10 @@ if {$::env(TOU_ECO_REPAIR)} {
   set hold_bound -100.0
   set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
   if {$hold_worst >= $hold_bound} {
+    set hold_cells [get_lib_cells $::env(TOU_HOLD_CELLS)]
+    unset_dont_use $hold_cells
     repair_timing_helper -hold
+    set_dont_use $hold_cells
   } else {
     utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
   }
