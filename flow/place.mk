@@ -9,18 +9,12 @@ export PRE_GLOBAL_PLACE_TCL   = $(TOU_FLOW_DIR)/scripts/place_density.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/post_global_place.tcl
 export TOU_SCAN_CHAINS        = 16
 
-# Cell padding, one site each side, at global and detailed placement and at
-# every later legalization (cts.tcl, global_route.tcl, eco.tcl and the
-# flow's own steps read CELL_PAD_IN_SITES_DETAIL_PLACEMENT). The detailed
-# router's violations were mostly M2 end-of-line keep-outs and shorts where
-# cells abut in the crowded regions (runs 029 and 037), where every cell's
-# M1 pins are reached from M2 tracks that its neighbour's pins also need.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The global placer can leave a timing-driven repair buffer deep over a
-# macro (a BUFx16f on the scan enable, 25 um inside one, with the padding),
-# further than the legalizer's default reach of about 27 um, so the reach
-# is raised (um), as at global route.
+# macro (a BUFx16f on the scan enable, 25 um inside one, seen with cell
+# padding in run 039), further than the legalizer's default reach of about
+# 27 um, so the reach is raised (um), as at global route. Cell padding
+# itself was tried and left out: the global route did not converge with it
+# (run 039).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 80}
 
 # Density limits by region (place_density.tcl): x0 y0 x1 y1 in um and the

@@ -22,9 +22,6 @@ if {[llength $::tou_macro_clock_pins] != 16} {
 }
 utl::info FLW 42 "16 macro clock pins taken off the tree"
 
-# The hooks legalize before cts.tcl sets the padding, so they set it here.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(TOU_FLOW_DIR)/scripts/gate_split.tcl
 detailed_placement
 

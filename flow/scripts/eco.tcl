@@ -8,9 +8,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
-# The same cell padding as at placement, for the ECO's legalization
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Instances with their master and place
 proc snapshot {block} {
