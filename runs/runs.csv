@@ -82,3 +82,8 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 81,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),placement,0.8,,,,,82261,,placer step 1.03 (diverged at 1.05); utilization 46.83 % synthesized and 50.04 % as placed
 82,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),clock tree,-69.2,-12036,,,,,,5002 hold buffers
 83,038_final_revision_placement,final revision patch on 588319d (commit 0ce16ab; six threads),global route (stopped),,,,2175,,,,gcells with overflow after 25 extra iterations; not converged after 30; column x 120-160 um on the bank write and read data buses
+84,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 32d49fc to 528db5d; eight threads),placement with cell padding,-7.6,,,,,,,global placer converged at overflow 0.098 (without padding it reverts to 0.172); one repair buffer 25 um inside a macro needed a wider legalizer reach
+85,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 32d49fc to 528db5d; eight threads),clock tree with cell padding,-73.9,,,,,,,5895 hold buffers (BUFx2); density after the tree 62-74 % along the north edge
+86,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 32d49fc to 528db5d; eight threads),global route with cell padding (stopped),,,,445,,,,gcells over capacity after 5/10/15/20 extra iterations: 941/517/379/445 (run 037: 582/124/39/1); at the bank 2 and bank 3 low macros' pin edges
+87,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 7fed89c to 528db5d; four threads),global route with a 50 % reserve on M2 and 35 % on M3 (stopped),,,,1110,,,,gcells over capacity after 5/10/15 extra iterations: 2555/1655/1110; padded tree
+88,039_padding_reserve_and_delay_cells,RTL of 588319d (commit f313ddf with padding; eight threads),clock tree with delay cells for hold and the dispatch gate copied,-71.6,,,,,,,2606 hold buffers (HB4xp67) against 5895; dispatch inputs 826 -> 141; global route 833 gcells over capacity after five extra iterations (941)
