@@ -1104,6 +1104,27 @@ would take the base netlist to about 46.9 % of the outline's free area. The
 RTL is still frozen, so this setup path remains open as well. Both paths
 are to be judged on the routed layout with the trunk tree.
 
+Input hold
+^^^^^^^^^^
+
+A register that captures from a pin sees the pin's data at the register
+mean's early arrival (the input budget counts from a register pin, so the
+path gets no reconvergence credit), and its own clock at its late arrival.
+At FF, with about 400 ps of insertion, the early and late derates (0.95 and
+1.05) make about 40 ps of that difference; the hold time (about 7 ps), the
+8 ps of uncertainty and the flow's 10 ps hold margin come on top, and the
+input registers' place 30 ps ahead of the mean at SS (about 20 ps at FF)
+takes some of it back. What is left, about 30 to 40 ps on each of the
+1,022 store and response data inputs, is delay that the pin path has to
+add. Hold repair may therefore use the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which the flow otherwise bars with every ``*xp*`` cell: one
+``HB4xp67`` does what three or four ``BUFx2`` did, and the tree's hold
+buffers fell from 5,895 to 2,606 (run 039). The delay cells are allowed in
+the hold repair steps only. The dispatch inputs' registers sit behind one
+clock gate, which is copied like the other large gates; as one group it
+came out 73 ps behind the tree's goal and needed eight or nine buffers a
+register.
+
 IR drop
 ^^^^^^^
 
@@ -1245,12 +1266,13 @@ Measured figures
      - runs 016 and 014
    * - setup and hold WNS after the clock tree
      - 0 ps or more
-     - −67.1 ps at SS; hold +6.8 ps at SS, +4.9 ps at FF
-     - run 022
+     - −28.5 ps at SS (TNS −0.20 ns); hold +19.4 ps at SS, +8.3 ps at FF,
+       with 2,478 hold buffers
+     - run 040
    * - global route overflow
      - none
-     - none after 21 extra iterations
-     - run 021
+     - none after 18 extra iterations (21 minutes)
+     - run 040
    * - slot life, 16-row load and store
      - L + 24 and L + 31
      - L + 26 and L + 25
@@ -1272,17 +1294,16 @@ Measured figures
      - runs 024 and 022
    * - registers on port paths within 55.6 ps of the mean
      - all, at SS and FF
-     - trunk tree, estimate: all (worst 50.6 ps at SS, 37.1 ps at FF). Its
-       global route, before repair: 68 over at SS and 41 at FF, worst
-       171.2 and 177.0 ps
-     - run 027
+     - global route after repair, one corner a session: none of 2,566 over,
+       worst 41.3 ps at SS and 26.6 ps at FF; register arrival standard
+       deviation 11.2 and 8.3 ps
+     - run 040
    * - macro clock advance over the register mean, FF and SS
      - 60 ps or more at FF, about 110 ps at SS
-     - macro feeds on the trunk, estimate: 67.0 to 81.2 ps at FF and 87.4
-       to 112.6 ps at SS. Global route before repair, eight threads: 66.9 to
-       101.9 ps at FF and 89.5 to 140.8 ps at SS (run 027's feeds left four
-       macros 13 to 172 ps behind at FF)
-     - run 030
+     - global route after repair, one corner a session: 71.9 to 86.9 ps at
+       FF and 96.5 to 127.9 ps at SS; the tree's estimate 66.8 to 83.7 ps at
+       FF
+     - run 040
    * - block power, workload run
      - 124 mW with the final revision
      - base revision 116.08 mW at TT, 110.5 mW at SS. The final revision is
