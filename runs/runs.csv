@@ -87,3 +87,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 86,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 32d49fc to 528db5d; eight threads),global route with cell padding (stopped),,,,445,,,,gcells over capacity after 5/10/15/20 extra iterations: 941/517/379/445 (run 037: 582/124/39/1); at the bank 2 and bank 3 low macros' pin edges
 87,039_padding_reserve_and_delay_cells,RTL of 588319d (commits 7fed89c to 528db5d; four threads),global route with a 50 % reserve on M2 and 35 % on M3 (stopped),,,,1110,,,,gcells over capacity after 5/10/15 extra iterations: 2555/1655/1110; padded tree
 88,039_padding_reserve_and_delay_cells,RTL of 588319d (commit f313ddf with padding; eight threads),clock tree with delay cells for hold and the dispatch gate copied,-71.6,,,,,,,2606 hold buffers (HB4xp67) against 5895; dispatch inputs 826 -> 141; global route 833 gcells over capacity after five extra iterations (941)
+89,040_delay_cells_to_detailed_route,RTL of 588319d (commit 0de0777; eight threads),clock tree,-28.5,-201.4,19.4,,,,,2478 hold buffers (HB4xp67); register spread 59.0 ps at SS and 39.4 at FF; macro advance 66.8 to 83.7 ps at FF
+90,040_delay_cells_to_detailed_route,RTL of 588319d (commit 0de0777; eight threads),global route (one corner a session),-158.2,-1747.2,-4.2,0,,,,no overflow after 18 extra iterations (21 min); l2_wr_req_ready to lane 0 write gates; +7.7 ps setup and -6.4 ps hold at FF; register deviation 11.2/8.3 ps; 0 of 2566 port registers over 55.6 ps; macro advance 71.9 to 86.9 ps at FF
+91,040_delay_cells_to_detailed_route,RTL of 588319d (commit 0de0777; eight threads),detailed route (stopped),,,,,223,,,74071 -> 27635 -> 26173 -> 5889 -> 2947 -> 2166 -> 1848 -> 1528 -> 1246 -> 1039 -> 676 -> 550 -> 447 -> 287 -> 245 -> 223 at the end of iterations 1 to 16; first iteration 36:41; peak 36.0 GB
+92,040_delay_cells_to_detailed_route,final revision patch on 588319d (commit 0de0777; six threads),global route (stopped),,,,1984,,,,2462 hold buffers; setup -66.0 ps after the tree; gcells over capacity after 5/10/15: 2726/2257/1984; with a density limit on the channel x 160-180: 2617 after 5

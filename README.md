@@ -8,7 +8,7 @@ the rows between the matrix unit, a 32 KB line buffer of sixteen
 `fakeram7_64x256` macros and the core's L2 port. It is implemented flat as the
 level `tou` in ASAP7 at 900 MHz.
 
-![Placement of run 036: control region at the west end, the 16 macros as four mirrored pairs along the south edge with their pin channels, the bus band along the north edge; the control region's north part and the band's west half are placed at a lower density](runs/tou_placed_036.png)
+![Placement of run 040: control region at the west end, the 16 macros as mirrored pairs along the south edge with their four pin channels, the bus band along the north edge; the control region's north part and the band's west half are placed at a lower density](runs/tou_placed_040.png)
 
 The design is **not signed off**. The base revision is placed within 5 ps of
 the clock period at the slow corner (runs 016 and 019), and has been taken
@@ -20,25 +20,26 @@ clock feeds tap it above their channels (runs 027 and 030). A full detailed
 route of that tree stopped after its first iteration with 136,419
 violations where the bus band and the control region are crowded (run
 029); with a density limit for those regions at placement the first
-iteration ends with 78,664 (run 034). Routing is the item that blocks
-sign-off (see Status).
+iteration ends with 74,000 to 79,000 (runs 034, 037 and 040). Routing is
+the item that blocks sign-off (see Status).
 On the current tree every clock target holds at global route: register
-arrivals within 10.3 ps (standard deviation at SS), no port register
-outside the 55.6 ps window, every macro 67 ps or more ahead at FF (run 037).
+arrivals within 11.2 ps (standard deviation at SS), no port register
+outside the 55.6 ps window, every macro 71.9 ps or more ahead at FF (run
+040).
 The RTL is frozen at commit `588319d`. The final revision with
 store-to-load forwarding is built as a patch on it, passes its bench, and
-has been placed in the base's frozen floorplan (run 038); its global route
-did not converge.
+has been placed in the base's frozen floorplan (runs 038 and 040); its
+global route does not converge.
 
 ## Targets and results
 
 Each figure names the run that made it. The run's record in `runs/` and its
 row in `runs/runs.csv` give the commit it ran on; the latest figures are from
-commits `7916ce1` to `8a54e9f` (runs 033 to 038).
+commits `7916ce1` to `0de0777` (runs 033 to 040).
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed with ideal clocks: +1.2 ps after repair. Global route of `main` after repair, one corner at a time: setup -103.7 ps at SS (TNS -0.37 ns, one long wire into a lane write part, then the bank 0 macro enables at -59.0 ps), +145.4 ps at FF; hold -8.9 ps at SS and -32.4 ps at FF on pin-capture and scan inputs. Only sign-off run so far, the quick-pass layout of run 023: setup -201.9 ps, hold -378.3 ps at SS | runs 037 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed with ideal clocks: +1.2 ps after repair (run 037). Global route of `main` after repair, one corner at a time: setup -158.2 ps at SS (TNS -1.75 ns, all on `l2_wr_req_ready` to lane 0's write gates), +7.7 ps at FF; hold -4.2 ps at SS and -6.4 ps at FF (run 040). Only sign-off run so far, the quick-pass layout of run 023: setup -201.9 ps, hold -378.3 ps at SS | runs 037, 040 and 023 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
@@ -49,9 +50,9 @@ commits `7916ce1` to `8a54e9f` (runs 033 to 038).
 | Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement (7,399 cells over the base against about 4,000 planned), 50.04 % as placed in the base's floorplan (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, runs 028 and 038; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | global route of `main`: 67.0 to 83.3 ps at FF (80.3 to 125.9 ps at SS); the tree's estimate 65.4 to 79.2 ps | run 037 |
-| Port registers within 55.6 ps of the register mean | global route of `main`: none of 2,566 over, worst 45.2 ps at SS and 29.0 ps at FF; register arrival standard deviation 10.3 ps at SS and 7.6 ps at FF. The quick-pass layout of run 023 had 728 over | runs 037 and 023 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 20 extra iterations (42 minutes); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093 and its third stood at 29,837 at 40 % of its work when it was stopped | runs 023, 029, 034 and 037 |
+| Macro clock at least 60 ps ahead of the register mean at FF | global route of `main`: 71.9 to 86.9 ps at FF (96.5 to 127.9 ps at SS); the tree's estimate 66.8 to 83.7 ps | run 040 |
+| Port registers within 55.6 ps of the register mean | global route of `main`: none of 2,566 over, worst 41.3 ps at SS and 26.6 ps at FF; register arrival standard deviation 11.2 ps at SS and 8.3 ps at FF. The quick-pass layout of run 023 had 728 over | runs 040 and 023 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 18 extra iterations (21 minutes, run 040); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093; run 040's route fell to 5,889 after four iterations and 223 after 16, when it was stopped | runs 023, 029, 034, 037 and 040 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % (639 lines, 205 branches) | `make bench` on commit `620deb8` |
@@ -158,25 +159,29 @@ Open items are listed in `signoff/pending`. In brief:
   violations there (run 029). A lower global density target (run 031) and
   fences for the channel logic (run 027) made the global route worse. Since
   run 034 the global placer gets a density limit of about 0.50 in those two
-  regions only: the densest bin there is 74 % after global route repair
-  (87 % before), the global route clears its overflow after 17 extra
-  iterations instead of 28, and its first detailed route iteration ends
-  with 78,664 violations (run 034). The second iteration was at 53,322
-  after 60 % of its work when the machine was restarted, which ended the
-  run; no detailed route has been finished since the quick pass.
-- Hold: the tree of `main` before this round needed 6,475 hold buffers.
-  The response parts, which capture from the pins on the ungated tree, took
-  1,015 of them at the register mean; on taps of their own 30 ps ahead they
-  take 486 (run 035), and run 036's tree needs 5,296 in all. About 1,700
-  sit on scan inputs, and reordering the chains by clock arrival did not
-  reduce them: those links need the buffers at zero skew under the flow's
-  10 ps hold margin (run 035).
-- Setup at SS misses by 202 ps on the quick-pass layout of run 023. On the
-  global routes of runs 033 and 034 the worst paths, in our one-corner
-  sessions, are the entry table to macro write and chip enables (-145.4 ps,
-  run 033) and `l2_wr_req_ready` to the write gate enables (-111.1 ps, run
-  034), both structural (an RTL change, tried in run 026 and not taken
-  over).
+  regions only, and the first detailed route iteration ends with 74,000 to
+  79,000 violations (runs 034, 037 and 040), most of them M2 end-of-line
+  keep-outs and shorts. One site of cell padding (run 039) let the global
+  placer converge for the first time, but the global route then kept 445
+  gcells over capacity after 20 extra iterations, at the pin edges of the
+  second macro pair that face the channel at x 160 to 180 um; a 50 % M2 and
+  35 % M3 track reserve doubled the overflow. Both were taken out. With delay cells for hold (run 040) the
+  first detailed route iteration took half the time (37 minutes) and the
+  route fell from 74,071 violations to 5,889 after four iterations and
+  223 after 16; it was stopped there for the session's landing, with
+  the rest in two pockets of high-pin-count logic at about two thirds
+  density, at the channel mouths x 155 to 160 and x 252 to 260 um.
+- Hold: hold repair may use the kit's delay cells, and the dispatch gate is
+  copied like the other large gates: the tree's hold buffers fell from
+  5,309 (BUFx2, run 037) to 2,478 (HB4xp67, run 040). Most of them sit on
+  the store and L2 response data inputs, whose registers need 30 to 40 ps
+  at FF from the early and late derates on the insertion delay (doc/plan.rst,
+  *Input hold*), and on scan inputs.
+- Setup at SS misses by 202 ps on the quick-pass layout of run 023. On run
+  040's global route, timed one corner a session, the worst paths are all
+  `l2_wr_req_ready` to lane 0's write gate copies (-158.2 ps at SS, TNS
+  -1.75 ns; +7.7 ps at FF), a structural path that needs an RTL change (one
+  register stage behind the ready pin, tried in run 026 and not taken over).
 - The ECO stage times the routed wires at each corner: in run 023, with
   both corners loaded, its extraction did not replace the placement
   estimate, and it printed hold figures that sign-off does not confirm.
