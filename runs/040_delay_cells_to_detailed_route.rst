@@ -108,7 +108,8 @@ Detailed route
 
 Eight threads (``make route NUM_CORES=8``). The first iteration ended with
 74,071 violations after 36:41, at a peak of 32.9 GB (run 037: 78,093 after
-69:54), and the second with 27,635 after another 32:09 (run 037's second
+69:54; both runs shared the machine with the final revision's runs, so the
+times are not a clean comparison), and the second with 27,635 after another 32:09 (run 037's second
 stood at 39,649 at 80 to 90 % of its work). By layer and type after the
 second iteration (the router's table)::
 
@@ -251,9 +252,10 @@ again with a third density region over that channel (x 159.8 to 179.8 um,
 y 2 to 96.5 um, at 77 % of the target), in a scratch copy of the
 repository (not committed). After five extra iterations 2,617 gcells were
 over capacity against 2,726 without it, still at the same macro pin edges
-(x 120 to 160 um); the run was stopped. The channel's own cells are
-therefore not what fills those pin edges, and the cause of the final
-revision's non-convergence stays open.
+(x 120 to 160 um); the run was stopped. On this one trial, judged after
+five iterations only, holding the channel's own cells lower did not lower
+the overflow much, and the cause of the final revision's non-convergence
+stays open.
 
 
 Final revision beside it

@@ -165,18 +165,23 @@ Open items are listed in `signoff/pending`. In brief:
   placer converge for the first time, but the global route then kept 445
   gcells over capacity after 20 extra iterations, at the pin edges of the
   second macro pair that face the channel at x 160 to 180 um; a 50 % M2 and
-  35 % M3 track reserve doubled the overflow. Both were taken out. With delay cells for hold (run 040) the
-  first detailed route iteration took half the time (37 minutes) and the
-  route fell from 74,071 violations to 5,889 after four iterations and
-  223 after 16; it was stopped there for the session's landing, with
-  the rest in two pockets of high-pin-count logic at about two thirds
-  density, at the channel mouths x 155 to 160 and x 252 to 260 um.
+  35 % M3 track reserve doubled the overflow. Both were taken out. On run
+  040's tree (delay cells for hold, the dispatch gate copied) the first
+  detailed route iteration took 37 minutes against run 037's 70 (both runs
+  shared the machine, so the times are not a clean comparison), and the
+  route fell from 74,071 violations to 5,889 after four iterations and 223
+  after 16; it was stopped there for the session's landing, with the rest
+  in two pockets of high-pin-count logic at about two thirds density, at
+  the channel mouths x 155 to 160 and x 252 to 260 um. Which change made
+  the later iterations converge where run 037's did not was not isolated.
 - Hold: hold repair may use the kit's delay cells, and the dispatch gate is
   copied like the other large gates: the tree's hold buffers fell from
-  5,309 (BUFx2, run 037) to 2,478 (HB4xp67, run 040). Most of them sit on
-  the store and L2 response data inputs, whose registers need 30 to 40 ps
-  at FF from the early and late derates on the insertion delay (doc/plan.rst,
-  *Input hold*), and on scan inputs.
+  5,309 (BUFx2, run 037) to 2,478 (HB4xp67, run 040). In run 039's count
+  of the same change on a padded placement, 1,101 of 2,606 sit on the store
+  and L2 response data inputs, whose registers need 30 to 40 ps at FF from
+  the early and late derates on the insertion delay (doc/plan.rst, *Input
+  hold*), and 375 on the bank read registers' scan inputs; run 040's tree
+  was not counted by group.
 - Setup at SS misses by 202 ps on the quick-pass layout of run 023. On run
   040's global route, timed one corner a session, the worst paths are all
   `l2_wr_req_ready` to lane 0's write gate copies (-158.2 ps at SS, TNS
