@@ -3,12 +3,12 @@
 CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_tap_balance.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/cts_arrival.tcl flow/scripts/cts_axi_branch.tcl flow/scripts/cts_macro_clock.tcl \
 	flow/scripts/cts_report.tcl flow/scripts/cts_leaf_outliers.tcl flow/scripts/cts_gate_trim.tcl flow/scripts/route_slack.tcl \
-	flow/scripts/gate_split.tcl flow/scripts/port_buffers.tcl \
+	flow/scripts/gate_split.tcl flow/scripts/port_buffers.tcl flow/scripts/hold_repair.tcl \
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
 ROUTE_INPUTS = flow/route.mk flow/backend.mk
-ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl
+ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))

@@ -19,6 +19,7 @@ proc snapshot {block} {
 }
 
 source $::env(TOU_FLOW_DIR)/scripts/route_slack.tcl
+source $::env(TOU_FLOW_DIR)/scripts/hold_repair.tcl
 proc report_slack {label} {
   foreach corner {slow fast} {
     utl::info FLW 90 [format "%s: %s setup %.1f ps, hold %.1f ps" $label $corner \
@@ -67,10 +68,7 @@ if {$::env(TOU_ECO_REPAIR)} {
   set hold_bound -100.0
   set hold_worst [expr {min([worst_slack min slow], [worst_slack min fast])}]
   if {$hold_worst >= $hold_bound} {
-    set hold_cells [get_lib_cells $::env(TOU_HOLD_CELLS)]
-    unset_dont_use $hold_cells
-    repair_timing_helper -hold
-    set_dont_use $hold_cells
+    repair_hold
   } else {
     utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
   }

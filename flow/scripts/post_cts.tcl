@@ -21,13 +21,10 @@ estimate_parasitics -placement
 # Timing repair at both corners
 # Hold buffers are capped, so that a constraint gone wrong cannot flood the
 # core.
-# The delay cells (TOU_HOLD_CELLS) are allowed for hold repair only.
-set hold_cells [get_lib_cells $::env(TOU_HOLD_CELLS)]
-unset_dont_use $hold_cells
-if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOU_HOLD_BUFFER_PERCENT)} message]} {
+source $::env(TOU_FLOW_DIR)/scripts/hold_repair.tcl
+if {[catch {repair_hold -max_buffer_percent $::env(TOU_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 49 "hold repair stopped at the buffer cap: $message"
 }
-set_dont_use $hold_cells
 repair_timing_helper -setup -max_iterations $::env(TOU_SETUP_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
