@@ -178,6 +178,7 @@ package tou_tb_pkg;
     tb_instruction waiter;
     int completion;
     tb_instruction older_of_kind[$];
+    bit younger_rows_waiting = 0;
   endclass
 
   tou_reference reference_model;
@@ -210,6 +211,7 @@ package tou_tb_pkg;
   bit wr_ready_low = 0;
   bit bready_low = 0;
   bit rready_low = 0;
+
   bit early_store_rows = 0;
   int l2_latency_min = 20;
   int l2_latency_max = 20;
