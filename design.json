@@ -51,7 +51,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=review_cr5"
+      "+test=write_port"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,8 @@ module tou_l2_model
   line_data_t memory[line_address_t];
   l2_transaction pending_reads[$];
   l2_transaction pending_writes[$];
+  bit write_refused = 1'b0;
+  bit write_taken = 1'b0;
 
   initial begin
     l2_rd_req_ready = 1'b0;
@@ -58,6 +60,16 @@ module tou_l2_model
     return request;
   endfunction
 
+  // The patterns look at this cycle's valid and last cycle's transfer.
+  function automatic bit write_pattern_ready();
+    case (wr_ready_pattern)
+      READY_TOGGLE: return cycle % 2 == 0;
+      READY_LOW_FIRST: return !l2_wr_req_valid || write_refused;
+      READY_LOW_AFTER_TAKE: return !write_taken;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   // Next response, among those due and not held
   function automatic int pick(ref l2_transaction pending[$]);
     int ready_ones[$];
@@ -82,7 +94,7 @@ module tou_l2_model
 
     // requests
     l2_rd_req_ready = !rd_ready_low && chance(rd_ready_percent);
-    l2_wr_req_ready = !wr_ready_low && chance(wr_ready_percent);
+    l2_wr_req_ready = !wr_ready_low && chance(wr_ready_percent) && write_pattern_ready();
     seen_rd_ready = l2_rd_req_ready;
     seen_wr_ready = l2_wr_req_ready;
     if (l2_rd_req_valid && l2_rd_req_ready) begin
@@ -108,7 +120,12 @@ module tou_l2_model
                          request.line, request.tag, pending_writes[other].tag));
       pending_writes.push_back(request);
       seen_wr_take = request;
+      write_takes++;
     end
+    if (l2_wr_req_valid && !l2_wr_req_ready)
+      write_refusals++;
+    write_refused = l2_wr_req_valid && !l2_wr_req_ready;
+    write_taken = l2_wr_req_valid && l2_wr_req_ready;
 
     // read responses
     l2_rd_rsp_valid = 1'b0;

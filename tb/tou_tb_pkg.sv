@@ -212,6 +212,10 @@ package tou_tb_pkg;
   bit bready_low = 0;
   bit rready_low = 0;
 
+  // l2_wr_req_ready patterns, applied on top of wr_ready_low and wr_ready_percent
+  typedef enum int {READY_ANY, READY_TOGGLE, READY_LOW_FIRST, READY_LOW_AFTER_TAKE} ready_pattern_t;
+  ready_pattern_t wr_ready_pattern = READY_ANY;
+
   bit early_store_rows = 0;
   int l2_latency_min = 20;
   int l2_latency_max = 20;
@@ -269,6 +273,8 @@ package tou_tb_pkg;
 
   // Figures
   int rows_moved = 0;
+  int write_takes = 0;
+  int write_refusals = 0;
   int latency_checked[2] = '{0, 0};
   int latency_skipped[2] = '{0, 0};
   int latency_min[2] = '{1000, 1000};

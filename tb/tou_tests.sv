@@ -783,6 +783,9 @@ module tou_tests
       wait_idle();
     end
     $display("lost write row read again with a store row of its bank written and drained at offsets -2 to 3");
+
+    // CR-5 of the third review runs here too, so that the bench stays within its twelve runs.
+    review_cr5();
   endtask
 
   // Illegal instructions
@@ -1532,6 +1535,229 @@ module tou_tests
       @(posedge clk);
   endtask
 
+  // L2 write port under back-pressure
+
+  // Stores of every shape in the first 64 lines of a region. A quarter of them
+  // take the base of an earlier one, so that they wait for it.
+  task automatic queue_stores(logic [47:0] region, int count, ref tb_instruction made[$]);
+    tb_instruction instruction;
+    logic [47:0] base;
+    logic [31:0] stride;
+    int rows;
+    int strides[4] = '{0, 64, 128, 1024};
+    for (int index = 0; index < count; index++) begin
+      rows = chance(30) ? 16 : random_range(1, 16);
+      stride = strides[random_below(4)];
+      if (made.size() > 0 && chance(25))
+        base = made[random_below(made.size())].fields.base;
+      else
+        base = region + 48'(64 * random_below(64)) + 48'(chance(50) ? 0 : random_below(64));
+      // Rows of a stride-0 store overwrite the whole line, which keeps the reference's choices to 16.
+      if (stride == 0 && rows > 1) begin
+        base[5:0] = 6'd0;
+        instruction = store(base, stride, rows, 64);
+      end else
+        instruction = store(base, stride, rows, random_range(1, 64 - int'(base[5:0])));
+      made.push_back(instruction);
+      enqueue(instruction);
+    end
+  endtask
+
+  task automatic read_back(logic [47:0] region);
+    for (int block = 0; block < 4; block++)
+      enqueue(load(region + 48'(1024 * block), 64, 16));
+    wait_idle();
+  endtask
+
+  // Ordered pairs whose first access has its answers held
+  task automatic write_pair(logic [47:0] base, string name);
+    tb_instruction chain[$];
+    chain = {store(base), store(base, 64, 4)};
+    run_chain(chain);
+    expect_latency(chain[1], 6, {name, ", store behind a store to its line"});
+    chain = {store(base, 64, 4), load(base)};
+    run_chain(chain);
+    expect_latency(chain[1], 4, {name, ", load behind a store to its line"});
+  endtask
+
+  // One row per cycle with every ready high, from the first write taken to the last
+  task automatic write_throughput(logic [47:0] region);
+    tb_instruction tiles[$];
+    int takes_before;
+    int rows;
+    int first_take;
+    int rate;
+    rows = 0;
+    early_store_rows = 1'b1;
+    for (int column = 0; column < 8; column++) begin
+      tiles.push_back(store(region + 48'(64 * column), 1024, 16));
+      enqueue(tiles[column]);
+      rows += 16;
+    end
+    takes_before = write_takes;
+    first_take = -1;
+    while (write_takes - takes_before < rows) begin
+      @(posedge clk);
+      if (first_take < 0 && write_takes > takes_before)
+        first_take = cycle;
+      if (cycle - tiles[0].dispatch_cycle > 2000)
+        fail("write port, throughput: the burst did not drain");
+    end
+    rate = rows * 1000 / (cycle - first_take + 1);
+    $display("write port, throughput: %0d rows of 8 side-by-side stores taken in %0d cycles, rows on mx_st from cycle %0d to %0d",
+             rows, cycle - first_take + 1, tiles[0].taken_cycle[0] - first_take, tiles[7].taken_cycle[15] - first_take);
+    $display("FIGURE write_rows_per_kcycle %0d", rate);
+    if (rate < 1000)
+      fail($sformatf("write port, throughput: %0d rows per 1,000 cycles with l2_wr_req_ready high, not one per cycle",
+                     rate));
+    wait_idle();
+    early_store_rows = 1'b0;
+  endtask
+
+  // Ready low until the table is full and dispatch has stopped, high for a few cycles, low again
+  task automatic write_held_low(logic [47:0] region);
+    tb_instruction made[$];
+    int refusals;
+    int stopped;
+    int most_live;
+    int start_cycle;
+    refusals = write_refusals;
+    most_live = 0;
+    start_cycle = cycle;
+    wr_ready_low = 1'b1;
+    queue_stores(region, entries() + 8, made);
+    stopped = 0;
+    while (stopped < 40) begin
+      @(posedge clk);
+      if (live.size() >= entries() && dispatch_queue.size() > 0 && !history(dsp_ready_at, cycle))
+        stopped++;
+      if (live.size() > most_live)
+        most_live = live.size();
+      if (cycle - start_cycle > 2000)
+        fail("write port, held low: the table did not fill with dsp_ready low");
+    end
+    wr_ready_low = 1'b0;
+    wait_cycles(8);
+    wr_ready_low = 1'b1;
+    wait_cycles(30);
+    wr_ready_low = 1'b0;
+    wait_idle();
+    $display("write port, held low: %0d stores, up to %0d dispatched and unreleased, dsp_ready low for 40 cycles, %0d refusals",
+             made.size(), most_live, write_refusals - refusals);
+    read_back(region);
+    write_pair(region + 48'h8000, "write port, held low");
+  endtask
+
+  task automatic write_pattern(string name, ready_pattern_t pattern, logic [47:0] region, int count);
+    tb_instruction made[$];
+    int takes;
+    int refusals;
+    takes = write_takes;
+    refusals = write_refusals;
+    wr_ready_pattern = pattern;
+    queue_stores(region, count, made);
+    wait_idle();
+    takes = write_takes - takes;
+    refusals = write_refusals - refusals;
+    $display("write port, %s: %0d stores, %0d write requests, %0d refusals", name, made.size(), takes, refusals);
+    if (refusals == 0 || pattern == READY_LOW_FIRST && refusals != takes)
+      fail($sformatf("write port, %s: %0d refusals for %0d write requests", name, refusals, takes));
+    read_back(region);
+    if (pattern == READY_LOW_AFTER_TAKE)
+      write_pair(region + 48'h8000, {"write port, ", name});
+    wr_ready_pattern = READY_ANY;
+  endtask
+
+  task automatic write_random();
+    int duties[4] = '{25, 50, 75, 90};
+    early_store_rows = 1'b1;
+    l2_latency_min = 2;
+    l2_latency_max = 60;
+    foreach (duties[index]) begin
+      wr_ready_percent = duties[index];
+      start_traffic(15, 48);
+      wait_traffic();
+      wait_idle();
+      $display("write port, ready high %0d %% of cycles: done in cycle %0d", duties[index], cycle);
+    end
+    wr_ready_percent = 100;
+    early_store_rows = 1'b0;
+    write_pair(48'hC0_0000, "write port, random ready");
+  endtask
+
+  // Writes taken before the core reset are acknowledged after it, others wait at the pins when it falls.
+  task automatic write_reset(logic [47:0] region);
+    tb_instruction made[$];
+    tb_instruction waiting[$];
+    int dropped_before;
+    int held_before;
+    int refusals;
+    l2_latency_min = 150;
+    l2_latency_max = 250;
+    for (int index = 0; index < 6; index++) begin
+      made.push_back(store(region + 48'(256 * index), 64, 4));
+      enqueue(made[index]);
+    end
+    foreach (made[index])
+      wait_requested(made[index]);
+
+    wr_ready_low = 1'b1;
+    queue_stores(region + 48'h1000, 12, waiting);
+    refusals = write_refusals;
+    while (write_refusals - refusals < 20)
+      @(posedge clk);
+    dropped_before = int'(reference_model.dropped);
+    held_before = core_valids_at_reset;
+    core_reset_request = 1'b1;
+    while (!core_in_reset)
+      @(posedge clk);
+    if (core_valids_at_reset == held_before)
+      fail("write port, reset: no request was waiting at the pins when the core reset took hold");
+    wait_cycles(4);
+    core_reset_request = 1'b0;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+
+    // The same lines again, offered from the first cycle after the reset
+    queue_stores(region, 8, made);
+    queue_stores(region + 48'h1000, 8, waiting);
+    wait_quiet();
+    refusals = write_refusals;
+    while (write_refusals - refusals < 30)
+      @(posedge clk);
+    wr_ready_low = 1'b0;
+    wait_idle();
+    if (int'(reference_model.dropped) == dropped_before)
+      fail("write port, reset: no acknowledgment of a write from before the core reset was dropped");
+    $display("write port, reset: %0d acknowledgments from before the core reset dropped",
+             int'(reference_model.dropped) - dropped_before);
+    check_counters();
+    read_back(region);
+    read_back(region + 48'h1000);
+    write_pair(region + 48'h8000, "write port, reset");
+  endtask
+
+  task automatic test_write_port();
+    start();
+    wait_quiet();
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    write_throughput(48'h60_0000);
+
+    // Acknowledgments come back out of order.
+    l2_latency_min = 5;
+    l2_latency_max = 80;
+    write_held_low(48'h70_0000);
+    write_pattern("ready toggling", READY_TOGGLE, 48'h80_0000, 16);
+    write_pattern("ready low in the first cycle of each request", READY_LOW_FIRST, 48'h90_0000, 16);
+    write_pattern("ready low after each take", READY_LOW_AFTER_TAKE, 48'hA0_0000, 16);
+    write_random();
+    write_reset(48'hB0_0000);
+    if (latency_checked[LOAD] < 4 || latency_checked[STORE] < 4)
+      fail($sformatf("write port: only %0d load and %0d store latencies were judged", latency_checked[LOAD],
+                     latency_checked[STORE]));
+  endtask
+
   // Third review
   // The cases run alone or as a list (+test=review_cr1,review_cr2). A latency
   // miss is printed and counted, and the run fails at its end, so that every
@@ -1877,7 +2103,7 @@ module tou_tests
     if (test_name.substr(0, 5) == "review")
       split_cases(test_name);
     else if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "models",
-                                 "random", "workload"}))
+                                 "random", "workload", "write_port"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1957,6 +2183,14 @@ module tou_tests
     #0;
     if (test_name == "workload") begin
       test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test_name == "write_port") begin
+      test_write_port();
       finish_run();
     end
   end
