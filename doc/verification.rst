@@ -125,6 +125,22 @@ interface, all of which are seen at the pins:
 * For a store, row 0 was taken on ``mx_st`` in cycle -2 or earlier, and no read
   response whose tag carries a row that is a multiple of 4 was at the pins in
   cycle 2.
+* For a store, at least one of cycles -2 to 0 had no such response at the
+  pins, and no read response was at the pins in cycle 1 while a younger legal
+  store had a row taken on ``mx_st`` and not yet presented. A row first
+  presented in cycle 1 still counts as not presented.
+* For a store, the write channel was not marked as refused in any cycle from
+  0 up to the one in which the request is due. The scoreboard marks it from a
+  refused write request (``l2_wr_req_valid`` high and ``l2_wr_req_ready``
+  low) in a cycle in which some row taken on ``mx_st`` for a legal store has
+  not been presented, until the first cycle in which every such row has been
+  presented.
+
+The cases of the third review are judged without the last two items, which
+the interface added after the review. Under them, CR-1 falls outside the
+refusal condition, CR-2 outside the cycle 1 condition and the first two
+rounds of CR-3 outside the cycles -2 to 0 condition, so those rounds would
+be left unjudged rather than reported as misses.
 
 Where they hold, a first request after cycle 5 (load) or 7 (store) fails the
 run as a miss of the required bound. A request after cycle 4 or 6 also fails
@@ -149,10 +165,11 @@ Runs
 ----
 
 Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
-twelve allowed runs are used. The last one drives CR-5 of the third review.
-CR-1, CR-2 and CR-3 miss the store latency bound on this RTL, so they are run
-by our own check ``make check-review-latency`` as listed misses, and not from
-``design.json`` (see *Cases of the third review*).
+twelve allowed runs are used. ``test=tiles`` ends with CR-5 of the third
+review, which also runs alone as ``test=review_cr5``, and the last run is
+``test=write_port``. CR-1, CR-2 and CR-3 miss the store latency bound on this
+RTL, so they are run by our own check ``make check-review-latency`` as listed
+misses, and not from ``design.json`` (see *Cases of the third review*).
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +207,8 @@ by our own check ``make check-review-latency`` as listed misses, and not from
        own load only and finish within 778 cycles. Stride-0 stores of 16 rows
        (four rounds, random acknowledgment order) and a partial one. Accesses
        at the top of the address space, legal and illegal. The two read-queue
-       cases described below.
-     - OP-2, case 6, LE-5, read queues
+       cases described below, then CR-5.
+     - OP-2, case 6, LE-5, read queues, CR-5
    * - ``test=illegal``
      - Illegal stores and loads of every kind (reserved op, stride not a
        multiple of 64, bytes past the line, span past the top line) between
@@ -241,9 +258,9 @@ by our own check ``make check-review-latency`` as listed misses, and not from
        ``l2_latency_cycles``, ``entries`` and the window in ns. No reset falls
        in the window, which also gives the activity for power.
      - throughput, power
-   * - ``test=review_cr5``
-     - Next-row lines after the pick register has held, described below.
-     - CR-5
+   * - ``test=write_port``
+     - The write request channel under back-pressure, described below.
+     - ``l2_wr_req`` back-pressure, write throughput
 
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
 review of the plan.
@@ -313,8 +330,8 @@ every other ready is high.
 Read-queue cases
 ----------------
 
-``test=tiles`` ends with two cases for the read queues of the line buffer, with
-a 20-cycle round trip and every ready high.
+Before CR-5, ``test=tiles`` runs two cases for the read queues of the line
+buffer, with a 20-cycle round trip and every ready high.
 
 In the first, a 16-row load of line 0x5000 has the answer to row 0 held until
 the other 15 rows are answered, so the whole load is in the buffer when its
@@ -333,6 +350,90 @@ row is read again. Every write request must carry the row that the matrix
 unit sent for it.
 
 
+Write port cases
+----------------
+
+``test=write_port`` holds ``l2_wr_req_ready`` back in the ways a busy L2 can.
+Besides ``wr_ready_low`` and a random duty cycle, the L2 model can drive the
+ready in three patterns. It toggles every cycle, goes low only in the first
+cycle in which a request is valid, or goes low only in the cycle after each
+take. The stores of each case come from one generator. They have 1 to 16 rows,
+strides of 0, 64, 128 and 1,024 bytes, random byte ranges, and a quarter of
+them reuse the base of an earlier store, so that they wait for it. In the
+held-low and pattern cases the L2 port answers after 5 to 80 cycles, so
+acknowledgments come back out of order. After each case, four 16-row loads
+read the case's first 64 lines back and are checked against the reference.
+
+Every run already checks that a refused request keeps its valid, address,
+tag, byte enables and data until it is taken, and that each row is written
+once, in row order, with its line, tag, bytes and data. The cases add the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - throughput
+     - Eight side-by-side 16-row stores with every ready high and the rows
+       offered before dispatch.
+     - The 128 write requests are taken in 128 consecutive cycles. The run
+       prints ``FIGURE write_rows_per_kcycle``.
+   * - held low
+     - The ready low while 32 stores are dispatched, until the table is full
+       and ``dsp_ready`` has been low for 40 cycles with a store waiting.
+       Then 8 cycles high, 30 low, and high.
+     - The table filled and dispatch stopped.
+   * - toggling, low first, low after take
+     - 16 stores under each pattern.
+     - Refusals happened. With the ready low in the first cycle only, every
+       request is refused exactly once.
+   * - random
+     - Random traffic of the bench, 15 instructions at each of 25, 50, 75 and
+       90 % ready, with round trips of 2 to 60 cycles.
+     - Every check of the bench.
+   * - reset
+     - Six 4-row stores written with a round trip of 150 to 250 cycles, then
+       the ready low while 12 more stores are dispatched and a core reset
+       falls after 20 refusals. The ready stays low through the reset and the
+       quiet window, while new stores to the same lines wait at dispatch,
+       and for 30 refusals after it.
+     - A request was waiting at the pins when the reset took hold, the
+       acknowledgments from before the reset are dropped and counted in
+       ``STALE_COUNT``, and the new stores write their own rows.
+
+After the held-low, low-after-take, random and reset cases, a store behind a
+store to its line and a load behind a store to its line must measure 6 and 4
+cycles, which shows the bound back in force after each kind of back-pressure.
+The other patterns keep the ready low within 6 cycles of each completion, so
+the interface gives no figure there.
+
+To see the checks fail, we made a scratch copy of the top with four faults
+between the unit and the bench, each selected by a plusarg. None of it is
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Fault
+     - First failure of ``test=write_port``
+   * - bit 0 of ``l2_wr_req_data`` inverted from the second cycle of a
+       refused request
+     - cycle 1,221, "l2_wr_req payload changed while valid and not taken"
+   * - the unit sees ``l2_wr_req_ready`` one cycle late
+     - cycle 1,278, "L2 tag 110 carries row 0 where row 1 is next"
+   * - ``l2_wr_req_valid`` low in the third cycle of a refused request
+     - cycle 1,222, "l2_wr_req_valid fell before the request was taken"
+   * - the unit sees the ready high in the first cycle of each request
+     - cycle 1,221, "l2_wr_req payload changed while valid and not taken"
+
+``test=tiles`` and both ``test=random`` runs fail on all four as well, later
+in the run. The other runs pass with all four.
+
+
 Cases of the third review
 -------------------------
 
@@ -341,7 +442,7 @@ reaches the L2 port later than the interface promises, and one in which a
 request could go out with the wrong line. The bench drives four of them as
 the review describes them. Each case can be run alone, for example with
 ``+test=review_cr3``, and a list separated by commas runs the cases in turn.
-CR-5 passes and is the last run of ``design.json``. CR-1, CR-2 and CR-3 miss
+CR-5 passes and ends ``test=tiles``. CR-1, CR-2 and CR-3 miss
 the store bound and run together in ``make check-review-latency``, described
 below.
 
@@ -495,11 +596,12 @@ table that expects CR-1 at 6 cycles, and passes only when the check fails with
 Results
 -------
 
-The results below are from ``make bench`` (``signoff run signoff/tou.toml
---only lock,design,bench,coverage,mutants``, the set of checks that CI runs) on
-commit ``620deb8``, with ``test=review_cr5`` as the twelfth run. Every run
-passes, and so do coverage and the mutant check (see *Coverage* and
-*Mutants*). The lock check had nothing to compare in that worktree.
+The results below are from ``signoff run signoff/tou.toml --only
+lock,design,bench,coverage,mutants -j 3``, the set of checks that ``make
+bench`` runs in CI, on commit ``732d0db``, with ``test=write_port`` as the
+twelfth run and CR-5 at the end of ``test=tiles``. Every run passes, and so
+do coverage and the mutant check (see *Coverage* and *Mutants*). The lock
+check had nothing to compare in that worktree.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +614,7 @@ passes, and so do coverage and the mutant check (see *Coverage* and
    * - ``test=registers``
      - pass
      - 2,304
-     - loads 2 at 4 (1), stores 3 at 6 (0)
+     - loads 2 at 4 (1), stores 2 at 6 (1)
    * - ``test=latency``
      - pass
      - 1,822
@@ -523,8 +625,8 @@ passes, and so do coverage and the mutant check (see *Coverage* and
      - loads 13 at 4 (0), stores 12 at 6 (0)
    * - ``test=tiles``
      - pass
-     - 4,414
-     - loads 10 at 4 (3), stores 3 at 6 (4)
+     - 10,004
+     - loads 10 at 4 (3), stores 54 at 6 (13)
    * - ``test=illegal``
      - pass
      - 2,556
@@ -532,11 +634,11 @@ passes, and so do coverage and the mutant check (see *Coverage* and
    * - ``test=resets``
      - pass
      - 22,016
-     - loads 29 at 4 (67), stores 43 at 6 (29)
+     - loads 29 at 4 (67), stores 41 at 6 (31)
    * - ``test=contract``
      - pass
      - 12,162
-     - loads 46 at 4 (71), stores 52 at 6 (28)
+     - loads 46 at 4 (71), stores 49 at 6 (31)
    * - ``test=models``
      - pass
      - 4,976
@@ -544,22 +646,22 @@ passes, and so do coverage and the mutant check (see *Coverage* and
    * - ``test=random +seed=1``
      - pass
      - 53,640
-     - loads 89 at 4 (313), stores 109 at 6 (258)
+     - loads 89 at 4 (313), stores 50 at 6 (317)
    * - ``test=random +seed=2``
      - pass
      - 50,350
-     - loads 92 at 4 (340), stores 121 at 6 (229)
+     - loads 92 at 4 (340), stores 68 at 6 (282)
    * - ``test=workload``
      - pass
      - 16,562
      - none, since no access waits for another
-   * - ``test=review_cr5``
+   * - ``test=write_port``
      - pass
-     - 6,684
-     - stores 52 at 6 (8)
+     - 11,214
+     - loads 15 at 4 (13), stores 4 at 6 (99)
 
 In every run each latency measured under the interface's conditions was
-exactly 4 cycles for a load and 6 for a store. The twelve runs took 4.6 s of
+exactly 4 cycles for a load and 6 for a store. The twelve runs took 3.4 s of
 processor time, which matters because gate-level and mutant checks repeat them
 many times within a limit of 40 s.
 
@@ -697,8 +799,9 @@ Coverage
 
 ``signoff run signoff/tou.toml --only coverage`` builds the bench with line
 coverage and runs every run. It stops when a run fails, which is why CR-1 to
-CR-3 have their own check. The figures below are from ``make bench`` on commit
-``620deb8``. Every line and branch of the RTL is reached without CR-1 to CR-3,
+CR-3 have their own check. The figures below are from the sign-off run of
+*Results* on commit ``732d0db``, and are the same as on commit ``620deb8``.
+Every line and branch of the RTL is reached without CR-1 to CR-3,
 so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
 
 .. list-table::
@@ -720,8 +823,8 @@ Mutants
 
 ``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic, with the tool's default seed. It needs every
-run to pass with no mutant on. The figures below are from ``make bench`` on
-commit ``620deb8``.
+run to pass with no mutant on. The figures below are from the sign-off run of
+*Results* on commit ``732d0db``.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +833,26 @@ commit ``620deb8``.
      - Caught
      - Bar
    * - All modules
-     - 30 of 30
+     - 29 of 30
      - 26
    * - Control logic
      - 20 of 20
      - 14
 
-In that run ``test=review_cr5`` was the first run to catch two of
+Mutant 20 survives. It inverts the constant of ``rows_given[slot] + 1'b1`` in
+``tou_delivery.sv`` line 140 for slot 22, so a load in that slot is released
+one cycle later than the plan gives. The interface sets no cycle for a
+release report, so nothing at the pins is wrong. The bench of commit
+``cf92087`` caught it in ``test=random +seed=1``, in cycle 52,959, with a
+store at 7 cycles where "the interface gives 6". That store had a read
+response at the pins in cycle 1 while a younger store had rows to present,
+which the interface exempts, so the catch came from a condition that the
+bench lacked. A test can catch this mutant only once the interface states the
+cycle of the release report.
+
+On commit ``620deb8``, with the same RTL, the draw caught 30 of 30 and 20 of
+20. In that run
+``test=review_cr5`` was the first run to catch two of
 the control mutants, number 94 (``tou_issue.sv`` line 222, the generation bit
 of the load pick register loads while the register holds) and number 104
 (``tou_issue.sv`` line 419, bit 4 of slot 22's count of store rows taken stuck
@@ -815,6 +931,14 @@ Power on that layout was 116.08 mW for the workload (macros 81.00 mW). The
 of ``test=workload`` between the figures ``window_start_ns`` and
 ``window_end_ns``, where no reset falls. No fully routed layout has been
 simulated yet.
+
+The final revision's bench patch was rebased for ``test=write_port`` and the
+new store conditions. Its twelve runs and ``test=write_port`` pass on the
+forwarding RTL when built by ``verilator --binary --timing`` from the
+sources of ``make fwd-sources``, but ``make fwd-bench`` (coverage and mutants
+of that revision) has not been run on it. ``make check-review-latency`` was
+not run as a make target either. Its bench command and its judge, run by
+hand on commit ``732d0db``, passed with the four listed figures.
 
 
 Readings of the specification

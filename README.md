@@ -220,5 +220,5 @@ Open items are listed in `signoff/pending`. In brief:
   and the specification requires 7. The sign-off mutant check needs every
   run in `design.json` to pass, and coverage and mutants would not run at all
   with these cases there. They are therefore run by their own check, `make
-  check-review-latency`, as listed misses, and the twelfth run of the bench
-  keeps CR-5, which passes (Balmhorn-TOU verification, *Listed misses*).
+  check-review-latency`, as listed misses, and `+test=tiles` ends with CR-5,
+  which passes (Balmhorn-TOU verification, *Listed misses*).
