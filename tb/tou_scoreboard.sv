@@ -65,6 +65,9 @@ module tou_scoreboard
   logic [511:0] last_ld_data;
   int ld_since = -1;
 
+  // last release report since the core reset
+  int previous_release_cycle = -1;
+
   initial begin
     rd_owner = null;
     wr_owner = null;
@@ -109,6 +112,7 @@ module tou_scoreboard
     reference_model.core_reset();
     core_epoch++;
     forget_outputs();
+    previous_release_cycle = -1;
   endfunction
 
   // Lines that dropped stores may have written are taken from the L2 once it has
@@ -567,11 +571,32 @@ module tou_scoreboard
     note($sformatf("release #%0d", oldest.number));
     void'(live.pop_front());
     oldest.release_cycle = cycle;
+    if (oldest.is_load() && oldest.is_legal_access())
+      check_release_time(oldest);
+    previous_release_cycle = cycle;
     if (oldest.tag_high >= 0 && tag_owner[oldest.tag_high] == oldest)
       tag_owner[oldest.tag_high] = null;
     if (by_serial.exists(oldest.entry.serial))
       by_serial.delete(oldest.entry.serial);
     last_progress = cycle;
+  endfunction
+
+  // A legal load is reported by the second cycle after its last row was taken, or in
+  // the cycle after the report before it, whichever is later. After a core reset the
+  // first instruction has no report before it.
+  function automatic void check_release_time(tb_instruction load);
+    int latest;
+    latest = load.delivered_cycle + 2;
+    if (previous_release_cycle >= 0 && previous_release_cycle + 1 > latest)
+      latest = previous_release_cycle + 1;
+    if (cycle > latest)
+      fail($sformatf("%s: release report in cycle %0d, due by cycle %0d (last row taken in cycle %0d, %s)",
+                     load.describe(), cycle, latest, load.delivered_cycle,
+                     previous_release_cycle < 0 ? "no report before it" :
+                     $sformatf("report before it in cycle %0d", previous_release_cycle)));
+    load_releases_judged++;
+    if (cycle == load.delivered_cycle + 2)
+      load_releases_by_row++;
   endfunction
 
   task automatic step();

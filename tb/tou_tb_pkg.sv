@@ -279,6 +279,8 @@ package tou_tb_pkg;
   int latency_skipped[2] = '{0, 0};
   int latency_min[2] = '{1000, 1000};
   int latency_max[2] = '{0, 0};
+  int load_releases_judged = 0;
+  int load_releases_by_row = 0;
 
   // Instruction builders
 

@@ -163,6 +163,8 @@ module tou_tests
     check_counters();
     check_status(32'h0);
     $display("LATENCY loads: %s; stores: %s", latency_summary(LOAD), latency_summary(STORE));
+    $display("RELEASE loads: %0d judged, %0d of them reported in the second cycle after their last row",
+             load_releases_judged, load_releases_by_row);
     if (review_misses.size() > 0) begin
       string listed;
       listed = review_misses[0];
