@@ -462,6 +462,15 @@ presents ``dsp_done_valid`` for one cycle with the instruction's tag and
 report is at the pins, so an instruction waiting at dispatch can be allocated
 to it in that cycle and is live in the next.
 
+A legal load is released, with its release report at ``dsp_done_valid``, no
+later than the later of two cycles: the second cycle after the cycle in which
+its last row is taken on ``mx_ld``, and the cycle after the release report of
+the instruction dispatched before it. For the first instruction dispatched
+after a core reset only the first of the two applies. For example, if the
+matrix unit takes a load's last row in cycle 100, the load is reported in
+cycle 102 at the latest, or in cycle 106 if the store dispatched before it is
+reported in cycle 105.
+
 
 Row streams
 -----------
