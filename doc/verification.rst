@@ -36,7 +36,8 @@ Testbench
    * - ``tb/tou_axi_master.sv``
      - AXI4-Lite master, one read and one write open at a time
    * - ``tb/tou_scoreboard.sv``
-     - Checks on every core-side transfer, and the latency assertions
+     - Checks on every core-side transfer, the latency assertions and the
+       release timing
    * - ``tb/tou_tests.sv``
      - The cases, one per run. The cases of the third review can also be
        given as a list
@@ -74,7 +75,8 @@ What every run checks
        instruction's tag and error flag. A load is released only after its last
        response and its last delivered row, a store after its last
        acknowledgment, a fence after everything it orders, an illegal store
-       after its rows were taken. ``dsp_ready`` follows ``QUIET`` exactly after
+       after its rows were taken. A legal load is reported in time (see
+       *Release timing*). ``dsp_ready`` follows ``QUIET`` exactly after
        each core reset and stays low while ``CTRL.ACCEPT`` is clear.
    * - Matrix unit
      - Each load row names a live load, comes in row order with the right
@@ -159,6 +161,25 @@ the condition that failed for each unjudged one (for example
 ``l2_wr_req_ready low in cycle 3``). ``test=latency``, the fence cases of
 ``test=fences`` and the first protocol-model case expect exactly 4 and 6
 cycles, and fail if fewer checks ran than they set up.
+
+
+Release timing
+--------------
+
+The interface gives the latest cycle for a legal load's release report. If
+the load's last row is taken on ``mx_ld`` in cycle *t*, the report must be at
+``dsp_done_valid`` by cycle *t* + 2, or by the cycle after the previous
+release report if that is later. The scoreboard checks this at every release
+of a legal load. It forgets the previous report at a core reset, because the
+instruction dispatched before the first one after the reset is dropped. A
+late report fails the run with a message that gives the cycle of the report,
+the cycle it was due, the cycle of the last row and that of the report before
+it.
+
+Every run prints how many loads it judged and how many of them were reported
+exactly two cycles after their last row. Illegal loads are left out, as in the
+interface. In this RTL an illegal load completes only once its last row has
+been counted, so its report can come a cycle later.
 
 
 Runs
@@ -597,73 +618,91 @@ Results
 -------
 
 The results below are from ``signoff run signoff/tou.toml --only
-lock,design,bench,coverage,mutants -j 3``, the set of checks that ``make
-bench`` runs in CI, on commit ``732d0db``, with ``test=write_port`` as the
-twelfth run and CR-5 at the end of ``test=tiles``. Every run passes, and so
-do coverage and the mutant check (see *Coverage* and *Mutants*). The lock
-check had nothing to compare in that worktree.
+lock,design,bench,coverage,mutants -j 3 --out build/signoff_bench2``, the set
+of checks that ``make bench`` runs in CI, on commit ``f90b2e0``, which adds
+the release timing check. ``test=write_port`` is the twelfth run and CR-5 ends
+``test=tiles``. Every run passes, and so do coverage and the mutant check (see
+*Coverage* and *Mutants*). The lock check had nothing to compare in that
+worktree. The cycles and latencies are the same as on commit ``732d0db``,
+before the release check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 12 54
+   :widths: 22 8 10 38 22
 
    * - Run
      - Result
      - Cycles
      - Latencies checked (unjudged)
+     - Load releases judged (at *t* + 2)
    * - ``test=registers``
      - pass
      - 2,304
      - loads 2 at 4 (1), stores 2 at 6 (1)
+     - 12 (10)
    * - ``test=latency``
      - pass
      - 1,822
      - loads 6 at 4 (0), stores 7 at 6 (0)
+     - 8 (8)
    * - ``test=fences``
      - pass
      - 4,588
      - loads 13 at 4 (0), stores 12 at 6 (0)
+     - 66 (41)
    * - ``test=tiles``
      - pass
      - 10,004
      - loads 10 at 4 (3), stores 54 at 6 (13)
+     - 37 (32)
    * - ``test=illegal``
      - pass
      - 2,556
      - loads 6 at 4 (4), stores none (0)
+     - 35 (28)
    * - ``test=resets``
      - pass
      - 22,016
      - loads 29 at 4 (67), stores 41 at 6 (31)
+     - 201 (105)
    * - ``test=contract``
      - pass
      - 12,162
      - loads 46 at 4 (71), stores 49 at 6 (31)
+     - 133 (78)
    * - ``test=models``
      - pass
      - 4,976
      - loads 3 at 4 (3), stores none (4)
+     - 17 (16)
    * - ``test=random +seed=1``
      - pass
      - 53,640
      - loads 89 at 4 (313), stores 50 at 6 (317)
+     - 427 (264)
    * - ``test=random +seed=2``
      - pass
      - 50,350
      - loads 92 at 4 (340), stores 68 at 6 (282)
+     - 443 (262)
    * - ``test=workload``
      - pass
      - 16,562
      - none, since no access waits for another
+     - 484 (484)
    * - ``test=write_port``
      - pass
      - 11,214
      - loads 15 at 4 (13), stores 4 at 6 (99)
+     - 54 (48)
 
 In every run each latency measured under the interface's conditions was
-exactly 4 cycles for a load and 6 for a store. The twelve runs took 3.4 s of
-processor time, which matters because gate-level and mutant checks repeat them
-many times within a limit of 40 s.
+exactly 4 cycles for a load and 6 for a store. Every legal load was reported
+by its release bound, 1,917 of them in all, and 1,376 exactly two cycles after
+their last row was taken. In ``test=workload`` every load was. The twelve runs
+took 2.5 s of processor time (3.4 s on commit ``732d0db``), which matters
+because gate-level and mutant checks repeat them many times within a limit of
+40 s.
 
 ``make check-review-latency`` on commit ``71f0406`` passed, with every listed
 round at its listed figure. Its log reads::
@@ -680,6 +719,10 @@ misses, as it must. ``make check-review-latency-fails`` failed the table that
 expects CR-1 at 6 cycles with ``REVIEW_CR1 store behind a younger store's lost
 rows misses at 13 cycles, listed at 6``. The check takes 2 to 3 minutes on 4
 threads, nearly all of it for the Verilator build. The simulation takes 0.04 s.
+With the release check of commit ``f90b2e0`` we ran the same cases by hand on
+the bench that ``build/signoff_bench2`` built, and judged the log with
+``tests/review/review_latency.py``. It passed with the same four figures, and
+the one load release in the cases was on time.
 
 ``test=random +seed=2`` used to fail in cycle 27208. Store #429 waits for load
 #428, whose last response is at the pins in cycle 27200, and its first request
@@ -786,12 +829,31 @@ bench agent or of one RTL file. None of this is kept in the project.
        masked
      - models
      - ``models 6``, fence, offset 0: fence not released after 600 cycles
+   * - slot 22 of the delivery counters without the take of the edge before
+       (mutant 20)
+     - illegal
+     - load released a cycle after its bound
 
-The last two faults are made on scratch copies of the RTL. Removing either mask
+The last three faults are made on scratch copies of the RTL. Removing either mask
 alone changes nothing at the ports of this RTL, because a completed slot stays
 masked in every row until it is allocated again. The copies therefore also
 shorten the completion flag to one cycle, as in the plan's pipeline, which is
 the design the counterexamples were found in.
+
+For the release timing check we copied ``rtl/``, ``model/``, ``tb/`` and
+``design.json`` of commit ``f90b2e0`` to a folder under ``/tmp`` and changed
+``tou_delivery.sv`` line 140 to ``rows_given[slot] + (slot == 22 ? 1'b0 :
+1'b1)``, which is mutant 20 written out. We built the bench with ``verilator
+--binary --timing --timescale 1ns/1ps -j 3 --top-module tou_tb``, on the
+RTL and bench files of ``design.json`` and the clock gate model of the
+sign-off build, and ran ``obj/bench +test=illegal +period_ns=1.111``. It
+ended with ``BENCH FAIL`` after this line::
+
+    ERROR cycle 2290: #46 load           tag 2e base 000000252400 stride 00000040 rows 16 bytes 64: release report in cycle 2290, due by cycle 2289 (last row taken in cycle 2287, report before it in cycle 2288)
+
+Nine of the twelve runs fail on this copy, each with a late release report.
+``test=registers``, ``test=latency`` and ``test=models`` pass. The copy is
+not kept.
 
 
 Coverage
@@ -800,7 +862,8 @@ Coverage
 ``signoff run signoff/tou.toml --only coverage`` builds the bench with line
 coverage and runs every run. It stops when a run fails, which is why CR-1 to
 CR-3 have their own check. The figures below are from the sign-off run of
-*Results* on commit ``732d0db``, and are the same as on commit ``620deb8``.
+*Results* on commit ``f90b2e0``, and are the same as on commits ``732d0db``
+and ``620deb8``.
 Every line and branch of the RTL is reached without CR-1 to CR-3,
 so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
 
@@ -824,31 +887,36 @@ Mutants
 ``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic, with the tool's default seed. It needs every
 run to pass with no mutant on. The figures below are from the sign-off run of
-*Results* on commit ``732d0db``.
+*Results* on commit ``f90b2e0``, against those of commit ``732d0db``.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Caught
+     - Caught on ``732d0db``
+     - Caught on ``f90b2e0``
      - Bar
    * - All modules
      - 29 of 30
+     - 30 of 30
      - 26
    * - Control logic
      - 20 of 20
+     - 20 of 20
      - 14
 
-Mutant 20 survives. It inverts the constant of ``rows_given[slot] + 1'b1`` in
-``tou_delivery.sv`` line 140 for slot 22, so a load in that slot is released
-one cycle later than the plan gives. The interface sets no cycle for a
-release report, so nothing at the pins is wrong. The bench of commit
-``cf92087`` caught it in ``test=random +seed=1``, in cycle 52,959, with a
-store at 7 cycles where "the interface gives 6". That store had a read
-response at the pins in cycle 1 while a younger store had rows to present,
-which the interface exempts, so the catch came from a condition that the
-bench lacked. A test can catch this mutant only once the interface states the
-cycle of the release report.
+Mutant 20 inverts the constant of ``rows_given[slot] + 1'b1`` in
+``tou_delivery.sv`` line 140 for slot 22. A load in that slot whose last row
+was taken at the edge before is then not yet counted as delivered, so it is
+released one cycle later than the plan gives. It survived on commit
+``732d0db``, because the interface gave no cycle for a release report and the
+bench judged none. The bench of commit ``cf92087`` had caught it in
+``test=random +seed=1`` only through a store latency that the interface now
+exempts. With the release bound in the interface and the release timing check
+of commit ``f90b2e0``, ``test=illegal`` catches it, the first run the mutant
+check tries that fails. Its log reads::
+
+    ERROR cycle 2290: #46 load           tag 2e base 000000252400 stride 00000040 rows 16 bytes 64: release report in cycle 2290, due by cycle 2289 (last row taken in cycle 2287, report before it in cycle 2288)
 
 On commit ``620deb8``, with the same RTL, the draw caught 30 of 30 and 20 of
 20. In that run
@@ -932,13 +1000,13 @@ of ``test=workload`` between the figures ``window_start_ns`` and
 ``window_end_ns``, where no reset falls. No fully routed layout has been
 simulated yet.
 
-The final revision's bench patch was rebased for ``test=write_port`` and the
-new store conditions. Its twelve runs and ``test=write_port`` pass on the
-forwarding RTL when built by ``verilator --binary --timing`` from the
-sources of ``make fwd-sources``, but ``make fwd-bench`` (coverage and mutants
-of that revision) has not been run on it. ``make check-review-latency`` was
-not run as a make target either. Its bench command and its judge, run by
-hand on commit ``732d0db``, passed with the four listed figures.
+The gate-level runs have not been repeated with the release timing check.
+``make check-review-latency`` was not run as a make target, because its
+Verilator build runs on four threads and we kept this work to three. Its
+cases and its judge, run by hand on the bench of ``build/signoff_bench2``
+(commit ``f90b2e0``), passed with the four listed figures. The final
+revision's checks were run with the release check (see *Final revision
+bench*).
 
 
 Readings of the specification
@@ -1282,28 +1350,50 @@ Sign-off checks
 The final revision's design file (``eco/fwd/design.json``) lists
 ``test=forwarding`` as its twelfth run, and ``make fwd-bench`` runs the
 sign-off command's bench, coverage and mutant checks on it in CI. They passed
-in the clean-checkout CI run of commit ``b361cf1``. The figures below come
-from an earlier run, made before the design file listed ``test=forwarding``.
-We ran it on a scratch copy of the sources at commit
-``06b70cd``, with the patch of commit ``dc2e704`` and a design file that
-listed the twelve runs above. ``signoff run signoff/tou_fwd.toml --only
-design,bench,coverage,mutants`` gave:
+in the clean-checkout CI run of commit ``b361cf1``.
+
+The latest figures are from commit ``1a7abe1``, whose patch carries the
+release timing check of the base bench. After ``make fwd-sources`` (every
+hunk applied without offset) we ran ``signoff run signoff/tou_fwd.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff_fwd_bench2``. The
+earlier figures come from a run made before the design file listed
+``test=forwarding``, on a scratch copy of the sources at commit ``06b70cd``
+with the patch of commit ``dc2e704`` and a design file that listed the twelve
+runs above, by ``signoff run signoff/tou_fwd.toml --only
+design,bench,coverage,mutants``. In the latest run the lock check had
+nothing to compare in that worktree.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Commit ``1a7abe1``
+     - Patch of ``dc2e704``
    * - design
+     - pass, 14 of 14 items
      - pass, 14 of 14 items
    * - bench
      - pass, 15 of 15 items, every run ``BENCH PASS``. ``bench_cycles``
        31,602, ``bench_rows_per_kcycle`` and
        ``bench_rows_per_kcycle_forwarding`` both 1,020
+     - the same
    * - coverage
      - pass, lines 679 of 679, branches 216 of 216
+     - the same
    * - mutants
      - pass, 30 of 30 over all modules and 20 of 20 in control logic
+     - the same
+
+On commit ``1a7abe1`` the twelve runs took 5.4 s of processor time. Every
+legal load met its release bound, forwarding loads included.
+``test=forwarding`` judged 430 load releases, 141 of them exactly two cycles
+after the last row, and ``test=workload`` judged 964, all of them at two
+cycles. The other runs judged as many as on the base RTL in *Results*. A
+forwarding load completes when its last row is read, before that row is
+first offered on ``mx_ld``, and its store is held only up to the registered
+take of the load's last row, so the load is released like any other. Mutant
+21 of this draw is mutant 20 of the base draw, at line 161 of the patched
+``tou_delivery.sv``, and ``test=fences`` catches it.
 
 With the patch of commit ``910a0cf`` the same draw caught 29 of 30. Its
 survivor was mutant 8, ``tou_forward.sv`` line 30, ``forward_ready[14]``
@@ -1317,7 +1407,8 @@ Not run
 
 The hold checks of FR-1 and FR-2 have not been seen failing, because that
 needs a broken forwarding RTL, which this bench does not make. The gate-level
-runs of the final revision have not been made.
+runs of the final revision have not been made. The patched bench has not been
+run on the base RTL again since the release timing check was added.
 
 Readings of the specification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
