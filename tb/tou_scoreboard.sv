@@ -51,6 +51,12 @@ module tou_scoreboard
   tb_instruction wr_owner;
   int wr_row = -1;
 
+  // write requests refused while store rows wait, for the store latency conditions
+  bit rows_behind_refusal = 1'b0;
+  bit rows_behind_refusal_at[HISTORY];
+  bit read_response_at[HISTORY];
+  tb_instruction fresh_write_owner;
+
   bit last_ld_valid = 1'b0;
   bit last_ld_taken = 1'b0;
   logic [7:0] last_ld_tag;
@@ -59,9 +65,13 @@ module tou_scoreboard
   logic [511:0] last_ld_data;
   int ld_since = -1;
 
+  // last release report since the core reset
+  int previous_release_cycle = -1;
+
   initial begin
     rd_owner = null;
     wr_owner = null;
+    fresh_write_owner = null;
   end
 
   function automatic void forget_outputs();
@@ -73,6 +83,8 @@ module tou_scoreboard
     last_ld_taken = 1'b0;
     rd_owner = null;
     wr_owner = null;
+    fresh_write_owner = null;
+    rows_behind_refusal = 1'b0;
   endfunction
 
   // Core reset
@@ -100,6 +112,7 @@ module tou_scoreboard
     reference_model.core_reset();
     core_epoch++;
     forget_outputs();
+    previous_release_cycle = -1;
   endfunction
 
   // Lines that dropped stores may have written are taken from the L2 once it has
@@ -237,6 +250,18 @@ module tou_scoreboard
                                                                          waiter.taken_cycle[0] - completion);
       if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
         return "read response for a row that is a multiple of 4 in cycle 2";
+
+      // The cases of the third review were set up under the conditions of that time.
+      if (!waiter.latency_by_case) begin
+        if (history(bank_zero_response_at, completion - 2) && history(bank_zero_response_at, completion - 1) &&
+            history(bank_zero_response_at, completion))
+          return "read responses for rows that are multiples of 4 in cycles -2 to 0";
+        if (last_cycle >= completion + 1 && watch.younger_rows_waiting && history(read_response_at, completion + 1))
+          return "read response in cycle 1 while a younger store has rows to present";
+        for (int at = completion; at <= last_cycle; at++)
+          if (history(rows_behind_refusal_at, at))
+            return $sformatf("store rows waiting behind a refused write request in cycle %0d", at - completion);
+      end
     end
 
     for (int at = completion; at <= last_cycle; at++) begin
@@ -296,6 +321,22 @@ module tou_scoreboard
       latency_max[kind] = measured;
   endfunction
 
+  // A row first presented in this cycle still counts as waiting.
+  function automatic bit younger_rows_waiting(tb_instruction waiter);
+    bit younger;
+    younger = 1'b0;
+    foreach (live[index]) begin
+      tb_instruction other;
+      other = live[index];
+      if (younger && other.is_store() && other.is_legal_access() &&
+          other.taken > other.presented - (other == fresh_write_owner ? 1 : 0))
+        return 1'b1;
+      if (other == waiter)
+        younger = 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void update_watches();
     latency_watch waiting[$];
     foreach (watches[index]) begin
@@ -303,6 +344,8 @@ module tou_scoreboard
       tb_instruction waiter;
       watch = watches[index];
       waiter = watch.waiter;
+      if (cycle == watch.completion + 1)
+        watch.younger_rows_waiting = younger_rows_waiting(waiter);
       if (waiter.row0_cycle >= 0)
         judge(watch, waiter.row0_cycle - watch.completion);
       else if (cycle > watch.completion + (waiter.latency_by_case ? 64 : waiter.is_store() ? 7 : 5))
@@ -401,7 +444,15 @@ module tou_scoreboard
       owner.requested_all_cycle = cycle;
   endfunction
 
+  function automatic bit store_rows_presented();
+    foreach (live[index])
+      if (live[index].is_store() && live[index].is_legal_access() && live[index].presented < live[index].taken)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void watch_requests();
+    fresh_write_owner = null;
     if (l2_rd_req_valid) begin
       if (last_rd_valid && !last_rd_taken) begin
         if (l2_rd_req_addr != last_rd_addr || l2_rd_req_tag != last_rd_tag)
@@ -422,8 +473,10 @@ module tou_scoreboard
         if (l2_wr_req_addr != last_wr_addr || l2_wr_req_tag != last_wr_tag || l2_wr_req_be != last_wr_be ||
             l2_wr_req_data != last_wr_data)
           fail("l2_wr_req payload changed while valid and not taken");
-      end else
+      end else begin
         wr_owner = present(1'b1, l2_wr_req_addr, l2_wr_req_tag, l2_wr_req_be, l2_wr_req_data, wr_row);
+        fresh_write_owner = wr_owner;
+      end
       if (seen_wr_ready)
         requested(wr_owner, wr_row, seen_wr_take);
     end else if (last_wr_valid && !last_wr_taken)
@@ -518,11 +571,32 @@ module tou_scoreboard
     note($sformatf("release #%0d", oldest.number));
     void'(live.pop_front());
     oldest.release_cycle = cycle;
+    if (oldest.is_load() && oldest.is_legal_access())
+      check_release_time(oldest);
+    previous_release_cycle = cycle;
     if (oldest.tag_high >= 0 && tag_owner[oldest.tag_high] == oldest)
       tag_owner[oldest.tag_high] = null;
     if (by_serial.exists(oldest.entry.serial))
       by_serial.delete(oldest.entry.serial);
     last_progress = cycle;
+  endfunction
+
+  // A legal load is reported by the second cycle after its last row was taken, or in
+  // the cycle after the report before it, whichever is later. After a core reset the
+  // first instruction has no report before it.
+  function automatic void check_release_time(tb_instruction load);
+    int latest;
+    latest = load.delivered_cycle + 2;
+    if (previous_release_cycle >= 0 && previous_release_cycle + 1 > latest)
+      latest = previous_release_cycle + 1;
+    if (cycle > latest)
+      fail($sformatf("%s: release report in cycle %0d, due by cycle %0d (last row taken in cycle %0d, %s)",
+                     load.describe(), cycle, latest, load.delivered_cycle,
+                     previous_release_cycle < 0 ? "no report before it" :
+                     $sformatf("report before it in cycle %0d", previous_release_cycle)));
+    load_releases_judged++;
+    if (cycle == load.delivered_cycle + 2)
+      load_releases_by_row++;
   endfunction
 
   task automatic step();
@@ -544,6 +618,8 @@ module tou_scoreboard
       rd_ready_at[cycle % HISTORY] = seen_rd_ready;
       wr_ready_at[cycle % HISTORY] = seen_wr_ready;
       bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
+      read_response_at[cycle % HISTORY] = seen_rd_response != null;
+      rows_behind_refusal_at[cycle % HISTORY] = 1'b0;
       status_at[cycle % HISTORY] = 2'b10;
       resync();
       last_progress = cycle;
@@ -555,6 +631,7 @@ module tou_scoreboard
     rd_ready_at[cycle % HISTORY] = seen_rd_ready;
     wr_ready_at[cycle % HISTORY] = seen_wr_ready;
     bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
+    read_response_at[cycle % HISTORY] = seen_rd_response != null;
     status_at[cycle % HISTORY] = {1'b0, core_release_cycle >= 0 && cycle < core_release_cycle + quiet_window};
 
     // quiet window and CTRL.ACCEPT
@@ -594,6 +671,11 @@ module tou_scoreboard
     watch_requests();
     if (seen_rd_take != null || seen_wr_take != null)
       last_progress = cycle;
+    if (store_rows_presented())
+      rows_behind_refusal = 1'b0;
+    else if (l2_wr_req_valid && !seen_wr_ready)
+      rows_behind_refusal = 1'b1;
+    rows_behind_refusal_at[cycle % HISTORY] = rows_behind_refusal;
 
     watch_load_rows();
 
