@@ -91,3 +91,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 90,040_delay_cells_to_detailed_route,RTL of 588319d (commit 0de0777; eight threads),global route (one corner a session),-158.2,-1747.2,-4.2,0,,,,no overflow after 18 extra iterations (21 min); l2_wr_req_ready to lane 0 write gates; +7.7 ps setup and -6.4 ps hold at FF; register deviation 11.2/8.3 ps; 0 of 2566 port registers over 55.6 ps; macro advance 71.9 to 86.9 ps at FF
 91,040_delay_cells_to_detailed_route,RTL of 588319d (commit 0de0777; eight threads),detailed route (stopped),,,,,223,,,74071 -> 27635 -> 26173 -> 5889 -> 2947 -> 2166 -> 1848 -> 1528 -> 1246 -> 1039 -> 676 -> 550 -> 447 -> 287 -> 245 -> 223 at the end of iterations 1 to 16; first iteration 36:41; peak 36.0 GB
 92,040_delay_cells_to_detailed_route,final revision patch on 588319d (commit 0de0777; six threads),global route (stopped),,,,1984,,,,2462 hold buffers; setup -66.0 ps after the tree; gcells over capacity after 5/10/15: 2726/2257/1984; with a density limit on the channel x 160-180: 2617 after 5
+93,041_global_placer_divergence,RTL of 588319d (commit cf92087; two to eight threads),global placement (trials),,,,,,,,"five settings (resizer changes undone; the same with the mouth regions; timing-driven steps off; net weighting at overflows 0.64 and 0.35; 256 x 256 bins): every one diverged at an overflow of 0.15 to 0.26, and was reverted to 0.223 to 0.230 or not caught"
+94,043_channel_mouth_density,RTL of 588319d (commit cf92087; three threads),global route (stopped in its repair),,,,0,,,,"band density region over channel mouths B and C: no overflow after 28 extra iterations (run 040: 18), 523/108/14/7/1 gcells over capacity after 5/10/15/20/25; wire length 1632286 um (+3.6 %); not taken"
