@@ -16,7 +16,7 @@ CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 # global route's hash; its default is in route.mk, which counts as a file.
 GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
 ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(TOU_DRT_END_ITERATION),$(ROUTE_INPUTS))
-ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR),$(ECO_INPUTS))
+ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR) $(TOU_ECO_DRT_END_ITERATION),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
 .PHONY: cts grt route eco final
@@ -45,6 +45,9 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 # whatever violations are left, and cuts the ECO down to fill.
 TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
+# The ECO's router carries on from the route's wires and, unless bounded here,
+# runs to the router's own last iteration.
+TOU_ECO_DRT_END_ITERATION ?=
 
 # Detailed route by its own step, because the flow's do-route would run
 # global routing again. Fill is left to the ECO stage. The router writes its
@@ -62,7 +65,8 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.*
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco TOU_ECO_REPAIR=$(TOU_ECO_REPAIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco TOU_ECO_REPAIR=$(TOU_ECO_REPAIR) \
+	  TOU_ECO_DRT_END_ITERATION=$(TOU_ECO_DRT_END_ITERATION)
 	test -f $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@

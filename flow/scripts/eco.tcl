@@ -103,9 +103,22 @@ if {$::env(TOU_ECO_REPAIR)} {
   # overflow that the detailed router cleared, so congestion is allowed here.
   global_route -end_incremental -allow_congestion
 
-  # Route what changed
-  if {[llength $changed]} {
+  # Route what changed, and what the router left
+  # A route stopped at its last iteration (TOU_DRT_END_ITERATION) leaves its
+  # violations in the database, and the router carries on from its wires.
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $drc_report]} {
+    utl::error FLW 95 "no violation report from the detailed route: $drc_report"
+  }
+  set stream [open $drc_report]
+  set route_violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  utl::info FLW 96 "$route_violations violations left by the detailed route"
+  if {[llength $changed] || $route_violations > 0} {
     set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty TOU_ECO_DRT_END_ITERATION]} {
+      lappend arguments -droute_end_iter $::env(TOU_ECO_DRT_END_ITERATION)
+    }
     if {[env_var_exists_and_non_empty OR_SEED]} {
       lappend arguments -or_seed $::env(OR_SEED)
     }
