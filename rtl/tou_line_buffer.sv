@@ -2,10 +2,11 @@
 // 512-bit bus registers. Each bank takes one access a cycle, in this order: L2
 // read response write, store drain read, store row write, re-reads, load delivery
 // read. Rows read for the L2 write channel and for the matrix unit are queued in
-// read order and wait in their bank's read register until the output register
-// takes them, and a row that a later read of the same bank overwrote is read again.
-// A row taken into an output register leaves its queue a cycle later, so each
-// output's ready reaches only that register, its clock gates and a few flops.
+// read order and wait in their bank's read register, and a row that a later read
+// of the same bank overwrote is read again. The load row register takes the head
+// of its queue. The L2 write pins show the head of the write queue straight from
+// its read register, and a row that the port refuses is parked in the write
+// request register, so l2_wr_req_ready reaches no clock gate.
 module tou_line_buffer
   import tou_pkg::*;
 (
@@ -133,17 +134,18 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
   logic [QUEUE_BITS-1:0]                        write_count;
   logic [QUEUE_BITS-1:0]                        write_push_entry;
-  logic                                         write_pop_q;
-  logic [QUEUE_BITS-1:0]                        write_head;
   logic [BANK_BITS-1:0]                         write_head_bank;
   logic [BYTE_BITS-1:0]                         write_head_byte_first;
   logic [BYTE_BITS-1:0]                         write_head_byte_last;
   logic                                         write_head_ready;
   logic                                         write_pop;
-  logic                                         write_out_valid;
+  logic                                         write_parked;
   logic [ROW_DATA_BITS-1:0]                     write_crossbar;
   logic [LANES-1:0]                             write_byte_enable;
   logic                                         write_meta_clk;
+  logic [LINE_BITS-1:0]                         write_parked_addr;
+  logic [L2_TAG_BITS-1:0]                       write_parked_tag;
+  logic [LANES-1:0]                             write_parked_be;
 
   // Delivery queue and register
   logic [READ_QUEUE_DEPTH-1:0]                  load_entry_valid;
@@ -230,7 +232,7 @@ module tou_line_buffer
 
     assign store_data[LOW +: GROUP_BITS] = store_part;
     assign response_data[LOW +: GROUP_BITS] = response_part;
-    assign l2_wr_req_data[LOW +: GROUP_BITS] = write_part;
+    assign l2_wr_req_data[LOW +: GROUP_BITS] = write_parked ? write_part : write_crossbar[LOW +: GROUP_BITS];
     assign mx_ld_data[LOW +: GROUP_BITS] = load_part;
   end
 
@@ -297,7 +299,7 @@ module tou_line_buffer
   // Bank arbitration, resolved per bank from flops alone. A response claims its
   // bank before it is checked, so a stale response leaves the bank idle for a
   // cycle. Only the macro enables wait for the check, which arrives last.
-  assign write_full = &write_entry_valid & ~write_pop_q;
+  assign write_full = &write_entry_valid;
   assign load_full = &load_entry_valid & ~load_pop_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -310,7 +312,7 @@ module tou_line_buffer
 
     assign want_drain = drain_valid & ~write_full & (drain_bank == BANK_BITS'(bank));
     assign want_store = store_held & store_legal & (store_bank == BANK_BITS'(bank));
-    assign want_write_reread = write_entry_gone[0] & ~write_out_valid & (write_entry_bank[0] == BANK_BITS'(bank));
+    assign want_write_reread = write_entry_gone[0] & ~write_parked & (write_entry_bank[0] == BANK_BITS'(bank));
     assign want_load_reread = load_entry_gone[0] & ~load_out_valid & (load_entry_bank[0] == BANK_BITS'(bank));
     assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & (deliver_bank == BANK_BITS'(bank));
 
@@ -369,31 +371,23 @@ module tou_line_buffer
 
   // Write request queue, packed from entry 0. An entry's row is in its bank's read
   // register from the second cycle after its read until another read of that bank
-  // lands. A popped entry stays at entry 0 for one more cycle, and the next row is
-  // then at entry 1. The output register is full in that cycle, so a re-read only
-  // ever concerns entry 0.
+  // lands. The pop does not wait for l2_wr_req_ready, so the entries shift in the
+  // cycle of the pop and the head is always entry 0. A head taken from entry 1
+  // after a registered pop would put that select in front of every write request
+  // pin, whose paths keep only 476 ps inside the block.
   for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_write_entry
     assign write_entry_gone[entry] = write_entry_valid[entry] & write_entry_landed[entry]
                                    & (write_entry_lost[entry]
                                       | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
   end
 
-  assign write_head = QUEUE_BITS'(write_pop_q);
-  assign write_head_bank = write_entry_bank[write_head];
-  assign write_head_byte_first = write_entry_byte_first[write_head];
-  assign write_head_byte_last = write_entry_byte_last[write_head];
-  assign write_head_ready = write_entry_valid[write_head] & write_entry_landed[write_head]
-                          & ~write_entry_gone[write_head];
-  assign write_pop = write_head_ready & (~write_out_valid | l2_wr_req_ready);
+  assign write_head_bank = write_entry_bank[0];
+  assign write_head_byte_first = write_entry_byte_first[0];
+  assign write_head_byte_last = write_entry_byte_last[0];
+  assign write_head_ready = write_entry_valid[0] & write_entry_landed[0] & ~write_entry_gone[0];
+  assign write_pop = write_head_ready & ~write_parked;
   assign write_count = count_entries(write_entry_valid);
-  assign write_push_entry = write_count - QUEUE_BITS'(write_pop_q);
-
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      write_pop_q <= 1'b0;
-    else
-      write_pop_q <= write_pop;
-  end
+  assign write_push_entry = write_count - QUEUE_BITS'(write_pop);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -410,12 +404,12 @@ module tou_line_buffer
           write_entry_lost[entry] <= 1'b0;
           write_entry_parity[entry] <= ~read_parity[drain_bank];
         end
-        else if (write_pop_q && entry == READ_QUEUE_DEPTH - 1) begin
+        else if (write_pop && entry == READ_QUEUE_DEPTH - 1) begin
           write_entry_valid[entry] <= 1'b0;
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
         end
-        else if (write_pop_q) begin
+        else if (write_pop) begin
           write_entry_valid[entry] <= write_entry_valid[entry + 1];
           write_entry_landed[entry] <= write_entry_valid[entry + 1];
           write_entry_lost[entry] <= write_entry_gone[entry + 1];
@@ -444,7 +438,7 @@ module tou_line_buffer
         write_entry_byte_first[entry] <= drain_byte_first;
         write_entry_byte_last[entry] <= drain_byte_last;
       end
-      else if (write_pop_q && entry < READ_QUEUE_DEPTH - 1) begin
+      else if (write_pop && entry < READ_QUEUE_DEPTH - 1) begin
         write_entry_bank[entry] <= write_entry_bank[entry + 1];
         write_entry_index[entry] <= write_entry_index[entry + 1];
         write_entry_addr[entry] <= write_entry_addr[entry + 1];
@@ -455,7 +449,10 @@ module tou_line_buffer
     end
   end
 
-  // Write request register
+  // Write request pins and parked row. A row shown at the pins leaves the queue in
+  // that cycle whether or not the port takes it, and the register loads with every
+  // pop, so its gates do not wait for l2_wr_req_ready. A refused row is then shown
+  // from the register until the port takes it.
   always_comb begin
     write_crossbar = '0;
     for (int bank = 0; bank < BANKS; bank++)
@@ -477,22 +474,27 @@ module tou_line_buffer
   );
 
   always_ff @(posedge write_meta_clk) begin
-    l2_wr_req_addr <= write_entry_addr[write_head];
-    l2_wr_req_tag <= write_entry_tag[write_head];
-    l2_wr_req_be <= write_byte_enable;
+    write_parked_addr <= write_entry_addr[0];
+    write_parked_tag <= write_entry_tag[0];
+    write_parked_be <= write_byte_enable;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset)
-      write_out_valid <= 1'b0;
+      write_parked <= 1'b0;
     else
-      write_out_valid <= write_pop | (write_out_valid & ~l2_wr_req_ready);
+      write_parked <= l2_wr_req_valid & ~l2_wr_req_ready;
   end
 
-  assign l2_wr_req_valid = write_out_valid & ~core_reset;
+  assign l2_wr_req_valid = (write_parked | write_head_ready) & ~core_reset;
+  assign l2_wr_req_addr = write_parked ? write_parked_addr : write_entry_addr[0];
+  assign l2_wr_req_tag = write_parked ? write_parked_tag : write_entry_tag[0];
+  assign l2_wr_req_be = write_parked ? write_parked_be : write_byte_enable;
 
-  // Delivery queue, kept like the write request queue. Rows of illegal loads read
-  // no bank and are never lost.
+  // Delivery queue, kept like the write request queue except that mx_ld_ready
+  // reaches its pop. The pop is therefore registered and the entries shift a cycle
+  // later, with the next row taken from entry 1 until then. Rows of illegal loads
+  // read no bank and are never lost.
   for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_load_entry
     assign load_entry_gone[entry] = load_entry_valid[entry] & load_entry_landed[entry] & ~load_entry_zero[entry]
                                   & (load_entry_lost[entry]
@@ -618,7 +620,7 @@ module tou_line_buffer
   always @(posedge clk) begin
     if (!core_reset) begin
       assert (!store_row_accept || !store_held || store_write_go || store_discard);
-      assert (!write_pop_q || write_out_valid);
+      assert (!write_parked || !write_pop);
       assert (!load_pop_q || load_out_valid);
       assert ((bank_read & bank_write) == '0);
       assert ((drain_read & (write_reread | load_reread | deliver_read)) == '0);
