@@ -80,9 +80,10 @@ core reset is accepted in that cycle.
 Ports
 -----
 
-Every output is driven by a register. The ready and valid outputs then pass one
-AND gate with the domain's internal reset, so they fall in the same cycle as the
-reset is asserted. A valid output, once high, stays high with its payload
+Every output is driven by a register, the L2 write request outputs through a
+select between registers, and no input reaches an output. The ready and valid
+outputs then pass one AND gate with the domain's internal reset, so they fall
+in the same cycle as the reset is asserted. A valid output, once high, stays high with its payload
 unchanged until the transfer takes place, unless a reset intervenes. A transfer
 takes place at a rising edge of the port's clock at which valid and ready are
 both high.
@@ -397,13 +398,13 @@ Cycle 0 is the cycle in which the acknowledgment or read response that
 completes *A* is at the pins. If that completion leaves an ordered load *B*
 with nothing left to wait for, ``l2_rd_req_valid`` carries *B*'s first row in
 cycle 4. For an ordered store *B*, ``l2_wr_req_valid`` carries its first row,
-with data, in cycle 6. The specification requires at most 5 and 7 cycles. The
+with data, in cycle 5. The specification requires at most 5 and 7 cycles. The
 same figures apply when *B* waits on *A* through a fence. They hold when all
 of these hold:
 
 * *B* was allocated in cycle −1 or earlier (see `Allocation`_), which needs
   its dispatch transfer in cycle −3 or earlier and a free slot;
-* the request channel's ready is high in cycles 0 to 4 (load) or 0 to 6
+* the request channel's ready is high in cycles 0 to 4 (load) or 0 to 5
   (store);
 * in cycle 0, every older load (for a load *B*) or store (for a store *B*)
   has had all its requests taken by the L2 port.
@@ -430,8 +431,8 @@ Outside these conditions the request comes later, and for a store the
 specification's 7 cycles can be missed. Each read response that holds back
 one of the steps above costs one cycle, so read responses to the bank of a
 held younger store row in cycles 1 and 2 put *B*'s first write request in
-cycle 8, as do responses with rows 0, 4, 8 and 12 in cycles −2 to 1. Each row
-of another store that is read again ahead of *B* costs about four cycles. A
+cycle 7, as do responses with rows 0, 4, 8 and 12 in cycles −2 to 1. Each row
+of another store that is read again ahead of *B* costs about three cycles. A
 load has no such cases. In particular a younger load's row in the read
 request path never delays *B* once ``l2_rd_req_ready`` is high.
 

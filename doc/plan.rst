@@ -16,7 +16,10 @@ built, and how it is sized.
 
 The RTL of the base revision is frozen at commit ``588319d``. From there an
 RTL change needs a reason from a report, a review or a failing test, and its
-commit and run record give that reason.
+commit and run record give that reason. The one change since then feeds the
+L2 write pins from the write queue head (commit ``bfaca17``), because
+``l2_wr_req_ready`` to the write clock gates was the worst setup path on the
+global route of run 040.
 
 
 Units
@@ -101,8 +104,8 @@ register it loads.
      - column mask, readiness, store pick register
      - bank arbitration, SRAM read
      - depth select, bank read register
-     - queue head, read crossbar, request register
-     - at pins
+     - queue head through the read crossbar at pins
+     -
    * - read response to matrix unit
      - input registers, bank claim
      - answer check, bank write, row answered
@@ -117,13 +120,13 @@ register it loads.
      - row counted, store pick register
      - SRAM read
      - bank read register
-     - request register
      - at pins
+     -
 
 The answer that completes an access may be a read response or a write
 acknowledgment, and both take the same path to the completion register. A
 dependent load's first request is at the pins in cycle 4 and a dependent
-store's, with its data, in cycle 6, against the required 5 and 7. The
+store's, with its data, in cycle 5, against the required 5 and 7. The
 dependence may be direct or through a fence (see the row copy under
 `Ordering`_). The interface document lists, under *Latency*, the conditions at
 the pins under which these bounds hold, and the testbench asserts the bounds
@@ -137,7 +140,7 @@ bounds`_).
 
 An independent load offered at the dispatch pins in cycle 0 is live and picked
 in cycle 3 and reaches the L2 pins in cycle 5. A store row taken from the
-matrix unit in cycle 0 can be requested from L2 in cycle 6 at the earliest.
+matrix unit in cycle 0 can be requested from L2 in cycle 5 at the earliest.
 
 The stalls are the two L2 request readies, ``mx_ld_ready``, a store waiting for
 its rows from the matrix unit, a full table or a full intake (``dsp_ready``
@@ -463,16 +466,31 @@ Each output, the L2 write request and the matrix unit load row, keeps a
 three-entry queue of its reads in read order. A read pushes an entry with the
 row's bank, index and the rest of its request (line, tag and byte range for a
 write, load tag, row number and last flag for a load). The row itself waits in
-its bank's read register until the head of the queue is taken into the output
-register through the read crossbar. A drain or delivery read is made only when
-its queue has room. Three entries keep a stream at one row per cycle, since a
-row read in cycle c leaves the queue at the end of cycle c + 2 at the earliest.
-The entries shift toward the front, but only one cycle after a pop: the pop
-is registered, and until the shift the next row is taken from entry 1. Each
-output's ready input therefore reaches only its output register, that
-register's clock gate and the pop flop. Re-reads always use entry 0, and the
-queue counts a registered pop as room when it decides whether a read may be
-made, so the delay costs no throughput.
+its bank's read register until it leaves the queue through the read crossbar.
+A drain or delivery read is made only when its queue has room. Three entries
+keep a stream at one row per cycle, since a row read in cycle c leaves the
+queue at the end of cycle c + 2 at the earliest.
+
+The two queues differ in how a row leaves. The L2 write pins show the head of
+the write queue straight from its bank's read register, with the line, tag
+and byte enables of entry 0. The head leaves the queue in the cycle in which
+it is shown, whether L2 takes it or not, and the write request register loads
+it at the end of that cycle. If ``l2_wr_req_ready`` was low, the row is
+parked. A flag set from valid and not ready switches the pins over to the
+register until L2 takes the row, and no row leaves the queue while it is set.
+``l2_wr_req_ready`` thus reaches only that flag and the release unit's
+transfer register, and no clock gate or queue entry waits for it. Because the
+pop does not depend on the ready, the write queue shifts in the cycle of its
+pop, and it is full only with three entries. A parked row and three queue
+entries are the most that the write path holds.
+
+The load row register takes the head of its queue when it is empty or being
+taken, so ``mx_ld_ready`` reaches the pop of the load queue. That pop is
+registered, the entries shift a cycle later, and until the shift the next row
+is taken from entry 1. ``mx_ld_ready`` therefore reaches only the load row
+register, its clock gates and the pop flop. The queue counts a registered pop
+as room when it decides whether a read may be made, so the delay costs no
+throughput.
 
 No bank is reserved for a waiting row. Instead each read flips a parity bit of
 its bank, every queue entry keeps the parity that its own read gave, and the
@@ -481,15 +499,17 @@ the two differ, a later read of the same bank has overwritten the row, and the
 entry is marked lost. An entry read in cycle c compares in every cycle from
 c + 2, when its own row is in the read register, and the mark stays until the
 entry is read again. Comparing only at the head would miss a row whose bank
-was read twice since, because the parity is then back at its old value. A lost head entry is read again once its output register
-is empty, and lost entries behind it are read again as they reach the head.
-Rows of an illegal load read no bank and are never lost.
+was read twice since, because the parity is then back at its old value. A
+lost head entry is read again once the load row register is empty, or for
+the write queue once no row is parked, and lost entries behind it are read
+again as they reach the head. Re-reads always use entry 0. Rows of an illegal
+load read no bank and are never lost.
 
 For example, store row 5 (bank 1) is read for the write channel while
 ``l2_wr_req_ready`` is low, and it waits in bank 1's read register. A delivery
 read of bank 1 two cycles later replaces it, so the write queue marks the entry
-lost. When the write request register has been taken and is empty, the entry
-is read again, and it reaches the pins three cycles later.
+lost. When L2 has taken the parked row, the entry is read again, and it is at
+the pins two cycles later.
 
 
 Delivery and release
@@ -586,8 +606,9 @@ flops of each domain reset synchronously from the synchronizer output, so every
 flop is a plain D flop that scan can replace. Data and field registers (slot
 fields, bus registers, pick and queue payloads) have no reset, and neither has
 the phase register. The ready and valid outputs of a domain pass an AND gate
-with its internal reset after their output registers, so they fall in the cycle
-in which the reset is asserted rather than at the next edge.
+with its internal reset after their output registers (``l2_wr_req_valid``
+after its select between the write queue head and the parked row), so they
+fall in the cycle in which the reset is asserted rather than at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -668,10 +689,9 @@ The 47 are:
   the data pins every cycle, since a response is written to its bank in the
   next cycle, and a gate enabled from ``l2_rd_rsp_valid`` missed setup by
   16 ps after the tree (run 012), because a gate's clock pin is ahead of its
-  registers by its own subtree. The L2 write data gates are still enabled
-  from ``l2_wr_req_ready`` (96 ps short after the tree, run 017). Moving that
-  ready to the registers' data inputs, as tried in run 013, spread it over
-  580 loads and lost 330 ps at placement. Before the tree, the flow copies
+  registers by its own subtree. The L2 write data gates open with every
+  pop of the write queue, which does not wait for ``l2_wr_req_ready`` (see
+  `Read queues`_). Before the tree, the flow copies
   the L2 write gates and the bank read gates by place so that no copy clocks
   more than 16 registers, which puts each copy at leaf level near its
   registers (runs 020 and 022). A gate's registers are parted first where
@@ -684,24 +704,30 @@ The 47 are:
 * one each on the L2 read request and skid registers
 * the ``axi_clk`` gate
 
-The L2 write gates take ``l2_wr_req_ready`` straight into their enables,
-since a gate must open in the cycle in which the port takes the register. The
-budget of that path at SS is 1,111 − 600 − 35 = 476 ps, less the enable setup
-and the lead of the copies' clock pins over the register mean, about
-90 ps. That leaves about 360 ps for the port buffer, the gating with the
-output valid and about 300 um of wire to the copies of lane group 0, and the
-wire alone took 240 ps (run record *L2 write gates and input port buffers*).
-After the tree the worst enable was 67 ps short (run record *Read gates and
-the hold misses at global route*). Two steps fit within the existing rules. The L2 write data
-and payload groups can be placed late within the 55.6 ps port window, since
-their outputs see a 600 ps output delay and little logic, and the ready can
-run from a buffer at its pin as one buffered trunk on M7 along the band.
-Run 026 tried an RTL change for this path, a second register on each output
-so that the ready reaches four flops and no gate enable. It was measured on
-the synthesized netlist and not merged, so the RTL is still frozen at
-``588319d`` and this setup path remains open. The change was never placed,
-and no figure for the ready to gate enable paths after the tree comes from
-it.
+Until the write pins were fed from the queue head, the L2 write gates took
+``l2_wr_req_ready`` into their enables, because a gate had to open in the
+cycle in which the port took the register. That input path keeps 476 ps
+inside the block at SS (1,111 − 600 − 35), it crossed the band to the gate
+copies of lane group 0 at the west end, and the copies' clock pins led the
+register mean by about 166 ps. On the global route of run 040 it was the
+worst setup path at SS, 158.2 ps short. A second register on each output
+(run 026) took the ready off the gates but cost 1,692 flops and about four
+points of the outline's free area, and it was not taken. Parking costs a
+select per output bit, about 124 um\ :sup:`2` of cells in the synthesized
+netlist, and the ready now ends at two flops.
+
+The budget moves to the outputs. A row shown from the queue goes from its
+bank read register through the read crossbar and the parked row's select to
+the pins, and its line, tag and byte enables come from entry 0, all within
+the same 476 ps. The bank read registers therefore start port paths, and
+sign-off's 55.6 ps port window applies to them as well. Timed with
+``tou_func.sdc`` at SS on the netlist of ``make synth``, with ideal clocks
+and no wires (OpenSTA outside the flow), the worst of these paths has
+93.6 ps of slack, from the bank field of entry 0 through the crossbar select
+to ``l2_wr_req_data``. The parked flag's select has 160.2 ps and the ready
+to the flag 418.8 ps. The crossbar select reaches 512 multiplexers and the
+parked flag about 630, both along the 384 um band, so these are the paths to
+watch at placement.
 
 The test enable of every gate is ``scan_en``, so all gates pass all edges
 during shift and work as in functional use during capture. ``scan_mode`` is
@@ -936,9 +962,13 @@ requirements estimated the forwarding logic at about 4,000 cells, 280 to
 600 um\ :sup:`2` at 0.07 to 0.15 um\ :sup:`2` each, which would have been 1.2
 to 2.6 points of the free area and put the final revision at 44.2 to 45.6 %.
 Run 028 measured 7,399 more cells and 891.7 um\ :sup:`2` more after scan
-replacement, or 3.84 points, so the final revision's netlist is at 46.83 %.
-That leaves 0.17 points (about 39 um\ :sup:`2`) under the limit for any later
-RTL fix. ``make check-util-final`` holds the final drop's netlist (its floorplan
+replacement, or 3.84 points, which put the final revision's netlist at
+46.83 % and left 0.17 points (about 39 um\ :sup:`2`) for any later RTL fix.
+Feeding the L2 write pins from the queue head took more than that. After
+scan replacement the base netlist is at 43.52 % (10,104.2 um\ :sup:`2`) and
+the final revision's at 47.51 % (11,028.9 um\ :sup:`2`), over the limit
+(``make floorplan`` and ``make fwd-floorplan`` on commit ``bfaca17``).
+``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
 The routed utilization is larger, because placement, the clock tree and
@@ -978,7 +1008,7 @@ at the pins, a 16-row access holds its slot for:
      - Store
    * - allocation to first request at the pins
      - 3
-     - 7 (row 0 taken from the matrix unit in the next cycle, then 6 to the
+     - 6 (row 0 taken from the matrix unit in the next cycle, then 5 to the
        pins)
    * - remaining 15 rows, one per cycle
      - 15
@@ -994,12 +1024,12 @@ at the pins, a 16-row access holds its slot for:
      - 3
    * - total
      - L + 26
-     - L + 25
+     - L + 24
 
 The store column assumes that the matrix unit sends a row in every cycle from
 the one after allocation. Twenty-four slots carry one row per cycle while the
 slot life is at most 24 x 16 = 384 cycles, so up to L = 358 for loads and
-L = 359 for stores. That is about 350 cycles with 8 to spare. With 16 entries
+L = 360 for stores. That is about 350 cycles with 8 to spare. With 16 entries
 the limit is about L = 230, and with 32 about L = 486. The workload run must
 sustain 1,000 rows per 1,000 cycles with an L2 round trip of at least
 350 x ``ENTRIES`` / 24 cycles.
@@ -1027,20 +1057,21 @@ Latency bounds
      - 5
      - 1
    * - a dependent store's first request with data
-     - 6
+     - 5
      - 7
-     - 1
+     - 2
 
 The built figures hold under the conditions that the interface document
-lists under *Latency*. The spare cycle is kept for a register on the answer
+lists under *Latency*. One spare cycle is kept for a register on the answer
 path between the L2 pins at the east end of the north edge and the west
 control region, about 300 um, if the placed design needs one. With that
-register both bounds are met exactly under the same conditions, with no cycle
-left for contention.
+register the load bound is met exactly under the same conditions, and a store
+still has one cycle for contention.
 
 The load figure needs nothing beyond an empty pick path, which the skid rule
 gives. The store figure depends on the banks and the write path, and under
-contention the frozen RTL misses the required 7 cycles:
+contention it comes later (``make check-review-latency`` on commit
+``bfaca17``):
 
 .. list-table::
    :header-rows: 1
@@ -1051,21 +1082,23 @@ contention the frozen RTL misses the required 7 cycles:
      - Design review
    * - read responses to the bank of a younger store's row held in the store
        pick register, at the pins in cycles 1 and 2
-     - cycle 8, one more per further response
+     - cycle 7, one more per further response
      - CR-2
    * - read responses with row fields 0, 4, 8 and 12 at the pins in cycles
        −2 to 1, holding back the store's row 0
-     - cycle 8 (7 with three of them)
+     - cycle 7 (6 with three of them)
      - CR-3
    * - three rows of a younger store lost in the write path while
        ``l2_wr_req_ready`` was low, read again ahead of the store
-     - after cycle 12, about four cycles per lost row
+     - cycle 10, about three cycles per lost row
      - CR-1
 
-Keeping the store bound under mixed traffic needs an RTL change, for example
-letting an older ready store take the store pick register from a held younger
-row, whose counter has not stepped. That change is not made in the base
-revision and is an open point for the final one.
+Only the lost rows of CR-1 still take a store past the required 7 cycles,
+and so would a further response in CR-2. Keeping the bound there needs a
+further RTL change, for example letting an older ready store take the store
+pick register from a held younger row, whose counter has not stepped. That
+change is not made in the base revision and is an open point for the final
+one.
 
 Macro clock advance and hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1100,9 +1133,9 @@ advance of 88 to 103 ps at SS, and the tag register in an input group 30 ps
 ahead, it would be about 60 to 80 ps short after the tree. The trial of
 run 026 also registered the check per bank and wrote the response to its
 bank a cycle later. It was measured and not merged, because its 1,692 flops
-would take the base netlist to about 46.9 % of the outline's free area. The
-RTL is still frozen, so this setup path remains open as well. Both paths
-are to be judged on the routed layout with the trunk tree.
+would take the base netlist to about 46.9 % of the outline's free area. This
+setup path remains open, to be judged on the routed layout with the trunk
+tree.
 
 Input hold
 ^^^^^^^^^^
@@ -1275,17 +1308,20 @@ Measured figures
      - run 040
    * - slot life, 16-row load and store
      - L + 24 and L + 31
-     - L + 26 and L + 25
-     - testbench trace (``+trace``) of ``test=workload`` for loads and
-       ``test=latency`` for stores
+     - L + 26 and L + 24
+     - testbench trace (``+trace``) of ``test=workload`` for loads. The
+       store figure is the table's under `Throughput against round trip`_.
+       It was traced at L + 25 in ``test=latency`` before the write pins took
+       the queue head, and that run now stops at its first store case
    * - rows per 1,000 cycles at L = 350, 24 entries
      - 1,000 or more
      - 1,020
      - testbench, ``test=workload``
    * - dependent load and store latency
      - 4 and 6 cycles
-     - 4 and 6 cycles
-     - testbench, ``test=latency`` and ``test=fences``
+     - 4 and 5 cycles
+     - testbench, ``test=latency`` and ``test=fences``, which still expect
+       6 cycles for a store and fail on 5
    * - register mean of the clock tree, SS and FF
      -
      - 517.5 and 340.0 ps, spread 86.6 and 67.4 ps with the input groups
