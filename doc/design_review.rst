@@ -1,10 +1,10 @@
 Balmhorn-TOU design review
 ==========================
 
-These tables keep the findings of the three reviews of the plan, one row per
+These tables keep the findings of the four reviews of the plan, one row per
 failing case. The IDs OP (ordinary operation), LE (limits, errors and mode
-changes) and BU (budgets) come from the first review, SR from the second, and
-FR and CR from the third.
+changes) and BU (budgets) come from the first review, SR from the second, FR
+and CR from the third, and WR from the fourth.
 
 The last column names what covers each finding. Testbench runs are named as
 the bench's plusargs name them, and their results are in the verification
@@ -414,3 +414,141 @@ and what the plan and the interface now promise.
 
 Each counterexample of the protocol models is also a case of ``test=models``,
 or, for the forwarding model, of ``test=forwarding``.
+
+
+Fourth review: the L2 write request output
+------------------------------------------
+
+The fourth review covered the change that feeds the L2 write pins from the
+head of the write queue (commits ``bfaca17`` and ``a856b3f``). While
+``write_parked`` is low the pins show entry 0, with its row taken from its
+bank read register through the read crossbar. The head leaves the queue
+whenever it is ready and no row is parked, whatever ``l2_wr_req_ready`` says,
+and the write request register loads it. A row shown and not taken sets
+``write_parked``, and the pins then show the register until L2 takes it.
+
+These cases were worked through without finding a fault. A row refused in its
+first cycle and taken in the next keeps its payload, because the register loads
+exactly what the pins showed, and the stream loses one cycle. With the ready
+toggling every cycle during a 16-row store, every cycle with the ready high
+takes a row. The queue fills to three entries after each refusal and skips one
+drain read, and no row of the store is lost, since its next read of the same
+bank comes four rows later. A row is shown from its bank read register for one
+cycle at most, because it leaves the queue in that cycle, so a read that
+replaces the register at the end of that cycle does no harm. The release unit
+needs only ``write_taken``, because in the cycle after a transfer the write
+request register holds the row that was at the pins, shown from the queue or
+parked. Holding re-reads while a row is parked leaves no gap. A lost head is
+not valid, so no row can be parked while it waits for its re-read, and the
+re-read row leaves the queue in the cycle in which it arrives, before another
+read can replace it. A core reset with ``write_parked`` high or with the head
+shown drops the row at the asserting edge. The valid passes the reset gate
+after the select, the flag and the queue are cleared with the core, and no
+request is outstanding for that row. The store path keeps the banks' two-cycle
+read latency (drain read in cycle 3, read register from cycle 5, pins in cycle
+5), and the slot life of L + 24 and both spare cycles follow from it. CR-1
+(cycle 10), CR-2 (cycle 7) and CR-3 (cycle 7, or 6 with three responses) come
+out as the plan's contention table gives them. The write data gates now open
+with the pop, which has a whole cycle less the copies' clock lead. Scan shift
+and capture are unchanged, since every gate takes ``scan_en`` and
+``write_parked`` is an ordinary scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - WR-1
+     - Three new port paths cross the band within the 476 ps that an L2
+       output has inside the block. Entry 0's bank field selects 512 crossbar
+       multiplexers, its byte range drives the 64 byte enable pins in their
+       lanes, and ``write_parked`` selects about 630 outputs. Before wires
+       they keep 93.6 ps (select) and 160.2 ps (flag). Entry 0 also drives the
+       address and tag pins at the east end, and from there to lane 0 the
+       ready took 98.5 and 165.8 ps of buffered wire on run 040's route. With
+       entry 0 and the flag placed there, the select comes out about 170 ps
+       short and the flag about 100 ps short. Placed mid-band, the select is
+       still about 40 ps short. The 2,048 bank read registers in the
+       channels now start port paths too, with no figure given for their
+       data paths, and run 040's count of port registers within 55.6 ps of
+       the mean did not include them.
+     - serious
+     - Give each group of 16 lanes its own copy of ``write_parked`` and of
+       entry 0's bank field and byte range, loaded by the same terms as the
+       original and placed with its group (about 60 flops). The band crossing
+       then moves to the copies' inputs. The entry copies get a whole cycle,
+       and the flag copies take the ready's input path, which keeps 418.8 ps
+       before wires against about 264 ps for the crossing. The plan should give
+       the output budget with wires, including the data paths from the read
+       registers.
+     - Not covered yet: the ``l2_wr_req_`` output paths at SS after global
+       route, and the port register check with the bank read registers
+       counted.
+   * - WR-2
+     - Parking took about 124 um\ :sup:`2` of cells. After scan replacement
+       the final revision's netlist is at 47.51 % (11,028.9 um\ :sup:`2`) of
+       the frozen outline's free area, about 117 um\ :sup:`2` over the
+       specification's 47 %, to which ``make check-util-final`` holds it.
+       The list of pending sign-off misses does not carry it.
+     - serious
+     - Not fixed in the plan. The final revision needs about 120 um\ :sup:`2`
+       back before its drop, more with the copies of WR-1. The forwarding
+       logic, measured at 891.7 um\ :sup:`2` against the specification's
+       estimate of 280 to 600 um\ :sup:`2`, is the first place to look. Until
+       then the miss is listed with its figure.
+     - ``make check-util-final`` on the final revision (fails at 47.51 %).
+   * - WR-3
+     - A younger store's row 5 (bank 1) waits at the head while row 4 is
+       parked. L2 takes row 4 in cycle t, and a delivery read of bank 1 in
+       cycle t − 1 reaches the read register in cycle t + 1, the first cycle
+       in which row 5 may be shown. The plan marks an entry lost when the
+       parities differ, but does not say that the mark acts in the cycle of
+       the compare. With a registered mark the load row goes out as row 5's
+       data.
+     - minor (wording)
+     - The plan states that the head is valid only when its parity matches in
+       that same cycle, so the compare lies on the valid output path and
+       within its 476 ps.
+     - Not covered yet: a round of the read queue case of ``test=tiles`` in
+       which a delivery read of the head's bank lands in the first cycle after
+       the parked row is taken.
+   * - WR-4
+     - The plan says that only CR-1's lost rows, or a further response in
+       CR-2, take a store past 7 cycles. A fifth response in CR-3, with a row
+       that is a multiple of 4 at the pins in cycle 2, holds B's row 0 write
+       to cycle 4 and B's first write request to cycle 8. In CR-1 with the
+       younger store's row 1 parked and rows 2 to 4 (banks 2, 3 and 0) lost,
+       in place of rows 0 to 3, B's drain read of bank 0 in cycle 4 is
+       overwritten by the re-read of row 4 in cycle 7. B's own row is then
+       read again, and B reaches the pins in cycle 12, not 10.
+     - minor
+     - Both cases lie outside the interface's conditions, so no promise is
+       broken. The plan says instead that any third response that holds a
+       step takes a store past 7 cycles, and the plan and the interface add
+       that a re-read in B's bank after B's drain read makes B read its own
+       row again.
+     - Not covered yet: rounds of ``make check-review-latency`` for CR-3 with
+       a fifth response in cycle 2 (cycle 8) and for CR-1 with rows 1 to 4
+       in the write path (cycle 12).
+   * - WR-5
+     - Three statements still describe the registered output. The plan's
+       *Intake* forms the byte enable mask only at the L2 write request
+       register, but the pins take it from entry 0. The plan's *Pipeline*
+       gives about four cycles for each row read again, where *Latency
+       bounds* and the interface now give three. The interface's *Ports* has
+       the write request outputs pass a select between registers, but the
+       valid is the head's readiness, formed from entry 0's flags and its
+       parity compare, and the byte enables are decoded from entry 0's byte
+       range.
+     - minor (wording)
+     - The three statements are reworded to the design as it now is.
+     - A wording fix, so no test of its own.
+
+No passing testbench run covers the change yet. ``test=latency`` and
+``test=fences`` expect a dependent store at exactly 6 cycles and fail on the
+new 5. The figure is therefore seen only as their failure, and coverage and
+mutants are not judged until both runs expect it.
