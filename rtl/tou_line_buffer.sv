@@ -6,7 +6,8 @@
 // of the same bank overwrote is read again. The load row register takes the head
 // of its queue. The L2 write pins show the head of the write queue straight from
 // its read register, and a row that the port refuses is parked in the write
-// request register, so l2_wr_req_ready reaches no clock gate.
+// request register, so l2_wr_req_ready reaches no clock gate. Each lane group
+// has its own copy of the parked flag and of the head's bank and byte range.
 module tou_line_buffer
   import tou_pkg::*;
 (
@@ -134,9 +135,6 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
   logic [QUEUE_BITS-1:0]                        write_count;
   logic [QUEUE_BITS-1:0]                        write_push_entry;
-  logic [BANK_BITS-1:0]                         write_head_bank;
-  logic [BYTE_BITS-1:0]                         write_head_byte_first;
-  logic [BYTE_BITS-1:0]                         write_head_byte_last;
   logic                                         write_head_ready;
   logic                                         write_pop;
   logic                                         write_parked;
@@ -185,14 +183,23 @@ module tou_line_buffer
   // Bus data registers, one clock gate per group of lanes
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_lanes
     localparam int LOW = group * GROUP_BITS;
+    localparam int GROUP_LANES = LANES / LANE_GROUPS;
+    localparam int FIRST_LANE = group * GROUP_LANES;
 
-    logic                  store_clk;
-    logic                  write_clk;
-    logic                  load_clk;
-    logic [GROUP_BITS-1:0] store_part;
-    logic [GROUP_BITS-1:0] response_part;
-    logic [GROUP_BITS-1:0] write_part;
-    logic [GROUP_BITS-1:0] load_part;
+    logic                             store_clk;
+    logic                             write_clk;
+    logic                             load_clk;
+    logic [GROUP_BITS-1:0]            store_part;
+    logic [GROUP_BITS-1:0]            response_part;
+    logic [GROUP_BITS-1:0]            write_part;
+    logic [GROUP_BITS-1:0]            load_part;
+    logic                             write_parked_copy;
+    logic [BANK_BITS-1:0]             write_bank_copy;
+    logic [BYTE_BITS-1:0]             write_byte_first_copy;
+    logic [BYTE_BITS-1:0]             write_byte_last_copy;
+    logic [BANKS-1:0][GROUP_BITS-1:0] write_group_rows;
+    logic [GROUP_BITS-1:0]            write_group_data;
+    logic [GROUP_LANES-1:0]           write_group_enable;
 
     tou_clock_gate u_store_gate (
       .clk         (clk),
@@ -230,9 +237,69 @@ module tou_line_buffer
     always_ff @(posedge load_clk)
       load_part <= load_crossbar[LOW +: GROUP_BITS];
 
+    // Write head copies. The parked flag and entry 0's bank and byte range each
+    // select hundreds of outputs along the band, and the pins keep only 476 ps
+    // inside the block. Each group has its own copy, loaded exactly like the
+    // original, so that the band is crossed on the copies' inputs. The keep
+    // stops synthesis from merging the equal registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset)
+        write_parked_copy <= 1'b0;
+      else
+        write_parked_copy <= l2_wr_req_valid & ~l2_wr_req_ready;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (drain_grant && write_push_entry == '0) begin
+        write_bank_copy <= drain_bank;
+        write_byte_first_copy <= drain_byte_first;
+        write_byte_last_copy <= drain_byte_last;
+      end
+      else if (write_pop) begin
+        write_bank_copy <= write_entry_bank[1];
+        write_byte_first_copy <= write_entry_byte_first[1];
+        write_byte_last_copy <= write_entry_byte_last[1];
+      end
+    end
+
+    // Write crossbar and byte enables
+    for (genvar bank = 0; bank < BANKS; bank++)
+      assign write_group_rows[bank] = bank_read_data[bank][LOW +: GROUP_BITS];
+
+    always_comb begin
+      write_group_data = '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (write_bank_copy == BANK_BITS'(bank))
+          write_group_data = write_group_rows[bank];
+    end
+
+    always_comb begin
+      for (int lane = 0; lane < GROUP_LANES; lane++)
+        write_group_enable[lane] = (BYTE_BITS'(FIRST_LANE + lane) >= write_byte_first_copy)
+                                 & (BYTE_BITS'(FIRST_LANE + lane) <= write_byte_last_copy);
+    end
+
+    assign write_crossbar[LOW +: GROUP_BITS] = write_group_data;
+    assign write_byte_enable[FIRST_LANE +: GROUP_LANES] = write_group_enable;
+
+    // Copies equal to the originals
+    always @(posedge clk) begin
+      if (!core_reset) begin
+        assert (write_parked_copy == write_parked);
+        assert (!write_entry_valid[0]
+                || (write_bank_copy == write_entry_bank[0]
+                    && write_byte_first_copy == write_entry_byte_first[0]
+                    && write_byte_last_copy == write_entry_byte_last[0]));
+      end
+    end
+
     assign store_data[LOW +: GROUP_BITS] = store_part;
     assign response_data[LOW +: GROUP_BITS] = response_part;
-    assign l2_wr_req_data[LOW +: GROUP_BITS] = write_parked ? write_part : write_crossbar[LOW +: GROUP_BITS];
+    assign l2_wr_req_data[LOW +: GROUP_BITS] = write_parked_copy ? write_part : write_crossbar[LOW +: GROUP_BITS];
+    assign l2_wr_req_be[FIRST_LANE +: GROUP_LANES] = write_parked_copy ? write_parked_be[FIRST_LANE +: GROUP_LANES]
+                                                                       : write_byte_enable[FIRST_LANE +: GROUP_LANES];
     assign mx_ld_data[LOW +: GROUP_BITS] = load_part;
   end
 
@@ -381,9 +448,6 @@ module tou_line_buffer
                                       | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
   end
 
-  assign write_head_bank = write_entry_bank[0];
-  assign write_head_byte_first = write_entry_byte_first[0];
-  assign write_head_byte_last = write_entry_byte_last[0];
   assign write_head_ready = write_entry_valid[0] & write_entry_landed[0] & ~write_entry_gone[0];
   assign write_pop = write_head_ready & ~write_parked;
   assign write_count = count_entries(write_entry_valid);
@@ -428,10 +492,20 @@ module tou_line_buffer
     end
   end
 
+  // Entry banks. The keep holds entry 0's apart from its lane group copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+      if (drain_grant && write_push_entry == QUEUE_BITS'(entry))
+        write_entry_bank[entry] <= drain_bank;
+      else if (write_pop && entry < READ_QUEUE_DEPTH - 1)
+        write_entry_bank[entry] <= write_entry_bank[entry + 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
       if (drain_grant && write_push_entry == QUEUE_BITS'(entry)) begin
-        write_entry_bank[entry] <= drain_bank;
         write_entry_index[entry] <= drain_index;
         write_entry_addr[entry] <= drain_addr;
         write_entry_tag[entry] <= drain_tag;
@@ -439,7 +513,6 @@ module tou_line_buffer
         write_entry_byte_last[entry] <= drain_byte_last;
       end
       else if (write_pop && entry < READ_QUEUE_DEPTH - 1) begin
-        write_entry_bank[entry] <= write_entry_bank[entry + 1];
         write_entry_index[entry] <= write_entry_index[entry + 1];
         write_entry_addr[entry] <= write_entry_addr[entry + 1];
         write_entry_tag[entry] <= write_entry_tag[entry + 1];
@@ -452,20 +525,8 @@ module tou_line_buffer
   // Write request pins and parked row. A row shown at the pins leaves the queue in
   // that cycle whether or not the port takes it, and the register loads with every
   // pop, so its gates do not wait for l2_wr_req_ready. A refused row is then shown
-  // from the register until the port takes it.
-  always_comb begin
-    write_crossbar = '0;
-    for (int bank = 0; bank < BANKS; bank++)
-      if (write_head_bank == BANK_BITS'(bank))
-        write_crossbar = bank_read_data[bank];
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      write_byte_enable[lane] = (BYTE_BITS'(lane) >= write_head_byte_first)
-                              & (BYTE_BITS'(lane) <= write_head_byte_last);
-  end
-
+  // from the register until the port takes it. The data and byte enables are
+  // selected in their lane groups.
   tou_clock_gate u_write_meta_gate (
     .clk         (clk),
     .enable      (write_pop),
@@ -479,6 +540,8 @@ module tou_line_buffer
     write_parked_be <= write_byte_enable;
   end
 
+  // The keep holds the flag apart from its lane group copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (core_reset)
       write_parked <= 1'b0;
@@ -489,7 +552,6 @@ module tou_line_buffer
   assign l2_wr_req_valid = (write_parked | write_head_ready) & ~core_reset;
   assign l2_wr_req_addr = write_parked ? write_parked_addr : write_entry_addr[0];
   assign l2_wr_req_tag = write_parked ? write_parked_tag : write_entry_tag[0];
-  assign l2_wr_req_be = write_parked ? write_parked_be : write_byte_enable;
 
   // Delivery queue, kept like the write request queue except that mx_ld_ready
   // reaches its pop. The pop is therefore registered and the entries shift a cycle
