@@ -80,10 +80,16 @@ core reset is accepted in that cycle.
 Ports
 -----
 
-Every output is driven by a register, the L2 write request outputs through a
-select between registers, and no input reaches an output. The ready and valid
-outputs then pass one AND gate with the domain's internal reset, so they fall
-in the same cycle as the reset is asserted. A valid output, once high, stays high with its payload
+Every output other than the L2 write request is driven by a register, and no
+input reaches an output. The L2 write request outputs show the head of the
+write queue while no refused request waits. Its data comes from a line buffer
+bank's read register through the read crossbar, the line and tag come from
+the queue entry, the byte enables are decoded from the entry's first and last
+byte, and the valid is formed from the entry's flags and a compare of its read
+parity. A refused request is held in the write request register and shown
+from there until it is taken. The ready and valid outputs finally pass one AND
+gate with the domain's internal reset, so they fall in the same cycle as the
+reset is asserted. A valid output, once high, stays high with its payload
 unchanged until the transfer takes place, unless a reset intervenes. A transfer
 takes place at a rising edge of the port's clock at which valid and ready are
 both high.

@@ -135,7 +135,7 @@ store must be in the line buffer by cycle 1, the store pick register must be
 free in cycle 2, bank 0 must not be taken by a read response in cycle 3, and
 the write path must hold no row of another store that has to be read again
 (see `Read queues`_). Each cycle that one of these is late costs the store a
-cycle, and each row read again ahead of it costs about four (see `Latency
+cycle, and each row read again ahead of it costs about three (see `Latency
 bounds`_).
 
 An independent load offered at the dispatch pins in cycle 0 is live and picked
@@ -168,8 +168,10 @@ and loads the allocation register. The span is a 4-by-26-bit multiply and a
 cycle the intake finds out whether ``stride >> 6`` is 2\ :sup:`k` with k of 1
 or more, and k, which the span compare needs. The entry table allocates from the
 allocation register in cycle 2. The first and last byte of the row are kept as
-two 6-bit numbers, and the byte enable mask is formed only at the L2 write
-request register.
+two 6-bit numbers up to the head of the write queue. The byte enable mask is
+decoded from the head's byte range on the way to the L2 write pins, in each
+lane group from that group's own copy of it (see `Scan and clock gating`_),
+and the write request register keeps the decoded mask of a parked row.
 
 ``dsp_ready`` comes from a flop. It is computed for the next cycle and is low
 only when both stages will hold an instruction and the table will have no free
@@ -498,8 +500,12 @@ bank remembers the parity of the last read that reached its read register. When
 the two differ, a later read of the same bank has overwritten the row, and the
 entry is marked lost. An entry read in cycle c compares in every cycle from
 c + 2, when its own row is in the read register, and the mark stays until the
-entry is read again. Comparing only at the head would miss a row whose bank
-was read twice since, because the parity is then back at its old value. A
+entry is read again. The compare acts in the cycle in which it is made. A
+queue head is ready, and the write queue's head valid at the pins, only while
+its parity matches in that same cycle, and the mark only carries a mismatch
+into later cycles (``write_head_ready`` takes the compare directly).
+Comparing only at the head would miss a row whose bank was read twice since,
+because the parity is then back at its old value. A
 lost head entry is read again once the load row register is empty, or for
 the write queue once no row is parked, and lost entries behind it are read
 again as they reach the head. Re-reads always use entry 0. Rows of an illegal
@@ -510,6 +516,14 @@ For example, store row 5 (bank 1) is read for the write channel while
 read of bank 1 two cycles later replaces it, so the write queue marks the entry
 lost. When L2 has taken the parked row, the entry is read again, and it is at
 the pins two cycles later.
+
+The same-cycle compare matters when the replacing read lands just as the head
+could be shown. Row 5 waits at the head while row 4 is parked, and L2 takes
+row 4 in cycle t. A delivery read of bank 1 made in cycle t − 1 reaches the
+read register in cycle t + 1, the first cycle in which row 5 could be shown.
+Row 5's compare fails in that cycle, so it is not valid and is read again. A
+mark registered from the compare would have let the load row go out as row
+5's data.
 
 
 Delivery and release
@@ -720,14 +734,59 @@ The budget moves to the outputs. A row shown from the queue goes from its
 bank read register through the read crossbar and the parked row's select to
 the pins, and its line, tag and byte enables come from entry 0, all within
 the same 476 ps. The bank read registers therefore start port paths, and
-sign-off's 55.6 ps port window applies to them as well. Timed with
-``tou_func.sdc`` at SS on the netlist of ``make synth``, with ideal clocks
-and no wires (OpenSTA outside the flow), the worst of these paths has
-93.6 ps of slack, from the bank field of entry 0 through the crossbar select
-to ``l2_wr_req_data``. The parked flag's select has 160.2 ps and the ready
-to the flag 418.8 ps. The crossbar select reaches 512 multiplexers and the
-parked flag about 630, both along the 384 um band, so these are the paths to
-watch at placement.
+sign-off's 55.6 ps port window applies to them as well.
+
+With one register each, entry 0's bank field would select all 512 crossbar
+multiplexers, its byte range would drive all 64 byte enables, and the parked
+flag would select about 630 outputs, all spread along the 384 um band. On
+run 040's route the ready took about 264 ps of buffered wire to cross that
+band. So each group of 16 lanes has its own copy of the parked flag and of
+entry 0's bank, first byte and last byte (15 flops a group, 60 in all),
+loaded by the same terms as the original. A copy drives only its group's 128
+data and 16 byte enable outputs, and the band is crossed on the copies'
+inputs, in a whole cycle for the entry copies and on the ready's input path
+for the flag copies. The original flag still selects the line and tag, forms
+the valid and holds the pop and the re-read. Entry 0's own byte range has no
+load left, and synthesis removes it. Yosys merges equal registers, so the
+copies, the original flag and the entry bank fields carry a ``keep``
+attribute, and the RTL asserts that every copy equals its original.
+
+The table gives the worst slack of these paths, timed with ``tou_func.sdc``
+at SS on the netlist of ``make synth``, with ideal clocks and no wires
+(OpenSTA outside the flow), before the copies (commit ``bfaca17``) and with
+them (commit ``e8649c1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Slack before (ps)
+     - Slack with copies (ps)
+   * - to ``l2_wr_req_data``
+     - 93.6
+     - 150.7
+   * - to ``l2_wr_req_be``
+     - 113.6
+     - 131.1
+   * - to ``l2_wr_req_valid``
+     - 146.0
+     - 68.6
+   * - from a parked flag to any write request pin
+     - 160.2
+     - 199.1
+   * - from ``l2_wr_req_ready``
+     - 418.8
+     - 406.5
+
+The data and byte enables now start at a copy in their own group. The valid
+has lost 77 ps although its logic is unchanged. The head's ready also feeds
+the pop's enables, which the entry copies have grown by 42 loads, and ABC now
+takes the valid from the second level of the buffer tree on that net. ABC
+maps against the whole period and does not see the output budget, and the
+floorplan's repair step, which finds no setup violation, leaves the tree as
+it is. No placement has been run with the copies, so none of these figures
+includes wires, and the output paths with wires remain to be measured.
 
 The test enable of every gate is ``scan_en``, so all gates pass all edges
 during shift and work as in functional use during capture. ``scan_mode`` is
@@ -967,7 +1026,10 @@ replacement, or 3.84 points, which put the final revision's netlist at
 Feeding the L2 write pins from the queue head took more than that. After
 scan replacement the base netlist is at 43.52 % (10,104.2 um\ :sup:`2`) and
 the final revision's at 47.51 % (11,028.9 um\ :sup:`2`), over the limit
-(``make floorplan`` and ``make fwd-floorplan`` on commit ``bfaca17``).
+(``make floorplan`` and ``make fwd-floorplan`` on commit ``bfaca17``). The
+write head copies raise the base netlist to 43.55 % (10,110.5 um\ :sup:`2`,
+``make floorplan`` on commit ``e8649c1``). The final revision has not been
+built with them.
 ``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
