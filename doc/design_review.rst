@@ -477,17 +477,23 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        data paths, and run 040's count of port registers within 55.6 ps of
        the mean did not include them.
      - serious
-     - Give each group of 16 lanes its own copy of ``write_parked`` and of
-       entry 0's bank field and byte range, loaded by the same terms as the
-       original and placed with its group (about 60 flops). The band crossing
-       then moves to the copies' inputs. The entry copies get a whole cycle,
-       and the flag copies take the ready's input path, which keeps 418.8 ps
-       before wires against about 264 ps for the crossing. The plan should give
-       the output budget with wires, including the data paths from the read
-       registers.
-     - Not covered yet: the ``l2_wr_req_`` output paths at SS after global
-       route, and the port register check with the bank read registers
-       counted.
+     - Fixed in commit ``e8649c1``. Each group of 16 lanes has its own copy
+       of ``write_parked`` and of entry 0's bank field and byte range (60
+       flops), loaded by the same terms as the original, and each copy
+       selects only its group's data and byte enable pins. The copies carry
+       a ``keep`` attribute, and the synthesized netlist has four of each.
+       The band crossing moves to the copies' inputs, a whole cycle for the
+       entry copies and the ready's input path for the flag copies. The plan
+       (*Scan and clock gating*) describes them.
+     - On the netlist of ``make synth``, at SS with ideal clocks and no
+       wires, the worst slack to ``l2_wr_req_data`` went from 93.6 to
+       150.7 ps, to ``l2_wr_req_be`` from 113.6 to 131.1 ps and from the
+       parked flags from 160.2 to 199.1 ps. The ready keeps 406.5 ps to the
+       flag copies. ``l2_wr_req_valid`` fell from 146.0 to 68.6 ps, because
+       ABC now takes it from a buffer tree on the head's ready. Placement has
+       not been run with the copies. The output paths with wires, and the
+       port register check with the bank read registers counted, are not
+       covered yet.
    * - WR-2
      - Parking took about 124 um\ :sup:`2` of cells. After scan replacement
        the final revision's netlist is at 47.51 % (11,028.9 um\ :sup:`2`) of
@@ -510,9 +516,11 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        the compare. With a registered mark the load row goes out as row 5's
        data.
      - minor (wording)
-     - The plan states that the head is valid only when its parity matches in
-       that same cycle, so the compare lies on the valid output path and
-       within its 476 ps.
+     - Fixed. The plan (*Read queues*) states that the head is valid only
+       while its parity matches in that same cycle, with this case as its
+       example. The RTL forms ``write_head_ready`` that way, since
+       ``write_entry_gone`` takes the parity compare without a register, so
+       the compare lies on the valid output path and within its 476 ps.
      - Not covered yet: a round of the read queue case of ``test=tiles`` in
        which a delivery read of the head's bank lands in the first cycle after
        the parked row is taken.
@@ -545,10 +553,25 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        parity compare, and the byte enables are decoded from entry 0's byte
        range.
      - minor (wording)
-     - The three statements are reworded to the design as it now is.
+     - Fixed. The plan's *Intake* has the mask decoded on the way to the
+       pins from each lane group's copy of the head's byte range, and its
+       *Pipeline* gives about three cycles for each row read again. The
+       interface's *Ports* describes how each write request output is
+       formed from the queue head or the parked register.
      - A wording fix, so no test of its own.
 
 No passing testbench run covers the change yet. ``test=latency`` and
 ``test=fences`` expect a dependent store at exactly 6 cycles and fail on the
 new 5. The figure is therefore seen only as their failure, and coverage and
 mutants are not judged until both runs expect it.
+
+On commit ``e8649c1`` the other ten runs pass (``signoff run --only
+lock,design,bench,coverage,mutants``), with the assertions that each lane
+group copy equals its original checked in every cycle. For a preview, the
+same checks were run on a copy of the tree outside the repository in which
+the two runs expect 5 cycles. All 12 runs pass there, line and branch
+coverage are 100 % (662 lines, 221 branches), and 29 of 30 mutants are
+caught (20 of 20 control mutants). The survivor inverts a constant bit in
+the delivery unit's row count (``rtl/tou_delivery.sv`` line 140), and the
+same mutant survives on commit ``bfaca17``. No mutant of that draw falls on
+the copies.
