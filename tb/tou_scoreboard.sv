@@ -284,7 +284,7 @@ module tou_scoreboard
     string verdict;
     waiter = watch.waiter;
     kind = waiter.is_store() ? STORE : LOAD;
-    claim = kind == STORE ? 6 : 4;
+    claim = kind == STORE ? 5 : 4;
     bound = kind == STORE ? 7 : 5;
     seen = measured < 0 ? "missing" : $sformatf("in cycle %0d", measured);
 

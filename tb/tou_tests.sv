@@ -467,11 +467,11 @@ module tou_tests
 
     chain = {load(x + 64), store(x + 64)};
     run_chain(chain);
-    expect_latency(chain[1], 6, "load then store to its line");
+    expect_latency(chain[1], 5, "load then store to its line");
 
     chain = {store(x + 128), store(x + 128)};
     run_chain(chain);
-    expect_latency(chain[1], 6, "store then store to its line");
+    expect_latency(chain[1], 5, "store then store to its line");
 
     // OP-1
     chain = {store(x + 192), fence(4'b0110), load(y)};
@@ -480,11 +480,11 @@ module tou_tests
 
     chain = {store(x + 256), fence(4'b1010), store(y + 64)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 store, fence (older stores, younger stores), store");
+    expect_latency(chain[2], 5, "OP-1 store, fence (older stores, younger stores), store");
 
     chain = {load(x + 320), fence(4'b1001), store(y + 128)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 load, fence (older loads, younger stores), store");
+    expect_latency(chain[2], 5, "OP-1 load, fence (older loads, younger stores), store");
 
     chain = {store(x + 384), fence(4'b1110), fence(4'b0101), load(y + 192)};
     run_chain(chain);
@@ -496,13 +496,13 @@ module tou_tests
 
     chain = {store(x + 4096, 64, 16), fence(4'b1110), store(y + 4096, 64, 16)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 16-row store, fence, 16-row store");
+    expect_latency(chain[2], 5, "OP-1 16-row store, fence, 16-row store");
 
     // same-line chain
     chain = {store(x + 8192), load(x + 8192), store(x + 8192), load(x + 8192), store(x + 8192)};
     run_chain(chain);
     for (int index = 1; index < chain.size(); index++)
-      expect_latency(chain[index], chain[index].is_store() ? 6 : 4, $sformatf("chain link %0d", index));
+      expect_latency(chain[index], chain[index].is_store() ? 5 : 4, $sformatf("chain link %0d", index));
 
     if (latency_checked[LOAD] < 6 || latency_checked[STORE] < 7)
       fail($sformatf("only %0d load and %0d store latencies were checked", latency_checked[LOAD],
@@ -577,7 +577,7 @@ module tou_tests
         if (expected_load.size() > 0)
           expect_latency(younger_load, 4, $sformatf("scope %b, order %0d, younger load", 4'(scope), order));
         if (expected_store.size() > 0)
-          expect_latency(younger_store, 6, $sformatf("scope %b, order %0d, younger store", 4'(scope), order));
+          expect_latency(younger_store, 5, $sformatf("scope %b, order %0d, younger store", 4'(scope), order));
       end
 
     // A fence with no younger bits still covers the next fence.
@@ -1576,7 +1576,7 @@ module tou_tests
     tb_instruction chain[$];
     chain = {store(base), store(base, 64, 4)};
     run_chain(chain);
-    expect_latency(chain[1], 6, {name, ", store behind a store to its line"});
+    expect_latency(chain[1], 5, {name, ", store behind a store to its line"});
     chain = {store(base, 64, 4), load(base)};
     run_chain(chain);
     expect_latency(chain[1], 4, {name, ", load behind a store to its line"});
