@@ -251,7 +251,8 @@ module tou_scoreboard
       if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
         return "read response for a row that is a multiple of 4 in cycle 2";
 
-      // The cases of the third review were set up under the conditions of that time.
+      // The cases of the third review break these on purpose, and each is judged against
+      // the interface's figure for its own traffic.
       if (!waiter.latency_by_case) begin
         if (history(bank_zero_response_at, completion - 2) && history(bank_zero_response_at, completion - 1) &&
             history(bank_zero_response_at, completion))
@@ -284,8 +285,10 @@ module tou_scoreboard
     string verdict;
     waiter = watch.waiter;
     kind = waiter.is_store() ? STORE : LOAD;
-    claim = kind == STORE ? 5 : 4;
     bound = kind == STORE ? 7 : 5;
+    claim = kind == STORE ? 5 : 4;
+    if (waiter.latency_by_case)
+      claim = waiter.latency_figure >= 0 ? waiter.latency_figure : bound;
     seen = measured < 0 ? "missing" : $sformatf("in cycle %0d", measured);
 
     // A request due in cycle N cannot depend on anything after N, so each limit is judged

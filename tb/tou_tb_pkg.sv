@@ -97,7 +97,10 @@ package tou_tb_pkg;
 
     // A case that reports a latency itself sets latency_by_case. The scoreboard
     // then watches past the bound and leaves its verdict here instead of failing.
+    // Such a case also sets latency_figure to the cycle that the interface gives
+    // for its traffic, or leaves it at -1 where the interface gives none.
     bit latency_by_case = 0;
+    int latency_figure = -1;
     bit latency_done = 0;
     int latency_seen = -1;
     string latency_missed = "";

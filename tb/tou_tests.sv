@@ -1797,8 +1797,9 @@ module tou_tests
     if (waiter.latency_missed != "")
       fail($sformatf("%s %s: the interface's latency conditions do not hold (%s), so the case did not drive its scenario",
                      label, round, waiter.latency_missed));
-    $display("%s %s: latency %s, specification 6, required 7", label, round,
-             waiter.latency_seen < 0 ? "over 64 cycles" : $sformatf("%0d cycles", waiter.latency_seen));
+    $display("%s %s: latency %s, interface %s, required 7", label, round,
+             waiter.latency_seen < 0 ? "over 64 cycles" : $sformatf("%0d cycles", waiter.latency_seen),
+             waiter.latency_figure < 0 ? "none" : $sformatf("%0d", waiter.latency_figure));
     if (waiter.latency_verdict == "") begin
       $display("%s %s: pass", label, round);
       return;
@@ -1826,6 +1827,10 @@ module tou_tests
     younger = store(base + 48'h1000, 64, 4);
     reader = load(base + 48'h2000, 64, 16);
     waiter.latency_by_case = 1'b1;
+
+    // The interface gives only about three cycles for each row read again, so this
+    // case is judged against the requirement alone.
+    waiter.latency_figure = -1;
 
     hold(line_of(base), 1'b1);
     for (int row = 0; row < 16; row++)
@@ -1887,6 +1892,7 @@ module tou_tests
     waiter = store(base);
     younger = store(base + 48'h1000, 64, 2);
     waiter.latency_by_case = 1'b1;
+    waiter.latency_figure = 7;
 
     hold(line_of(base), 1'b1);
     enqueue(first);
@@ -1925,7 +1931,7 @@ module tou_tests
   endtask
 
   // CR-3: read responses to bank 0 ahead of a dependent store's row 0 write
-  task automatic review_cr3_round(logic [47:0] base, int offsets[$], string round);
+  task automatic review_cr3_round(logic [47:0] base, int offsets[$], int figure, string round);
     tb_instruction first;
     tb_instruction waiter;
     l2_transaction claims[$];
@@ -1935,6 +1941,7 @@ module tou_tests
     first = store(base);
     waiter = store(base);
     waiter.latency_by_case = 1'b1;
+    waiter.latency_figure = figure;
 
     hold(line_of(base), 1'b1);
     enqueue(first);
@@ -1968,10 +1975,11 @@ module tou_tests
     wait_idle();
   endtask
 
+  // Each response that holds row 0's write past cycle 1 costs a cycle.
   task automatic review_cr3();
-    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, "responses in cycles -2 to 1");
-    review_cr3_round(48'h32_1000, '{-2, -1, 0}, "responses in cycles -2 to 0");
-    review_cr3_round(48'h32_2000, '{-2, -1, 1}, "responses in cycles -2, -1 and 1");
+    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, 7, "responses in cycles -2 to 1");
+    review_cr3_round(48'h32_1000, '{-2, -1, 0}, 6, "responses in cycles -2 to 0");
+    review_cr3_round(48'h32_2000, '{-2, -1, 1}, 5, "responses in cycles -2, -1 and 1");
   endtask
 
   // CR-5: next-row lines after the pick register has held

@@ -187,14 +187,14 @@ check-util-fails:
 	  $(OPENROAD_CHECK) tests/utilization.tcl > $(CHECKS)/util/over_limit.log 2>&1
 	grep '^UTILIZATION FAIL: 62.50 %' $(CHECKS)/util/over_limit.log
 
-# Latency misses of the third review
-# CR-1, CR-2 and CR-3 miss the store bound on this RTL. They run here and not
-# in design.json, because the sign-off mutant check needs every listed run to
-# pass. The check passes only while each round misses with the figure in
-# REVIEW_MISSES, so a fix or a new miss shows up as a failure.
+# Latency cases of the third review
+# CR-1 misses the store bound on this RTL. The cases run here and not in
+# design.json, because the sign-off mutant check needs every listed run to
+# pass. The check passes only while each round gives the figure and verdict
+# in REVIEW_ROUNDS, so a fix or a new miss shows up as a failure.
 REVIEW        = $(CHECKS)/review
 REVIEW_CASES  = review_cr1,review_cr2,review_cr3
-REVIEW_MISSES = tests/cases/review_latency.txt
+REVIEW_ROUNDS = tests/cases/review_latency.txt
 REVIEW_JUDGE  = python3 tests/review/review_latency.py
 
 design_value = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
@@ -212,7 +212,7 @@ $(REVIEW)/obj/bench: $(RTL_FILES) $(BENCH_FILES) design.json $(CHECKS)/cells/asa
 	  $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_L.v $(RTL_FILES) $(BENCH_FILES) > $(REVIEW)/build.log 2>&1 \
 	  || { tail -n 30 $(REVIEW)/build.log; echo "REVIEW FAIL: the bench does not build"; exit 1; }
 
-# $(1) run name, $(2) table of misses. The simulator's exit status goes to the
+# $(1) run name, $(2) table of rounds. The simulator's exit status goes to the
 # judge, which fails a crash or a time-out.
 review_run = ( $(SIM_TIMEOUT) $(REVIEW)/obj/bench +test=$(REVIEW_CASES) +period_ns=$(PERIOD_NS) \
 	  > $(REVIEW)/$(1).log 2>&1; \
@@ -221,13 +221,13 @@ review_run = ( $(SIM_TIMEOUT) $(REVIEW)/obj/bench +test=$(REVIEW_CASES) +period_
 
 .PHONY: check-review-latency check-review-latency-fails
 check-review-latency: $(REVIEW)/obj/bench
-	$(call review_run,misses,$(REVIEW_MISSES))
+	$(call review_run,rounds,$(REVIEW_ROUNDS))
 
-# The same run against a table that expects CR-1 at 6 cycles must fail.
+# The same run against a table that keeps CR-1 at its old 13 cycles must fail.
 check-review-latency-fails: $(REVIEW)/obj/bench
-	sed 's/^\(REVIEW_CR1 .*\) 13$$/\1 6/' $(REVIEW_MISSES) > $(REVIEW)/altered.txt
-	! cmp -s $(REVIEW_MISSES) $(REVIEW)/altered.txt
+	sed 's/^\(REVIEW_CR1 .* none *\)10\( *miss\)$$/\113\2/' $(REVIEW_ROUNDS) > $(REVIEW)/altered.txt
+	! cmp -s $(REVIEW_ROUNDS) $(REVIEW)/altered.txt
 	! $(call review_run,altered,$(REVIEW)/altered.txt)
 	grep -q '^REVIEW FAIL' $(REVIEW)/altered.verdict
-	grep -q 'REVIEW_CR1 .* misses at 13 cycles, listed at 6' $(REVIEW)/altered.verdict
-	@echo "check-review-latency-fails: the check fails a table that expects CR-1 at 6 cycles, as it must"
+	grep -q 'REVIEW_CR1 .* misses at 10 cycles, listed at 13' $(REVIEW)/altered.verdict
+	@echo "check-review-latency-fails: the check fails a table that lists CR-1 at 13 cycles, as it must"
