@@ -638,6 +638,9 @@ module tou_tests
     int span;
     int kept;
     int first_row_cycle;
+    int first_take;
+    int shown_next;
+    int held_back;
     start();
     wait_quiet();
 
@@ -785,6 +788,50 @@ module tou_tests
       wait_idle();
     end
     $display("lost write row read again with a store row of its bank written and drained at offsets -2 to 3");
+
+    // parked write row taken as a delivery read lands in the next row's bank
+    // A two-row store has row 0 parked and row 1 waiting at the head in bank 1's
+    // read register. A four-row load's delivery starts at a set cycle, and the
+    // ready returns one cycle later in each round. In the round where row 1 is
+    // first held back, the load's row 1 read lands in bank 1 in the first cycle
+    // after row 0 is taken, the cycle in which row 1 could be shown.
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    shown_next = 0;
+    held_back = 0;
+    for (int offset = 0; offset <= 8; offset++) begin
+      base = 48'h16_0000 + 48'(offset * 4096);
+      single = store(base, 64, 2);
+      rows_load = load(base + 48'h800, 64, 4);
+      hold(row_line(rows_load.fields, 0), 1'b1);
+      wr_ready_low = 1'b1;
+      enqueue(single);
+      enqueue(rows_load);
+      while (single.presented == 0 || rows_load.answered < 3)
+        @(posedge clk);
+      wait_cycles(8);
+      if (single.requested != 0 || rows_load.delivered != 0)
+        fail($sformatf("parked row, offset %0d: the store's row 0 is not parked, or the load is delivering", offset));
+
+      hold(row_line(rows_load.fields, 0), 1'b0);
+      wait_cycles(offset);
+      wr_ready_low = 1'b0;
+      while (single.requested == 0)
+        @(posedge clk);
+      first_take = cycle;
+      while (single.requested < 2)
+        @(posedge clk);
+      if (cycle == first_take + 1)
+        shown_next++;
+      else
+        held_back++;
+      $display("parked row, ready back %0d cycles after the load's row 0 answer is let go: row 1 taken %0d cycles after row 0",
+               offset, cycle - first_take);
+      wait_idle();
+    end
+    if (shown_next == 0 || held_back == 0)
+      fail($sformatf("parked row: row 1 followed row 0 at once in %0d rounds and later in %0d, so the rounds miss the cycle where the load's read lands",
+                     shown_next, held_back));
 
     // CR-5 of the third review runs here too, so that the bench stays within its twelve runs.
     review_cr5();
