@@ -248,12 +248,12 @@ module tou_scoreboard
       if (waiter.taken_cycle[0] < 0 || waiter.taken_cycle[0] > completion - 2)
         return waiter.taken_cycle[0] < 0 ? "row 0 not taken" : $sformatf("row 0 taken in cycle %0d",
                                                                          waiter.taken_cycle[0] - completion);
-      if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
-        return "read response for a row that is a multiple of 4 in cycle 2";
 
       // The cases of the third review break these on purpose, and each is judged against
       // the interface's figure for its own traffic.
       if (!waiter.latency_by_case) begin
+        if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
+          return "read response for a row that is a multiple of 4 in cycle 2";
         if (history(bank_zero_response_at, completion - 2) && history(bank_zero_response_at, completion - 1) &&
             history(bank_zero_response_at, completion))
           return "read responses for rows that are multiples of 4 in cycles -2 to 0";

@@ -1857,21 +1857,19 @@ module tou_tests
   endtask
 
   // CR-1: a younger store's lost write rows ahead of a dependent store
-  task automatic review_cr1();
+  task automatic review_cr1_round(logic [47:0] base, int parked_row, string round);
     tb_instruction first;
     tb_instruction waiter;
     tb_instruction younger;
     tb_instruction reader;
-    logic [47:0] base;
     int zero;
     int counted;
     string taken_at;
-    base = 48'h30_0000;
     l2_latency_min = 20;
     l2_latency_max = 20;
     first = store(base);
     waiter = store(base);
-    younger = store(base + 48'h1000, 64, 4);
+    younger = store(base + 48'h1000, 64, parked_row + 4);
     reader = load(base + 48'h2000, 64, 16);
     waiter.latency_by_case = 1'b1;
 
@@ -1885,31 +1883,34 @@ module tou_tests
     enqueue(first);
     wait_requested(first);
 
-    // Y drains into the write queue behind its row 0, which waits at the pins
-    wr_ready_low = 1'b1;
+    // Y drains into the write queue behind its parked row
+    wr_ready_low = parked_row == 0;
     enqueue(waiter);
     enqueue(younger);
     enqueue(reader);
-    while (younger.presented == 0)
+    while (younger.requested < parked_row)
+      @(posedge clk);
+    wr_ready_low = 1'b1;
+    while (younger.presented <= parked_row)
       @(posedge clk);
     wait_cycles(12);
 
-    // The load's delivery reads replace Y's rows in the read registers of banks 1 to 3.
+    // The load's delivery reads replace Y's queued rows in their banks' read registers.
     for (int row = 0; row < 16; row++)
       hold(row_line(reader.fields, row), 1'b0);
     while (reader.delivered < 16)
       @(posedge clk);
     wait_cycles(4);
-    if (younger.presented != 1 || younger.requested != 0)
-      fail("REVIEW_CR1: the younger store's row 0 does not wait at the pins before cycle 0");
+    if (younger.presented != parked_row + 1 || younger.requested != parked_row)
+      fail($sformatf("REVIEW_CR1: the younger store's row %0d does not wait at the pins before cycle 0", parked_row));
 
     // cycle 0
     zero = cycle + 1;
     wr_ready_low = 1'b0;
     hold(line_of(base), 1'b0);
-    counted = 0;
+    counted = parked_row;
     taken_at = "";
-    while (!waiter.latency_done || younger.requested < 4) begin
+    while (!waiter.latency_done || younger.requested < younger.rows()) begin
       @(posedge clk);
       if (younger.requested > counted) begin
         taken_at = $sformatf("%s %0d", taken_at, cycle - zero);
@@ -1920,8 +1921,14 @@ module tou_tests
     end
     expect_cycle("REVIEW_CR1", "acknowledgment of A", first.complete_cycle, zero, 0);
     $display("REVIEW_CR1 rows of the younger store taken by L2 in cycles%s", taken_at);
-    report_latency("REVIEW_CR1", "store behind a younger store's lost rows", waiter);
+    report_latency("REVIEW_CR1", round, waiter);
     wait_idle();
+  endtask
+
+  // The second round is WR-4's, with B's own row read again behind row 4's re-read in bank 0.
+  task automatic review_cr1();
+    review_cr1_round(48'h30_0000, 0, "store behind a younger store's lost rows");
+    review_cr1_round(48'h30_8000, 1, "younger store's row 1 parked and rows 2 to 4 lost");
   endtask
 
   // CR-2: a younger store's drain read held by response claims to its bank
@@ -2001,13 +2008,13 @@ module tou_tests
 
     // B's row 0 is taken in cycle -2, and each response claims bank 0 in the cycle after it.
     zero = cycle + 4;
-    while (next_offset(zero) <= 1) begin
+    while (next_offset(zero) <= offsets[offsets.size() - 1]) begin
       if (next_offset(zero) == -2)
         st_valid_low = 1'b0;
       if (next_offset(zero) == 0)
         hold(line_of(base), 1'b0);
       if (next_offset(zero) inside {offsets}) begin
-        claims.push_back(bogus(1'b0, 62, 4 * claims.size()));
+        claims.push_back(bogus(1'b0, 62, 4 * (claims.size() % 4)));
         injected_reads.push_back(claims[claims.size() - 1]);
       end
       @(posedge clk);
@@ -2017,7 +2024,7 @@ module tou_tests
     expect_cycle("REVIEW_CR3", "acknowledgment of A", first.complete_cycle, zero, 0);
     expect_cycle("REVIEW_CR3", "row 0 of B taken", waiter.taken_cycle[0], zero, -2);
     foreach (claims[index])
-      expect_cycle("REVIEW_CR3", $sformatf("response to row %0d", 4 * index), claims[index].sent_cycle, zero,
+      expect_cycle("REVIEW_CR3", $sformatf("response to row %0d", 4 * (index % 4)), claims[index].sent_cycle, zero,
                    offsets[index]);
     wait_idle();
   endtask
@@ -2027,6 +2034,7 @@ module tou_tests
     review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, 7, "responses in cycles -2 to 1");
     review_cr3_round(48'h32_1000, '{-2, -1, 0}, 6, "responses in cycles -2 to 0");
     review_cr3_round(48'h32_2000, '{-2, -1, 1}, 5, "responses in cycles -2, -1 and 1");
+    review_cr3_round(48'h32_3000, '{-2, -1, 0, 1, 2}, 8, "responses in cycles -2 to 2");
   endtask
 
   // CR-5: next-row lines after the pick register has held
