@@ -521,9 +521,12 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        example. The RTL forms ``write_head_ready`` that way, since
        ``write_entry_gone`` takes the parity compare without a register, so
        the compare lies on the valid output path and within its 476 ps.
-     - Not covered yet: a round of the read queue case of ``test=tiles`` in
-       which a delivery read of the head's bank lands in the first cycle after
-       the parked row is taken.
+     - ``test=tiles``, the parked row case. A two-row store has row 0
+       parked and row 1 at the head, and the ready returns 0 to 8 cycles
+       after a four-row load's held answer is let go. From 5 cycles on row
+       1 is read again and taken 3 cycles after row 0, and the 5-cycle
+       round is the one in which the load's row 1 read lands in the first
+       cycle after the take. Every write carries its own row.
    * - WR-4
      - The plan says that only CR-1's lost rows, or a further response in
        CR-2, take a store past 7 cycles. A fifth response in CR-3, with a row
@@ -539,9 +542,10 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        step takes a store past 7 cycles, and the plan and the interface add
        that a re-read in B's bank after B's drain read makes B read its own
        row again.
-     - Not covered yet: rounds of ``make check-review-latency`` for CR-3 with
-       a fifth response in cycle 2 (cycle 8) and for CR-1 with rows 1 to 4
-       in the write path (cycle 12).
+     - ``make check-review-latency``, a round of CR-3 with a fifth response
+       in cycle 2 (cycle 8) and a round of CR-1 with the younger store's row
+       1 parked and rows 2 to 4 lost (cycle 12). Both are listed misses of
+       the required 7 cycles.
    * - WR-5
      - Three statements still describe the registered output. The plan's
        *Intake* forms the byte enable mask only at the L2 write request
@@ -560,18 +564,15 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        formed from the queue head or the parked register.
      - A wording fix, so no test of its own.
 
-No passing testbench run covers the change yet. ``test=latency`` and
-``test=fences`` expect a dependent store at exactly 6 cycles and fail on the
-new 5. The figure is therefore seen only as their failure, and coverage and
-mutants are not judged until both runs expect it.
+The bench now expects a dependent store in cycle 5, and all twelve runs
+pass on commit ``799ffad`` (``signoff run signoff/tou.toml --only
+lock,design,bench,coverage,mutants -j 3``). Coverage and mutants are given
+in the verification document under *Results*, with the final revision's
+under *Final revision bench*.
 
-On commit ``e8649c1`` the other ten runs pass (``signoff run --only
-lock,design,bench,coverage,mutants``), with the assertions that each lane
-group copy equals its original checked in every cycle. For a preview, the
-same checks were run on a copy of the tree outside the repository in which
-the two runs expect 5 cycles. All 12 runs pass there, line and branch
-coverage are 100 % (662 lines, 221 branches), and 29 of 30 mutants are
-caught (20 of 20 control mutants). The survivor inverts a constant bit in
-the delivery unit's row count (``rtl/tou_delivery.sv`` line 140), and the
-same mutant survives on commit ``bfaca17``. No mutant of that draw falls on
-the copies.
+Before that, on commit ``e8649c1``, the other ten runs passed, with the
+assertions that each lane group copy equals its original checked in every
+cycle, while ``test=latency`` and ``test=fences`` still expected 6 cycles
+and failed on the new 5. The same mutant draw then left one survivor, which
+inverts a constant bit in the delivery unit's row count (line 140 of
+``rtl/tou_delivery.sv``), and no mutant of that draw falls on the copies.

@@ -138,16 +138,16 @@ interface, all of which are seen at the pins:
   not been presented, until the first cycle in which every such row has been
   presented.
 
-The cases of the third review are judged without the last two items, which
-the interface added after the review. Under them, CR-1 falls outside the
-refusal condition, CR-2 outside the cycle 1 condition and the first two
-rounds of CR-3 outside the cycles -2 to 0 condition, so those rounds would
-be left unjudged rather than reported as misses.
-
 Where they hold, a first request after cycle 5 (load) or 7 (store) fails the
-run as a miss of the required bound. A request after cycle 4 or 6 also fails
+run as a miss of the required bound. A request after cycle 4 or 5 also fails
 it, because these are the figures that the interface gives for the unit under
-the same conditions. Each limit is judged on the conditions up to its own
+the same conditions.
+
+The cases of the third review break the read response and refusal items on
+purpose, including the one for cycle 2, so they are judged without them.
+Each case instead hands the scoreboard the cycle that the interface gives
+for its own traffic, and that figure takes the place of 5 (see *Cases of the
+third review*). Each limit is judged on the conditions up to its own
 cycle, since nothing that happens later can move a request due in that cycle.
 
 A case can take the verdict over for one access, as the cases of the third
@@ -159,7 +159,7 @@ Every run prints how many latencies it checked, their range, and how many were
 left unjudged because a condition failed. With ``+trace`` the bench also names
 the condition that failed for each unjudged one (for example
 ``l2_wr_req_ready low in cycle 3``). ``test=latency``, the fence cases of
-``test=fences`` and the first protocol-model case expect exactly 4 and 6
+``test=fences`` and the first protocol-model case expect exactly 4 and 5
 cycles, and fail if fewer checks ran than they set up.
 
 
@@ -188,9 +188,10 @@ Runs
 Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
 twelve allowed runs are used. ``test=tiles`` ends with CR-5 of the third
 review, which also runs alone as ``test=review_cr5``, and the last run is
-``test=write_port``. CR-1, CR-2 and CR-3 miss the store latency bound on this
-RTL, so they are run by our own check ``make check-review-latency`` as listed
-misses, and not from ``design.json`` (see *Cases of the third review*).
+``test=write_port``. CR-1 and two rounds added for the fourth review miss the
+store latency bound on this RTL, so CR-1 to CR-3 are run by our own check
+``make check-review-latency``, with the misses listed, and not from
+``design.json`` (see *Cases of the third review*).
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +213,12 @@ misses, and not from ``design.json`` (see *Cases of the third review*).
    * - ``test=latency``
      - Store then load, load then store and store then store of one line,
        one-row and 16-row, fence-chained pairs through one and two fences, and
-       a five-link chain of one line. Each measures exactly 4 or 6 cycles.
+       a five-link chain of one line. Each measures exactly 4 or 5 cycles.
      - OP-1, dependence chains
    * - ``test=fences``
      - All 16 scopes, each with an older load and store completing in both
        orders. The model's order sets are compared with the scope, uncovered
-       younger accesses must not wait, covered ones must measure 4 and 6
+       younger accesses must not wait, covered ones must measure 4 and 5
        cycles. Also a fence covering a younger fence, the reserved op and 48
        back-to-back fences.
      - fences of every scope
@@ -227,9 +228,9 @@ misses, and not from ``design.json`` (see *Cases of the third review*).
        Four in-place updates of side-by-side tiles must each wait for their
        own load only and finish within 778 cycles. Stride-0 stores of 16 rows
        (four rounds, random acknowledgment order) and a partial one. Accesses
-       at the top of the address space, legal and illegal. The two read-queue
-       cases described below, then CR-5.
-     - OP-2, case 6, LE-5, read queues, CR-5
+       at the top of the address space, legal and illegal. The three
+       read-queue cases described below, then CR-5.
+     - OP-2, case 6, LE-5, read queues, WR-3, CR-5
    * - ``test=illegal``
      - Illegal stores and loads of every kind (reserved op, stride not a
        multiple of 64, bytes past the line, span past the top line) between
@@ -351,8 +352,8 @@ every other ready is high.
 Read-queue cases
 ----------------
 
-Before CR-5, ``test=tiles`` runs two cases for the read queues of the line
-buffer, with a 20-cycle round trip and every ready high.
+Before CR-5, ``test=tiles`` runs three cases for the read queues of the line
+buffer, with a 20-cycle round trip and every ready high unless stated.
 
 In the first, a 16-row load of line 0x5000 has the answer to row 0 held until
 the other 15 rows are answered, so the whole load is in the buffer when its
@@ -369,6 +370,37 @@ cycles after ``l2_wr_req_ready`` returns, one round for each offset, so that
 its bank write and its drain fall in or next to the cycle in which the lost
 row is read again. Every write request must carry the row that the matrix
 unit sent for it.
+
+The third case is WR-3 of the fourth review. A row is parked and the next
+row of its store waits at the head in its bank's read register, and a
+delivery read of that bank lands in the first cycle after the parked row is
+taken, the first cycle in which the next row could be shown. From the pins
+we set it up with a two-row store, whose rows 0 and 1 sit in banks 0 and 1,
+and a four-row load of other lines, whose row 1 is its only read of bank 1.
+``l2_wr_req_ready`` is low while the store's row 0 is parked and row 1 is
+drained, and the load's answer to row 0 is held until its other rows are in
+the buffer. The answer is then let go, and the ready returns 0 to 8 cycles
+later, one round for each delay. We cannot see the read itself, but we can
+see where it lands from the gap between the two takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ready back after the answer is let go (cycles)
+     - Row 1 taken after row 0 (cycles)
+   * - 0 to 4
+     - 1
+   * - 5 to 8
+     - 3
+
+From 5 cycles on, the load's read has replaced row 1 by the time it could
+be shown, so row 1 is read again and reaches the pins two cycles later. The
+5-cycle round is the one in which the replacing read lands in the cycle after
+the take, which is the case of WR-3. A mark that acted a cycle late would
+send the load's row there as row 1's data, and the data check of every run
+would catch it. The case fails unless its rounds show both gaps, so a shift
+in the pipeline cannot push the critical cycle out of the sweep unnoticed.
+We have not run it on a fault of that kind.
 
 
 Write port cases
@@ -426,10 +458,10 @@ following.
        ``STALE_COUNT``, and the new stores write their own rows.
 
 After the held-low, low-after-take, random and reset cases, a store behind a
-store to its line and a load behind a store to its line must measure 6 and 4
+store to its line and a load behind a store to its line must measure 5 and 4
 cycles, which shows the bound back in force after each kind of back-pressure.
-The other patterns keep the ready low within 6 cycles of each completion, so
-the interface gives no figure there.
+Under the other patterns the ready is low in one of cycles 0 to 5 after a
+completion, so the interface gives no figure there.
 
 To see the checks fail, we made a scratch copy of the top with four faults
 between the unit and the bench, each selected by a plusarg. None of it is
@@ -463,25 +495,37 @@ reaches the L2 port later than the interface promises, and one in which a
 request could go out with the wrong line. The bench drives four of them as
 the review describes them. Each case can be run alone, for example with
 ``+test=review_cr3``, and a list separated by commas runs the cases in turn.
-CR-5 passes and ends ``test=tiles``. CR-1, CR-2 and CR-3 miss
-the store bound and run together in ``make check-review-latency``, described
-below.
+CR-5 passes and ends ``test=tiles``. CR-1, CR-2 and CR-3 run together in
+``make check-review-latency``, described below, because some of their rounds
+miss the store bound.
 
 In the latency cases, A is a one-row store whose acknowledgment is held, and B
 is a one-row store to the same line, so B waits for A. Cycle 0 is the cycle in
 which A's acknowledgment is at the pins. The scoreboard measures B's latency as
 it does for every access, but for these cases it keeps watching until B's
-first request arrives and hands its verdict to the case. The verdict follows
-the same rule as everywhere else in the bench, so more than 6 cycles misses
-the interface and more than 7 misses the requirement. The case also checks that
-every latency condition of the interface held and that each stimulus landed in
-its intended cycle. If not, it fails at once, because it has not driven its
+first request arrives and hands its verdict to the case. More than 7 cycles
+misses the requirement. In place of the interface's 5 cycles, each round
+carries the figure that the interface's *Latency* section gives for its own
+traffic, and more than that misses the interface:
+
+* read responses to the bank of a held younger store row in cycles 1 and 2
+  give cycle 7 (CR-2);
+* responses with rows 0, 4, 8 and 12 in cycles -2 to 1 give cycle 7, and
+  every response that holds back a step costs one cycle, so three of them in
+  cycles -2 to 0 give 6, a fifth in cycle 2 gives 8, and responses that leave
+  cycle 0 free hold back nothing and give 5 (CR-3);
+* for rows read again the interface gives only about three cycles each, which
+  is no figure to judge against, so CR-1 is judged against the requirement
+  alone.
+
+The case also checks that the remaining latency conditions of the interface
+held and that each stimulus landed in its intended cycle. If not, it fails at once, because it has not driven its
 scenario. A latency miss is printed and counted, the next case runs, and the
 run fails at its end, so every case reports its figure. The log keeps one line
 per case, for example::
 
-    REVIEW_CR3 responses in cycles -2 to 1: latency 8 cycles, specification 6, required 7
-    REVIEW_CR3 responses in cycles -2 to 1: MISS
+    REVIEW_CR3 responses in cycles -2 to 2: latency 8 cycles, interface 8, required 7
+    REVIEW_CR3 responses in cycles -2 to 2: MISS
 
 .. list-table::
    :header-rows: 1
@@ -497,24 +541,31 @@ per case, for example::
        0 waits at the pins and its rows 1 to 3 are drained behind it. The
        load's 16 rows are then answered and delivered, so its delivery reads
        replace Y's rows in the read registers of banks 1 to 3. The ready
-       returns in cycle 0, together with A's acknowledgment.
+       returns in cycle 0, together with A's acknowledgment. A second round
+       (WR-4) has a five-row Y whose row 0 is taken before the ready falls,
+       so that row 1 is parked and rows 2 to 4 (banks 2, 3 and 0) are lost.
      - cycles from A's acknowledgment to B's first write request
-     - fail, 13 cycles. Y's rows are taken in cycles 0, 4, 8 and 12, and B
-       follows them.
+     - miss, 10 cycles. Y's rows are taken in cycles 0, 3, 6 and 9, and B
+       follows them. The second round misses at 12 cycles, with Y's rows 1
+       to 4 taken in the same cycles. This is the figure that WR-4 of the
+       fourth review predicts, since the re-read of row 4 replaces B's own
+       row in bank 0.
    * - CR-2
      - Y is a younger independent two-row store whose row 0 has already been
        written to L2. Y's row 1 (bank 1) is taken on ``mx_st`` in cycle -1, so
        that Y is picked in cycle 1. Read responses with tag rows 1 and 5 are at the
        pins in cycles 1 and 2 and claim bank 1 in cycles 2 and 3.
      - as CR-1
-     - fail, 8 cycles
+     - pass, 7 cycles, the interface's figure
    * - CR-3
      - B's row 0 is taken on ``mx_st`` in cycle -2. Read responses with tag
        rows 0, 4, 8 and 12 are at the pins in cycles -2 to 1. Two more rounds
-       send them in cycles -2 to 0, and in cycles -2, -1 and 1.
+       send them in cycles -2 to 0, and in cycles -2, -1 and 1. A fourth
+       round (WR-4) adds a fifth response, for row 0, in cycle 2.
      - as CR-1, in each round
-     - fail, 8 cycles with four responses and 7 with three. The round with a
-       gap in cycle 0 gives 6 and passes.
+     - pass at the interface's figures, 7 cycles with four responses, 6 with
+       three, and 5 with a gap in cycle 0. The fourth round misses the
+       requirement at 8 cycles.
    * - CR-5
      - Fifteen 16-row loads with a 1 KB stride, each while
        ``l2_rd_req_ready`` repeats one of the 15 patterns of four cycles that
@@ -529,11 +580,12 @@ per case, for example::
 
 The results of CR-1 to CR-3 were first seen in ``make bench`` on commit
 ``8b52e01``, where the four cases shared the twelfth run, and the single runs
-of each case gave the same figures. CR-1, CR-2 and CR-3 fail because the RTL
-misses the interface. The RTL is not changed here. If the interface is settled
-differently, for example with a condition on younger stores or on read
-responses before cycle 2 as the review proposes, the expected figure of each
-case changes with it, and the reason goes into its commit.
+of each case gave the same figures. Since the L2 write pins show the queue
+head, every round comes a cycle earlier than with the registered output
+(CR-1 from 13 to 10, CR-2 from 8 to 7, CR-3 from 8 and 7 to 7 and 6), and the
+interface's figures moved with it. If the interface is settled differently,
+the figure of each round changes with it, and the reason goes into its
+commit.
 
 Where the review's steps did not fit the bench, the cases differ as follows.
 
@@ -572,59 +624,88 @@ The check builds the bench as the sign-off command does, with ``verilator
 ``design.json``, into ``build/checks/review``. The clock gate in the RTL takes
 the kit's model from ``build/checks/cells``. The check then runs
 ``+test=review_cr1,review_cr2,review_cr3 +period_ns=1.111``, and
-``tests/review/review_latency.py`` judges the log against the misses listed in
-``tests/cases/review_latency.txt``:
+``tests/review/review_latency.py`` judges the log against the table in
+``tests/cases/review_latency.txt``. The table gives every round the figure it
+is judged against, its cycles on this RTL and its verdict. A round is a miss
+when it is over 7 cycles or over the interface's figure, and the judge
+refuses a table whose verdict does not follow from its own figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 10 50 14 12 14
 
    * - Case
      - Round
-     - Store latency (cycles)
+     - Interface
+     - Cycles
+     - Verdict
    * - CR-1
      - store behind a younger store's lost rows
-     - 13
+     - none
+     - 10
+     - miss
+   * - CR-1
+     - younger store's row 1 parked and rows 2 to 4 lost (WR-4)
+     - none
+     - 12
+     - miss
    * - CR-2
      - store behind a held younger pick
-     - 8
+     - 7
+     - 7
+     - pass
    * - CR-3
      - responses in cycles -2 to 1
-     - 8
+     - 7
+     - 7
+     - pass
    * - CR-3
      - responses in cycles -2 to 0
-     - 7
+     - 6
+     - 6
+     - pass
+   * - CR-3
+     - responses in cycles -2, -1 and 1
+     - 5
+     - 5
+     - pass
+   * - CR-3
+     - responses in cycles -2 to 2 (WR-4)
+     - 8
+     - 8
+     - miss
 
-The check passes only when each listed round reports ``MISS`` with its listed
-figure, and the run's closing list of misses names those four rounds and no
-other. It fails in any of these cases:
+The check passes only when each round reports its listed verdict with its
+listed cycles and figure, and the run's closing list of misses names the
+listed misses and no other. It fails in any of these cases:
 
-* A listed round passes, or misses with another figure. The message then asks
-  for the table and ``signoff/pending`` to be updated. A case that passes
-  can then join the list of the twelfth run in ``design.json``.
-* A round that is not listed misses. The third round of CR-3 must keep
-  passing at 6 cycles.
+* A round misses, passes or measures otherwise than listed, or is judged
+  against another figure. The message then asks for the table and
+  ``signoff/pending`` to be updated. If no round missed any more, the cases
+  could join the list of the twelfth run in ``design.json``.
+* A round that is not in the table reports a verdict.
 * A case reports that it did not drive its scenario, or the log holds any
   other error.
 * A case is not reached, the simulation crashes or runs past five minutes, or
   the bench does not build.
 
 ``make check-review-latency-fails`` runs the same bench against a copy of the
-table that expects CR-1 at 6 cycles, and passes only when the check fails with
-``misses at 13 cycles, listed at 6``. It belongs to ``checks-fail``.
+table that keeps the first round of CR-1 at its old 13 cycles, and passes
+only when the check fails with ``misses at 10 cycles, listed at 13``. It
+belongs to ``checks-fail``.
 
 
 Results
 -------
 
 The results below are from ``signoff run signoff/tou.toml --only
-lock,design,bench,coverage,mutants -j 3 --out build/signoff_bench2``, the set
-of checks that ``make bench`` runs in CI, on commit ``f90b2e0``, which adds
-the release timing check. ``test=write_port`` is the twelfth run and CR-5 ends
-``test=tiles``. Every run passes, and so do coverage and the mutant check (see
-*Coverage* and *Mutants*). The lock check had nothing to compare in that
-worktree. The cycles and latencies are the same as on commit ``732d0db``,
-before the release check.
+lock,design,bench,coverage,mutants -j 3 --out build/signoff_bench``, the set
+of checks that ``make bench`` runs in CI, on commit ``799ffad``. That is the
+RTL whose L2 write pins show the write queue head, with the bench that
+expects a dependent store in cycle 5, the review rounds of WR-4 and the
+parked-row case of WR-3. Every run passes, and so do coverage and the mutant
+check (see *Coverage* and *Mutants*). The lock check had nothing to compare
+in that worktree.
 
 .. list-table::
    :header-rows: 1
@@ -637,54 +718,54 @@ before the release check.
      - Load releases judged (at *t* + 2)
    * - ``test=registers``
      - pass
-     - 2,304
-     - loads 2 at 4 (1), stores 2 at 6 (1)
-     - 12 (10)
+     - 2,280
+     - loads 2 at 4 (1), stores 2 at 5 (1)
+     - 12 (8)
    * - ``test=latency``
      - pass
-     - 1,822
-     - loads 6 at 4 (0), stores 7 at 6 (0)
+     - 1,808
+     - loads 6 at 4 (0), stores 7 at 5 (0)
      - 8 (8)
    * - ``test=fences``
      - pass
-     - 4,588
-     - loads 13 at 4 (0), stores 12 at 6 (0)
+     - 4,584
+     - loads 13 at 4 (0), stores 12 at 5 (0)
      - 66 (41)
    * - ``test=tiles``
      - pass
-     - 10,004
-     - loads 10 at 4 (3), stores 54 at 6 (13)
-     - 37 (32)
+     - 10,494
+     - loads 10 at 4 (3), stores 53 at 5 (14)
+     - 46 (33)
    * - ``test=illegal``
      - pass
-     - 2,556
+     - 2,584
      - loads 6 at 4 (4), stores none (0)
-     - 35 (28)
+     - 35 (31)
    * - ``test=resets``
      - pass
-     - 22,016
-     - loads 29 at 4 (67), stores 41 at 6 (31)
-     - 201 (105)
+     - 23,210
+     - loads 35 at 4 (52), stores 43 at 5 (32)
+     - 198 (106)
    * - ``test=contract``
      - pass
-     - 12,162
-     - loads 46 at 4 (71), stores 49 at 6 (31)
-     - 133 (78)
+     - 12,326
+     - loads 49 at 4 (57), stores 63 at 5 (36)
+     - 115 (70)
    * - ``test=models``
      - pass
-     - 4,976
+     - 4,952
      - loads 3 at 4 (3), stores none (4)
      - 17 (16)
    * - ``test=random +seed=1``
      - pass
-     - 53,640
-     - loads 89 at 4 (313), stores 50 at 6 (317)
-     - 427 (264)
+     - 53,890
+     - loads 88 at 4 (309), stores 28 at 5 (324)
+     - 425 (273)
    * - ``test=random +seed=2``
      - pass
-     - 50,350
-     - loads 92 at 4 (340), stores 68 at 6 (282)
-     - 443 (262)
+     - 55,246
+     - loads 91 at 4 (314), stores 81 at 5 (277)
+     - 419 (248)
    * - ``test=workload``
      - pass
      - 16,562
@@ -692,37 +773,43 @@ before the release check.
      - 484 (484)
    * - ``test=write_port``
      - pass
-     - 11,214
-     - loads 15 at 4 (13), stores 4 at 6 (99)
-     - 54 (48)
+     - 10,852
+     - loads 14 at 4 (6), stores 6 at 5 (100)
+     - 53 (51)
 
 In every run each latency measured under the interface's conditions was
-exactly 4 cycles for a load and 6 for a store. Every legal load was reported
-by its release bound, 1,917 of them in all, and 1,376 exactly two cycles after
-their last row was taken. In ``test=workload`` every load was. The twelve runs
-took 2.5 s of processor time (3.4 s on commit ``732d0db``), which matters
-because gate-level and mutant checks repeat them many times within a limit of
-40 s.
+exactly 4 cycles for a load and 5 for a store. Every legal load was reported
+by its release bound, 1,878 of them in all, and 1,369 exactly two cycles
+after their last row was taken. In ``test=workload`` every load was. Built as
+``make check-review-latency`` builds the bench, the twelve runs took 4.8 s of
+processor time, against a limit of 40 s for each run.
 
-``make check-review-latency`` on commit ``71f0406`` passed, with every listed
-round at its listed figure. Its log reads::
+Against commit ``f90b2e0``, on the registered write output, the store figure
+fell from 6 to 5 cycles in every run. The cycle counts moved too, from 24
+cycles fewer in ``test=registers`` to 4,896 more in ``test=random +seed=2``,
+because every write now reaches the pins a cycle sooner and the random
+traffic shifts with it. ``test=tiles`` also gained the parked-row case. The
+number of judged store latencies changed for the same reason, for example
+from 50 to 28 in ``test=random +seed=1``.
 
-    REVIEW_CR1 store behind a younger store's lost rows: latency 13 cycles, specification 6, required 7
-    REVIEW_CR2 store behind a held younger pick: latency 8 cycles, specification 6, required 7
-    REVIEW_CR3 responses in cycles -2 to 1: latency 8 cycles, specification 6, required 7
-    REVIEW_CR3 responses in cycles -2 to 0: latency 7 cycles, specification 6, required 7
-    REVIEW_CR3 responses in cycles -2, -1 and 1: latency 6 cycles, specification 6, required 7
-    REVIEW PASS: 4 listed misses seen with their figures (REVIEW_CR1 13, REVIEW_CR2 8, REVIEW_CR3 8, REVIEW_CR3 7 cycles)
+``make check-review-latency check-review-latency-fails`` on commit
+``799ffad`` passed, with every round at its listed figure and verdict. Its
+log reads::
 
-The run itself ends in cycle 1,472 with ``BENCH FAIL`` and its list of the four
-misses, as it must. ``make check-review-latency-fails`` failed the table that
-expects CR-1 at 6 cycles with ``REVIEW_CR1 store behind a younger store's lost
-rows misses at 13 cycles, listed at 6``. The check takes 2 to 3 minutes on 4
-threads, nearly all of it for the Verilator build. The simulation takes 0.04 s.
-With the release check of commit ``f90b2e0`` we ran the same cases by hand on
-the bench that ``build/signoff_bench2`` built, and judged the log with
-``tests/review/review_latency.py``. It passed with the same four figures, and
-the one load release in the cases was on time.
+    REVIEW_CR1 store behind a younger store's lost rows: latency 10 cycles, interface none, required 7
+    REVIEW_CR1 younger store's row 1 parked and rows 2 to 4 lost: latency 12 cycles, interface none, required 7
+    REVIEW_CR2 store behind a held younger pick: latency 7 cycles, interface 7, required 7
+    REVIEW_CR3 responses in cycles -2 to 1: latency 7 cycles, interface 7, required 7
+    REVIEW_CR3 responses in cycles -2 to 0: latency 6 cycles, interface 6, required 7
+    REVIEW_CR3 responses in cycles -2, -1 and 1: latency 5 cycles, interface 5, required 7
+    REVIEW_CR3 responses in cycles -2 to 2: latency 8 cycles, interface 8, required 7
+    REVIEW PASS: 7 rounds at their listed figures, misses REVIEW_CR1 10, REVIEW_CR1 12, REVIEW_CR3 8 (cycles)
+
+The run itself ends with ``BENCH FAIL`` and its list of the three misses, as
+it must. ``make check-review-latency-fails`` failed the table that keeps CR-1
+at 13 cycles with ``REVIEW_CR1 store behind a younger store's lost rows
+misses at 10 cycles, listed at 13``. The check takes 2 to 3 minutes on 4
+threads, nearly all of it for the Verilator build.
 
 ``test=random +seed=2`` used to fail in cycle 27208. Store #429 waits for load
 #428, whose last response is at the pins in cycle 27200, and its first request
@@ -862,23 +949,27 @@ Coverage
 ``signoff run signoff/tou.toml --only coverage`` builds the bench with line
 coverage and runs every run. It stops when a run fails, which is why CR-1 to
 CR-3 have their own check. The figures below are from the sign-off run of
-*Results* on commit ``f90b2e0``, and are the same as on commits ``732d0db``
-and ``620deb8``.
-Every line and branch of the RTL is reached without CR-1 to CR-3,
-so ``signoff/tou.toml`` has no ``[[coverage.exclude]]`` entry.
+*Results* on commit ``799ffad``. The RTL grew with the write request output
+change, so they are set against commit ``f90b2e0``, whose figures were the
+same as on commits ``732d0db`` and ``620deb8``. Every line and branch of the
+RTL is reached without CR-1 to CR-3, so ``signoff/tou.toml`` has no
+``[[coverage.exclude]]`` entry.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Covered
-     - Result
+     - ``f90b2e0``
+     - ``799ffad``
+     - Bar
    * - Lines
      - 639 of 639
-     - 100 %, bar 90 %
+     - 662 of 662, 100 %
+     - 90 %
    * - Branches
      - 205 of 205
-     - 100 %, bar 90 %
+     - 221 of 221, 100 %
+     - 90 %
 
 
 Mutants
@@ -887,7 +978,9 @@ Mutants
 ``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic, with the tool's default seed. It needs every
 run to pass with no mutant on. The figures below are from the sign-off run of
-*Results* on commit ``f90b2e0``, against those of commit ``732d0db``.
+*Results* on commit ``799ffad``, against those of commits ``732d0db`` and
+``f90b2e0``. The draw's seed is the same, but it falls on a larger RTL on
+``799ffad``, so the mutants there are not those of the earlier draws.
 
 .. list-table::
    :header-rows: 1
@@ -895,15 +988,23 @@ run to pass with no mutant on. The figures below are from the sign-off run of
    * - Draw
      - Caught on ``732d0db``
      - Caught on ``f90b2e0``
+     - Caught on ``799ffad``
      - Bar
    * - All modules
      - 29 of 30
+     - 30 of 30
      - 30 of 30
      - 26
    * - Control logic
      - 20 of 20
      - 20 of 20
+     - 20 of 20
      - 14
+
+On ``799ffad`` the first run to catch each mutant was ``test=latency`` for
+20 of the 50, ``test=illegal`` for 8 and ``test=tiles`` for 6, with the
+rest spread over seven other runs. Every mutant was caught, so no case was
+added for one.
 
 Mutant 20 inverts the constant of ``rows_given[slot] + 1'b1`` in
 ``tou_delivery.sv`` line 140 for slot 22. A load in that slot whose last row
@@ -1000,12 +1101,11 @@ of ``test=workload`` between the figures ``window_start_ns`` and
 ``window_end_ns``, where no reset falls. No fully routed layout has been
 simulated yet.
 
-The gate-level runs have not been repeated with the release timing check.
-``make check-review-latency`` was not run as a make target, because its
-Verilator build runs on four threads and we kept this work to three. Its
-cases and its judge, run by hand on the bench of ``build/signoff_bench2``
-(commit ``f90b2e0``), passed with the four listed figures. The final
-revision's checks were run with the release check (see *Final revision
+The gate-level runs have been repeated neither with the release timing
+check nor on the RTL whose L2 write pins show the queue head. The parked-row
+case of ``test=tiles`` has not been seen failing, since that needs an RTL
+whose head compare acts a cycle late, and we did not build one. The final
+revision's checks were run with the present bench (see *Final revision
 bench*).
 
 
@@ -1037,18 +1137,20 @@ Known weaknesses
 ----------------
 
 Two weaknesses were first found by reading the RTL against the interface. The
-cases of the third review have since shown both in simulation, under every
-latency condition of the interface.
+cases of the third review have since shown both in simulation, under the
+latency conditions that the interface stated at the time.
 
 * A read response that takes the bank of a younger store's row, picked while
   *B* still waited, holds that row in the store pick register, and *B* waits
   behind it. With responses in cycles 1 and 2, *B*'s first write request is at
-  the pins in cycle 8 (CR-2).
+  the pins in cycle 7 (CR-2), which the interface now gives for this traffic.
 * With ``l2_wr_req_ready`` low during load delivery, rows queued for the write
   channel are overwritten in their bank's read register and are read again one
-  at a time, about four cycles apart. The interface's conditions exclude this
-  only for older stores. For a younger store's rows, *B*'s first write request
-  is at the pins in cycle 13 (CR-1).
+  at a time, three cycles apart. The interface's conditions exclude any
+  refusal while store rows wait, but the requirement's 7 cycles still hold
+  for that traffic. For a younger store's rows, *B*'s first write request is
+  at the pins in cycle 10 (CR-1), or 12 when the re-reads also replace *B*'s
+  own row (WR-4).
 
 
 Final revision bench
@@ -1352,24 +1454,28 @@ The final revision's design file (``eco/fwd/design.json``) lists
 sign-off command's bench, coverage and mutant checks on it in CI. They passed
 in the clean-checkout CI run of commit ``b361cf1``.
 
-The latest figures are from commit ``1a7abe1``, whose patch carries the
-release timing check of the base bench. After ``make fwd-sources`` (every
-hunk applied without offset) we ran ``signoff run signoff/tou_fwd.toml --only
-lock,design,bench,coverage,mutants -j 3 --out build/signoff_fwd_bench2``. The
-earlier figures come from a run made before the design file listed
+The latest figures are from commit ``799ffad``, whose patch was taken again
+against the bench that expects a dependent store in cycle 5, on the RTL whose
+L2 write pins show the queue head. After ``make fwd-sources`` (every hunk
+applied at fuzz 0) we ran ``signoff run signoff/tou_fwd.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff_fwd_bench``. The
+figures of commit ``1a7abe1``, on the registered write output, came from the
+same command with ``--out build/signoff_fwd_bench2``. The earlier figures come from a run made before the design file listed
 ``test=forwarding``, on a scratch copy of the sources at commit ``06b70cd``
 with the patch of commit ``dc2e704`` and a design file that listed the twelve
 runs above, by ``signoff run signoff/tou_fwd.toml --only
-design,bench,coverage,mutants``. In the latest run the lock check had
-nothing to compare in that worktree.
+design,bench,coverage,mutants``. In the two latest runs the lock check had
+nothing to compare in the worktree.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
+     - Commit ``799ffad``
      - Commit ``1a7abe1``
      - Patch of ``dc2e704``
    * - design
+     - pass, 14 of 14 items
      - pass, 14 of 14 items
      - pass, 14 of 14 items
    * - bench
@@ -1377,12 +1483,24 @@ nothing to compare in that worktree.
        31,602, ``bench_rows_per_kcycle`` and
        ``bench_rows_per_kcycle_forwarding`` both 1,020
      - the same
+     - the same
    * - coverage
+     - pass, lines 702 of 702, branches 232 of 232
      - pass, lines 679 of 679, branches 216 of 216
      - the same
    * - mutants
      - pass, 30 of 30 over all modules and 20 of 20 in control logic
+     - pass, 30 of 30 over all modules and 20 of 20 in control logic
      - the same
+
+On commit ``799ffad`` every judged store latency was 5 cycles and every
+load latency 4, in ``test=forwarding`` as well (54 loads and 2 stores
+judged). ``test=forwarding`` took 35,810 cycles, against 36,284 on the
+registered write output, and judged 452 load releases, 166 of them exactly
+two cycles after the last row, all in time. The other eleven runs gave the
+base revision's figures of *Results*, except that ``test=random +seed=1``
+judged one load latency fewer (87), and ``test=workload`` took 31,602
+cycles and judged 964 releases, all at two cycles.
 
 On commit ``1a7abe1`` the twelve runs took 5.4 s of processor time. Every
 legal load met its release bound, forwarding loads included.

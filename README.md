@@ -44,7 +44,7 @@ commits `7916ce1` to `0de0777` (runs 033 to 040).
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
-| Dependent load request within 5 cycles, store within 7 | 4 and 6 cycles in every run of the bench; a store misses in three cases of the third review, at 13 cycles (CR-1), 8 (CR-2), and 8 and 7 (CR-3) | bench `+test=latency`, `+test=fences`; `make check-review-latency` on commit `71f0406` |
+| Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles in every run of the bench; a store misses behind a younger store's lost write rows at 10 cycles (CR-1), and at 12 and 8 in two further cases of the fourth review; CR-2 and CR-3 come at the interface's figures for their traffic (7, and 7, 6 and 5) | bench `+test=latency`, `+test=fences` on commit `799ffad`; `make check-review-latency` on commit `799ffad` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
 | Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.20 % as placed | runs 019 and 037 |
 | Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement (7,399 cells over the base against about 4,000 planned), 50.04 % as placed in the base's floorplan (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, runs 028 and 038; `make check-util-final`, run 023 |
@@ -55,7 +55,7 @@ commits `7916ce1` to `0de0777` (runs 033 to 040).
 | Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 18 extra iterations (21 minutes, run 040); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093; run 040's route fell to 5,889 after four iterations and 223 after 16, when it was stopped | runs 023, 029, 034, 037 and 040 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
-| Coverage 90 % of lines and branches | 100 % and 100 % (639 lines, 205 branches) | `make bench` on commit `620deb8` |
+| Coverage 90 % of lines and branches | 100 % and 100 % (662 lines, 221 branches) | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` on commit `799ffad` |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | as above |
 
 ## Using it
@@ -75,7 +75,7 @@ models (Debian package `rumur`).
 | `make signoff` | everything to GDS, then the whole `signoff run` and the own checks on the final database and netlist |
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input |
-| `make check-review-latency` | CR-1, CR-2 and CR-3 of the third review, which miss the store latency bound. They run here as listed misses and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while each case misses with the figure in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
+| `make check-review-latency` | CR-1, CR-2 and CR-3 of the third review, with two rounds of the fourth review, some of which miss the store latency bound. They run here and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while each round gives the figure and verdict in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the three Murphi models (outside CI, about 18 minutes) |
 | `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and then `eco/fwd/tb.patch` applied |
@@ -213,12 +213,15 @@ Open items are listed in `signoff/pending`. In brief:
   to 160 um), on the bank write and read data buses, and the run was
   stopped. Why the final revision fills that channel where the base does
   not is open.
-- Three cases of the third review miss the store latency bound. A
-  dependent store reaches the L2 port in 13 cycles behind a younger store's
-  lost write rows (CR-1), and in 8 behind a held younger pick (CR-2) or four
-  read responses to bank 0 (CR-3, 7 with three), where the interface gives 6
-  and the specification requires 7. The sign-off mutant check needs every
-  run in `design.json` to pass, and coverage and mutants would not run at all
-  with these cases there. They are therefore run by their own check, `make
-  check-review-latency`, as listed misses, and `+test=tiles` ends with CR-5,
-  which passes (Balmhorn-TOU verification, *Listed misses*).
+- A dependent store misses the specification's 7 cycles behind a younger
+  store's write rows that were lost while the L2 port refused writes: it
+  reaches the L2 port in cycle 10 (CR-1), or 12 when the re-reads also
+  replace its own row, and in cycle 8 behind five read responses to bank 0.
+  The last two are cases of the fourth review (WR-4). Behind a held younger
+  pick (CR-2) or four read responses to bank 0 (CR-3) it comes in cycle 7,
+  the interface's figure for that traffic. The sign-off mutant check needs
+  every run in `design.json` to pass, and coverage and mutants would not
+  run at all with the misses there. The cases are therefore run by their
+  own check, `make check-review-latency`, with the misses listed, and
+  `+test=tiles` ends with CR-5, which passes (Balmhorn-TOU verification,
+  *Listed misses*).
