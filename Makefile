@@ -189,6 +189,12 @@ check-frozen-fails: check-frozen
 	  echo "the frozen floorplan comparison passed a moved macro"; exit 1; fi
 	grep "^> macro " build/frozen/moved.diff
 
+# The final drop's netlist against the utilization limit, measured as the
+# base's is
+.PHONY: check-util-fwd
+check-util-fwd: fwd-place
+	$(MAKE) check-util TOU_RESULTS=$(FWD_RESULTS)
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -45,9 +45,10 @@ revision field of ``ID``.
    * - cells, synthesized (run 028)
      - 67,445
      - 74,844
-   * - utilization after scan replacement (run 028)
-     - 42.99 %
-     - 46.83 %
+   * - utilization after scan replacement (``make floorplan`` and ``make
+       fwd-floorplan`` on commits ``e8649c1`` and ``bb80384``)
+     - 43.55 %
+     - 47.05 %, over the 47 % limit
    * - power in the workload run
      - see `Power and IR drop`_
      - not measured yet

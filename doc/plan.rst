@@ -1031,7 +1031,13 @@ write head copies raise the base netlist to 43.55 % (10,110.5 um\ :sup:`2`,
 ``make floorplan`` on commit ``e8649c1``). Comparing only the youngest
 overlapping store's fields (see `Decision at allocation`_) brought the final
 revision back to 46.55 % (10,806.5 um\ :sup:`2`, ``make fwd-floorplan`` on
-commit ``41e24d6``, without the copies) and FWDFIGURE with them.
+commit ``41e24d6``, without the copies). With the copies the same command
+gave 47.05 % (10,924.1 um\ :sup:`2`, commit ``bb80384``), 0.05 points over
+the limit. The copies themselves add about 3 um\ :sup:`2`, and the rest is
+the timing-driven mapping, which placed 114 um\ :sup:`2` more cells on the
+same forwarding logic once the base netlist around it had changed. The final
+revision needs about 50 um\ :sup:`2` more taken out of its forwarding logic
+to sit clear of that spread.
 ``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
@@ -1415,8 +1421,9 @@ Measured figures
      - run 028
    * - final revision's utilization after scan replacement
      - 47 % or less
-     - 46.83 % (10,872.2 um\ :sup:`2`)
-     - run 028
+     - 47.05 % (10,924.1 um\ :sup:`2`) with the L2 write change and the
+       single forwarding compare, 46.83 % before both
+     - ``make fwd-floorplan`` on commit ``bb80384``, run 028
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
