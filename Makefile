@@ -43,7 +43,10 @@ FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 # The global placer's largest step coefficient: the flow's 1.05 unless a
 # revision sets another, which then counts in the placement's hash.
 PLACE_STEP ?= 1.05
-PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH)$(if $(filter-out 1.05,$(PLACE_STEP)), step $(PLACE_STEP)),$(PLACE_INPUTS))
+# An overflow at which the global placer stops, above the flow's 0.10, for a
+# netlist whose placer diverges below it; it counts in the hash when given.
+PLACE_OVERFLOW ?=
+PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH)$(if $(filter-out 1.05,$(PLACE_STEP)), step $(PLACE_STEP))$(if $(PLACE_OVERFLOW), overflow $(PLACE_OVERFLOW)),$(PLACE_INPUTS))
 
 .PHONY: synth floorplan place
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -66,7 +69,7 @@ $(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
 $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	rm -f $(STAMPS)/place.*
 	$(ORFS) clean_place
-	$(ORFS) do-place MAX_PLACE_STEP_COEF=$(PLACE_STEP)
+	$(ORFS) do-place MAX_PLACE_STEP_COEF=$(PLACE_STEP) $(if $(PLACE_OVERFLOW),GLOBAL_PLACEMENT_ARGS="-overflow $(PLACE_OVERFLOW)")
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
@@ -154,19 +157,20 @@ fwd-floorplan: fwd-sources
 	$(MAKE) floorplan RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
 
 # Later stages of the final revision, with the base's scripts and outline.
-# At the flow's step coefficient of 1.05 the global placer diverged on this
-# netlist after its second timing-driven step and was not stopped (HPWL 19 m
-# and overflow 0.42 after 2,500 iterations, run 038); at 1.03 it diverged
-# later and went back to its best state, at overflow 0.190, as the base's
-# placer does at 0.172.
+# Its global placer diverges below an overflow of about 0.12 and is not
+# always caught: at a step coefficient of 1.05 (run 038), and at 1.03 once
+# the single forwarding compare went in (overflow 0.118 at iteration 720,
+# then 0.42 and 20 m of wire, run 044). It therefore stops at 0.15, before
+# that point.
 # Its stages run on six threads, the count at which that was seen, so that
 # they repeat exactly.
-FWD_PLACE_STEP = 1.03
-FWD_NUM_CORES  = 6
+FWD_PLACE_STEP     = 1.03
+FWD_PLACE_OVERFLOW = 0.15
+FWD_NUM_CORES      = 6
 
 fwd-place fwd-cts fwd-grt fwd-route fwd-grt-timing: fwd-sources
 	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
-	  NUM_CORES=$(FWD_NUM_CORES)
+	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_NUM_CORES)
 
 # The final revision's floorplan against the base's: outline, pins, macro
 # placement and power grid, compared line by line on the placed databases,
