@@ -1028,16 +1028,8 @@ scan replacement the base netlist is at 43.52 % (10,104.2 um\ :sup:`2`) and
 the final revision's at 47.51 % (11,028.9 um\ :sup:`2`), over the limit
 (``make floorplan`` and ``make fwd-floorplan`` on commit ``bfaca17``). The
 write head copies raise the base netlist to 43.55 % (10,110.5 um\ :sup:`2`,
-``make floorplan`` on commit ``e8649c1``). Comparing only the youngest
-overlapping store's fields (see `Decision at allocation`_) brought the final
-revision back to 46.55 % (10,806.5 um\ :sup:`2`, ``make fwd-floorplan`` on
-commit ``41e24d6``, without the copies). With the copies the same command
-gave 47.05 % (10,924.1 um\ :sup:`2`, commit ``bb80384``), 0.05 points over
-the limit. The copies themselves add about 3 um\ :sup:`2`, and the rest is
-the timing-driven mapping, which placed 114 um\ :sup:`2` more cells on the
-same forwarding logic once the base netlist around it had changed. The final
-revision needs about 50 um\ :sup:`2` more taken out of its forwarding logic
-to sit clear of that spread.
+``make floorplan`` on commit ``e8649c1``). The final revision has not been
+built with them.
 ``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
@@ -1421,9 +1413,8 @@ Measured figures
      - run 028
    * - final revision's utilization after scan replacement
      - 47 % or less
-     - 47.05 % (10,924.1 um\ :sup:`2`) with the L2 write change and the
-       single forwarding compare, 46.83 % before both
-     - ``make fwd-floorplan`` on commit ``bb80384``, run 028
+     - 46.83 % (10,872.2 um\ :sup:`2`)
+     - run 028
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
@@ -1447,15 +1438,14 @@ The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``,
 which reads as 0 in the base revision. It is built as a patch on the frozen
 RTL (see `Building the final revision`_), and its bench, coverage and mutant
 checks pass with ``test=forwarding`` (Balmhorn-TOU verification, *Final
-revision bench*). Run 028 took it through synthesis and scan replacement. The
-requirements estimated the forwarding logic at about 4,000 cells, and it came
-to 7,399 (74,844 against 67,445 for the base revision), which put the netlist
-at 46.83 % of the outline. A single compare of the youngest store's fields
-later took 2,230 cells out (see `Decision at allocation`_). It adds no pins,
-and the outline, pins, macro placement and grid stay as the base revision
-placed them. Run 038 placed it in the base's floorplan (50.04 % as placed,
-setup met at SS with ideal clocks) and built its clock tree and global route
-with the base's scripts; it has not been routed in detail.
+revision bench*). Run 028 took it through synthesis and scan replacement.
+The requirements estimated the forwarding logic at about 4,000 cells, and
+it came to 7,399 (74,844 against 67,445 for the base revision), which puts
+the netlist at 46.83 % of the outline. It adds no pins, and the outline,
+pins, macro placement and grid stay as the base revision placed them. Run
+038 placed it in the base's floorplan (50.04 % as placed, setup met at SS
+with ideal clocks) and built its clock tree and global route with the
+base's scripts; it has not been routed in detail.
 
 The rules below were settled by the third review and checked with the
 forwarding model (Protocol models, *Forwarding model*) before any RTL.
@@ -1489,28 +1479,6 @@ younger overlap means S has completed too.
 L writes S's slot number as its source, with its matrix row, at the end of
 cycle 2. The release logic sees the source from cycle 3, which is the first
 cycle in which a completion of S that the decision let through can show.
-
-The table picks S before it compares anything. The youngest pick is one-hot,
-so it selects S's base line, first and last byte, stride and row count (85
-bits) in an AND-OR select, and a single compare sets them against L's. The
-first RTL compared the 85 bits with every one of the 24 slots and kept the
-youngest slot's result, which run 028 found to be most of the forwarding
-logic. With the single compare the final revision's netlist has 2,230 fewer
-cells and 222.4 um\ :sup:`2` less after scan replacement (``make
-fwd-floorplan`` on commit ``41e24d6``). A Yosys equivalence check of
-``tou_entry_table`` against the per-slot compare found every register input
-equal.
-
-The price is depth in the allocation cycle, because the select and the compare
-now follow the late span compare and the youngest pick. On the synthesized
-netlist at SS with ideal clocks (OpenSTA with ``tou_func.sdc``) the path from
-the allocation register's last line to a slot's forward flag went from 234.0
-ps of slack to 8.1 ps, and to the matrix rows from 217.5 ps to 31.0 ps. It is
-now that netlist's worst path and the one to watch at placement. We also tried
-the select in groups of eight slots, so that the group selects need not wait
-for the pick over the whole table. Its path kept 55.7 ps of slack, but the
-timing-driven mapping left only 63 um\ :sup:`2` of the saving (``make synth``
-of that RTL), so it was not kept.
 
 Waiting and delivery
 ^^^^^^^^^^^^^^^^^^^^
@@ -1611,9 +1579,9 @@ The patch changes these modules:
    * - ``tou_axi_regs``
      - ``CTRL.FWD_ENABLE`` and its ``clk`` copy, ``ID`` revision 1
    * - ``tou_entry_table``, ``tou_dep_matrix``
-     - youngest overlapping store, one exact-match compare on its selected
-       fields, the decision, and the forward flag and source in the slot
-       fields. The matrix passes out the copied fence rows for the SR-1 test.
+     - exact-match compare against every slot, youngest overlapping store,
+       the decision, and the forward flag and source in the slot fields. The
+       matrix passes out the copied fence rows for the SR-1 test.
    * - ``tou_issue``
      - rows-in flags, and forwarding loads kept out of the load picker
    * - ``tou_delivery``

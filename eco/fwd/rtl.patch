@@ -353,7 +353,7 @@
    logic                               full;
    logic [5:0]                         live_count_next;
  
-@@ -72,8 +76,41 @@
+@@ -72,8 +76,36 @@
    logic [ENTRIES-1:0]                 early_overlap;
    logic [ENTRIES-1:0]                 early_overlap_q;
    logic                               early_bypass;
@@ -363,15 +363,10 @@
 +  logic [ENTRIES-1:0]                 copied;
 +
 +  logic [ENTRIES-1:0]                 store_overlap;
++  logic [ENTRIES-1:0]                 same_shape;
 +  logic [ENTRIES-1:0]                 below_tail;
 +  logic [ENTRIES-1:0]                 younger_overlap;
 +  logic [ENTRIES-1:0]                 youngest;
-+  logic [LINE_BITS-1:0]               source_first_line;
-+  logic [BYTE_BITS-1:0]               source_byte_first;
-+  logic [BYTE_BITS-1:0]               source_byte_last;
-+  logic [STRIDE_BITS-1:0]             source_stride;
-+  logic [COUNT_BITS-1:0]              source_rows;
-+  logic                               same_shape;
 +  logic                               forward;
 +  logic [SLOT_BITS-1:0]               forward_source;
 +
@@ -395,7 +390,7 @@
  
    // Allocation and release
    assign allocate = new_valid & ~full;
-@@ -124,6 +161,8 @@
+@@ -124,6 +156,8 @@
      logic [COUNT_BITS-1:0]  rows;
      logic                   covers_loads;
      logic                   covers_stores;
@@ -404,7 +399,7 @@
  
      tou_clock_gate u_field_gate (
        .clk         (clk),
-@@ -148,6 +187,8 @@
+@@ -148,6 +182,8 @@
        rows <= new_rows;
        covers_loads <= new_scope[2];
        covers_stores <= new_scope[3];
@@ -413,7 +408,7 @@
      end
  
      assign slot_load[slot] = load;
-@@ -165,6 +206,8 @@
+@@ -165,6 +201,8 @@
      assign slot_rows[slot] = rows;
      assign slot_covers_loads[slot] = covers_loads;
      assign slot_covers_stores[slot] = covers_stores;
@@ -422,7 +417,7 @@
    end
  
    // Early half of the span compare, in the span stage. The slot being allocated
-@@ -205,11 +248,49 @@
+@@ -205,11 +243,32 @@
      assign access_conflict = store_pair & overlap;
      assign fence_conflict = new_fence & ((new_scope[0] & slot_load[slot]) | (new_scope[1] & slot_store[slot]));
  
@@ -432,6 +427,9 @@
                            & (new_fence | (new_load & slot_covers_loads[slot]) | (new_store & slot_covers_stores[slot]));
 +
 +    assign store_overlap[slot] = live[slot] & slot_legal[slot] & slot_store[slot] & overlap;
++    assign same_shape[slot] = (slot_first_line[slot] == new_first_line) & (slot_byte_first[slot] == new_byte_first)
++                            & (slot_byte_last[slot] == new_byte_last) & (slot_stride[slot] == new_stride)
++                            & (slot_rows[slot] == new_rows);
    end
  
 +  // Forwarding decision
@@ -442,28 +440,8 @@
 +  assign below_tail = tail - ENTRIES'(1);
 +  assign younger_overlap = store_overlap & below_tail;
 +  assign youngest = (|younger_overlap) ? highest(younger_overlap) : highest(store_overlap);
-+
-+  // Fields of the youngest overlapping store
-+  always_comb begin
-+    source_first_line = '0;
-+    source_byte_first = '0;
-+    source_byte_last = '0;
-+    source_stride = '0;
-+    source_rows = '0;
-+    for (int slot = 0; slot < ENTRIES; slot++) begin
-+      source_first_line = source_first_line | ({LINE_BITS{youngest[slot]}} & slot_first_line[slot]);
-+      source_byte_first = source_byte_first | ({BYTE_BITS{youngest[slot]}} & slot_byte_first[slot]);
-+      source_byte_last = source_byte_last | ({BYTE_BITS{youngest[slot]}} & slot_byte_last[slot]);
-+      source_stride = source_stride | ({STRIDE_BITS{youngest[slot]}} & slot_stride[slot]);
-+      source_rows = source_rows | ({COUNT_BITS{youngest[slot]}} & slot_rows[slot]);
-+    end
-+  end
-+
-+  assign same_shape = (source_first_line == new_first_line) & (source_byte_first == new_byte_first)
-+                    & (source_byte_last == new_byte_last) & (source_stride == new_stride)
-+                    & (source_rows == new_rows);
-+  assign forward = config_forward & new_load & new_legal & (new_stride != '0) & same_shape
-+                 & (|(youngest & ~done & ~copied));
++  assign forward = config_forward & new_load & new_legal & (new_stride != '0)
++                 & (|(youngest & same_shape & ~done & ~copied));
 +  assign forward_source = encode(youngest);
 +
 +  // The source's bit can only come from a direct conflict, because a covering
@@ -473,7 +451,7 @@
    // Dependency matrix
    tou_dep_matrix u_dep_matrix (
      .clk       (clk),
-@@ -217,6 +298,7 @@
+@@ -217,6 +276,7 @@
      .direct    (direct),
      .copy_from (covering),
      .done      (done),
