@@ -157,11 +157,10 @@ fwd-floorplan: fwd-sources
 	$(MAKE) floorplan RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD)
 
 # Later stages of the final revision, with the base's scripts and outline.
-# Its global placer diverges below an overflow of about 0.12 and is not
-# always caught: at a step coefficient of 1.05 (run 038), and at 1.03 once
-# the single forwarding compare went in (overflow 0.118 at iteration 720,
-# then 0.42 and 20 m of wire, run 044). It therefore stops at 0.15, before
-# that point.
+# Its global placer diverges once the overflow is down to 0.12 to 0.19, and
+# is not always caught: at a step coefficient of 1.05 (run 038), and at 1.03
+# on a trial netlist of run 044 (overflow 0.118 at iteration 720, then 0.42
+# and 20 m of wire). It therefore stops at 0.15.
 # Its stages run on six threads, the count at which that was seen, so that
 # they repeat exactly.
 FWD_PLACE_STEP     = 1.03

@@ -46,9 +46,9 @@ revision field of ``ID``.
      - 67,445
      - 74,844
    * - utilization after scan replacement (``make floorplan`` and ``make
-       fwd-floorplan`` on commits ``e8649c1`` and ``bb80384``)
+       fwd-floorplan`` on commits ``e8649c1`` and ``dc0ada5``)
      - 43.55 %
-     - 47.05 %, over the 47 % limit
+     - 47.80 %, over the 47 % limit
    * - power in the workload run
      - see `Power and IR drop`_
      - not measured yet

@@ -1028,8 +1028,19 @@ scan replacement the base netlist is at 43.52 % (10,104.2 um\ :sup:`2`) and
 the final revision's at 47.51 % (11,028.9 um\ :sup:`2`), over the limit
 (``make floorplan`` and ``make fwd-floorplan`` on commit ``bfaca17``). The
 write head copies raise the base netlist to 43.55 % (10,110.5 um\ :sup:`2`,
-``make floorplan`` on commit ``e8649c1``). The final revision has not been
-built with them.
+``make floorplan`` on commit ``e8649c1``), and the final revision's to
+47.80 % (11,097.6 um\ :sup:`2`, ``make fwd-floorplan`` on commit
+``dc0ada5``), 0.8 points over the limit. The copies themselves add about
+3 um\ :sup:`2`. The rest of the step from 47.51 % is the timing-driven
+mapping, which moves the area of the same logic by about 100 um\ :sup:`2`
+either way when the netlist around it changes. Comparing only the youngest
+overlapping store's fields, instead of every slot's, took the final
+revision to 46.55 % (commit ``41e24d6``, without the copies), but its
+placement then missed setup by 269.5 ps at SS after repair on every
+dependency matrix row, and it was taken out again (run 044). A select in
+groups of eight slots saved only 63 um\ :sup:`2`. The final revision is
+therefore over the limit, and its forwarding logic needs a cheaper
+structure that keeps each slot's compare near its slot.
 ``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
@@ -1413,8 +1424,9 @@ Measured figures
      - run 028
    * - final revision's utilization after scan replacement
      - 47 % or less
-     - 46.83 % (10,872.2 um\ :sup:`2`)
-     - run 028
+     - 47.80 % (11,097.6 um\ :sup:`2`) with the L2 write change, 46.83 %
+       before it
+     - ``make fwd-floorplan`` on commit ``dc0ada5``, run 028
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
