@@ -1,10 +1,10 @@
 Balmhorn-TOU design review
 ==========================
 
-These tables keep the findings of the three reviews of the plan, one row per
+These tables keep the findings of the four reviews of the plan, one row per
 failing case. The IDs OP (ordinary operation), LE (limits, errors and mode
-changes) and BU (budgets) come from the first review, SR from the second, and
-FR and CR from the third.
+changes) and BU (budgets) come from the first review, SR from the second, FR
+and CR from the third, and WR from the fourth.
 
 The last column names what covers each finding. Testbench runs are named as
 the bench's plusargs name them, and their results are in the verification
@@ -414,3 +414,165 @@ and what the plan and the interface now promise.
 
 Each counterexample of the protocol models is also a case of ``test=models``,
 or, for the forwarding model, of ``test=forwarding``.
+
+
+Fourth review: the L2 write request output
+------------------------------------------
+
+The fourth review covered the change that feeds the L2 write pins from the
+head of the write queue (commits ``bfaca17`` and ``a856b3f``). While
+``write_parked`` is low the pins show entry 0, with its row taken from its
+bank read register through the read crossbar. The head leaves the queue
+whenever it is ready and no row is parked, whatever ``l2_wr_req_ready`` says,
+and the write request register loads it. A row shown and not taken sets
+``write_parked``, and the pins then show the register until L2 takes it.
+
+These cases were worked through without finding a fault. A row refused in its
+first cycle and taken in the next keeps its payload, because the register loads
+exactly what the pins showed, and the stream loses one cycle. With the ready
+toggling every cycle during a 16-row store, every cycle with the ready high
+takes a row. The queue fills to three entries after each refusal and skips one
+drain read, and no row of the store is lost, since its next read of the same
+bank comes four rows later. A row is shown from its bank read register for one
+cycle at most, because it leaves the queue in that cycle, so a read that
+replaces the register at the end of that cycle does no harm. The release unit
+needs only ``write_taken``, because in the cycle after a transfer the write
+request register holds the row that was at the pins, shown from the queue or
+parked. Holding re-reads while a row is parked leaves no gap. A lost head is
+not valid, so no row can be parked while it waits for its re-read, and the
+re-read row leaves the queue in the cycle in which it arrives, before another
+read can replace it. A core reset with ``write_parked`` high or with the head
+shown drops the row at the asserting edge. The valid passes the reset gate
+after the select, the flag and the queue are cleared with the core, and no
+request is outstanding for that row. The store path keeps the banks' two-cycle
+read latency (drain read in cycle 3, read register from cycle 5, pins in cycle
+5), and the slot life of L + 24 and both spare cycles follow from it. CR-1
+(cycle 10), CR-2 (cycle 7) and CR-3 (cycle 7, or 6 with three responses) come
+out as the plan's contention table gives them. The write data gates now open
+with the pop, which has a whole cycle less the copies' clock lead. Scan shift
+and capture are unchanged, since every gate takes ``scan_en`` and
+``write_parked`` is an ordinary scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - WR-1
+     - Three new port paths cross the band within the 476 ps that an L2
+       output has inside the block. Entry 0's bank field selects 512 crossbar
+       multiplexers, its byte range drives the 64 byte enable pins in their
+       lanes, and ``write_parked`` selects about 630 outputs. Before wires
+       they keep 93.6 ps (select) and 160.2 ps (flag). Entry 0 also drives the
+       address and tag pins at the east end, and from there to lane 0 the
+       ready took 98.5 and 165.8 ps of buffered wire on run 040's route. With
+       entry 0 and the flag placed there, the select comes out about 170 ps
+       short and the flag about 100 ps short. Placed mid-band, the select is
+       still about 40 ps short. The 2,048 bank read registers in the
+       channels now start port paths too, with no figure given for their
+       data paths, and run 040's count of port registers within 55.6 ps of
+       the mean did not include them.
+     - serious
+     - Fixed in commit ``e8649c1``. Each group of 16 lanes has its own copy
+       of ``write_parked`` and of entry 0's bank field and byte range (60
+       flops), loaded by the same terms as the original, and each copy
+       selects only its group's data and byte enable pins. The copies carry
+       a ``keep`` attribute, and the synthesized netlist has four of each.
+       The band crossing moves to the copies' inputs, a whole cycle for the
+       entry copies and the ready's input path for the flag copies. The plan
+       (*Scan and clock gating*) describes them.
+     - On the netlist of ``make synth``, at SS with ideal clocks and no
+       wires, the worst slack to ``l2_wr_req_data`` went from 93.6 to
+       150.7 ps, to ``l2_wr_req_be`` from 113.6 to 131.1 ps and from the
+       parked flags from 160.2 to 199.1 ps. The ready keeps 406.5 ps to the
+       flag copies. ``l2_wr_req_valid`` fell from 146.0 to 68.6 ps, because
+       ABC now takes it from a buffer tree on the head's ready. Placement has
+       not been run with the copies. The output paths with wires, and the
+       port register check with the bank read registers counted, are not
+       covered yet.
+   * - WR-2
+     - Parking took about 124 um\ :sup:`2` of cells. After scan replacement
+       the final revision's netlist is at 47.51 % (11,028.9 um\ :sup:`2`) of
+       the frozen outline's free area, about 117 um\ :sup:`2` over the
+       specification's 47 %, to which ``make check-util-final`` holds it.
+       The list of pending sign-off misses does not carry it.
+     - serious
+     - Not fixed in the plan. The final revision needs about 120 um\ :sup:`2`
+       back before its drop, more with the copies of WR-1. The forwarding
+       logic, measured at 891.7 um\ :sup:`2` against the specification's
+       estimate of 280 to 600 um\ :sup:`2`, is the first place to look. Until
+       then the miss is listed with its figure.
+     - ``make check-util-final`` on the final revision (fails at 47.51 %).
+   * - WR-3
+     - A younger store's row 5 (bank 1) waits at the head while row 4 is
+       parked. L2 takes row 4 in cycle t, and a delivery read of bank 1 in
+       cycle t − 1 reaches the read register in cycle t + 1, the first cycle
+       in which row 5 may be shown. The plan marks an entry lost when the
+       parities differ, but does not say that the mark acts in the cycle of
+       the compare. With a registered mark the load row goes out as row 5's
+       data.
+     - minor (wording)
+     - Fixed. The plan (*Read queues*) states that the head is valid only
+       while its parity matches in that same cycle, with this case as its
+       example. The RTL forms ``write_head_ready`` that way, since
+       ``write_entry_gone`` takes the parity compare without a register, so
+       the compare lies on the valid output path and within its 476 ps.
+     - ``test=tiles``, the parked row case. A two-row store has row 0
+       parked and row 1 at the head, and the ready returns 0 to 8 cycles
+       after a four-row load's held answer is let go. From 5 cycles on row
+       1 is read again and taken 3 cycles after row 0, and the 5-cycle
+       round is the one in which the load's row 1 read lands in the first
+       cycle after the take. Every write carries its own row.
+   * - WR-4
+     - The plan says that only CR-1's lost rows, or a further response in
+       CR-2, take a store past 7 cycles. A fifth response in CR-3, with a row
+       that is a multiple of 4 at the pins in cycle 2, holds B's row 0 write
+       to cycle 4 and B's first write request to cycle 8. In CR-1 with the
+       younger store's row 1 parked and rows 2 to 4 (banks 2, 3 and 0) lost,
+       in place of rows 0 to 3, B's drain read of bank 0 in cycle 4 is
+       overwritten by the re-read of row 4 in cycle 7. B's own row is then
+       read again, and B reaches the pins in cycle 12, not 10.
+     - minor
+     - Both cases lie outside the interface's conditions, so no promise is
+       broken. The plan says instead that any third response that holds a
+       step takes a store past 7 cycles, and the plan and the interface add
+       that a re-read in B's bank after B's drain read makes B read its own
+       row again.
+     - ``make check-review-latency``, a round of CR-3 with a fifth response
+       in cycle 2 (cycle 8) and a round of CR-1 with the younger store's row
+       1 parked and rows 2 to 4 lost (cycle 12). Both are listed misses of
+       the required 7 cycles.
+   * - WR-5
+     - Three statements still describe the registered output. The plan's
+       *Intake* forms the byte enable mask only at the L2 write request
+       register, but the pins take it from entry 0. The plan's *Pipeline*
+       gives about four cycles for each row read again, where *Latency
+       bounds* and the interface now give three. The interface's *Ports* has
+       the write request outputs pass a select between registers, but the
+       valid is the head's readiness, formed from entry 0's flags and its
+       parity compare, and the byte enables are decoded from entry 0's byte
+       range.
+     - minor (wording)
+     - Fixed. The plan's *Intake* has the mask decoded on the way to the
+       pins from each lane group's copy of the head's byte range, and its
+       *Pipeline* gives about three cycles for each row read again. The
+       interface's *Ports* describes how each write request output is
+       formed from the queue head or the parked register.
+     - A wording fix, so no test of its own.
+
+The bench now expects a dependent store in cycle 5, and all twelve runs
+pass on commit ``799ffad`` (``signoff run signoff/tou.toml --only
+lock,design,bench,coverage,mutants -j 3``). Coverage and mutants are given
+in the verification document under *Results*, with the final revision's
+under *Final revision bench*.
+
+Before that, on commit ``e8649c1``, the other ten runs passed, with the
+assertions that each lane group copy equals its original checked in every
+cycle, while ``test=latency`` and ``test=fences`` still expected 6 cycles
+and failed on the new 5. The same mutant draw then left one survivor, which
+inverts a constant bit in the delivery unit's row count (line 140 of
+``rtl/tou_delivery.sv``), and no mutant of that draw falls on the copies.

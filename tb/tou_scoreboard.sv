@@ -248,11 +248,12 @@ module tou_scoreboard
       if (waiter.taken_cycle[0] < 0 || waiter.taken_cycle[0] > completion - 2)
         return waiter.taken_cycle[0] < 0 ? "row 0 not taken" : $sformatf("row 0 taken in cycle %0d",
                                                                          waiter.taken_cycle[0] - completion);
-      if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
-        return "read response for a row that is a multiple of 4 in cycle 2";
 
-      // The cases of the third review were set up under the conditions of that time.
+      // The cases of the third review break these on purpose, and each is judged against
+      // the interface's figure for its own traffic.
       if (!waiter.latency_by_case) begin
+        if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
+          return "read response for a row that is a multiple of 4 in cycle 2";
         if (history(bank_zero_response_at, completion - 2) && history(bank_zero_response_at, completion - 1) &&
             history(bank_zero_response_at, completion))
           return "read responses for rows that are multiples of 4 in cycles -2 to 0";
@@ -284,8 +285,10 @@ module tou_scoreboard
     string verdict;
     waiter = watch.waiter;
     kind = waiter.is_store() ? STORE : LOAD;
-    claim = kind == STORE ? 6 : 4;
     bound = kind == STORE ? 7 : 5;
+    claim = kind == STORE ? 5 : 4;
+    if (waiter.latency_by_case)
+      claim = waiter.latency_figure >= 0 ? waiter.latency_figure : bound;
     seen = measured < 0 ? "missing" : $sformatf("in cycle %0d", measured);
 
     // A request due in cycle N cannot depend on anything after N, so each limit is judged

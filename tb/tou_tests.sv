@@ -467,11 +467,11 @@ module tou_tests
 
     chain = {load(x + 64), store(x + 64)};
     run_chain(chain);
-    expect_latency(chain[1], 6, "load then store to its line");
+    expect_latency(chain[1], 5, "load then store to its line");
 
     chain = {store(x + 128), store(x + 128)};
     run_chain(chain);
-    expect_latency(chain[1], 6, "store then store to its line");
+    expect_latency(chain[1], 5, "store then store to its line");
 
     // OP-1
     chain = {store(x + 192), fence(4'b0110), load(y)};
@@ -480,11 +480,11 @@ module tou_tests
 
     chain = {store(x + 256), fence(4'b1010), store(y + 64)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 store, fence (older stores, younger stores), store");
+    expect_latency(chain[2], 5, "OP-1 store, fence (older stores, younger stores), store");
 
     chain = {load(x + 320), fence(4'b1001), store(y + 128)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 load, fence (older loads, younger stores), store");
+    expect_latency(chain[2], 5, "OP-1 load, fence (older loads, younger stores), store");
 
     chain = {store(x + 384), fence(4'b1110), fence(4'b0101), load(y + 192)};
     run_chain(chain);
@@ -496,13 +496,13 @@ module tou_tests
 
     chain = {store(x + 4096, 64, 16), fence(4'b1110), store(y + 4096, 64, 16)};
     run_chain(chain);
-    expect_latency(chain[2], 6, "OP-1 16-row store, fence, 16-row store");
+    expect_latency(chain[2], 5, "OP-1 16-row store, fence, 16-row store");
 
     // same-line chain
     chain = {store(x + 8192), load(x + 8192), store(x + 8192), load(x + 8192), store(x + 8192)};
     run_chain(chain);
     for (int index = 1; index < chain.size(); index++)
-      expect_latency(chain[index], chain[index].is_store() ? 6 : 4, $sformatf("chain link %0d", index));
+      expect_latency(chain[index], chain[index].is_store() ? 5 : 4, $sformatf("chain link %0d", index));
 
     if (latency_checked[LOAD] < 6 || latency_checked[STORE] < 7)
       fail($sformatf("only %0d load and %0d store latencies were checked", latency_checked[LOAD],
@@ -577,7 +577,7 @@ module tou_tests
         if (expected_load.size() > 0)
           expect_latency(younger_load, 4, $sformatf("scope %b, order %0d, younger load", 4'(scope), order));
         if (expected_store.size() > 0)
-          expect_latency(younger_store, 6, $sformatf("scope %b, order %0d, younger store", 4'(scope), order));
+          expect_latency(younger_store, 5, $sformatf("scope %b, order %0d, younger store", 4'(scope), order));
       end
 
     // A fence with no younger bits still covers the next fence.
@@ -638,6 +638,9 @@ module tou_tests
     int span;
     int kept;
     int first_row_cycle;
+    int first_take;
+    int shown_next;
+    int held_back;
     start();
     wait_quiet();
 
@@ -785,6 +788,50 @@ module tou_tests
       wait_idle();
     end
     $display("lost write row read again with a store row of its bank written and drained at offsets -2 to 3");
+
+    // parked write row taken as a delivery read lands in the next row's bank
+    // A two-row store has row 0 parked and row 1 waiting at the head in bank 1's
+    // read register. A four-row load's delivery starts at a set cycle, and the
+    // ready returns one cycle later in each round. In the round where row 1 is
+    // first held back, the load's row 1 read lands in bank 1 in the first cycle
+    // after row 0 is taken, the cycle in which row 1 could be shown.
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    shown_next = 0;
+    held_back = 0;
+    for (int offset = 0; offset <= 8; offset++) begin
+      base = 48'h16_0000 + 48'(offset * 4096);
+      single = store(base, 64, 2);
+      rows_load = load(base + 48'h800, 64, 4);
+      hold(row_line(rows_load.fields, 0), 1'b1);
+      wr_ready_low = 1'b1;
+      enqueue(single);
+      enqueue(rows_load);
+      while (single.presented == 0 || rows_load.answered < 3)
+        @(posedge clk);
+      wait_cycles(8);
+      if (single.requested != 0 || rows_load.delivered != 0)
+        fail($sformatf("parked row, offset %0d: the store's row 0 is not parked, or the load is delivering", offset));
+
+      hold(row_line(rows_load.fields, 0), 1'b0);
+      wait_cycles(offset);
+      wr_ready_low = 1'b0;
+      while (single.requested == 0)
+        @(posedge clk);
+      first_take = cycle;
+      while (single.requested < 2)
+        @(posedge clk);
+      if (cycle == first_take + 1)
+        shown_next++;
+      else
+        held_back++;
+      $display("parked row, ready back %0d cycles after the load's row 0 answer is let go: row 1 taken %0d cycles after row 0",
+               offset, cycle - first_take);
+      wait_idle();
+    end
+    if (shown_next == 0 || held_back == 0)
+      fail($sformatf("parked row: row 1 followed row 0 at once in %0d rounds and later in %0d, so the rounds miss the cycle where the load's read lands",
+                     shown_next, held_back));
 
     // CR-5 of the third review runs here too, so that the bench stays within its twelve runs.
     review_cr5();
@@ -1576,7 +1623,7 @@ module tou_tests
     tb_instruction chain[$];
     chain = {store(base), store(base, 64, 4)};
     run_chain(chain);
-    expect_latency(chain[1], 6, {name, ", store behind a store to its line"});
+    expect_latency(chain[1], 5, {name, ", store behind a store to its line"});
     chain = {store(base, 64, 4), load(base)};
     run_chain(chain);
     expect_latency(chain[1], 4, {name, ", load behind a store to its line"});
@@ -1797,8 +1844,9 @@ module tou_tests
     if (waiter.latency_missed != "")
       fail($sformatf("%s %s: the interface's latency conditions do not hold (%s), so the case did not drive its scenario",
                      label, round, waiter.latency_missed));
-    $display("%s %s: latency %s, specification 6, required 7", label, round,
-             waiter.latency_seen < 0 ? "over 64 cycles" : $sformatf("%0d cycles", waiter.latency_seen));
+    $display("%s %s: latency %s, interface %s, required 7", label, round,
+             waiter.latency_seen < 0 ? "over 64 cycles" : $sformatf("%0d cycles", waiter.latency_seen),
+             waiter.latency_figure < 0 ? "none" : $sformatf("%0d", waiter.latency_figure));
     if (waiter.latency_verdict == "") begin
       $display("%s %s: pass", label, round);
       return;
@@ -1809,23 +1857,25 @@ module tou_tests
   endtask
 
   // CR-1: a younger store's lost write rows ahead of a dependent store
-  task automatic review_cr1();
+  task automatic review_cr1_round(logic [47:0] base, int parked_row, string round);
     tb_instruction first;
     tb_instruction waiter;
     tb_instruction younger;
     tb_instruction reader;
-    logic [47:0] base;
     int zero;
     int counted;
     string taken_at;
-    base = 48'h30_0000;
     l2_latency_min = 20;
     l2_latency_max = 20;
     first = store(base);
     waiter = store(base);
-    younger = store(base + 48'h1000, 64, 4);
+    younger = store(base + 48'h1000, 64, parked_row + 4);
     reader = load(base + 48'h2000, 64, 16);
     waiter.latency_by_case = 1'b1;
+
+    // The interface gives only about three cycles for each row read again, so this
+    // case is judged against the requirement alone.
+    waiter.latency_figure = -1;
 
     hold(line_of(base), 1'b1);
     for (int row = 0; row < 16; row++)
@@ -1833,31 +1883,34 @@ module tou_tests
     enqueue(first);
     wait_requested(first);
 
-    // Y drains into the write queue behind its row 0, which waits at the pins
-    wr_ready_low = 1'b1;
+    // Y drains into the write queue behind its parked row
+    wr_ready_low = parked_row == 0;
     enqueue(waiter);
     enqueue(younger);
     enqueue(reader);
-    while (younger.presented == 0)
+    while (younger.requested < parked_row)
+      @(posedge clk);
+    wr_ready_low = 1'b1;
+    while (younger.presented <= parked_row)
       @(posedge clk);
     wait_cycles(12);
 
-    // The load's delivery reads replace Y's rows in the read registers of banks 1 to 3.
+    // The load's delivery reads replace Y's queued rows in their banks' read registers.
     for (int row = 0; row < 16; row++)
       hold(row_line(reader.fields, row), 1'b0);
     while (reader.delivered < 16)
       @(posedge clk);
     wait_cycles(4);
-    if (younger.presented != 1 || younger.requested != 0)
-      fail("REVIEW_CR1: the younger store's row 0 does not wait at the pins before cycle 0");
+    if (younger.presented != parked_row + 1 || younger.requested != parked_row)
+      fail($sformatf("REVIEW_CR1: the younger store's row %0d does not wait at the pins before cycle 0", parked_row));
 
     // cycle 0
     zero = cycle + 1;
     wr_ready_low = 1'b0;
     hold(line_of(base), 1'b0);
-    counted = 0;
+    counted = parked_row;
     taken_at = "";
-    while (!waiter.latency_done || younger.requested < 4) begin
+    while (!waiter.latency_done || younger.requested < younger.rows()) begin
       @(posedge clk);
       if (younger.requested > counted) begin
         taken_at = $sformatf("%s %0d", taken_at, cycle - zero);
@@ -1868,8 +1921,14 @@ module tou_tests
     end
     expect_cycle("REVIEW_CR1", "acknowledgment of A", first.complete_cycle, zero, 0);
     $display("REVIEW_CR1 rows of the younger store taken by L2 in cycles%s", taken_at);
-    report_latency("REVIEW_CR1", "store behind a younger store's lost rows", waiter);
+    report_latency("REVIEW_CR1", round, waiter);
     wait_idle();
+  endtask
+
+  // The second round is WR-4's, with B's own row read again behind row 4's re-read in bank 0.
+  task automatic review_cr1();
+    review_cr1_round(48'h30_0000, 0, "store behind a younger store's lost rows");
+    review_cr1_round(48'h30_8000, 1, "younger store's row 1 parked and rows 2 to 4 lost");
   endtask
 
   // CR-2: a younger store's drain read held by response claims to its bank
@@ -1887,6 +1946,7 @@ module tou_tests
     waiter = store(base);
     younger = store(base + 48'h1000, 64, 2);
     waiter.latency_by_case = 1'b1;
+    waiter.latency_figure = 7;
 
     hold(line_of(base), 1'b1);
     enqueue(first);
@@ -1925,7 +1985,7 @@ module tou_tests
   endtask
 
   // CR-3: read responses to bank 0 ahead of a dependent store's row 0 write
-  task automatic review_cr3_round(logic [47:0] base, int offsets[$], string round);
+  task automatic review_cr3_round(logic [47:0] base, int offsets[$], int figure, string round);
     tb_instruction first;
     tb_instruction waiter;
     l2_transaction claims[$];
@@ -1935,6 +1995,7 @@ module tou_tests
     first = store(base);
     waiter = store(base);
     waiter.latency_by_case = 1'b1;
+    waiter.latency_figure = figure;
 
     hold(line_of(base), 1'b1);
     enqueue(first);
@@ -1947,13 +2008,13 @@ module tou_tests
 
     // B's row 0 is taken in cycle -2, and each response claims bank 0 in the cycle after it.
     zero = cycle + 4;
-    while (next_offset(zero) <= 1) begin
+    while (next_offset(zero) <= offsets[offsets.size() - 1]) begin
       if (next_offset(zero) == -2)
         st_valid_low = 1'b0;
       if (next_offset(zero) == 0)
         hold(line_of(base), 1'b0);
       if (next_offset(zero) inside {offsets}) begin
-        claims.push_back(bogus(1'b0, 62, 4 * claims.size()));
+        claims.push_back(bogus(1'b0, 62, 4 * (claims.size() % 4)));
         injected_reads.push_back(claims[claims.size() - 1]);
       end
       @(posedge clk);
@@ -1963,15 +2024,17 @@ module tou_tests
     expect_cycle("REVIEW_CR3", "acknowledgment of A", first.complete_cycle, zero, 0);
     expect_cycle("REVIEW_CR3", "row 0 of B taken", waiter.taken_cycle[0], zero, -2);
     foreach (claims[index])
-      expect_cycle("REVIEW_CR3", $sformatf("response to row %0d", 4 * index), claims[index].sent_cycle, zero,
+      expect_cycle("REVIEW_CR3", $sformatf("response to row %0d", 4 * (index % 4)), claims[index].sent_cycle, zero,
                    offsets[index]);
     wait_idle();
   endtask
 
+  // Each response that holds row 0's write past cycle 1 costs a cycle.
   task automatic review_cr3();
-    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, "responses in cycles -2 to 1");
-    review_cr3_round(48'h32_1000, '{-2, -1, 0}, "responses in cycles -2 to 0");
-    review_cr3_round(48'h32_2000, '{-2, -1, 1}, "responses in cycles -2, -1 and 1");
+    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, 7, "responses in cycles -2 to 1");
+    review_cr3_round(48'h32_1000, '{-2, -1, 0}, 6, "responses in cycles -2 to 0");
+    review_cr3_round(48'h32_2000, '{-2, -1, 1}, 5, "responses in cycles -2, -1 and 1");
+    review_cr3_round(48'h32_3000, '{-2, -1, 0, 1, 2}, 8, "responses in cycles -2 to 2");
   endtask
 
   // CR-5: next-row lines after the pick register has held
