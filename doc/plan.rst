@@ -1166,8 +1166,11 @@ contention it comes later (``make check-review-latency`` on commit
      - cycle 10, about three cycles per lost row
      - CR-1
 
-Only the lost rows of CR-1 still take a store past the required 7 cycles,
-and so would a further response in CR-2. Keeping the bound there needs a
+The lost rows of CR-1 still take a store past the required 7 cycles, to
+cycle 12 when one of the younger store's rows is parked and the re-reads
+replace the store's own drained row (WR-4), and so does a further response
+in CR-2 or CR-3 (a fifth response in CR-3 gives cycle 8, WR-4). Keeping the
+bound there needs a
 further RTL change, for example letting an older ready store take the store
 pick register from a held younger row, whose counter has not stepped. That
 change is not made in the base revision and is an open point for the final
