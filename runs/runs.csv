@@ -93,3 +93,9 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 92,040_delay_cells_to_detailed_route,final revision patch on 588319d (commit 0de0777; six threads),global route (stopped),,,,1984,,,,2462 hold buffers; setup -66.0 ps after the tree; gcells over capacity after 5/10/15: 2726/2257/1984; with a density limit on the channel x 160-180: 2617 after 5
 93,041_global_placer_divergence,RTL of 588319d (commit cf92087; two to eight threads),global placement (trials),,,,,,,,"five settings (resizer changes undone; the same with the mouth regions; timing-driven steps off; net weighting at overflows 0.64 and 0.35; 256 x 256 bins): every one diverged at an overflow of 0.15 to 0.26, and was reverted to 0.223 to 0.230 or not caught"
 94,043_channel_mouth_density,RTL of 588319d (commit cf92087; three threads),global route (stopped in its repair),,,,0,,,,"band density region over channel mouths B and C: no overflow after 28 extra iterations (run 040: 18), 523/108/14/7/1 gcells over capacity after 5/10/15/20/25; wire length 1632286 um (+3.6 %); not taken"
+95,044_write_queue_head_at_the_pins,L2 write change (commit e8649c1),synthesis,,,,,,68914,9212.0,"43.55 % after scan replacement (frozen RTL 42.99 %); l2_wr_req_ready reaches write_parked copies and write_taken only, 406.5 ps of slack with ideal clocks and no wires"
+96,044_write_queue_head_at_the_pins,L2 write change (commit 9403450; four threads),placement,-8.0,-45.9,6.6,,,,,"global placer back to overflow 0.177; worst lane group 0's bank copy to l2_wr_req_data; the ready to its flops +152.5 ps"
+97,044_write_queue_head_at_the_pins,L2 write change (commit 9403450; four threads),clock tree,-18.3,-131.9,9.4,,,,,"2605 hold buffers; register spread 61.2 ps at SS and 37.6 at FF; macro advance 65.9 to 79.8 ps at FF; hold -3.4 ps at FF"
+98,044_write_queue_head_at_the_pins,L2 write change (commit 9403450; four threads),global route (one corner a session),-191.4,-23802.5,-0.8,0,,,,"no overflow after 19 extra iterations (602/179/39 after 5/10/15), 1618432 um; worst on the write data selects with 684.7 ps of slew left by the stage; -52.7 ps setup and -10.5 ps hold at FF; a second repair at SS alone gave -18.7 ps (TNS -104.6 ps); 0 of 4723 port registers over 55.6 ps"
+99,044_write_queue_head_at_the_pins,final revision with the single forwarding compare (commit bb80384; six threads),placement,-269.5,-253849.8,,,,,,"47.05 % after scan replacement (46.55 % without the write copies); placer diverged uncaught at step 1.03 and was stopped at overflow 0.15 on the second try; -536.5 ps before repair on 1401 dependency matrix rows; taken out"
+100,044_write_queue_head_at_the_pins,final revision with the per-slot compare (commit dc0ada5; six threads),placement,0.1,,,,,,,"47.80 % after scan replacement, over the 47 % limit; placer back to overflow 0.183"

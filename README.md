@@ -26,32 +26,34 @@ On the current tree every clock target holds at global route: register
 arrivals within 11.2 ps (standard deviation at SS), no port register
 outside the 55.6 ps window, every macro 71.9 ps or more ahead at FF (run
 040).
-The RTL is frozen at commit `588319d`. The final revision with
-store-to-load forwarding is built as a patch on it, passes its bench, and
-has been placed in the base's frozen floorplan (runs 038 and 040); its
-global route does not converge.
+The RTL was frozen at commit `588319d` and has changed once since, for the
+L2 write request output, whose ready input had reached a tree of clock gate
+enables (run 044). The final revision with store-to-load forwarding is
+built as a patch on it, passes its bench, and has been placed in the base's
+frozen floorplan (runs 038, 040 and 044); its global route does not
+converge, and with the write change its netlist is over the 47 % limit.
 
 ## Targets and results
 
 Each figure names the run that made it. The run's record in `runs/` and its
 row in `runs/runs.csv` give the commit it ran on; the latest figures are from
-commits `7916ce1` to `0de0777` (runs 033 to 040).
+commits `7916ce1` to `dc0ada5` (runs 033 to 044).
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | placed with ideal clocks: +1.2 ps after repair (run 037). Global route of `main` after repair, one corner at a time: setup -158.2 ps at SS (TNS -1.75 ns, all on `l2_wr_req_ready` to lane 0's write gates), +7.7 ps at FF; hold -4.2 ps at SS and -6.4 ps at FF (run 040). Only sign-off run so far, the quick-pass layout of run 023: setup -201.9 ps, hold -378.3 ps at SS | runs 037, 040 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | frozen RTL: placed with ideal clocks +1.2 ps after repair (run 037); global route after repair, one corner at a time, setup -158.2 ps at SS (TNS -1.75 ns, all on `l2_wr_req_ready` to lane 0's write gates), +7.7 ps at FF, hold -4.2 and -6.4 ps (run 040). With the L2 write change: placed -8.0 ps; global route -191.4 ps at SS (TNS -23.8 ns) and -52.7 ps at FF on the write data selects, a slew miss the stage's repair left, and -18.7 ps at SS after a second repair in a session of our own; hold -0.8 and -10.5 ps (run 044). Only sign-off run so far, the quick-pass layout of run 023: setup -201.9 ps, hold -378.3 ps at SS | runs 037, 040, 044 and 023 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; its registers 7 ps from the `clk` register mean at SS | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains of 767 or 768 flops, stitched by clock group; shift simulation passes on the placed netlist and on the final netlist of the quick pass | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles in every run of the bench; a store misses behind a younger store's lost write rows at 10 cycles (CR-1), and at 12 and 8 in two further cases of the fourth review; CR-2 and CR-3 come at the interface's figures for their traffic (7, and 7, 6 and 5) | bench `+test=latency`, `+test=fences` on commit `799ffad`; `make check-review-latency` on commit `799ffad` |
-| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed | `signoff --only size`, run 016 |
-| Utilization 43 % of core minus macros (base netlist) | 42.99 % of the scan netlist, 45.20 % as placed | runs 019 and 037 |
-| Final drop at 47 % or below | 46.83 % for the final revision's netlist after scan replacement (7,399 cells over the base against about 4,000 planned), 50.04 % as placed in the base's floorplan (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan`, runs 028 and 038; `make check-util-final`, run 023 |
+| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed (frozen RTL); 68,914 synthesized with the L2 write change | `signoff --only size`, run 016; `make synth`, run 044 |
+| Utilization 43 % of core minus macros (base netlist) | 43.55 % of the scan netlist with the L2 write change (42.99 % frozen), 45.20 % as placed (frozen RTL) | runs 019, 037 and 044 |
+| Final drop at 47 % or below | **missed**: 47.80 % for the final revision's netlist after scan replacement with the L2 write change (46.83 % before it, 7,399 cells over the base against about 4,000 planned); a single forwarding compare took it to 46.55 % but missed setup at placement by 269.5 ps and was taken out; 50.04 % as placed in the base's floorplan before the change (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan` on commit `dc0ada5`, runs 028, 038 and 044; `make check-util-final`, run 023 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | global route of `main`: 71.9 to 86.9 ps at FF (96.5 to 127.9 ps at SS); the tree's estimate 66.8 to 83.7 ps | run 040 |
-| Port registers within 55.6 ps of the register mean | global route of `main`: none of 2,566 over, worst 41.3 ps at SS and 26.6 ps at FF; register arrival standard deviation 11.2 ps at SS and 8.3 ps at FF. The quick-pass layout of run 023 had 728 over | runs 040 and 023 |
+| Macro clock at least 60 ps ahead of the register mean at FF | global route: 63.9 to 87.2 ps at FF (90.5 to 130.4 ps at SS) with the L2 write change, 71.9 to 86.9 ps on the frozen RTL | runs 044 and 040 |
+| Port registers within 55.6 ps of the register mean | global route with the L2 write change: none of 4,723 over (the bank read registers now start output paths), worst 47.3 ps at SS and 30.6 ps at FF; register arrival standard deviation 11.6 ps at SS and 8.0 ps at FF. Frozen RTL: none of 2,566 over (run 040). The quick-pass layout of run 023 had 728 over | runs 044, 040 and 023 |
 | Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 18 extra iterations (21 minutes, run 040); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093; run 040's route fell to 5,889 after four iterations and 223 after 16, when it was stopped | runs 023, 029, 034, 037 and 040 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
@@ -89,9 +91,15 @@ block is flat, so there is no flat-timing script for a hierarchy.
 
 ## RTL freeze
 
-The RTL is frozen at commit `588319d`. From here an RTL change needs a reason
-from a report, a review or a failing test, given in its commit message and in
-`runs/`. The last changes before the freeze came from the clock tree runs: the
+The RTL was frozen at commit `588319d`. From there an RTL change needs a
+reason from a report, a review or a failing test, given in its commit message
+and in `runs/`. One change has been made since: the L2 write request output
+(commits `bfaca17` and `e8649c1`, merged in `baf7022`), because run 040's
+global route timed `l2_wr_req_ready` into lane 0's write gate enables at
+-158.2 ps at SS. The queue head now goes to the pins and a refused row is
+parked, so the ready reaches one flop per lane group and the release unit's
+count, and a dependent store's first request comes in cycle 5 (run 044, and
+the fourth review in `doc/design_review.rst`). The last changes before the freeze came from the clock tree runs: the
 read response register lost its clock gate, the stale answer count gained a
 register (runs 012 and 013), and the stepped next-row line was registered
 (run 009).
@@ -183,18 +191,28 @@ Open items are listed in `signoff/pending`. In brief:
   hold*), and 375 on the bank read registers' scan inputs; run 040's tree
   was not counted by group.
 - Setup at SS misses by 202 ps on the quick-pass layout of run 023. On run
-  040's global route, timed one corner a session, the worst paths are all
+  040's global route, timed one corner a session, the worst paths were all
   `l2_wr_req_ready` to lane 0's write gate copies (-158.2 ps at SS, TNS
-  -1.75 ns; +7.7 ps at FF), a structural path that needs an RTL change (one
-  register stage behind the ready pin, tried in run 026 and not taken over).
+  -1.75 ns), a structural path. The L2 write change takes the ready off
+  those gates (run 044). Its own global route misses by 191.4 ps at SS
+  (TNS -23.8 ns) on the new data selects, because the stage left a
+  select net at 684.7 ps of slew; repaired again at SS alone in a session
+  of our own, it came to -18.7 ps. A second slew repair after the stage's
+  setup repair is the next flow change, not made yet.
 - The ECO stage times the routed wires at each corner: in run 023, with
   both corners loaded, its extraction did not replace the placement
   estimate, and it printed hold figures that sign-off does not confirm.
 - The cell count is about 24,600 above the planned 48,000 as placed, at the
   table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
-  frozen RTL (`eco/fwd`) and taken through synthesis and scan replacement, at
-  46.83 % of the outline against the 47 % limit (run 028). Its bench is a
+  base RTL (`eco/fwd`) and taken through synthesis and scan replacement, at
+  46.83 % of the outline against the 47 % limit on the frozen RTL (run 028)
+  and 47.80 % with the L2 write change, over the limit (run 044). A single
+  compare of the youngest overlapping store's fields saved 222 um2 but
+  missed setup at placement by 269.5 ps and was taken out; a cheaper
+  structure that keeps each slot's compare near its slot is open. Its
+  global placer now stops at an overflow of 0.15, below which it diverged
+  without being caught. Its bench is a
   patch too (`eco/fwd/tb.patch`): `test=forwarding` covers exact matches and
   near misses, fences of every scope, the release race, lost rows, two loads
   on one store, resets and the enable changed at every edge, and the
