@@ -99,3 +99,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 98,044_write_queue_head_at_the_pins,L2 write change (commit 9403450; four threads),global route (one corner a session),-191.4,-23802.5,-0.8,0,,,,"no overflow after 19 extra iterations (602/179/39 after 5/10/15), 1618432 um; worst on the write data selects with 684.7 ps of slew left by the stage; -52.7 ps setup and -10.5 ps hold at FF; a second repair at SS alone gave -18.7 ps (TNS -104.6 ps); 0 of 4723 port registers over 55.6 ps"
 99,044_write_queue_head_at_the_pins,final revision with the single forwarding compare (commit bb80384; six threads),placement,-269.5,-253849.8,,,,,,"47.05 % after scan replacement (46.55 % without the write copies); placer diverged uncaught at step 1.03 and was stopped at overflow 0.15 on the second try; -536.5 ps before repair on 1401 dependency matrix rows; taken out"
 100,044_write_queue_head_at_the_pins,final revision with the per-slot compare (commit dc0ada5; six threads),placement,0.1,,,,,,,"47.80 % after scan replacement, over the 47 % limit; placer back to overflow 0.183"
+101,042_detailed_route_to_twenty_iterations,RTL of 588319d (commit cf92087; eight threads),detailed route (20 iterations),,,,,121,,,"run 040's global route again with TOU_DRT_END_ITERATION=19: iterations 1 to 16 repeat run 040's counts exactly; 211 -> 245 -> 148 -> 121 at the ends of 17 to 20; 4 h 32 min, peak 35.5 GB; 60 of 121 in one 10 um square at x 150-160, y 100-110 um; database kept, no ECO"

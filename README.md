@@ -54,7 +54,7 @@ commits `7916ce1` to `dc0ada5` (runs 033 to 044).
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
 | Macro clock at least 60 ps ahead of the register mean at FF | global route: 63.9 to 87.2 ps at FF (90.5 to 130.4 ps at SS) with the L2 write change, 71.9 to 86.9 ps on the frozen RTL | runs 044 and 040 |
 | Port registers within 55.6 ps of the register mean | global route with the L2 write change: none of 4,723 over (the bank read registers now start output paths), worst 47.3 ps at SS and 30.6 ps at FF; register arrival standard deviation 11.6 ps at SS and 8.0 ps at FF. Frozen RTL: none of 2,566 over (run 040). The quick-pass layout of run 023 had 728 over | runs 044, 040 and 023 |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 18 extra iterations (21 minutes, run 040); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093; run 040's route fell to 5,889 after four iterations and 223 after 16, when it was stopped | runs 023, 029, 034, 037 and 040 |
+| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7 with no overflow after 18 extra iterations (21 minutes, run 040); no detailed route finished: the quick pass stopped with 31,997 violations (run 023), and full routes ended their first iteration with 136,419 (run 029) and 78,664 (run 034); run 037's first iteration ended with 78,093; run 040's route fell to 5,889 after four iterations and 223 after 16, when it was stopped; run 042 repeated it exactly and went on to 121 after 20 iterations (4 h 32 min), most of them west of channel B's mouth | runs 023, 029, 034, 037, 040 and 042 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the widened mesh, fed at the bump sites (3.37 % and 4.41 % with the earlier mesh) | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once on the quick-pass layout: shift setup met (+977 ps at SS), hold missed in both modes; DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % and 100 % (662 lines, 221 branches) | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` on commit `799ffad` |
@@ -182,6 +182,12 @@ Open items are listed in `signoff/pending`. In brief:
   in two pockets of high-pin-count logic at about two thirds density, at
   the channel mouths x 155 to 160 and x 252 to 260 um. Which change made
   the later iterations converge where run 037's did not was not isolated.
+  Run 042 repeated that route exactly through 16 iterations and stopped
+  itself after 20 with 121 violations (4 h 32 min), 60 of them in one
+  10 um square west of channel B's mouth; its database is kept for the
+  ECO, which now carries on from a route's wires. A lower density over the
+  mouths of channels B and C (run 043) and five settings of the global
+  placer (run 041) were tried at placement and global route and not taken.
 - Hold: hold repair may use the kit's delay cells, and the dispatch gate is
   copied like the other large gates: the tree's hold buffers fell from
   5,309 (BUFx2, run 037) to 2,478 (HB4xp67, run 040). In run 039's count
