@@ -7,15 +7,33 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
-ROUTE_INPUTS = flow/route.mk flow/backend.mk
+ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
+
+# Quick pass through the later stages
+#   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
+# stops the router after its second iteration (they count from zero), with
+# whatever violations are left, and cuts the ECO down to fill.
+TOU_DRT_END_ITERATION ?=
+TOU_ECO_REPAIR        ?= 1
+# The ECO's router carries on from the route's wires and, unless bounded here,
+# runs to the router's own last iteration.
+TOU_ECO_DRT_END_ITERATION ?=
+
+# Detailed route by its own step, because the flow's do-route would run
+# global routing again. Fill is left to the ECO stage. The router writes its
+# violations after every iteration, so that a route that does not converge
+# can be read where it stands.
+DRT_ARGS = -verbose 1 -drc_report_iter_step 1 $(if $(TOU_DRT_END_ITERATION),-droute_end_iter $(TOU_DRT_END_ITERATION))
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 # A track reserve given on the command line (TOU_GRT_ADJUST) counts in the
 # global route's hash; its default is in route.mk, which counts as a file.
 GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
-ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(TOU_DRT_END_ITERATION),$(ROUTE_INPUTS))
+# The route counts its router arguments, not this whole file, so that a change
+# to the later stages here does not route again (four and a half hours).
+ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(DRT_ARGS),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR) $(TOU_ECO_DRT_END_ITERATION),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
@@ -38,22 +56,6 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
-
-# Quick pass through the later stages
-#   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
-# stops the router after its second iteration (they count from zero), with
-# whatever violations are left, and cuts the ECO down to fill.
-TOU_DRT_END_ITERATION ?=
-TOU_ECO_REPAIR        ?= 1
-# The ECO's router carries on from the route's wires and, unless bounded here,
-# runs to the router's own last iteration.
-TOU_ECO_DRT_END_ITERATION ?=
-
-# Detailed route by its own step, because the flow's do-route would run
-# global routing again. Fill is left to the ECO stage. The router writes its
-# violations after every iteration, so that a route that does not converge
-# can be read where it stands.
-DRT_ARGS = -verbose 1 -drc_report_iter_step 1 $(if $(TOU_DRT_END_ITERATION),-droute_end_iter $(TOU_DRT_END_ITERATION))
 
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
