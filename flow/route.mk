@@ -15,6 +15,9 @@ export TOU_GRT_ITERATIONS = 30
 
 # Setup repair moves at global route (global_route.tcl)
 export TOU_GRT_SETUP_ITERATIONS = 300
+# and in the second round, after the second slew repair; 400 moves took a
+# probe of run 044's global route from -114.7 to -18.7 ps at SS
+export TOU_GRT_SETUP_ITERATIONS_2 = 400
 
 # Final report
 # route_final.tcl gives M8 and M9 a resistance, because the platform has none

@@ -44,6 +44,22 @@ detailed_placement -max_displacement $dpl_reach
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# A second slew repair and setup round, because setup repair resizes drivers
+# and adds loads after the first slew repair: run 044 left a select net of
+# the L2 write data at 684.7 ps of slew, which the first round had not seen.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement $dpl_reach
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations $::env(TOU_GRT_SETUP_ITERATIONS_2)
+global_route -start_incremental
+detailed_placement -max_displacement $dpl_reach
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_2.rpt
+
 # Antennas
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
