@@ -57,8 +57,21 @@ close $report
 if {$::env(TOU_ECO_REPAIR)} {
   set before [snapshot $block]
 
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+
   # Repair
-  global_route -start_incremental
+  # The global router's incremental mode stops on this routed database
+  # (GRT-0703, RSZ-0074) once repair works inside it, so the edits are made
+  # first and replayed to it afterwards. Moves that rewire an unchanged
+  # instance (buffer removal, pin swaps, cloning) are left out, because the
+  # wires of its nets would not be found and torn up.
+  repair_design_helper
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  set ::env(SKIP_PIN_SWAP) 1
+  set ::env(SKIP_GATE_CLONING) 1
   # Setup repair is bounded as at global route (about 1.4 s a move).
   set setup_moves 300
   repair_timing_helper -setup -max_iterations $setup_moves
@@ -99,22 +112,70 @@ if {$::env(TOU_ECO_REPAIR)} {
     }
   }
   utl::info FLW 91 "[llength $changed] instances added, resized or moved; [dict size $nets] nets rerouted"
-  # The global routes kept from before detailed routing may still count
-  # overflow that the detailed router cleared, so congestion is allowed here.
+
+  # Changed instances are moved out and back, so that the global router
+  # marks their nets for rerouting. The global routes kept from before
+  # detailed routing may still count overflow that the detailed router
+  # cleared, so congestion is allowed here.
+  global_route -start_incremental
+  foreach name $changed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 54}] $y
+    $inst setLocation $x $y
+  }
   global_route -end_incremental -allow_congestion
+
+  # Guides for new nets
+  # The incremental global route leaves out nets made before it started, so
+  # each new net gets the box of its pins, on the global route's cells, as
+  # its guide on M1 to M3.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set tech [ord::get_db_tech]
+  set guide_layers [list [$tech findLayer M1] [$tech findLayer M2] [$tech findLayer M3]]
+  set guided 0
+  dict for {name net} $nets {
+    if {[dict exists $nets_before $name] || [llength [$net getGuides]] > 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set rect [odb::new_Rect \
+      [expr {([tcl::mathfunc::min {*}$xs] / $pitch) * $pitch}] [expr {([tcl::mathfunc::min {*}$ys] / $pitch) * $pitch}] \
+      [expr {([tcl::mathfunc::max {*}$xs] / $pitch + 1) * $pitch}] [expr {([tcl::mathfunc::max {*}$ys] / $pitch + 1) * $pitch}]]
+    lassign $guide_layers m1 m2 m3
+    odb::dbGuide_create $net $m1 $m2 $rect 0
+    odb::dbGuide_create $net $m2 $m2 $rect 0
+    odb::dbGuide_create $net $m3 $m3 $rect 0
+    incr guided
+  }
+  set unguided {}
+  dict for {name net} $nets {
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  utl::info FLW 97 "$guided new nets given guides; [llength $unguided] nets without guides: [lrange $unguided 0 9]"
 
   # Route what changed, and what the router left
   # A route stopped at its last iteration (TOU_DRT_END_ITERATION) leaves its
   # violations in the database, and the router carries on from its wires.
+  # Without the route's violation report the router runs as if it had left some.
   set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-  if {![file exists $drc_report]} {
-    utl::error FLW 95 "no violation report from the detailed route: $drc_report"
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set route_violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+    utl::info FLW 96 "$route_violations violations left by the detailed route"
+  } else {
+    set route_violations -1
+    utl::warn FLW 95 "no violation report from the detailed route: $drc_report"
   }
-  set stream [open $drc_report]
-  set route_violations [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  utl::info FLW 96 "$route_violations violations left by the detailed route"
-  if {[llength $changed] || $route_violations > 0} {
+  if {[llength $changed] || $route_violations != 0} {
     set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty TOU_ECO_DRT_END_ITERATION]} {
       lappend arguments -droute_end_iter $::env(TOU_ECO_DRT_END_ITERATION)
