@@ -8,7 +8,18 @@
    logic                                status_quiet;
    logic                                event_illegal;
    logic                                event_load;
-@@ -116,6 +117,7 @@
+@@ -105,6 +106,10 @@
+   logic [STRIDE_BITS-1:0]              span_stride_mask;
+   logic                                span_stride_pow2;
+   logic [LOG2_BITS-1:0]                span_stride_log2;
++  logic [BYTE_BITS-1:0]                span_byte_first;
++  logic [BYTE_BITS-1:0]                span_byte_last;
++  logic [STRIDE_BITS-1:0]              span_stride;
++  logic [COUNT_BITS-1:0]               span_rows;
+   logic                                new_stride_pow2;
+   logic [LOG2_BITS-1:0]                new_stride_log2;
+   logic [BYTE_BITS-1:0]                new_byte_first;
+@@ -116,6 +121,7 @@
  
    // Slot state
    logic [ENTRIES-1:0]                  allocate_slot;
@@ -16,7 +27,7 @@
    logic [ENTRIES-1:0]                  live;
    logic [ENTRIES-1:0]                  head;
    logic [ENTRIES-1:0]                  head_mask;
-@@ -137,6 +139,14 @@
+@@ -137,6 +143,14 @@
    logic [ENTRIES-1:0]                  store_rows_taken;
    logic [ENTRIES-1:0]                  rows_delivered;
  
@@ -31,7 +42,18 @@
    // Answers
    logic [BANKS-1:0]                    response_claim;
    logic                                response_apply;
-@@ -262,6 +272,7 @@
+@@ -226,6 +240,10 @@
+     .span_stride_mask (span_stride_mask),
+     .span_stride_pow2 (span_stride_pow2),
+     .span_stride_log2 (span_stride_log2),
++    .span_byte_first  (span_byte_first),
++    .span_byte_last   (span_byte_last),
++    .span_stride      (span_stride),
++    .span_rows        (span_rows),
+     .new_valid        (new_valid),
+     .new_load         (new_load),
+     .new_store        (new_store),
+@@ -262,14 +280,20 @@
      .new_byte_last    (new_byte_last),
      .new_rows         (new_rows),
      .new_scope        (new_scope),
@@ -39,7 +61,12 @@
      .span_move        (span_move),
      .span_first_line  (span_first_line),
      .span_stride_mask (span_stride_mask),
-@@ -270,6 +281,7 @@
+     .span_stride_pow2 (span_stride_pow2),
+     .span_stride_log2 (span_stride_log2),
++    .span_byte_first  (span_byte_first),
++    .span_byte_last   (span_byte_last),
++    .span_stride      (span_stride),
++    .span_rows        (span_rows),
      .allocate         (allocate),
      .room_next        (room_next),
      .allocate_slot    (allocate_slot),
@@ -47,7 +74,7 @@
      .release_head     (release_head),
      .done             (done),
      .live             (live),
-@@ -286,7 +298,9 @@
+@@ -286,7 +310,9 @@
      .slot_stride      (slot_stride),
      .slot_byte_first  (slot_byte_first),
      .slot_byte_last   (slot_byte_last),
@@ -58,7 +85,7 @@
    );
  
    tou_issue u_issue (
-@@ -297,11 +311,13 @@
+@@ -297,11 +323,13 @@
      .head_mask              (head_mask),
      .waiting                (waiting),
      .allocate_slot          (allocate_slot),
@@ -72,7 +99,7 @@
      .new_first_line         (new_first_line),
      .slot_stride            (slot_stride),
      .slot_byte_first        (slot_byte_first),
-@@ -328,7 +344,8 @@
+@@ -328,7 +356,8 @@
      .store_row_accept       (store_row_accept),
      .store_row_written      (store_row_written),
      .store_row_slot         (store_row_slot),
@@ -82,7 +109,7 @@
    );
  
    tou_release u_release (
-@@ -360,6 +377,8 @@
+@@ -360,6 +389,8 @@
      .slot_rows        (slot_rows),
      .store_rows_taken (store_rows_taken),
      .rows_delivered   (rows_delivered),
@@ -91,7 +118,7 @@
      .done             (done),
      .rows_answered    (rows_answered),
      .release_head     (release_head),
-@@ -384,6 +403,9 @@
+@@ -384,6 +415,9 @@
      .slot_tag           (slot_tag),
      .slot_rows          (slot_rows),
      .rows_answered      (rows_answered),
@@ -101,7 +128,7 @@
      .deliver_valid      (deliver_valid),
      .deliver_zero       (deliver_zero),
      .deliver_bank       (deliver_bank),
-@@ -395,7 +417,22 @@
+@@ -395,7 +429,22 @@
      .deliver_grant      (deliver_grant),
      .load_row_delivered (load_row_delivered),
      .load_row_slot      (load_row_slot),
@@ -125,7 +152,7 @@
    );
  
    tou_line_buffer u_line_buffer (
-@@ -479,6 +516,7 @@
+@@ -479,6 +528,7 @@
      .s_axi_rresp   (s_axi_rresp),
      .config_accept (config_accept),
      .config_quiet  (config_quiet),
@@ -322,7 +349,7 @@
  module tou_entry_table
    import tou_pkg::*;
  (
-@@ -26,6 +27,7 @@
+@@ -26,16 +27,22 @@
    input  logic [BYTE_BITS-1:0]                new_byte_last,
    input  logic [COUNT_BITS-1:0]               new_rows,
    input  logic [3:0]                          new_scope,
@@ -330,7 +357,14 @@
  
    input  logic                                span_move,
    input  logic [LINE_BITS-1:0]                span_first_line,
-@@ -36,6 +38,7 @@
+   input  logic [STRIDE_BITS-1:0]              span_stride_mask,
+   input  logic                                span_stride_pow2,
+   input  logic [LOG2_BITS-1:0]                span_stride_log2,
++  input  logic [BYTE_BITS-1:0]                span_byte_first,
++  input  logic [BYTE_BITS-1:0]                span_byte_last,
++  input  logic [STRIDE_BITS-1:0]              span_stride,
++  input  logic [COUNT_BITS-1:0]               span_rows,
+ 
    output logic                                allocate,
    output logic                                room_next,
    output logic [ENTRIES-1:0]                  allocate_slot,
@@ -338,7 +372,7 @@
    input  logic                                release_head,
    input  logic [ENTRIES-1:0]                  done,
  
-@@ -54,11 +57,12 @@
+@@ -54,11 +61,12 @@
    output logic [ENTRIES-1:0][STRIDE_BITS-1:0] slot_stride,
    output logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_first,
    output logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_last,
@@ -353,7 +387,7 @@
    logic                               full;
    logic [5:0]                         live_count_next;
  
-@@ -72,8 +76,36 @@
+@@ -72,8 +80,38 @@
    logic [ENTRIES-1:0]                 early_overlap;
    logic [ENTRIES-1:0]                 early_overlap_q;
    logic                               early_bypass;
@@ -362,8 +396,10 @@
    logic [ENTRIES-1:0]                 covering;
 +  logic [ENTRIES-1:0]                 copied;
 +
-+  logic [ENTRIES-1:0]                 store_overlap;
++  logic [ENTRIES-1:0]                 early_same;
 +  logic [ENTRIES-1:0]                 same_shape;
++  logic                               same_bypass;
++  logic [ENTRIES-1:0]                 store_overlap;
 +  logic [ENTRIES-1:0]                 below_tail;
 +  logic [ENTRIES-1:0]                 younger_overlap;
 +  logic [ENTRIES-1:0]                 youngest;
@@ -390,7 +426,7 @@
  
    // Allocation and release
    assign allocate = new_valid & ~full;
-@@ -124,6 +156,8 @@
+@@ -124,6 +162,8 @@
      logic [COUNT_BITS-1:0]  rows;
      logic                   covers_loads;
      logic                   covers_stores;
@@ -399,7 +435,7 @@
  
      tou_clock_gate u_field_gate (
        .clk         (clk),
-@@ -148,6 +182,8 @@
+@@ -148,6 +188,8 @@
        rows <= new_rows;
        covers_loads <= new_scope[2];
        covers_stores <= new_scope[3];
@@ -408,7 +444,7 @@
      end
  
      assign slot_load[slot] = load;
-@@ -165,6 +201,8 @@
+@@ -165,30 +207,53 @@
      assign slot_rows[slot] = rows;
      assign slot_covers_loads[slot] = covers_loads;
      assign slot_covers_stores[slot] = covers_stores;
@@ -417,7 +453,57 @@
    end
  
    // Early half of the span compare, in the span stage. The slot being allocated
-@@ -205,11 +243,32 @@
+   // in this cycle is compared through the allocation register instead.
+   function automatic logic early_match(input logic [LINE_BITS-1:0] last_line,
+-                                       input logic [STRIDE_BITS-1:0] first_low,
++                                       input logic [STRIDE_BITS-1:0] low_difference,
+                                        input logic pow2,
+                                        input logic [LOG2_BITS-1:0] log2);
+     logic side_by_side;
+     side_by_side = span_stride_pow2 & pow2 & (span_stride_log2 == log2)
+-                 & (|((span_first_line[STRIDE_BITS-1:0] ^ first_low) & span_stride_mask));
++                 & (|(low_difference & span_stride_mask));
+     return (span_first_line <= last_line) & ~side_by_side;
+   endfunction
+ 
++  // Exact match for forwarding, also in the span stage. It shares the base
++  // line's difference with the side-by-side test.
++  function automatic logic shape_match(input logic [LINE_BITS-1:0] line_difference,
++                                       input logic [BYTE_BITS-1:0] byte_first,
++                                       input logic [BYTE_BITS-1:0] byte_last,
++                                       input logic [STRIDE_BITS-1:0] stride,
++                                       input logic [COUNT_BITS-1:0] rows);
++    return (line_difference == '0)
++         & (byte_first == span_byte_first) & (byte_last == span_byte_last) & (stride == span_stride)
++         & (rows == span_rows);
++  endfunction
++
+   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_early
+-    assign early_overlap[slot] = early_match(slot_last_line[slot], slot_first_line[slot][STRIDE_BITS-1:0],
++    logic [LINE_BITS-1:0] line_difference;
++
++    assign line_difference = span_first_line ^ slot_first_line[slot];
++    assign early_overlap[slot] = early_match(slot_last_line[slot], line_difference[STRIDE_BITS-1:0],
+                                              slot_stride_pow2[slot], slot_stride_log2[slot]);
++    assign early_same[slot] = shape_match(line_difference, slot_byte_first[slot], slot_byte_last[slot],
++                                          slot_stride[slot], slot_rows[slot]);
+   end
+ 
+-  assign early_bypass = early_match(new_last_line, new_first_line[STRIDE_BITS-1:0], new_stride_pow2, new_stride_log2);
++  assign early_bypass = early_match(new_last_line, span_first_line[STRIDE_BITS-1:0] ^ new_first_line[STRIDE_BITS-1:0],
++                                    new_stride_pow2, new_stride_log2);
++  assign same_bypass = shape_match(span_first_line ^ new_first_line, new_byte_first, new_byte_last, new_stride, new_rows);
+ 
+   always_ff @(posedge clk) begin
+-    if (span_move)
++    if (span_move) begin
+       early_overlap_q <= (early_overlap & ~allocate_slot) | ({ENTRIES{early_bypass}} & allocate_slot);
++      same_shape <= (early_same & ~allocate_slot) | ({ENTRIES{same_bypass}} & allocate_slot);
++    end
+   end
+ 
+   // Set rule against every live slot
+@@ -205,11 +270,29 @@
      assign access_conflict = store_pair & overlap;
      assign fence_conflict = new_fence & ((new_scope[0] & slot_load[slot]) | (new_scope[1] & slot_store[slot]));
  
@@ -427,9 +513,6 @@
                            & (new_fence | (new_load & slot_covers_loads[slot]) | (new_store & slot_covers_stores[slot]));
 +
 +    assign store_overlap[slot] = live[slot] & slot_legal[slot] & slot_store[slot] & overlap;
-+    assign same_shape[slot] = (slot_first_line[slot] == new_first_line) & (slot_byte_first[slot] == new_byte_first)
-+                            & (slot_byte_last[slot] == new_byte_last) & (slot_stride[slot] == new_stride)
-+                            & (slot_rows[slot] == new_rows);
    end
  
 +  // Forwarding decision
@@ -451,7 +534,7 @@
    // Dependency matrix
    tou_dep_matrix u_dep_matrix (
      .clk       (clk),
-@@ -217,6 +276,7 @@
+@@ -217,6 +300,7 @@
      .direct    (direct),
      .copy_from (covering),
      .done      (done),
@@ -512,6 +595,32 @@
 +  end
 +
 +endmodule
+--- a/rtl/tou_intake.sv
++++ b/rtl/tou_intake.sv
+@@ -32,6 +32,10 @@
+   output logic [STRIDE_BITS-1:0] span_stride_mask,
+   output logic                   span_stride_pow2,
+   output logic [LOG2_BITS-1:0]   span_stride_log2,
++  output logic [BYTE_BITS-1:0]   span_byte_first,
++  output logic [BYTE_BITS-1:0]   span_byte_last,
++  output logic [STRIDE_BITS-1:0] span_stride,
++  output logic [COUNT_BITS-1:0]  span_rows,
+ 
+   output logic                   new_valid,
+   output logic                   new_load,
+@@ -140,6 +144,12 @@
+         span_stride_log2 = span_stride_log2 | LOG2_BITS'(bit_index);
+   end
+ 
++  // Fields for the forwarding compare
++  assign span_byte_first = dispatch_base[5:0];
++  assign span_byte_last = byte_end[BYTE_BITS-1:0];
++  assign span_stride = stride_line;
++  assign span_rows = COUNT_BITS'(dispatch_rows) + 1'b1;
++
+   // Allocation register, stage 1
+   tou_clock_gate u_span_gate (
+     .clk         (clk),
 --- a/rtl/tou_issue.sv
 +++ b/rtl/tou_issue.sv
 @@ -17,11 +17,13 @@
