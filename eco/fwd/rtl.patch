@@ -444,7 +444,7 @@
      end
  
      assign slot_load[slot] = load;
-@@ -165,30 +207,53 @@
+@@ -165,30 +207,57 @@
      assign slot_rows[slot] = rows;
      assign slot_covers_loads[slot] = covers_loads;
      assign slot_covers_stores[slot] = covers_stores;
@@ -467,15 +467,19 @@
    endfunction
  
 +  // Exact match for forwarding, also in the span stage. It shares the base
-+  // line's difference with the side-by-side test.
++  // line's difference with the side-by-side test. Only an overlapping store's
++  // result is used, and the base lines of two legal accesses that overlap are at
++  // most 15 strides apart, under 2^30 lines, so the low STRIDE_BITS + ROW_BITS
++  // bits of the difference decide. A row count is 1 to 16, so its low ROW_BITS
++  // bits decide too.
 +  function automatic logic shape_match(input logic [LINE_BITS-1:0] line_difference,
 +                                       input logic [BYTE_BITS-1:0] byte_first,
 +                                       input logic [BYTE_BITS-1:0] byte_last,
 +                                       input logic [STRIDE_BITS-1:0] stride,
 +                                       input logic [COUNT_BITS-1:0] rows);
-+    return (line_difference == '0)
++    return (line_difference[STRIDE_BITS+ROW_BITS-1:0] == '0)
 +         & (byte_first == span_byte_first) & (byte_last == span_byte_last) & (stride == span_stride)
-+         & (rows == span_rows);
++         & (rows[ROW_BITS-1:0] == span_rows[ROW_BITS-1:0]);
 +  endfunction
 +
    for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_early
@@ -503,7 +507,7 @@
    end
  
    // Set rule against every live slot
-@@ -205,11 +270,29 @@
+@@ -205,11 +274,29 @@
      assign access_conflict = store_pair & overlap;
      assign fence_conflict = new_fence & ((new_scope[0] & slot_load[slot]) | (new_scope[1] & slot_store[slot]));
  
@@ -534,7 +538,7 @@
    // Dependency matrix
    tou_dep_matrix u_dep_matrix (
      .clk       (clk),
-@@ -217,6 +300,7 @@
+@@ -217,6 +304,7 @@
      .direct    (direct),
      .copy_from (covering),
      .done      (done),
