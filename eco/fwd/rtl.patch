@@ -37,7 +37,7 @@
 +  logic [ENTRIES-1:0]                  rows_in;
 +  logic [ENTRIES-1:0]                  forward_ready;
 +  logic [ENTRIES-1:0]                  forward_complete;
-+  logic [ENTRIES-1:0]                  source_hold;
++  logic                                head_hold;
 +
    // Answers
    logic [BANKS-1:0]                    response_claim;
@@ -114,7 +114,7 @@
      .store_rows_taken (store_rows_taken),
      .rows_delivered   (rows_delivered),
 +    .forward_complete (forward_complete),
-+    .source_hold      (source_hold),
++    .head_hold        (head_hold),
      .done             (done),
      .rows_answered    (rows_answered),
      .release_head     (release_head),
@@ -128,7 +128,7 @@
      .deliver_valid      (deliver_valid),
      .deliver_zero       (deliver_zero),
      .deliver_bank       (deliver_bank),
-@@ -395,7 +429,22 @@
+@@ -395,7 +429,23 @@
      .deliver_grant      (deliver_grant),
      .load_row_delivered (load_row_delivered),
      .load_row_slot      (load_row_slot),
@@ -145,14 +145,15 @@
 +    .slot_store     (slot_store),
 +    .slot_forward   (slot_forward),
 +    .slot_source    (slot_source),
++    .head           (head),
 +    .rows_in        (rows_in),
 +    .rows_delivered (rows_delivered),
 +    .forward_ready  (forward_ready),
-+    .source_hold    (source_hold)
++    .head_hold      (head_hold)
    );
  
    tou_line_buffer u_line_buffer (
-@@ -479,6 +528,7 @@
+@@ -479,6 +529,7 @@
      .s_axi_rresp   (s_axi_rresp),
      .config_accept (config_accept),
      .config_quiet  (config_quiet),
@@ -548,12 +549,12 @@
  
 --- a/rtl/tou_forward.sv
 +++ b/rtl/tou_forward.sv
-@@ -0,0 +1,50 @@
+@@ -0,0 +1,55 @@
 +// A forwarding load reads its rows from the slot of an older store instead of
 +// asking L2 for them. Its rows count as answered once its own masked row is empty
-+// and the store's rows-in flag is set. The store is held at release while any
-+// live forwarding load that names it still has a row to be taken on mx_ld, and
-+// the hold is formed afresh every cycle from the loads' slot state.
++// and the store's rows-in flag is set. Release goes in order, so only the head
++// can be held. It is held while any live forwarding load that names it still has
++// a row to be taken on mx_ld, formed afresh every cycle from the loads' slot state.
 +module tou_forward
 +  import tou_pkg::*;
 +(
@@ -565,29 +566,34 @@
 +  input  logic [ENTRIES-1:0]                slot_store,
 +  input  logic [ENTRIES-1:0]                slot_forward,
 +  input  logic [ENTRIES-1:0][SLOT_BITS-1:0] slot_source,
++  input  logic [ENTRIES-1:0]                head,
 +  input  logic [ENTRIES-1:0]                rows_in,
 +  input  logic [ENTRIES-1:0]                rows_delivered,
 +
 +  output logic [ENTRIES-1:0]                forward_ready,
-+  output logic [ENTRIES-1:0]                source_hold
++  output logic                              head_hold
 +);
 +
-+  logic [ENTRIES-1:0][ENTRIES-1:0] source_select;
-+  logic [ENTRIES-1:0]              taking;
++  logic [SLOT_BITS-1:0] head_slot;
++  logic [ENTRIES-1:0]   taking;
++  logic [ENTRIES-1:0]   holds_head;
++
++  // Head slot number
++  always_comb begin
++    head_slot = '0;
++    for (int slot = 0; slot < ENTRIES; slot++)
++      if (head[slot])
++        head_slot = head_slot | SLOT_BITS'(slot);
++  end
 +
 +  // Per load
 +  for (genvar load = 0; load < ENTRIES; load++) begin : g_load
-+    assign source_select[load] = ENTRIES'(1) << slot_source[load];
-+    assign forward_ready[load] = slot_forward[load] & ~waiting[load] & (|(source_select[load] & rows_in));
++    assign forward_ready[load] = slot_forward[load] & ~waiting[load] & rows_in[slot_source[load]];
 +    assign taking[load] = live[load] & slot_forward[load] & ~rows_delivered[load];
++    assign holds_head[load] = taking[load] & (slot_source[load] == head_slot);
 +  end
 +
-+  // Hold per store
-+  always_comb begin
-+    source_hold = '0;
-+    for (int load = 0; load < ENTRIES; load++)
-+      source_hold = source_hold | ({ENTRIES{taking[load]}} & source_select[load]);
-+  end
++  assign head_hold = |holds_head;
 +
 +  // Invariants
 +  always @(posedge clk) begin
@@ -692,7 +698,7 @@
    input  logic [ENTRIES-1:0]                 store_rows_taken,
    input  logic [ENTRIES-1:0]                 rows_delivered,
 +  input  logic [ENTRIES-1:0]                 forward_complete,
-+  input  logic [ENTRIES-1:0]                 source_hold,
++  input  logic                               head_hold,
  
    output logic [ENTRIES-1:0]                 done,
    output logic [ENTRIES-1:0][15:0]           rows_answered,
@@ -706,13 +712,12 @@
  
      always_ff @(posedge clk) begin
        if (core_reset || allocate_slot[slot])
-@@ -190,7 +194,8 @@
-         done[slot] <= 1'b1;
-     end
+@@ -207,7 +211,7 @@
+   assign event_stale = {1'b0, response_stale} + {1'b0, ack_stale};
  
--    assign releasable[slot] = live[slot] & done[slot] & (~(slot_load[slot] & slot_legal[slot]) | rows_delivered[slot]);
-+    assign releasable[slot] = live[slot] & done[slot] & (~(slot_load[slot] & slot_legal[slot]) | rows_delivered[slot])
-+                            & ~source_hold[slot];
+   // In-order release
+-  assign release_head = |(head & releasable);
++  assign release_head = |(head & releasable) & ~head_hold;
  
-     always @(posedge clk) begin
-       if (!core_reset && live[slot])
+   always_ff @(posedge clk) begin
+     if (core_reset) begin
