@@ -19,15 +19,7 @@
    logic                                new_stride_pow2;
    logic [LOG2_BITS-1:0]                new_stride_log2;
    logic [BYTE_BITS-1:0]                new_byte_first;
-@@ -116,6 +121,7 @@
- 
-   // Slot state
-   logic [ENTRIES-1:0]                  allocate_slot;
-+  logic [ENTRIES-1:0]                  release_slot;
-   logic [ENTRIES-1:0]                  live;
-   logic [ENTRIES-1:0]                  head;
-   logic [ENTRIES-1:0]                  head_mask;
-@@ -137,6 +143,14 @@
+@@ -137,6 +142,14 @@
    logic [ENTRIES-1:0]                  store_rows_taken;
    logic [ENTRIES-1:0]                  rows_delivered;
  
@@ -42,7 +34,7 @@
    // Answers
    logic [BANKS-1:0]                    response_claim;
    logic                                response_apply;
-@@ -226,6 +240,10 @@
+@@ -226,6 +239,10 @@
      .span_stride_mask (span_stride_mask),
      .span_stride_pow2 (span_stride_pow2),
      .span_stride_log2 (span_stride_log2),
@@ -53,7 +45,7 @@
      .new_valid        (new_valid),
      .new_load         (new_load),
      .new_store        (new_store),
-@@ -262,14 +280,20 @@
+@@ -262,11 +279,16 @@
      .new_byte_last    (new_byte_last),
      .new_rows         (new_rows),
      .new_scope        (new_scope),
@@ -70,11 +62,7 @@
      .allocate         (allocate),
      .room_next        (room_next),
      .allocate_slot    (allocate_slot),
-+    .release_slot     (release_slot),
-     .release_head     (release_head),
-     .done             (done),
-     .live             (live),
-@@ -286,7 +310,9 @@
+@@ -286,7 +308,9 @@
      .slot_stride      (slot_stride),
      .slot_byte_first  (slot_byte_first),
      .slot_byte_last   (slot_byte_last),
@@ -85,13 +73,7 @@
    );
  
    tou_issue u_issue (
-@@ -297,11 +323,13 @@
-     .head_mask              (head_mask),
-     .waiting                (waiting),
-     .allocate_slot          (allocate_slot),
-+    .release_slot           (release_slot),
-     .new_store              (new_store),
-     .slot_load              (slot_load),
+@@ -302,6 +326,7 @@
      .slot_store             (slot_store),
      .slot_legal             (slot_legal),
      .slot_gen               (slot_gen),
@@ -99,7 +81,7 @@
      .new_first_line         (new_first_line),
      .slot_stride            (slot_stride),
      .slot_byte_first        (slot_byte_first),
-@@ -328,7 +356,8 @@
+@@ -328,7 +353,8 @@
      .store_row_accept       (store_row_accept),
      .store_row_written      (store_row_written),
      .store_row_slot         (store_row_slot),
@@ -109,7 +91,7 @@
    );
  
    tou_release u_release (
-@@ -360,6 +389,8 @@
+@@ -360,6 +386,8 @@
      .slot_rows        (slot_rows),
      .store_rows_taken (store_rows_taken),
      .rows_delivered   (rows_delivered),
@@ -118,7 +100,7 @@
      .done             (done),
      .rows_answered    (rows_answered),
      .release_head     (release_head),
-@@ -384,6 +415,9 @@
+@@ -384,6 +412,9 @@
      .slot_tag           (slot_tag),
      .slot_rows          (slot_rows),
      .rows_answered      (rows_answered),
@@ -128,7 +110,7 @@
      .deliver_valid      (deliver_valid),
      .deliver_zero       (deliver_zero),
      .deliver_bank       (deliver_bank),
-@@ -395,7 +429,23 @@
+@@ -395,7 +426,23 @@
      .deliver_grant      (deliver_grant),
      .load_row_delivered (load_row_delivered),
      .load_row_slot      (load_row_slot),
@@ -153,7 +135,7 @@
    );
  
    tou_line_buffer u_line_buffer (
-@@ -479,6 +529,7 @@
+@@ -479,6 +526,7 @@
      .s_axi_rresp   (s_axi_rresp),
      .config_accept (config_accept),
      .config_quiet  (config_quiet),
@@ -350,7 +332,7 @@
  module tou_entry_table
    import tou_pkg::*;
  (
-@@ -26,16 +27,22 @@
+@@ -26,12 +27,17 @@
    input  logic [BYTE_BITS-1:0]                new_byte_last,
    input  logic [COUNT_BITS-1:0]               new_rows,
    input  logic [3:0]                          new_scope,
@@ -368,12 +350,7 @@
  
    output logic                                allocate,
    output logic                                room_next,
-   output logic [ENTRIES-1:0]                  allocate_slot,
-+  output logic [ENTRIES-1:0]                  release_slot,
-   input  logic                                release_head,
-   input  logic [ENTRIES-1:0]                  done,
- 
-@@ -54,11 +61,12 @@
+@@ -54,7 +60,9 @@
    output logic [ENTRIES-1:0][STRIDE_BITS-1:0] slot_stride,
    output logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_first,
    output logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_last,
@@ -384,10 +361,6 @@
  );
  
    logic [ENTRIES-1:0]                 tail;
--  logic [ENTRIES-1:0]                 release_slot;
-   logic                               full;
-   logic [5:0]                         live_count_next;
- 
 @@ -72,8 +80,38 @@
    logic [ENTRIES-1:0]                 early_overlap;
    logic [ENTRIES-1:0]                 early_overlap_q;
@@ -633,13 +606,7 @@
      .clk         (clk),
 --- a/rtl/tou_issue.sv
 +++ b/rtl/tou_issue.sv
-@@ -17,11 +17,13 @@
-   input  logic [ENTRIES-1:0]                  head_mask,
-   input  logic [ENTRIES-1:0]                  waiting,
-   input  logic [ENTRIES-1:0]                  allocate_slot,
-+  input  logic [ENTRIES-1:0]                  release_slot,
-   input  logic                                new_store,
-   input  logic [ENTRIES-1:0]                  slot_load,
+@@ -22,6 +22,7 @@
    input  logic [ENTRIES-1:0]                  slot_store,
    input  logic [ENTRIES-1:0]                  slot_legal,
    input  logic [ENTRIES-1:0]                  slot_gen,
@@ -647,7 +614,7 @@
    input  logic [LINE_BITS-1:0]                new_first_line,
    input  logic [ENTRIES-1:0][STRIDE_BITS-1:0] slot_stride,
    input  logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_first,
-@@ -52,7 +54,8 @@
+@@ -52,7 +53,8 @@
    input  logic                                store_row_written,
    input  logic [SLOT_BITS-1:0]                store_row_slot,
  
@@ -657,7 +624,7 @@
  );
  
    logic [ENTRIES-1:0][LINE_BITS-1:0]  next_line;
-@@ -150,7 +153,7 @@
+@@ -150,7 +152,7 @@
  
      assign load_more = rows_issued[slot] != slot_rows[slot];
      assign load_last_picked = load_pick[slot] & (rows_issued[slot] + 1'b1 == slot_rows[slot]);
@@ -666,18 +633,14 @@
                                & load_more & ~load_last_picked;
  
      assign store_more = rows_issued[slot] != rows_written[slot];
-@@ -428,6 +431,14 @@
+@@ -428,6 +430,10 @@
          rows_written[slot] <= rows_written[slot] + COUNT_BITS'(write_step);
        end
      end
 +
-+    // Rows-in flag, set once the store's last row is in the line buffer
-+    always_ff @(posedge clk) begin
-+      if (core_reset || release_slot[slot])
-+        rows_in[slot] <= 1'b0;
-+      else if (write_step && rows_written[slot] + 1'b1 == slot_rows[slot])
-+        rows_in[slot] <= 1'b1;
-+    end
++    // Rows-in flag, from the written-row count. It stays set after release,
++    // since it is read only for a store that a forwarding load still holds.
++    assign rows_in[slot] = rows_written[slot] == slot_rows[slot];
    end
  
    // Invariants
