@@ -635,9 +635,9 @@ fall in the cycle in which the reset is asserted rather than at the next edge.
      - Table, matrix, counters, flags, intake, issue, read queues and delivery
        state are cleared and the generation bits go to 0. Outstanding L2
        requests are forgotten. Macro contents are left, since the row bits are
-       cleared. In the final revision the rows-in flags clear too, and the
-       hold on a forwarded store's slot ends with the live bits it is formed
-       from. Registers, the register port and ``axi_clk`` run on.
+       cleared. In the final revision the hold on a forwarded store's slot
+       ends with the live bits it is formed from. Registers, the register
+       port and ``axi_clk`` run on.
      - The quiet window counter starts from the ``QUIET`` register and holds
        ``dsp_ready`` low until it expires. With ``QUIET`` at 0 a dispatch in
        that cycle is accepted. The ``mx_`` and ``l2_`` ports work normally.
@@ -1038,9 +1038,45 @@ overlapping store's fields, instead of every slot's, took the final
 revision to 46.55 % (commit ``41e24d6``, without the copies), but its
 placement then missed setup by 269.5 ps at SS after repair on every
 dependency matrix row, and it was taken out again (run 044). A select in
-groups of eight slots saved only 63 um\ :sup:`2`. The final revision is
-therefore over the limit, and its forwarding logic needs a cheaper
-structure that keeps each slot's compare near its slot.
+groups of eight slots saved only 63 um\ :sup:`2`.
+
+The per-slot compare was then kept, but moved into the span stage and
+narrowed (see `Decision at allocation`_), and two parts of the forwarding
+logic were trimmed. That took the final revision's netlist to 46.16 %
+(10,716.2 um\ :sup:`2` after scan replacement), 0.84 points under the limit.
+The figure comes from ``make fwd-floorplan NUM_CORES=2`` on commit
+``56a0305`` and ``tests/utilization.tcl`` on its floorplan database, which
+``make check-util`` reads. Each step was measured the same way on the
+patched sources of its commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Final revision's forwarding logic
+     - After scan replacement (um\ :sup:`2`)
+     - Utilization
+   * - per-slot compare in the allocation cycle
+     - 11,097.6
+     - 47.80 %
+   * - compare in the span stage, sharing the base line's difference
+     - 10,955.0
+     - 47.19 %
+   * - 30 base line bits and 4 row count bits compared
+     - 10,872.5
+     - 46.83 %
+   * - hold formed for the head slot alone
+     - 10,744.7
+     - 46.28 %
+   * - rows-in flags from the written-row counts
+     - 10,716.2
+     - 46.16 %
+
+On the synthesized netlist at SS with ideal clocks the allocation cycle gained
+slack, because its compare is gone. The forward flags went from 211.8 to
+358.9 ps, the source numbers from 260.6 to 280.0 ps and the matrix rows from
+259.7 to 288.9 ps. The registered matches have 419.4 ps in the span stage.
+The placement of this netlist has not been run yet.
 ``make check-util-final`` holds the final drop's netlist (its floorplan
 database, after scan replacement) to 47 %.
 
@@ -1427,9 +1463,9 @@ Measured figures
      - run 028
    * - final revision's utilization after scan replacement
      - 47 % or less
-     - 47.80 % (11,097.6 um\ :sup:`2`) with the L2 write change, 46.83 %
-       before it
-     - ``make fwd-floorplan`` on commit ``dc0ada5``, run 028
+     - 46.16 % (10,716.2 um\ :sup:`2`) with the compare in the span stage,
+       47.80 % before it with the L2 write change
+     - ``make fwd-floorplan`` on commits ``56a0305`` and ``dc0ada5``
    * - static IR drop at SS, VDD and VSS
      - 2.5 % or less
      - 1.64 % and 1.51 % (3.37 % and 4.41 % with the earlier mesh), on the
@@ -1468,10 +1504,11 @@ forwarding model (Protocol models, *Forwarding model*) before any RTL.
 Decision at allocation
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The whole decision is taken in the allocation cycle (cycle 2), with the same
+The decision is taken in the allocation cycle (cycle 2), with the same
 completion mask as the set rule, so a completion registered at the edge
-before counts. The early half of the span compare in cycle 1 decides nothing
-here. A legal load L forwards when all of these hold:
+before counts. Only the exact match of the fields is worked out earlier (see
+below), since the fields do not change between the two cycles. A legal load L
+forwards when all of these hold:
 
 * the core's copy of ``FWD_ENABLE`` is set in that cycle;
 * S, the youngest live older legal store whose span overlaps L's by the set
@@ -1495,14 +1532,30 @@ L writes S's slot number as its source, with its matrix row, at the end of
 cycle 2. The release logic sees the source from cycle 3, which is the first
 cycle in which a completion of S that the decision let through can show.
 
+Each slot's match is compared in cycle 1, while L is in the span stage, and
+registered beside the early half of the span compare. The slot that the
+instruction ahead takes in cycle 1 is compared with the allocation register
+instead, as for the early half. The compare shares the base line's difference
+with the early half's side-by-side test, so cycle 2 only picks the youngest
+overlapping store and reads its registered match. The match counts only for an
+overlapping store, and two legal spans that overlap start at most 15 strides,
+less than 2\ :sup:`30` lines, apart. The compare therefore takes the low 30
+bits of the base line, and the low 4 bits of the row count, which is 1 to 16.
+A SAT check of the bound on legal overlapping spans passes at 30 bits and
+fails at 29. An earlier trial compared a single set of fields selected by the
+youngest pick in cycle 2, and its placement missed setup on the matrix rows
+(run 044).
+
 Waiting and delivery
 ^^^^^^^^^^^^^^^^^^^^
 
 L sets its ordinary bits against every other entry, including stores older
 than S that overlap it and the rows of covering fences, but no bit against S.
-It waits for S's rows instead. Each slot has a rows-in flag, set in the cycle
-after its store's last row is written into the line buffer and cleared at
-release. The wait is a level on this flag, not a bit that an event clears,
+It waits for S's rows instead. Each slot has a rows-in flag, which is its
+store's written-row count against its row count, so it is set from the cycle
+after the last row is written into the line buffer. It is read only while a
+forwarding load holds S, so it is not cleared at release. The wait is a level
+on this flag, not a bit that an event clears,
 because S's rows are usually all in long before L is allocated, and then no
 event would ever come.
 
@@ -1526,6 +1579,8 @@ last row taken on ``mx_ld``. The take is the registered take that release
 already uses. The hold is worked out every cycle from the loads' own live
 bit, source and delivery count, not kept as a flag per store, so any number
 of loads can forward from one store and nothing is held after a core reset.
+Release goes in order, so the hold is formed for the head slot alone, from
+each load's source against the head's slot number.
 
 The hold must run to the take and not to the last read, because a read row
 can still be lost in its bank's read register and read again from the slot.
@@ -1551,8 +1606,8 @@ or a register reset, therefore affects only loads allocated after it. Loads
 already allocated keep their decision, and a store that they forward from
 keeps its hold.
 
-A core reset clears the rows-in flags with the rest of the slot state, and
-the live bits and delivery counts from which the hold is formed. A forwarding
+A core reset clears the live bits and delivery counts from which the hold is
+formed. A forwarding
 load has no L2 request, so no late answer can come back for it, and its
 store's late acknowledgments are dropped in the quiet window like those of
 any other store.
@@ -1593,18 +1648,22 @@ The patch changes these modules:
      - Change
    * - ``tou_axi_regs``
      - ``CTRL.FWD_ENABLE`` and its ``clk`` copy, ``ID`` revision 1
+   * - ``tou_intake``
+     - the span stage's byte range, stride and row count for the compare
    * - ``tou_entry_table``, ``tou_dep_matrix``
-     - exact-match compare against every slot, youngest overlapping store,
-       the decision, and the forward flag and source in the slot fields. The
-       matrix passes out the copied fence rows for the SR-1 test.
+     - exact-match compare against every slot in the span stage, youngest
+       overlapping store, the decision, and the forward flag and source in the
+       slot fields. The matrix passes out the copied fence rows for the SR-1
+       test.
    * - ``tou_issue``
-     - rows-in flags, and forwarding loads kept out of the load picker
+     - rows-in flags from the written-row counts, and forwarding loads kept
+       out of the load picker
    * - ``tou_delivery``
      - forwarding rows answered from the rows-in flag, read index from the
        source slot, completion at the last read
    * - ``tou_forward`` (new)
-     - the rows-in wait per load, and the hold per store from each load's
-       decoded source
+     - the rows-in wait per load, and the hold on the head slot from each
+       load's source
    * - ``tou_release``, ``tou``
      - completion and hold at release, and the wiring
 
