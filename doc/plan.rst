@@ -1542,9 +1542,12 @@ overlapping store, and two legal spans that overlap start at most 15 strides,
 less than 2\ :sup:`30` lines, apart. The compare therefore takes the low 30
 bits of the base line, and the low 4 bits of the row count, which is 1 to 16.
 A SAT check of the bound on legal overlapping spans passes at 30 bits and
-fails at 29. An earlier trial compared a single set of fields selected by the
-youngest pick in cycle 2, and its placement missed setup on the matrix rows
-(run 044).
+fails at 29. A k-induction proof over the intake and a four-slot copy of the
+entry table shows that each registered match equals the compare of that
+slot's fields with the allocation register whenever the register holds an
+instruction. At 24 slots the solver had not finished after 28 minutes. An
+earlier trial compared a single set of fields selected by the youngest pick
+in cycle 2, and its placement missed setup on the matrix rows (run 044).
 
 Waiting and delivery
 ^^^^^^^^^^^^^^^^^^^^
