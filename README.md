@@ -49,7 +49,7 @@ commits `7916ce1` to `dc0ada5` (runs 033 to 044).
 | Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles in every run of the bench; a store misses behind a younger store's lost write rows at 10 cycles (CR-1), and at 12 and 8 in two further cases of the fourth review; CR-2 and CR-3 come at the interface's figures for their traffic (7, and 7, 6 and 5) | bench `+test=latency`, `+test=fences` on commit `799ffad`; `make check-review-latency` on commit `799ffad` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 67,445 cells synthesized, 72,630 placed (frozen RTL); 68,914 synthesized with the L2 write change | `signoff --only size`, run 016; `make synth`, run 044 |
 | Utilization 43 % of core minus macros (base netlist) | 43.55 % of the scan netlist with the L2 write change (42.99 % frozen), 45.20 % as placed (frozen RTL) | runs 019, 037 and 044 |
-| Final drop at 47 % or below | **missed**: 47.80 % for the final revision's netlist after scan replacement with the L2 write change (46.83 % before it, 7,399 cells over the base against about 4,000 planned); a single forwarding compare took it to 46.55 % but missed setup at placement by 269.5 ps and was taken out; 50.04 % as placed in the base's floorplan before the change (base: 45.20 %); the base revision reached 51.60 % on its quick-pass layout | `make fwd-floorplan` on commit `dc0ada5`, runs 028, 038 and 044; `make check-util-final`, run 023 |
+| Final drop at 47 % or below | 46.16 % for the final revision's netlist after scan replacement (10,716.2 um2), with the exact match compared in the span stage on 30 base line bits and 4 row count bits, the hold formed for the head slot and the rows-in flags from the written-row counts; 47.80 % before that with the L2 write change. Placed in the base's floorplan: 49.16 %, setup -25.3 ps at SS with ideal clocks after repair (`l2_rd_rsp_tag` to the line buffer's store ready, a base path), the dependency matrix rows +0.6 ps | `make check-util-fwd` on commit `99f2544` (run 045); `make fwd-floorplan` on commit `dc0ada5` (run 044) |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die, 3.07, fixed for both revisions | runs 014 and 019, `flow/scripts/outline.tcl` |
 | SLVT at most 35 % of cells | 5.9 % as placed, 6.3 % on the quick-pass layout | `make check-vt`, runs 016 and 023 |
 | Macro clock at least 60 ps ahead of the register mean at FF | global route: 63.9 to 87.2 ps at FF (90.5 to 130.4 ps at SS) with the L2 write change, 71.9 to 86.9 ps on the frozen RTL | runs 044 and 040 |
