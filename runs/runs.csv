@@ -100,3 +100,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 99,044_write_queue_head_at_the_pins,final revision with the single forwarding compare (commit bb80384; six threads),placement,-269.5,-253849.8,,,,,,"47.05 % after scan replacement (46.55 % without the write copies); placer diverged uncaught at step 1.03 and was stopped at overflow 0.15 on the second try; -536.5 ps before repair on 1401 dependency matrix rows; taken out"
 100,044_write_queue_head_at_the_pins,final revision with the per-slot compare (commit dc0ada5; six threads),placement,0.1,,,,,,,"47.80 % after scan replacement, over the 47 % limit; placer back to overflow 0.183"
 101,042_detailed_route_to_twenty_iterations,RTL of 588319d (commit cf92087; eight threads),detailed route (20 iterations),,,,,121,,,"run 040's global route again with TOU_DRT_END_ITERATION=19: iterations 1 to 16 repeat run 040's counts exactly; 211 -> 245 -> 148 -> 121 at the ends of 17 to 20; 4 h 32 min, peak 35.5 GB; 60 of 121 in one 10 um square at x 150-160, y 100-110 um; database kept, no ECO"
+102,045_second_repair_and_routed_eco,L2 write change (commit 15d1fee; eight threads from run 044's tree),global route with a second slew and setup repair (one corner a session),-44.2,-850.0,-0.8,0,,,,"no overflow after 19 extra iterations, 1618432 um; second repair 130 nets and 222 buffers, 400 setup moves; +72.8 ps setup and -10.5 ps hold at FF; register deviation 11.7/8.0 ps; 0 of 4723 port registers over 55.6 ps; macro advance 63.9 to 87.2 ps at FF"
+103,045_second_repair_and_routed_eco,L2 write change (commit 15d1fee; ten threads),detailed route (12 iterations),,,,,400,,,"76047 -> 26096 -> 25546 -> 5881 -> 3095 -> 2059 -> 1639 -> 1319 -> 991 -> 836 -> 577 -> 400 at the ends of iterations 0 to 11; 2 h 49 min, peak 38.2 GB; 272 of 400 at x 140-160, y 100-110 um"
+104,045_second_repair_and_routed_eco,L2 write change (commit 8a56add; ten threads),ECO on the routed database (stopped),-136.3,,-41.3,,,,,"extracted, one corner a session: FF setup +30.0 ps and hold -27.3 ps; repair 166 buffers on 296 slew nets and 794 hold buffers, 5092 instances changed, 10069 nets rerouted, 1016 new nets guided; the router took all 846387 wires again and held 37.8 GB at 20 % of its first iteration, and was stopped; layout to GDS with TOU_ECO_REPAIR=0; sign-off ended by a machine replacement"
+105,045_second_repair_and_routed_eco,final revision with the area reduction (commit 99f2544; six threads),placement,-25.3,,,,,,10716.2,"46.16 % after scan replacement and 49.16 % as placed; global placer stopped at overflow 0.194; worst l2_rd_rsp_tag[0] to the line buffer's store ready (a base path); dependency matrix rows +0.6 ps"

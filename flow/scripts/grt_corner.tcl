@@ -33,7 +33,9 @@ if {![grt::have_routes]} {
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../../constraints/tou_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+
+# The estimate is kept as SPEF, to hold it against the routed extraction
+estimate_parasitics -global_routing -spef_file $results/5_1_grt_[string tolower $corner].spef
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
