@@ -7,7 +7,9 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
-ROUTE_INPUTS = flow/route.mk
+PROBE_INPUTS = flow/scripts/route_probe.tcl
+REPAIR_INPUTS = flow/scripts/grt_repair.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
+ROUTE_INPUTS = flow/route.mk flow/scripts/route_detail.tcl
 ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
@@ -17,6 +19,11 @@ FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 # whatever violations are left, and cuts the ECO down to fill.
 TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
+# The probe route, whose wires give the parasitics that the global route
+# is repaired with before the full route: two iterations route every net.
+TOU_PROBE_END_ITERATION ?= 1
+# Setup moves of that repair
+TOU_REPAIR_SETUP_ITERATIONS ?= 400
 # The ECO's router carries on from the route's wires and, unless bounded here,
 # runs to the router's own last iteration.
 TOU_ECO_DRT_END_ITERATION ?=
@@ -33,13 +40,17 @@ CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
 # The route counts its router arguments, not this whole file, so that a change
 # to the later stages here does not route again (four and a half hours).
-ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(DRT_ARGS),$(ROUTE_INPUTS))
+PROBE_HASH  := $(call content_hash,$(GRT_HASH) $(TOU_PROBE_END_ITERATION),$(PROBE_INPUTS))
+REPAIR_HASH := $(call content_hash,$(PROBE_HASH) $(TOU_REPAIR_SETUP_ITERATIONS),$(REPAIR_INPUTS))
+ROUTE_HASH := $(call content_hash,$(REPAIR_HASH) $(DRT_ARGS),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR) $(TOU_ECO_DRT_END_ITERATION),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-.PHONY: cts grt route eco final
+.PHONY: cts grt probe grt-repair route eco final
 cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
+probe: $(STAMPS)/probe.$(PROBE_HASH)
+grt-repair: $(STAMPS)/repair.$(REPAIR_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
@@ -57,10 +68,27 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	test -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
-$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+# Probe route and the repair of the global route with its parasitics
+$(STAMPS)/probe.$(PROBE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(STAMPS)/probe.* $(RESULTS)/5_1_probe.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_probe.tcl RUN_LOG_NAME_STEM=5_1_probe \
+	  TOU_PROBE_END_ITERATION=$(TOU_PROBE_END_ITERATION)
+	test -f $(RESULTS)/5_1_probe.odb
+	touch $@
+
+$(STAMPS)/repair.$(REPAIR_HASH): $(STAMPS)/probe.$(PROBE_HASH)
+	rm -f $(STAMPS)/repair.* $(RESULTS)/5_1_grt_repair.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	  TOU_REPAIR_SETUP_ITERATIONS=$(TOU_REPAIR_SETUP_ITERATIONS)
+	test -f $(RESULTS)/5_1_grt_repair.odb
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route DETAILED_ROUTE_ARGS="$(DRT_ARGS)"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  DETAILED_ROUTE_ARGS="$(DRT_ARGS)"
+	test -f $(RESULTS)/5_2_route.odb
 	touch $@
 
 # ECO, started from 5_2_route.odb every time
