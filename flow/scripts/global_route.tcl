@@ -61,7 +61,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_2.rpt
 
 # Antennas
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# The kit has no diode cell (GRT-0246), and on a route left with congestion
+# repair_antennas dropped the global routes even with no violation to mend
+# (EST-0005 on the final revision, run 046), so it runs only on violations.
+if {[check_antennas]} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

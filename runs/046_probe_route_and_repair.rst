@@ -1,0 +1,136 @@
+Run 046: the flow rebuilt on a new machine, and a repair with a probe route's parasitics
+======================================================================================
+
+The machine was replaced after run 045, and every database went with it.
+Both revisions were rebuilt from the committed files (commit ``fabe7f2``),
+the base on eight threads and the final revision on six.
+
+Rebuild
+-------
+
+The base came out as runs 044 and 045 left it, stage by stage, although
+run 044's placement and tree ran on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs 044 and 045
+     - this run
+   * - cells at synthesis, cell area
+     - 68,930, 9,212.0 um\ :sup:`2`
+     - 68,930, 9,212.0 um\ :sup:`2`
+   * - global placer
+     - reverted to overflow 0.177
+     - reverted to overflow 0.177
+   * - hold buffers of the tree, register spread at SS and FF
+     - 2,605, 61.2 and 37.6 ps
+     - 2,605, 61.2 and 37.6 ps
+   * - gcells over capacity after 5, 10, 15 extra iterations
+     - 602, 179, 39
+     - 602, 179, 39
+   * - second slew repair at global route
+     - 222 buffers in 130 nets
+     - 222 buffers in 130 nets
+   * - ``make grt-timing``: setup at SS (TNS), at FF
+     - -44.2 ps (-0.85 ns), +72.8 ps
+     - -44.2 ps (-0.85 ns), +72.8 ps
+   * - first detailed route iteration
+     - 76,047 violations, 30.5 min on ten threads
+     - 76,047 violations, 17.9 min on ten threads
+
+This machine is faster. Synthesis to the end of the tree took 22 minutes
+and the global route stage 40.
+
+Probe route
+-----------
+
+Run 045's full route timed 92 ps worse at SS than its global route's
+estimate, and its ECO, which reroutes, took the whole design through the
+router again. The flow now makes a probe route of two detailed route
+iterations after the global route, extracts its wires, and repairs the
+global route with those parasitics before the full route starts from it
+(commit ``c289af1``). The probe took 42 minutes on ten threads (76,047 and
+26,096 violations after its two iterations, as in run 045), at a peak of
+36.6 GB.
+
+With both corners loaded, the repair stage printed::
+
+   [INFO FLW-0080] global route estimate: slow setup -65.9 ps, hold -1.3 ps
+   [INFO FLW-0080] global route estimate: fast setup 60.4 ps, hold -6.6 ps
+   [INFO FLW-0080] probe route: slow setup -115.5 ps, hold -29.1 ps
+   [INFO FLW-0080] probe route: fast setup 33.2 ps, hold -16.6 ps
+
+Two iterations already show most of the loss that run 045 saw after twelve.
+``flow/scripts/spef_compare.py`` held the global route's estimate (written
+by ``make grt-timing``) against the probe's extraction, net by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated net capacitance
+     - Nets
+     - Routed against estimate, median
+     - Sum routed against sum estimated
+   * - under 1 fF
+     - 56,749
+     - 0.662
+     - 0.743
+   * - 1 to 5 fF
+     - 16,818
+     - 1.106
+     - 1.114
+   * - 5 to 20 fF
+     - 12,258
+     - 1.212
+     - 1.187
+   * - 20 to 50 fF
+     - 2,510
+     - 1.183
+     - 1.171
+   * - all 88,340 nets
+     -
+     -
+     - 1.136
+
+Every net of some length carries 11 to 21 % more capacitance once routed
+than the platform's layer values give it, and the largest increases (13 to
+17 fF) are on the long nets of repair buffers, up to 40 % of their
+estimate. The platform's values were fitted on designs of lower routing
+density, and this block's M2 to M4 run at close to full use, where the
+coupling to neighbouring wires adds up. The estimate is low everywhere,
+not on a few detoured nets, so the loss cannot be mended net by net after
+routing.
+
+Repair with the probe's wires
+-----------------------------
+
+The repair stage loads the global route, estimates every net from it, then
+reads the probe's extraction for each corner, so that a net keeps its
+extracted wires until repair changes it. It repairs slew, setup (400 moves)
+and hold in turn, each followed by detailed placement and an incremental
+global route, and writes the database that the full route starts from. It
+took 8 minutes on ten threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - slew
+     - 272 misses, 353 buffers, 16 resized
+   * - setup, 400 moves
+     - 32 buffers, 955 resized (799 of them to a faster Vt), 57 pin swaps,
+       13 clones
+   * - hold
+     - 611 endpoints, 186 hold buffers, some left within the 10 ps margin
+   * - incremental global routes
+     - no overflow after any of the three
+
+::
+
+   [INFO FLW-0080] after repair: slow setup -62.6 ps, hold 5.3 ps
+   [INFO FLW-0080] after repair: fast setup 72.7 ps, hold -10.4 ps
+
+These figures are from the stage's own session with both corners loaded, in
+which the estimate read -65.9 ps against -44.2 ps one corner at a time.
