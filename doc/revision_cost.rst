@@ -78,3 +78,37 @@ Clock tree
    * - macro clock advance at FF
      - 65.9 to 79.8 ps
      - 65.7 to 78.7 ps
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make grt-timing``, one corner a session)
+     - Base
+     - Final revision
+   * - extra iterations, gcells left over capacity
+     - 19, none
+     - 30, one
+   * - slew repair buffers, first and second round
+     - 742 and 222 (run 045)
+     - 1,000 and 410
+   * - setup at SS (TNS), at FF
+     - -44.2 ps (-0.85 ns), +72.8 ps
+     - -220.5 ps (-14.1 ns), -22.7 ps
+   * - hold at SS, at FF
+     - -0.8 ps, -10.5 ps
+     - -30.6 ps, -19.7 ps
+   * - port registers over 55.6 ps, worst at SS
+     - none of 4,723, 47.3 ps
+     - none of 4,724, 44.7 ps
+   * - macro advance at FF
+     - 63.9 to 87.2 ps
+     - 47.7 to 86.7 ps
+
+The forwarding logic itself is not on the worst paths. The extra 592
+um\ :sup:`2` of cells fill the bus band and the channel mouths further, the
+global route needs all 30 of its extra iterations, and the long paths from
+the bank read registers and the write copies to ``l2_wr_req_data`` lose
+another 176 ps at SS to the detours and the buffers of the slew repair.

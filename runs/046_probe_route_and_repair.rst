@@ -134,3 +134,98 @@ took 8 minutes on ten threads.
 
 These figures are from the stage's own session with both corners loaded, in
 which the estimate read -65.9 ps against -44.2 ps one corner at a time.
+
+Full route from the repaired global route
+-----------------------------------------
+
+The full route (``TOU_DRT_END_ITERATION=11``, ten threads) started from the
+repaired database and converged far more slowly than run 045's from the
+unrepaired one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - run 045, violations
+     - 76,047
+     - 26,096
+     - 25,546
+     - 5,881
+     - 3,095
+     - 2,059
+     - 1,639
+     - 1,319
+   * - this run, violations
+     - 110,318
+     - 46,097
+     - 44,443
+     - 9,465
+     - 8,423
+     - 7,863
+     - 6,572
+     - 5,763
+
+The repair changed the global routes of 14,787 of the 88,351 nets it kept
+(17 %), and added 1,004 nets. Against the probe's own violations after its
+second iteration (the unrepaired route), the markers after the full route's
+second iteration rose from 24,078 to 35,278 in ``drc_map.py``'s count:
+1,928 on new nets, 5,870 to 9,054 on nets whose routes changed, and 18,208
+to 24,296 on nets whose routes did not. They rose most at channel B's
+mouth (x 160 to 200 um, y 80 to 120 um: 2,335 to 6,872) and west of it, in
+channel C and east of channel D, where the repair's buffers and the cells
+that legalization moved for them landed among nets that were already hard
+to route. The repair's 571 cells are fewer than the 964 buffers of the
+global route stage's own slew repairs, but those were placed before the
+global router's congestion iterations, and these after them, with only an
+incremental route of the nets they touched.
+
+Final revision to global route
+------------------------------
+
+The final revision's global route stage stopped in its last line on the
+first try::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Its route still had congestion after the repairs, and ``repair_antennas``,
+which found nothing to mend (the kit has no diode cell, GRT-0246), had
+dropped the global routes. The stage now repairs antennas only when the
+check finds a violation (commit ``67d93cc``), and the second try ran
+through. The base's route had no congestion and no antenna violation, so
+its stage does the same work either way. Its stamps were carried over to
+the new script's hashes instead of routing again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make fwd-grt`` and ``make fwd-grt-timing`` (six threads)
+     - Result
+   * - gcells over capacity after 5, 10, 15, 20, 25, 30 extra iterations
+     - 719, 229, 79, 77, 5, 2; one left after the last
+   * - repairs
+     - slew 1,000 and 410 buffers, setup 300 and 400 moves (the two slew
+       repairs took 10 and 19 minutes)
+   * - setup at SS (TNS), at FF
+     - -220.5 ps (-14.1 ns), -22.7 ps
+   * - hold at SS, at FF
+     - -30.6 ps, -19.7 ps
+   * - register deviation at SS, FF
+     - 11.6 ps, 7.3 ps
+   * - port registers over 55.6 ps
+     - none of 4,724, worst 44.7 ps at SS
+   * - macro advance at FF
+     - 47.7 to 86.7 ps, under the plan's 60 ps on some macros
+
+Its worst paths are the base's, from the bank read registers and lane
+group 0's write copies to ``l2_wr_req_data``, 176 ps worse than in the
+base, because its bus band and channels are fuller: the global route needs
+30 extra iterations and still leaves one gcell over capacity. The final
+revision is not closed at global route, and it has not been routed.

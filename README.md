@@ -20,15 +20,15 @@ hold by 41.3 ps at SS, so routing, DRC, LVS, slack and slew are open. The
 only whole sign-off run so far is of the quick-pass layout of run 023. The
 final revision passes its bench, coverage and mutants, fits the 47 %
 utilization limit (46.16 %) and has been placed and clocked in the base's
-frozen floorplan; it has not been routed. Open items are listed in
+frozen floorplan and taken to global route, where setup misses by 220.5 ps at SS; it has not been routed. Open items are listed in
 `signoff/pending` and under Status below. The figures come from commits
-`7916ce1` to `99f2544` (runs 033 to 045), each named with its run.
+`7916ce1` to `67d93cc` (runs 033 to 046), each named with its run.
 
 ## Targets and results
 
 | Target (specification) | Base revision | Final revision | Source |
 |---|---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | global route, one corner at a time: setup -44.2 ps at SS (TNS -0.85 ns) and +72.8 ps at FF, hold -0.8 and -10.5 ps; after twelve detailed route iterations, extracted: setup -136.3 ps and hold -41.3 ps at SS, +30.0 and -27.3 ps at FF (run 045). Sign-off, quick pass of run 023: setup -201.9 ps, hold -378.3 ps at SS | placed with ideal clocks: -25.3 ps at SS after repair, on a base path (run 045) | runs 045 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | global route, one corner at a time: setup -44.2 ps at SS (TNS -0.85 ns) and +72.8 ps at FF, hold -0.8 and -10.5 ps; after twelve detailed route iterations, extracted: setup -136.3 ps and hold -41.3 ps at SS, +30.0 and -27.3 ps at FF (run 045). Sign-off, quick pass of run 023: setup -201.9 ps, hold -378.3 ps at SS | global route, one corner at a time: setup -220.5 ps at SS (TNS -14.1 ns) and -22.7 ps at FF on the base's paths to `l2_wr_req_data`, hold -30.6 and -19.7 ps (run 046); placed with ideal clocks: -25.3 ps at SS (run 045) | runs 045 and 023 |
 | AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk` | the same constraints | `constraints/tou_func.sdc`, run 017 |
 | Scan shift at 100 MHz, 16 chains | 16 chains stitched by clock group; shift simulation passes on the placed netlist and on the quick pass's final netlist (frozen RTL) | stitched by the same scripts; not simulated | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | 1,020 with forwarding off and on | bench `+test=workload` |
@@ -38,9 +38,9 @@ frozen floorplan; it has not been routed. Open items are listed in
 | Utilization 43 % of core minus macros (base netlist) | 43.55 % after scan replacement | 46.16 % after scan replacement, within the 47 % of the final drop; 49.16 % as placed | `make floorplan`, `make check-util-fwd`, runs 044 to 046 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die (3.07) | the same, held by `make check-frozen` | `flow/scripts/outline.tcl`, runs 019 and 038 |
 | SLVT at most 35 % of cells | 6.3 % on the quick-pass layout | not measured | `make check-vt`, run 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 63.9 to 87.2 ps at global route | 65.7 to 78.7 ps by the tree's estimate | runs 045 and 046 |
-| Port registers within 55.6 ps of the register mean | none of 4,723 over at global route, worst 47.3 ps at SS; register deviation 11.7 ps at SS and 8.0 ps at FF | register spread after the tree 59.0 ps at SS and 38.7 ps at FF | runs 045 and 046 |
-| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 19 extra iterations; detailed route 400 violations after twelve iterations (2 h 49 min), 272 of them west of channel B's mouth | not routed | run 045 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 63.9 to 87.2 ps at global route | 65.7 to 78.7 ps by the tree's estimate, 47.7 to 86.7 ps at global route (a miss) | runs 045 and 046 |
+| Port registers within 55.6 ps of the register mean | none of 4,723 over at global route, worst 47.3 ps at SS; register deviation 11.7 ps at SS and 8.0 ps at FF | none of 4,724 over at global route, worst 44.7 ps at SS; register deviation 11.6 ps at SS and 7.3 ps at FF | runs 045 and 046 |
+| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 19 extra iterations; detailed route 400 violations after twelve iterations (2 h 49 min), 272 of them west of channel B's mouth | global route with one gcell over capacity after 30 extra iterations; not routed | runs 045 and 046 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the current mesh, fed at the bump sites | not measured | sign-off, runs 023 and 025 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | run once, on the quick-pass layout: DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | not run | sign-off, run 023 |
 | Coverage 90 % of lines and branches | 100 % of 662 lines and 221 branches | 100 % of 702 lines and 231 branches | `make bench`, `make fwd-bench` (commits `799ffad`, `99f2544`) |
