@@ -200,8 +200,8 @@ which found nothing to mend (the kit has no diode cell, GRT-0246), had
 dropped the global routes. The stage now repairs antennas only when the
 check finds a violation (commit ``67d93cc``), and the second try ran
 through. The base's route had no congestion and no antenna violation, so
-its stage does the same work either way. Its stamps were carried over to
-the new script's hashes instead of routing again.
+its stage does the same work either way, but this run's base layout was
+built with the earlier script, and make will run its global route again.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,24 @@ group 0's write copies to ``l2_wr_req_data``, 176 ps worse than in the
 base, because its bus band and channels are fuller: the global route needs
 30 extra iterations and still leaves one gcell over capacity. The final
 revision is not closed at global route, and it has not been routed.
+
+The eighth iteration ended with 4,211 violations (run 045: 991 after its
+eighth) and each iteration took 15 to 20 minutes. The route was stopped in
+its tenth iteration for the session's landing, before it wrote a database,
+so this run has no routed timing, no final database and no sign-off run.
+Whether the repair's timing survives the route is therefore not known: the
+probe measured the loss that it was made for, and the repair's own session
+put setup at SS at -62.6 ps against -115.5 ps on the probe's wires, but at
+a cost in routing that run 045's route did not pay.
+
+Next
+----
+
+The estimate is low on every net of some length, so the repairs that the
+placement, tree and global route stages already make could see the routed
+delays if their layer capacitance were raised to match the extraction
+(about 1.18 times the platform's values on nets above 5 fF). Their buffers
+would then go in before the global router's congestion iterations, which
+make room for them, instead of after. The figures above give the factor.
+That change, the routing pocket west of channel B's mouth and a route run
+to the router's own end are the next runs.

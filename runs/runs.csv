@@ -104,3 +104,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 103,045_second_repair_and_routed_eco,L2 write change (commit 15d1fee; ten threads),detailed route (12 iterations),,,,,400,,,"76047 -> 26096 -> 25546 -> 5881 -> 3095 -> 2059 -> 1639 -> 1319 -> 991 -> 836 -> 577 -> 400 at the ends of iterations 0 to 11; 2 h 49 min, peak 38.2 GB; 272 of 400 at x 140-160, y 100-110 um"
 104,045_second_repair_and_routed_eco,L2 write change (commit 8a56add; ten threads),ECO on the routed database (stopped),-136.3,,-41.3,,,,,"extracted, one corner a session: FF setup +30.0 ps and hold -27.3 ps; repair 166 buffers on 296 slew nets and 794 hold buffers, 5092 instances changed, 10069 nets rerouted, 1016 new nets guided; the router took all 846387 wires again and held 37.8 GB at 20 % of its first iteration, and was stopped; layout to GDS with TOU_ECO_REPAIR=0; sign-off ended by a machine replacement"
 105,045_second_repair_and_routed_eco,final revision with the area reduction (commit 99f2544; six threads),placement,-25.3,,,,,,10716.2,"46.16 % after scan replacement and 49.16 % as placed; global placer stopped at overflow 0.194; worst l2_rd_rsp_tag[0] to the line buffer's store ready (a base path); dependency matrix rows +0.6 ps"
+106,046_probe_route_and_repair,L2 write change (commit fabe7f2; eight threads),synthesis to global route (rebuild),-44.2,-845.7,-0.8,0,,68930,9212.0,"new machine; every figure of runs 044 and 045 repeated exactly: 2605 hold buffers, 602/179/39 gcells over after 5/10/15 extra iterations, +72.8 ps setup and -10.5 ps hold at FF; synthesis to the tree 22 min, global route 40 min"
+107,046_probe_route_and_repair,L2 write change (commit c289af1; ten threads),probe route (two iterations) and repair of the global route,-62.6,,5.3,0,26096,,,"both corners loaded: estimate -65.9 ps, probe wires -115.5 ps, after repair -62.6 ps at SS; FF +72.7 ps setup, -10.4 ps hold; routed net capacitance 1.11 to 1.21 times the estimate above 1 fF; 353 slew and 32 setup buffers, 955 resized, 186 hold buffers; probe 42 min, 36.6 GB"
+108,046_probe_route_and_repair,L2 write change (commit c289af1; ten threads),detailed route from the repaired global route (stopped),,,,,4211,,,"110318 -> 46097 -> 44443 -> 9465 -> 8423 -> 7863 -> 6572 -> 5763 -> 4211 at the ends of iterations 0 to 8 (run 045: 76047 to 991); stopped in the tenth iteration for landing, no database"
+109,046_probe_route_and_repair,final revision (commit 67d93cc; six threads),global route (one corner a session),-220.5,-14094.2,-30.6,1,,73115,9804.1,"one gcell over capacity after 30 extra iterations (719/229/79/77/5/2 after 5 to 30); -22.7 ps setup and -19.7 ps hold at FF; macro advance 47.7 to 86.7 ps at FF; 0 of 4724 port registers over 55.6 ps; first try stopped on EST-0005 after repair_antennas"

@@ -124,6 +124,12 @@ brief:
   routing density. An ECO on the routed database reroutes the whole design
   (run 045), so the flow now repairs the global route with the extracted
   wires of a two-iteration probe route before the full route (run 046).
+  That repair took setup at SS from -115.5 to -62.6 ps on the probe's
+  wires, but the full route from it converged much more slowly (4,211
+  violations after nine iterations against run 045's 991) and was stopped
+  before it ended, so its routed timing is not known. Raising the layer
+  capacitance of the earlier stages' estimate to match the extraction is
+  the next change.
 - Hold. The tree's hold buffers are delay cells (2,605 on the current
   netlist). At FF the worst hold miss at global route is on the AXI event
   counters into the read data register (-10.5 ps).
