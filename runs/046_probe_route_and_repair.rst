@@ -1,5 +1,5 @@
 Run 046: the flow rebuilt on a new machine, and a repair with a probe route's parasitics
-======================================================================================
+========================================================================================
 
 The machine was replaced after run 045, and every database went with it.
 Both revisions were rebuilt from the committed files (commit ``fabe7f2``),
@@ -230,8 +230,8 @@ base, because its bus band and channels are fuller: the global route needs
 30 extra iterations and still leaves one gcell over capacity. The final
 revision is not closed at global route, and it has not been routed.
 
-The eighth iteration ended with 4,211 violations (run 045: 991 after its
-eighth) and each iteration took 15 to 20 minutes. The route was stopped in
+Iteration 8, the ninth, ended with 4,211 violations (run 045: 991 after its
+ninth) and each iteration took 15 to 20 minutes. The route was stopped in
 its tenth iteration for the session's landing, before it wrote a database,
 so this run has no routed timing, no final database and no sign-off run.
 Whether the repair's timing survives the route is therefore not known: the

@@ -96,6 +96,7 @@ register (runs 012 and 013), and the stepped next-row line was registered
 - `doc/plan.rst`: the specification of the internals, floorplan and clocking
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/revision_cost.rst`: what the final revision costs against the base, stage by stage
 - `doc/verification.rst`, `doc/protocol_models.rst`, `doc/checks.rst`: what was run and what it showed
 - `runs/`: one record per deciding run, and `runs/runs.csv`
 
