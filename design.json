@@ -40,11 +40,10 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=registers",
+      "+test=registers,illegal",
       "+test=latency",
       "+test=fences",
       "+test=tiles",
-      "+test=illegal",
       "+test=resets",
       "+test=contract",
       "+test=models",

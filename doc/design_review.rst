@@ -319,31 +319,33 @@ and what the plan and the interface now promise.
        their re-reads put B's first write request after cycle 12, with every
        interface condition met.
      - serious
-     - Not kept in the frozen RTL. The interface's store conditions now
-       exclude a refused write request since the write path was last empty,
-       and say that each re-read ahead of B costs about four cycles. They also
-       need B allocated by cycle −1, which a full table can delay.
-     - Not covered yet: ``test=review_cr1``.
+     - Fixed with WR-6. A queued write row keeps its bank from other reads
+       while the port takes rows, and rows lost during a refusal are read
+       again together. B reaches the pins in cycle 6. The interface's store
+       conditions still need B allocated by cycle −1, which a full table can
+       delay.
+     - ``test=latency``, the CR-1 rounds (cycle 6 in both).
    * - CR-2
      - A younger store's drain read was held in the store pick register by
        read responses to its bank at the pins in cycles 1 and 2. B waited
        behind it and reached the pins in cycle 8.
      - serious
-     - Not kept in the frozen RTL. The interface excludes a read response in
-       cycle 1 while a younger store has rows not yet presented, and counts a
-       cycle for each response that holds the pick register. Letting an older
-       ready store take the pick register from a held younger row is left
-       open for the final revision.
-     - Not covered yet: ``test=review_cr2``.
+     - Fixed with WR-6. An older store that becomes ready takes the store
+       pick register from a younger row whose drain read waits, so B reaches
+       the pins in cycle 5.
+     - ``test=latency``, the CR-2 round (cycle 5).
    * - CR-3
      - B's row 0 was taken in cycle −2, and read responses for rows 0, 4, 8
        and 12 at the pins in cycles −2 to 1 held its write to cycle 3. B
        reached the pins in cycle 8, and in cycle 7 with three responses.
      - serious
-     - The interface now needs row 0 in the line buffer by cycle 1, that is
-       one of cycles −2 to 0 without a read response for bank 0.
-     - Not covered yet: ``test=review_cr3`` (cycle 8, and cycle 6 without the
-       response of cycle 0).
+     - A store row counts as written for the store picker in the cycle of its
+       write when the write was known a cycle ahead, so the interface needs
+       row 0 written by cycle 2, that is one of cycles −2 to 1 without a read
+       response for bank 0. Each further response costs a cycle.
+     - ``test=latency``, the CR-3 rounds (cycles 6, 5, 5 and 7). A sixth
+       response, in cycle 3, gives cycle 8, a listed miss of ``make
+       check-review-latency``.
    * - CR-4
      - A younger load's row filled the skid register in cycle −3, and a
        stream was taken to keep it full, putting B's read request in cycle 5.
@@ -542,10 +544,10 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        step takes a store past 7 cycles, and the plan and the interface add
        that a re-read in B's bank after B's drain read makes B read its own
        row again.
-     - ``make check-review-latency``, a round of CR-3 with a fifth response
-       in cycle 2 (cycle 8) and a round of CR-1 with the younger store's row
-       1 parked and rows 2 to 4 lost (cycle 12). Both are listed misses of
-       the required 7 cycles.
+     - ``test=latency``, a round of CR-3 with a fifth response in cycle 2
+       (cycle 7) and a round of CR-1 with the younger store's row 1 parked
+       and rows 2 to 4 lost (cycle 6), both within the required 7 cycles
+       since the fixes of WR-6.
    * - WR-5
      - Three statements still describe the registered output. The plan's
        *Intake* forms the byte enable mask only at the L2 write request
@@ -563,6 +565,24 @@ and capture are unchanged, since every gate takes ``scan_en`` and
        interface's *Ports* describes how each write request output is
        formed from the queue head or the parked register.
      - A wording fix, so no test of its own.
+   * - WR-6
+     - The port takes one write in about five cycles from cycle −12 while a
+       younger 16-row store Y streams its rows and three loads deliver from
+       cycle −10, and it takes every write from cycle 0. The deliveries
+       overwrite Y's queued rows in their banks' read registers. Lost rows
+       were read again one at a time at the head and below store row writes,
+       Y's next row held the store pick register while the queue was full,
+       and a re-read could replace B's own drained row. B reached the pins in
+       cycles 15 to 18 over twelve rounds, and 18 with eight loads.
+     - serious
+     - Fixed. While no row is parked, a bank whose read register holds a
+       queued write row takes no other read until that row can leave, so
+       rows are lost only around a refusal. Every lost write row that is the
+       oldest queued row of its bank is read again in the first cycle with
+       no parked row. An older ready store takes the store pick register from
+       a younger held row. Load reads still pass a reserved bank while a row
+       is parked, so a port that refuses never holds up the loads.
+     - ``test=latency``, the WR-6 rounds (cycles 5 to 7).
 
 The bench now expects a dependent store in cycle 5, and all twelve runs
 pass on commit ``799ffad`` (``signoff run signoff/tou.toml --only

@@ -401,46 +401,49 @@ Latency
 ^^^^^^^
 
 Cycle 0 is the cycle in which the acknowledgment or read response that
-completes *A* is at the pins. If that completion leaves an ordered load *B*
-with nothing left to wait for, ``l2_rd_req_valid`` carries *B*'s first row in
-cycle 4. For an ordered store *B*, ``l2_wr_req_valid`` carries its first row,
-with data, in cycle 5. The specification requires at most 5 and 7 cycles. The
-same figures apply when *B* waits on *A* through a fence. They hold when all
-of these hold:
+completes *A* is at the pins, and a transfer in cycle *c* is the one at the
+edge that ends cycle *c*. If that completion leaves an ordered load *B* with
+nothing left to wait for, ``l2_rd_req_valid`` carries *B*'s first row in cycle
+4. For an ordered store *B*, ``l2_wr_req_valid`` carries its first row, with
+data, in cycle 5. The specification requires at most 5 and 7 cycles. The same
+figures apply when *B* waits on *A* through a fence. They hold when all of
+these hold:
 
 * *B* was allocated in cycle −1 or earlier (see `Allocation`_), which needs
   its dispatch transfer in cycle −3 or earlier and a free slot;
 * the request channel's ready is high in cycles 0 to 4 (load) or 0 to 5
   (store);
-* in cycle 0, every older load (for a load *B*) or store (for a store *B*)
-  has had all its requests taken by the L2 port.
+* every request of the older loads (for a load *B*) or older stores (for a
+  store *B*) was taken by the L2 port in cycle −1 or earlier.
 
 For a store *B* the line buffer banks and the write path must also be free
 when *B* needs them. Here the row of a read response is the row field of its
 tag, and dropped responses count too.
 
 * *B*'s row 0 was taken on ``mx_st`` in cycle −2 or earlier, and in at least
-  one of cycles −2 to 0 no read response whose row is a multiple of 4 is at
-  the pins, so that the row is in the line buffer by cycle 1.
-* No read response is at the pins in cycle 1 while a store younger than *B*
-  has a row that was taken on ``mx_st`` and not yet presented on
-  ``l2_wr_req``. Such a response can take the bank of that store's next drain
-  read, which then holds the one store pick stage in cycle 2.
+  one of cycles −2 to 1 no read response whose row is a multiple of 4 is at
+  the pins, so that the row is written into the line buffer by cycle 2.
 * No read response whose row is a multiple of 4 is at the pins in cycle 2.
 * No write request was refused (``l2_wr_req_valid`` high and
-  ``l2_wr_req_ready`` low) since the last cycle in which every row taken on
-  ``mx_st`` for a legal store had been presented on ``l2_wr_req``. After a
-  refusal, rows that wait for the port can be overwritten in the line buffer
-  and are then read again one at a time.
+  ``l2_wr_req_ready`` low) in any cycle from the last cycle, up to cycle 0, in
+  which every such row had been presented, through cycle 0. Such a row is a
+  row of a legal store that was taken on ``mx_st`` in cycle 1 or earlier and
+  first presented on ``l2_wr_req`` after cycle 0.
 
-Outside these conditions the request comes later, and for a store the
-specification's 7 cycles can be missed. Each read response that holds back
-one of the steps above costs one cycle, so read responses to the bank of a
-held younger store row in cycles 1 and 2 put *B*'s first write request in
-cycle 7, as do responses with rows 0, 4, 8 and 12 in cycles −2 to 1. Each row
-of another store that is read again ahead of *B* costs about three cycles. A
-load has no such cases. In particular a younger load's row in the read
-request path never delays *B* once ``l2_rd_req_ready`` is high.
+Outside these conditions the request comes later. Each read response that
+holds back *B*'s row 0 write past cycle 2 costs one cycle, so responses with
+rows 0, 4, 8 and 12 in cycles −2 to 1 put *B*'s first write request in cycle
+6, in cycles −2 to 2 in cycle 7, and in cycles −2 to 3 in cycle 8, which
+misses the specification's 7. A response whose row is a multiple of 4 in
+cycle 2 costs one cycle. Refused write requests before cycle 0 leave rows of
+younger stores waiting in the write path, and some of them can be overwritten
+in the line buffer by load deliveries. These rows are read again together as
+soon as the port has taken the refused row, and an older store that becomes
+ready takes the store pick from a younger store's waiting row, so that *B*'s
+first write request comes in cycle 5 to 7 in the cases of the design review
+(CR-1 and WR-6), with ``l2_wr_req_ready`` high from cycle 0 on. A load has no
+such cases. In particular a younger load's row in the read request path never
+delays *B* once ``l2_rd_req_ready`` is high.
 
 A load that forwards (see `Forwarding`_) sends no request and is outside
 these figures.

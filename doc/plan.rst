@@ -116,11 +116,11 @@ register it loads.
      - at pins
    * - store row to L2
      - store row register
-     - bank write
-     - row counted, store pick register
+     - bank write, row counted, store pick register
      - SRAM read
      - bank read register
      - at pins
+     -
      -
 
 The answer that completes an access may be a read response or a write
@@ -135,12 +135,12 @@ store must be in the line buffer by cycle 1, the store pick register must be
 free in cycle 2, bank 0 must not be taken by a read response in cycle 3, and
 the write path must hold no row of another store that has to be read again
 (see `Read queues`_). Each cycle that one of these is late costs the store a
-cycle, and each row read again ahead of it costs about three (see `Latency
-bounds`_).
+cycle, and rows read again ahead of it cost about two cycles together (see
+`Latency bounds`_).
 
 An independent load offered at the dispatch pins in cycle 0 is live and picked
 in cycle 3 and reaches the L2 pins in cycle 5. A store row taken from the
-matrix unit in cycle 0 can be requested from L2 in cycle 5 at the earliest.
+matrix unit in cycle 0 can be requested from L2 in cycle 4 at the earliest.
 
 The stalls are the two L2 request readies, ``mx_ld_ready``, a store waiting for
 its rows from the matrix unit, a full table or a full intake (``dsp_ready``
@@ -320,11 +320,18 @@ the held row:
   register is full. The pick stage therefore waits on a flop and not on
   ``l2_rd_req_ready``.
 * The store pick register is the drain read. It holds while its bank is taken
-  by a read response or the write queue is full. An older store that becomes
-  ready meanwhile waits behind the held row, one cycle for each cycle of the
-  hold.
+  by a read response, while the write queue is full, or while its bank's read
+  register holds a queued write row (see `Read queues`_). An older store that
+  becomes ready meanwhile takes the register from the held row, which was not
+  counted and is picked again later. The picker shows that the new slot is
+  older when the held slot still has a row to offer, and only then does the
+  register change hands, so a younger store never displaces an older one.
 
-A slot's row counter steps when its row leaves the pick register.
+A slot's row counter steps when its row leaves the pick register. A store row
+counts as written, for the store picker, already in the cycle of its write when
+the line buffer knew of that write a cycle ahead, which it does whenever
+neither a response nor a drain read was due in the row's bank. The row can
+then be drained in the cycle after its write.
 
 Next-row lines
 ^^^^^^^^^^^^^^
@@ -443,6 +450,10 @@ alone, and the requesters, in priority order, are:
 4. Re-reads of a row that a read queue lost, write queue first.
 5. Load delivery reads.
 
+Drain reads, and while no row is parked also load re-reads and delivery reads,
+skip a bank whose read register holds a queued write row (see `Read
+queues`_).
+
 Store row writes come before delivery reads so that ``mx_st_ready`` can be
 worked out a cycle ahead with a single 512-bit store row register. Only a
 response or a drain read can hold back the held row's write, and both are
@@ -494,7 +505,16 @@ register, its clock gates and the pop flop. The queue counts a registered pop
 as room when it decides whether a read may be made, so the delay costs no
 throughput.
 
-No bank is reserved for a waiting row. Instead each read flips a parity bit of
+While the port takes rows, a bank whose read register holds a queued write row
+takes no other read until the row can leave. That is the cycle of the pop for a
+landed head, and the cycle of the read for an entry that is due to be the head
+when it lands, since a read lands two cycles after it is made. Drain reads
+always wait so, and no two write entries share a bank unless a refusal came
+between them. Load reads wait only while no row is parked, so a port that
+refuses for a long time never holds up the loads, and the write rows that they
+overwrite meanwhile are read again afterwards. Load queue rows reserve nothing.
+
+A lost row is found by parity. Each read flips a parity bit of
 its bank, every queue entry keeps the parity that its own read gave, and the
 bank remembers the parity of the last read that reached its read register. When
 the two differ, a later read of the same bank has overwritten the row, and the
@@ -505,17 +525,20 @@ queue head is ready, and the write queue's head valid at the pins, only while
 its parity matches in that same cycle, and the mark only carries a mismatch
 into later cycles (``write_head_ready`` takes the compare directly).
 Comparing only at the head would miss a row whose bank was read twice since,
-because the parity is then back at its old value. A
-lost head entry is read again once the load row register is empty, or for
-the write queue once no row is parked, and lost entries behind it are read
-again as they reach the head. Re-reads always use entry 0. Rows of an illegal
-load read no bank and are never lost.
+because the parity is then back at its old value. A lost load head is read
+again once the load row register is empty, and lost load entries behind it as
+they reach the head. In the write queue every lost entry that is the oldest
+queued row of its bank is read again as soon as no row is parked, all in the
+same cycle if their banks are free, so three lost rows cost about two cycles
+together rather than three each. Rows of an illegal load read no bank and are
+never lost.
 
 For example, store row 5 (bank 1) is read for the write channel while
-``l2_wr_req_ready`` is low, and it waits in bank 1's read register. A delivery
-read of bank 1 two cycles later replaces it, so the write queue marks the entry
-lost. When L2 has taken the parked row, the entry is read again, and it is at
-the pins two cycles later.
+``l2_wr_req_ready`` is low and row 4 is parked, and it waits in bank 1's read
+register. A delivery read of bank 1 two cycles later replaces it, so the write
+queue marks the entry lost. In the cycle after L2 has taken the parked row,
+the entry is read again together with any other lost entry, and it is at the
+pins two cycles later.
 
 The same-cycle compare matters when the replacing read lands just as the head
 could be shown. Row 5 waits at the head while row 4 is parked, and L2 takes
@@ -1179,8 +1202,7 @@ still has one cycle for contention.
 
 The load figure needs nothing beyond an empty pick path, which the skid rule
 gives. The store figure depends on the banks and the write path, and under
-contention it comes later (``make check-review-latency`` on commit
-``bfaca17``):
+contention it comes later (the review rounds of ``test=latency``):
 
 .. list-table::
    :header-rows: 1
@@ -1191,26 +1213,26 @@ contention it comes later (``make check-review-latency`` on commit
      - Design review
    * - read responses to the bank of a younger store's row held in the store
        pick register, at the pins in cycles 1 and 2
-     - cycle 7, one more per further response
+     - cycle 5, since the store takes the pick register from the held row
      - CR-2
    * - read responses with row fields 0, 4, 8 and 12 at the pins in cycles
-       −2 to 1, holding back the store's row 0
-     - cycle 7 (6 with three of them)
+       −2 to 1, holding back the store's row 0 write
+     - cycle 6, one more for each further response (7 in cycles −2 to 2)
      - CR-3
-   * - three rows of a younger store lost in the write path while
+   * - rows of a younger store lost in the write path while
        ``l2_wr_req_ready`` was low, read again ahead of the store
-     - cycle 10, about three cycles per lost row
+     - cycle 6
      - CR-1
+   * - the same with the port taking one write in four to six cycles from
+       cycle −12 and three or eight loads delivering from cycle −10
+     - cycle 5 to 7
+     - WR-6
 
-The lost rows of CR-1 still take a store past the required 7 cycles, to
-cycle 12 when one of the younger store's rows is parked and the re-reads
-replace the store's own drained row (WR-4), and so does a further response
-in CR-2 or CR-3 (a fifth response in CR-3 gives cycle 8, WR-4). Keeping the
-bound there needs a
-further RTL change, for example letting an older ready store take the store
-pick register from a held younger row, whose counter has not stepped. That
-change is not made in the base revision and is an open point for the final
-one.
+A sixth response in CR-3, in cycle 3, holds the row 0 write to cycle 5 and the
+first write request to cycle 8, past the required 7. A response cannot wait,
+so each bank write it takes delays the store row, and no bound holds for an
+unbroken run of responses to one bank. That round is a listed miss of ``make
+check-review-latency``.
 
 Macro clock advance and hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -161,6 +161,7 @@ module tou
   logic                                store_wanted_held;
   logic                                store_row_accept;
   logic                                store_row_written;
+  logic                                store_row_writing;
   logic [SLOT_BITS-1:0]                store_row_slot;
 
   // Load delivery
@@ -327,6 +328,7 @@ module tou
     .store_wanted_held      (store_wanted_held),
     .store_row_accept       (store_row_accept),
     .store_row_written      (store_row_written),
+    .store_row_writing      (store_row_writing),
     .store_row_slot         (store_row_slot),
     .store_rows_taken       (store_rows_taken)
   );
@@ -439,6 +441,7 @@ module tou
     .store_wanted_held      (store_wanted_held),
     .store_row_accept       (store_row_accept),
     .store_row_written      (store_row_written),
+    .store_row_writing      (store_row_writing),
     .store_row_slot         (store_row_slot),
     .deliver_valid          (deliver_valid),
     .deliver_zero           (deliver_zero),

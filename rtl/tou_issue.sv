@@ -50,6 +50,7 @@ module tou_issue
   output logic                                store_wanted_held,
   input  logic                                store_row_accept,
   input  logic                                store_row_written,
+  input  logic                                store_row_writing,
   input  logic [SLOT_BITS-1:0]                store_row_slot,
 
   output logic [ENTRIES-1:0]                  store_rows_taken
@@ -93,6 +94,7 @@ module tou_issue
   logic [ENTRIES-1:0]                 store_grant;
   logic                               store_any;
   logic                               store_pick_free;
+  logic                               store_preempt;
   logic [ENTRIES-1:0]                 store_pick;
   logic                               store_pick_valid;
   logic [SLOT_BITS-1:0]               store_pick_slot;
@@ -141,20 +143,24 @@ module tou_issue
   // Candidates. A slot whose only remaining row sits in the pick register is
   // left out, because its counter moves only when that pick is used. A slot in
   // the pick register can be picked again only as that pick moves on, so its
-  // next row is one further on.
+  // next row is one further on. A store row counts as written in the cycle of
+  // its write when the line buffer knew of the write a cycle ahead.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_request
-    logic load_more;
-    logic load_last_picked;
-    logic store_more;
-    logic store_last_picked;
+    logic                  load_more;
+    logic                  load_last_picked;
+    logic [COUNT_BITS-1:0] store_rows_ready;
+    logic                  store_more;
+    logic                  store_last_picked;
 
     assign load_more = rows_issued[slot] != slot_rows[slot];
     assign load_last_picked = load_pick[slot] & (rows_issued[slot] + 1'b1 == slot_rows[slot]);
     assign load_request[slot] = live[slot] & slot_load[slot] & slot_legal[slot] & ~waiting[slot]
                               & load_more & ~load_last_picked;
 
-    assign store_more = rows_issued[slot] != rows_written[slot];
-    assign store_last_picked = store_pick[slot] & (rows_issued[slot] + 1'b1 == rows_written[slot]);
+    assign store_rows_ready = rows_written[slot]
+                            + COUNT_BITS'(store_row_writing & (store_row_slot == SLOT_BITS'(slot)));
+    assign store_more = rows_issued[slot] != store_rows_ready;
+    assign store_last_picked = store_pick[slot] & (rows_issued[slot] + 1'b1 == store_rows_ready);
     assign store_request[slot] = live[slot] & slot_store[slot] & slot_legal[slot] & ~waiting[slot]
                                & store_more & ~store_last_picked;
 
@@ -197,7 +203,14 @@ module tou_issue
   // Pick registers
   assign load_advance = load_pick_valid & ~skid_valid;
   assign load_pick_free = ~load_pick_valid | load_advance;
-  assign store_pick_free = ~store_pick_valid | drain_grant;
+  // An older store that becomes ready takes the store pick from a younger one
+  // whose drain read waits, so that a younger store's rows held up by the
+  // write queue never hold up the older store's first row. The picker grants
+  // another slot while the picked slot still requests only if that slot is
+  // older. The displaced row was not issued and is picked again later.
+  assign store_preempt = store_pick_valid & ~drain_grant & ((store_grant & ~store_pick) != '0)
+                       & ((store_request & store_pick) != '0);
+  assign store_pick_free = ~store_pick_valid | drain_grant | store_preempt;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

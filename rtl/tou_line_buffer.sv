@@ -3,8 +3,9 @@
 // read response write, store drain read, store row write, re-reads, load delivery
 // read. Rows read for the L2 write channel and for the matrix unit are queued in
 // read order and wait in their bank's read register, and a row that a later read
-// of the same bank overwrote is read again. The load row register takes the head
-// of its queue. The L2 write pins show the head of the write queue straight from
+// of the same bank overwrote is read again. While the L2 write port takes rows, a
+// queued write row keeps its bank from other reads. The load row register takes
+// the head of its queue. The L2 write pins show the head of the write queue straight from
 // its read register, and a row that the port refuses is parked in the write
 // request register, so l2_wr_req_ready reaches no clock gate. Each lane group
 // has its own copy of the parked flag and of the head's bank and byte range.
@@ -58,6 +59,7 @@ module tou_line_buffer
   input  logic                         store_wanted_held,
   output logic                         store_row_accept,
   output logic                         store_row_written,
+  output logic                         store_row_writing,
   output logic [SLOT_BITS-1:0]         store_row_slot,
 
   input  logic                         deliver_valid,
@@ -110,7 +112,6 @@ module tou_line_buffer
   logic [BANKS-1:0][INDEX_BITS-1:0]             bank_index;
   logic [BANKS-1:0][ROW_DATA_BITS-1:0]          bank_write_data;
   logic [BANKS-1:0][ROW_DATA_BITS-1:0]          bank_read_data;
-  logic                                         write_reread_go;
   logic                                         load_reread_go;
   logic                                         deliver_go;
   logic                                         write_full;
@@ -127,6 +128,9 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0]                  write_entry_lost;
   logic [READ_QUEUE_DEPTH-1:0]                  write_entry_parity;
   logic [READ_QUEUE_DEPTH-1:0]                  write_entry_gone;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_reread;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_oldest_lost;
+  logic [READ_QUEUE_DEPTH-1:0]                  write_entry_due;
   logic [READ_QUEUE_DEPTH-1:0][BANK_BITS-1:0]   write_entry_bank;
   logic [READ_QUEUE_DEPTH-1:0][INDEX_BITS-1:0]  write_entry_index;
   logic [READ_QUEUE_DEPTH-1:0][LINE_BITS-1:0]   write_entry_addr;
@@ -135,6 +139,9 @@ module tou_line_buffer
   logic [READ_QUEUE_DEPTH-1:0][BYTE_BITS-1:0]   write_entry_byte_last;
   logic [QUEUE_BITS-1:0]                        write_count;
   logic [QUEUE_BITS-1:0]                        write_push_entry;
+  logic [BANKS-1:0]                             write_reserved;
+  logic [BANKS-1:0]                             write_lost;
+  logic [BANKS-1:0][INDEX_BITS-1:0]             write_lost_index;
   logic                                         write_head_ready;
   logic                                         write_pop;
   logic                                         write_parked;
@@ -363,6 +370,17 @@ module tou_line_buffer
       store_ready_q <= store_row_accept ? ready_taken : ready_held;
   end
 
+  // Write known a cycle ahead, so that issue can pick the row in the cycle of
+  // its write and drain it in the next. A drain read that the queue then holds
+  // back can still let an unforeseen write through, which only costs that cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      store_row_writing <= 1'b0;
+    else
+      store_row_writing <= store_row_accept ? fill_legal & ~conflict_taken
+                                            : store_held_stays & store_legal & ~conflict_held;
+  end
+
   // Bank arbitration, resolved per bank from flops alone. A response claims its
   // bank before it is checked, so a stale response leaves the bank idle for a
   // cycle. Only the macro enables wait for the check, which arrives last.
@@ -377,11 +395,19 @@ module tou_line_buffer
     logic                  want_deliver;
     logic [INDEX_BITS-1:0] other_index;
 
-    assign want_drain = drain_valid & ~write_full & (drain_bank == BANK_BITS'(bank));
+    logic                  load_blocked;
+
+    // A queued write row is overwritten only while the port refuses, and is then
+    // read again once a refused row has been taken.
+    assign load_blocked = write_reserved[bank] & ~write_parked;
+
+    assign want_drain = drain_valid & ~write_full & ~write_reserved[bank] & (drain_bank == BANK_BITS'(bank));
     assign want_store = store_held & store_legal & (store_bank == BANK_BITS'(bank));
-    assign want_write_reread = write_entry_gone[0] & ~write_parked & (write_entry_bank[0] == BANK_BITS'(bank));
-    assign want_load_reread = load_entry_gone[0] & ~load_out_valid & (load_entry_bank[0] == BANK_BITS'(bank));
-    assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & (deliver_bank == BANK_BITS'(bank));
+    assign want_write_reread = write_lost[bank] & ~write_parked;
+    assign want_load_reread = load_entry_gone[0] & ~load_out_valid & ~load_blocked
+                            & (load_entry_bank[0] == BANK_BITS'(bank));
+    assign want_deliver = deliver_valid & ~deliver_zero & ~load_full & ~load_blocked
+                        & (deliver_bank == BANK_BITS'(bank));
 
     assign drain_read[bank] = want_drain & ~response_claim[bank];
     assign store_write[bank] = want_store & ~response_claim[bank] & ~want_drain;
@@ -398,7 +424,7 @@ module tou_line_buffer
 
     assign other_index = want_drain ? drain_index
                        : want_store ? store_index
-                       : want_write_reread ? write_entry_index[0]
+                       : want_write_reread ? write_lost_index[bank]
                        : want_load_reread ? load_entry_index[0]
                        : deliver_index;
     assign bank_index[bank] = response_claim[bank] ? response_index : other_index;
@@ -416,7 +442,6 @@ module tou_line_buffer
 
   assign drain_grant = |drain_read;
   assign store_write_go = |store_write;
-  assign write_reread_go = |write_reread;
   assign load_reread_go = |load_reread;
   assign deliver_go = (|deliver_read) | (deliver_valid & deliver_zero & ~load_full);
   assign deliver_grant = deliver_go;
@@ -442,10 +467,50 @@ module tou_line_buffer
   // cycle of the pop and the head is always entry 0. A head taken from entry 1
   // after a registered pop would put that select in front of every write request
   // pin, whose paths keep only 476 ps inside the block.
+  //
+  // While the port takes rows, a queued row keeps its bank from other reads up to
+  // the cycle before it can leave, which is the cycle of its pop for a landed
+  // head and the cycle of its read for an entry that will be the head when it
+  // lands. A read lands two cycles after it is made, so these reads never
+  // replace a row that the port takes in time. Rows are therefore lost only
+  // around a refusal. Once nothing is parked, every lost row that is the oldest
+  // queued row of its bank is read again at once, and a dependent store's row
+  // behind them waits about two cycles for all of them rather than three for
+  // each.
+  assign write_entry_due[0] = write_pop | ~write_entry_landed[0];
+  assign write_entry_due[1] = write_pop & ~write_entry_gone[1];
+  assign write_entry_due[2] = 1'b0;
+
   for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_write_entry
+    logic older_in_bank;
+
     assign write_entry_gone[entry] = write_entry_valid[entry] & write_entry_landed[entry]
                                    & (write_entry_lost[entry]
                                       | (landed_parity[write_entry_bank[entry]] != write_entry_parity[entry]));
+
+    always_comb begin
+      older_in_bank = 1'b0;
+      for (int older = 0; older < entry; older++)
+        if (write_entry_valid[older] && write_entry_bank[older] == write_entry_bank[entry])
+          older_in_bank = 1'b1;
+    end
+
+    assign write_entry_oldest_lost[entry] = write_entry_gone[entry] & ~older_in_bank;
+    assign write_entry_reread[entry] = write_entry_oldest_lost[entry] & write_reread[write_entry_bank[entry]];
+  end
+
+  always_comb begin
+    write_reserved = '0;
+    write_lost = '0;
+    write_lost_index = '0;
+    for (int entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin
+      if (write_entry_valid[entry] && !write_entry_due[entry])
+        write_reserved[write_entry_bank[entry]] = 1'b1;
+      if (write_entry_oldest_lost[entry]) begin
+        write_lost[write_entry_bank[entry]] = 1'b1;
+        write_lost_index[write_entry_bank[entry]] = write_entry_index[entry];
+      end
+    end
   end
 
   assign write_head_ready = write_entry_valid[0] & write_entry_landed[0] & ~write_entry_gone[0];
@@ -473,16 +538,22 @@ module tou_line_buffer
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
         end
+        else if (write_pop && write_entry_reread[entry + 1]) begin
+          write_entry_valid[entry] <= 1'b1;
+          write_entry_landed[entry] <= 1'b0;
+          write_entry_lost[entry] <= 1'b0;
+          write_entry_parity[entry] <= ~read_parity[write_entry_bank[entry + 1]];
+        end
         else if (write_pop) begin
           write_entry_valid[entry] <= write_entry_valid[entry + 1];
           write_entry_landed[entry] <= write_entry_valid[entry + 1];
           write_entry_lost[entry] <= write_entry_gone[entry + 1];
           write_entry_parity[entry] <= write_entry_parity[entry + 1];
         end
-        else if (write_reread_go && entry == 0) begin
+        else if (write_entry_reread[entry]) begin
           write_entry_landed[entry] <= 1'b0;
           write_entry_lost[entry] <= 1'b0;
-          write_entry_parity[entry] <= ~read_parity[write_entry_bank[0]];
+          write_entry_parity[entry] <= ~read_parity[write_entry_bank[entry]];
         end
         else begin
           write_entry_landed[entry] <= write_entry_valid[entry];
@@ -682,9 +753,11 @@ module tou_line_buffer
   always @(posedge clk) begin
     if (!core_reset) begin
       assert (!store_row_accept || !store_held || store_write_go || store_discard);
+      assert (!store_row_writing || store_write_go);
       assert (!write_parked || !write_pop);
       assert (!load_pop_q || load_out_valid);
       assert ((bank_read & bank_write) == '0);
+      assert (write_parked || (bank_read & write_reserved & ~write_reread) == '0);
       assert ((drain_read & (write_reread | load_reread | deliver_read)) == '0);
       assert ((write_reread & (load_reread | deliver_read)) == '0);
       assert ((load_reread & deliver_read) == '0);

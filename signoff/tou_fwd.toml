@@ -1,5 +1,6 @@
 # Balmhorn-TOU final revision, on the copy of the sources that make fwd-sources patches
-include = ["signoff/tou.limits.toml"]
+# The grid and the bump sites are the base's, so the base's feed points apply.
+include = ["signoff/tou.limits.toml", "signoff/tou.sources.toml"]
 name = "tou-$revision"
 design = "eco/fwd/design.json"
 patience = 3

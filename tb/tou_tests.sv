@@ -14,6 +14,8 @@ module tou_tests
   tb_instruction nothing[$];
   string review_cases[$];
   string review_misses[$];
+  string test_list[$];
+  int test_turn = 0;
 
   // Waiting
 
@@ -507,6 +509,12 @@ module tou_tests
     if (latency_checked[LOAD] < 6 || latency_checked[STORE] < 7)
       fail($sformatf("only %0d load and %0d store latencies were checked", latency_checked[LOAD],
                      latency_checked[STORE]));
+
+    // Review cases against the required 7 cycles
+    review_cr1();
+    review_cr2();
+    review_cr3();
+    review_wr6();
   endtask
 
   // Fences
@@ -1812,12 +1820,12 @@ module tou_tests
   // miss is printed and counted, and the run fails at its end, so that every
   // case of a list reports its figure.
 
-  function automatic void split_cases(string text);
+  function automatic void split_list(string text, ref string items[$]);
     int first;
     first = 0;
     for (int index = 0; index <= text.len(); index++)
       if (index == text.len() || text.getc(index) == ",") begin
-        review_cases.push_back(text.substr(first, index - 1));
+        items.push_back(text.substr(first, index - 1));
         first = index + 1;
       end
   endfunction
@@ -1827,10 +1835,21 @@ module tou_tests
     return cycle + 1 - zero;
   endfunction
 
+  // A record holds -1 for an event that never came, which as an offset would read as cycle -1.
+  function automatic string seen_at(int seen, int zero);
+    return seen < 0 ? "never" : $sformatf("in cycle %0d", seen - zero);
+  endfunction
+
   function automatic void expect_cycle(string label, string what, int seen, int zero, int offset);
     if (seen < 0 || seen - zero != offset)
-      fail($sformatf("%s: %s in cycle %0d, not %0d, so the case did not drive its scenario", label, what,
-                     seen < 0 ? seen : seen - zero, offset));
+      fail($sformatf("%s: %s %s, not %0d, so the case did not drive its scenario", label, what, seen_at(seen, zero),
+                     offset));
+  endfunction
+
+  function automatic void expect_by(string label, string what, int seen, int zero, int offset);
+    if (seen < 0 || seen - zero > offset)
+      fail($sformatf("%s: %s %s, not by %0d, so the case did not drive its scenario", label, what, seen_at(seen, zero),
+                     offset));
   endfunction
 
   task automatic report_latency(string label, string round, tb_instruction waiter);
@@ -2094,6 +2113,118 @@ module tou_tests
     review_label = "";
   endtask
 
+  // WR-6: a dependent store behind a younger store's rows lost to load deliveries
+  task automatic review_wr6_round(logic [47:0] base, int readers, int first_ready, int gap, string round);
+    tb_instruction first;
+    tb_instruction waiter;
+    tb_instruction younger;
+    tb_instruction loads[$];
+    int zero;
+    int refusals;
+    int last_refusal;
+    int first_delivery;
+    int last_response;
+    string ready_at;
+    string taken_at;
+    int counted;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    first = store(base, 64, 3);
+    waiter = store(base + 48'h80, 64, 4);
+    for (int index = 0; index < readers; index++)
+      loads.push_back(load(base + 48'h2000 + 48'(index * 1024), 64, 16));
+    younger = store(base + 48'h1000, 64, 16);
+    waiter.latency_by_case = 1'b1;
+
+    // The refusals put this traffic outside the interface's conditions, so the
+    // round is judged against the requirement alone.
+    waiter.latency_figure = -1;
+
+    // A, B and the loads, with every load row in the buffer
+    hold(row_line(first.fields, 2), 1'b1);
+    ld_ready_low = 1'b1;
+    enqueue(first);
+    enqueue(waiter);
+    foreach (loads[index])
+      enqueue(loads[index]);
+    enqueue(younger);
+    while (waiter.taken < waiter.rows())
+      @(posedge clk);
+    st_valid_low = 1'b1;
+    foreach (loads[index])
+      while (loads[index].answered < loads[index].rows())
+        @(posedge clk);
+    while (first.answered < 2)
+      @(posedge clk);
+    wait_cycles(4);
+
+    // Y's rows from cycle -12 and the deliveries from cycle -10, while the port
+    // takes about one write in five.
+    zero = cycle + 13;
+    refusals = write_refusals;
+    last_refusal = -1;
+    first_delivery = -1;
+    ready_at = "";
+    taken_at = "";
+    counted = 0;
+    while (!waiter.latency_done) begin
+      case (next_offset(zero))
+        -12: st_valid_low = 1'b0;
+        -10: ld_ready_low = 1'b0;
+        0: begin
+          wr_ready_low = 1'b0;
+          hold(row_line(first.fields, 2), 1'b0);
+        end
+        default: ;
+      endcase
+      if (next_offset(zero) < 0)
+        wr_ready_low = next_offset(zero) < first_ready || (next_offset(zero) - first_ready) % gap != 0;
+      @(posedge clk);
+      if (seen_wr_ready && cycle < zero)
+        ready_at = $sformatf("%s %0d", ready_at, cycle - zero);
+      if (write_refusals > refusals)
+        last_refusal = cycle;
+      refusals = write_refusals;
+      if (younger.requested > counted) begin
+        taken_at = $sformatf("%s %0d", taken_at, cycle - zero);
+        counted = younger.requested;
+      end
+      if (first_delivery < 0)
+        foreach (loads[index])
+          if (loads[index].delivered > 0)
+            first_delivery = cycle;
+      if (cycle - zero > 200)
+        fail($sformatf("REVIEW_WR6 %s: no first request of B", round));
+    end
+
+    last_response = -1;
+    foreach (loads[index])
+      for (int row = 0; row < loads[index].rows(); row++)
+        if (loads[index].answer_cycle[row] > last_response)
+          last_response = loads[index].answer_cycle[row];
+    $display("REVIEW_WR6 port ready before cycle 0 in cycles%s, rows of the younger store taken in cycles%s", ready_at,
+             taken_at);
+    report_latency("REVIEW_WR6", round, waiter);
+    expect_cycle("REVIEW_WR6", "acknowledgment of A", first.complete_cycle, zero, 0);
+    expect_by("REVIEW_WR6", "row 0 of B taken", waiter.taken_cycle[0], zero, -13);
+    expect_cycle("REVIEW_WR6", "row 0 of Y taken", younger.taken_cycle[0], zero, -12);
+    expect_cycle("REVIEW_WR6", "first load row delivered", first_delivery, zero, -10);
+    expect_by("REVIEW_WR6", "last read response", last_response, zero, -3);
+    expect_by("REVIEW_WR6", "last refused write request", last_refusal, zero, -1);
+    wait_idle();
+  endtask
+
+  // The port is ready in one cycle of every 5, 4 or 6 from a first ready cycle
+  // in -12 to -8, which moves the refusals against Y's rows and the deliveries.
+  task automatic review_wr6();
+    int gaps[12] = '{5, 5, 5, 5, 5, 4, 4, 4, 4, 6, 6, 6};
+    int firsts[12] = '{-12, -11, -10, -9, -8, -12, -11, -10, -9, -12, -11, -10};
+    foreach (gaps[index])
+      review_wr6_round(48'h34_0000 + 48'(index * 32768), 3, firsts[index], gaps[index],
+                       $sformatf("port ready every %0d cycles from cycle %0d", gaps[index], firsts[index]));
+    review_wr6_round(48'h3A_0000, 8, -12, 6, "eight loads, ready every 6 cycles from cycle -12");
+  endtask
+
   task automatic test_review();
     start();
     wait_quiet();
@@ -2104,6 +2235,7 @@ module tou_tests
         "review_cr2": review_cr2();
         "review_cr3": review_cr3();
         "review_cr5": review_cr5();
+        "review_wr6": review_wr6();
         default: fail($sformatf("unknown case %s", review_cases[index]));
       endcase
     end
@@ -2155,6 +2287,26 @@ module tou_tests
     $display("FIGURE window_end_ns %0d", int'($realtime));
   endtask
 
+  // Tests listed together (+test=registers,illegal) run one after another in one
+  // run, each from its own reset, so that the bench stays within twelve runs.
+  function automatic bit listed(string name);
+    foreach (test_list[index])
+      if (test_list[index] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_turn(string name);
+    while (test_list[test_turn] != name)
+      @(posedge clk);
+  endtask
+
+  task automatic end_turn();
+    test_turn++;
+    if (test_turn == test_list.size())
+      finish_run();
+  endtask
+
   // Each case runs in its own process, which keeps each compiled process small.
   initial begin
     int unsigned value;
@@ -2166,97 +2318,112 @@ module tou_tests
       test_name = "random";
     $display("test %s, seed %0d", test_name, seed);
     if (test_name.substr(0, 5) == "review")
-      split_cases(test_name);
-    else if (!(test_name inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract", "models",
-                                 "random", "workload", "write_port"}))
-      fail($sformatf("unknown test %s", test_name));
+      split_list(test_name, review_cases);
+    else begin
+      split_list(test_name, test_list);
+      foreach (test_list[index])
+        if (!(test_list[index] inside {"registers", "latency", "fences", "tiles", "illegal", "resets", "contract",
+                                       "models", "random", "workload", "write_port"}))
+          fail($sformatf("unknown test %s", test_list[index]));
+    end
   end
 
   initial begin
     #0;
-    if (test_name == "registers") begin
+    if (listed("registers")) begin
+      wait_turn("registers");
       test_registers();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "latency") begin
+    if (listed("latency")) begin
+      wait_turn("latency");
       test_latency();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "fences") begin
+    if (listed("fences")) begin
+      wait_turn("fences");
       test_fences();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "tiles") begin
+    if (listed("tiles")) begin
+      wait_turn("tiles");
       test_tiles();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "illegal") begin
+    if (listed("illegal")) begin
+      wait_turn("illegal");
       test_illegal();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "resets") begin
+    if (listed("resets")) begin
+      wait_turn("resets");
       test_resets();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "contract") begin
+    if (listed("contract")) begin
+      wait_turn("contract");
       test_contract();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "models") begin
+    if (listed("models")) begin
+      wait_turn("models");
       test_models();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "random") begin
+    if (listed("random")) begin
+      wait_turn("random");
       test_random();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "workload") begin
+    if (listed("workload")) begin
+      wait_turn("workload");
       test_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0;
-    if (test_name == "write_port") begin
+    if (listed("write_port")) begin
+      wait_turn("write_port");
       test_write_port();
-      finish_run();
+      end_turn();
     end
   end
 

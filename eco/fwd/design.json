@@ -41,17 +41,17 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=registers",
+      "+test=registers,illegal",
       "+test=latency",
       "+test=fences",
       "+test=tiles",
-      "+test=illegal",
       "+test=resets",
       "+test=contract",
       "+test=models",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
+      "+test=write_port",
       "+test=forwarding"
     ]
   },

@@ -34,7 +34,7 @@
    // Answers
    logic [BANKS-1:0]                    response_claim;
    logic                                response_apply;
-@@ -226,6 +239,10 @@
+@@ -227,6 +240,10 @@
      .span_stride_mask (span_stride_mask),
      .span_stride_pow2 (span_stride_pow2),
      .span_stride_log2 (span_stride_log2),
@@ -45,7 +45,7 @@
      .new_valid        (new_valid),
      .new_load         (new_load),
      .new_store        (new_store),
-@@ -262,11 +279,16 @@
+@@ -263,11 +280,16 @@
      .new_byte_last    (new_byte_last),
      .new_rows         (new_rows),
      .new_scope        (new_scope),
@@ -62,7 +62,7 @@
      .allocate         (allocate),
      .room_next        (room_next),
      .allocate_slot    (allocate_slot),
-@@ -286,7 +308,9 @@
+@@ -287,7 +309,9 @@
      .slot_stride      (slot_stride),
      .slot_byte_first  (slot_byte_first),
      .slot_byte_last   (slot_byte_last),
@@ -73,7 +73,7 @@
    );
  
    tou_issue u_issue (
-@@ -302,6 +326,7 @@
+@@ -303,6 +327,7 @@
      .slot_store             (slot_store),
      .slot_legal             (slot_legal),
      .slot_gen               (slot_gen),
@@ -81,9 +81,9 @@
      .new_first_line         (new_first_line),
      .slot_stride            (slot_stride),
      .slot_byte_first        (slot_byte_first),
-@@ -328,7 +353,8 @@
-     .store_row_accept       (store_row_accept),
+@@ -330,7 +355,8 @@
      .store_row_written      (store_row_written),
+     .store_row_writing      (store_row_writing),
      .store_row_slot         (store_row_slot),
 -    .store_rows_taken       (store_rows_taken)
 +    .store_rows_taken       (store_rows_taken),
@@ -91,7 +91,7 @@
    );
  
    tou_release u_release (
-@@ -360,6 +386,8 @@
+@@ -362,6 +388,8 @@
      .slot_rows        (slot_rows),
      .store_rows_taken (store_rows_taken),
      .rows_delivered   (rows_delivered),
@@ -100,7 +100,7 @@
      .done             (done),
      .rows_answered    (rows_answered),
      .release_head     (release_head),
-@@ -384,6 +412,9 @@
+@@ -386,6 +414,9 @@
      .slot_tag           (slot_tag),
      .slot_rows          (slot_rows),
      .rows_answered      (rows_answered),
@@ -110,7 +110,7 @@
      .deliver_valid      (deliver_valid),
      .deliver_zero       (deliver_zero),
      .deliver_bank       (deliver_bank),
-@@ -395,7 +426,23 @@
+@@ -397,7 +428,23 @@
      .deliver_grant      (deliver_grant),
      .load_row_delivered (load_row_delivered),
      .load_row_slot      (load_row_slot),
@@ -135,7 +135,7 @@
    );
  
    tou_line_buffer u_line_buffer (
-@@ -479,6 +526,7 @@
+@@ -482,6 +529,7 @@
      .s_axi_rresp   (s_axi_rresp),
      .config_accept (config_accept),
      .config_quiet  (config_quiet),
@@ -614,8 +614,8 @@
    input  logic [LINE_BITS-1:0]                new_first_line,
    input  logic [ENTRIES-1:0][STRIDE_BITS-1:0] slot_stride,
    input  logic [ENTRIES-1:0][BYTE_BITS-1:0]   slot_byte_first,
-@@ -52,7 +53,8 @@
-   input  logic                                store_row_written,
+@@ -53,7 +54,8 @@
+   input  logic                                store_row_writing,
    input  logic [SLOT_BITS-1:0]                store_row_slot,
  
 -  output logic [ENTRIES-1:0]                  store_rows_taken
@@ -624,7 +624,7 @@
  );
  
    logic [ENTRIES-1:0][LINE_BITS-1:0]  next_line;
-@@ -150,7 +152,7 @@
+@@ -154,7 +156,7 @@
  
      assign load_more = rows_issued[slot] != slot_rows[slot];
      assign load_last_picked = load_pick[slot] & (rows_issued[slot] + 1'b1 == slot_rows[slot]);
@@ -632,8 +632,8 @@
 +    assign load_request[slot] = live[slot] & slot_load[slot] & slot_legal[slot] & ~slot_forward[slot] & ~waiting[slot]
                                & load_more & ~load_last_picked;
  
-     assign store_more = rows_issued[slot] != rows_written[slot];
-@@ -428,6 +430,10 @@
+     assign store_rows_ready = rows_written[slot]
+@@ -441,6 +443,10 @@
          rows_written[slot] <= rows_written[slot] + COUNT_BITS'(write_step);
        end
      end
