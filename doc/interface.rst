@@ -68,7 +68,9 @@ row would fill the slot of a store dispatched after the reset, and no rows are
 delivered for loads dispatched before it.
 
 A register reset alone returns every configuration register to its reset value
-and clears every counter, while the core goes on with its traffic. A register
+and clears every counter, while the core goes on with its traffic. It sets
+``ACCEPT`` and ``QUIET`` as a write at the first ``axi_clk`` edge after its
+assertion edge would. A register
 transaction that is open when ``axi_rst_n`` falls is lost, so the AXI master
 must be reset with it.
 
@@ -379,7 +381,7 @@ share no line. Two loads are never ordered. For example, two 16-row stores at
 a store at ``0x10000`` and a load at ``0x10400`` with the same stride are.
 
 *Fence order.* A fence *F* orders, after itself, the older loads (scope bit 0)
-and older stores (scope bit 1) that are still live when it is dispatched. A
+and older stores (scope bit 1). A
 younger load (bit 2) or younger store (bit 3) is covered by *F*, and so is every
 younger fence. A covered instruction *B* is ordered after every instruction
 that *F* is ordered after, including those that *F* is ordered after through
@@ -475,11 +477,14 @@ to it in that cycle and is live in the next.
 A legal load is released, with its release report at ``dsp_done_valid``, no
 later than the later of two cycles: the second cycle after the cycle in which
 its last row is taken on ``mx_ld``, and the cycle after the release report of
-the instruction dispatched before it. For the first instruction dispatched
-after a core reset only the first of the two applies. For example, if the
-matrix unit takes a load's last row in cycle 100, the load is reported in
-cycle 102 at the latest, or in cycle 106 if the store dispatched before it is
-reported in cycle 105.
+the instruction dispatched before it. Any other instruction is released no
+later than the later of the third cycle after it completes (its allocation,
+for one that waits for nothing) and the cycle after the release report of the
+instruction dispatched before it. For the first instruction dispatched after a
+core reset only the first of the two applies. For example, if the matrix unit
+takes a load's last row in cycle 100, the load is reported in cycle 102 at the
+latest, or in cycle 106 if the store dispatched before it is reported in
+cycle 105.
 
 
 Row streams
@@ -507,10 +512,9 @@ Each load's rows are delivered in row order, each exactly once, with
 ``mx_ld_row`` counting from 0 and ``mx_ld_last`` on the last. ``mx_ld_data``
 carries the whole line as L2 returned it, including bytes outside the load's
 byte range. A forwarded row is the exception (see `Forwarding`_). A row becomes deliverable once it and every earlier row of the same
-load are in the buffer. Rows of different loads are offered oldest load first,
-as far as the line buffer banks allow, so rows of different loads can
-interleave and one load that waits never holds back another. Beyond the
-per-load row order, the order of deliveries is free.
+load are in the buffer. The delivery picker prefers the oldest load, but the
+pins promise no order between loads, so rows of different loads can interleave
+and one load that waits never holds back another.
 
 Matrix unit contract
 ^^^^^^^^^^^^^^^^^^^^
@@ -651,7 +655,8 @@ writes. Every response is OKAY (``bresp`` and ``rresp`` of 0).
      - ``STATUS``
      - RO
      - 0
-     - 5:0 live entries, 8 quiet window running (0 while the core reset is
+     - 5:0 live entries (0 from the cycle after the one in which the core
+       reset is asserted), 8 quiet window running (0 while the core reset is
        asserted), 9 core in reset
    * - 0x010
      - ``ILLEGAL_COUNT``

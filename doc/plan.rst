@@ -669,7 +669,8 @@ fall in the cycle in which the reset is asserted rather than at the next edge.
        ``QUIET`` 1,024, ``FWD_ENABLE`` 0) and the counters clear. An open AXI
        transaction is lost. The core keeps its traffic going, and loads that
        already forward keep doing so.
-     - The register port accepts a transfer at the first ``axi_clk`` edge.
+     - The register port sees a request at the first ``axi_clk`` edge after
+       the release edge and transfers it at the next one.
 
 L2 answers that arrive while the core reset is asserted are ignored. Those
 that arrive during the quiet window find their slot free, so they are dropped
@@ -1164,7 +1165,7 @@ slot life is at most 24 x 16 = 384 cycles, so up to L = 358 for loads and
 L = 360 for stores. That is about 350 cycles with 8 to spare. With 16 entries
 the limit is about L = 230, and with 32 about L = 486. The workload run must
 sustain 1,000 rows per 1,000 cycles with an L2 round trip of at least
-350 x ``ENTRIES`` / 24 cycles.
+350 x ``ENTRIES`` / 24 cycles, and of 230 (16 x 16 − 26) at 16 entries.
 
 When the slots are the limit, throughput is 16 x ``ENTRIES`` / (L + 26) rows
 per cycle for loads, so each added cycle of slot life costs about 1 / (L + 26)

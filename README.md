@@ -134,9 +134,10 @@ brief:
 - Hold. The tree's hold buffers are delay cells (2,605 on the current
   netlist). At FF the worst hold miss at global route is on the AXI event
   counters into the read data register (-10.5 ps).
-- The ECO stage on the routed database works (run 045), but on this design
-  its router takes every wire again, in twice the memory of the route, so
-  the flow runs it as fill only (`TOU_ECO_REPAIR=0`).
+- The ECO stage on the routed database works (run 045). `make signoff` runs
+  its repair (`TOU_ECO_REPAIR=1` in `flow/backend.mk`), whose router on this
+  design takes every wire again, in twice the memory of the route;
+  `TOU_ECO_REPAIR=0` cuts the stage down to fill.
 - The cell count is about 21,000 above the planned 48,000 at synthesis, at
   the table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
