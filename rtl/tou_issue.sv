@@ -146,21 +146,23 @@ module tou_issue
   // next row is one further on. A store row counts as written in the cycle of
   // its write when the line buffer knew of the write a cycle ahead.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_request
-    logic                  load_more;
-    logic                  load_last_picked;
-    logic [COUNT_BITS-1:0] store_rows_ready;
-    logic                  store_more;
-    logic                  store_last_picked;
+    logic load_more;
+    logic load_last_picked;
+    logic store_writing;
+    logic store_more;
+    logic store_last_picked;
 
     assign load_more = rows_issued[slot] != slot_rows[slot];
     assign load_last_picked = load_pick[slot] & (rows_issued[slot] + 1'b1 == slot_rows[slot]);
     assign load_request[slot] = live[slot] & slot_load[slot] & slot_legal[slot] & ~waiting[slot]
                               & load_more & ~load_last_picked;
 
-    assign store_rows_ready = rows_written[slot]
-                            + COUNT_BITS'(store_row_writing & (store_row_slot == SLOT_BITS'(slot)));
-    assign store_more = rows_issued[slot] != store_rows_ready;
-    assign store_last_picked = store_pick[slot] & (rows_issued[slot] + 1'b1 == store_rows_ready);
+    // No more rows are issued than written, so the row being written only
+    // adds one to the count.
+    assign store_writing = store_row_writing & (store_row_slot == SLOT_BITS'(slot));
+    assign store_more = (rows_issued[slot] != rows_written[slot]) | store_writing;
+    assign store_last_picked = store_pick[slot] & (store_writing ? rows_issued[slot] == rows_written[slot]
+                                                                 : rows_issued[slot] + 1'b1 == rows_written[slot]);
     assign store_request[slot] = live[slot] & slot_store[slot] & slot_legal[slot] & ~waiting[slot]
                                & store_more & ~store_last_picked;
 
@@ -450,6 +452,8 @@ module tou_issue
       assert (!store_row_written || (live[store_row_slot] && slot_store[store_row_slot]));
       assert (load_pick_valid == (load_pick != '0));
       assert (store_pick_valid == (store_pick != '0));
+      for (int slot = 0; slot < ENTRIES; slot++)
+        assert (!live[slot] || !slot_store[slot] || rows_issued[slot] <= rows_written[slot]);
       assert (!(skid_valid && !read_valid));
       assert (!(load_step_valid && (load_step_slot & allocate_slot) != '0));
       assert (!(store_step_valid && (store_step_slot & allocate_slot) != '0));

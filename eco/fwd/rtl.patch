@@ -632,8 +632,8 @@
 +    assign load_request[slot] = live[slot] & slot_load[slot] & slot_legal[slot] & ~slot_forward[slot] & ~waiting[slot]
                                & load_more & ~load_last_picked;
  
-     assign store_rows_ready = rows_written[slot]
-@@ -441,6 +443,10 @@
+     // No more rows are issued than written, so the row being written only
+@@ -443,6 +445,10 @@
          rows_written[slot] <= rows_written[slot] + COUNT_BITS'(write_step);
        end
      end
