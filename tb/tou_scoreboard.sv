@@ -52,10 +52,8 @@ module tou_scoreboard
   int wr_row = -1;
 
   // write requests refused while store rows wait, for the store latency conditions
-  bit rows_behind_refusal = 1'b0;
-  bit rows_behind_refusal_at[HISTORY];
-  bit read_response_at[HISTORY];
-  tb_instruction fresh_write_owner;
+  int last_refusal = -1;
+  bit refused_behind_rows_at[HISTORY];
 
   bit last_ld_valid = 1'b0;
   bit last_ld_taken = 1'b0;
@@ -71,7 +69,6 @@ module tou_scoreboard
   initial begin
     rd_owner = null;
     wr_owner = null;
-    fresh_write_owner = null;
   end
 
   function automatic void forget_outputs();
@@ -83,8 +80,7 @@ module tou_scoreboard
     last_ld_taken = 1'b0;
     rd_owner = null;
     wr_owner = null;
-    fresh_write_owner = null;
-    rows_behind_refusal = 1'b0;
+    last_refusal = -1;
   endfunction
 
   // Core reset
@@ -240,7 +236,7 @@ module tou_scoreboard
     foreach (watch.older_of_kind[index]) begin
       tb_instruction older;
       older = watch.older_of_kind[index];
-      if (older.requested_all_cycle < 0 || older.requested_all_cycle > completion)
+      if (older.requested_all_cycle < 0 || older.requested_all_cycle > completion - 1)
         return $sformatf("older #%0d had rows left to request", older.number);
     end
 
@@ -252,16 +248,14 @@ module tou_scoreboard
       // The cases of the third review break these on purpose, and each is judged against
       // the interface's figure for its own traffic.
       if (!waiter.latency_by_case) begin
+        if (last_cycle >= completion + 1 && history(bank_zero_response_at, completion - 2) &&
+            history(bank_zero_response_at, completion - 1) && history(bank_zero_response_at, completion) &&
+            history(bank_zero_response_at, completion + 1))
+          return "read responses for rows that are multiples of 4 in cycles -2 to 1";
         if (last_cycle >= completion + 2 && history(bank_zero_response_at, completion + 2))
           return "read response for a row that is a multiple of 4 in cycle 2";
-        if (history(bank_zero_response_at, completion - 2) && history(bank_zero_response_at, completion - 1) &&
-            history(bank_zero_response_at, completion))
-          return "read responses for rows that are multiples of 4 in cycles -2 to 0";
-        if (last_cycle >= completion + 1 && watch.younger_rows_waiting && history(read_response_at, completion + 1))
-          return "read response in cycle 1 while a younger store has rows to present";
-        for (int at = completion; at <= last_cycle; at++)
-          if (history(rows_behind_refusal_at, at))
-            return $sformatf("store rows waiting behind a refused write request in cycle %0d", at - completion);
+        if (history(refused_behind_rows_at, completion))
+          return "write request refused while store rows waited to be presented, up to cycle 0";
       end
     end
 
@@ -324,22 +318,6 @@ module tou_scoreboard
       latency_max[kind] = measured;
   endfunction
 
-  // A row first presented in this cycle still counts as waiting.
-  function automatic bit younger_rows_waiting(tb_instruction waiter);
-    bit younger;
-    younger = 1'b0;
-    foreach (live[index]) begin
-      tb_instruction other;
-      other = live[index];
-      if (younger && other.is_store() && other.is_legal_access() &&
-          other.taken > other.presented - (other == fresh_write_owner ? 1 : 0))
-        return 1'b1;
-      if (other == waiter)
-        younger = 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void update_watches();
     latency_watch waiting[$];
     foreach (watches[index]) begin
@@ -347,8 +325,6 @@ module tou_scoreboard
       tb_instruction waiter;
       watch = watches[index];
       waiter = watch.waiter;
-      if (cycle == watch.completion + 1)
-        watch.younger_rows_waiting = younger_rows_waiting(waiter);
       if (waiter.row0_cycle >= 0)
         judge(watch, waiter.row0_cycle - watch.completion);
       else if (cycle > watch.completion + (waiter.latency_by_case ? 64 : waiter.is_store() ? 7 : 5))
@@ -447,15 +423,22 @@ module tou_scoreboard
       owner.requested_all_cycle = cycle;
   endfunction
 
-  function automatic bit store_rows_presented();
-    foreach (live[index])
-      if (live[index].is_store() && live[index].is_legal_access() && live[index].presented < live[index].taken)
-        return 1'b0;
-    return 1'b1;
+  // A refusal counts from the cycle before the oldest row that still waits to be
+  // presented was taken, or in this cycle alone when no row waits.
+  function automatic bit refused_behind_rows();
+    int since;
+    since = cycle;
+    foreach (live[index]) begin
+      tb_instruction store;
+      store = live[index];
+      if (store.is_store() && store.is_legal_access() && store.presented < store.taken &&
+          store.taken_cycle[store.presented] - 1 < since)
+        since = store.taken_cycle[store.presented] - 1;
+    end
+    return last_refusal >= since;
   endfunction
 
   function automatic void watch_requests();
-    fresh_write_owner = null;
     if (l2_rd_req_valid) begin
       if (last_rd_valid && !last_rd_taken) begin
         if (l2_rd_req_addr != last_rd_addr || l2_rd_req_tag != last_rd_tag)
@@ -476,10 +459,8 @@ module tou_scoreboard
         if (l2_wr_req_addr != last_wr_addr || l2_wr_req_tag != last_wr_tag || l2_wr_req_be != last_wr_be ||
             l2_wr_req_data != last_wr_data)
           fail("l2_wr_req payload changed while valid and not taken");
-      end else begin
+      end else
         wr_owner = present(1'b1, l2_wr_req_addr, l2_wr_req_tag, l2_wr_req_be, l2_wr_req_data, wr_row);
-        fresh_write_owner = wr_owner;
-      end
       if (seen_wr_ready)
         requested(wr_owner, wr_row, seen_wr_take);
     end else if (last_wr_valid && !last_wr_taken)
@@ -621,8 +602,7 @@ module tou_scoreboard
       rd_ready_at[cycle % HISTORY] = seen_rd_ready;
       wr_ready_at[cycle % HISTORY] = seen_wr_ready;
       bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
-      read_response_at[cycle % HISTORY] = seen_rd_response != null;
-      rows_behind_refusal_at[cycle % HISTORY] = 1'b0;
+      refused_behind_rows_at[cycle % HISTORY] = 1'b0;
       status_at[cycle % HISTORY] = 2'b10;
       resync();
       last_progress = cycle;
@@ -634,7 +614,6 @@ module tou_scoreboard
     rd_ready_at[cycle % HISTORY] = seen_rd_ready;
     wr_ready_at[cycle % HISTORY] = seen_wr_ready;
     bank_zero_response_at[cycle % HISTORY] = seen_rd_response != null && int'(seen_rd_response.tag[3:0]) % 4 == 0;
-    read_response_at[cycle % HISTORY] = seen_rd_response != null;
     status_at[cycle % HISTORY] = {1'b0, core_release_cycle >= 0 && cycle < core_release_cycle + quiet_window};
 
     // quiet window and CTRL.ACCEPT
@@ -674,11 +653,9 @@ module tou_scoreboard
     watch_requests();
     if (seen_rd_take != null || seen_wr_take != null)
       last_progress = cycle;
-    if (store_rows_presented())
-      rows_behind_refusal = 1'b0;
-    else if (l2_wr_req_valid && !seen_wr_ready)
-      rows_behind_refusal = 1'b1;
-    rows_behind_refusal_at[cycle % HISTORY] = rows_behind_refusal;
+    if (l2_wr_req_valid && !seen_wr_ready)
+      last_refusal = cycle;
+    refused_behind_rows_at[cycle % HISTORY] = refused_behind_rows();
 
     watch_load_rows();
 

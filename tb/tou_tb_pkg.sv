@@ -181,7 +181,6 @@ package tou_tb_pkg;
     tb_instruction waiter;
     int completion;
     tb_instruction older_of_kind[$];
-    bit younger_rows_waiting = 0;
   endclass
 
   tou_reference reference_model;

@@ -1794,6 +1794,69 @@ module tou_tests
     write_pair(region + 48'h8000, "write port, reset");
   endtask
 
+  // A lost row of bank 1 is due to be read again in the cycle in which a response
+  // claims bank 1, so its re-read must wait a cycle.
+  task automatic write_reread_claim(logic [47:0] base);
+    tb_instruction younger;
+    tb_instruction reader;
+    l2_transaction claim;
+    int zero;
+    int taken;
+    int counted;
+    int shown[4];
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    younger = store(base, 64, 4);
+    reader = load(base + 48'h1000, 64, 16);
+
+    // Row 0 parked, rows 1 to 3 queued in their banks' read registers
+    for (int row = 0; row < 16; row++)
+      hold(row_line(reader.fields, row), 1'b1);
+    wr_ready_low = 1'b1;
+    enqueue(younger);
+    enqueue(reader);
+    while (younger.presented == 0)
+      @(posedge clk);
+    wait_cycles(12);
+
+    // Deliveries overwrite rows 1 to 3
+    for (int row = 0; row < 16; row++)
+      hold(row_line(reader.fields, row), 1'b0);
+    while (reader.delivered < 16)
+      @(posedge clk);
+    wait_cycles(4);
+    if (younger.presented != 1 || younger.requested != 0)
+      fail("write port, re-read claim: row 0 of the store does not wait alone at the pins");
+
+    // Row 0 taken in cycle 0 with a response to row 1 at the pins
+    zero = cycle + 1;
+    claim = bogus(1'b0, 62, 1);
+    injected_reads.push_back(claim);
+    wr_ready_low = 1'b0;
+    taken = -1;
+    counted = 1;
+    shown = '{-1, -1, -1, -1};
+    while (younger.requested < 4) begin
+      @(posedge clk);
+      if (taken < 0 && younger.requested > 0)
+        taken = cycle;
+      if (younger.presented > counted) begin
+        shown[counted] = cycle;
+        counted++;
+      end
+      if (cycle - zero > 100)
+        fail("write port, re-read claim: the store's rows were not all taken");
+    end
+
+    // Without the claim row 1 would be shown in cycle 3.
+    $display("write port, re-read claim: row 0 taken %s, response to row 1 %s, rows 1 to 3 shown in cycles %0d %0d %0d",
+             seen_at(taken, zero), seen_at(claim.sent_cycle, zero), shown[1] - zero, shown[2] - zero, shown[3] - zero);
+    expect_cycle("write port, re-read claim", "row 0 taken", taken, zero, 0);
+    expect_cycle("write port, re-read claim", "response to row 1", claim.sent_cycle, zero, 0);
+    expect_cycle("write port, re-read claim", "row 1 shown", shown[1], zero, 4);
+    wait_idle();
+  endtask
+
   task automatic test_write_port();
     start();
     wait_quiet();
@@ -1810,6 +1873,7 @@ module tou_tests
     write_pattern("ready low after each take", READY_LOW_AFTER_TAKE, 48'hA0_0000, 16);
     write_random();
     write_reset(48'hB0_0000);
+    write_reread_claim(48'hD0_0000);
     if (latency_checked[LOAD] < 4 || latency_checked[STORE] < 4)
       fail($sformatf("write port: only %0d load and %0d store latencies were judged", latency_checked[LOAD],
                      latency_checked[STORE]));
@@ -1892,8 +1956,8 @@ module tou_tests
     reader = load(base + 48'h2000, 64, 16);
     waiter.latency_by_case = 1'b1;
 
-    // The interface gives only about three cycles for each row read again, so this
-    // case is judged against the requirement alone.
+    // The interface gives a range of 5 to 7 cycles for this traffic and no single
+    // figure, so the case is judged against the requirement alone.
     waiter.latency_figure = -1;
 
     hold(line_of(base), 1'b1);
@@ -1965,7 +2029,7 @@ module tou_tests
     waiter = store(base);
     younger = store(base + 48'h1000, 64, 2);
     waiter.latency_by_case = 1'b1;
-    waiter.latency_figure = 7;
+    waiter.latency_figure = 5;
 
     hold(line_of(base), 1'b1);
     enqueue(first);
@@ -2048,12 +2112,18 @@ module tou_tests
     wait_idle();
   endtask
 
-  // Each response that holds row 0's write past cycle 1 costs a cycle.
+  // Each response that holds row 0's write past cycle 2 costs a cycle.
   task automatic review_cr3();
-    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, 7, "responses in cycles -2 to 1");
-    review_cr3_round(48'h32_1000, '{-2, -1, 0}, 6, "responses in cycles -2 to 0");
+    review_cr3_round(48'h32_0000, '{-2, -1, 0, 1}, 6, "responses in cycles -2 to 1");
+    review_cr3_round(48'h32_1000, '{-2, -1, 0}, 5, "responses in cycles -2 to 0");
     review_cr3_round(48'h32_2000, '{-2, -1, 1}, 5, "responses in cycles -2, -1 and 1");
-    review_cr3_round(48'h32_3000, '{-2, -1, 0, 1, 2}, 8, "responses in cycles -2 to 2");
+    review_cr3_round(48'h32_3000, '{-2, -1, 0, 1, 2}, 7, "responses in cycles -2 to 2");
+  endtask
+
+  // A sixth response puts B past the required 7 cycles. The round runs on its own,
+  // outside test=latency, because its miss fails the run.
+  task automatic review_cr3_limit();
+    review_cr3_round(48'h32_4000, '{-2, -1, 0, 1, 2, 3}, 8, "responses in cycles -2 to 3");
   endtask
 
   // CR-5: next-row lines after the pick register has held
@@ -2234,6 +2304,7 @@ module tou_tests
         "review_cr1": review_cr1();
         "review_cr2": review_cr2();
         "review_cr3": review_cr3();
+        "review_cr3_limit": review_cr3_limit();
         "review_cr5": review_cr5();
         "review_wr6": review_wr6();
         default: fail($sformatf("unknown case %s", review_cases[index]));

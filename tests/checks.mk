@@ -62,7 +62,7 @@ endef
 # A failed assertion in the RTL also fails the run.
 xprop_passed = grep -q '^XPROP PASS' $(CHECKS)/xprop/$(1).log && ! grep -q '^XPROP FAIL\|^ERROR' $(CHECKS)/xprop/$(1).log
 
-.PHONY: check-xprop check-xprop-synth check-xprop-place check-xprop-final check-xprop-fails
+.PHONY: check-xprop check-xprop-synth check-xprop-place check-xprop-final check-xprop-fails check-xprop-place-fails
 check-xprop: $(CELL_MODELS)
 	$(call xprop_sim,rtl,$(RTL_FILES))
 	$(call xprop_passed,rtl)
@@ -82,16 +82,34 @@ check-xprop-final: $(CELL_MODELS)
 	$(call xprop_passed,final)
 
 # The RTL with the reset of CTRL.ACCEPT taken out must fail on dsp_ready.
+# The register file is taken from RTL_FILES, so the same case runs on the
+# final revision's sources.
+AXI_REGS    = $(filter %/tou_axi_regs.sv,$(RTL_FILES))
 BROKEN_REGS = $(CHECKS)/xprop/broken/tou_axi_regs.sv
 
 check-xprop-fails: $(CELL_MODELS)
+	test -f "$(AXI_REGS)" || { echo "XPROP FAIL: no single tou_axi_regs.sv in the design files"; exit 1; }
 	mkdir -p $(dir $(BROKEN_REGS))
-	sed '/config_accept <= 1.b1;/d' rtl/tou_axi_regs.sv > $(BROKEN_REGS)
-	! cmp -s rtl/tou_axi_regs.sv $(BROKEN_REGS)
-	$(call xprop_sim,broken,$(patsubst rtl/tou_axi_regs.sv,$(BROKEN_REGS),$(RTL_FILES)))
+	sed '/config_accept <= 1.b1;/d' $(AXI_REGS) > $(BROKEN_REGS)
+	! cmp -s $(AXI_REGS) $(BROKEN_REGS)
+	$(call xprop_sim,broken,$(patsubst $(AXI_REGS),$(BROKEN_REGS),$(RTL_FILES)))
 	grep -q '^XPROP FAIL: .* outputs unknown' $(CHECKS)/xprop/broken.log
 	grep -q '^unknown dsp_ready' $(CHECKS)/xprop/broken.log
 	@echo "check-xprop-fails: the bench fails the RTL without the CTRL.ACCEPT reset, as it must"
+
+# The placed netlist with the D pin of the CTRL.ACCEPT flop left open must
+# fail on dsp_ready in the same way. The count of open D pins must rise by
+# exactly one, so that a renamed flop cannot pass unnoticed.
+OPEN_ACCEPT = $(CHECKS)/xprop/open_accept.v
+
+check-xprop-place-fails: $(CHECKS)/scan/3_place.v $(CELL_MODELS)
+	mkdir -p $(CHECKS)/xprop
+	sed '/\\u_axi_regs\.config_accept\$$/,/;/ s/\.D([^)]*)/.D()/' $(CHECKS)/scan/3_place.v > $(OPEN_ACCEPT)
+	test $$(grep -c '\.D()' $(OPEN_ACCEPT)) = $$(( $$(grep -c '\.D()' $(CHECKS)/scan/3_place.v) + 1 ))
+	$(call xprop_sim,open_accept,$(OPEN_ACCEPT))
+	grep -q '^XPROP FAIL: .* outputs unknown' $(CHECKS)/xprop/open_accept.log
+	grep -q '^unknown dsp_ready' $(CHECKS)/xprop/open_accept.log
+	@echo "check-xprop-place-fails: the bench fails the placed netlist with CTRL.ACCEPT open, as it must"
 
 # Scan shift simulation
 # The flow leaves no netlist of the placed design, so we write one, afresh on
@@ -188,12 +206,14 @@ check-util-fails:
 	grep '^UTILIZATION FAIL: 62.50 %' $(CHECKS)/util/over_limit.log
 
 # Latency cases of the third review
-# CR-1 misses the store bound on this RTL. The cases run here and not in
-# design.json, because the sign-off mutant check needs every listed run to
-# pass. The check passes only while each round gives the figure and verdict
-# in REVIEW_ROUNDS, so a fix or a new miss shows up as a failure.
+# The other latency rounds of the reviews meet the store bound and run at the
+# end of test=latency. The CR-3 round with six responses misses it on this RTL,
+# so it runs here and not in design.json, because the sign-off mutant check
+# needs every listed run to pass. The check passes only while the round gives
+# the figure and verdict in REVIEW_ROUNDS, so a fix or a new miss shows up as a
+# failure.
 REVIEW        = $(CHECKS)/review
-REVIEW_CASES  = review_cr1,review_cr2,review_cr3
+REVIEW_CASES  = review_cr3_limit
 REVIEW_ROUNDS = tests/cases/review_latency.txt
 REVIEW_JUDGE  = python3 tests/review/review_latency.py
 
@@ -223,11 +243,11 @@ review_run = ( $(SIM_TIMEOUT) $(REVIEW)/obj/bench +test=$(REVIEW_CASES) +period_
 check-review-latency: $(REVIEW)/obj/bench
 	$(call review_run,rounds,$(REVIEW_ROUNDS))
 
-# The same run against a table that keeps CR-1 at its old 13 cycles must fail.
+# The same run against a table that lists the round at 9 cycles must fail.
 check-review-latency-fails: $(REVIEW)/obj/bench
-	sed 's/^\(REVIEW_CR1 .* none *\)10\( *miss\)$$/\113\2/' $(REVIEW_ROUNDS) > $(REVIEW)/altered.txt
+	sed 's/^\(REVIEW_CR3 .* 8 *\)8\( *miss\)$$/\19\2/' $(REVIEW_ROUNDS) > $(REVIEW)/altered.txt
 	! cmp -s $(REVIEW_ROUNDS) $(REVIEW)/altered.txt
 	! $(call review_run,altered,$(REVIEW)/altered.txt)
 	grep -q '^REVIEW FAIL' $(REVIEW)/altered.verdict
-	grep -q 'REVIEW_CR1 .* misses at 10 cycles, listed at 13' $(REVIEW)/altered.verdict
-	@echo "check-review-latency-fails: the check fails a table that lists CR-1 at 13 cycles, as it must"
+	grep -q 'REVIEW_CR3 .* misses at 8 cycles, listed at 9' $(REVIEW)/altered.verdict
+	@echo "check-review-latency-fails: the check fails a table that lists the CR-3 round at 9 cycles, as it must"
