@@ -448,9 +448,7 @@ shown drops the row at the asserting edge. The valid passes the reset gate
 after the select, the flag and the queue are cleared with the core, and no
 request is outstanding for that row. The store path keeps the banks' two-cycle
 read latency (drain read in cycle 3, read register from cycle 5, pins in cycle
-5), and the slot life of L + 24 and both spare cycles follow from it. CR-1
-(cycle 10), CR-2 (cycle 7) and CR-3 (cycle 7, or 6 with three responses) come
-out as the plan's contention table gives them. The write data gates now open
+5), and the slot life of L + 24 and both spare cycles follow from it. The write data gates now open
 with the pop, which has a whole cycle less the copies' clock lead. Scan shift
 and capture are unchanged, since every gate takes ``scan_en`` and
 ``write_parked`` is an ordinary scan flop.

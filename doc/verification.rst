@@ -39,8 +39,8 @@ Testbench
      - Checks on every core-side transfer, the latency assertions and the
        release timing
    * - ``tb/tou_tests.sv``
-     - The cases, one per run. The cases of the third review can also be
-       given as a list
+     - The tests, one or a list of them per run, and the review rounds, which
+       can also run alone
    * - ``tb/tou_tb.sv``
      - Top: clock, ``axi_clk_phase``, both resets and the design under test
 
@@ -118,49 +118,48 @@ Latency assertions
 When the response or acknowledgment that completes the last predecessor of a
 legal access B is at the pins in cycle 0, the scoreboard measures the cycle in
 which B's first request is presented. It then checks the conditions of the
-interface, all of which are seen at the pins:
+interface's *Latency* section, all of which are seen at the pins:
 
 * B was dispatched in cycle -3 or earlier.
 * The ready of B's request channel was high in every cycle from 0 up to the
   cycle in which the request is due.
-* Every older legal access of B's kind had all its requests taken by cycle 0.
-* For a store, row 0 was taken on ``mx_st`` in cycle -2 or earlier, and no read
-  response whose tag carries a row that is a multiple of 4 was at the pins in
-  cycle 2.
-* For a store, at least one of cycles -2 to 0 had no such response at the
-  pins, and no read response was at the pins in cycle 1 while a younger legal
-  store had a row taken on ``mx_st`` and not yet presented. A row first
-  presented in cycle 1 still counts as not presented.
-* For a store, the write channel was not marked as refused in any cycle from
-  0 up to the one in which the request is due. The scoreboard marks it from a
-  refused write request (``l2_wr_req_valid`` high and ``l2_wr_req_ready``
-  low) in a cycle in which some row taken on ``mx_st`` for a legal store has
-  not been presented, until the first cycle in which every such row has been
-  presented.
+* Every older legal access of B's kind had all its requests taken in cycle -1
+  or earlier.
+* For a store, row 0 was taken on ``mx_st`` in cycle -2 or earlier, and at
+  least one of cycles -2 to 1 had no read response at the pins whose tag
+  carries a row that is a multiple of 4 (a bank-0 response).
+* For a store, no bank-0 response was at the pins in cycle 2.
+* For a store, no write request was refused (``l2_wr_req_valid`` high and
+  ``l2_wr_req_ready`` low) from the last cycle in which every row of a legal
+  store taken on ``mx_st`` had been presented, through cycle 0.
 
 Where they hold, a first request after cycle 5 (load) or 7 (store) fails the
 run as a miss of the required bound. A request after cycle 4 or 5 also fails
 it, because these are the figures that the interface gives for the unit under
-the same conditions.
-
-The cases of the third review break the read response and refusal items on
-purpose, including the one for cycle 2, so they are judged without them.
-Each case instead hands the scoreboard the cycle that the interface gives
-for its own traffic, and that figure takes the place of 5 (see *Cases of the
-third review*). Each limit is judged on the conditions up to its own
+the same conditions. Each limit is judged on the conditions up to its own
 cycle, since nothing that happens later can move a request due in that cycle.
 
-A case can take the verdict over for one access, as the cases of the third
-review do. The scoreboard then keeps watching until the request arrives, for up
-to 64 cycles, and hands the case the same verdict and the measured figure
-instead of failing the run at once.
+The review rounds (see *Review rounds*) break the bank-0 response and refusal
+conditions on purpose, so they are judged without them. Each round hands the
+scoreboard the interface's figure for its own traffic, which takes the place
+of 5, or no figure, and then only the bound of 7 applies. The scoreboard keeps
+watching until the request arrives, for up to 64 cycles, and hands the round
+the verdict and the measured figure instead of failing the run at once.
 
 Every run prints how many latencies it checked, their range, and how many were
 left unjudged because a condition failed. With ``+trace`` the bench also names
 the condition that failed for each unjudged one (for example
-``l2_wr_req_ready low in cycle 3``). ``test=latency``, the fence cases of
-``test=fences`` and the first protocol-model case expect exactly 4 and 5
-cycles, and fail if fewer checks ran than they set up.
+``l2_wr_req_ready low in cycle 3``). The cases of ``test=latency`` ahead of
+its review rounds, the fence cases of ``test=fences`` and the first
+protocol-model case expect exactly 4 and 5 cycles, and fail if fewer checks
+ran than they set up.
+
+No run needs the refusal condition at present. With it switched off in a
+scratch copy of the scoreboard, ``test=write_port``, ``test=random +seed=1``,
+``test=resets`` and ``test=contract`` still passed, with every judged store at
+5 cycles (``test=write_port`` then judged 35 stores instead of 21, and
+``test=random +seed=1`` 128 instead of 96). The other runs were not tried
+without it.
 
 
 Release timing
@@ -185,19 +184,20 @@ been counted, so its report can come a cycle later.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs`` in ``design.json``. All
-twelve allowed runs are used. ``test=tiles`` ends with CR-5 of the third
-review, which also runs alone as ``test=review_cr5``, and the last run is
-``test=write_port``. CR-1 and two rounds added for the fourth review miss the
-store latency bound on this RTL, so CR-1 to CR-3 are run by our own check
-``make check-review-latency``, with the misses listed, and not from
-``design.json`` (see *Cases of the third review*).
+The bench's ``plusargs`` in ``design.json`` list 11 runs, of the 12 allowed. A
+run can name several tests separated by commas (``+test=registers,illegal``).
+They run one after another in one simulation, each from its own reset, and the
+run passes or fails as a whole after the last one. ``test=latency`` ends with
+the review rounds CR-1, CR-2, CR-3 and WR-6, and ``test=tiles`` with CR-5 (see
+*Review rounds*). One more round of CR-3 misses the store bound on this RTL,
+so it runs in ``make check-review-latency`` and not from ``design.json`` (see
+*Listed misses*).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 54 26
 
-   * - Run
+   * - Test
      - What it checks
      - Covers
    * - ``test=registers``
@@ -210,11 +210,22 @@ store latency bound on this RTL, so CR-1 to CR-3 are run by our own check
        counter cleared during a stream of releases. ``bready`` and ``rready``
        are random.
      - registers
+   * - ``test=illegal``
+     - Illegal stores and loads of every kind (reserved op, stride not a
+       multiple of 64, bytes past the line, span past the top line) between
+       legal ones whose data are checked, with store rows offered before
+       dispatch and ``mx_ld_ready`` random. An illegal store at the head of a
+       full table whose row is taken during a burst of 92 read responses to
+       rows 0, 4, 8 and 12 of 23 loads, while the store waiting at dispatch
+       takes over its slot. A fence must not wait for an illegal store whose
+       rows have not come.
+     - LE-1
    * - ``test=latency``
      - Store then load, load then store and store then store of one line,
        one-row and 16-row, fence-chained pairs through one and two fences, and
        a five-link chain of one line. Each measures exactly 4 or 5 cycles.
-     - OP-1, dependence chains
+       Then the latency rounds of the design review, described below.
+     - OP-1, dependence chains, CR-1 to CR-3, WR-4, WR-6
    * - ``test=fences``
      - All 16 scopes, each with an older load and store completing in both
        orders. The model's order sets are compared with the scope, uncovered
@@ -231,16 +242,6 @@ store latency bound on this RTL, so CR-1 to CR-3 are run by our own check
        at the top of the address space, legal and illegal. The three
        read-queue cases described below, then CR-5.
      - OP-2, case 6, LE-5, read queues, WR-3, CR-5
-   * - ``test=illegal``
-     - Illegal stores and loads of every kind (reserved op, stride not a
-       multiple of 64, bytes past the line, span past the top line) between
-       legal ones whose data are checked, with store rows offered before
-       dispatch and ``mx_ld_ready`` random. An illegal store at the head of a
-       full table whose row is taken during a burst of 92 read responses to
-       rows 0, 4, 8 and 12 of 23 loads, while the store waiting at dispatch
-       takes over its slot. A fence must not wait for an illegal store whose
-       rows have not come.
-     - LE-1
    * - ``test=resets``
      - Core reset in mid-traffic with L2, load and store valids held up and
        register traffic running, late responses dropped and counted, ``STATUS``
@@ -281,7 +282,8 @@ store latency bound on this RTL, so CR-1 to CR-3 are run by our own check
        in the window, which also gives the activity for power.
      - throughput, power
    * - ``test=write_port``
-     - The write request channel under back-pressure, described below.
+     - The write request channel under back-pressure, and a re-read that
+       waits for a response, described below.
      - ``l2_wr_req`` back-pressure, write throughput
 
 Cases 2, 3, 4 and 6 are the findings SR-2, SR-3, SR-4 and SR-6 of the second
@@ -456,6 +458,14 @@ following.
      - A request was waiting at the pins when the reset took hold, the
        acknowledgments from before the reset are dropped and counted in
        ``STALE_COUNT``, and the new stores write their own rows.
+   * - re-read claim
+     - A four-row store with the ready low, so that row 0 is parked and rows
+       1 to 3 wait in the read registers of banks 1 to 3. A 16-row load's
+       deliveries then overwrite them. The ready returns in cycle 0, with a
+       read response to row 1 at the pins, which claims bank 1 in cycle 1.
+     - Row 0 is taken in cycle 0 and row 1 is shown in cycle 4, since its
+       re-read waits a cycle for the claim. Rows 1 to 3 come in cycles 4, 5
+       and 6, against 3, 4 and 5 on a scratch copy that sends no response.
 
 After the held-low, low-after-take, random and reset cases, a store behind a
 store to its line and a load behind a store to its line must measure 5 and 4
@@ -487,85 +497,79 @@ kept.
 in the run. The other runs pass with all four.
 
 
-Cases of the third review
--------------------------
+Review rounds
+-------------
 
-The third review of the plan worked through cases in which a dependent store
-reaches the L2 port later than the interface promises, and one in which a
-request could go out with the wrong line. The bench drives four of them as
-the review describes them. Each case can be run alone, for example with
-``+test=review_cr3``, and a list separated by commas runs the cases in turn.
-CR-5 passes and ends ``test=tiles``. CR-1, CR-2 and CR-3 run together in
-``make check-review-latency``, described below, because some of their rounds
-miss the store bound.
+The design review worked through traffic in which a dependent store reaches
+the L2 port late (CR-1 to CR-3, WR-4 and WR-6), and one in which a request
+could go out with the wrong line (CR-5). The bench drives these rounds as the
+review describes them. The latency rounds run at the end of ``test=latency``
+and CR-5 at the end of ``test=tiles``. Each can also run alone or in a list,
+for example ``+test=review_wr6`` or ``+test=review_cr1,review_cr2``.
 
-In the latency cases, A is a one-row store whose acknowledgment is held, and B
-is a one-row store to the same line, so B waits for A. Cycle 0 is the cycle in
-which A's acknowledgment is at the pins. The scoreboard measures B's latency as
-it does for every access, but for these cases it keeps watching until B's
-first request arrives and hands its verdict to the case. More than 7 cycles
-misses the requirement. In place of the interface's 5 cycles, each round
-carries the figure that the interface's *Latency* section gives for its own
-traffic, and more than that misses the interface:
+In the latency rounds, A is a store whose acknowledgment is held and B is a
+store that overlaps it, so B waits for A. Cycle 0 is the cycle in which A's
+last acknowledgment is at the pins. A round misses when B's first write
+request comes after cycle 7, or after the figure that the interface's
+*Latency* section gives for the round's traffic. For CR-1 and WR-6 the
+interface gives a range of 5 to 7 cycles and no single figure, so these are
+judged against 7 alone. Each round also checks that the other latency
+conditions held and that each stimulus landed in its intended cycle. If not,
+it fails the run at once, because it has not driven its scenario. A miss is
+printed and counted, the next round runs, and the run fails at its end, so
+every round reports its figure. Each round logs its figure and verdict, for
+example::
 
-* read responses to the bank of a held younger store row in cycles 1 and 2
-  give cycle 7 (CR-2);
-* responses with rows 0, 4, 8 and 12 in cycles -2 to 1 give cycle 7, and
-  every response that holds back a step costs one cycle, so three of them in
-  cycles -2 to 0 give 6, a fifth in cycle 2 gives 8, and responses that leave
-  cycle 0 free hold back nothing and give 5 (CR-3);
-* for rows read again the interface gives only about three cycles each, which
-  is no figure to judge against, so CR-1 is judged against the requirement
-  alone.
-
-The case also checks that the remaining latency conditions of the interface
-held and that each stimulus landed in its intended cycle. If not, it fails at once, because it has not driven its
-scenario. A latency miss is printed and counted, the next case runs, and the
-run fails at its end, so every case reports its figure. The log keeps one line
-per case, for example::
-
-    REVIEW_CR3 responses in cycles -2 to 2: latency 8 cycles, interface 8, required 7
-    REVIEW_CR3 responses in cycles -2 to 2: MISS
+    REVIEW_CR3 responses in cycles -2 to 1: latency 6 cycles, interface 6, required 7
+    REVIEW_CR3 responses in cycles -2 to 1: pass
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 18 32
+   :widths: 8 54 38
 
-   * - Case
+   * - Round
      - What it drives
-     - What it measures
      - Result
    * - CR-1
-     - A's write is taken, then ``l2_wr_req_ready`` goes low and B, a younger
-       independent four-row store Y and a 16-row load are dispatched. Y's row
-       0 waits at the pins and its rows 1 to 3 are drained behind it. The
-       load's 16 rows are then answered and delivered, so its delivery reads
-       replace Y's rows in the read registers of banks 1 to 3. The ready
-       returns in cycle 0, together with A's acknowledgment. A second round
-       (WR-4) has a five-row Y whose row 0 is taken before the ready falls,
-       so that row 1 is parked and rows 2 to 4 (banks 2, 3 and 0) are lost.
-     - cycles from A's acknowledgment to B's first write request
-     - miss, 10 cycles. Y's rows are taken in cycles 0, 3, 6 and 9, and B
-       follows them. The second round misses at 12 cycles, with Y's rows 1
-       to 4 taken in the same cycles. This is the figure that WR-4 of the
-       fourth review predicts, since the re-read of row 4 replaces B's own
-       row in bank 0.
+     - A and B have one row each. A's write is taken, then
+       ``l2_wr_req_ready`` goes low and B, a younger independent four-row
+       store Y and a 16-row load are dispatched. Y's row 0 waits at the pins
+       and its rows 1 to 3 are drained behind it. The load's 16 rows are then
+       answered and delivered, so its delivery reads replace Y's rows in the
+       read registers of banks 1 to 3. The ready returns in cycle 0, together
+       with A's acknowledgment. A second round (WR-4) has a five-row Y whose
+       row 0 is taken before the ready falls, so that row 1 is parked and rows
+       2 to 4 (banks 2, 3 and 0) are lost.
+     - pass, 6 cycles in both rounds. Y's rows are taken in cycles 0, 3, 4
+       and 5, since its lost rows are read again together.
    * - CR-2
-     - Y is a younger independent two-row store whose row 0 has already been
-       written to L2. Y's row 1 (bank 1) is taken on ``mx_st`` in cycle -1, so
-       that Y is picked in cycle 1. Read responses with tag rows 1 and 5 are at the
-       pins in cycles 1 and 2 and claim bank 1 in cycles 2 and 3.
-     - as CR-1
-     - pass, 7 cycles, the interface's figure
+     - A and B have one row each. Y is a younger independent two-row store
+       whose row 0 has already been written to L2. Y's row 1 (bank 1) is
+       taken on ``mx_st`` in cycle -1, so that Y is picked in cycle 1. Read
+       responses with tag rows 1 and 5 are at the pins in cycles 1 and 2 and
+       claim bank 1 in cycles 2 and 3.
+     - pass, 5 cycles, the interface's figure. B takes the store pick
+       register from Y's held row.
    * - CR-3
-     - B's row 0 is taken on ``mx_st`` in cycle -2. Read responses with tag
-       rows 0, 4, 8 and 12 are at the pins in cycles -2 to 1. Two more rounds
-       send them in cycles -2 to 0, and in cycles -2, -1 and 1. A fourth
-       round (WR-4) adds a fifth response, for row 0, in cycle 2.
-     - as CR-1, in each round
-     - pass at the interface's figures, 7 cycles with four responses, 6 with
-       three, and 5 with a gap in cycle 0. The fourth round misses the
-       requirement at 8 cycles.
+     - A and B have one row each. B's row 0 is taken on ``mx_st`` in cycle
+       -2. Bank-0 responses with tag rows 0, 4, 8 and 12 are at the pins in
+       cycles -2 to 1. Two more rounds send them in cycles -2 to 0, and in
+       cycles -2, -1 and 1. A fourth round (WR-4) adds a fifth response, for
+       row 0, in cycle 2.
+     - pass at the interface's figures: 6 cycles with four responses, 5 with
+       three, 5 with a gap in cycle 0, and 7 with five.
+   * - WR-6
+     - A has three rows, with the answer to its last row held, and B has
+       four rows from A's last line. Three 16-row loads have all their rows
+       in the buffer with ``mx_ld_ready`` low, and a younger independent
+       16-row store Y waits for its rows. Y's rows come on ``mx_st`` from
+       cycle -12 and the loads deliver from cycle -10, while the port is
+       ready in one cycle of every 5, 4 or 6, from a first ready cycle
+       between -12 and -8 (twelve rounds). From cycle 0 it takes every
+       write. A thirteenth round has eight loads, with the port ready every 6
+       cycles from cycle -12.
+     - pass, 5 to 7 cycles: three rounds at 5, seven at 6 and three at 7,
+       the round with eight loads among them at 7.
    * - CR-5
      - Fifteen 16-row loads with a 1 KB stride, each while
        ``l2_rd_req_ready`` repeats one of the 15 patterns of four cycles that
@@ -574,61 +578,53 @@ per case, for example::
        the buffer before the first drain. While it drains, read responses
        claim one bank in one of the 15 patterns, for each of the four banks,
        for 24 cycles.
-     - the line of every request against the reference model, and the data
-       of every write
-     - pass, 240 read and 1,020 write requests, each at its line
+     - pass, 240 read and 1,020 write requests, each at the line that the
+       reference model gives, and every write with its own data
 
-The results of CR-1 to CR-3 were first seen in ``make bench`` on commit
-``8b52e01``, where the four cases shared the twelfth run, and the single runs
-of each case gave the same figures. Since the L2 write pins show the queue
-head, every round comes a cycle earlier than with the registered output
-(CR-1 from 13 to 10, CR-2 from 8 to 7, CR-3 from 8 and 7 to 7 and 6), and the
-interface's figures moved with it. If the interface is settled differently,
-the figure of each round changes with it, and the reason goes into its
-commit.
+Where the review's steps did not fit the bench, the rounds differ as follows.
 
-Where the review's steps did not fit the bench, the cases differ as follows.
-
-* CR-1. The review holds ``l2_wr_req_ready`` low in cycles -20 to -1. The case
-  holds it low in cycles -53 to -1, because Y's rows and the load's responses
-  must first reach the buffer. The interface asks for the
-  ready only from cycle 0 on, so this does not change the bound. The load
-  shares no line with the stores, so it orders nothing.
+* CR-1. The review holds ``l2_wr_req_ready`` low in cycles -20 to -1. The
+  round holds it low from before Y's rows are drained, more than 50 cycles
+  before cycle 0, because Y's rows and the load's responses must first reach
+  the buffer. The interface asks for the ready only from cycle 0 on, so this
+  does not change the bound. The load shares no line with the stores, so it
+  orders nothing.
 * CR-2 and CR-3. The responses are injected with slot 31, which no entry uses
-  at 24 entries, so they are dropped and counted in ``STALE_COUNT``. The review
-  allows any slot. A is a store, so the read response channel is free for
-  them.
-* CR-5. The pick registers cannot be seen at the pins, so the case can only
+  at 24 entries, so they are dropped and counted in ``STALE_COUNT``. The
+  review allows any slot. A is a store, so the read response channel is free
+  for them.
+* CR-5. The pick registers cannot be seen at the pins, so the round can only
   apply the patterns that make them hold, not show that they held. To check
   that it would notice, we built a scratch copy of ``tou_issue.sv`` in which
   line formation takes the adder or the stepped-line register when the slot
-  was picked one or two cycles before, as the plan words it, instead of when
-  its row left the pick register. The case failed on it in its third load
-  round, with the ready high in two cycles of four (row 3 requested at row
-  2's line). The same copy also fails ``test=tiles``, ``test=resets``,
-  ``test=contract`` and ``test=random``, so the older runs already catch this
-  fault. The copy is not kept.
+  was picked one or two cycles before, instead of when its row left the pick
+  register. CR-5 failed on it at its third load, with the ready high in two
+  cycles of four (row 3 requested at row 2's line). The same copy also fails
+  ``test=tiles``, ``test=resets``, ``test=contract`` and ``test=random``, so
+  the older runs already catch this fault. The copy is not kept.
 
 Listed misses
 ^^^^^^^^^^^^^
 
+The round with six bank-0 responses, in cycles -2 to 3 (rows 0, 4, 8, 12, 0
+and 4), puts B's first write request in cycle 8. That is the interface's
+figure for this traffic but misses the required 7 (see *Known weaknesses*).
 The sign-off command counts a mutant as caught when a run fails, so with no
-mutant on every run in ``design.json`` must pass. While one of them fails,
-neither coverage nor the mutant check runs at all. Keeping CR-1 to CR-3 in
-``design.json`` would therefore switch both checks off in CI for as long as
-the RTL misses the bound. They run instead in ``make check-review-latency``
-(``tests/checks.mk``), which is one of the own checks that ``make ci`` runs.
+mutant every run in ``design.json`` must pass, and while one fails neither
+coverage nor the mutant check runs at all. The round therefore runs in our own
+check, ``make check-review-latency`` (``tests/checks.mk``), which ``make ci``
+runs, and the miss is listed in ``signoff/pending``.
 
 The check builds the bench as the sign-off command does, with ``verilator
 --binary --timing`` from the project's root on the RTL and bench files of
 ``design.json``, into ``build/checks/review``. The clock gate in the RTL takes
 the kit's model from ``build/checks/cells``. The check then runs
-``+test=review_cr1,review_cr2,review_cr3 +period_ns=1.111``, and
+``+test=review_cr3_limit +period_ns=1.111``, and
 ``tests/review/review_latency.py`` judges the log against the table in
-``tests/cases/review_latency.txt``. The table gives every round the figure it
-is judged against, its cycles on this RTL and its verdict. A round is a miss
-when it is over 7 cycles or over the interface's figure, and the judge
-refuses a table whose verdict does not follow from its own figures.
+``tests/cases/review_latency.txt``. The table gives each listed round the
+figure it is judged against, its cycles on this RTL and its verdict. A round
+is a miss when it is over 7 cycles or over the interface's figure, and the
+judge refuses a table whose verdict does not follow from its own figures.
 
 .. list-table::
    :header-rows: 1
@@ -639,93 +635,57 @@ refuses a table whose verdict does not follow from its own figures.
      - Interface
      - Cycles
      - Verdict
-   * - CR-1
-     - store behind a younger store's lost rows
-     - none
-     - 10
-     - miss
-   * - CR-1
-     - younger store's row 1 parked and rows 2 to 4 lost (WR-4)
-     - none
-     - 12
-     - miss
-   * - CR-2
-     - store behind a held younger pick
-     - 7
-     - 7
-     - pass
    * - CR-3
-     - responses in cycles -2 to 1
-     - 7
-     - 7
-     - pass
-   * - CR-3
-     - responses in cycles -2 to 0
-     - 6
-     - 6
-     - pass
-   * - CR-3
-     - responses in cycles -2, -1 and 1
-     - 5
-     - 5
-     - pass
-   * - CR-3
-     - responses in cycles -2 to 2 (WR-4)
+     - responses in cycles -2 to 3
      - 8
      - 8
      - miss
 
-The check passes only when each round reports its listed verdict with its
-listed cycles and figure, and the run's closing list of misses names the
-listed misses and no other. It fails in any of these cases:
+The check passes only when the round reports its listed verdict with its
+listed cycles and figure, and the run's closing list of misses names it and
+nothing else. It fails in any of these cases:
 
-* A round misses, passes or measures otherwise than listed, or is judged
+* The round misses, passes or measures otherwise than listed, or is judged
   against another figure. The message then asks for the table and
-  ``signoff/pending`` to be updated. If no round missed any more, the cases
-  could join the list of the twelfth run in ``design.json``.
+  ``signoff/pending`` to be updated.
 * A round that is not in the table reports a verdict.
-* A case reports that it did not drive its scenario, or the log holds any
+* The round reports that it did not drive its scenario, or the log holds any
   other error.
-* A case is not reached, the simulation crashes or runs past five minutes, or
-  the bench does not build.
+* The round is not reached, the simulation crashes or runs past five minutes,
+  or the bench does not build.
 
 ``make check-review-latency-fails`` runs the same bench against a copy of the
-table that keeps the first round of CR-1 at its old 13 cycles, and passes
-only when the check fails with ``misses at 10 cycles, listed at 13``. It
-belongs to ``checks-fail``.
+table that lists the round at 9 cycles, and passes only when the check fails
+with ``misses at 8 cycles, listed at 9``. It belongs to ``checks-fail``.
 
 
 Results
 -------
 
 The results below are from ``signoff run signoff/tou.toml --only
-lock,design,bench,coverage,mutants -j 3 --out build/signoff_bench``, the set
-of checks that ``make bench`` runs in CI, on commit ``799ffad``. That is the
-RTL whose L2 write pins show the write queue head, with the bench that
-expects a dependent store in cycle 5, the review rounds of WR-4 and the
-parked-row case of WR-3. Every run passes, and so do coverage and the mutant
-check (see *Coverage* and *Mutants*). The lock check had nothing to compare
-in that worktree.
+lock,design,bench,coverage,mutants`` on commit ``0c1c197``, the set of checks
+that ``make bench`` runs in CI. Every run passes, and so do coverage and the
+mutant check (see *Coverage* and *Mutants*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 38 22
+   :widths: 24 8 10 36 22
 
    * - Run
      - Result
      - Cycles
      - Latencies checked (unjudged)
      - Load releases judged (at *t* + 2)
-   * - ``test=registers``
+   * - ``test=registers,illegal``
      - pass
-     - 2,280
-     - loads 2 at 4 (1), stores 2 at 5 (1)
-     - 12 (8)
+     - 4,820
+     - loads 9 at 4 (4), stores 3 at 5 (0)
+     - 47 (37)
    * - ``test=latency``
      - pass
-     - 1,808
-     - loads 6 at 4 (0), stores 7 at 5 (0)
-     - 8 (8)
+     - 4,246
+     - loads 6 at 4 (0), stores 27 at 5 to 7 (0)
+     - 54 (26)
    * - ``test=fences``
      - pass
      - 4,584
@@ -733,136 +693,80 @@ in that worktree.
      - 66 (41)
    * - ``test=tiles``
      - pass
-     - 10,494
-     - loads 10 at 4 (3), stores 53 at 5 (14)
+     - 10,422
+     - loads 10 at 4 (3), stores 55 at 5 (12)
      - 46 (33)
-   * - ``test=illegal``
-     - pass
-     - 2,584
-     - loads 6 at 4 (4), stores none (0)
-     - 35 (31)
    * - ``test=resets``
      - pass
-     - 23,210
-     - loads 35 at 4 (52), stores 43 at 5 (32)
-     - 198 (106)
+     - 23,096
+     - loads 35 at 4 (46), stores 47 at 5 (36)
+     - 193 (109)
    * - ``test=contract``
      - pass
-     - 12,326
-     - loads 49 at 4 (57), stores 63 at 5 (36)
-     - 115 (70)
+     - 11,994
+     - loads 47 at 4 (61), stores 55 at 5 (40)
+     - 115 (80)
    * - ``test=models``
      - pass
-     - 4,952
+     - 4,928
      - loads 3 at 4 (3), stores none (4)
      - 17 (16)
    * - ``test=random +seed=1``
      - pass
-     - 53,890
-     - loads 88 at 4 (309), stores 28 at 5 (324)
-     - 425 (273)
+     - 53,100
+     - loads 92 at 4 (350), stores 96 at 5 (247)
+     - 466 (272)
    * - ``test=random +seed=2``
      - pass
-     - 55,246
-     - loads 91 at 4 (314), stores 81 at 5 (277)
-     - 419 (248)
+     - 50,868
+     - loads 85 at 4 (322), stores 110 at 5 (249)
+     - 419 (257)
    * - ``test=workload``
      - pass
-     - 16,562
+     - 16,568
      - none, since no access waits for another
      - 484 (484)
    * - ``test=write_port``
      - pass
-     - 10,852
-     - loads 14 at 4 (6), stores 6 at 5 (100)
-     - 53 (51)
+     - 10,122
+     - loads 15 at 4 (18), stores 21 at 5 (71)
+     - 60 (54)
 
-In every run each latency measured under the interface's conditions was
-exactly 4 cycles for a load and 5 for a store. Every legal load was reported
-by its release bound, 1,878 of them in all, and 1,369 exactly two cycles
-after their last row was taken. In ``test=workload`` every load was. Built as
-``make check-review-latency`` builds the bench, the twelve runs took 4.8 s of
-processor time, against a limit of 40 s for each run.
-
-Against commit ``f90b2e0``, on the registered write output, the store figure
-fell from 6 to 5 cycles in every run. The cycle counts moved too, from 24
-cycles fewer in ``test=registers`` to 4,896 more in ``test=random +seed=2``,
-because every write now reaches the pins a cycle sooner and the random
-traffic shifts with it. ``test=tiles`` also gained the parked-row case. The
-number of judged store latencies changed for the same reason, for example
-from 50 to 28 in ``test=random +seed=1``.
-
-``make check-review-latency check-review-latency-fails`` on commit
-``799ffad`` passed, with every round at its listed figure and verdict. Its
-log reads::
-
-    REVIEW_CR1 store behind a younger store's lost rows: latency 10 cycles, interface none, required 7
-    REVIEW_CR1 younger store's row 1 parked and rows 2 to 4 lost: latency 12 cycles, interface none, required 7
-    REVIEW_CR2 store behind a held younger pick: latency 7 cycles, interface 7, required 7
-    REVIEW_CR3 responses in cycles -2 to 1: latency 7 cycles, interface 7, required 7
-    REVIEW_CR3 responses in cycles -2 to 0: latency 6 cycles, interface 6, required 7
-    REVIEW_CR3 responses in cycles -2, -1 and 1: latency 5 cycles, interface 5, required 7
-    REVIEW_CR3 responses in cycles -2 to 2: latency 8 cycles, interface 8, required 7
-    REVIEW PASS: 7 rounds at their listed figures, misses REVIEW_CR1 10, REVIEW_CR1 12, REVIEW_CR3 8 (cycles)
-
-The run itself ends with ``BENCH FAIL`` and its list of the three misses, as
-it must. ``make check-review-latency-fails`` failed the table that keeps CR-1
-at 13 cycles with ``REVIEW_CR1 store behind a younger store's lost rows
-misses at 10 cycles, listed at 13``. The check takes 2 to 3 minutes on 4
-threads, nearly all of it for the Verilator build.
-
-``test=random +seed=2`` used to fail in cycle 27208. Store #429 waits for load
-#428, whose last response is at the pins in cycle 27200, and its first request
-was still missing 7 cycles later. The bench's old condition looked at
-``l2_wr_req_ready`` only from cycle 5 on, which is looser than the interface.
-Judged against the interface, ``l2_wr_req_ready`` was low in cycle 0 and in
-cycles 3 and 4, so the bound does not apply and the run passes. The trace now
-reads as follows::
-
-    27208: #429 first request missing after its last predecessor completed in
-           cycle 27200, not judged: l2_wr_req_ready low in cycle 0
-    27211: write request tag 2a0 line 00000004025 for #429 row 0
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Old condition
-     - Interface's condition
-   * - ``test=random +seed=1``
-     - pass, stores at 6 or 7
-     - pass, stores at 6
-   * - ``test=random +seed=2``
-     - fail in cycle 27208
-     - pass, stores at 6
-
-In ``test=random +seed=1`` ten stores measured 7 cycles and four measured 8.
-Each of them falls outside the interface's conditions, because an older store
-still had rows to request, ``l2_wr_req_ready`` was low, or a read response to a
-row that is a multiple of 4 was at the pins in cycle 2.
+Every latency measured under the interface's conditions was exactly 4 cycles
+for a load and 5 for a store. The stores of ``test=latency`` at 6 and 7 cycles
+are its review rounds, which carry their own figures (see *Review rounds*).
+Every legal load was reported by its release bound, 1,967 of them in all, and
+1,409 exactly two cycles after their last row was taken. In ``test=workload``
+every load was.
 
 The workload moved 1,020 rows per 1,000 cycles with a 350-cycle round trip and
 24 entries, against the required 1,000, in the window from 4,516 ns to
-17,896 ns.
+17,896 ns. ``test=write_port`` took its 128 write requests in 128 consecutive
+cycles (``write_rows_per_kcycle`` 1,000).
 
-The bench also passes on the synthesized netlist of commit ``2153600``
-(``signoff run --only gatesim``), with all eleven runs passing from three
-random starts and from all ones. From the first random start it failed at
-first with "register port offers a transfer while its reset is asserted" in
-cycle 4: the bench began judging outputs in cycle 4, one cycle before its own
-model of the register reset synchronizer had taken the pin through both
-stages (the second ``axi_clk`` edge comes in cycle 5), and a netlist that
-starts with that synchronizer released may still drive its ready and valid
-outputs until then. Judging now starts at the second ``axi_clk`` edge, as the
-interface's reset rule says.
+Some lines of the ``test=latency`` log::
+
+    REVIEW_CR1 rows of the younger store taken by L2 in cycles 0 3 4 5
+    REVIEW_CR1 store behind a younger store's lost rows: latency 6 cycles, interface none, required 7
+    REVIEW_CR2 store behind a held younger pick: latency 5 cycles, interface 5, required 7
+    REVIEW_WR6 port ready before cycle 0 in cycles -12 -8 -4, rows of the younger store taken in cycles -8 -4 0 4 5 6
+    REVIEW_WR6 port ready every 4 cycles from cycle -12: latency 7 cycles, interface none, required 7
+
+``make check-review-latency check-review-latency-fails`` passed on the same
+sources. The round's own run ends with ``BENCH FAIL`` and the round in its
+list of misses, as it must. The two verdicts read::
+
+    REVIEW PASS: 1 rounds at their listed figures, misses REVIEW_CR3 8 (cycles)
+    REVIEW_CR3 responses in cycles -2 to 3 misses at 8 cycles, listed at 9; update tests/cases/review_latency.txt and signoff/pending
 
 
 Checks seen to fail
 -------------------
 
 Each kind of check was made to fail once on a scratch copy of the top that
-corrupts one signal between the unit and the bench, or on a scratch copy of a
-bench agent or of one RTL file. None of this is kept in the project.
+corrupts one signal between the unit and the bench, on a scratch copy of a
+bench agent or of one RTL file, or on an earlier RTL. None of the copies is
+kept in the project.
 
 .. list-table::
    :header-rows: 1
@@ -920,8 +824,12 @@ bench agent or of one RTL file. None of this is kept in the project.
        (mutant 20)
      - illegal
      - load released a cycle after its bound
+   * - the RTL of commit ``43e0251``, before the write path change
+     - latency
+     - CR-1, first write request in cycle 10, bound 7
 
-The last three faults are made on scratch copies of the RTL. Removing either mask
+The dependency matrix and delivery counter faults are made on scratch copies
+of the RTL. Removing either mask
 alone changes nothing at the ports of this RTL, because a completed slot stays
 masked in every row until it is allocated again. The copies therefore also
 shorten the completion flag to one cycle, as in the plan's pipeline, which is
@@ -938,37 +846,43 @@ ended with ``BENCH FAIL`` after this line::
 
     ERROR cycle 2290: #46 load           tag 2e base 000000252400 stride 00000040 rows 16 bytes 64: release report in cycle 2290, due by cycle 2289 (last row taken in cycle 2287, report before it in cycle 2288)
 
-Nine of the twelve runs fail on this copy, each with a late release report.
-``test=registers``, ``test=latency`` and ``test=models`` pass. The copy is
-not kept.
+Nine of the twelve runs of that commit fail on this copy, each with a late
+release report. ``test=registers``, ``test=latency`` and ``test=models`` pass.
+The copy is not kept.
+
+The present bench was also run on the RTL of commit ``43e0251``, the last
+before the write path change. ``test=latency`` failed at its end with 19 of
+its 20 review rounds missing: CR-1 at 10 and 12 cycles, CR-2 at 7 against 5,
+CR-3 at 7, 6 and 8 against 6, 5 and 7, and WR-6 at 15 to 18 cycles (18 with
+eight loads). Only the CR-3 round with a gap in cycle 0 passed.
+``test=tiles``, ``test=write_port`` and ``test=random +seed=1`` passed on that
+RTL.
 
 
 Coverage
 --------
 
 ``signoff run signoff/tou.toml --only coverage`` builds the bench with line
-coverage and runs every run. It stops when a run fails, which is why CR-1 to
-CR-3 have their own check. The figures below are from the sign-off run of
-*Results* on commit ``799ffad``. The RTL grew with the write request output
-change, so they are set against commit ``f90b2e0``, whose figures were the
-same as on commits ``732d0db`` and ``620deb8``. Every line and branch of the
-RTL is reached without CR-1 to CR-3, so ``signoff/tou.toml`` has no
+coverage and runs every run. It stops when a run fails, which is one reason
+the listed miss has its own check. The figures are from the sign-off runs of
+*Results* and of *Sign-off checks* under *Final revision bench*. Every line
+and branch of the RTL is reached, so neither sign-off configuration has a
 ``[[coverage.exclude]]`` entry.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - ``f90b2e0``
-     - ``799ffad``
+     - Base revision
+     - Final revision
      - Bar
    * - Lines
-     - 639 of 639
-     - 662 of 662, 100 %
+     - 692 of 692
+     - 732 of 732
      - 90 %
    * - Branches
-     - 205 of 205
-     - 221 of 221, 100 %
+     - 232 of 232
+     - 242 of 242
      - 90 %
 
 
@@ -977,61 +891,32 @@ Mutants
 
 ``signoff run signoff/tou.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic, with the tool's default seed. It needs every
-run to pass with no mutant on. The figures below are from the sign-off run of
-*Results* on commit ``799ffad``, against those of commits ``732d0db`` and
-``f90b2e0``. The draw's seed is the same, but it falls on a larger RTL on
-``799ffad``, so the mutants there are not those of the earlier draws.
+run to pass with no mutant on. The draw falls on other code whenever the RTL
+changes, so a mutant's number and line belong to the draw that made it. The
+figures are from the same runs as those of *Coverage*.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Caught on ``732d0db``
-     - Caught on ``f90b2e0``
-     - Caught on ``799ffad``
+     - Base revision
+     - Final revision
      - Bar
    * - All modules
-     - 29 of 30
      - 30 of 30
      - 30 of 30
      - 26
    * - Control logic
      - 20 of 20
      - 20 of 20
-     - 20 of 20
      - 14
 
-On ``799ffad`` the first run to catch each mutant was ``test=latency`` for
-20 of the 50, ``test=illegal`` for 8 and ``test=tiles`` for 6, with the
-rest spread over seven other runs. Every mutant was caught, so no case was
-added for one.
+On the base revision the first run to catch each mutant was ``test=fences``
+for 21 of the 50, ``test=latency`` for 9 and ``test=registers,illegal`` for 8,
+with the rest spread over five other runs. No mutant survived.
 
-Mutant 20 inverts the constant of ``rows_given[slot] + 1'b1`` in
-``tou_delivery.sv`` line 140 for slot 22. A load in that slot whose last row
-was taken at the edge before is then not yet counted as delivered, so it is
-released one cycle later than the plan gives. It survived on commit
-``732d0db``, because the interface gave no cycle for a release report and the
-bench judged none. The bench of commit ``cf92087`` had caught it in
-``test=random +seed=1`` only through a store latency that the interface now
-exempts. With the release bound in the interface and the release timing check
-of commit ``f90b2e0``, ``test=illegal`` catches it, the first run the mutant
-check tries that fails. Its log reads::
-
-    ERROR cycle 2290: #46 load           tag 2e base 000000252400 stride 00000040 rows 16 bytes 64: release report in cycle 2290, due by cycle 2289 (last row taken in cycle 2287, report before it in cycle 2288)
-
-On commit ``620deb8``, with the same RTL, the draw caught 30 of 30 and 20 of
-20. In that run
-``test=review_cr5`` was the first run to catch two of
-the control mutants, number 94 (``tou_issue.sv`` line 222, the generation bit
-of the load pick register loads while the register holds) and number 104
-(``tou_issue.sv`` line 419, bit 4 of slot 22's count of store rows taken stuck
-at 0). The
-mutant check tries the shortest runs first, and ``test=random`` also catches
-both, so the draw would be caught in full without the case. Neither mutant
-breaks the bypass that CR-5 is about, and the draw holds no mutant that does.
-
-The first run caught 27 of 30 and 19 of 20, leaving four survivors. Each is
-now caught by a case added for it, and the later runs caught all 50.
+Earlier draws left survivors that showed at the ports only in traffic that no
+run had. Each is now caught by a case added for it.
 
 .. list-table::
    :header-rows: 1
@@ -1061,18 +946,6 @@ now caught by a case added for it, and the later runs caught all 50.
      - ``test=illegal``, the illegal store at the head of a full table. Its
        row is written to its slot after the slot has passed to the next store,
        which then writes twice.
-
-On the present RTL the draw caught 29 of 30 and 19 of 20. Its two survivors
-showed at the ports only in traffic that no run had, and the read-queue cases
-of ``test=tiles`` were added for them. The next run caught all 50.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 44 48
-
-   * - Mutant
-     - Change
-     - Caught by
    * - 14
      - ``tou_line_buffer.sv`` line 535, a delivery read pushed into entry 2 of
        the load queue is marked as landed at once
@@ -1088,25 +961,40 @@ of ``test=tiles`` were added for them. The next run caught all 50.
        row write holds bank 0 in the re-read cycle, bank 3's read alone
        restarts the lost entry. The drain then gives bank 0 the parity that
        the entry expects, and the entry is sent with the fourth store's row.
+   * - 20
+     - ``tou_delivery.sv`` line 140, slot 22's count of delivered rows misses
+       a take at the edge before, so the load is released a cycle late
+     - ``test=illegal``, by the release timing check (see *Checks seen to
+       fail*)
+   * - 97
+     - ``tou_line_buffer.sv`` line 414, ``response_claim[1]`` stuck at 0 in
+       the write re-read, so bank 1's lost write row can be read again in a
+       cycle in which a response claims the bank
+     - ``test=write_port``, the re-read claim case. The run fails with ``row
+       1 write data differs from the row the matrix unit sent``.
 
 
 Not run
 -------
 
-The bench has run on the final netlist once, on the quick-pass layout of
-run 023, where sign-off's gatesim group passed every run from every start.
-Power on that layout was 116.08 mW for the workload (macros 81.00 mW). The
-``[power]`` table of ``signoff/tou.toml`` takes the activity from the window
-of ``test=workload`` between the figures ``window_start_ns`` and
+The bench has run on netlists twice. On the synthesized netlist of commit
+``2153600`` (``signoff run --only gatesim``) every run of that commit passed
+from three random starts and from all ones. On the quick-pass layout of run
+023, sign-off's gatesim group passed every run from every start. Power on that
+layout was 116.08 mW for the workload (macros 81.00 mW). The ``[power]``
+table of ``signoff/tou.toml`` takes the activity from the window of
+``test=workload`` between the figures ``window_start_ns`` and
 ``window_end_ns``, where no reset falls. No fully routed layout has been
-simulated yet.
+simulated yet. The gate-level runs have not been repeated since the release
+timing check, the L2 write pins that show the queue head and the write path
+change.
 
-The gate-level runs have been repeated neither with the release timing
-check nor on the RTL whose L2 write pins show the queue head. The parked-row
-case of ``test=tiles`` has not been seen failing, since that needs an RTL
-whose head compare acts a cycle late, and we did not build one. The final
-revision's checks were run with the present bench (see *Final revision
-bench*).
+The parked-row case of ``test=tiles`` has not been seen failing, since that
+needs an RTL whose head compare acts a cycle late, and we did not build one.
+The re-read claim case of ``test=write_port`` has been seen failing only on
+mutant 97. The refusal condition of the latency assertions has not been seen
+to decide a verdict (see *Latency assertions*). The final revision's checks
+were run with the present bench (see *Final revision bench*).
 
 
 Readings of the specification
@@ -1123,11 +1011,17 @@ Where the interface leaves a choice, the bench takes these readings.
   up to that edge are cleared.
 * After a core reset whose last cycle is *r* - 1, ``dsp_ready`` is low in
   cycles *r* to *r* + ``QUIET`` - 1 and high in cycle *r* + ``QUIET``.
-* In the latency conditions, "the oldest entry of its kind that has rows left
-  to request" is judged in cycle 0: every older legal access of B's kind has
-  had all its requests taken by then. "Ready is high from cycle 0 on" runs up
-  to the cycle in which the request is due. The row of a read response is the
-  row field of its tag, and a response that is then dropped counts too.
+* The register reset at time 0 is taken to reach the register port at the
+  second ``axi_clk`` edge, when it has passed both stages of the
+  synchronizer, and the port's outputs are judged from then on. A netlist
+  whose synchronizer starts released can still drive its ready and valid
+  outputs before that edge.
+* In the latency conditions, each limit needs the request channel's ready
+  high from cycle 0 up to its own cycle (4 and 5 for the interface's figures,
+  5 and 7 for the bounds). For the refusal condition the bench counts the
+  store rows taken on ``mx_st`` by cycle 0. The interface also counts a row
+  taken in cycle 1, so the bench judges slightly more traffic than the
+  interface covers.
 * In ``test=contract`` the store fed by a younger load (LE-4) lies outside the
   matrix unit contract and is marked as such. The bench runs it to show that
   per-load delivery keeps it from deadlocking.
@@ -1136,21 +1030,12 @@ Where the interface leaves a choice, the bench takes these readings.
 Known weaknesses
 ----------------
 
-Two weaknesses were first found by reading the RTL against the interface. The
-cases of the third review have since shown both in simulation, under the
-latency conditions that the interface stated at the time.
-
-* A read response that takes the bank of a younger store's row, picked while
-  *B* still waited, holds that row in the store pick register, and *B* waits
-  behind it. With responses in cycles 1 and 2, *B*'s first write request is at
-  the pins in cycle 7 (CR-2), which the interface now gives for this traffic.
-* With ``l2_wr_req_ready`` low during load delivery, rows queued for the write
-  channel are overwritten in their bank's read register and are read again one
-  at a time, three cycles apart. The interface's conditions exclude any
-  refusal while store rows wait, but the requirement's 7 cycles still hold
-  for that traffic. For a younger store's rows, *B*'s first write request is
-  at the pins in cycle 10 (CR-1), or 12 when the re-reads also replace *B*'s
-  own row (WR-4).
+A read response cannot wait, and each response whose row is a multiple of 4
+claims bank 0 in the cycle after it. A store row bound for bank 0 waits for as
+long as such responses keep coming, so no latency bound holds for an
+unbroken run of responses to one bank. With six of them in cycles -2 to 3, a
+dependent store's first write request is at the pins in cycle 8, against the
+required 7 (see *Listed misses*).
 
 
 Final revision bench
@@ -1160,7 +1045,7 @@ The final revision adds store-to-load forwarding behind ``CTRL.FWD_ENABLE``
 (interface, *Forwarding*). Its bench is the base bench with one patch,
 ``eco/fwd/tb.patch``, which ``make fwd-sources`` applies to the copies of
 ``tb/`` and ``model/tou_reference.sv`` in ``build/fwd/``. The base revision's
-bench and its twelve runs are not changed by it.
+bench and its runs are not changed by it.
 
 What the patch changes
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1236,23 +1121,19 @@ figures must agree.
 Runs
 ^^^^
 
-The final revision's design file may also list at most twelve runs, and it
-needs ``test=forwarding`` besides the base revision's twelve. ``test=tiles``
-therefore ends with the CR-5 case, which still runs alone as
-``test=review_cr5``, and the final revision's design file lists these runs:
+The final revision's design file lists the base revision's 11 runs and
+``test=forwarding``, the 12 allowed:
 
 .. code-block:: text
 
-   +test=registers        +test=latency          +test=fences
-   +test=tiles            +test=illegal          +test=resets
-   +test=contract         +test=models           +test=random +seed=1
-   +test=random +seed=2   +test=workload         +test=forwarding
+   +test=registers,illegal   +test=latency          +test=fences
+   +test=tiles               +test=resets           +test=contract
+   +test=models              +test=random +seed=1   +test=random +seed=2
+   +test=workload            +test=write_port       +test=forwarding
 
-In the sign-off command's bench check on the forwarding RTL (see *Sign-off
-checks* below) they took 7.5 s of processor time together, against the limit
-of 40 s. ``test=workload`` takes 31,602 cycles (16,562 before) and prints
+``test=workload`` takes 31,608 cycles (16,568 in the base bench) and prints
 both figures, so the sign-off's ``bench_cycles`` comes from it as before.
-``test=forwarding`` takes 36,284 cycles.
+``test=forwarding`` takes 35,178 cycles.
 
 Forwarding cases
 ^^^^^^^^^^^^^^^^
@@ -1395,11 +1276,8 @@ reference forwards.
      - Forwarding RTL: pass, 27 of 133 loads forwarded. Base RTL: fails in
        cycle 1,336, S released before L's last row.
 
-The 12 base runs, with ``test=tiles`` including CR-5, also pass with the
-patched bench on both RTLs, with the same latency counts as in *Results*.
-``test=workload`` gives 1,020 rows per 1,000 cycles in both windows on
-both RTLs, and on the forwarding RTL none of its 480 loads of the second
-window forwarded.
+With the patch of ``dc2e704`` the base runs also passed on both RTLs, and
+``test=workload`` gave 1,020 rows per 1,000 cycles in both windows on both.
 
 Where the model's traces did not fit the pins, the cases differ as follows.
 
@@ -1451,69 +1329,42 @@ Sign-off checks
 
 The final revision's design file (``eco/fwd/design.json``) lists
 ``test=forwarding`` as its twelfth run, and ``make fwd-bench`` runs the
-sign-off command's bench, coverage and mutant checks on it in CI. They passed
-in the clean-checkout CI run of commit ``b361cf1``.
-
-The latest figures are from commit ``799ffad``, whose patch was taken again
-against the bench that expects a dependent store in cycle 5, on the RTL whose
-L2 write pins show the queue head. After ``make fwd-sources`` (every hunk
-applied at fuzz 0) we ran ``signoff run signoff/tou_fwd.toml --only
-lock,design,bench,coverage,mutants -j 3 --out build/signoff_fwd_bench``. The
-figures of commit ``1a7abe1``, on the registered write output, came from the
-same command with ``--out build/signoff_fwd_bench2``. The earlier figures come from a run made before the design file listed
-``test=forwarding``, on a scratch copy of the sources at commit ``06b70cd``
-with the patch of commit ``dc2e704`` and a design file that listed the twelve
-runs above, by ``signoff run signoff/tou_fwd.toml --only
-design,bench,coverage,mutants``. In the two latest runs the lock check had
-nothing to compare in the worktree.
+sign-off command's bench, coverage and mutant checks on it in CI. The figures
+below are from ``signoff run signoff/tou_fwd.toml --only
+lock,design,bench,coverage,mutants`` on commit ``0c1c197``, after ``make
+fwd-sources``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
    * - Check
-     - Commit ``799ffad``
-     - Commit ``1a7abe1``
-     - Patch of ``dc2e704``
+     - Result
+   * - lock
+     - pass, 1 of 1 items
    * - design
-     - pass, 14 of 14 items
-     - pass, 14 of 14 items
      - pass, 14 of 14 items
    * - bench
      - pass, 15 of 15 items, every run ``BENCH PASS``. ``bench_cycles``
-       31,602, ``bench_rows_per_kcycle`` and
+       31,608, ``bench_rows_per_kcycle`` and
        ``bench_rows_per_kcycle_forwarding`` both 1,020
-     - the same
-     - the same
    * - coverage
-     - pass, lines 702 of 702, branches 232 of 232
-     - pass, lines 679 of 679, branches 216 of 216
-     - the same
+     - pass (see *Coverage*)
    * - mutants
-     - pass, 30 of 30 over all modules and 20 of 20 in control logic
-     - pass, 30 of 30 over all modules and 20 of 20 in control logic
-     - the same
+     - pass (see *Mutants*)
 
-On commit ``799ffad`` every judged store latency was 5 cycles and every
-load latency 4, in ``test=forwarding`` as well (54 loads and 2 stores
-judged). ``test=forwarding`` took 35,810 cycles, against 36,284 on the
-registered write output, and judged 452 load releases, 166 of them exactly
-two cycles after the last row, all in time. The other eleven runs gave the
-base revision's figures of *Results*, except that ``test=random +seed=1``
-judged one load latency fewer (87), and ``test=workload`` took 31,602
-cycles and judged 964 releases, all at two cycles.
+The base revision's runs gave the figures of *Results*, apart from the
+workload's second window. In ``test=forwarding`` every judged latency was 4
+cycles for a load and 5 for a store (54 loads and 2 stores judged), and 433
+load releases were judged, 150 of them exactly two cycles after the last row,
+all in time. Its random case forwarded 25 of 138 loads. ``test=workload``
+judged 964 load releases, all at two cycles, and none of the 480 loads of its
+second window forwarded. A forwarding load completes when its last row is
+read, before that row is first offered on ``mx_ld``, and its store is held
+only up to the registered take of the load's last row, so the load is
+released like any other.
 
-On commit ``1a7abe1`` the twelve runs took 5.4 s of processor time. Every
-legal load met its release bound, forwarding loads included.
-``test=forwarding`` judged 430 load releases, 141 of them exactly two cycles
-after the last row, and ``test=workload`` judged 964, all of them at two
-cycles. The other runs judged as many as on the base RTL in *Results*. A
-forwarding load completes when its last row is read, before that row is
-first offered on ``mx_ld``, and its store is held only up to the registered
-take of the load's last row, so the load is released like any other. Mutant
-21 of this draw is mutant 20 of the base draw, at line 161 of the patched
-``tou_delivery.sv``, and ``test=fences`` catches it.
-
-With the patch of commit ``910a0cf`` the same draw caught 29 of 30. Its
+With the patch of commit ``910a0cf`` an earlier draw caught 29 of 30. Its
 survivor was mutant 8, ``tou_forward.sv`` line 30, ``forward_ready[14]``
 stuck at 1, so a forwarding load in slot 14 could read its rows before they
 had come. No case had a forwarding load waiting for its store's rows in that

@@ -1,4 +1,4 @@
-# Project checks: four-state, scan shift, Vt mix, utilization and the third review's latency misses
+# Project checks: four-state, scan shift, Vt mix, utilization and the listed store latency miss
 
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -205,7 +205,7 @@ check-util-fails:
 	  $(OPENROAD_CHECK) tests/utilization.tcl > $(CHECKS)/util/over_limit.log 2>&1
 	grep '^UTILIZATION FAIL: 62.50 %' $(CHECKS)/util/over_limit.log
 
-# Latency cases of the third review
+# Store latency miss
 # The other latency rounds of the reviews meet the store bound and run at the
 # end of test=latency. The CR-3 round with six responses misses it on this RTL,
 # so it runs here and not in design.json, because the sign-off mutant check
