@@ -77,10 +77,11 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 # Clock tree, routing and final stages
 include flow/backend.mk
 
-# Global route timed one corner at a time, as sign-off times: slack, register
-# clock spread, port registers against the 55.6 ps window and macro advance
+# Global route timed one corner at a time, as sign-off times: slack, the
+# clk and axi_clk crossings, register clock spread, port registers against
+# the 55.6 ps window and macro advance
 .PHONY: grt-timing
-grt-timing: grt
+grt-timing: grt-hold
 	for corner in SS FF; do \
 	  TOU_CORNER=$$corner TOU_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/grt_corner.tcl > $(REPORTS)/grt_$$corner.txt 2>&1 || exit 1; \
@@ -134,9 +135,11 @@ bench:
 # Its RTL change and its bench change are patches that we apply to a copy of
 # the frozen sources in build/fwd. A hunk that does not apply exactly stops the
 # build. Its synthesis and floorplan go to their own folder.
+# Its design description names the sources under build/fwd, so the list is
+# rewritten when FWD is given elsewhere.
 FWD         = build/fwd
 FWD_BUILD   = build/fwd_flow
-FWD_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))')
+FWD_FILES   = $(patsubst build/fwd/%,$(FWD)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fwd/design.json"))["files"]))'))
 FWD_PATCH   = patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(FWD)
 
 .PHONY: fwd-sources fwd-bench fwd-synth fwd-floorplan fwd-place fwd-cts fwd-grt fwd-route fwd-grt-timing
@@ -192,11 +195,37 @@ check-frozen-fails: check-frozen
 	  echo "the frozen floorplan comparison passed a moved macro"; exit 1; fi
 	grep "^> macro " build/frozen/moved.diff
 
-# The final drop's netlist against the utilization limit, measured as the
-# base's is
-.PHONY: check-util-fwd
+# Checks of the final revision
+# The checks of tests/checks.mk run on the final revision's sources and flow
+# results, with their own output folder. check-util-fwd holds the netlist after
+# scan replacement to the limit, as check-util does for the base.
+FWD_CHECKS     = $(CHECKS)/fwd
+FWD_CHECK_ARGS = --no-print-directory RTL_FILES="$(FWD_FILES)" TOU_RESULTS=$(FWD_RESULTS) CHECKS=$(FWD_CHECKS)
+
+.PHONY: check-util-fwd check-xprop-fwd check-xprop-synth-fwd check-xprop-place-fwd
+.PHONY: check-xprop-fails-fwd check-xprop-place-fails-fwd fwd-checks fwd-checks-fail
 check-util-fwd: fwd-place
-	$(MAKE) check-util TOU_RESULTS=$(FWD_RESULTS)
+	$(MAKE) $(FWD_CHECK_ARGS) check-util
+
+check-xprop-fwd: fwd-sources
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop
+
+check-xprop-synth-fwd: fwd-synth
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-synth
+
+check-xprop-place-fwd: fwd-place
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-place
+
+check-xprop-fails-fwd: fwd-sources
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-fails
+
+check-xprop-place-fails-fwd: fwd-place
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-place-fails
+
+# Placement goes first, so that a synthesis it needs runs on the final
+# revision's thread count.
+fwd-checks: check-util-fwd check-xprop-fwd check-xprop-synth-fwd check-xprop-place-fwd
+fwd-checks-fail: check-xprop-fails-fwd check-xprop-place-fails-fwd
 
 # Protocol models, outside CI
 .PHONY: model
@@ -221,10 +250,15 @@ sources: final
 final-checks: final
 	$(MAKE) check-xprop-final check-scan-final check-vt-final check-util-final check-util-fails
 
+# The final revision's stages end at fwd-route and fwd-grt-timing, so it has
+# no final database or netlist. Sign-off holds it to its placed checks
+# (fwd-checks). The four-state check of a final netlist and the final scan, Vt
+# and utilization checks are not run on it.
 signoff: sources
 	status=0; \
 	signoff run signoff/tou.toml --out build/signoff || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) fwd-checks || status=1; \
 	exit $$status
 
 # Hand-off views
@@ -246,3 +280,4 @@ views: final
 .PHONY: ci
 ci: bench fwd-bench ci-flow check-frozen-fails
 	$(MAKE) checks checks-fail
+	$(MAKE) fwd-checks fwd-checks-fail

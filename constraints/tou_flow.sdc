@@ -17,7 +17,9 @@ set_false_path -setup -from [get_ports {scan_mode scan_en}]
 # With both corners in one session, axi_clk takes the slow corner's latency
 # up to its gate at the fast corner as well, so hold between clk and axi_clk
 # reads up to 300 ps short in the flow and hold repair spends thousands of
-# buffers on misses that a timer with one corner loaded does not see. The
-# flow leaves these crossings to sign-off, which times each corner alone.
+# buffers on misses that a timer with one corner loaded does not see. Hold
+# on these crossings is repaired in sessions of their own instead, with one
+# corner loaded and the functional constraints (crossing_hold.tcl): after the
+# global route, and on the routed database at the start of the ECO.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]

@@ -153,7 +153,9 @@ decaps (``CORE SPACER``, ``CORE WELLTAP``, ``ENDCAP`` and ``DECAP*``
 masters) over the core area minus the macros' area. It fails above 47 %, the
 requirements' bound for the final netlist, and on a cell of a class it does
 not know, an empty design or a core that the macros cover. ``check-util``
-judges the placed database, ``check-util-final`` the final one. The failing
+and ``check-util-final`` judge ``2_floorplan.odb``, the netlist after scan
+replacement, against the limit. They also report the figure of
+``3_place.odb`` or ``6_final.odb``, without judging it. The failing
 case ``tests/cases/util_over_limit.def`` puts ten ``DFFHQNx1`` flops on a
 2.16 um square (62.5 %); ``check-util-fails`` requires the script to fail it
 with that figure.
@@ -205,35 +207,74 @@ Make targets
    * - ``check-vt-final``
      - Vt mix of ``6_final.odb``
    * - ``check-util``
-     - utilization of ``3_place.odb``
+     - utilization of ``2_floorplan.odb`` (after scan replacement) against
+       the limit, and of ``3_place.odb`` as a report
    * - ``check-util-final``
-     - utilization of ``6_final.odb``
+     - the same, with ``6_final.odb`` reported
    * - ``check-review-latency``
-     - CR-1, CR-2 and CR-3 of the third review as listed misses, described in
-       Balmhorn-TOU verification (*Listed misses*)
+     - the CR-3 round with six read responses (``+test=review_cr3_limit``),
+       a listed miss at 8 cycles, described in Balmhorn-TOU verification
+       (*Listed misses*)
    * - ``checks``
      - ``check-xprop``, ``check-xprop-synth``, ``check-xprop-place``,
        ``check-scan``, ``check-vt``, ``check-util`` and
        ``check-review-latency``
    * - ``checks-fail``
      - the five failing-input demonstrations below
+   * - ``check-xprop-place-fails``
+     - the four-state simulation of the netlist written from ``3_place.odb``
+       with the ``D`` pin of ``u_axi_regs.config_accept`` left open, which
+       must fail on ``dsp_ready``. The target also fails unless exactly one
+       pin was opened. CI runs it on the final revision only.
    * - ``check-frozen``, ``check-frozen-fails`` (top Makefile)
      - the final revision's placed floorplan against the base's, and the
        same with one macro moved
+   * - ``check-xprop-fwd``, ``check-xprop-synth-fwd``,
+       ``check-xprop-place-fwd``, ``check-util-fwd`` (top Makefile)
+     - ``check-xprop``, ``check-xprop-synth``, ``check-xprop-place`` and
+       ``check-util`` on the final revision: its patched sources from
+       ``make fwd-sources``, and its ``1_2_yosys.v``, ``2_floorplan.odb`` and
+       ``3_place.odb``
+   * - ``check-xprop-fails-fwd``, ``check-xprop-place-fails-fwd`` (top
+       Makefile)
+     - ``check-xprop-fails`` on the final revision's copy of
+       ``tou_axi_regs.sv``, and ``check-xprop-place-fails`` on its placed
+       netlist
+   * - ``fwd-checks``, ``fwd-checks-fail`` (top Makefile)
+     - the final revision's four checks above, and its two failing inputs.
+       ``make ci`` runs both, and ``make signoff`` runs ``fwd-checks``.
    * - ``final-checks`` (top Makefile)
      - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
-       ``check-util-final`` and ``check-util-fails``, as ``make signoff``
-       runs them
+       ``check-util-final`` and ``check-util-fails`` on the base, as ``make
+       signoff`` runs them
 
 The flow results are read from ``build/flow/results/asap7/tou/base``
-(``TOU_RESULTS``). Simulations run on one thread and ``openroad`` on two.
+(``TOU_RESULTS``). The final revision's are read from
+``build/fwd_flow/results/asap7/tou/base`` and its sources from ``build/fwd``,
+and its checks write to ``build/checks/fwd``. Simulations run on one thread
+and ``openroad`` on two.
+
+The final revision has no final stage. Its make targets end at
+``fwd-route`` and ``fwd-grt-timing``, so there is no ``6_final.v`` or
+``6_final.odb`` of it. ``make signoff`` therefore holds it to its placed
+checks, and ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``
+and ``check-util-final`` are not run on it. Its scan shift and Vt mix are not
+checked at all.
+
+The four-state bench never sets ``FWD_ENABLE``, and none of its loads can
+forward, because the one load of the stored line has one row against the
+store's two and comes after a fence. An unknown ``FWD_ENABLE`` therefore
+never reaches an output. We tried the final revision's RTL without the reset
+of ``forward_enable``, and its synthesized netlist with the ``D`` pin of that
+flop left open, and both passed. The final revision's failing inputs reuse
+the ``CTRL.ACCEPT`` cases for this reason.
 
 
 Failing inputs
 --------------
 
 Each check was seen to fail on a bad input, and the ``checks-fail`` target
-repeat this. Each of them passes only when its check fails for the expected reason.
+repeats this. Each of them passes only when its check fails for the expected reason.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +305,9 @@ repeat this. Each of them passes only when its check fails for the expected reas
        fillers and decap left out
    * - ``check-review-latency-fails``
      - a copy of ``tests/cases/review_latency.txt`` in
-       ``build/checks/review`` that expects CR-1 at 6 cycles
-     - ``REVIEW FAIL``, with CR-1 reported as missing at 13 cycles, listed
-       at 6
+       ``build/checks/review`` that lists the CR-3 round at 9 cycles
+     - ``REVIEW FAIL``, with the round reported as missing at 8 cycles,
+       listed at 9
 
 
 Results

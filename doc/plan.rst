@@ -627,6 +627,21 @@ domain is thus a gated branch of the core clock tree. Its crossings to the core
 are ordinary synchronous paths of one tree, timed at one ``clk`` period with no
 timing exception.
 
+Inside the flow the crossings need sessions of their own. The flow's repair
+sessions load both corners, and with both loaded the timer gives ``axi_clk``
+the slow corner's latency up to its gate at the fast corner as well, so hold
+on the crossings reads up to 300 ps short at FF. The flow's constraints
+therefore leave hold on the crossings out of those sessions. It is repaired
+instead with one corner loaded and the functional constraints, as sign-off
+times it, in a stage after the global route (``make grt-hold``) and again on
+the routed wires ahead of the ECO's own repair. Each repairs at FF and then at
+SS, and a crossing that is still short of hold or setup at either corner stops
+the flow. Only the crossings are repaired there, because a buffer placed with
+FF alone loaded cannot be held against setup at SS. On the global route of run
+047 the crossings kept 1.1 ps of hold at FF (the AXI event counters into the
+read data register), and the stage added 15 cells for the 10 ps margin, after
+which they keep 10.2 ps at FF and 32.9 ps at SS.
+
 The phase register has no reset, so ``axi_clk`` keeps following its phase input
 through both resets. In shift mode the ICG's test enable passes all ``clk``
 edges.

@@ -7,10 +7,13 @@ CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_trunk.tcl
 	constraints/tou_flow.sdc constraints/tou_func.sdc /opt/signoff/sdc.tcl
 GRT_INPUTS = flow/route.mk flow/scripts/global_route.tcl flow/scripts/route_prepare.tcl \
 	flow/scripts/route_report.tcl flow/scripts/route_slack.tcl
+HOLD_INPUTS = flow/scripts/crossing_hold.tcl flow/scripts/hold_repair.tcl flow/scripts/route_slack.tcl \
+	constraints/tou_func.sdc /opt/signoff/sdc.tcl
 PROBE_INPUTS = flow/scripts/route_probe.tcl
 REPAIR_INPUTS = flow/scripts/grt_repair.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
 ROUTE_INPUTS = flow/route.mk flow/scripts/route_detail.tcl
-ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl
+ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl flow/scripts/hold_repair.tcl \
+	flow/scripts/crossing_hold.tcl constraints/tou_func.sdc
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 # Quick pass through the later stages
@@ -21,6 +24,11 @@ TOU_DRT_END_ITERATION ?=
 TOU_ECO_REPAIR        ?= 1
 # The probe route, whose wires give the parasitics that the global route
 # is repaired with before the full route: two iterations route every net.
+# The full route starts from that repair only with TOU_PROBE_REPAIR=1. Its
+# cells land after the congestion iterations, and the route from it converged
+# much more slowly (run 046), so by default the route starts from the global
+# route and timing is mended in the ECO on the routed wires.
+TOU_PROBE_REPAIR        ?= 0
 TOU_PROBE_END_ITERATION ?= 1
 # Setup moves of that repair
 TOU_REPAIR_SETUP_ITERATIONS ?= 400
@@ -38,17 +46,20 @@ CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 # A track reserve given on the command line (TOU_GRT_ADJUST) counts in the
 # global route's hash; its default is in route.mk, which counts as a file.
 GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
+HOLD_HASH  := $(call content_hash,$(GRT_HASH),$(HOLD_INPUTS))
 # The route counts its router arguments, not this whole file, so that a change
 # to the later stages here does not route again (four and a half hours).
-PROBE_HASH  := $(call content_hash,$(GRT_HASH) $(TOU_PROBE_END_ITERATION),$(PROBE_INPUTS))
+PROBE_HASH  := $(call content_hash,$(HOLD_HASH) $(TOU_PROBE_END_ITERATION),$(PROBE_INPUTS))
 REPAIR_HASH := $(call content_hash,$(PROBE_HASH) $(TOU_REPAIR_SETUP_ITERATIONS),$(REPAIR_INPUTS))
-ROUTE_HASH := $(call content_hash,$(REPAIR_HASH) $(DRT_ARGS),$(ROUTE_INPUTS))
+ROUTE_START := $(if $(filter 1,$(TOU_PROBE_REPAIR)),repair.$(REPAIR_HASH),hold.$(HOLD_HASH))
+ROUTE_HASH := $(call content_hash,$(ROUTE_START) $(DRT_ARGS),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR) $(TOU_ECO_DRT_END_ITERATION),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-.PHONY: cts grt probe grt-repair route eco final
+.PHONY: cts grt grt-hold probe grt-repair route eco final
 cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
+grt-hold: $(STAMPS)/hold.$(HOLD_HASH)
 probe: $(STAMPS)/probe.$(PROBE_HASH)
 grt-repair: $(STAMPS)/repair.$(REPAIR_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
@@ -65,11 +76,24 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/grt.*
 	$(ORFS) clean_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	test -f $(RESULTS)/5_1_grt.odb
+	test -f $(RESULTS)/5_1_grt_setup.odb
+	touch $@
+
+# Hold on the clk and axi_clk crossings, with one corner loaded: corner,
+# database read, database written (none for a check) and parasitics
+crossing_hold = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/crossing_hold.tcl RUN_LOG_NAME_STEM=$(5) \
+	TOU_CORNER=$(1) TOU_HOLD_INPUT=$(2) TOU_HOLD_OUTPUT=$(3) TOU_HOLD_PARASITICS=$(4)
+
+# Repaired at FF, where hold is tight, then at SS, and checked at FF again
+$(STAMPS)/hold.$(HOLD_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(STAMPS)/hold.* $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_hold_ff.odb
+	$(call crossing_hold,FF,5_1_grt_setup.odb,5_1_grt_hold_ff.odb,global_route,5_1_grt_hold_ff)
+	$(call crossing_hold,SS,5_1_grt_hold_ff.odb,5_1_grt.odb,global_route,5_1_grt_hold_ss)
+	$(call crossing_hold,FF,5_1_grt.odb,,global_route,5_1_grt_check_ff)
 	touch $@
 
 # Probe route and the repair of the global route with its parasitics
-$(STAMPS)/probe.$(PROBE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+$(STAMPS)/probe.$(PROBE_HASH): $(STAMPS)/hold.$(HOLD_HASH)
 	rm -f $(STAMPS)/probe.* $(RESULTS)/5_1_probe.*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_probe.tcl RUN_LOG_NAME_STEM=5_1_probe \
 	  TOU_PROBE_END_ITERATION=$(TOU_PROBE_END_ITERATION)
@@ -83,21 +107,29 @@ $(STAMPS)/repair.$(REPAIR_HASH): $(STAMPS)/probe.$(PROBE_HASH)
 	test -f $(RESULTS)/5_1_grt_repair.odb
 	touch $@
 
-$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/repair.$(REPAIR_HASH)
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/$(ROUTE_START)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DETAILED_ROUTE_ARGS="$(DRT_ARGS)"
+	  DETAILED_ROUTE_ARGS="$(DRT_ARGS)" TOU_ROUTE_START=$(if $(filter 1,$(TOU_PROBE_REPAIR)),5_1_grt_repair,5_1_grt)
 	test -f $(RESULTS)/5_2_route.odb
 	touch $@
 
-# ECO, started from 5_2_route.odb every time
+# ECO, started from 5_2_route.odb every time. A repairing ECO mends the
+# crossings' hold on the routed wires first, at FF and then at SS, and
+# checks them at both corners on its result.
+ECO_HOLD = $(if $(filter 1,$(TOU_ECO_REPAIR)),$(call crossing_hold,$(1),$(2),$(3),$(4),$(5)))
+
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.*
-	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
+	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* $(RESULTS)/5_2_eco_hold*
+	$(call ECO_HOLD,FF,5_2_route.odb,5_2_eco_hold_ff.odb,extraction,5_2_eco_hold_ff)
+	$(call ECO_HOLD,SS,5_2_eco_hold_ff.odb,5_2_eco_hold.odb,extraction,5_2_eco_hold_ss)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco TOU_ECO_REPAIR=$(TOU_ECO_REPAIR) \
 	  TOU_ECO_DRT_END_ITERATION=$(TOU_ECO_DRT_END_ITERATION)
 	test -f $(RESULTS)/5_3_fillcell.odb
+	$(call ECO_HOLD,FF,5_3_fillcell.odb,,5_2_eco_final.spef,5_2_eco_check_ff)
+	$(call ECO_HOLD,SS,5_3_fillcell.odb,,5_2_eco_final.spef,5_2_eco_check_ss)
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 

@@ -1,8 +1,14 @@
 # ECO on the routed database
 
 # The router's result stays as it is, so the stage can run again from it.
+# A repairing ECO starts from the copy that carries the crossings' hold
+# buffers (crossing_hold.tcl), whose wires it routes with its own.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+if {$::env(TOU_ECO_REPAIR)} {
+  load_design 5_2_eco_hold.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -62,6 +68,20 @@ if {$::env(TOU_ECO_REPAIR)} {
     dict set nets_before [$net getName] 1
   }
 
+  # Instances that the crossings' hold repair changed, whose nets it left
+  # without wires, and the nets it made
+  set hold_changed {}
+  set stream [open $::env(RESULTS_DIR)/5_2_eco_hold_changed.txt]
+  while {[gets $stream line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "net"} {
+      dict unset nets_before $name
+    } else {
+      dict set hold_changed $name 1
+    }
+  }
+  close $stream
+
   # Repair
   # The global router's incremental mode stops on this routed database
   # (GRT-0703, RSZ-0074) once repair works inside it, so the edits are made
@@ -92,7 +112,7 @@ if {$::env(TOU_ECO_REPAIR)} {
   set after [snapshot $block]
   set changed {}
   dict for {name entry} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entry || [dict exists $hold_changed $name]} {
       lappend changed $name
     }
   }

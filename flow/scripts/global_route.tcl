@@ -26,9 +26,8 @@ estimate_parasitics -global_routing
 # Repair buffers on long nets can land over a macro, further from a row than
 # the legalizer's default reach (about 27 um), so the reach is raised (um).
 set dpl_reach {150 80}
-# Hold is left to the ECO on the routed database, because this session with
-# both corners loaded shows hold misses that timing one corner at a time
-# does not.
+# Hold is left to the later stages, because this session with both corners
+# loaded shows hold misses that timing one corner at a time does not.
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $dpl_reach
@@ -75,5 +74,8 @@ report_metrics 5 "global route"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source_step_tcl POST GLOBAL_ROUTE
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# The next stage repairs hold on the clock crossings with one corner loaded
+# (crossing_hold.tcl) and writes 5_1_grt.odb. The constraints written here
+# stay those of the later stages.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

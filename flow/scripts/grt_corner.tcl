@@ -11,9 +11,16 @@
 #
 #   TOU_CORNER=FF TOU_RESULTS=build/flow/results/asap7/tou/base \
 #     openroad -no_init -exit flow/scripts/grt_corner.tcl
+#
+# TOU_GRT_ODB names another database of the folder, such as the global route
+# before its crossings' hold repair (5_1_grt_setup.odb).
 
 set corner $::env(TOU_CORNER)
 set results $::env(TOU_RESULTS)
+set database 5_1_grt.odb
+if {[info exists ::env(TOU_GRT_ODB)] && $::env(TOU_GRT_ODB) ne ""} {
+  set database $::env(TOU_GRT_ODB)
+}
 set scene [dict get {SS slow FF fast} $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners $scene
@@ -23,19 +30,19 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
   }
 }
 read_liberty -corner $scene $library_dir/fakeram7_64x256.lib
-read_db $results/5_1_grt.odb
+read_db $results/$database
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source [file dirname [info script]]/cts_arrival.tcl
 source [file dirname [info script]]/route_slack.tcl
 if {![grt::have_routes]} {
-  error "$results/5_1_grt.odb holds no global routes"
+  error "$results/$database holds no global routes"
 }
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../../constraints/tou_func.sdc
 set_propagated_clock [all_clocks]
 
 # The estimate is kept as SPEF, to hold it against the routed extraction
-estimate_parasitics -global_routing -spef_file $results/5_1_grt_[string tolower $corner].spef
+estimate_parasitics -global_routing -spef_file $results/[file rootname $database]_[string tolower $corner].spef
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -49,6 +56,25 @@ foreach side {max min} {
   foreach path [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
     puts "GRT $corner worst $side [format %.1f [get_property $path slack]] ps [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
+}
+
+# Crossings between clk and axi_clk, and their endpoints below zero
+foreach side {max min} {
+  set worst {}
+  set misses 0
+  foreach from {clk axi_clk} to {axi_clk clk} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -from [get_clocks $from] -to [get_clocks $to] \
+      -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    incr misses [llength $paths]
+    if {![llength $paths]} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1]
+    }
+    if {![llength $paths]} {
+      error "no timed path from $from to $to"
+    }
+    lappend worst [get_property [lindex $paths 0] slack]
+  }
+  puts "GRT $corner crossings [dict get {max setup min hold} $side] [format %.1f [tcl::mathfunc::min {*}$worst]] ps, $misses endpoints below zero"
 }
 
 # Register clock arrivals (clk registers, clock gates and macros left out)

@@ -56,14 +56,16 @@ models (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both revisions, the flow of both revisions through placement, the floorplan checks, early sign-off and the own checks with their failing inputs |
+| `make ci` | the test command: bench, coverage and mutants of both revisions, the flow of both revisions through placement, the floorplan checks, early sign-off and the own checks of both revisions with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
-| `make cts`, `make grt`, `make probe`, `make grt-repair`, `make route`, `make eco`, `make final` | clock tree, global route, a probe route of two iterations for the routed parasitics, the repair of the global route with them, the full detailed route, the ECO on the routed database, and the final database with its GDS |
-| `make signoff` | everything to GDS, then the whole `signoff run` and the own checks on the final database and netlist |
+| `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the full detailed route, the ECO on the routed database (which repairs the crossings on the extracted wires first), and the final database with its GDS |
+| `make probe`, `make grt-repair` | a probe route of two iterations for the routed parasitics and the repair of the global route with them; the full route starts from that repair only with `TOU_PROBE_REPAIR=1` |
+| `make signoff` | everything to GDS, then the whole `signoff run`, the own checks on the final database and netlist, and the final revision's placed checks |
+| `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input |
-| `make check-review-latency` | CR-1, CR-2 and CR-3 of the third review, with two rounds of the fourth review, some of which miss the store latency bound. They run here and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while each round gives the figure and verdict in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
+| `make check-review-latency` | the CR-3 round with six read responses, which misses the store latency bound. It runs here and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while the round gives the figure and verdict in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the three Murphi models (outside CI, about 18 minutes) |
 | `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and then `eco/fwd/tb.patch` applied |
@@ -79,13 +81,21 @@ block is flat, so there is no flat-timing script for a hierarchy.
 
 The RTL was frozen at commit `588319d`. From there an RTL change needs a
 reason from a report, a review or a failing test, given in its commit message
-and in `runs/`. One change has been made since: the L2 write request output
-(commits `bfaca17` and `e8649c1`, merged in `baf7022`), because run 040's
-global route timed `l2_wr_req_ready` into lane 0's write gate enables at
--158.2 ps at SS. The queue head now goes to the pins and a refused row is
-parked, so the ready reaches one flop per lane group and the release unit's
-count, and a dependent store's first request comes in cycle 5 (run 044, and
-the fourth review in `doc/design_review.rst`). The last changes before the freeze came from the clock tree runs: the
+and in `runs/`. Two changes have been made since. The first is the L2 write
+request output (commits `bfaca17` and `e8649c1`, merged in `baf7022`), because
+run 040's global route timed `l2_wr_req_ready` into lane 0's write gate
+enables at -158.2 ps at SS. The queue head now goes to the pins and a refused
+row is parked, so the ready reaches one flop per lane group and the release
+unit's count, and a dependent store's first request comes in cycle 5 (run 044,
+and the fourth review in `doc/design_review.rst`). The second is the write
+path of commits `cf6f43d` and `63e0ba2`, because a dependent store reached
+the L2 port in cycles 15 to 18 behind a younger store's write rows that load
+deliveries had overwritten while the port refused writes (WR-6 in
+`doc/design_review.rst`, run 047). A queued write row now keeps its bank from
+other reads while the port takes rows, lost rows are read again together, an
+older ready store takes the store pick from a younger held row, and a store
+row can be drained in the cycle after its write. The final revision inherits
+the change through its patch. The last changes before the freeze came from the clock tree runs: the
 read response register lost its clock gate, the stale answer count gained a
 register (runs 012 and 013), and the stepped next-row line was registered
 (run 009).
@@ -153,17 +163,15 @@ brief:
   base's), it is placed at 49.16 %; its global placer stops at an overflow
   of 0.15, below which it diverged without being caught (runs 038 and 044).
   It has not been routed.
-- A dependent store misses the specification's 7 cycles behind a younger
-  store's write rows that were lost while the L2 port refused writes: it
-  reaches the L2 port in cycle 10 (CR-1), or 12 when the re-reads also
-  replace its own row, and in cycle 8 behind five read responses to bank 0.
-  The last two are cases of the fourth review (WR-4). Behind a held younger
-  pick (CR-2) or four read responses to bank 0 (CR-3) it comes in cycle 7,
-  the interface's figure for that traffic. The sign-off mutant check needs
-  every run in `design.json` to pass, so the cases are run by their own
-  check, `make check-review-latency`, with the misses listed, and
-  `+test=tiles` ends with CR-5, which passes (Balmhorn-TOU verification,
-  *Listed misses*).
+- A dependent store reaches the L2 port within the specification's 7 cycles
+  in every review round, which run at the end of `+test=latency`: behind a
+  younger store's write rows lost while the port refused writes in cycle 5
+  to 7 (WR-6, 13 rounds) and 6 (CR-1), behind a held younger pick in cycle 5
+  (CR-2), and behind four or five read responses to bank 0 in cycles 6 and 7
+  (CR-3). Six such responses in a row, in cycles -2 to 3, put it in cycle 8.
+  A response cannot wait, so no bound holds for an unbroken run of them. That
+  round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
+  verification, *Listed misses*).
 - The whole sign-off run has been made once, on the quick-pass layout of
   run 023 (`runs/signoff.csv`). It passed the final netlist's bench,
   equivalence, structure, crossings, placement, macros, grid, antennas,
