@@ -63,18 +63,19 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer_master tou_port_buffer_$name]
   set inner [odb::dbNet_create $block tou_port_net_$name]
   $inner setSigType SIGNAL
+  # The port keeps its net and the logic moves to the new one. Moving the
+  # port instead left a net without a port under the port's name, which the
+  # written netlist merged with the port into a net with two drivers.
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set pin_box [$bterm getBBox]
   set width [$port_buffer_master getWidth]
@@ -86,3 +87,12 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 utl::info FLW 73 "$added ports given a buffer of their own"
+
+# Port names
+# A written netlist merges a net that carries a port's name with that port.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    utl::error FLW 74 "net [$net getName] carries the name of a port that is not on it"
+  }
+}
