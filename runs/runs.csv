@@ -108,3 +108,6 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 107,046_probe_route_and_repair,L2 write change (commit c289af1; ten threads),probe route (two iterations) and repair of the global route,-62.6,,5.3,0,26096,,,"both corners loaded: estimate -65.9 ps, probe wires -115.5 ps, after repair -62.6 ps at SS; FF +72.7 ps setup, -10.4 ps hold; routed net capacitance 1.11 to 1.21 times the estimate above 1 fF; 353 slew and 32 setup buffers, 955 resized, 186 hold buffers; probe 42 min, 36.6 GB"
 108,046_probe_route_and_repair,L2 write change (commit c289af1; ten threads),detailed route from the repaired global route (stopped),,,,,4211,,,"110318 -> 46097 -> 44443 -> 9465 -> 8423 -> 7863 -> 6572 -> 5763 -> 4211 at the ends of iterations 0 to 8 (run 045: 76047 to 991); stopped in the tenth iteration for landing, no database"
 109,046_probe_route_and_repair,final revision (commit 67d93cc; six threads),global route (one corner a session),-220.5,-14094.2,-30.6,1,,73115,9804.1,"one gcell over capacity after 30 extra iterations (719/229/79/77/5/2 after 5 to 30); -22.7 ps setup and -19.7 ps hold at FF; macro advance 47.7 to 86.7 ps at FF; 0 of 4724 port registers over 55.6 ps; first try stopped on EST-0005 after repair_antennas"
+110,047_write_path_and_crossing_hold,write path change (commit 63e0ba2; eight threads),synthesis to global route with the crossings' hold stage,-112.9,-17428.2,1.2,0,,69595,,"43.79 % after scan replacement; 2486 tree hold buffers; no overflow after 20 extra iterations (24 min); FF +95.8 ps setup and -7.9 ps hold (scan inputs); crossings' hold 1.1 -> 10.2 ps at FF with 15 cells, 32.9 ps at SS; worst SS path intake new_load to the dependency matrix"
+111,047_write_path_and_crossing_hold,write path change (commit a4ef40b; twelve threads),detailed route to the end of iteration 9,,,,,1065,,,"75674 -> 26929 -> 26445 -> 6174 -> 3323 -> 2297 -> 1837 -> 1469 -> 1247 -> 1065; 1 h 48 min, peak 38.5 GB; 816 markers in one 20 x 10 um bin west of channel B's mouth; ECO as fill only"
+112,047_write_path_and_crossing_hold,final revision with the write path change (commit 63e0ba2; six threads),global route with the crossings' hold stage (one corner a session),-70.7,-565.6,-22.4,2,,74620,,"46.58 % after scan replacement; 2454 tree hold buffers; two gcells over after 30 extra iterations (56 min); FF +80.6 ps setup and -47.1 ps hold (scan inputs); crossings' hold -28.0 -> 10.1 ps at FF with 43 cells; worst SS path release response tag to a macro write enable; 0 of 4727 port registers over"

@@ -11,39 +11,42 @@ pinout, macro placement and power grid: the base, and the final revision,
 which adds store-to-load forwarding behind an enable bit
 (`CTRL.FWD_ENABLE`, reset 0).
 
-![Routed layout of run 045: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_045.png)
+![Routed layout of run 047: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_047.png)
 
 **Neither revision is signed off.** The base revision goes through every
-stage to GDS, but its last full route (run 045) left 400 routing violations
-after twelve iterations, and its routed timing missed setup by 136.3 ps and
-hold by 41.3 ps at SS, so routing, DRC, LVS, slack and slew are open. The
-only whole sign-off run so far is of the quick-pass layout of run 023. The
-final revision passes its bench, coverage and mutants, fits the 47 %
-utilization limit (46.16 %) and has been placed and clocked in the base's
-frozen floorplan and taken to global route, where setup misses by 220.5 ps at SS; it has not been routed. Open items are listed in
-`signoff/pending` and under Status below. The figures come from commits
-`7916ce1` to `67d93cc` (runs 033 to 046), each named with its run.
+stage to GDS. Its last layout (run 047, on the write path change) left 1,065
+routing violations after ten route iterations, 816 of them in one 20 by 10 um
+window west of channel B's mouth, and its sign-off run missed setup by
+201.7 ps at SS. On that layout the written netlist also merged 13 `scan_out`
+nets with their ports, a flow defect fixed after the run (commit `3ecc9ef`),
+so its equivalence, structure and final-netlist checks failed. The final
+revision passes its bench, coverage and mutants, fits the 47 % utilization
+limit (46.58 %) and has been placed, clocked and globally routed in the base's
+frozen floorplan, where setup misses by 70.7 ps at SS; it has not been
+routed. Open items are listed in `signoff/pending` and under Status below.
+The figures come from commits `7916ce1` to `3ecc9ef` (runs 033 to 047), each
+named with its run.
 
 ## Targets and results
 
 | Target (specification) | Base revision | Final revision | Source |
 |---|---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | global route, one corner at a time: setup -44.2 ps at SS (TNS -0.85 ns) and +72.8 ps at FF, hold -0.8 and -10.5 ps; after twelve detailed route iterations, extracted: setup -136.3 ps and hold -41.3 ps at SS, +30.0 and -27.3 ps at FF (run 045). Sign-off, quick pass of run 023: setup -201.9 ps, hold -378.3 ps at SS | global route, one corner at a time: setup -220.5 ps at SS (TNS -14.1 ns) and -22.7 ps at FF on the base's paths to `l2_wr_req_data`, hold -30.6 and -19.7 ps (run 046); placed with ideal clocks: -25.3 ps at SS (run 045) | runs 045 and 023 |
-| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk` | the same constraints | `constraints/tou_func.sdc`, run 017 |
-| Scan shift at 100 MHz, 16 chains | 16 chains stitched by clock group; shift simulation passes on the placed netlist and on the quick pass's final netlist (frozen RTL) | stitched by the same scripts; not simulated | `make check-scan`, `make check-scan-final`, runs 012, 014 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | sign-off of run 047 after ten route iterations, no ECO repair: setup -201.7 ps at SS (1,029 endpoints, intake `new_load` into the dependency matrix), outputs -106.1 ps at SS, hold -3.4 ps at SS and -12.7 ps at FF (56 endpoints), shift-mode hold -119.4 ps at SS on AXI inputs. Global route, one corner at a time: -112.9 ps at SS (TNS -17.4 ns), +95.8 ps at FF | global route, one corner at a time: setup -70.7 ps at SS (TNS -0.57 ns) and +80.6 ps at FF, hold -22.4 and -47.1 ps on scan inputs (run 047) | runs 047 |
+| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; hold on the `clk` and `axi_clk` crossings repaired with one corner loaded (+10.2 ps at FF, +32.9 ps at SS at global route) | the same (+10.1 and +47.5 ps) | `constraints/tou_func.sdc`, `make grt-hold`, run 047 |
+| Scan shift at 100 MHz, 16 chains | 16 chains stitched by clock group; shift simulation passes on the placed netlist | stitched by the same scripts; not simulated | `make check-scan`, runs 012, 014 and 023 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | 1,020 with forwarding off and on | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | 350 cycles | bench `+test=workload` |
-| Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles in every bench run; a store misses behind a younger store's lost write rows at 10 cycles (CR-1), and at 12 and 8 in two cases of the fourth review | as the base with forwarding off | bench `+test=latency`, `make check-review-latency` |
-| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 68,930 cells at synthesis | 73,115 cells at synthesis (4,185 more, against an estimate of about 4,000) | `make synth`, `make fwd-synth`, run 046 |
-| Utilization 43 % of core minus macros (base netlist) | 43.55 % after scan replacement | 46.16 % after scan replacement, within the 47 % of the final drop; 49.16 % as placed | `make floorplan`, `make check-util-fwd`, runs 044 to 046 |
+| Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles under the interface's conditions; 5 to 7 in every review round of contention; 8 behind six read responses in a row to one bank, the one listed miss | as the base with forwarding off | bench `+test=latency`, `make check-review-latency` |
+| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 69,595 cells at synthesis | 74,620 cells at synthesis | `make synth`, `make fwd-synth`, run 047 |
+| Utilization 43 % of core minus macros (base netlist) | 43.79 % after scan replacement | 46.58 % after scan replacement, within the 47 % of the final drop; 49.56 % as placed | `make check-util`, `make check-util-fwd`, run 047 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die (3.07) | the same, held by `make check-frozen` | `flow/scripts/outline.tcl`, runs 019 and 038 |
 | SLVT at most 35 % of cells | 6.3 % on the quick-pass layout | not measured | `make check-vt`, run 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 63.9 to 87.2 ps at global route | 65.7 to 78.7 ps by the tree's estimate, 47.7 to 86.7 ps at global route (a miss) | runs 045 and 046 |
-| Port registers within 55.6 ps of the register mean | none of 4,723 over at global route, worst 47.3 ps at SS; register deviation 11.7 ps at SS and 8.0 ps at FF | none of 4,724 over at global route, worst 44.7 ps at SS; register deviation 11.6 ps at SS and 7.3 ps at FF | runs 045 and 046 |
-| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 19 extra iterations; detailed route 400 violations after twelve iterations (2 h 49 min), 272 of them west of channel B's mouth | global route with one gcell over capacity after 30 extra iterations; not routed | runs 045 and 046 |
-| Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the current mesh, fed at the bump sites | not measured | sign-off, runs 023 and 025 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | run once, on the quick-pass layout: DRC 21 rules over, LVS 1,455 shorts, from the unfinished route | not run | sign-off, run 023 |
-| Coverage 90 % of lines and branches | 100 % of 662 lines and 221 branches | 100 % of 702 lines and 231 branches | `make bench`, `make fwd-bench` (commits `799ffad`, `99f2544`) |
+| Macro clock at least 60 ps ahead of the register mean at FF | 63.0 to 82.7 ps at global route | 64.8 to 87.6 ps at global route | run 047 |
+| Port registers within 55.6 ps of the register mean | none of 4,720 over at global route, worst 42.7 ps at SS; register deviation 9.8 ps at SS and 6.9 ps at FF | none of 4,727 over at global route; register deviation 11.6 ps at SS and 8.0 ps at FF | run 047 |
+| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 1,065 violations after ten iterations (1 h 48 min on twelve threads), 816 of them west of channel B's mouth | global route with two gcells over capacity after 30 extra iterations; not routed | run 047 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the current mesh, fed at the bump sites; not judged on run 047, whose final-netlist workload failed | not measured | sign-off, runs 023, 025 and 047 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 047: LVS 75 shorts and 18 database wires missing from the GDS, 915 pins over the slew limit at SS; DRC below | not run | sign-off, run 047 |
+| Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `0c1c197`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
 ## Using it
@@ -120,30 +123,38 @@ brief:
   band's west half and the control region (run 034), delay cells for hold
   (run 039) and the dispatch gate's copies took the first iteration from
   136,419 violations (run 029) to about 76,000, and a route of 20 iterations
-  to 121 (run 042, 4 h 32 min). Run 045, on the L2 write change, left 400
-  after twelve iterations, 272 of them in one 20 by 10 um window west of
-  channel B's mouth, where the entry table's logic meets lane 1's bus
-  registers. A lower density over the channel mouths (run 043), cell
-  padding and track reserves (run 039) and five global placer settings
-  (run 041) made it worse or no better. No route has yet been run to the
+  to 121 (run 042, 4 h 32 min). Runs 045 and 047 left 400 after twelve
+  iterations and 1,065 after ten, most of them in one 20 by 10 um window west
+  of channel B's mouth (272 and 816), where the entry table's logic meets lane
+  1's bus registers. A lower density over the channel mouths (run 043), cell
+  padding and track reserves (run 039) and five global placer settings (run
+  041) made it worse or no better, and a route from the probe route's repair
+  converged more slowly still (run 046). No route has yet been run to the
   router's own end.
-- Timing after routing. Run 045's global route met setup at FF and missed
-  it by 44.2 ps at SS, but its routed wires, extracted, took setup at SS to
-  -136.3 ps and hold to -41.3 ps. Net by net, the routed capacitance of
-  every net of some length is 11 to 21 % above the global route's estimate
-  (run 046), because the platform's layer values come from designs of lower
-  routing density. An ECO on the routed database reroutes the whole design
-  (run 045), so the flow now repairs the global route with the extracted
-  wires of a two-iteration probe route before the full route (run 046).
-  That repair took setup at SS from -115.5 to -62.6 ps on the probe's
-  wires, but the full route from it converged much more slowly (4,211
-  violations after nine iterations against run 045's 991) and was stopped
-  before it ended, so its routed timing is not known. Raising the layer
-  capacitance of the earlier stages' estimate to match the extraction is
-  the next change.
-- Hold. The tree's hold buffers are delay cells (2,605 on the current
-  netlist). At FF the worst hold miss at global route is on the AXI event
-  counters into the read data register (-10.5 ps).
+- Timing after routing. Run 047's sign-off run, on ten route iterations with
+  no ECO repair, missed setup by 201.7 ps at SS (1,029 endpoints), mostly
+  from the intake's `new_load` flop into the dependency matrix, and the
+  L2 write data outputs by 106.1 ps. Its global route had given -112.9 ps at
+  SS against run 046's -44.2 ps, on paths that the write path change does not
+  touch, so the loss comes with the new synthesis and placement; its cause
+  has not been traced. Net by net, the routed
+  capacitance of every net of some length is 11 to 21 % above the global
+  route's estimate (run 046), because the platform's layer values come from
+  designs of lower routing density; raising the layer capacitance of the
+  earlier stages' estimate to match is the next change.
+- Hold. The tree's hold buffers are delay cells (2,486 on the current
+  netlist). Hold on the `clk` and `axi_clk` crossings is repaired after the
+  global route with one corner loaded (`make grt-hold`). Run 047's sign-off
+  left 56 endpoints at FF (-12.7 ps, scan inputs inside `clk`) and shift-mode
+  hold misses of up to 119.4 ps at SS from the AXI address inputs, which only
+  the ECO's repair on the routed wires would mend.
+- Run 047's layout has 13 `scan_out` nets that carry their ports' names
+  after the port buffers moved the ports off them, so the written netlist
+  merged each with its port. Sign-off's structure and equivalence checks and
+  the final netlist's bench failed on it, and with the bench the power and
+  IR drop checks. The port buffers now keep each port on its own net and
+  stop the flow if a net carries a port's name (commit `3ecc9ef`); no layout
+  has been made with that fix yet.
 - The ECO stage on the routed database works (run 045). `make signoff` runs
   its repair (`TOU_ECO_REPAIR=1` in `flow/backend.mk`), whose router on this
   design takes every wire again, in twice the memory of the route;
@@ -157,12 +168,15 @@ brief:
   and the enable changed at every edge, and the workload with forwarding off
   and on (1,020 rows per 1,000 cycles both, since the workload's loads never
   overlap its stores). It passes bench, coverage and mutants, and runs in
-  CI. Four changes to the patch took it from 47.80 % to 46.16 % of the
-  outline (run 045). Placed in the base's frozen floorplan (`make
-  check-frozen` holds the outline, pins, macros and power grid to the
-  base's), it is placed at 49.16 %; its global placer stops at an overflow
-  of 0.15, below which it diverged without being caught (runs 038 and 044).
-  It has not been routed.
+  CI with its own four-state and utilization checks. It stands at 46.58 % of
+  the outline after scan replacement (run 047), 0.42 points under the limit.
+  Placed in the base's frozen floorplan (`make check-frozen` holds the
+  outline, pins, macros and power grid to the base's), it is placed at
+  49.56 %; its global placer stops at an overflow of 0.15, below which it
+  diverged without being caught (runs 038 and 044). It has been taken to
+  global route (run 047) and not routed, since its route and the base's
+  cannot run side by side in this machine's memory (38.5 GB at the peak of
+  one).
 - A dependent store reaches the L2 port within the specification's 7 cycles
   in every review round, which run at the end of `+test=latency`: behind a
   younger store's write rows lost while the port refused writes in cycle 5
