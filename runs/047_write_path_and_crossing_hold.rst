@@ -209,9 +209,24 @@ database (commit ``a4ef40b`` with the flow as it ran):
        write requests that match no access
    * - power, ir
      - error: the workload fails on the final netlist, so no activity
-   * - CLOCKS_ROUTING
+   * - clocks, constrained, sdc
+     - pass (clock skew, slew and port registers within their limits on the
+       routed clock, so the pending row of run 023's 368.3 ps skew is gone)
+   * - routing
+     - open: the sign-off router check counts 2,493 corner-spacing markers on
+       M2, 12,648 on M3 and 7,257 on M4, among others
+   * - goals, exceptions
+     - pass
+   * - record
+     - fail: ``runs/signoff.csv`` holds run 023's figures and was not
+       rewritten for this layout, which is not signed off
 
-The structure, equivalence and final-netlist failures have one cause in the
+The run ended ``SIGNOFF FAIL tou-base (not signed off): 16 passed; failed:
+gatesim, equiv, rtl, structure, power, ir, clocks, record; open: routing,
+drc, lvs, slack, electrical`` after 38 minutes. The clocks group failed only
+because nothing failed any more under its pending row, which is removed.
+
+The structure, equivalence and final-netlist failures have a known cause in the
 flow. ``port_buffers.tcl`` gave each unbuffered output port a buffer by moving
 the port to a new net, which left the old net, still driven by the logic,
 under the port's name. The netlist written from the database then merges
@@ -226,6 +241,11 @@ checked, and no layout has been made with the fix.
 
 .. image:: tou_routed_047.png
 
+
+The layout is rebuilt by ``make final NUM_CORES=12 TOU_DRT_END_ITERATION=9
+TOU_ECO_REPAIR=0`` on commit ``a4ef40b`` (synthesis to the tree and the
+global route ran on eight threads, which the content stamps do not record;
+the route's twelve threads are what its figures repeat at).
 
 Not run
 -------

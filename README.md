@@ -45,7 +45,7 @@ named with its run.
 | Port registers within 55.6 ps of the register mean | none of 4,720 over at global route, worst 42.7 ps at SS; register deviation 9.8 ps at SS and 6.9 ps at FF | none of 4,727 over at global route; register deviation 11.6 ps at SS and 8.0 ps at FF | run 047 |
 | Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 1,065 violations after ten iterations (1 h 48 min on twelve threads), 816 of them west of channel B's mouth | global route with two gcells over capacity after 30 extra iterations; not routed | run 047 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the current mesh, fed at the bump sites; not judged on run 047, whose final-netlist workload failed | not measured | sign-off, runs 023, 025 and 047 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 047: LVS 75 shorts and 18 database wires missing from the GDS, 915 pins over the slew limit at SS; DRC below | not run | sign-off, run 047 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 047: DRC 16 rules over on the windows drawn, LVS 75 shorts and 18 database wires missing from the GDS, 915 pins over the slew limit at SS; clock skew, slew and port registers of the routed clock pass | not run | sign-off, run 047 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `0c1c197`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -186,11 +186,12 @@ brief:
   A response cannot wait, so no bound holds for an unbroken run of them. That
   round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
   verification, *Listed misses*).
-- The whole sign-off run has been made once, on the quick-pass layout of
-  run 023 (`runs/signoff.csv`). It passed the final netlist's bench,
-  equivalence, structure, crossings, placement, macros, grid, antennas,
-  power (116.08 mW on the workload), corners, parasitics, constraints and
-  goals, with routing, DRC, LVS, slack, clock skew, slew and IR drop open
-  on that unfinished route. The M8 and M9 mesh was widened after it (run
-  025): on that layout the drop at SS fell from 3.37 and 4.41 % to 1.64 %
-  on VDD and 1.51 % on VSS.
+- The whole sign-off run has been made twice: on the quick-pass layout of
+  run 023 (`runs/signoff.csv`), which passed all but routing, DRC, LVS,
+  slack, clock skew, slew and IR drop, and on run 047's layout, which passed
+  the bench, coverage, mutants, placement, size, grid, macros, crossings,
+  parasitics and corners, left slack, slew, DRC and LVS open, and failed
+  structure, equivalence and the final-netlist bench on the merged `scan_out`
+  nets, so that power and IR drop could not be measured (run 047). On run
+  023's layout, with the M8 and M9 mesh widened after it (run 025), the drop
+  at SS was 1.64 % on VDD and 1.51 % on VSS.
