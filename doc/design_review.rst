@@ -559,7 +559,8 @@ and capture are unchanged, since every gate takes ``scan_en`` and
      - minor (wording)
      - Fixed. The plan's *Intake* has the mask decoded on the way to the
        pins from each lane group's copy of the head's byte range, and its
-       *Pipeline* gives about three cycles for each row read again. The
+       *Pipeline* gives the cost of rows read again (since WR-6, about two
+       cycles for all of them together). The
        interface's *Ports* describes how each write request output is
        formed from the queue head or the parked register.
      - A wording fix, so no test of its own.
