@@ -52,6 +52,7 @@ HOLD_HASH  := $(call content_hash,$(GRT_HASH),$(HOLD_INPUTS))
 PROBE_HASH  := $(call content_hash,$(HOLD_HASH) $(TOU_PROBE_END_ITERATION),$(PROBE_INPUTS))
 REPAIR_HASH := $(call content_hash,$(PROBE_HASH) $(TOU_REPAIR_SETUP_ITERATIONS),$(REPAIR_INPUTS))
 ROUTE_START := $(if $(filter 1,$(TOU_PROBE_REPAIR)),repair.$(REPAIR_HASH),hold.$(HOLD_HASH))
+ROUTE_START_DB := $(if $(filter 1,$(TOU_PROBE_REPAIR)),5_1_grt_repair,5_1_grt)
 ROUTE_HASH := $(call content_hash,$(ROUTE_START) $(DRT_ARGS),$(ROUTE_INPUTS))
 ECO_HASH   := $(call content_hash,$(ROUTE_HASH) $(TOU_ECO_REPAIR) $(TOU_ECO_DRT_END_ITERATION),$(ECO_INPUTS))
 FINAL_HASH := $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
@@ -111,7 +112,7 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/$(ROUTE_START)
 	rm -f $(STAMPS)/route.*
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DETAILED_ROUTE_ARGS="$(DRT_ARGS)" TOU_ROUTE_START=$(if $(filter 1,$(TOU_PROBE_REPAIR)),5_1_grt_repair,5_1_grt)
+	  DETAILED_ROUTE_ARGS="$(DRT_ARGS)" TOU_ROUTE_START=$(ROUTE_START_DB)
 	test -f $(RESULTS)/5_2_route.odb
 	touch $@
 
