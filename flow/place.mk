@@ -22,8 +22,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {150 80}
 # band's west half and the control region's north part are where the tree,
 # hold and repair cells go and where the detailed router met most of its
 # violations; 77 % of the target is about 0.50. A lower global target spread
-# the channels' logic across the macro field instead.
-export TOU_DENSITY_REGIONS    = 0 65 42 129.6 77; 42 88 145 129.6 77
+# the channels' logic across the macro field instead. Cells kept out of the
+# band's west half piled up at its edge, west of channel B's mouth (x 145 to
+# 160 um, 59 to 67 % of the bin as placed, about 70 % with the tree's
+# buffers), where the router left most of its violations in runs 042, 045
+# and 047; a third region at 88 % (about 0.57) from there to the channel's
+# east side grades that edge (47 to 58 % in a trial placement).
+export TOU_DENSITY_REGIONS    = 0 65 42 129.6 77; 42 88 145 129.6 77; 145 88 180 129.6 88
 export POST_DETAIL_PLACE_TCL  = $(TOU_FLOW_DIR)/scripts/connect_supplies.tcl
 
 # Timing repair after detailed placement
