@@ -17,17 +17,21 @@ ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl f
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
 # Quick pass through the later stages
-#   make signoff TOU_DRT_END_ITERATION=1 TOU_ECO_REPAIR=0
+#   make signoff TOU_DRT_END_ITERATION=1
 # stops the router after its second iteration (they count from zero), with
-# whatever violations are left, and cuts the ECO down to fill.
+# whatever violations are left; the ECO is fill only unless TOU_ECO_REPAIR=1.
 TOU_DRT_END_ITERATION ?=
-TOU_ECO_REPAIR        ?= 1
+# The repairing ECO (TOU_ECO_REPAIR=1) is off by default: its router takes
+# the whole design again in more memory than the route (eco.tcl), which on
+# this design does not fit in the machine's 47 GB (run 048). Timing is
+# therefore repaired at global route, before the detailed route.
+TOU_ECO_REPAIR        ?= 0
 # The probe route, whose wires give the parasitics that the global route
 # is repaired with before the full route: two iterations route every net.
 # The full route starts from that repair only with TOU_PROBE_REPAIR=1. Its
 # cells land after the congestion iterations, and the route from it converged
 # much more slowly (run 046), so by default the route starts from the global
-# route and timing is mended in the ECO on the routed wires.
+# route.
 TOU_PROBE_REPAIR        ?= 0
 TOU_PROBE_END_ITERATION ?= 1
 # Setup moves of that repair

@@ -59,7 +59,7 @@ foreach corner {slow fast} {
 }
 close $report
 
-# TOU_ECO_REPAIR 0 leaves only fill, for a quick pass (backend.mk)
+# TOU_ECO_REPAIR 0, the default (backend.mk), leaves only fill
 if {$::env(TOU_ECO_REPAIR)} {
   set before [snapshot $block]
 
@@ -105,7 +105,31 @@ if {$::env(TOU_ECO_REPAIR)} {
   } else {
     utl::warn FLW 93 [format "hold repair skipped: routed hold WNS %.1f ps is beyond %.1f ps" $hold_worst $hold_bound]
   }
-  detailed_placement
+  # Cells that the repair left as they were are locked while the new and
+  # resized ones are legalized, so that only those move and only their nets
+  # are routed again (1,111 instances and 2,508 nets on run 047's route,
+  # against 5,092 and 10,069 with every cell free on run 045's). Where they
+  # cannot fit among locked cells, every cell may move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 98 "legalizing among locked cells failed ($message); every cell may move"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Wires of the nets whose pins changed or moved
@@ -185,6 +209,11 @@ if {$::env(TOU_ECO_REPAIR)} {
   # A route stopped at its last iteration (TOU_DRT_END_ITERATION) leaves its
   # violations in the database, and the router carries on from its wires.
   # Without the route's violation report the router runs as if it had left some.
+  # The router takes every wire of the design again, not only the torn-up
+  # nets: on run 047's route, in a session of its own without the timing
+  # graph and on four threads, its first iteration held 34.7 GB at 20 % of
+  # its work, against the route's 19.9 GB at that point on twelve, and it
+  # was stopped before it ran out of the machine's 47 GB (run 048).
   set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
   if {[file exists $drc_report]} {
     set stream [open $drc_report]
