@@ -44,12 +44,12 @@ clear every load of the final revision behaves as in the base revision.
      - 10,716.2 um\ :sup:`2`, 46.16 %, within the specification's 47 %
        (``make check-util-fwd`` on commit ``99f2544``, run 045)
    * - layout
-     - detailed route ended after 12 iterations with 400 violations left, and
-       taken to GDS without the ECO's repair (run 045). No sign-off figure
-       exists for it.
-     - placed in the base's floorplan, 49.16 % as placed, setup -25.3 ps at
-       SS with ideal clocks (run 045). The clock tree and routing have not
-       been run on this netlist.
+     - detailed route ended after 12 iterations with 220 violations left, and
+       taken to GDS without repair after routing (run 048). Its sign-off run
+       fails on routing, DRC, LVS (29 shorts), setup (-213.1 ps at SS), hold
+       and slew (run 048).
+     - placed in the base's floorplan, clocked and globally routed, setup
+       -388.7 ps at SS at global route (run 048). It has not been routed.
    * - hand-off views
      - built once, on the quick-pass layout of run 023, which is not fit for
        integration (see `Hand-off views`_)

@@ -633,14 +633,17 @@ the slow corner's latency up to its gate at the fast corner as well, so hold
 on the crossings reads up to 300 ps short at FF. The flow's constraints
 therefore leave hold on the crossings out of those sessions. It is repaired
 instead with one corner loaded and the functional constraints, as sign-off
-times it, in a stage after the global route (``make grt-hold``) and again on
-the routed wires ahead of the ECO's own repair. Each repairs at FF and then at
-SS, and a crossing that is still short of hold or setup at either corner stops
-the flow. Only the crossings are repaired there, because a buffer placed with
-FF alone loaded cannot be held against setup at SS. On the global route of run
-047 the crossings kept 1.1 ps of hold at FF (the AXI event counters into the
-read data register), and the stage added 15 cells for the 10 ps margin, after
-which they keep 10.2 ps at FF and 32.9 ps at SS.
+times it, in a stage after the global route (``make grt-hold``), and, when
+the repairing ECO runs (``TOU_ECO_REPAIR=1``), again on the routed wires ahead
+of the ECO's own repair; that ECO's router does not fit in 47 GB on this
+design (run 048), so by default the crossings are repaired at global route
+only, and sign-off's crossings group judges them on the routed layout. Each
+repair runs at FF and then at SS, and a crossing that is still short of hold
+or setup at either corner stops the flow. Only the crossings are repaired
+there, because a buffer placed with FF alone loaded cannot be held against
+setup at SS. On the global route of run 048 the crossings had -13.8 ps of
+hold at FF, and the stage added 38 cells for the 10 ps margin, after which
+they keep 10.7 ps at FF and 41.6 ps at SS.
 
 The phase register has no reset, so ``axi_clk`` keeps following its phase input
 through both resets. In shift mode the ICG's test enable passes all ``clk``

@@ -11,41 +11,43 @@ pinout, macro placement and power grid: the base, and the final revision,
 which adds store-to-load forwarding behind an enable bit
 (`CTRL.FWD_ENABLE`, reset 0).
 
-![Routed layout of run 047: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_047.png)
+![Routed layout of run 048: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_048.png)
 
 **Neither revision is signed off.** The base revision goes through every
-stage to GDS. Its last layout (run 047, on the write path change) left 1,065
-routing violations after ten route iterations, 816 of them in one 20 by 10 um
-window west of channel B's mouth, and its sign-off run missed setup by
-201.7 ps at SS. On that layout the written netlist also merged 13 `scan_out`
-nets with their ports, a flow defect fixed after the run (commit `3ecc9ef`),
-so its equivalence, structure and final-netlist checks failed. The final
-revision passes its bench, coverage and mutants, fits the 47 % utilization
-limit (46.58 %) and has been placed, clocked and globally routed in the base's
-frozen floorplan, where setup misses by 70.7 ps at SS; it has not been
-routed. Open items are listed in `signoff/pending` and under Status below.
-The figures come from commits `7916ce1` to `3ecc9ef` (runs 033 to 047), each
-named with its run.
+stage to GDS. Its last layout (run 048) left 220 routing violations after
+twelve route iterations, and its sign-off run missed setup by 213.1 ps at
+SS, hold by 26.2 ps at FF and by 117.6 ps in shift mode, the slew limit on
+1,023 pins, and DRC and LVS (29 shorts); structure, equivalence with the RTL
+and the synthesized netlist, the final netlist's bench, power and IR drop
+(1.65 % on VDD, 1.50 % on VSS) pass. Timing can only be repaired before the
+detailed route, since the ECO's router does not fit in the machine's memory
+on this design (run 048). The final revision passes its bench, coverage and
+mutants, fits the 47 % utilization limit (46.58 %) and has been placed,
+clocked and globally routed in the base's frozen floorplan, where its last
+global route misses setup by 388.7 ps at SS (run 048; 70.7 ps in run 047);
+it has not been routed. Open items are listed in `signoff/pending` and under
+Status below. The figures come from commits `7916ce1` to `1912a55` (runs 033
+to 048), each named with its run.
 
 ## Targets and results
 
 | Target (specification) | Base revision | Final revision | Source |
 |---|---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | sign-off of run 047 after ten route iterations, no ECO repair: setup -201.7 ps at SS (1,029 endpoints, intake `new_load` into the dependency matrix), outputs -106.1 ps at SS, hold -3.4 ps at SS and -12.7 ps at FF (56 endpoints), shift-mode hold -119.4 ps at SS on AXI inputs. Global route, one corner at a time: -112.9 ps at SS (TNS -17.4 ns), +95.8 ps at FF | global route, one corner at a time: setup -70.7 ps at SS (TNS -0.57 ns) and +80.6 ps at FF, hold -22.4 and -47.1 ps on scan inputs (run 047) | runs 047 |
-| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; hold on the `clk` and `axi_clk` crossings repaired with one corner loaded (+10.2 ps at FF, +32.9 ps at SS at global route) | the same (+10.1 and +47.5 ps) | `constraints/tou_func.sdc`, `make grt-hold`, run 047 |
-| Scan shift at 100 MHz, 16 chains | 16 chains stitched by clock group; shift simulation passes on the placed netlist | stitched by the same scripts; not simulated | `make check-scan`, runs 012, 014 and 023 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | sign-off of run 048 after twelve route iterations, no ECO repair: setup -213.1 ps at SS (482 endpoints, TNS -18.65 ns; worst from the line buffer's `load_entry_row[4]` into lane 1's load data), L2 write data outputs -119.5 ps at SS, hold -16.3 ps at SS and -26.2 ps at FF (141 endpoints), shift-mode hold -117.6 ps at SS on AXI inputs. Global route, one corner at a time: -118.7 ps at SS (TNS -1.36 ns), +100.1 ps at FF | global route, one corner at a time: setup -388.7 ps at SS (TNS -45.2 ns) and -247.5 ps at FF, after two setup repair rounds that each ended worse than they began (run 048; -70.7 ps at SS in run 047) | runs 047 and 048 |
+| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; hold on the `clk` and `axi_clk` crossings repaired with one corner loaded (+10.7 ps at FF, +41.6 ps at SS at global route); sign-off's crossings group passes | the same (+10.3 and +46.8 ps) | `constraints/tou_func.sdc`, `make grt-hold`, run 048 |
+| Scan shift at 100 MHz, 16 chains | 16 chains of 770 to 771 flops stitched by clock group; shift simulation passes on the final netlist (12,326 flops, 2,529 shifts) | stitched by the same scripts; not simulated | `make check-scan`, `make final-checks`, run 048 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | 1,020 with forwarding off and on | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles under the interface's conditions; 5 to 7 in every review round of contention; 8 behind six read responses in a row to one bank, the one listed miss | as the base with forwarding off | bench `+test=latency`, `make check-review-latency` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 69,595 cells at synthesis | 74,620 cells at synthesis | `make synth`, `make fwd-synth`, run 047 |
 | Utilization 43 % of core minus macros (base netlist) | 43.79 % after scan replacement | 46.58 % after scan replacement, within the 47 % of the final drop; 49.56 % as placed | `make check-util`, `make check-util-fwd`, run 047 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die (3.07) | the same, held by `make check-frozen` | `flow/scripts/outline.tcl`, runs 019 and 038 |
-| SLVT at most 35 % of cells | 6.3 % on the quick-pass layout | not measured | `make check-vt`, run 023 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 63.0 to 82.7 ps at global route | 64.8 to 87.6 ps at global route | run 047 |
-| Port registers within 55.6 ps of the register mean | none of 4,720 over at global route, worst 42.7 ps at SS; register deviation 9.8 ps at SS and 6.9 ps at FF | none of 4,727 over at global route; register deviation 11.6 ps at SS and 8.0 ps at FF | run 047 |
-| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 1,065 violations after ten iterations (1 h 48 min on twelve threads), 816 of them west of channel B's mouth | global route with two gcells over capacity after 30 extra iterations; not routed | run 047 |
-| Static IR drop 3 % per rail with 2.5 mW a macro | 1.64 % on VDD and 1.51 % on VSS at SS on the quick-pass layout with the current mesh, fed at the bump sites; not judged on run 047, whose final-netlist workload failed | not measured | sign-off, runs 023, 025 and 047 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 047: DRC 16 rules over on the windows drawn, LVS 75 shorts and 18 database wires missing from the GDS, 915 pins over the slew limit at SS; clock skew, slew and port registers of the routed clock pass | not run | sign-off, run 047 |
+| SLVT at most 35 % of cells | 8.8 % (7,444 of 84,546 cells) on the final netlist | not measured | `make final-checks`, run 048 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 71.8 to 83.7 ps at global route | 64.8 to 87.6 ps at global route (run 047) | runs 047 and 048 |
+| Port registers within 55.6 ps of the register mean | none of 4,724 over at global route, worst 45.8 ps at SS; register deviation 11.8 ps at SS and 8.7 ps at FF; sign-off's clocks group passes on the routed clock | none of 4,722 over at global route, worst 42.6 ps at SS | runs 047 and 048 |
+| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 220 violations after twelve iterations (1 h 50 min on twelve threads), 141 of them at channel C's mouth and 40 west of channel B's | global route with eight gcells over capacity after 30 extra iterations; not routed | run 048 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.50 % on VSS at SS, fed at the bump sites; 111.24 mW at SS in the workload | not measured | sign-off, run 048 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 048: DRC 10 rules over on the windows drawn and 25 database wires missing from the GDS, LVS 29 shorts, 1,023 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | not run | sign-off, run 048 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `0c1c197`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -62,7 +64,7 @@ models (Debian package `rumur`).
 | `make ci` | the test command: bench, coverage and mutants of both revisions, the flow of both revisions through placement, the floorplan checks, early sign-off and the own checks of both revisions with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
-| `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the full detailed route, the ECO on the routed database (which repairs the crossings on the extracted wires first), and the final database with its GDS |
+| `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the full detailed route, the ECO on the routed database (fill only by default; with `TOU_ECO_REPAIR=1` it repairs the crossings, slew, setup and hold on the extracted wires and routes again, which does not fit in 47 GB on this design), and the final database with its GDS |
 | `make probe`, `make grt-repair` | a probe route of two iterations for the routed parasitics and the repair of the global route with them; the full route starts from that repair only with `TOU_PROBE_REPAIR=1` |
 | `make signoff` | everything to GDS, then the whole `signoff run`, the own checks on the final database and netlist, and the final revision's placed checks |
 | `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
@@ -78,7 +80,12 @@ models (Debian package `rumur`).
 | `make check-frozen`, `make check-frozen-fails` | the final revision's placed floorplan (outline, pins, macros, power grid) against the base's, and the same with one macro moved, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder. The
-block is flat, so there is no flat-timing script for a hierarchy.
+block is flat, so there is no flat-timing script for a hierarchy. Run 048's
+layout is rebuilt by `make final NUM_CORES=12 TOU_DRT_END_ITERATION=11` at
+commit `1912a55` (synthesis to the global route ran on eight threads, the
+route on twelve; the content stamps do not record the thread count), and
+`flow/scripts/density_map.tcl` prints the bus band's cell density by bin
+from a placed database.
 
 ## RTL freeze
 
@@ -122,43 +129,51 @@ brief:
   the detailed route converges slowly. Density limits at placement for the
   band's west half and the control region (run 034), delay cells for hold
   (run 039) and the dispatch gate's copies took the first iteration from
-  136,419 violations (run 029) to about 76,000, and a route of 20 iterations
-  to 121 (run 042, 4 h 32 min). Runs 045 and 047 left 400 after twelve
-  iterations and 1,065 after ten, most of them in one 20 by 10 um window west
-  of channel B's mouth (272 and 816), where the entry table's logic meets lane
-  1's bus registers. A lower density over the channel mouths (run 043), cell
-  padding and track reserves (run 039) and five global placer settings (run
-  041) made it worse or no better, and a route from the probe route's repair
-  converged more slowly still (run 046). No route has yet been run to the
-  router's own end.
-- Timing after routing. Run 047's sign-off run, on ten route iterations with
-  no ECO repair, missed setup by 201.7 ps at SS (1,029 endpoints), mostly
-  from the intake's `new_load` flop into the dependency matrix, and the
-  L2 write data outputs by 106.1 ps. Its global route had given -112.9 ps at
-  SS against run 046's -44.2 ps, on paths that the write path change does not
-  touch, so the loss comes with the new synthesis and placement; its cause
-  has not been traced. Net by net, the routed
-  capacitance of every net of some length is 11 to 21 % above the global
-  route's estimate (run 046), because the platform's layer values come from
-  designs of lower routing density; raising the layer capacitance of the
-  earlier stages' estimate to match is the next change.
-- Hold. The tree's hold buffers are delay cells (2,486 on the current
+  136,419 violations (run 029) to about 76,000. Runs 042 to 047 left most of
+  their last violations in one 20 by 10 um window west of channel B's mouth,
+  where the edge of the west half's density region piled cells up; a third
+  region grades that edge (run 048), and the route then left 220 violations
+  after twelve iterations (1,065 after ten in run 047), 40 of them there and
+  141 at channel C's mouth. What remains west of channel B sits over a
+  cluster of six-input `OA33x2` gates of the entry table's readiness logic;
+  a cell padding for such gates has not been tried. A lower density over the
+  channel mouths (run 043), cell padding for every cell and track reserves
+  (run 039) and five global placer settings (run 041) made it worse or no
+  better, and a route from the probe route's repair converged more slowly
+  (run 046). No route has yet been run to the router's own end.
+- Timing after routing. Run 048's sign-off run missed setup by 213.1 ps at SS
+  (482 endpoints), the worst path an outlier from the line buffer's
+  `load_entry_row[4]` register into lane 1's load data that the global route
+  already gave at -118.7 ps, and the L2 write data outputs by 119.5 ps. The
+  global route's total negative slack fell from -17.4 ns (run 047) to
+  -1.36 ns with the graded band edge, so the intake's `new_load` paths into
+  the dependency matrix no longer lead. Net by net, the routed capacitance
+  of every net of some length is 11 to 21 % above the global route's
+  estimate (run 046), because the platform's layer values come from designs
+  of lower routing density; raising the layer capacitance of the global
+  route's estimate to match, so that its repair works to the routed figure,
+  has not been tried.
+- Repair after routing. The ECO stage's repair on the extracted wires works
+  up to its router: on run 047's route it took setup at SS from -201.7 to
+  -59.7 ps with the placement estimate for the changed nets, and with the
+  unchanged cells locked it changed 1,111 instances (run 048). Its router,
+  however, takes every wire of the design again and held 34.7 GB at 20 % of
+  its first iteration, more than the route itself, so on this machine's 47 GB
+  it cannot finish. The repairing ECO is therefore off by default
+  (`TOU_ECO_REPAIR=0` in `flow/backend.mk`), the ECO stage is fill only, and
+  timing has to be met at global route, before the detailed route.
+- Hold. The tree's hold buffers are delay cells (2,586 on the current
   netlist). Hold on the `clk` and `axi_clk` crossings is repaired after the
-  global route with one corner loaded (`make grt-hold`). Run 047's sign-off
-  left 56 endpoints at FF (-12.7 ps, scan inputs inside `clk`) and shift-mode
-  hold misses of up to 119.4 ps at SS from the AXI address inputs, which only
-  the ECO's repair on the routed wires would mend.
-- Run 047's layout has 13 `scan_out` nets that carry their ports' names
-  after the port buffers moved the ports off them, so the written netlist
-  merged each with its port. Sign-off's structure and equivalence checks and
-  the final netlist's bench failed on it, and with the bench the power and
-  IR drop checks. The port buffers now keep each port on its own net and
-  stop the flow if a net carries a port's name (commit `3ecc9ef`); no layout
-  has been made with that fix yet.
-- The ECO stage on the routed database works (run 045). `make signoff` runs
-  its repair (`TOU_ECO_REPAIR=1` in `flow/backend.mk`), whose router on this
-  design takes every wire again, in twice the memory of the route;
-  `TOU_ECO_REPAIR=0` cuts the stage down to fill.
+  global route with one corner loaded (`make grt-hold`), and sign-off's
+  crossings group passes. Run 048's sign-off left 141 endpoints at FF
+  (-26.2 ps, the `l2_wr_ack_tag` inputs into the release unit and scan
+  inputs) and shift-mode hold misses of up to 117.6 ps at SS from the AXI
+  address inputs, which without a repair after routing stay open.
+- The port buffers keep each output port on its own net and stop the flow
+  if a net carries a port's name (commit `3ecc9ef`). Run 047's layout, made
+  before that fix, merged 13 `scan_out` nets with their ports; on run 048's
+  layout sign-off's structure, equivalence, final-netlist bench, power and IR
+  drop checks pass.
 - The cell count is about 21,000 above the planned 48,000 at synthesis, at
   the table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
@@ -174,9 +189,13 @@ brief:
   outline, pins, macros and power grid to the base's), it is placed at
   49.56 %; its global placer stops at an overflow of 0.15, below which it
   diverged without being caught (runs 038 and 044). It has been taken to
-  global route (run 047) and not routed, since its route and the base's
-  cannot run side by side in this machine's memory (38.5 GB at the peak of
-  one).
+  global route (runs 047 and 048) and not routed, since its route and the
+  base's cannot run side by side in this machine's memory (38.3 GB at the
+  peak of one). With the graded band edge (run 048) both of its global
+  route's setup repair rounds ended worse than they began, and it stands at
+  -388.7 ps at SS and -247.5 ps at FF, against -70.7 ps and +80.6 ps in run
+  047; whether the edge or the repair is the cause has not been separated,
+  and the base lost nothing with the same edge.
 - A dependent store reaches the L2 port within the specification's 7 cycles
   in every review round, which run at the end of `+test=latency`: behind a
   younger store's write rows lost while the port refused writes in cycle 5
@@ -186,12 +205,10 @@ brief:
   A response cannot wait, so no bound holds for an unbroken run of them. That
   round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
   verification, *Listed misses*).
-- The whole sign-off run has been made twice: on the quick-pass layout of
-  run 023 (`runs/signoff.csv`), which passed all but routing, DRC, LVS,
-  slack, clock skew, slew and IR drop, and on run 047's layout, which passed
-  the bench, coverage, mutants, placement, size, grid, macros, crossings,
-  parasitics and corners, left slack, slew, DRC and LVS open, and failed
-  structure, equivalence and the final-netlist bench on the merged `scan_out`
-  nets, so that power and IR drop could not be measured (run 047). On run
-  023's layout, with the M8 and M9 mesh widened after it (run 025), the drop
-  at SS was 1.64 % on VDD and 1.51 % on VSS.
+- The whole sign-off run has been made three times: on the quick-pass
+  layout of run 023, on run 047's layout, whose merged `scan_out` nets
+  failed structure, equivalence and the final-netlist bench, and on run
+  048's layout, which passed every group but routing, DRC, LVS, slack and
+  slew (`SIGNOFF FAIL`, the failed groups failing only on pending rows that
+  the run showed to be mended, since removed). Its figures are in
+  `runs/signoff.csv`.
