@@ -40,7 +40,7 @@ to 048), each named with its run.
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles under the interface's conditions; 5 to 7 in every review round of contention; 8 behind six read responses in a row to one bank, the one listed miss | as the base with forwarding off | bench `+test=latency`, `make check-review-latency` |
 | Entries 16 to 32, about 48,000 cells as placed | 24 entries: 69,595 cells at synthesis | 74,620 cells at synthesis | `make synth`, `make fwd-synth`, run 047 |
-| Utilization 43 % of core minus macros (base netlist) | 43.79 % after scan replacement | 46.58 % after scan replacement, within the 47 % of the final drop; 49.56 % as placed | `make check-util`, `make check-util-fwd`, run 047 |
+| Utilization 43 % of core minus macros (base netlist) | 43.79 % after scan replacement | 46.58 % after scan replacement, within the 47 % of the final drop; 49.71 % as placed | `make check-util`, `make check-util-fwd`, runs 047 and 048 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die (3.07) | the same, held by `make check-frozen` | `flow/scripts/outline.tcl`, runs 019 and 038 |
 | SLVT at most 35 % of cells | 8.8 % (7,444 of 84,546 cells) on the final netlist | not measured | `make final-checks`, run 048 |
 | Macro clock at least 60 ps ahead of the register mean at FF | 71.8 to 83.7 ps at global route | 64.8 to 87.6 ps at global route (run 047) | runs 047 and 048 |
@@ -187,7 +187,7 @@ brief:
   the outline after scan replacement (run 047), 0.42 points under the limit.
   Placed in the base's frozen floorplan (`make check-frozen` holds the
   outline, pins, macros and power grid to the base's), it is placed at
-  49.56 %; its global placer stops at an overflow of 0.15, below which it
+  49.71 % (run 048); its global placer stops at an overflow of 0.15, below which it
   diverged without being caught (runs 038 and 044). It has been taken to
   global route (runs 047 and 048) and not routed, since its route and the
   base's cannot run side by side in this machine's memory (38.3 GB at the
