@@ -258,8 +258,10 @@ was:
 The run ended ``SIGNOFF FAIL tou-base (not signed off): 17 passed; failed:
 gatesim, equiv, rtl, structure, power, ir; open: routing, drc, lvs, slack,
 electrical, record`` after 35 minutes. With the six rows removed, a second
-run with ``--record`` (``--out build/signoff_rec``) wrote this layout's
-figures to ``runs/signoff.csv``.
+run, ``signoff run signoff/tou.toml --out build/signoff_rec -j 8 --record``,
+ended ``SIGNOFF OPEN tou-base (not signed off): 23 passed; open: routing,
+drc, lvs, slack, electrical`` with the same figures, and wrote them to
+``runs/signoff.csv`` (its record group does not apply in a recording run).
 
 ``make final-checks`` on the same database passes: the four-state check of
 the final netlist, the scan shift simulation (16 chains, 12,326 flops, 770 to

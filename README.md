@@ -208,7 +208,6 @@ brief:
 - The whole sign-off run has been made three times: on the quick-pass
   layout of run 023, on run 047's layout, whose merged `scan_out` nets
   failed structure, equivalence and the final-netlist bench, and on run
-  048's layout, which passed every group but routing, DRC, LVS, slack and
-  slew (`SIGNOFF FAIL`, the failed groups failing only on pending rows that
-  the run showed to be mended, since removed). Its figures are in
-  `runs/signoff.csv`.
+  048's layout, which passes every group but routing, DRC, LVS, slack and
+  electrical (slew): `SIGNOFF OPEN tou-base (not signed off): 23 passed`, in
+  the run with `--record` that wrote its figures to `runs/signoff.csv`.
