@@ -24,7 +24,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {150 80}
 # violations; 77 % of the target is about 0.50. A lower global target spread
 # the channels' logic across the macro field instead. Cells kept out of the
 # band's west half piled up at its edge, west of channel B's mouth (x 145 to
-# 160 um, 59 to 67 % of the bin as placed, about 70 % with the tree's
+# 160 um, 57 to 67 % of the bin as placed, 59 to 76 % with the tree's
 # buffers), where the router left most of its violations in runs 042, 045
 # and 047; a third region at 88 % (about 0.57) from there to the channel's
 # east side grades that edge (47 to 58 % in a trial placement).

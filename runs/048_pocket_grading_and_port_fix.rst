@@ -19,14 +19,16 @@ x = 140 to 160 um, y = 100 to 110 um, west of channel B's mouth, and runs 042
 and 045 had their largest pockets there too. ``flow/scripts/density_map.tcl``
 on run 047's placement shows why the bin is crowded: the density region that
 holds the band's west half (x 42 to 145 um) to 77 % of the target ends
-there, and the cells it keeps out piled up at its edge, at 59 to 67 % of each
-10 by 5 um bin as placed against 46 to 55 % inside the region and 55 to 65 %
-further east, and about 70 % once the tree's buffers were in. Two trial
+there, and the cells it keeps out piled up at its edge, at 57 to 67 % of each
+10 by 5 um bin as placed (y = 100 to 125 um) against 44 to 55 % inside the
+region and 42 to 66 % further east, most of them 55 to 65 %, and 59 to 76 %
+once the tree's buffers were in. Two trial
 placements were made in a folder of their own: the region taken on to
 x = 160 um (the pile moved to the channel's mouth, 58 to 61 % at x 160 to
 170 um), and a third region at 88 % of the target from x = 145 to 180 um,
 which grades the edge (47 to 58 % in the pocket's bins, 49 to 57 % at the
-channel's mouth, and no bin of the band's row above 66 % but one at 71 %).
+channel's mouth, and no bin of the band's rows from y = 100 um up above
+66 % but one at 71 %).
 The second is the one committed (``flow/place.mk``). The base's placement
 with it is the same as the trial's.
 
@@ -119,16 +121,16 @@ in 1 h 50 min at a peak of 38.3 GB:
      - 259
      - 220
 
-From iteration 3 on the route stays 12 to 45 % below run 047's. Of the 220
+From iteration 3 on the route stays 13 to 45 % below run 047's. Of the 220
 left, 40 lie in the bin west of channel B's mouth (816 in run 047 after
 iteration 9, 463 here after iteration 6) and 141 at channel C's mouth
 (x = 260 to 280 um, y = 100 to 120 um); by type they are end-of-line
 keep-outs 79, metal spacing 41, shorts 40, end-of-line spacing 19, and on
 M2 99, M3 70, M4 22. The grading thinned the pocket but did not clear it:
 its markers after iteration 6 sit in a 6 by 2 um spot (x 146 to 152 um,
-y 106 to 108 um) over a cluster of 31 ``OA33x2`` gates, six-input cells of
-the entry table's readiness and fence logic, packed among the band's
-registers. A cell padding for such pin-dense gates is the next change to
+y 106 to 108 um) over a cluster of 31 ``OA33x2`` gates, six-input cells fed
+by the entry table's ``fence``, ``live`` and ``head`` fields among others,
+packed among the band's registers. A cell padding for such pin-dense gates is the next change to
 try there; it has not been tried.
 
 ECO repair on the routed wires
@@ -169,7 +171,7 @@ Final revision
 
 The final revision was placed again with the same regions (its placer
 stopped at an overflow of 0.149, as set) and taken to global route on six
-threads, beside the base's route, in 3 h 5 min:
+threads, beside the base's route, in about three hours:
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +187,8 @@ threads, beside the base's route, in 3 h 5 min:
      - eight over after 30 (1 h 0 min)
    * - setup repair rounds at global route (WNS before and after)
      - -506.2 -> -93.0 ps, -385.6 -> -59.4 ps
-     - -399.8 -> -347.6 ps, then -812.0 ps from iteration 341 on; -314.5 ->
-       -413.1 ps
+     - -399.8 -> -698.9 ps (-812.0 ps from iteration 341 on for a while);
+       -314.5 -> -413.1 ps
    * - ``make grt-timing``, SS setup (TNS); FF setup
      - -70.7 ps (-0.57 ns); +80.6 ps
      - -388.7 ps (-45.2 ns); -247.5 ps
@@ -202,8 +204,8 @@ threads, beside the base's route, in 3 h 5 min:
 
 Both setup rounds of the global route's repair ended worse than they began:
 in the first, one move put a macro address input of bank 1 at -812.0 ps and
-the round's remaining moves did not take it back; the second round's slew
-repair cleared that, and its setup round went from -314.5 to -413.1 ps. The
+the round ended at -698.9 ps on it; the second round's slew repair cleared
+that, and its setup round went from -314.5 to -413.1 ps. The
 worst paths at SS and FF now run from lane 0's ``write_parked_copy``
 register to the L2 write data outputs (-372.3 ps at SS, -247.5 ps at FF) and
 from an entry's ``rows`` field to the intake's ``ready_q`` (-388.7 ps at SS).
@@ -237,16 +239,19 @@ was:
    * - slack
      - open: setup -213.1 ps at SS (482 of 29,567 endpoints, TNS -18.65 ns,
        ``load_entry_row[4]`` into lane 1's load data), L2 write data outputs
-       -119.5 ps at SS (426 of 1,273), hold -16.3 ps at SS and -26.2 ps at FF
-       (141 endpoints, ``l2_wr_ack_tag`` into the release unit), shift-mode
-       hold -117.6 ps at SS (``s_axi_awaddr`` into ``count_clear``)
+       -119.5 ps at SS (426 of 1,273) and -30.7 ps at TT (13), hold -16.3 ps
+       at SS, -19.4 ps at TT and -26.2 ps at FF (141 endpoints, the L2
+       acknowledgment tag and read response inputs into their registers, and
+       scan inputs), shift-mode hold -117.6 ps at SS, -88.2 ps at TT and
+       -76.7 ps at FF (``s_axi_awaddr`` into ``count_clear``)
    * - electrical
      - open: 1,023 pins over the 320 ps slew limit at SS (worst 1.012 ns),
        456 at FF
    * - drc
      - open: 10 rules over on the 102 windows drawn (V1 enclosure by M2
        26,021, M3 corner spacing 5,017, M2 corner spacing 1,228 and others,
-       most at channel C's mouth), 25 database wires missing from the GDS
+       spread over the bus band: no 20 by 10 um bin holds more than 951 of
+       the 32,340), 25 database wires missing from the GDS
    * - lvs
      - open: 29 shorts, the same 25 missing wires
    * - routing

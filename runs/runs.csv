@@ -111,7 +111,7 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 110,047_write_path_and_crossing_hold,write path change (commit 63e0ba2; eight threads),synthesis to global route with the crossings' hold stage,-112.9,-17428.2,1.2,0,,69595,,"43.79 % after scan replacement; 2486 tree hold buffers; no overflow after 20 extra iterations (24 min); FF +95.8 ps setup and -7.9 ps hold (scan inputs); crossings' hold 1.1 -> 10.2 ps at FF with 15 cells, 32.9 ps at SS; worst SS path intake new_load to the dependency matrix"
 111,047_write_path_and_crossing_hold,write path change (commit a4ef40b; twelve threads),detailed route to the end of iteration 9,,,,,1065,,,"75674 -> 26929 -> 26445 -> 6174 -> 3323 -> 2297 -> 1837 -> 1469 -> 1247 -> 1065; 1 h 48 min, peak 38.5 GB; 816 markers in one 20 x 10 um bin west of channel B's mouth; ECO as fill only"
 112,047_write_path_and_crossing_hold,final revision with the write path change (commit 63e0ba2; six threads),global route with the crossings' hold stage (one corner a session),-70.7,-565.6,-22.4,2,,74620,,"46.58 % after scan replacement; 2454 tree hold buffers; two gcells over after 30 extra iterations (56 min); FF +80.6 ps setup and -47.1 ps hold (scan inputs); crossings' hold -28.0 -> 10.1 ps at FF with 43 cells; worst SS path release response tag to a macro write enable; 0 of 4727 port registers over"
-113,048_pocket_grading_and_port_fix,write path change with the port-buffer fix and the graded band edge (commit 0077a8a; eight threads),synthesis to global route with the crossings' hold stage,-118.7,-1357.5,-18.3,0,,69595,,"pocket bins 47-58 % as placed (59-67 % in run 047); 2586 tree hold buffers; no overflow after 20 extra iterations (29 min); FF +100.1 ps setup, hold -4.6 ps SS and -18.3 ps FF (scan inputs); crossings' hold -13.8 -> 10.7 ps at FF with 38 cells, 41.6 ps at SS; worst SS path load_entry_row[4] to lane 1 load data; FLW-0074 did not fire"
+113,048_pocket_grading_and_port_fix,write path change with the port-buffer fix and the graded band edge (commit 0077a8a; eight threads),synthesis to global route with the crossings' hold stage,-118.7,-1357.5,-18.3,0,,69595,,"pocket bins 47-58 % as placed (57-67 % in run 047); 2586 tree hold buffers; no overflow after 20 extra iterations (29 min); FF +100.1 ps setup, hold -4.6 ps SS and -18.3 ps FF (scan inputs); crossings' hold -13.8 -> 10.7 ps at FF with 38 cells, 41.6 ps at SS; worst SS path load_entry_row[4] to lane 1 load data; FLW-0074 did not fire"
 114,048_pocket_grading_and_port_fix,same (commit 1912a55; twelve threads),detailed route to the end of iteration 11,,,,,220,,,"75890 -> 27777 -> 25952 -> 5384 -> 2775 -> 1872 -> 1435 -> 1054 -> 826 -> 587 -> 259 -> 220; 1 h 50 min, peak 38.3 GB; 40 left west of channel B's mouth, 141 at channel C's mouth; ECO as fill only: routed -213.1 ps SS setup, +3.8 ps FF (both corners in one session)"
 115,048_pocket_grading_and_port_fix,run 047's routed database (trial folder; four threads),ECO repair and its router (stopped),-59.7,,10.0,,,,,"repair on the extracted wires: -201.7 -> -59.7 ps SS setup (placement estimate for changed nets), 240 hold buffers; unchanged cells locked: 1111 instances and 2508 nets changed (5092 and 10069 in run 045); router 34.7 GB at 20 % of its first iteration, stopped"
-116,048_pocket_grading_and_port_fix,final revision with the port-buffer fix and the graded band edge (commit 0077a8a; six threads),global route with the crossings' hold stage (one corner a session),-388.7,-45177.6,-12.0,8,,74620,,"2563 tree hold buffers; eight gcells over after 30 extra iterations (1 h 0 min); both setup repair rounds ended worse than they began (-399.8 -> -812.0, -314.5 -> -413.1); FF -247.5 ps setup (write_parked_copy to l2_wr_req_data); crossings' hold -11.9 -> 10.3 ps at FF with 34 cells; not routed"
+116,048_pocket_grading_and_port_fix,final revision with the port-buffer fix and the graded band edge (commit 0077a8a; six threads),global route with the crossings' hold stage (one corner a session),-388.7,-45177.6,-12.0,8,,74620,,"2563 tree hold buffers; eight gcells over after 30 extra iterations (1 h 0 min); both setup repair rounds ended worse than they began (-399.8 -> -698.9 with -812.0 on the way, -314.5 -> -413.1); FF -247.5 ps setup (write_parked_copy to l2_wr_req_data); crossings' hold -11.9 -> 10.3 ps at FF with 34 cells; not routed"

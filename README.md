@@ -166,8 +166,8 @@ brief:
   netlist). Hold on the `clk` and `axi_clk` crossings is repaired after the
   global route with one corner loaded (`make grt-hold`), and sign-off's
   crossings group passes. Run 048's sign-off left 141 endpoints at FF
-  (-26.2 ps, the `l2_wr_ack_tag` inputs into the release unit and scan
-  inputs) and shift-mode hold misses of up to 117.6 ps at SS from the AXI
+  (-26.2 ps, the L2 acknowledgment tag and read response inputs into
+  their registers, and scan inputs) and shift-mode hold misses of up to 117.6 ps at SS from the AXI
   address inputs, which without a repair after routing stay open.
 - The port buffers keep each output port on its own net and stop the flow
   if a net carries a port's name (commit `3ecc9ef`). Run 047's layout, made
