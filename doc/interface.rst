@@ -428,9 +428,8 @@ tag, and dropped responses count too.
 * No read response whose row is a multiple of 4 is at the pins in cycle 2.
 * No write request was refused (``l2_wr_req_valid`` high and
   ``l2_wr_req_ready`` low) in any cycle from the last cycle, up to cycle 0, in
-  which every such row had been presented, through cycle 0. Such a row is a
-  row of a legal store that was taken on ``mx_st`` in cycle 1 or earlier and
-  first presented on ``l2_wr_req`` after cycle 0.
+  which every row taken on ``mx_st`` for a legal store had been presented on
+  ``l2_wr_req``, through cycle 0.
 
 Outside these conditions the request comes later. Each read response that
 holds back *B*'s row 0 write past cycle 2 costs one cycle, so responses with
@@ -480,7 +479,9 @@ its last row is taken on ``mx_ld``, and the cycle after the release report of
 the instruction dispatched before it. Any other instruction is released no
 later than the later of the third cycle after it completes (its allocation,
 for one that waits for nothing) and the cycle after the release report of the
-instruction dispatched before it. For the first instruction dispatched after a
+instruction dispatched before it. A store that loads forward from counts as
+complete here once the last row of every such load has been taken on
+``mx_ld``, if that is later. For the first instruction dispatched after a
 core reset only the first of the two applies. For example, if the matrix unit
 takes a load's last row in cycle 100, the load is reported in cycle 102 at the
 latest, or in cycle 106 if the store dispatched before it is reported in
