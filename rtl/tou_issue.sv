@@ -95,6 +95,7 @@ module tou_issue
   logic                               store_any;
   logic                               store_pick_free;
   logic                               store_preempt;
+  logic [ENTRIES-1:0]                 store_elder;
   logic [ENTRIES-1:0]                 store_pick;
   logic                               store_pick_valid;
   logic [SLOT_BITS-1:0]               store_pick_slot;
@@ -207,11 +208,20 @@ module tou_issue
   assign load_pick_free = ~load_pick_valid | load_advance;
   // An older store that becomes ready takes the store pick from a younger one
   // whose drain read waits, so that a younger store's rows held up by the
-  // write queue never hold up the older store's first row. The picker grants
-  // another slot while the picked slot still requests only if that slot is
-  // older. The displaced row was not issued and is picked again later.
-  assign store_preempt = store_pick_valid & ~drain_grant & ((store_grant & ~store_pick) != '0)
-                       & ((store_request & store_pick) != '0);
+  // write queue or by read responses' bank claims never hold up the older
+  // store's first row. A second picker orders the requesting slots and the
+  // held one by age, since the held slot requests no longer once its last
+  // written row is in the pick register: a grant to another slot shows that
+  // slot to be older, and it is then the store picker's grant. The displaced
+  // row was not issued and is picked again later.
+  tou_picker u_store_age (
+    .request   (store_request | store_pick),
+    .head_mask (head_mask),
+    .grant     (store_elder),
+    .any       ()
+  );
+
+  assign store_preempt = store_pick_valid & ~drain_grant & ((store_elder & ~store_pick) != '0);
   assign store_pick_free = ~store_pick_valid | drain_grant | store_preempt;
 
   always_ff @(posedge clk) begin

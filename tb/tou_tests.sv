@@ -2015,19 +2015,18 @@ module tou_tests
   endtask
 
   // CR-2: a younger store's drain read held by response claims to its bank
-  task automatic review_cr2();
+  task automatic review_cr2_round(logic [47:0] base, int taken, int offsets[$], int younger_rows, string round);
     tb_instruction first;
     tb_instruction waiter;
     tb_instruction younger;
     l2_transaction claims[$];
-    logic [47:0] base;
     int zero;
-    base = 48'h31_0000;
+    int last;
     l2_latency_min = 20;
     l2_latency_max = 20;
     first = store(base);
     waiter = store(base);
-    younger = store(base + 48'h1000, 64, 2);
+    younger = store(base + 48'h1000, 64, younger_rows);
     waiter.latency_by_case = 1'b1;
     waiter.latency_figure = 5;
 
@@ -2043,28 +2042,45 @@ module tou_tests
       @(posedge clk);
     wait_cycles(l2_latency_max + 4);
 
-    // Y's row 1 (bank 1) is taken in cycle -1, so Y is picked in cycle 1, and
-    // responses with tag rows 1 and 5 claim bank 1 in cycles 2 and 3.
+    // Y's row 1 lands in bank 1, and each response (tag row 1, 5 or 9) claims
+    // bank 1 in the cycle after it is at the pins. Taken in cycle -1, the row
+    // is picked and read out in cycle 1, ahead of the claims. Taken in cycle 0,
+    // it is picked in cycle 2 and waits out the claims in the store pick
+    // register as Y's last written row, while B becomes ready. A longer Y
+    // offers no further row before cycle 12.
     zero = cycle + 3;
-    while (next_offset(zero) <= 2) begin
-      case (next_offset(zero))
-        -1: st_valid_low = 1'b0;
-        0: hold(line_of(base), 1'b0);
-        1: claims.push_back(bogus(1'b0, 62, 1));
-        2: claims.push_back(bogus(1'b0, 62, 5));
-        default: ;
-      endcase
-      if (next_offset(zero) >= 1)
+    last = younger_rows > 2 ? 12 : offsets[offsets.size() - 1];
+    while (next_offset(zero) <= last) begin
+      if (next_offset(zero) == taken)
+        st_valid_low = 1'b0;
+      if (next_offset(zero) == taken + 1 && younger_rows > 2)
+        st_valid_low = 1'b1;
+      if (next_offset(zero) == 12)
+        st_valid_low = 1'b0;
+      if (next_offset(zero) == 0)
+        hold(line_of(base), 1'b0);
+      if (next_offset(zero) inside {offsets}) begin
+        claims.push_back(bogus(1'b0, 62, 1 + 4 * claims.size()));
         injected_reads.push_back(claims[claims.size() - 1]);
+      end
       @(posedge clk);
     end
 
-    report_latency("REVIEW_CR2", "store behind a held younger pick", waiter);
+    report_latency("REVIEW_CR2", round, waiter);
     expect_cycle("REVIEW_CR2", "acknowledgment of A", first.complete_cycle, zero, 0);
-    expect_cycle("REVIEW_CR2", "row 1 of Y taken", younger.taken_cycle[1], zero, -1);
-    expect_cycle("REVIEW_CR2", "response to row 1", claims[0].sent_cycle, zero, 1);
-    expect_cycle("REVIEW_CR2", "response to row 5", claims[1].sent_cycle, zero, 2);
+    expect_cycle("REVIEW_CR2", "row 1 of Y taken", younger.taken_cycle[1], zero, taken);
+    if (younger_rows > 2)
+      expect_cycle("REVIEW_CR2", "row 2 of Y taken", younger.taken_cycle[2], zero, 12);
+    foreach (claims[index])
+      expect_cycle("REVIEW_CR2", $sformatf("response to row %0d", 1 + 4 * index), claims[index].sent_cycle, zero,
+                   offsets[index]);
     wait_idle();
+  endtask
+
+  task automatic review_cr2();
+    review_cr2_round(48'h31_0000, -1, '{1, 2}, 2, "store behind a held younger pick");
+    review_cr2_round(48'h31_8000, 0, '{1, 2, 3}, 2, "younger store's row 1 taken in cycle 0, responses in cycles 1 to 3");
+    review_cr2_round(48'h31_c000, 0, '{1, 2, 3}, 16, "16-row younger store's row 1 taken in cycle 0, responses in cycles 1 to 3");
   endtask
 
   // CR-3: read responses to bank 0 ahead of a dependent store's row 0 write
