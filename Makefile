@@ -170,9 +170,18 @@ FWD_PLACE_STEP     = 1.03
 FWD_PLACE_OVERFLOW = 0.15
 FWD_NUM_CORES      = 6
 
-fwd-place fwd-cts fwd-grt fwd-route fwd-grt-timing: fwd-sources
+.PHONY: fwd-eco fwd-final
+fwd-place fwd-cts fwd-grt fwd-grt-timing: fwd-sources
 	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
 	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_NUM_CORES)
+
+# The detailed route and the stages after it run on the base's route thread
+# count, once the global route has run on six.
+FWD_ROUTE_CORES = 12
+
+fwd-route fwd-eco fwd-final: fwd-grt-timing
+	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
+	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_ROUTE_CORES)
 
 # The final revision's floorplan against the base's: outline, pins, macro
 # placement and power grid, compared line by line on the placed databases,
@@ -250,14 +259,22 @@ sources: final
 final-checks: final
 	$(MAKE) check-xprop-final check-scan-final check-vt-final check-util-final check-util-fails
 
-# The final revision's stages end at fwd-route and fwd-grt-timing, so it has
-# no final database or netlist. Sign-off holds it to its placed checks
-# (fwd-checks). The four-state check of a final netlist and the final scan, Vt
-# and utilization checks are not run on it.
 signoff: sources
 	status=0; \
 	signoff run signoff/tou.toml --out build/signoff || status=1; \
 	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+# The final revision's layout, signed off like the base's. Its drop analysis
+# reads the base's bump sites, since the grid and outline are the base's.
+.PHONY: fwd-final-checks signoff-fwd
+fwd-final-checks: fwd-final
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-final check-scan-final check-vt-final check-util-final
+
+signoff-fwd: fwd-final
+	status=0; \
+	signoff run signoff/tou_fwd.toml --out build/signoff_fwd || status=1; \
+	$(MAKE) fwd-final-checks || status=1; \
 	$(MAKE) fwd-checks || status=1; \
 	exit $$status
 
