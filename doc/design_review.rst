@@ -330,10 +330,12 @@ and what the plan and the interface now promise.
        read responses to its bank at the pins in cycles 1 and 2. B waited
        behind it and reached the pins in cycle 8.
      - serious
-     - Fixed with WR-6. An older store that becomes ready takes the store
-       pick register from a younger row whose drain read waits, so B reaches
-       the pins in cycle 5.
-     - ``test=latency``, the CR-2 round (cycle 5).
+     - Fixed with WR-6 and the store pick change that followed it. An older
+       store that becomes ready takes the store pick register from a younger
+       row whose drain read waits, also when that row is the younger store's
+       last written row and its slot no longer requests, so B reaches the
+       pins in cycle 5.
+     - ``test=latency``, the CR-2 rounds (cycle 5 in all three).
    * - CR-3
      - B's row 0 was taken in cycle −2, and read responses for rows 0, 4, 8
        and 12 at the pins in cycles −2 to 1 held its write to cycle 3. B

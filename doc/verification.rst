@@ -548,8 +548,12 @@ example::
        taken on ``mx_st`` in cycle -1, so that Y is picked in cycle 1. Read
        responses with tag rows 1 and 5 are at the pins in cycles 1 and 2 and
        claim bank 1 in cycles 2 and 3.
-     - pass, 5 cycles, the interface's figure. B takes the store pick
-       register from Y's held row.
+       Two more rounds take Y's row 1 in cycle 0, with responses in cycles
+       1 to 3, for a two-row Y and for a 16-row Y whose row 2 comes in
+       cycle 12. Y's row 1 is then its last written row, so its slot no
+       longer requests while the row waits in the pick register.
+     - pass, 5 cycles in all three rounds, the interface's figure. B takes
+       the store pick register from Y's held row.
    * - CR-3
      - A and B have one row each. B's row 0 is taken on ``mx_st`` in cycle
        -2. Bank-0 responses with tag rows 0, 4, 8 and 12 are at the pins in
@@ -856,7 +860,9 @@ its 20 review rounds missing: CR-1 at 10 and 12 cycles, CR-2 at 7 against 5,
 CR-3 at 7, 6 and 8 against 6, 5 and 7, and WR-6 at 15 to 18 cycles (18 with
 eight loads). Only the CR-3 round with a gap in cycle 0 passed.
 ``test=tiles``, ``test=write_port`` and ``test=random +seed=1`` passed on that
-RTL.
+RTL. On the RTL of commit ``4722ac8``, the last before the store pick change,
+``test=latency`` fails with the two CR-2 rounds that take Y's row 1 in cycle 0
+at 8 cycles against 5, and every other round passes.
 
 
 Coverage

@@ -48,7 +48,7 @@ to 048), each named with its run.
 | Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 220 violations after twelve iterations (1 h 50 min on twelve threads), 141 of them at channel C's mouth and 40 west of channel B's | global route with eight gcells over capacity after 30 extra iterations; not routed | run 048 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.50 % on VSS at SS, fed at the bump sites; 111.24 mW at SS in the workload | not measured | sign-off, run 048 |
 | Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 048: DRC 10 rules over on the windows drawn and 25 database wires missing from the GDS, LVS 29 shorts, 1,023 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | not run | sign-off, run 048 |
-| Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `0c1c197`) |
+| Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `c1479a7`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
 ## Using it
@@ -91,7 +91,7 @@ from a placed database.
 
 The RTL was frozen at commit `588319d`. From there an RTL change needs a
 reason from a report, a review or a failing test, given in its commit message
-and in `runs/`. Two changes have been made since. The first is the L2 write
+and in `runs/`. Three changes have been made since. The first is the L2 write
 request output (commits `bfaca17` and `e8649c1`, merged in `baf7022`), because
 run 040's global route timed `l2_wr_req_ready` into lane 0's write gate
 enables at -158.2 ps at SS. The queue head now goes to the pins and a refused
@@ -104,8 +104,13 @@ deliveries had overwritten while the port refused writes (WR-6 in
 `doc/design_review.rst`, run 047). A queued write row now keeps its bank from
 other reads while the port takes rows, lost rows are read again together, an
 older ready store takes the store pick from a younger held row, and a store
-row can be drained in the cycle after its write. The final revision inherits
-the change through its patch. The last changes before the freeze came from the clock tree runs: the
+row can be drained in the cycle after its write. The third is the store pick
+of commit `c1479a7`, because a dependent store reached the port in cycle 8
+behind a younger store's last written row, held in the store pick register by
+read responses to its bank: the younger slot no longer requested, so the
+older store could not take the register. A second oldest-first picker now
+compares the held slot with the requesting ones. The final revision inherits
+both write path changes through its patch. The last changes before the freeze came from the clock tree runs: the
 read response register lost its clock gate, the stale answer count gained a
 register (runs 012 and 013), and the stepped next-row line was registered
 (run 009).
@@ -200,7 +205,7 @@ brief:
   in every review round, which run at the end of `+test=latency`: behind a
   younger store's write rows lost while the port refused writes in cycle 5
   to 7 (WR-6, 13 rounds) and 6 (CR-1), behind a held younger pick in cycle 5
-  (CR-2), and behind four or five read responses to bank 0 in cycles 6 and 7
+  (CR-2, three rounds), and behind four or five read responses to bank 0 in cycles 6 and 7
   (CR-3). Six such responses in a row, in cycles -2 to 3, put it in cycle 8.
   A response cannot wait, so no bound holds for an unbroken run of them. That
   round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
