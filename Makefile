@@ -169,11 +169,13 @@ fwd-floorplan: fwd-sources
 FWD_PLACE_STEP     = 1.03
 FWD_PLACE_OVERFLOW = 0.15
 FWD_NUM_CORES      = 6
+# Its setup repair at global route removes no buffers (flow/backend.mk).
+FWD_GRT_KEEP_BUFFERS = 1
 
 .PHONY: fwd-eco fwd-final
 fwd-place fwd-cts fwd-grt fwd-grt-timing: fwd-sources
 	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
-	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_NUM_CORES)
+	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_NUM_CORES) TOU_GRT_KEEP_BUFFERS=$(FWD_GRT_KEEP_BUFFERS)
 
 # The detailed route and the stages after it run on the base's route thread
 # count, once the global route has run on six.
@@ -181,7 +183,7 @@ FWD_ROUTE_CORES = 12
 
 fwd-route fwd-eco fwd-final: fwd-grt-timing
 	$(MAKE) $(patsubst fwd-%,%,$@) RTL_FILES="$(FWD_FILES)" BUILD=$(FWD_BUILD) PLACE_STEP=$(FWD_PLACE_STEP) \
-	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_ROUTE_CORES)
+	  PLACE_OVERFLOW=$(FWD_PLACE_OVERFLOW) NUM_CORES=$(FWD_ROUTE_CORES) TOU_GRT_KEEP_BUFFERS=$(FWD_GRT_KEEP_BUFFERS)
 
 # The final revision's floorplan against the base's: outline, pins, macro
 # placement and power grid, compared line by line on the placed databases,

@@ -47,9 +47,16 @@ TOU_ECO_DRT_END_ITERATION ?=
 DRT_ARGS = -verbose 1 -drc_report_iter_step 1 $(if $(TOU_DRT_END_ITERATION),-droute_end_iter $(TOU_DRT_END_ITERATION))
 
 CTS_HASH   := $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
+# Setup repair at global route can be run without buffer removal
+# (TOU_GRT_KEEP_BUFFERS=1). On the final revision's global route of run 048
+# one removed buffer put a macro's address input from -347.6 to -812.0 ps,
+# and the repair kept it.
+TOU_GRT_KEEP_BUFFERS ?= 0
+GRT_KEEP_BUFFERS = $(if $(filter 1,$(TOU_GRT_KEEP_BUFFERS)),SKIP_BUFFER_REMOVAL=1)
+
 # A track reserve given on the command line (TOU_GRT_ADJUST) counts in the
 # global route's hash; its default is in route.mk, which counts as a file.
-GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST),$(GRT_INPUTS))
+GRT_HASH   := $(call content_hash,$(CTS_HASH) $(TOU_GRT_ADJUST)$(if $(GRT_KEEP_BUFFERS), keep buffers),$(GRT_INPUTS))
 HOLD_HASH  := $(call content_hash,$(GRT_HASH),$(HOLD_INPUTS))
 # The route counts its router arguments, not this whole file, so that a change
 # to the later stages here does not route again (four and a half hours).
@@ -80,7 +87,7 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/grt.*
 	$(ORFS) clean_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(GRT_KEEP_BUFFERS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt_setup.odb
 	touch $@
 
