@@ -64,7 +64,7 @@ models (Debian package `rumur`).
 | `make ci` | the test command: bench, coverage and mutants of both revisions, the flow of both revisions through placement, the floorplan checks, early sign-off and the own checks of both revisions with their failing inputs |
 | `make bench` | `signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
-| `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the full detailed route, the ECO on the routed database (fill only by default; with `TOU_ECO_REPAIR=1` it repairs the crossings, slew, setup and hold on the extracted wires and routes again, which does not fit in 47 GB on this design), and the final database with its GDS |
+| `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the detailed route (to the end of its eighth iteration by default, `TOU_DRT_END_ITERATION=7`; empty for the router's own end), the ECO on the routed database (fill only by default; with `TOU_ECO_REPAIR=1` it repairs the crossings, slew, setup and hold on the extracted wires and routes again, which does not fit in 47 GB on this design), and the final database with its GDS |
 | `make probe`, `make grt-repair` | a probe route of two iterations for the routed parasitics and the repair of the global route with them; the full route starts from that repair only with `TOU_PROBE_REPAIR=1` |
 | `make signoff` | everything to GDS, then the whole `signoff run`, the own checks on the final database and netlist, and the final revision's placed checks |
 | `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
@@ -76,7 +76,9 @@ models (Debian package `rumur`).
 | `make fwd-sources` | the final revision's sources in `build/fwd`: copies of `rtl`, `model` and `tb` with `eco/fwd/rtl.patch` and then `eco/fwd/tb.patch` applied |
 | `make fwd-bench` | `signoff run signoff/tou_fwd.toml --only lock,design,bench,coverage,mutants` on those sources |
 | `make fwd-synth`, `make fwd-floorplan` | synthesis, and floorplan with scan replacement, of the final revision in `build/fwd_flow` |
-| `make fwd-place`, `make fwd-cts`, `make fwd-grt`, `make fwd-route`, `make fwd-grt-timing` | the final revision's later stages with the base's scripts, outline, pins, macros and grid |
+| `make fwd-place`, `make fwd-cts`, `make fwd-grt`, `make fwd-grt-timing` | the final revision's later stages with the base's scripts, outline, pins, macros and grid, on six threads; its setup repair at global route removes no buffers (`TOU_GRT_KEEP_BUFFERS=1`, counted in the global route's hash) |
+| `make fwd-route`, `make fwd-eco`, `make fwd-final` | the final revision's detailed route, ECO and final database with its GDS, on twelve threads |
+| `make signoff-fwd`, `make fwd-final-checks` | the final revision's whole `signoff run` (`signoff/tou_fwd.toml`), its own checks on the final database and netlist, and its placed checks; `make fwd-final-checks` runs the own checks alone |
 | `make check-frozen`, `make check-frozen-fails` | the final revision's placed floorplan (outline, pins, macros, power grid) against the base's, and the same with one macro moved, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder. The
