@@ -6,17 +6,17 @@ tou-base,bench_rows_per_kcycle,1020
 tou-base,bench_window_end_ns,17896
 tou-base,bench_window_start_ns,4516
 tou-base,bench_write_rows_per_kcycle,1000
-tou-base,cell_area_um2,12214.1
+tou-base,cell_area_um2,12188.9
 tou-base,core_area_um2,48113.5
 tou-base,die_area_um2,50332.5
 tou-base,excepted_endpoints,8
 tou-base,exceptions,6
 tou-base,hidden_round_trip_at_24,350
-tou-base,hold_slack_ns,-0.117568
+tou-base,hold_slack_ns,-0.11168
 tou-base,max_delays_ns,1.111
 tou-base,period_ns,1.111
-tou-base,power_mw,111.236
-tou-base,setup_slack_ns,-0.213059
-tou-base,synth_cells,69579
-tou-base,timed_endpoints,61680
-tou-base,wire_length_um,1.41839e+06
+tou-base,power_mw,110.719
+tou-base,setup_slack_ns,-0.128439
+tou-base,synth_cells,69922
+tou-base,timed_endpoints,61636
+tou-base,wire_length_um,1.40336e+06
