@@ -39,17 +39,19 @@ clear every load of the final revision behaves as in the base revision.
      - the same, held to the base's by ``make check-frozen`` and by the
        ``[frozen]`` table of ``signoff/tou_fwd.toml``
    * - cell area after scan replacement, and utilization of the outline
-     - 10,110.5 um\ :sup:`2`, 43.55 % (``make floorplan`` on commit
-       ``e8649c1``, run 044)
-     - 10,716.2 um\ :sup:`2`, 46.16 %, within the specification's 47 %
-       (``make check-util-fwd`` on commit ``99f2544``, run 045)
+     - 10,193.5 um\ :sup:`2`, 43.91 % (``make check-util``, run 049)
+     - 10,777.4 um\ :sup:`2`, 46.42 %, within the specification's 47 %
+       (``make check-util-fwd``, run 049)
    * - layout
-     - detailed route ended after 12 iterations with 220 violations left, and
-       taken to GDS without repair after routing (run 048). Its sign-off run
-       fails on routing, DRC, LVS (29 shorts), setup (-213.1 ps at SS), hold
-       and slew (run 048).
-     - placed in the base's floorplan, clocked and globally routed, setup
-       -388.7 ps at SS at global route (run 048). It has not been routed.
+     - detailed route ended after eight iterations with 606 violations left,
+       and taken to GDS without repair after routing (run 049). Its sign-off
+       run is open on routing, DRC, LVS (77 shorts), setup (-128.4 ps at
+       SS), hold and slew.
+     - routed in the base's floorplan after eight iterations with 2,705
+       violations left, and taken to GDS without repair after routing (run
+       049). Its sign-off run fails on routing, DRC, LVS (179 shorts), setup
+       (-207.7 ps at SS), hold (-76.9 ps at SS), the port registers' clock
+       skew (229 over at SS) and slew.
    * - hand-off views
      - built once, on the quick-pass layout of run 023, which is not fit for
        integration (see `Hand-off views`_)

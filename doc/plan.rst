@@ -641,9 +641,9 @@ only, and sign-off's crossings group judges them on the routed layout. Each
 repair runs at FF and then at SS, and a crossing that is still short of hold
 or setup at either corner stops the flow. Only the crossings are repaired
 there, because a buffer placed with FF alone loaded cannot be held against
-setup at SS. On the global route of run 048 the crossings had -13.8 ps of
-hold at FF, and the stage added 38 cells for the 10 ps margin, after which
-they keep 10.7 ps at FF and 41.6 ps at SS.
+setup at SS. On the base's global route of run 049 the crossings had
+-5.7 ps of hold at FF, and the stage added 45 cells for the 10 ps margin,
+after which they keep 9.7 ps at FF and 39.7 ps at SS.
 
 The phase register has no reset, so ``axi_clk`` keeps following its phase input
 through both resets. In shift mode the ICG's test enable passes all ``clk``

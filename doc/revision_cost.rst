@@ -5,13 +5,12 @@ The final revision adds store-to-load forwarding to the base: a load that
 exactly matches the youngest older overlapping store takes its rows from
 that store's slot instead of waiting for the drain (Balmhorn-TOU interface,
 *Forwarding*). It has no new pin and keeps the base's outline, pins, macro
-placement and power grid. Here we compare the two revisions stage by stage.
-Both were built by the same scripts from commit ``fabe7f2`` (run 046), the
-base on eight threads and the final revision on six. Neither revision has
-been signed off, so the sign-off figures that this comparison should end
-with (routed timing at both corners, power on the workload with forwarding
-off and on, wire length, detailed route violations and run time) are not
-here yet.
+placement and power grid. Here we compare the two revisions stage by stage,
+both built by the same scripts from commit ``4284ce6`` in run 049:
+synthesis to the global route on eight threads for the base and six for
+the final revision, whose setup repair at global route removes no buffers,
+and the detailed route of each on twelve threads to the end of its eighth
+iteration. Both were then taken to GDS and through a whole sign-off run.
 
 Synthesis and placement
 -----------------------
@@ -24,31 +23,31 @@ Synthesis and placement
      - Final revision
      - Change
    * - cells at synthesis, with the 16 macros
-     - 68,930
-     - 73,115
-     - +4,185 (the requirements estimate about 4,000)
+     - 69,938
+     - 74,005
+     - +4,067 (the requirements estimate about 4,000)
    * - flops
-     - 12,325
-     - 12,511
+     - 12,326
+     - 12,512
      - +186
    * - cell area at synthesis, without macros
-     - 9,212.0 um\ :sup:`2`
-     - 9,804.1 um\ :sup:`2`
-     - +592.1 um\ :sup:`2` (+6.4 %)
+     - 9,294.1 um\ :sup:`2`
+     - 9,864.5 um\ :sup:`2`
+     - +570.4 um\ :sup:`2` (+6.1 %)
    * - cell area after scan replacement
-     - 10,110.5 um\ :sup:`2`
-     - 10,716.2 um\ :sup:`2`
-     - +605.7 um\ :sup:`2`
+     - 10,193.5 um\ :sup:`2`
+     - 10,777.4 um\ :sup:`2`
+     - +583.9 um\ :sup:`2`
    * - utilization after scan replacement (limit 47 % for the final drop)
-     - 43.55 %
-     - 46.16 %
-     - +2.61 points
+     - 43.91 %
+     - 46.42 %
+     - +2.51 points
    * - utilization as placed
-     - 45.20 % (frozen RTL, run 037)
-     - 49.16 % (run 045)
-     -
+     - 46.66 %
+     - 49.51 %
+     - +2.85 points
    * - global placer
-     - reverted to overflow 0.177
+     - reverted to overflow 0.178
      - stopped at overflow 0.15, below which it diverges
      -
 
@@ -63,21 +62,21 @@ Clock tree
 .. list-table::
    :header-rows: 1
 
-   * - Figure (the tree's estimate)
+   * - Figure (the tree stage's report)
      - Base
      - Final revision
    * - hold buffers
-     - 2,605
-     - 2,418
+     - 2,576
+     - 2,466
    * - register arrival spread at SS, FF
-     - 61.2 ps, 37.6 ps
-     - 59.0 ps, 38.7 ps
+     - 58.6 ps, 37.1 ps
+     - 58.6 ps, 41.8 ps
    * - insertion delay of ``clk`` at SS, FF
-     - 510.7 ps, 328.2 ps
-     - 511.7 ps, 329.1 ps
+     - 509.7 ps, 328.0 ps
+     - 513.5 ps, 330.4 ps
    * - macro clock advance at FF
-     - 65.9 to 79.8 ps
-     - 65.7 to 78.7 ps
+     - 65.7 to 79.6 ps
+     - 66.0 to 79.9 ps
 
 Global route
 ------------
@@ -88,27 +87,87 @@ Global route
    * - Figure (``make grt-timing``, one corner a session)
      - Base
      - Final revision
-   * - extra iterations, gcells left over capacity
-     - 19, none
-     - 30, one
+   * - gcells over capacity after the extra iterations
+     - none after 23
+     - 64 after 30, 5 after the repairs' incremental routes
+   * - wire length of the global route
+     - 1.606 m
+     - 1.774 m (+10.5 %)
    * - slew repair buffers, first and second round
-     - 742 and 222 (run 045)
-     - 1,000 and 410
+     - 735 and 181
+     - 1,130 and 281
    * - setup at SS (TNS), at FF
-     - -44.2 ps (-0.85 ns), +72.8 ps
-     - -220.5 ps (-14.1 ns), -22.7 ps
+     - -28.8 ps (-0.48 ns), +113.7 ps
+     - -64.3 ps (-1.14 ns), +80.0 ps
    * - hold at SS, at FF
-     - -0.8 ps, -10.5 ps
-     - -30.6 ps, -19.7 ps
-   * - port registers over 55.6 ps, worst at SS
-     - none of 4,723, 47.3 ps
-     - none of 4,724, 44.7 ps
+     - -8.0 ps, -11.9 ps
+     - -81.6 ps, -74.4 ps
+   * - register spread at SS; port registers over 55.6 ps
+     - 80.8 ps; none of 4,724
+     - 176.3 ps; 216 of 4,726
    * - macro advance at FF
-     - 63.9 to 87.2 ps
-     - 47.7 to 86.7 ps
+     - 66.4 to 84.0 ps
+     - 61.7 to 87.5 ps
 
-The forwarding logic itself is not on the worst paths. The extra 592
-um\ :sup:`2` of cells fill the bus band and the channel mouths further, the
-global route needs all 30 of its extra iterations, and the long paths from
-the bank read registers and the write copies to ``l2_wr_req_data`` lose
-another 176 ps at SS to the detours and the buffers of the slew repair.
+The forwarding logic itself is not on the worst paths. The extra 570
+um\ :sup:`2` of cells fill the bus band and the channel mouths further: the
+global route uses all 30 of its extra iterations and still ends with
+gcells over capacity, and its wire is a tenth longer. Its clock suffers
+most: the register spread triples and hold misses on the macros' read data
+into bank 2's read registers, behind leaf nets of the tree that come out far
+slower than after the tree (one of 45.5 fF and 169.5 ps for pins within 7
+by 21 um). Its cause is not established (run 049's record, *Global
+route*).
+
+Detailed route and sign-off
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 049)
+     - Base
+     - Final revision
+   * - route violations after iterations 0 and 7
+     - 72,380 and 606
+     - 99,012 and 2,705
+   * - route time on twelve threads, peak memory
+     - 1 h 16 min, 37.8 GB
+     - 1 h 40 min, 39.8 GB
+   * - routed wire length, vias
+     - 1.403 m, 1.34 million
+     - 1.557 m, 1.53 million
+   * - setup at SS (endpoints missing), at TT
+     - -128.4 ps (605), met
+     - -207.7 ps (1,206), -13.9 ps
+   * - L2 write data outputs at SS
+     - -93.6 ps
+     - -86.8 ps
+   * - hold at SS, TT, FF
+     - -13.8, -19.6, -27.9 ps
+     - -76.9, -64.6, -68.8 ps
+   * - port registers over 55.6 ps at SS
+     - none of 4,723 (worst 53.2 ps)
+     - 229 of 4,725 (worst 138.1 ps)
+   * - pins over the slew limit at SS
+     - 1,038
+     - 1,432
+   * - shorts in LVS
+     - 77
+     - 179
+   * - power at SS in the workload (``+test=workload``)
+     - 110.7 mW
+     - 111.8 mW (+1.0 %)
+   * - IR drop on VDD, VSS
+     - 1.65 %, 1.41 %
+     - 1.65 %, 1.38 %
+   * - sign-off groups passing
+     - 23 (``SIGNOFF OPEN``)
+     - 23 (``SIGNOFF FAIL``, its misses not yet listed then)
+
+The final revision costs about 1 % of power in the workload, whose loads
+never overlap its stores, so no load forwards there; its power with loads
+forwarding has not been measured. The larger cost is in the layout:
+a tenth more wire, more than four times the base's route violations after
+the same iterations, most of them in the pocket west of channel B's mouth,
+and a clock whose register spread the global route tripled.

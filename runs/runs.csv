@@ -118,3 +118,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 117,049_store_pick_both_revisions,store pick change (commits c1479a7 to 4284ce6; eight threads),synthesis to global route with the crossings' hold stage,-28.8,-482.2,-11.9,0,,69938,9294.1,"43.91 % after scan replacement, 46.66 % as placed; 2576 tree hold buffers; no overflow after 23 extra iterations; setup repair rounds -431.2 -> -56.8 and -87.9 -> -19.9 ps; FF +113.7 ps setup, hold -8.0 ps SS and -11.9 ps FF (mx_ld_ready into load_out_valid, scan inputs from response_tag); crossings' hold -5.7 -> 9.7 ps at FF with 45 cells, 39.7 ps at SS; worst SS path write_bank_copy[0] to l2_wr_req_data[242]; 0 of 4724 port registers over (worst 46.0 ps at SS)"
 118,049_store_pick_both_revisions,same (commit 2d18783; twelve threads),detailed route to the end of iteration 7 and sign-off,-128.4,-16020,-27.9,,606,69922,12188.9,"72380 -> 24453 -> 23801 -> 4422 -> 2087 -> 1479 -> 872 -> 606; 1 h 16 min, peak 37.8 GB; 324 at channel C's mouth, 157 west of channel B's; ECO as fill only; SIGNOFF OPEN (23 passed; routing, drc, lvs, slack, electrical open): L2 write data outputs -93.6 ps SS, shift-mode hold -111.7 ps SS, 77 shorts, 1038 slew pins at SS; power 110.7 mW, IR drop 1.65 % VDD and 1.41 % VSS"
 119,049_store_pick_both_revisions,final revision with the store pick change (commit 4284ce6; six threads; no buffer removal in setup repair),global route with the crossings' hold stage (one corner a session),-64.3,-1141.0,-81.6,5,,74005,9864.5,"46.42 % after scan replacement, 49.51 % as placed; 2466 tree hold buffers; 64 gcells over after 30 extra iterations, 5 after the repairs; setup rounds -475.3 -> -137.8 and -271.9 -> -51.7 ps; FF +80.0 ps setup, -74.4 ps hold; register spread 176.3 ps at SS (58.6 after the tree), 216 of 4726 port registers over 55.6 ps; crossings' hold -14.9 -> 10.3 ps at FF with 36 cells"
+120,049_store_pick_both_revisions,same final revision (commit 2d18783; twelve threads),detailed route to the end of iteration 7 and sign-off,-207.7,-34030,-76.9,,2705,74005,,"99012 -> 37273 -> 35941 -> 9572 -> 5390 -> 3853 -> 3071 -> 2705; 1 h 40 min, peak 39.8 GB; 2406 around the bin west of channel B's mouth; ECO as fill only; SIGNOFF FAIL before its pending rows (23 passed; routing, drc, lvs, slack, clocks, electrical fail): 229 of 4725 port registers over 55.6 ps, 179 shorts, 1432 slew pins at SS; power 111.8 mW, IR drop 1.65 % VDD and 1.38 % VSS"

@@ -11,43 +11,41 @@ pinout, macro placement and power grid: the base, and the final revision,
 which adds store-to-load forwarding behind an enable bit
 (`CTRL.FWD_ENABLE`, reset 0).
 
-![Routed layout of run 048: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_048.png)
+![Routed layout of run 049, base revision: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_049.png)
 
-**Neither revision is signed off.** The base revision goes through every
-stage to GDS. Its last layout (run 048) left 220 routing violations after
-twelve route iterations, and its sign-off run missed setup by 213.1 ps at
-SS, hold by 26.2 ps at FF and by 117.6 ps in shift mode, the slew limit on
-1,023 pins, and DRC and LVS (29 shorts); structure, equivalence with the RTL
-and the synthesized netlist, the final netlist's bench, power and IR drop
-(1.65 % on VDD, 1.50 % on VSS) pass. Timing can only be repaired before the
-detailed route, since the ECO's router does not fit in the machine's memory
-on this design (run 048). The final revision passes its bench, coverage and
-mutants, fits the 47 % utilization limit (46.58 %) and has been placed,
-clocked and globally routed in the base's frozen floorplan, where its last
-global route misses setup by 388.7 ps at SS (run 048; 70.7 ps in run 047);
-it has not been routed. Open items are listed in `signoff/pending` and under
-Status below. The figures come from commits `7916ce1` to `1912a55` (runs 033
-to 048), each named with its run.
+**Neither revision is signed off.** Both revisions go through every stage
+to GDS and a whole sign-off run (run 049, from commits `c1479a7` to
+`2d18783`). The base's route left 606 violations after eight iterations,
+and its sign-off run is `SIGNOFF OPEN` with 23 groups passing: it misses
+setup by 128.4 ps at SS, hold by 27.9 ps at FF and by 111.7 ps in shift
+mode, the slew limit on 1,038 pins, and DRC and LVS (77 shorts); structure,
+equivalence with the RTL and the synthesized netlist, the final netlist's
+bench, clocks, crossings, power and IR drop (1.65 % on VDD, 1.41 % on VSS)
+pass. The final revision's route left 2,705 violations after eight iterations, and its sign-off run (`SIGNOFF FAIL`, made before its misses were listed in `signoff/pending`) passes 23 groups and misses setup by 207.7 ps at SS, hold by 76.9 ps at SS behind a clock that came late out of its global route, the port registers' clock skew (229 registers), the slew limit, and DRC and LVS (179 shorts). Timing can only be repaired before the detailed route,
+since the ECO's router does not fit in the machine's memory on this design
+(run 048). Open items are listed in `signoff/pending` and under Status
+below. The figures come from commits `7916ce1` to `2d18783` (runs 033 to
+049), each named with its run.
 
 ## Targets and results
 
 | Target (specification) | Base revision | Final revision | Source |
 |---|---|---|---|
-| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | sign-off of run 048 after twelve route iterations, no ECO repair: setup -213.1 ps at SS (482 endpoints, TNS -18.65 ns; worst from the line buffer's `load_entry_row[4]` into lane 1's load data), L2 write data outputs -119.5 ps at SS, hold -16.3 ps at SS and -26.2 ps at FF (141 endpoints), shift-mode hold -117.6 ps at SS on AXI inputs. Global route, one corner at a time: -118.7 ps at SS (TNS -1.36 ns), +100.1 ps at FF | global route, one corner at a time: setup -388.7 ps at SS (TNS -45.2 ns) and -247.5 ps at FF, after two setup repair rounds that each ended worse than they began (run 048; -70.7 ps at SS in run 047) | runs 047 and 048 |
-| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; hold on the `clk` and `axi_clk` crossings repaired with one corner loaded (+10.7 ps at FF, +41.6 ps at SS at global route); sign-off's crossings group passes | the same (+10.3 and +46.8 ps) | `constraints/tou_func.sdc`, `make grt-hold`, run 048 |
-| Scan shift at 100 MHz, 16 chains | 16 chains of 770 to 771 flops stitched by clock group; shift simulation passes on the final netlist (12,326 flops, 2,529 shifts) | stitched by the same scripts; not simulated | `make check-scan`, `make final-checks`, run 048 |
+| Core clock 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | sign-off of run 049 after eight route iterations, no ECO repair: setup -128.4 ps at SS (605 endpoints, TNS -16.02 ns; worst from the intake's `new_valid` into a slot's field clock gate enable), L2 write data outputs -93.6 ps at SS, hold -13.8 ps at SS, -19.6 ps at TT and -27.9 ps at FF (136 endpoints), shift-mode hold -111.7 ps at SS on AXI inputs; TT setup passes. Global route, one corner at a time: -28.8 ps at SS (TNS -0.48 ns), +113.7 ps at FF | sign-off of run 049 after eight route iterations, no ECO repair: setup -207.7 ps at SS (1,206 endpoints, TNS -34.03 ns; worst from the release unit's `response_claim[2]` into bank 2's macro write data) and -13.9 ps at TT, L2 write data outputs -86.8 ps at SS, hold -76.9 ps at SS, -64.6 ps at TT and -68.8 ps at FF, shift-mode hold -108.2 ps at SS. Global route, one corner at a time: -64.3 ps at SS (TNS -1.14 ns), +80.0 ps at FF | run 049 |
+| AXI4-Lite at 450 MHz, divided and synchronous | generated clock on the gate output, timed with `clk`; hold on the `clk` and `axi_clk` crossings repaired with one corner loaded (+9.7 ps at FF, +39.7 ps at SS at global route); sign-off's crossings group passes | the same (+10.3 and +45.3 ps); crossings group passes | `constraints/tou_func.sdc`, `make grt-hold`, run 049 |
+| Scan shift at 100 MHz, 16 chains | 16 chains of 770 to 771 flops stitched by clock group; shift simulation passes on the final netlist (12,326 flops, 2,529 shifts) | 16 chains of 782 flops by the same scripts; shift simulation passes on the final netlist (12,512 flops, 2,562 shifts) | `make check-scan`, `make final-checks`, `make fwd-final-checks`, run 049 |
 | One 64-byte row per cycle | 1,020 rows per 1,000 cycles | 1,020 with forwarding off and on | bench `+test=workload` |
 | Hidden L2 round trip of about 350 cycles at 24 entries | 350 cycles | 350 cycles | bench `+test=workload` |
 | Dependent load request within 5 cycles, store within 7 | 4 and 5 cycles under the interface's conditions; 5 to 7 in every review round of contention; 8 behind six read responses in a row to one bank, the one listed miss | as the base with forwarding off | bench `+test=latency`, `make check-review-latency` |
-| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 69,595 cells at synthesis | 74,620 cells at synthesis | `make synth`, `make fwd-synth`, run 047 |
-| Utilization 43 % of core minus macros (base netlist) | 43.79 % after scan replacement | 46.58 % after scan replacement, within the 47 % of the final drop; 49.71 % as placed | `make check-util`, `make check-util-fwd`, runs 047 and 048 |
+| Entries 16 to 32, about 48,000 cells as placed | 24 entries: 69,938 cells at synthesis | 74,005 cells at synthesis | `make synth`, `make fwd-synth`, run 049 |
+| Utilization 43 % of core minus macros (base netlist) | 43.91 % after scan replacement, 46.66 % as placed, 52.50 % routed | 46.42 % after scan replacement, within the 47 % of the final drop; 49.51 % as placed, 56.21 % routed | `make check-util`, `make check-util-fwd`, run 049 |
 | Outline about three times as wide as deep | 384.048 x 125.28 um core in a 50,332.5 um2 die (3.07) | the same, held by `make check-frozen` | `flow/scripts/outline.tcl`, runs 019 and 038 |
-| SLVT at most 35 % of cells | 8.8 % (7,444 of 84,546 cells) on the final netlist | not measured | `make final-checks`, run 048 |
-| Macro clock at least 60 ps ahead of the register mean at FF | 71.8 to 83.7 ps at global route | 64.8 to 87.6 ps at global route (run 047) | runs 047 and 048 |
-| Port registers within 55.6 ps of the register mean | none of 4,724 over at global route, worst 45.8 ps at SS; register deviation 11.8 ps at SS and 8.7 ps at FF; sign-off's clocks group passes on the routed clock | none of 4,722 over at global route, worst 42.6 ps at SS | runs 047 and 048 |
-| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 20 extra iterations; detailed route 220 violations after twelve iterations (1 h 50 min on twelve threads), 141 of them at channel C's mouth and 40 west of channel B's | global route with eight gcells over capacity after 30 extra iterations; not routed | run 048 |
-| Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.50 % on VSS at SS, fed at the bump sites; 111.24 mW at SS in the workload | not measured | sign-off, run 048 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 048: DRC 10 rules over on the windows drawn and 25 database wires missing from the GDS, LVS 29 shorts, 1,023 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | not run | sign-off, run 048 |
+| SLVT at most 35 % of cells | 8.8 % (7,517 of 84,939 cells) on the final netlist | 10.3 % (9,224 of 89,947 cells) on the final netlist | `make final-checks`, `make fwd-final-checks`, run 049 |
+| Macro clock at least 60 ps ahead of the register mean at FF | 66.4 to 84.0 ps at global route | 61.7 to 87.5 ps at global route | run 049 |
+| Port registers within 55.6 ps of the register mean | sign-off's clocks group passes on the routed clock: none of 4,723 over, worst 53.2 ps at SS; at global route none of 4,724, worst 46.0 ps | sign-off's clocks group fails: 229 of 4,725 port registers over at SS, worst 138.1 ps (bank 2's read registers), 216 at TT and FF; at global route 216 of 4,726, worst 130.1 ps, with the register spread at 176.3 ps at SS | run 049 |
+| Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 23 extra iterations; detailed route 606 violations after eight iterations (1 h 16 min on twelve threads), 324 of them at channel C's mouth and 157 west of channel B's | global route with 64 gcells over after 30 extra iterations and 5 after the repairs; detailed route 2,705 violations after eight iterations (1 h 40 min on twelve threads), 2,406 of them around the bin west of channel B's mouth | run 049 |
+| Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.41 % on VSS at SS, fed at the bump sites; 110.7 mW at SS in the workload | 1.65 % on VDD and 1.38 % on VSS at SS; 111.8 mW at SS in the workload | sign-off, run 049 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049: `SIGNOFF OPEN`, 23 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | sign-off of run 049: `SIGNOFF FAIL`, 23 groups pass; its misses are now listed in `signoff/pending` and a whole run with them has not been made. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass | sign-off, run 049 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `c1479a7`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -82,12 +80,16 @@ models (Debian package `rumur`).
 | `make check-frozen`, `make check-frozen-fails` | the final revision's placed floorplan (outline, pins, macros, power grid) against the base's, and the same with one macro moved, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder. The
-block is flat, so there is no flat-timing script for a hierarchy. Run 048's
-layout is rebuilt by `make final NUM_CORES=12 TOU_DRT_END_ITERATION=11` at
-commit `1912a55` (synthesis to the global route ran on eight threads, the
-route on twelve; the content stamps do not record the thread count), and
-`flow/scripts/density_map.tcl` prints the bus band's cell density by bin
-from a placed database.
+block is flat, so there is no flat-timing script for a hierarchy. Run 049's
+layouts are rebuilt at commit `2d18783` by `make grt-timing`, `make final
+NUM_CORES=12` and `make signoff` for the base (eight threads to the global
+route, twelve for the route), and by `make fwd-final` and `make
+signoff-fwd` for the final revision (six threads to the global route,
+twelve for the route, as the Makefile sets them); the content stamps do not
+record the thread count, and the stages repeat exactly only at the same
+count. Synthesis to the global route of run 049, made twice on two
+machines, gave the same figures. `flow/scripts/density_map.tcl` prints the
+bus band's cell density by bin from a placed database.
 
 ## RTL freeze
 
@@ -135,31 +137,28 @@ brief:
 - Routing. The pin channels, their mouths and the bus band are crowded, and
   the detailed route converges slowly. Density limits at placement for the
   band's west half and the control region (run 034), delay cells for hold
-  (run 039) and the dispatch gate's copies took the first iteration from
-  136,419 violations (run 029) to about 76,000. Runs 042 to 047 left most of
-  their last violations in one 20 by 10 um window west of channel B's mouth,
-  where the edge of the west half's density region piled cells up; a third
-  region grades that edge (run 048), and the route then left 220 violations
-  after twelve iterations (1,065 after ten in run 047), 40 of them there and
-  141 at channel C's mouth. What remains west of channel B sits over a
-  cluster of six-input `OA33x2` gates of the entry table's readiness logic;
-  a cell padding for such gates has not been tried. A lower density over the
-  channel mouths (run 043), cell padding for every cell and track reserves
-  (run 039) and five global placer settings (run 041) made it worse or no
-  better, and a route from the probe route's repair converged more slowly
-  (run 046). No route has yet been run to the router's own end.
-- Timing after routing. Run 048's sign-off run missed setup by 213.1 ps at SS
-  (482 endpoints), the worst path an outlier from the line buffer's
-  `load_entry_row[4]` register into lane 1's load data that the global route
-  already gave at -118.7 ps, and the L2 write data outputs by 119.5 ps. The
-  global route's total negative slack fell from -17.4 ns (run 047) to
-  -1.36 ns with the graded band edge, so the intake's `new_load` paths into
-  the dependency matrix no longer lead. Net by net, the routed capacitance
-  of every net of some length is 11 to 21 % above the global route's
-  estimate (run 046), because the platform's layer values come from designs
-  of lower routing density; raising the layer capacitance of the global
-  route's estimate to match, so that its repair works to the routed figure,
-  has not been tried.
+  (run 039), the dispatch gate's copies and a graded edge for the west half's
+  density region (run 048) took the first iteration from 136,419 violations
+  (run 029) to 72,380 (run 049). Both revisions are routed to the end of the
+  eighth iteration, so that both fit in one session one after the other: the
+  base left 606 (324 at channel C's mouth, 157 west of channel B's mouth,
+  over a cluster of six-input `OA33x2` gates of the entry table's readiness
+  logic), the final revision 2,705, 2,406 of them around the bin west of
+  channel B's mouth. A cell padding for such gates has not been tried. A
+  lower density over the channel mouths (run 043), cell padding for every
+  cell and track reserves (run 039) and five global placer settings (run 041)
+  made it worse or no better, and a route from the probe route's repair
+  converged more slowly (run 046). No route has yet been run to the router's
+  own end; twelve iterations took the base to 220 in run 048.
+- Timing after routing. Run 049's sign-off run of the base misses setup by
+  128.4 ps at SS (605 endpoints), the worst path from the intake's
+  `new_valid` into a slot's field clock gate enable, and the L2 write data
+  outputs by 93.6 ps; its global route stood at -28.8 ps. Net by net, the
+  routed capacitance of every net of some length is 11 to 21 % above the
+  global route's estimate (run 046), because the platform's layer values
+  come from designs of lower routing density; raising the layer capacitance
+  of the global route's estimate to match, so that its repair works to the
+  routed figure, has not been tried.
 - Repair after routing. The ECO stage's repair on the extracted wires works
   up to its router: on run 047's route it took setup at SS from -201.7 to
   -59.7 ps with the placement estimate for the changed nets, and with the
@@ -169,18 +168,19 @@ brief:
   it cannot finish. The repairing ECO is therefore off by default
   (`TOU_ECO_REPAIR=0` in `flow/backend.mk`), the ECO stage is fill only, and
   timing has to be met at global route, before the detailed route.
-- Hold. The tree's hold buffers are delay cells (2,586 on the current
-  netlist). Hold on the `clk` and `axi_clk` crossings is repaired after the
-  global route with one corner loaded (`make grt-hold`), and sign-off's
-  crossings group passes. Run 048's sign-off left 141 endpoints at FF
-  (-26.2 ps, the L2 acknowledgment tag and read response inputs into
-  their registers, and scan inputs) and shift-mode hold misses of up to 117.6 ps at SS from the AXI
-  address inputs, which without a repair after routing stay open.
+- Hold. The tree's hold buffers are delay cells (2,576 on the base's
+  netlist, 2,466 on the final revision's). Hold on the `clk` and `axi_clk`
+  crossings is repaired after the global route with one corner loaded (`make
+  grt-hold`), and sign-off's crossings group passes on both revisions. Run
+  049's base sign-off left 136 endpoints at FF (-27.9 ps, the line buffer's
+  load tags and `mx_ld_ready` into their registers) and shift-mode hold
+  misses of up to 111.7 ps at SS from the AXI address inputs, which without
+  a repair after routing stay open.
 - The port buffers keep each output port on its own net and stop the flow
   if a net carries a port's name (commit `3ecc9ef`). Run 047's layout, made
   before that fix, merged 13 `scan_out` nets with their ports; on run 048's
-  layout sign-off's structure, equivalence, final-netlist bench, power and IR
-  drop checks pass.
+  layout and on both of run 049's, sign-off's structure, equivalence,
+  final-netlist bench, power and IR drop checks pass.
 - The cell count is about 21,000 above the planned 48,000 at synthesis, at
   the table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
@@ -190,19 +190,23 @@ brief:
   and the enable changed at every edge, and the workload with forwarding off
   and on (1,020 rows per 1,000 cycles both, since the workload's loads never
   overlap its stores). It passes bench, coverage and mutants, and runs in
-  CI with its own four-state and utilization checks. It stands at 46.58 % of
-  the outline after scan replacement (run 047), 0.42 points under the limit.
+  CI with its own four-state and utilization checks. It stands at 46.42 % of
+  the outline after scan replacement (run 049), 0.58 points under the limit.
   Placed in the base's frozen floorplan (`make check-frozen` holds the
   outline, pins, macros and power grid to the base's), it is placed at
-  49.71 % (run 048); its global placer stops at an overflow of 0.15, below which it
-  diverged without being caught (runs 038 and 044). It has been taken to
-  global route (runs 047 and 048) and not routed, since its route and the
-  base's cannot run side by side in this machine's memory (38.3 GB at the
-  peak of one). With the graded band edge (run 048) both of its global
-  route's setup repair rounds ended worse than they began, and it stands at
-  -388.7 ps at SS and -247.5 ps at FF, against -70.7 ps and +80.6 ps in run
-  047; whether the edge or the repair is the cause has not been separated,
-  and the base lost nothing with the same edge.
+  49.51 %; its global placer stops at an overflow of 0.15, below which it
+  diverged without being caught (runs 038 and 044). Its setup repair at
+  global route removes no buffers (`TOU_GRT_KEEP_BUFFERS=1`), since a
+  removal in run 048 took its first round from -347.6 to -812.0 ps at SS;
+  without it both rounds gain and the global route ends at -64.3 ps at SS
+  (run 049). Its clock did not come through the global route intact: the
+  register spread at SS grew from 58.6 ps after the tree to 176.3 ps, 216
+  port registers lie over 55.6 ps from the mean, and hold misses by 81.6 ps
+  at SS on the macros' read data into bank 2's read registers, behind leaf
+  nets of the tree that come out far slower than after the tree. The cause
+  has not been established (run 049). It was routed after the base, since
+  the two routes cannot run side by side in this machine's memory (39.8 GB
+  at its peak). Its route left 2,705 violations after eight iterations, and its sign-off run misses setup by 207.7 ps at SS and hold by 76.9 ps at SS.
 - A dependent store reaches the L2 port within the specification's 7 cycles
   in every review round, which run at the end of `+test=latency`: behind a
   younger store's write rows lost while the port refused writes in cycle 5
@@ -212,9 +216,10 @@ brief:
   A response cannot wait, so no bound holds for an unbroken run of them. That
   round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
   verification, *Listed misses*).
-- The whole sign-off run has been made three times: on the quick-pass
-  layout of run 023, on run 047's layout, whose merged `scan_out` nets
-  failed structure, equivalence and the final-netlist bench, and on run
-  048's layout, which passes every group but routing, DRC, LVS, slack and
-  electrical (slew): `SIGNOFF OPEN tou-base (not signed off): 23 passed`, in
-  the run with `--record` that wrote its figures to `runs/signoff.csv`.
+- The whole sign-off run has been made on the quick-pass layout of run 023,
+  on run 047's layout, whose merged `scan_out` nets failed structure,
+  equivalence and the final-netlist bench, on run 048's, and on both
+  revisions of run 049. The base's run 049 passes every group but routing,
+  DRC, LVS, slack and electrical (slew): `SIGNOFF OPEN tou-base (not signed
+  off): 23 passed`. The final revision's run 049 passes the same number of groups, the frozen floorplan among them, and fails routing, DRC, LVS, slack, clocks and electrical: `SIGNOFF FAIL tou-fwd (not signed off): 23 passed`, since its misses were listed in `signoff/pending` only after the run. Both runs were made with `--record`,
+  which wrote their figures to `runs/signoff.csv`.
