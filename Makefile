@@ -74,12 +74,6 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
 
-# The detailed route stops after its eighth iteration (they count from zero),
-# the count at which run 049 routed both revisions, one after the other,
-# within the time of one session; TOU_DRT_END_ITERATION= (empty) routes to
-# the router's own end. The count is part of the route's hash.
-TOU_DRT_END_ITERATION ?= 7
-
 # Clock tree, routing and final stages
 include flow/backend.mk
 

@@ -16,11 +16,14 @@ ECO_INPUTS   = flow/route.mk flow/scripts/eco.tcl flow/scripts/route_slack.tcl f
 	flow/scripts/crossing_hold.tcl constraints/tou_func.sdc
 FINAL_INPUTS = flow/route.mk flow/scripts/route_final.tcl flow/backend.mk
 
-# Quick pass through the later stages
+# The detailed route stops after its eighth iteration (they count from zero),
+# the count at which run 049 routed both revisions, one after the other,
+# within the time of one session, with whatever violations are left;
+# TOU_DRT_END_ITERATION= (empty) routes to the router's own end, and
 #   make signoff TOU_DRT_END_ITERATION=1
-# stops the router after its second iteration (they count from zero), with
-# whatever violations are left; the ECO is fill only unless TOU_ECO_REPAIR=1.
-TOU_DRT_END_ITERATION ?=
+# is a quick pass. The count is part of the route's hash. The ECO is fill
+# only unless TOU_ECO_REPAIR=1.
+TOU_DRT_END_ITERATION ?= 7
 # The repairing ECO (TOU_ECO_REPAIR=1) is off by default: its router takes
 # the whole design again in more memory than the route (eco.tcl), which on
 # this design does not fit in the machine's 47 GB (run 048). Timing is
