@@ -277,6 +277,13 @@ Sign-off
 Each revision's final database went through a whole ``signoff run`` with
 ``--record`` (``-j 5``), which wrote their figures to ``runs/signoff.csv``,
 and through the project's own checks on the final database and netlist.
+The base's sign-off run completed at its third start. Before the first, a
+``make sources`` without the route's iteration count took the route's hash
+for a route to the router's end, deleted ``5_2_route.odb`` and began to
+route again until it was stopped (``6_final.odb`` and its GDS were
+untouched, and the count is now the flow's default); the first two starts
+were then stopped by a memory guard that protected the final revision's
+route. The figures below are the third start's.
 
 .. list-table::
    :header-rows: 1

@@ -13,19 +13,24 @@ which adds store-to-load forwarding behind an enable bit
 
 ![Routed layout of run 049, base revision: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_049.png)
 
-**Neither revision is signed off.** Both revisions go through every stage
-to GDS and a whole sign-off run (run 049, from commits `c1479a7` to
-`2d18783`). The base's route left 606 violations after eight iterations,
-and its sign-off run is `SIGNOFF OPEN` with 23 groups passing: it misses
-setup by 128.4 ps at SS, hold by 27.9 ps at FF and by 111.7 ps in shift
-mode, the slew limit on 1,038 pins, and DRC and LVS (77 shorts); structure,
+**Neither revision is signed off.** Both revisions go through every stage to
+GDS and a whole sign-off run (run 049, from commits `c1479a7` to `2d18783`).
+The base's route left 606 violations after eight iterations, and its
+sign-off run is `SIGNOFF OPEN` with 23 groups passing: it misses setup by
+128.4 ps at SS, hold by 27.9 ps at FF and by 111.7 ps in shift mode, the
+slew limit on 1,038 pins, and DRC and LVS (77 shorts); structure,
 equivalence with the RTL and the synthesized netlist, the final netlist's
 bench, clocks, crossings, power and IR drop (1.65 % on VDD, 1.41 % on VSS)
-pass. The final revision's route left 2,705 violations after eight iterations, and its sign-off run (`SIGNOFF FAIL`, made before its misses were listed in `signoff/pending`) passes 23 groups and misses setup by 207.7 ps at SS, hold by 76.9 ps at SS behind a clock that came late out of its global route, the port registers' clock skew (229 registers), the slew limit, and DRC and LVS (179 shorts). Timing can only be repaired before the detailed route,
-since the ECO's router does not fit in the machine's memory on this design
-(run 048). Open items are listed in `signoff/pending` and under Status
-below. The figures come from commits `7916ce1` to `2d18783` (runs 033 to
-049), each named with its run.
+pass. The final revision's route left 2,705 violations after eight
+iterations, and its sign-off run (`SIGNOFF FAIL`, made before its misses
+were listed in `signoff/pending`) passes 23 groups and misses setup by 207.7
+ps at SS, hold by 76.9 ps at SS behind a clock that came late out of its
+global route, the port registers' clock skew (229 registers), the slew
+limit, and DRC and LVS (179 shorts). Timing can only be repaired before the
+detailed route, since the ECO's router does not fit in the machine's memory
+on this design (run 048). Open items are listed in `signoff/pending` and
+under Status below. The figures come from commits `7916ce1` to `2d18783`
+(runs 033 to 049), each named with its run.
 
 ## Targets and results
 
@@ -141,10 +146,11 @@ brief:
   density region (run 048) took the first iteration from 136,419 violations
   (run 029) to 72,380 (run 049). Both revisions are routed to the end of the
   eighth iteration, so that both fit in one session one after the other: the
-  base left 606 (324 at channel C's mouth, 157 west of channel B's mouth,
-  over a cluster of six-input `OA33x2` gates of the entry table's readiness
-  logic), the final revision 2,705, 2,406 of them around the bin west of
-  channel B's mouth. A cell padding for such gates has not been tried. A
+  base left 606 (324 at channel C's mouth, 157 in the bin west of channel
+  B's mouth, where run 048 found its last violations over a cluster of
+  six-input `OA33x2` gates of the entry table's readiness logic), the final
+  revision 2,705, 2,406 of them around that bin. A cell padding for such
+  gates has not been tried. A
   lower density over the channel mouths (run 043), cell padding for every
   cell and track reserves (run 039) and five global placer settings (run 041)
   made it worse or no better, and a route from the probe route's repair
@@ -185,28 +191,29 @@ brief:
   the table size that meets the throughput target (runs 005 and 014).
 - The final revision (store-to-load forwarding) is built as a patch on the
   base RTL (`eco/fwd`, applied by `make fwd-sources`). Its bench
-  (`eco/fwd/tb.patch`) covers exact matches and near misses, fences of
-  every scope, the release race, lost rows, two loads on one store, resets
-  and the enable changed at every edge, and the workload with forwarding off
-  and on (1,020 rows per 1,000 cycles both, since the workload's loads never
-  overlap its stores). It passes bench, coverage and mutants, and runs in
-  CI with its own four-state and utilization checks. It stands at 46.42 % of
+  (`eco/fwd/tb.patch`) covers exact matches and near misses, fences of every
+  scope, the release race, lost rows, two loads on one store, resets and the
+  enable changed at every edge, and the workload with forwarding off and on
+  (1,020 rows per 1,000 cycles both, since the workload's loads never
+  overlap its stores). It passes bench, coverage and mutants, and runs in CI
+  with its own four-state and utilization checks. It stands at 46.42 % of
   the outline after scan replacement (run 049), 0.58 points under the limit.
   Placed in the base's frozen floorplan (`make check-frozen` holds the
-  outline, pins, macros and power grid to the base's), it is placed at
-  49.51 %; its global placer stops at an overflow of 0.15, below which it
-  diverged without being caught (runs 038 and 044). Its setup repair at
-  global route removes no buffers (`TOU_GRT_KEEP_BUFFERS=1`), since a
-  removal in run 048 took its first round from -347.6 to -812.0 ps at SS;
-  without it both rounds gain and the global route ends at -64.3 ps at SS
-  (run 049). Its clock did not come through the global route intact: the
-  register spread at SS grew from 58.6 ps after the tree to 176.3 ps, 216
-  port registers lie over 55.6 ps from the mean, and hold misses by 81.6 ps
-  at SS on the macros' read data into bank 2's read registers, behind leaf
-  nets of the tree that come out far slower than after the tree. The cause
-  has not been established (run 049). It was routed after the base, since
-  the two routes cannot run side by side in this machine's memory (39.8 GB
-  at its peak). Its route left 2,705 violations after eight iterations, and its sign-off run misses setup by 207.7 ps at SS and hold by 76.9 ps at SS.
+  outline, pins, macros and power grid to the base's), it is placed at 49.51
+  %; its global placer stops at an overflow of 0.15, below which it diverged
+  without being caught (runs 038 and 044). Its setup repair at global route
+  removes no buffers (`TOU_GRT_KEEP_BUFFERS=1`), since a removal in run 048
+  took its first round from -347.6 to -812.0 ps at SS; without it both
+  rounds gain and the global route ends at -64.3 ps at SS (run 049). Its
+  clock did not come through the global route intact: the register spread at
+  SS grew from 58.6 ps after the tree to 176.3 ps, 216 port registers lie
+  over 55.6 ps from the mean, and hold misses by 81.6 ps at SS on the
+  macros' read data into bank 2's read registers, behind leaf nets of the
+  tree that come out far slower than after the tree. The cause has not been
+  established (run 049). It was routed after the base, since the two routes
+  cannot run side by side in this machine's memory (39.8 GB at its peak).
+  Its route left 2,705 violations after eight iterations, and its sign-off
+  run misses setup by 207.7 ps at SS and hold by 76.9 ps at SS.
 - A dependent store reaches the L2 port within the specification's 7 cycles
   in every review round, which run at the end of `+test=latency`: behind a
   younger store's write rows lost while the port refused writes in cycle 5
@@ -221,5 +228,9 @@ brief:
   equivalence and the final-netlist bench, on run 048's, and on both
   revisions of run 049. The base's run 049 passes every group but routing,
   DRC, LVS, slack and electrical (slew): `SIGNOFF OPEN tou-base (not signed
-  off): 23 passed`. The final revision's run 049 passes the same number of groups, the frozen floorplan among them, and fails routing, DRC, LVS, slack, clocks and electrical: `SIGNOFF FAIL tou-fwd (not signed off): 23 passed`, since its misses were listed in `signoff/pending` only after the run. Both runs were made with `--record`,
-  which wrote their figures to `runs/signoff.csv`.
+  off): 23 passed`. The final revision's run 049 passes the same number of
+  groups, the frozen floorplan among them, and fails routing, DRC, LVS,
+  slack, clocks and electrical: `SIGNOFF FAIL tou-fwd (not signed off): 23
+  passed`, since its misses were listed in `signoff/pending` only after the
+  run. Both runs were made with `--record`, which wrote their figures to
+  `runs/signoff.csv`.
