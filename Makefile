@@ -247,8 +247,9 @@ model:
 include tests/checks.mk
 
 # Whole sign-off
-# From a clean checkout to GDS, then the sign-off command on every group in
-# both modes and the project's own checks on the final database and netlist.
+# Both revisions from a clean checkout to GDS, one after the other, each with
+# the sign-off command on every group in both modes and the project's own
+# checks on its final database and netlist; it fails if either revision fails.
 # The drop analysis is fed at the chip's bump sites, which
 # flow/scripts/power_sources.tcl writes from the final database into
 # signoff/tou.sources.toml (committed with each signed-off layout).
@@ -265,10 +266,12 @@ signoff: sources
 	status=0; \
 	signoff run signoff/tou.toml --out build/signoff || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) signoff-fwd || status=1; \
 	exit $$status
 
-# The final revision's layout, signed off like the base's. Its drop analysis
-# reads the base's bump sites, since the grid and outline are the base's.
+# The final revision's layout, signed off like the base's (make signoff runs
+# this after the base). Its drop analysis reads the base's bump sites, since
+# the grid and outline are the base's.
 .PHONY: fwd-final-checks signoff-fwd
 fwd-final-checks: fwd-final
 	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-final check-scan-final check-vt-final check-util-final

@@ -242,7 +242,8 @@ Make targets
        netlist
    * - ``fwd-checks``, ``fwd-checks-fail`` (top Makefile)
      - the final revision's four checks above, and its two failing inputs.
-       ``make ci`` runs both, and ``make signoff`` runs ``fwd-checks``.
+       ``make ci`` runs both, and ``make signoff`` runs ``fwd-checks`` with
+       the final revision's sign-off (``make signoff-fwd``).
    * - ``final-checks`` (top Makefile)
      - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
        ``check-util-final`` and ``check-util-fails`` on the base, as ``make
@@ -254,12 +255,9 @@ The flow results are read from ``build/flow/results/asap7/tou/base``
 and its checks write to ``build/checks/fwd``. Simulations run on one thread
 and ``openroad`` on two.
 
-The final revision has no final stage. Its make targets end at
-``fwd-route`` and ``fwd-grt-timing``, so there is no ``6_final.v`` or
-``6_final.odb`` of it. ``make signoff`` therefore holds it to its placed
-checks, and ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``
-and ``check-util-final`` are not run on it. Its scan shift and Vt mix are not
-checked at all.
+``make fwd-final-checks`` runs ``check-xprop-final``, ``check-scan-final``,
+``check-vt-final`` and ``check-util-final`` on the final revision's final
+database and netlist.
 
 The four-state bench never sets ``FWD_ENABLE``, and none of its loads can
 forward, because the one load of the stored line has one row against the

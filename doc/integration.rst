@@ -588,8 +588,8 @@ straps. No figure of those models has been recorded, and no views were
 written from the layout of run 045.
 
 The final revision's views are not built yet. The Makefile takes the final
-revision through detailed routing with the base's scripts (``make
-fwd-route``), but it has no target for its ECO, its final stage or its views.
+revision to its final database and GDS with the base's scripts (``make
+fwd-final``), but it has no target for its views.
 Its outline and pins will be the base revision's, but its netlist,
 parasitics, obstructions and timing models can only come from its own
 layout.

@@ -1537,7 +1537,7 @@ the netlist at 46.83 % of the outline. It adds no pins, and the outline,
 pins, macro placement and grid stay as the base revision placed them. Run
 038 placed it in the base's floorplan (50.04 % as placed, setup met at SS
 with ideal clocks) and built its clock tree and global route with the
-base's scripts; it has not been routed in detail.
+base's scripts. Run 049 routed it in detail. It is not signed off.
 
 The rules below were settled by the third review and checked with the
 forwarding model (Protocol models, *Forwarding model*) before any RTL.

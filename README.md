@@ -69,7 +69,7 @@ models (Debian package `rumur`).
 | `make place` | synthesis, floorplan, scan replacement and stitching, placement; each stage is redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make grt-hold`, `make route`, `make eco`, `make final` | clock tree, global route, hold on the `clk` and `axi_clk` crossings with one corner loaded, the detailed route (to the end of its eighth iteration by default, `TOU_DRT_END_ITERATION=7`; empty for the router's own end), the ECO on the routed database (fill only by default; with `TOU_ECO_REPAIR=1` it repairs the crossings, slew, setup and hold on the extracted wires and routes again, which does not fit in 47 GB on this design), and the final database with its GDS |
 | `make probe`, `make grt-repair` | a probe route of two iterations for the routed parasitics and the repair of the global route with them; the full route starts from that repair only with `TOU_PROBE_REPAIR=1` |
-| `make signoff` | everything to GDS, then the whole `signoff run`, the own checks on the final database and netlist, and the final revision's placed checks |
+| `make signoff` | both revisions to GDS, one after the other, each with its whole `signoff run` and the own checks on its final database and netlist (the final revision's through `make signoff-fwd`); it fails if either fails |
 | `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input |
@@ -86,13 +86,12 @@ models (Debian package `rumur`).
 
 Build output goes to `build/`, which may be a link to a cache folder. The
 block is flat, so there is no flat-timing script for a hierarchy. Run 049's
-layouts are rebuilt at commit `2d18783` by `make grt-timing`, `make final
-NUM_CORES=12` and `make signoff` for the base (eight threads to the global
-route, twelve for the route), and by `make fwd-final` and `make
-signoff-fwd` for the final revision (six threads to the global route,
-twelve for the route, as the Makefile sets them); the content stamps do not
-record the thread count, and the stages repeat exactly only at the same
-count. Synthesis to the global route of run 049, made twice on two
+layouts are rebuilt by `make grt-timing` and `make final NUM_CORES=12` for
+the base (eight threads to the global route, twelve for the route), then by
+`make signoff`, which goes on to the final revision (six threads to its
+global route, twelve for its route, as the Makefile sets them); the content
+stamps do not record the thread count, and the stages repeat exactly only at
+the same count. Synthesis to the global route of run 049, made twice on two
 machines, gave the same figures. `flow/scripts/density_map.tcl` prints the
 bus band's cell density by bin from a placed database.
 
