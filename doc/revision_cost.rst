@@ -161,9 +161,9 @@ Detailed route and sign-off
    * - IR drop on VDD, VSS
      - 1.65 %, 1.41 %
      - 1.65 %, 1.38 %
-   * - sign-off groups passing
-     - 23 (``SIGNOFF OPEN``)
-     - 23 (``SIGNOFF FAIL``, its misses not yet listed then)
+   * - sign-off groups passing (run 050, on run 049's layouts)
+     - 24 (``SIGNOFF OPEN``)
+     - 24 (``SIGNOFF OPEN``)
 
 The final revision costs about 1 % of power in the workload, whose loads
 never overlap its stores, so no load forwards there; its power with loads

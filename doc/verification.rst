@@ -1381,9 +1381,10 @@ Not run
 ^^^^^^^
 
 The hold checks of FR-1 and FR-2 have not been seen failing, because that
-needs a broken forwarding RTL, which this bench does not make. The gate-level
-runs of the final revision have not been made. The patched bench has not been
-run on the base RTL again since the release timing check was added.
+needs a broken forwarding RTL, which this bench does not make. The final
+revision's gate-level runs are those of the sign-off command's gatesim group
+on its final netlist (24 of 24 items pass in run 050). The patched bench has
+not been run on the base RTL again since the release timing check was added.
 
 Readings of the specification
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

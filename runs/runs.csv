@@ -119,3 +119,5 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 118,049_store_pick_both_revisions,same (commit 2d18783; twelve threads),detailed route to the end of iteration 7 and sign-off,-128.4,-16020,-27.9,,606,69922,12188.9,"72380 -> 24453 -> 23801 -> 4422 -> 2087 -> 1479 -> 872 -> 606; 1 h 16 min, peak 37.8 GB; 324 at channel C's mouth, 157 west of channel B's; ECO as fill only; SIGNOFF OPEN (23 passed; routing, drc, lvs, slack, electrical open): L2 write data outputs -93.6 ps SS, shift-mode hold -111.7 ps SS, 77 shorts, 1038 slew pins at SS; power 110.7 mW, IR drop 1.65 % VDD and 1.41 % VSS"
 119,049_store_pick_both_revisions,final revision with the store pick change (commit 4284ce6; six threads; no buffer removal in setup repair),global route with the crossings' hold stage (one corner a session),-64.3,-1141.0,-81.6,5,,74005,9864.5,"46.42 % after scan replacement, 49.51 % as placed; 2466 tree hold buffers; 64 gcells over after 30 extra iterations, 5 after the repairs; setup rounds -475.3 -> -137.8 and -271.9 -> -51.7 ps; FF +80.0 ps setup, -74.4 ps hold; register spread 176.3 ps at SS (58.6 after the tree), 216 of 4726 port registers over 55.6 ps; crossings' hold -14.9 -> 10.3 ps at FF with 36 cells"
 120,049_store_pick_both_revisions,same final revision (commit 2d18783; twelve threads),detailed route to the end of iteration 7 and sign-off,-207.7,-34030,-76.9,,2705,74005,,"99012 -> 37273 -> 35941 -> 9572 -> 5390 -> 3853 -> 3071 -> 2705; 1 h 40 min, peak 39.8 GB; 2406 around the bin west of channel B's mouth; ECO as fill only; SIGNOFF FAIL before its pending rows (23 passed; routing, drc, lvs, slack, clocks, electrical fail): 229 of 4725 port registers over 55.6 ps, 179 shorts, 1432 slew pins at SS; power 111.8 mW, IR drop 1.65 % VDD and 1.38 % VSS"
+121,050_make_signoff_both_revisions,run 049 base layout rebuilt (commit 5693fc1; twelve threads for the route),detailed route to the end of iteration 7 and sign-off by make signoff,-128.4,-16020,-27.9,,606,69922,12188.9,"route again from run 049 global route: 72380 -> ... -> 606 as in run 049; 1 h 35 min, peak 38.5 GB; 6_final.odb and 6_final.v byte for byte run 049's; SIGNOFF OPEN (24 passed; routing, drc, lvs, slack, electrical open); record group 23 of 23; final-checks pass"
+122,050_make_signoff_both_revisions,run 049 final revision layout (commit 5693fc1),final stage redone and sign-off by make signoff,-207.7,-34030,-76.9,,2705,74005,,"6_final.odb and 6_final.v byte for byte run 049's; first whole run with its pending rows: SIGNOFF OPEN (24 passed; routing, drc, lvs, slack, clocks, electrical open); record group 26 of 26; fwd-final-checks and fwd-checks pass; make signoff status 0 after 1 h 48 min"

@@ -14,23 +14,23 @@ which adds store-to-load forwarding behind an enable bit
 ![Routed layout of run 049, base revision: the control region at the west end, the sixteen macros in mirrored pairs with their four pin channels, the bus band along the north edge](runs/tou_routed_049.png)
 
 **Neither revision is signed off.** Both revisions go through every stage to
-GDS and a whole sign-off run (run 049, from commits `c1479a7` to `2d18783`).
-The base's route left 606 violations after eight iterations, and its
-sign-off run is `SIGNOFF OPEN` with 23 groups passing: it misses setup by
-128.4 ps at SS, hold by 27.9 ps at FF and by 111.7 ps in shift mode, the
+GDS (run 049, from commits `c1479a7` to `2d18783`), and one `make signoff`
+takes both through sign-off (run 050, commit `5693fc1`, on run 049's
+layouts). The base's route left 606 violations after eight iterations, and
+its sign-off run is `SIGNOFF OPEN` with 24 groups passing: it misses setup
+by 128.4 ps at SS, hold by 27.9 ps at FF and by 111.7 ps in shift mode, the
 slew limit on 1,038 pins, and DRC and LVS (77 shorts); structure,
 equivalence with the RTL and the synthesized netlist, the final netlist's
 bench, clocks, crossings, power and IR drop (1.65 % on VDD, 1.41 % on VSS)
 pass. The final revision's route left 2,705 violations after eight
-iterations, and its sign-off run (`SIGNOFF FAIL`, made before its misses
-were listed in `signoff/pending`) passes 23 groups and misses setup by 207.7
-ps at SS, hold by 76.9 ps at SS behind a clock that came late out of its
-global route, the port registers' clock skew (229 registers), the slew
-limit, and DRC and LVS (179 shorts). Timing can only be repaired before the
-detailed route, since the ECO's router does not fit in the machine's memory
-on this design (run 048). Open items are listed in `signoff/pending` and
-under Status below. The figures come from commits `7916ce1` to `2d18783`
-(runs 033 to 049), each named with its run.
+iterations, and its sign-off run is `SIGNOFF OPEN` with 24 groups passing:
+it misses setup by 207.7 ps at SS, hold by 76.9 ps at SS behind a clock that
+came late out of its global route, the port registers' clock skew (229
+registers), the slew limit, and DRC and LVS (179 shorts). Timing can only be
+repaired before the detailed route, since the ECO's router does not fit in
+the machine's memory on this design (run 048). Open items are listed in
+`signoff/pending` and under Status below. The figures come from commits
+`7916ce1` to `5693fc1` (runs 033 to 050), each named with its run.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ under Status below. The figures come from commits `7916ce1` to `2d18783`
 | Port registers within 55.6 ps of the register mean | sign-off's clocks group passes on the routed clock: none of 4,723 over, worst 53.2 ps at SS; at global route none of 4,724, worst 46.0 ps | sign-off's clocks group fails: 229 of 4,725 port registers over at SS, worst 138.1 ps (bank 2's read registers), 216 at TT and FF; at global route 216 of 4,726, worst 130.1 ps, with the register spread at 176.3 ps at SS | run 049 |
 | Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 23 extra iterations; detailed route 606 violations after eight iterations (1 h 16 min on twelve threads), 324 of them at channel C's mouth and 157 west of channel B's | global route with 64 gcells over after 30 extra iterations and 5 after the repairs; detailed route 2,705 violations after eight iterations (1 h 40 min on twelve threads), 2,406 of them around the bin west of channel B's mouth | run 049 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.41 % on VSS at SS, fed at the bump sites; 110.7 mW at SS in the workload | 1.65 % on VDD and 1.38 % on VSS at SS; 111.8 mW at SS in the workload | sign-off, run 049 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049: `SIGNOFF OPEN`, 23 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | sign-off of run 049: `SIGNOFF FAIL`, 23 groups pass; its misses are now listed in `signoff/pending` and a whole run with them has not been made. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass | sign-off, run 049 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass | sign-off, runs 049 and 050 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `c1479a7`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -225,11 +225,12 @@ brief:
 - The whole sign-off run has been made on the quick-pass layout of run 023,
   on run 047's layout, whose merged `scan_out` nets failed structure,
   equivalence and the final-netlist bench, on run 048's, and on both
-  revisions of run 049. The base's run 049 passes every group but routing,
-  DRC, LVS, slack and electrical (slew): `SIGNOFF OPEN tou-base (not signed
-  off): 23 passed`. The final revision's run 049 passes the same number of
-  groups, the frozen floorplan among them, and fails routing, DRC, LVS,
-  slack, clocks and electrical: `SIGNOFF FAIL tou-fwd (not signed off): 23
-  passed`, since its misses were listed in `signoff/pending` only after the
-  run. Both runs were made with `--record`, which wrote their figures to
-  `runs/signoff.csv`.
+  revisions of run 049, the last time by one `make signoff` (run 050). It
+  passes every group of the base but routing, DRC, LVS, slack and
+  electrical (slew): `SIGNOFF OPEN tou-base (not signed off): 24 passed`.
+  The final revision passes the same number of groups, the frozen floorplan
+  among them, and its routing, DRC, LVS, slack, clocks and electrical
+  misses are listed in `signoff/pending`: `SIGNOFF OPEN tou-fwd (not signed
+  off): 24 passed`. Run 049's sign-off runs, made with `--record`, wrote
+  the figures to `runs/signoff.csv`; run 050's record groups compared them
+  and found them unchanged.
