@@ -3,7 +3,7 @@ Run 050: make signoff on both revisions
 
 From commit ``5693fc1`` on, ``make signoff`` runs ``make signoff-fwd``
 after the base's sign-off run and final checks, so that one command takes
-both revisions to GDS and signs off both. Run 050 is that command on the
+both revisions to GDS and through sign-off. Run 050 is that command on the
 layouts of run 049, made as the README's rebuild commands give it: ``make
 final NUM_CORES=12``, then ``make signoff``. No stage's inputs changed, so
 it is a rebuild of run 049 and no new layout.
