@@ -220,7 +220,7 @@ Make targets
        ``check-scan``, ``check-vt``, ``check-util`` and
        ``check-review-latency``
    * - ``checks-fail``
-     - the five failing-input demonstrations below
+     - the six failing-input demonstrations below
    * - ``check-xprop-place-fails``
      - the four-state simulation of the netlist written from ``3_place.odb``
        with the ``D`` pin of ``u_axi_regs.config_accept`` left open, which
@@ -306,6 +306,13 @@ repeats this. Each of them passes only when its check fails for the expected rea
        ``build/checks/review`` that lists the CR-3 round at 9 cycles
      - ``REVIEW FAIL``, with the round reported as missing at 8 cycles,
        listed at 9
+   * - ``check-intake-ready-fails``
+     - the RTL with ``tests/cases/intake_ready_mutant.patch`` applied to a
+       copy of ``tou_intake.sv`` in ``build/checks/mutant``, so that
+       ``dsp_ready`` falls whenever stage 0 will be full, and the bench's
+       ``test=registers,illegal``
+     - ``BENCH FAIL`` at the bench's room check, ``dsp_ready is 0 with 1
+       instructions transferred and not reported``
 
 
 Results

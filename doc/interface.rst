@@ -462,6 +462,13 @@ instruction *k* − 1, and in which fewer than ``ENTRIES`` earlier instructions
 have no release report at ``dsp_done_valid`` in that cycle or before. The
 allocation cycle decides forwarding.
 
+While ``CTRL.ACCEPT`` is seen as set and no quiet window runs, ``dsp_ready``
+is high in a cycle exactly when fewer than ``ENTRIES`` + 2 instructions
+transferred in earlier cycles have no release report at ``dsp_done_valid`` in
+that cycle or before. With a free slot the unit therefore takes an instruction
+in every cycle, and with the table full two more instructions wait in the
+intake.
+
 Release
 ^^^^^^^
 

@@ -77,7 +77,10 @@ What every run checks
        acknowledgment, a fence after everything it orders, an illegal store
        after its rows were taken. A legal load is reported in time (see
        *Release timing*). ``dsp_ready`` follows ``QUIET`` exactly after
-       each core reset and stays low while ``CTRL.ACCEPT`` is clear.
+       each core reset and stays low while ``CTRL.ACCEPT`` is clear. Outside
+       these times it is high exactly when fewer than ``ENTRIES`` + 2
+       transferred instructions have no release report, as the interface's
+       *Allocation* section states.
    * - Matrix unit
      - Each load row names a live load, comes in row order with the right
        ``mx_ld_last``, carries the line that L2 returned for that row and that
@@ -863,6 +866,19 @@ eight loads). Only the CR-3 round with a gap in cycle 0 passed.
 RTL. On the RTL of commit ``4722ac8``, the last before the store pick change,
 ``test=latency`` fails with the two CR-2 rounds that take Y's row 1 in cycle 0
 at 8 cycles against 5, and every other round passes.
+
+The intake's ready term with the ``&`` after ``dispatch_valid_next`` turned
+into ``|`` (``tou_intake.sv`` line 195, kept as
+``tests/cases/intake_ready_mutant.patch``) holds ``dsp_ready`` low in the
+cycle after every transfer. The unit then takes at most one instruction in two
+cycles and loses none, so before the room check of *What every run checks*
+every run passed on it. Now each of the eleven runs of ``design.json`` fails
+on it at the first transfer, ``test=registers,illegal`` with this line::
+
+    ERROR cycle 1304: dsp_ready is 0 with 1 instructions transferred and not reported, for 24 slots and 2 intake stages
+
+``make check-intake-ready-fails`` builds this copy in ``build/checks/mutant``
+and passes only on this failure. It belongs to ``checks-fail``.
 
 
 Coverage

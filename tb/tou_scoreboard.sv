@@ -584,6 +584,8 @@ module tou_scoreboard
   endfunction
 
   task automatic step();
+    int waiting;
+
     if (!checking)
       return;
 
@@ -625,6 +627,13 @@ module tou_scoreboard
                      quiet_window, quiet_window));
     if (!accept_at(cycle) && dsp_ready)
       fail("dsp_ready high while CTRL.ACCEPT is clear");
+
+    // intake and table room
+    waiting = live.size() - int'(dsp_done_valid);
+    if (entries() != 0 && accept_at(cycle) && status_at[cycle % HISTORY] == 2'b00 &&
+        dsp_ready != (waiting < entries() + 2))
+      fail($sformatf("dsp_ready is %0b with %0d instructions transferred and not reported, for %0d slots and 2 intake stages",
+                     dsp_ready, waiting, entries()));
 
     if (seen_dispatch != null) begin
       dispatch(seen_dispatch);

@@ -16,7 +16,8 @@ OPENROAD_CHECK = openroad -no_init -exit -threads 2
 
 .PHONY: checks checks-fail
 checks: check-xprop check-xprop-synth check-xprop-place check-scan check-vt check-util check-review-latency
-checks-fail: check-xprop-fails check-scan-fails check-vt-fails check-util-fails check-review-latency-fails
+checks-fail: check-xprop-fails check-scan-fails check-vt-fails check-util-fails check-review-latency-fails \
+	check-intake-ready-fails
 
 # Cell models
 # The kit has Verilog models for its RVT cells only, so the LVT and SLVT
@@ -251,3 +252,28 @@ check-review-latency-fails: $(REVIEW)/obj/bench
 	grep -q '^REVIEW FAIL' $(REVIEW)/altered.verdict
 	grep -q 'REVIEW_CR3 .* misses at 8 cycles, listed at 9' $(REVIEW)/altered.verdict
 	@echo "check-review-latency-fails: the check fails a table that lists the CR-3 round at 9 cycles, as it must"
+
+# Intake ready mutant
+# The bench must fail the RTL with the intake's ready term changed so that a
+# full stage 0 alone holds dsp_ready low, which halves the dispatch rate and
+# loses no instruction.
+MUTANT       = $(CHECKS)/mutant
+MUTANT_PATCH = tests/cases/intake_ready_mutant.patch
+
+$(MUTANT)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(MUTANT_PATCH) design.json $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_L.v
+	rm -rf $(MUTANT)
+	mkdir -p $(MUTANT)
+	cp --parents $(RTL_FILES) $(MUTANT)/
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(MUTANT) < $(MUTANT_PATCH)
+	verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module $(BENCH_TOP) --Mdir $(MUTANT)/obj -o bench \
+	  $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_L.v $(addprefix $(MUTANT)/,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(MUTANT)/build.log 2>&1 || { tail -n 30 $(MUTANT)/build.log; echo "MUTANT FAIL: the bench does not build"; exit 1; }
+
+.PHONY: check-intake-ready-fails
+check-intake-ready-fails: $(MUTANT)/obj/bench
+	! $(SIM_TIMEOUT) $(MUTANT)/obj/bench +test=registers,illegal +period_ns=$(PERIOD_NS) > $(MUTANT)/run.log 2>&1
+	grep -q '^BENCH FAIL' $(MUTANT)/run.log
+	grep -m 1 'ERROR cycle [0-9]*: dsp_ready is 0 with [01] instructions transferred' $(MUTANT)/run.log
+	@echo "check-intake-ready-fails: the bench fails the intake ready mutant on dsp_ready, as it must"
+
