@@ -260,7 +260,7 @@ sources: final
 	TOU_ODB=$(RESULTS)/6_final.odb TOU_SOURCES=$(SOURCES) $(OPENROAD) flow/scripts/power_sources.tcl
 
 final-checks: final
-	$(MAKE) check-xprop-final check-scan-final check-vt-final check-util-final check-util-fails
+	$(MAKE) check-xprop-final check-scan-final check-vt-final check-util-final check-util-fails check-drc-final
 
 signoff: sources
 	status=0; \
@@ -274,7 +274,7 @@ signoff: sources
 # the grid and outline are the base's.
 .PHONY: fwd-final-checks signoff-fwd
 fwd-final-checks: fwd-final
-	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-final check-scan-final check-vt-final check-util-final
+	$(MAKE) $(FWD_CHECK_ARGS) check-xprop-final check-scan-final check-vt-final check-util-final check-drc-final
 
 signoff-fwd: fwd-final
 	status=0; \

@@ -17,7 +17,7 @@ OPENROAD_CHECK = openroad -no_init -exit -threads 2
 .PHONY: checks checks-fail
 checks: check-xprop check-xprop-synth check-xprop-place check-scan check-vt check-util check-review-latency
 checks-fail: check-xprop-fails check-scan-fails check-vt-fails check-util-fails check-review-latency-fails \
-	check-intake-ready-fails
+	check-intake-ready-fails check-drc-fails
 
 # Cell models
 # The kit has Verilog models for its RVT cells only, so the LVT and SLVT
@@ -277,3 +277,41 @@ check-intake-ready-fails: $(MUTANT)/obj/bench
 	grep -m 1 'ERROR cycle [0-9]*: dsp_ready is 0 with [01] instructions transferred' $(MUTANT)/run.log
 	@echo "check-intake-ready-fails: the bench fails the intake ready mutant on dsp_ready, as it must"
 
+# Whole-die DRC
+# The sign-off DRC reads a sample of 10 um windows, and its deck passes some
+# gaps beside short edges. This check runs the flow's deck over the whole GDS,
+# measures every metal gap against the layer's smallest spacing, and fails on
+# any marker of either. The deck sets its own eight threads.
+DRC_RUN   = FLOW_HOME=$(FLOW_HOME) tests/drc/die_drc.sh
+DRC_CASES = tests/cases/drc_gaps.py
+FINAL_GDS ?= $(TOU_RESULTS)/6_final.gds
+
+.PHONY: check-drc-final check-drc-fails
+check-drc-final:
+	$(DRC_RUN) $(CHECKS)/drc/final $(FINAL_GDS)
+
+# Deck rules that the flow's own gcd design breaks, which the check counts and
+# does not fail. The kit's cells and the flow's via rules break them, and so
+# does every layout that the flow makes.
+DRC_STOCK = build/drc_stock
+
+.PHONY: drc-stock
+drc-stock:
+	rm -rf $(DRC_STOCK)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(DRC_STOCK)) NUM_CORES=2 > $(DRC_STOCK).log 2>&1 || { tail -n 20 $(DRC_STOCK).log; exit 1; }
+	DRC_STOCK_RULES= $(DRC_RUN) $(DRC_STOCK)/drc $(DRC_STOCK)/results/asap7/gcd/base/6_final.gds || true
+	python3 tests/drc/drc_judge.py --write-stock tests/drc/stock_rules.json $(DRC_STOCK)/drc/deck.lyrdb $(DRC_STOCK)/drc/gaps.lyrdb
+
+# A small layout must pass, and the same with a 14 nm gap beside a 30 nm edge
+# and an M2 piece under the minimum area must fail on exactly those two.
+check-drc-fails:
+	mkdir -p $(CHECKS)/drc/cases
+	klayout -b -r $(DRC_CASES) -rd case=good -rd output=$(CHECKS)/drc/cases/good.gds
+	klayout -b -r $(DRC_CASES) -rd case=bad -rd output=$(CHECKS)/drc/cases/bad.gds
+	$(DRC_RUN) $(CHECKS)/drc/good $(CHECKS)/drc/cases/good.gds
+	! $(DRC_RUN) $(CHECKS)/drc/bad $(CHECKS)/drc/cases/bad.gds
+	grep -q '^DRC FAIL: 2 markers of 2 rules' $(CHECKS)/drc/bad/verdict.txt
+	grep -q '^DRC deck M2.A.1: 1 markers' $(CHECKS)/drc/bad/verdict.txt
+	grep -q '^DRC gaps M2.S.any: 1 markers' $(CHECKS)/drc/bad/verdict.txt
+	@echo "check-drc-fails: a clean layout passes, and a 14 nm gap beside a short edge and a small M2 piece fail, as they must"
