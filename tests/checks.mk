@@ -279,9 +279,9 @@ check-intake-ready-fails: $(MUTANT)/obj/bench
 
 # Whole-die DRC
 # The sign-off DRC reads a sample of 10 um windows, and its deck passes some
-# gaps beside short edges. This check runs the flow's deck over the whole GDS,
-# measures every metal gap against the layer's smallest spacing, and fails on
-# any marker of either. The deck sets its own eight threads.
+# gaps beside short edges. This check runs the flow's deck from M2 up over the
+# whole GDS on twelve threads, measures every metal gap against the layer's
+# smallest spacing, and fails on any marker of either.
 DRC_RUN   = FLOW_HOME=$(FLOW_HOME) tests/drc/die_drc.sh
 DRC_CASES = tests/cases/drc_gaps.py
 FINAL_GDS ?= $(TOU_RESULTS)/6_final.gds
@@ -291,8 +291,7 @@ check-drc-final:
 	$(DRC_RUN) $(CHECKS)/drc/final $(FINAL_GDS)
 
 # Deck rules that the flow's own gcd design breaks, which the check counts and
-# does not fail. The kit's cells and the flow's via rules break them, and so
-# does every layout that the flow makes.
+# does not fail. The flow's via definitions break them in every layout.
 DRC_STOCK = build/drc_stock
 
 .PHONY: drc-stock
