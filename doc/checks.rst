@@ -211,6 +211,11 @@ Make targets
        the limit, and of ``3_place.odb`` as a report
    * - ``check-util-final``
      - the same, with ``6_final.odb`` reported
+   * - ``check-drc-final``
+     - DRC of the whole of ``6_final.gds`` (see `Whole-die DRC`_)
+   * - ``drc-stock``
+     - the flow's ``gcd`` design to GDS, and the deck's rules that it breaks
+       written to ``tests/drc/stock_rules.json``
    * - ``check-review-latency``
      - the CR-3 round with six read responses (``+test=review_cr3_limit``),
        a listed miss at 8 cycles, described in Balmhorn-TOU verification
@@ -246,8 +251,8 @@ Make targets
        the final revision's sign-off (``make signoff-fwd``).
    * - ``final-checks`` (top Makefile)
      - ``check-xprop-final``, ``check-scan-final``, ``check-vt-final``,
-       ``check-util-final`` and ``check-util-fails`` on the base, as ``make
-       signoff`` runs them
+       ``check-util-final``, ``check-util-fails`` and ``check-drc-final`` on
+       the base, as ``make signoff`` runs them
 
 The flow results are read from ``build/flow/results/asap7/tou/base``
 (``TOU_RESULTS``). The final revision's are read from
@@ -256,8 +261,8 @@ and its checks write to ``build/checks/fwd``. Simulations run on one thread
 and ``openroad`` on two.
 
 ``make fwd-final-checks`` runs ``check-xprop-final``, ``check-scan-final``,
-``check-vt-final`` and ``check-util-final`` on the final revision's final
-database and netlist.
+``check-vt-final``, ``check-util-final`` and ``check-drc-final`` on the final
+revision's final database, netlist and GDS.
 
 The four-state bench never sets ``FWD_ENABLE``, and none of its loads can
 forward, because the one load of the stored line has one row against the
@@ -313,6 +318,14 @@ repeats this. Each of them passes only when its check fails for the expected rea
        ``test=registers,illegal``
      - ``BENCH FAIL`` at the bench's room check, ``dsp_ready is 0 with 1
        instructions transferred and not reported``
+   * - ``check-drc-fails``
+     - two small M2 layouts written by ``tests/cases/drc_gaps.py``. The bad
+       one has a 30 nm stub 14 nm from the side of a long wire and an 18 by
+       20 nm piece, the good one the same with a 30 nm gap and an 18 by 30 nm
+       piece.
+     - the good layout passes, and the bad one fails on exactly two rules:
+       ``M2.A.1`` from the deck and ``M2.S.any`` from the gap measure. No
+       spacing rule of the deck marks the 14 nm gap.
 
 
 Results
@@ -413,3 +426,72 @@ tree and its hold buffers in the chains::
 
 The utilization miss is listed in ``signoff/pending``. These checks have
 not run on a fully routed layout.
+
+
+Whole-die DRC
+-------------
+
+The sign-off command's DRC of an ASAP7 block runs the flow's KLayout deck
+(``platforms/asap7/drc/asap7.lydrc`` in the flow directory) on 36 of the
+die's 10 um windows or on a fifth of them, whichever is more. On this die
+that is 102 windows, drawn from its seed, so most of the layout is not read
+in any one run. The deck itself passes some gaps that the kit forbids. Its
+M1 to M3 spacing rules drop every marker that touches an edge of another
+length class than the rule's own, so a gap between a long edge and one of
+36 nm or less passes all of them, however narrow it is. It measures M4 to M9
+spacing by projection, which leaves out gaps between corners. ``make
+check-drc-final`` stands in for the sign-off DRC on both counts, and
+``signoff/pending`` says so.
+
+``tests/drc/die_drc.sh`` first writes a run-time copy of the deck into the
+check's folder. The copy keeps the deck's set-up and its rules from M2 up
+(M2 to M9 and V1 to V9, 141 rules) and runs them flat in 20 um tiles on
+twelve threads, with the deck's 1 um tile border. As it stands, whole and
+hierarchical, the deck had not reached its metal rules after 17 minutes on
+this die. The rules below M2 (wells, fins, gates, active, local interconnect, V0
+and M1) concern the kit's cells and are left to the sign-off windows. A
+marker that lies on a tile line can be counted twice.
+
+The script then runs ``tests/drc/spacing.drc``, which measures every pair
+of metal edges on M1 to M9, Euclidean and whatever their lengths, against
+the smallest spacing that any of the deck's rules allows on that layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Smallest spacing
+     - Deck rules
+   * - M1, M2, M3
+     - 18 nm
+     - ``M1.S.1``, ``M2.S.1``, ``M3.S.1``
+   * - M4, M5
+     - 24 nm
+     - ``M4.S.1``, ``M5.S.1``
+   * - M6, M7
+     - 32 nm
+     - ``M6.S.1``, ``M7.S.1``
+   * - M8, M9
+     - 40 nm
+     - ``M8.S.1``, ``M9.S.1``
+
+``tests/drc/drc_judge.py`` prints each rule's marker count with its first
+five places, and fails on any marker outside the stock rules. It also fails
+when a report is missing or cannot be read, when the deck's report lacks one
+of the rules that the layouts' misses name, and on a marker it cannot place.
+KLayout exits with status 0 after some errors, which these cases catch.
+
+The flow's own ``gcd`` design, taken to GDS by the flow with its stock
+settings, breaks four of the copy's rules: ``V1.S.4``, ``V2.M3.AUX.2``,
+``V4.M5.AUX.2`` and ``V5.M6.AUX.2``. The flow's via definitions draw these,
+so every layout of the flow has them. The check counts their markers and
+does not fail on them, and ``make drc-stock`` writes the list again. The gap
+measure marks nothing on ``gcd``.
+
+Three weaknesses remain. A marker of our own routing under a stock rule,
+such as a ``V1.S.4`` via gap, is counted and not failed. The gap measure
+takes only the smallest spacing of each layer, so on M1 to M3 a gap beside a
+short edge that is wider than 18 nm but narrower than the 25, 27 or 31 nm
+that the deck's other rules ask passes where the deck drops its marker. The
+rules below M2 are read only in the sign-off windows, apart from M1 gaps
+under 18 nm.

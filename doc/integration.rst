@@ -46,7 +46,8 @@ clear every load of the final revision behaves as in the base revision.
      - detailed route ended after eight iterations with 606 violations left,
        and taken to GDS without repair after routing (run 049). Its sign-off
        run is open on routing, DRC, LVS (77 shorts), setup (-128.4 ps at
-       SS), hold and slew.
+       SS), hold and slew. The whole-die DRC fails with 201,948 markers of
+       28 rules (``make check-drc-final``, run 051).
      - routed in the base's floorplan after eight iterations with 2,705
        violations left, and taken to GDS without repair after routing (run
        049). Its sign-off run fails on routing, DRC, LVS (179 shorts), setup

@@ -672,7 +672,9 @@ Results
 The results below are from ``signoff run signoff/tou.toml --only
 lock,design,bench,coverage,mutants`` on commit ``0c1c197``, the set of checks
 that ``make bench`` runs in CI. Every run passes, and so do coverage and the
-mutant check (see *Coverage* and *Mutants*).
+mutant check (see *Coverage* and *Mutants*). With the room check of *What
+every run checks*, ``make bench`` and ``make fwd-bench`` pass on commit
+``9e494f1`` with the same coverage and mutant figures (run 051).
 
 .. list-table::
    :header-rows: 1

@@ -28,9 +28,13 @@ it misses setup by 207.7 ps at SS, hold by 76.9 ps at SS behind a clock that
 came late out of its global route, the port registers' clock skew (229
 registers), the slew limit, and DRC and LVS (179 shorts). Timing can only be
 repaired before the detailed route, since the ECO's router does not fit in
-the machine's memory on this design (run 048). Open items are listed in
-`signoff/pending` and under Status below. The figures come from commits
-`7916ce1` to `5693fc1` (runs 033 to 050), each named with its run.
+the machine's memory on this design (run 048). Sign-off's DRC reads only a
+sample of the die's windows, and its deck passes metal gaps beside short
+edges, so the project's whole-die DRC (`make check-drc-final`) stands in for
+it. On the base's layout, rebuilt in run 051, it fails with 201,948 markers
+of 28 rules, among them 24 M3 and 15 M2 markers of gaps under 18 nm. It has not yet run on the final revision's layout. Open items are
+listed in `signoff/pending` and under Status below. The figures come from commits
+`7916ce1` to `f21cc32` (runs 033 to 051), each named with its run.
 
 ## Targets and results
 
@@ -50,7 +54,7 @@ the machine's memory on this design (run 048). Open items are listed in
 | Port registers within 55.6 ps of the register mean | sign-off's clocks group passes on the routed clock: none of 4,723 over, worst 53.2 ps at SS; at global route none of 4,724, worst 46.0 ps | sign-off's clocks group fails: 229 of 4,725 port registers over at SS, worst 138.1 ps (bank 2's read registers), 216 at TT and FF; at global route 216 of 4,726, worst 130.1 ps, with the register spread at 176.3 ps at SS | run 049 |
 | Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 23 extra iterations; detailed route 606 violations after eight iterations (1 h 16 min on twelve threads), 324 of them at channel C's mouth and 157 west of channel B's | global route with 64 gcells over after 30 extra iterations and 5 after the repairs; detailed route 2,705 violations after eight iterations (1 h 40 min on twelve threads), 2,406 of them around the bin west of channel B's mouth | run 049 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.41 % on VSS at SS, fed at the bump sites; 110.7 mW at SS in the workload | 1.65 % on VDD and 1.38 % on VSS at SS; 111.8 mW at SS in the workload | sign-off, run 049 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass | sign-off, runs 049 and 050 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass. Whole-die DRC (run 051): 201,948 markers of 28 rules | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass. Whole-die DRC not run | sign-off, runs 049 and 050; `make check-drc-final`, run 051 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `c1479a7`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -59,8 +63,8 @@ the machine's memory on this design (run 048). Open items are listed in
 The project needs these tools on the path: the sign-off command `signoff`,
 which is the project's sign-off and judges every check it names, Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`, default
-`/opt/orfs/flow`), Verilator, Icarus Verilog, and `rumur` for the protocol
-models (Debian package `rumur`).
+`/opt/orfs/flow`), Verilator, Icarus Verilog, KLayout for the whole-die
+DRC, and `rumur` for the protocol models (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
@@ -72,7 +76,8 @@ models (Debian package `rumur`).
 | `make signoff` | both revisions to GDS, one after the other, each with its whole `signoff run` and the own checks on its final database and netlist (the final revision's through `make signoff-fwd`); it fails if either fails |
 | `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
-| `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input |
+| `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input, with the bench on an intake mutant and the whole-die DRC on two small layouts |
+| `make check-drc-final`, `make drc-stock` | the whole-die DRC of `6_final.gds`, which stands in for sign-off's DRC: the flow's KLayout deck over the whole die and every metal gap measured against the layer's smallest spacing (`make final-checks`, `make fwd-final-checks`); and the list of the deck's rules that the flow's own `gcd` design breaks, which the check counts and does not fail |
 | `make check-review-latency` | the CR-3 round with six read responses, which misses the store latency bound. It runs here and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while the round gives the figure and verdict in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the three Murphi models (outside CI, about 18 minutes) |
@@ -222,6 +227,22 @@ brief:
   A response cannot wait, so no bound holds for an unbroken run of them. That
   round is the one listed miss, run by `make check-review-latency` (Balmhorn-TOU
   verification, *Listed misses*).
+- DRC. Sign-off's DRC runs the flow's deck on 102 of the die's 10 um
+  windows, and the deck drops every M1 to M3 spacing marker that touches an
+  edge of another length class, so a gap of 14 nm beside a 30 nm edge
+  passes it. `make check-drc-final` runs the deck's rules from M2 up over
+  the whole die and measures every metal gap against the layer's smallest
+  spacing (Balmhorn-TOU project checks, *Whole-die DRC*). On the base's
+  layout (run 051, 18 minutes) it fails with 201,948 markers of 28
+  rules: 24 M3, 15 M2, 10 M4 and one M5 and M6 markers of gaps under the
+  smallest spacing, the `V6.S.1-2-3` and `M6.S.2` faults at (262.4, 96.8) um, and
+  tens of thousands of M2 via enclosure, corner spacing and upper via width
+  markers. It fails on any marker outside four rules that the flow's own
+  `gcd` design breaks, which it counts, so `make signoff` now ends with a
+  failing status. The
+  final revision's layout was not rebuilt in run 051, so the check has not
+  run on it, and its faults (M2 and M3 gaps, `M4.W.5`) have not been shown
+  by it.
 - The whole sign-off run has been made on the quick-pass layout of run 023,
   on run 047's layout, whose merged `scan_out` nets failed structure,
   equivalence and the final-netlist bench, on run 048's, and on both
