@@ -225,7 +225,7 @@ Make targets
        ``check-scan``, ``check-vt``, ``check-util`` and
        ``check-review-latency``
    * - ``checks-fail``
-     - the six failing-input demonstrations below
+     - the seven failing-input demonstrations below
    * - ``check-xprop-place-fails``
      - the four-state simulation of the netlist written from ``3_place.odb``
        with the ``D`` pin of ``u_axi_regs.config_accept`` left open, which
@@ -448,8 +448,9 @@ check's folder. The copy keeps the deck's set-up and its rules from M2 up
 (M2 to M9 and V1 to V9, 141 rules) and runs them flat in 20 um tiles on
 twelve threads, with the deck's 1 um tile border. As it stands, whole and
 hierarchical, the deck had not reached its metal rules after 17 minutes on
-this die. The rules below M2 (wells, fins, gates, active, local interconnect, V0
-and M1) concern the kit's cells and are left to the sign-off windows. A
+this die. The rules below M2 (wells, fins, gates, active, local
+interconnect, V0 and M1) mostly concern the kit's cells and are left to the
+sign-off windows. A
 marker that lies on a tile line can be counted twice.
 
 The script then runs ``tests/drc/spacing.drc``, which measures every pair
@@ -483,9 +484,9 @@ KLayout exits with status 0 after some errors, which these cases catch.
 
 The flow's own ``gcd`` design, taken to GDS by the flow with its stock
 settings, breaks four of the copy's rules: ``V1.S.4``, ``V2.M3.AUX.2``,
-``V4.M5.AUX.2`` and ``V5.M6.AUX.2``. The flow's via definitions draw these,
-so every layout of the flow has them. The check counts their markers and
-does not fail on them, and ``make drc-stock`` writes the list again. The gap
+``V4.M5.AUX.2`` and ``V5.M6.AUX.2``. Since a stock design of the flow
+breaks them, the check counts their markers and does not fail on them, and
+``make drc-stock`` writes the list again. The gap
 measure marks nothing on ``gcd``.
 
 Three weaknesses remain. A marker of our own routing under a stock rule,

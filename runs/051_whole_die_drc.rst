@@ -94,9 +94,9 @@ Some lines of the verdict::
     DRC gaps M3.S.any: 24 markers, at (249.732, 105.543) ...
     DRC FAIL: 201948 markers of 28 rules on tou (141 deck rules of which 4 stock, 9 gap rules)
 
-Most markers are of the M2 via enclosure (``V1.M2.EN.2``), corner spacing
-on M2 and M3, tip-to-tip and parallel run length on M4 to M6, and the via
-widths under the M7 and M8 straps (``V6.M7.AUX.2``, ``V7.M8.AUX.2``).
+Most markers outside the stock rules are of the M2 via enclosure (``V1.M2.EN.2``), corner spacing
+on M2 and M3, tip-to-tip and parallel run length on M4 to M6, and the
+widths of V6 and V7 against M7 and M8 (``V6.M7.AUX.2``, ``V7.M8.AUX.2``).
 
 Not run
 -------
@@ -104,8 +104,8 @@ Not run
 - The final revision's layout was not rebuilt. Its flow had run for four
   hours beside the base's and was still in the global route's setup repair
   when it was stopped, and its route takes 1 h 40 min more, which would have
-  ended after this run's time. Its
-  whole-die DRC has therefore not run, and the faults found in it (M2 and M3
-  gaps, ``M4.W.5``) are not yet shown by a run of the check.
+  ended after this run's time. Its whole-die DRC has therefore not run, and
+  the faults found in it (M2 and M3 gaps, ``M4.W.5``) are not yet shown by
+  a run of the check.
 - The whole sign-off run, since no stage's inputs changed.
 - A repair of any of the faults. They are listed in ``signoff/pending``.

@@ -291,7 +291,7 @@ check-drc-final:
 	$(DRC_RUN) $(CHECKS)/drc/final $(FINAL_GDS)
 
 # Deck rules that the flow's own gcd design breaks, which the check counts and
-# does not fail. The flow's via definitions break them in every layout.
+# does not fail
 DRC_STOCK = build/drc_stock
 
 .PHONY: drc-stock

@@ -32,8 +32,9 @@ the machine's memory on this design (run 048). Sign-off's DRC reads only a
 sample of the die's windows, and its deck passes metal gaps beside short
 edges, so the project's whole-die DRC (`make check-drc-final`) stands in for
 it. On the base's layout, rebuilt in run 051, it fails with 201,948 markers
-of 28 rules, among them 24 M3 and 15 M2 markers of gaps under 18 nm. It has not yet run on the final revision's layout. Open items are
-listed in `signoff/pending` and under Status below. The figures come from commits
+of 28 rules, among them 24 M3 and 15 M2 markers of gaps under 18 nm. It has
+not yet run on the final revision's layout. Open items are listed in
+`signoff/pending` and under Status below. The figures come from commits
 `7916ce1` to `f21cc32` (runs 033 to 051), each named with its run.
 
 ## Targets and results
@@ -77,7 +78,7 @@ DRC, and `rumur` for the protocol models (Debian package `rumur`).
 | `make fwd-checks`, `make fwd-checks-fail` | the four-state checks (RTL, synthesized and placed netlists) and the utilization check on the final revision, and their failing inputs |
 | `make views` | the hand-off views: GDS, netlist, parasitics, constraints, abstract LEF and timing models at SS and FF |
 | `make checks`, `make checks-fail` | four-state, scan shift, Vt mix, utilization and review latency checks, and each on its bad input, with the bench on an intake mutant and the whole-die DRC on two small layouts |
-| `make check-drc-final`, `make drc-stock` | the whole-die DRC of `6_final.gds`, which stands in for sign-off's DRC: the flow's KLayout deck over the whole die and every metal gap measured against the layer's smallest spacing (`make final-checks`, `make fwd-final-checks`); and the list of the deck's rules that the flow's own `gcd` design breaks, which the check counts and does not fail |
+| `make check-drc-final`, `make drc-stock` | the whole-die DRC of `6_final.gds`, which stands in for sign-off's DRC: the flow's KLayout deck's rules from M2 up over the whole die and every metal gap measured against the layer's smallest spacing (`make final-checks`, `make fwd-final-checks`); and the list of the deck's rules that the flow's own `gcd` design breaks, which the check counts and does not fail |
 | `make check-review-latency` | the CR-3 round with six read responses, which misses the store latency bound. It runs here and not in `design.json`, because the sign-off mutant check needs every listed run to pass. The target passes only while the round gives the figure and verdict in `tests/cases/review_latency.txt` (2 to 3 minutes, mostly the Verilator build) |
 | `make timing-place`, `make picture` | placed timing at the slow corner, and the layout picture |
 | `make model` | the three Murphi models (outside CI, about 18 minutes) |
@@ -229,20 +230,19 @@ brief:
   verification, *Listed misses*).
 - DRC. Sign-off's DRC runs the flow's deck on 102 of the die's 10 um
   windows, and the deck drops every M1 to M3 spacing marker that touches an
-  edge of another length class, so a gap of 14 nm beside a 30 nm edge
-  passes it. `make check-drc-final` runs the deck's rules from M2 up over
-  the whole die and measures every metal gap against the layer's smallest
-  spacing (Balmhorn-TOU project checks, *Whole-die DRC*). On the base's
-  layout (run 051, 18 minutes) it fails with 201,948 markers of 28
-  rules: 24 M3, 15 M2, 10 M4 and one M5 and M6 markers of gaps under the
-  smallest spacing, the `V6.S.1-2-3` and `M6.S.2` faults at (262.4, 96.8) um, and
-  tens of thousands of M2 via enclosure, corner spacing and upper via width
-  markers. It fails on any marker outside four rules that the flow's own
-  `gcd` design breaks, which it counts, so `make signoff` now ends with a
-  failing status. The
-  final revision's layout was not rebuilt in run 051, so the check has not
-  run on it, and its faults (M2 and M3 gaps, `M4.W.5`) have not been shown
-  by it.
+  edge of another length class, so a gap of 14 nm beside a 30 nm edge passes
+  it. `make check-drc-final` runs the deck's rules from M2 up over the whole
+  die and measures every metal gap against the layer's smallest spacing
+  (Balmhorn-TOU project checks, *Whole-die DRC*). On the base's layout (run
+  051, 18 minutes) it fails with 201,948 markers of 28 rules: 24 M3, 15 M2,
+  10 M4 and one M5 and M6 markers of gaps under the smallest spacing, the
+  `V6.S.1-2-3` and `M6.S.2` faults at (262.4, 96.8) um, and tens of
+  thousands of M2 via enclosure, corner spacing, V6 and V7 width markers.
+  It fails on any marker outside four rules that the flow's own `gcd` design
+  breaks, which it counts, so `make signoff` now ends with a failing status.
+  The final revision's layout was not rebuilt in run 051, so the check has
+  not run on it, and its faults (M2 and M3 gaps, `M4.W.5`) have not been
+  shown by it.
 - The whole sign-off run has been made on the quick-pass layout of run 023,
   on run 047's layout, whose merged `scan_out` nets failed structure,
   equivalence and the final-netlist bench, on run 048's, and on both
