@@ -1,10 +1,8 @@
 # Metal gaps under each layer's smallest spacing, whatever the edge lengths
 #
-# The flow's deck judges M1 to M3 spacing only where the marker touches no
-# edge of the wrong length class, and M4 to M9 spacing by projection, so a gap
-# beside a short edge or at a corner can pass every one of its rules. Here
-# every pair of edges is measured, Euclidean, against the least spacing that
-# any rule of the layer allows.
+# The flow's deck drops M1 to M3 spacing markers that touch an edge of the
+# other length class and measures M4 to M9 by projection, so gaps beside short
+# edges and at corners can pass it.
 
 source($input)
 report("Metal gaps under the layer's smallest spacing", $report)
