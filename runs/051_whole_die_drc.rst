@@ -66,7 +66,7 @@ iteration (72,380 to 606) in 1 h 30 min. ``6_final.v`` has run 049's MD5
 (``d679bae6...``); ``6_final.odb`` does not (``48a36d5f...`` against
 ``ddb4c084...``), which was not examined.
 
-On that GDS the check fails with 201,948 markers of 28 rules outside the
+On that GDS the check of commit ``f21cc32`` fails with 201,948 markers of 28 rules outside the
 stock rules. Each place of the faults found in the base layout is among its
 markers:
 
