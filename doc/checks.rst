@@ -4,7 +4,9 @@ Balmhorn-TOU project checks
 The sign-off command does not simulate the scan chains, does not look for
 unknown values at the ports, and does not count threshold voltage flavours. We
 cover these with three short checks of our own, each driven from
-``tests/checks.mk``. Every check prints one result line, starting with
+``tests/checks.mk``; utilization as the plan defines it, the frozen
+floorplan and the whole-die DRC have checks of their own, in the sections
+below. Each of the three prints one result line, starting with
 ``XPROP``, ``SCAN`` or ``VT`` followed by ``PASS`` or ``FAIL``, and its make
 target fails unless the ``PASS`` line is there. A missing netlist, database or
 chain description, a compile error, an unparsed line and a simulation that

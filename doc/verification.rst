@@ -669,12 +669,10 @@ with ``misses at 8 cycles, listed at 9``. It belongs to ``checks-fail``.
 Results
 -------
 
-The results below are from ``signoff run signoff/tou.toml --only
-lock,design,bench,coverage,mutants`` on commit ``0c1c197``, the set of checks
-that ``make bench`` runs in CI. Every run passes, and so do coverage and the
-mutant check (see *Coverage* and *Mutants*). With the room check of *What
-every run checks*, ``make bench`` and ``make fwd-bench`` pass on commit
-``9e494f1`` with the same coverage and mutant figures (run 051).
+The results below are from ``make bench`` (``signoff run signoff/tou.toml
+--only lock,design,bench,coverage,mutants``, the set of checks that CI runs)
+on commit ``ba9d0e6``, in run 052. Every run passes, and so do coverage and
+the mutant check (see *Coverage* and *Mutants*).
 
 .. list-table::
    :header-rows: 1
@@ -692,8 +690,8 @@ every run checks*, ``make bench`` and ``make fwd-bench`` pass on commit
      - 47 (37)
    * - ``test=latency``
      - pass
-     - 4,246
-     - loads 6 at 4 (0), stores 27 at 5 to 7 (0)
+     - 4,404
+     - loads 6 at 4 (0), stores 29 at 5 to 7 (0)
      - 54 (26)
    * - ``test=fences``
      - pass
@@ -1354,9 +1352,9 @@ Sign-off checks
 The final revision's design file (``eco/fwd/design.json``) lists
 ``test=forwarding`` as its twelfth run, and ``make fwd-bench`` runs the
 sign-off command's bench, coverage and mutant checks on it in CI. The figures
-below are from ``signoff run signoff/tou_fwd.toml --only
-lock,design,bench,coverage,mutants`` on commit ``0c1c197``, after ``make
-fwd-sources``.
+below are from ``make fwd-bench`` (``signoff run signoff/tou_fwd.toml --only
+lock,design,bench,coverage,mutants`` after ``make fwd-sources``) on commit
+``ba9d0e6``, in run 052.
 
 .. list-table::
    :header-rows: 1
