@@ -417,17 +417,27 @@ register would remove that dependence.
 Final netlist and database
 --------------------------
 
-``make final-checks`` ran on the quick-pass layout of run 023 (router
-stopped after two iterations, no repair after routing), so with the clock
-tree and its hold buffers in the chains::
+``make final-checks`` and ``make fwd-final-checks`` run these checks, and
+the whole-die DRC below, on each revision's routed layout (``6_final.v``
+and ``6_final.odb``), so with the clock tree and its hold buffers in the
+chains. In run 052 they read run 049's layouts, rebuilt (runs 051 and 052).
+Base::
 
-   XPROP PASS: no unknown output in 110 judged cycles
-   SCAN PASS: 16 chains, 12287 flops, 767 to 768 long, 2520 shifts
-   VT PASS: SLVT on 5202 of 82817 cells (6.3 %), limit 35 %
-   UTILIZATION FAIL: 51.60 %, over the limit of 47 %
+   XPROP PASS: no unknown output in 108 judged cycles
+   SCAN PASS: 16 chains, 12326 flops, 770 to 771 long, 2529 shifts
+   VT PASS: SLVT on 7517 of 84939 cells (8.8 %), limit 35 %
+   UTILIZATION PASS: 43.91 %, limit 47 %
+   UTILIZATION REPORT: 52.50 % (cells other than those added: 42.83 %)
 
-The utilization miss is listed in ``signoff/pending``. These checks have
-not run on a fully routed layout.
+Final revision::
+
+   XPROP PASS: no unknown output in 108 judged cycles
+   SCAN PASS: 16 chains, 12512 flops, 782 to 782 long, 2562 shifts
+   VT PASS: SLVT on 9224 of 89947 cells (10.3 %), limit 35 %
+   UTILIZATION PASS: 46.42 %, limit 47 %
+   UTILIZATION REPORT: 56.21 % (cells other than those added: 45.12 %)
+
+The whole-die DRC fails on both (see *Whole-die DRC*).
 
 
 Whole-die DRC

@@ -50,9 +50,11 @@ clear every load of the final revision behaves as in the base revision.
        28 rules (``make check-drc-final``, run 051).
      - routed in the base's floorplan after eight iterations with 2,705
        violations left, and taken to GDS without repair after routing (run
-       049). Its sign-off run fails on routing, DRC, LVS (179 shorts), setup
-       (-207.7 ps at SS), hold (-76.9 ps at SS), the port registers' clock
-       skew (229 over at SS) and slew.
+       049, rebuilt in run 052). Its sign-off run is open on routing, DRC,
+       LVS (179 shorts), setup (-207.7 ps at SS), hold (-76.9 ps at SS),
+       the port registers' clock skew (229 over at SS) and slew. The
+       whole-die DRC fails with 217,161 markers of 34 rules (``make
+       check-drc-final``, run 052).
    * - hand-off views
      - built once, on the quick-pass layout of run 023, which is not fit for
        integration (see `Hand-off views`_)

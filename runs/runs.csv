@@ -122,3 +122,4 @@ run,record,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_a
 121,050_make_signoff_both_revisions,run 049 base layout rebuilt (commit 5693fc1; twelve threads for the route),detailed route to the end of iteration 7 and sign-off by make signoff,-128.4,-16020,-27.9,,606,69922,12188.9,"route again from run 049 global route: 72380 -> ... -> 606 as in run 049; 1 h 35 min, peak 38.5 GB; 6_final.odb and 6_final.v byte for byte run 049's; SIGNOFF OPEN (24 passed; routing, drc, lvs, slack, electrical open); record group 23 of 23; final-checks pass"
 122,050_make_signoff_both_revisions,run 049 final revision layout (commit 5693fc1),final stage redone and sign-off by make signoff,-207.7,-34030,-76.9,,2705,74005,,"6_final.odb and 6_final.v byte for byte run 049's; first whole run with its pending rows: SIGNOFF OPEN (24 passed; routing, drc, lvs, slack, clocks, electrical open); record group 26 of 26; fwd-final-checks and fwd-checks pass; make signoff status 0 after 1 h 48 min"
 123,051_whole_die_drc,run 049 base layout rebuilt on a new machine (commit b4f98a3, whole-die DRC at f21cc32; eight threads to the global route and twelve for the route),detailed route to the end of iteration 7 and whole-die DRC,,,,,606,69922,,"global route -28.8 ps at SS as in run 049; 72380 -> ... -> 606 as in run 049 in 1 h 30 min; 6_final.v MD5 as run 049's, 6_final.odb not; make check-drc-final: DRC FAIL 201948 markers of 28 rules outside 4 stock rules, M3 gaps under 18 nm 24 markers (the five reported places among them), M2 15, V6.S.1-2-3 and M6.S.2 at (262.4, 96.8) um; final revision not rebuilt"
+124,052_final_revision_whole_die_drc,run 049 final revision layout rebuilt (commit ba9d0e6; six threads to the global route and twelve for the route),detailed route to the end of iteration 7 and whole-die DRC,,,,,2705,74005,,"global route figures as run 049 (-64.3 ps at SS, TNS -1.14 ns; hold -81.6 ps at SS); 99012 -> ... -> 2705 as in run 049 in 2 h 16 min; 6_final.v and 6_final.odb MD5 as run 049's; make check-drc-final: DRC FAIL 217161 markers of 34 rules outside 4 stock rules, gaps under the smallest spacing M3 148, M2 84, M4 57, M5 13, M6 4, M7 2, marking every reported M2 and M3 place and M4.W.5 at (159.756, 70.368) um; sign-off DRC again on both layouts: 102 of 507 windows, figures as run 049; fwd-final-checks' other checks pass"

@@ -32,10 +32,11 @@ the machine's memory on this design (run 048). Sign-off's DRC reads only a
 sample of the die's windows, and its deck passes metal gaps beside short
 edges, so the project's whole-die DRC (`make check-drc-final`) stands in for
 it. On the base's layout, rebuilt in run 051, it fails with 201,948 markers
-of 28 rules, among them 24 M3 and 15 M2 markers of gaps under 18 nm. It has
-not yet run on the final revision's layout. Open items are listed in
-`signoff/pending` and under Status below. The figures come from commits
-`7916ce1` to `f21cc32` (runs 033 to 051), each named with its run.
+of 28 rules, among them 24 M3 and 15 M2 markers of gaps under 18 nm; on the
+final revision's, rebuilt in run 052, with 217,161 markers of 34 rules,
+among them 148 M3 and 84 M2 markers of gaps under 18 nm. Open items are
+listed in `signoff/pending` and under Status below. The figures come from
+commits `7916ce1` to `ba9d0e6` (runs 033 to 052), each named with its run.
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ not yet run on the final revision's layout. Open items are listed in
 | Port registers within 55.6 ps of the register mean | sign-off's clocks group passes on the routed clock: none of 4,723 over, worst 53.2 ps at SS; at global route none of 4,724, worst 46.0 ps | sign-off's clocks group fails: 229 of 4,725 port registers over at SS, worst 138.1 ps (bank 2's read registers), 216 at TT and FF; at global route 216 of 4,726, worst 130.1 ps, with the register spread at 176.3 ps at SS | run 049 |
 | Signals on M1 to M7, M8 and M9 for power | global route with no overflow after 23 extra iterations; detailed route 606 violations after eight iterations (1 h 16 min on twelve threads), 324 of them at channel C's mouth and 157 west of channel B's | global route with 64 gcells over after 30 extra iterations and 5 after the repairs; detailed route 2,705 violations after eight iterations (1 h 40 min on twelve threads), 2,406 of them around the bin west of channel B's mouth | run 049 |
 | Static IR drop 3 % per rail with 2.5 mW a macro | 1.65 % on VDD and 1.41 % on VSS at SS, fed at the bump sites; 110.7 mW at SS in the workload | 1.65 % on VDD and 1.38 % on VSS at SS; 111.8 mW at SS in the workload | sign-off, run 049 |
-| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass. Whole-die DRC (run 051): 201,948 markers of 28 rules | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass. Whole-die DRC not run | sign-off, runs 049 and 050; `make check-drc-final`, run 051 |
+| Setup and hold in both modes at SS and FF, DRC, LVS | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass; DRC 12 rules over on the windows drawn and 19 database wires missing from the GDS, LVS 77 shorts, 1,038 pins over the slew limit at SS; structure, equivalence with the RTL and the synthesized netlist, the final netlist's bench, clocks and crossings pass. Whole-die DRC (run 051): 201,948 markers of 28 rules | sign-off of run 049's layout (run 050): `SIGNOFF OPEN`, 24 groups pass. DRC 17 rules over on the windows drawn and 12 database wires missing from the GDS, LVS 179 shorts, 1,432 pins over the slew limit at SS, port register skew; structure, equivalence, the final netlist's bench, the frozen floorplan and crossings pass. Whole-die DRC (run 052): 217,161 markers of 34 rules | sign-off, runs 049 and 050; `make check-drc-final`, runs 051 and 052 |
 | Coverage 90 % of lines and branches | 100 % of 692 lines and 232 branches | 100 % of 732 lines and 242 branches | `make bench`, `make fwd-bench` (commit `c1479a7`) |
 | Mutants 85 % and 70 % caught | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | as above |
 
@@ -240,9 +241,14 @@ brief:
   thousands of M2 via enclosure, corner spacing, V6 and V7 width markers.
   It fails on any marker outside four rules that the flow's own `gcd` design
   breaks, which it counts, so `make signoff` now ends with a failing status.
-  The final revision's layout was not rebuilt in run 051, so the check has
-  not run on it, and its faults (M2 and M3 gaps, `M4.W.5`) have not been
-  shown by it.
+  On the final revision's layout (run 052, rebuilt with run 049's
+  `6_final.v` and `6_final.odb`; 30 minutes beside other runs) it fails
+  with 217,161 markers of 34 rules: 148 M3, 84 M2, 57 M4, 13 M5, 4 M6 and
+  2 M7 markers of gaps under the smallest spacing, among them the two M2
+  and five M3 places found in that layout, `M4.W.5` at (159.756, 70.368)
+  um, and the same kinds of via enclosure, corner spacing, V6 and V7 width
+  markers as on the base. Sign-off's DRC, run again on both layouts with
+  sign-off 1.6d (run 052), still reads 102 of the die's 507 windows.
 - The whole sign-off run has been made on the quick-pass layout of run 023,
   on run 047's layout, whose merged `scan_out` nets failed structure,
   equivalence and the final-netlist bench, on run 048's, and on both
