@@ -241,11 +241,11 @@ brief:
   thousands of M2 via enclosure, corner spacing, V6 and V7 width markers.
   It fails on any marker outside four rules that the flow's own `gcd` design
   breaks, which it counts, so `make signoff` now ends with a failing status.
-  On the final revision's layout (run 052, rebuilt with run 049's
-  `6_final.v` and `6_final.odb`; 30 minutes beside other runs) it fails
-  with 217,161 markers of 34 rules: 148 M3, 84 M2, 57 M4, 13 M5, 4 M6 and
+  On the final revision's layout (rebuilt in run 052, with run 049's
+  `6_final.v` and `6_final.odb` byte for byte; 30 minutes beside other
+  runs) it fails with 217,161 markers of 34 rules: 148 M3, 84 M2, 57 M4, 13 M5, 4 M6 and
   2 M7 markers of gaps under the smallest spacing, among them the two M2
-  and five M3 places found in that layout, `M4.W.5` at (159.756, 70.368)
+  and five M3 places found in that layout, `M4.W.5` at (159.756, 70.380)
   um, and the same kinds of via enclosure, corner spacing, V6 and V7 width
   markers as on the base. Sign-off's DRC, run again on both layouts with
   sign-off 1.6d (run 052), still reads 102 of the die's 507 windows.
