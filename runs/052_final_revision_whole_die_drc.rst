@@ -80,7 +80,8 @@ The detailed route, on twelve threads to the end of its eighth iteration,
 repeated run 049's violation counts iteration by iteration (99,012, 37,273,
 35,941, 9,572, 5,390, 3,853, 3,071 and 2,705), in 2 h 16 min at a peak of
 40.6 GB, against 1 h 40 min and 39.8 GB in run 049. The final stage ended
-at 19:34, 6 h 10 min after the start. ``6_final.v`` and ``6_final.odb`` have run 049's MD5 (``562447c8...``, ``9d221600...``).
+at 19:34, 6 h 10 min after the start. ``6_final.v`` and ``6_final.odb``
+have run 049's MD5 (``562447c8...``, ``9d221600...``).
 
 Whole-die DRC of the final revision
 -----------------------------------
